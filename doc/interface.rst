@@ -1,0 +1,393 @@
+Iller-PIFO interface
+====================
+
+Iller-PIFO takes packet descriptors from four ingress pipes, gives each packet
+a weighted fair-queuing finish tag, and hands it to one of four scheduler
+slices. Each slice returns its queued entries in rank order on its own dequeue
+port. This document gives everything that is visible at the ports of the block
+(``iller_pifo``) and of the hardened slice (``pifo_slice``), and the outcome of
+every case where requests meet on one address or resource. The testbench and
+the reference model are written from it.
+
+All ports are synchronous to ``clk`` unless the table says otherwise. Every
+input is captured in a register next to its pin, and every output comes from a
+register. A transfer on a valid/ready port happens in a cycle where both are
+high at the rising edge of ``clk``. A valid output holds its data until the
+transfer.
+
+Block ports
+-----------
+
+========================== ===== ====== =====================================================
+Port                       Dir   Width  Function
+========================== ===== ====== =====================================================
+``clk``                    in    1      core clock, 800 MHz
+``rst_n``                  in    1      core reset, active low, asynchronous assertion
+``enqN_valid`` (N = 0..3)  in    1      descriptor valid, ingress pipe N
+``enqN_ready``             out   1      descriptor accepted
+``enqN_desc``              in    64     descriptor
+``deqN_valid`` (N = 0..3)  out   1      entry valid, slice N
+``deqN_ready``             in    1      entry taken by the egress scheduler
+``deqN_entry``             out   60     entry (rank, flow, length, handle)
+``drop_valid``             out   1      drop notice, one a cycle at most, no flow control
+``drop_flow``              out   10     flow of the dropped packet
+``drop_length``            out   14     length of the dropped packet
+``drop_handle``            out   16     handle of the dropped packet
+``tck``                    in    1      test clock, 25 MHz, asynchronous to ``clk``
+``tms``, ``tdi``           in    1      TAP inputs, sampled on the rising edge of ``tck``
+``tdo``                    out   1      TAP output, changes on the falling edge of ``tck``
+``trst_n``                 in    1      TAP reset, active low, asynchronous
+``scan_en``                in    1      scan shift enable
+``test_mode``              in    1      scan test mode, holds clock gates open
+``scan_in``                in    22     scan chain inputs
+``scan_out``               out   22     scan chain outputs
+========================== ===== ====== =====================================================
+
+``scan_in`` bits 4s to 4s+3 feed the four chains of slice s, and bits 16 to 21
+feed the six chains of the top. ``scan_en`` and ``test_mode`` must be low in
+functional operation.
+
+Formats
+-------
+
+Descriptors
+~~~~~~~~~~~
+
+Bits [63:62] of every descriptor give its kind.
+
+===== ============ ===========================================================
+Kind  Name         Fields
+===== ============ ===========================================================
+0     packet       flow [61:52], length in bytes [51:38], handle [37:22]
+1     flow write   flow [61:52], inverse weight [51:40], slice [39:38],
+                   tag reset [37]
+2     slice write  slice [61:60], register [59:58], value [57:52]
+3     discard      none, the descriptor is accepted and dropped
+===== ============ ===========================================================
+
+Bits not listed are ignored.
+
+Entry
+~~~~~
+
+An entry is what a slice queues and what leaves on ``deqN_entry``.
+
+=========== ======= =============================================
+Field       Bits    Meaning
+=========== ======= =============================================
+rank        [59:40] finish tag, bits [19:0], after slice limits
+flow        [39:30] flow number
+length      [29:16] length in bytes
+handle      [15:0]  handle from the descriptor
+=========== ======= =============================================
+
+Flow state
+~~~~~~~~~~
+
+Each of the 1,024 flows has one 64-bit word. Flow bits [2:0] select one of
+eight banks and bits [9:3] the word inside it.
+
+============== ======= ==================================================
+Field          Bits    Reset value (after flow initialization)
+============== ======= ==================================================
+last tag       [31:0]  0
+inverse weight [43:32] 256 (cost equals length)
+slice          [45:44] flow bits [1:0]
+(zero)         [63:46] 0
+============== ======= ==================================================
+
+The flow state can only be changed by flow writes and by packets. It cannot
+be read back.
+
+Finish tag
+----------
+
+For a packet of flow f with length L, read at the tag stage of its lane:
+
+* ``cost = (L * W) >> 8``, where W is the flow's inverse weight. The largest
+  cost is 262,080.
+* V is the spine's copy of the virtual time of the flow's slice. The copy is
+  a few cycles old, because it crosses the spine.
+* ``d = (last - V) mod 2^32``. If ``d < 2^19`` the last tag counts as ahead of
+  V, and ``start = last``. Otherwise it counts as behind, and ``start = V``.
+* ``F = start + cost`` (mod 2^32).
+* If ``(F - V) mod 2^32 > 15 * 2^G - 1``, where G is the bucket width
+  exponent of the flow's slice, F becomes ``V + 15 * 2^G - 1`` and the packet
+  is marked clamped.
+* The flow's last tag becomes F, and the entry's rank is F[19:0].
+
+A flow write with tag reset 1 sets the last tag to V of the flow's new slice.
+With tag reset 0 the last tag is kept, including any change by an operation
+still in flight.
+
+Every operation on a flow (packet, flow write, rewind) sees the result of
+every older operation on the same flow, in whatever lane it ran. Operations
+are ordered by the cycle in which they leave their ``enq_port``, and, in one
+cycle, by lane number (rewind lane first, then lanes 0 to 3).
+
+Slices
+------
+
+Each slice queues up to 1,024 + ``WINDOW_DEPTH`` entries (default 32) and
+dequeues them in rank order with the rules below. Ranks are 20 bits and are
+compared as offsets from the slice's bucket base.
+
+Registers
+~~~~~~~~~
+
+Slice registers are written by slice-write descriptors (kind 2).
+
+======== ============= ======== ============ ===========================================
+Register Name          Reset    Accepted     Effect
+======== ============= ======== ============ ===========================================
+0        bucket width  10       4 to 15      G, buckets are 2^G ranks wide. Accepted
+                                             only while the slice holds no entry.
+1        watermark     16       2 to         refill starts while the window and its
+                                WINDOW_DEPTH refills in flight hold fewer entries
+                                minus 4
+2, 3     (none)        \-       never        ignored
+======== ============= ======== ============ ===========================================
+
+A write with a value outside its range, or a bucket width write while the
+slice holds an entry, is rejected and changes nothing. The slice reports
+acceptance on its ``cfg_ack`` port, and the top's copy of G follows the
+slice's own.
+
+Before a slice write is sent, the top stops taking descriptors on all four
+``enq`` ports and waits until no tagged entry is in flight between the tag
+stage and any slice. The write then goes to the slice, and the ports reopen
+once its answer has reached the top. Every packet tagged after an accepted
+width write is therefore clamped with the new width, and one tagged before it
+reached the slice first. Writes from several lanes in one cycle are taken in
+lane order.
+
+Virtual time and base
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slice keeps a 32-bit virtual time V, 0 after reset. When an entry with
+rank r is dequeued, V moves to the value whose low 20 bits are r and which
+lies less than 2^19 ahead of V, if r is ahead of V[19:0] by less than 2^19.
+Otherwise V stays. V never moves backward.
+
+The bucket base is a multiple of 2^G, 0 after reset. The offset of a rank r is
+``(r - base) mod 2^20``. Bucket b (0 to 15) holds offsets from ``b * 2^G`` to
+``(b + 1) * 2^G - 1``. The base moves up, never down, to the lowest of: the
+bucket that holds V, the bucket of the window's head, and the lowest bucket
+that holds an entry or a refill in flight.
+
+An arriving rank (from ``enq`` or from a bucket) is limited on arrival:
+
+* an offset of 2^19 or more is behind the base, and the rank is raised to
+  the base;
+* an offset from 16 * 2^G to 2^19 - 1 is beyond the last bucket, and the rank
+  is lowered to ``base + 16 * 2^G - 1`` and marked clamped.
+
+Window and buckets
+~~~~~~~~~~~~~~~~~~
+
+The window is a sorted array of ``WINDOW_DEPTH`` entries in flip-flops. Each
+of the 16 buckets is a queue of 64 slots in SRAM.
+
+The boundary is the smallest offset written to the lowest nonempty bucket
+since that bucket was last empty. A bucket counts as nonempty until every
+refill read from it has been inserted into the window. With every bucket
+empty there is no boundary.
+
+* An enqueue whose offset is below the boundary (or any enqueue, with no
+  boundary) is inserted into the window, after every entry of equal rank.
+* Any other enqueue is written to the tail of its bucket.
+* When an insert finds the window full, the largest entry of the window and
+  the new one (the youngest of equal ranks) is spilled to the head of its
+  bucket. A spilled entry is always smaller than every entry in its bucket,
+  and it becomes the new boundary.
+* When the window plus its refills in flight hold fewer entries than the
+  watermark, the head of the lowest nonempty bucket is read, one read a
+  cycle. A read from another bucket waits until every read in flight has
+  been inserted.
+* A refill is inserted in the third cycle after its read starts, unless an
+  enqueue takes the insert port in that cycle. It then waits for the next
+  free cycle.
+* The dequeue takes the window's head as it stood at the start of the cycle.
+  An insert and a dequeue can happen in the same cycle.
+
+Order bound
+~~~~~~~~~~~
+
+Let an entry x be queued in a slice when entry d is dequeued from it. Then
+``rank(d) <= rank(x) + 2^G - 1``, comparing offsets from the base, and
+``rank(d) <= rank(x)`` if d and x are in different buckets. Entries of equal
+rank leave in the order in which they reached the slice. Packets of one flow
+leave in order, unless a drop of that flow rewound its last tag while a later
+packet of it was queued.
+
+Tail drop
+~~~~~~~~~
+
+A write to a bucket that holds 64 entries (counting writes still waiting in
+the spill buffer) drops the entry being written, which is the arriving one or
+the spilled one. The slice sends a drop notice (flow, length, handle and the
+clamp mark) to the top. The top's rewind lane then sets the flow's last tag
+to ``last - cost``, with the flow's current inverse weight, but never below V
+of the flow's slice. A packet marked clamped is not rewound, because its
+clamped tag added less than its cost. Every notice leaves on the block's
+``drop`` port after its rewind, one a cycle, in the order in which the rewind
+lane took them.
+
+Every accepted packet leaves exactly once, on a ``deq`` port or on the
+``drop`` port.
+
+Flow control
+~~~~~~~~~~~~
+
+The slice lowers its ``enq_ready`` while its spill buffer or its drop FIFO
+(8 entries each) has four or fewer free entries. The ready is registered on
+both sides of the slice boundary, so up to four entries still arrive after it
+falls. Under overload the block drops one entry a cycle and loses no entry
+and no notice.
+
+Throughput and latency
+----------------------
+
+Each slice takes one enqueue and gives one dequeue per cycle, so the block
+schedules 3.2 G packets/s at 800 MHz. This holds when the four enqueues of a
+cycle use four different banks and four different slices, whether or not
+each lane keeps to one bank.
+
+Where two lanes want the same bank in one cycle, the bank arbiter grants one
+read per bank per cycle in round-robin order over the lanes. A rewind read
+comes first. Flow-word scrubbing (below) takes a bank only in a cycle that no
+lane wants it. Where two lanes send to one slice, the slice crossbar grants
+one entry per slice per cycle in round-robin order, and the other waits in
+its lane FIFO (4 entries). A lane stops taking descriptors while its FIFO has
+no room for everything it has in flight.
+
+Latency, without contention:
+
+* An enqueue that carries the smallest rank of its slice is on its ``deq``
+  port in the ninth cycle after its transfer cycle (limit: ten).
+* A refill from the lowest nonempty bucket is inserted into the window
+  within three cycles of the window (with refills in flight) falling below
+  the watermark (limit: five).
+
+Scrubbing
+---------
+
+In cycles that no drop needs, the rewind lane visits flow words in turn and
+raises a last tag that counts as behind V (d of 2^19 or more) to V. A flow in
+a bank that the lanes read in every cycle is not visited while that lasts.
+
+Conflicts
+---------
+
+============================================ ==============================================================
+Case                                         Outcome
+============================================ ==============================================================
+Same flow in several lanes in one cycle      Different lanes read the same bank, so one read a cycle is
+                                             granted in round-robin order. Tags follow the grant order.
+                                             Which lane goes first is free, and each packet's tag counts
+                                             every packet of the flow granted before it.
+Flow write then packet of the same flow      No read of a flow is granted while a flow write to it is in
+                                             flight. The packet uses the new inverse weight and slice.
+Rewind and enqueue of one flow               The rewind is granted first and its tag is forwarded, so an
+                                             enqueue of the flow still in flight sees the rewound tag.
+Two lanes to one slice                       One entry a cycle, round robin. The order of the two is free.
+Enqueue and dequeue in one cycle of a slice  Both happen. The dequeue takes the head as it stood at the
+                                             start of the cycle, and the enqueue is seen the next cycle.
+Equal ranks                                  Leave in the order in which they reached the slice.
+Refill and spill on one SRAM                 The refill read wins. The spill waits in the spill buffer, and
+                                             a refill of a slot still in the buffer takes it from there.
+Bucket full                                  The entry being written is dropped and a notice sent.
+Slice write during traffic                   Ports close until the lanes drain; see Registers.
+BIST against traffic                         While BIST runs, every ``enq`` port is closed and every
+                                             ``deq`` port is idle. Flow state and queued entries are lost.
+============================================ ==============================================================
+
+Resets
+------
+
+``rst_n`` resets everything on ``clk``. Its assertion reaches the core
+asynchronously, and its release passes a two-flop synchronizer, so the core
+leaves reset two or three ``clk`` cycles after ``rst_n`` rises. The slices get
+a registered copy one cycle later. The minimum low time of ``rst_n`` is four
+``clk`` cycles. After reset the top writes every flow word (128 cycles), and
+only then raises ``enqN_ready``. Queued entries, drop notices in flight and
+BIST results are lost. ``rst_n`` does not reset the TAP.
+
+``trst_n`` resets the TAP alone: its state machine goes to Test-Logic-Reset,
+the instruction register to IDCODE, and the BIST run bit to 0. Its minimum low
+time is one ``tck`` period (40 ns). A BIST run in progress stops when the run
+bit falls, and traffic is not affected otherwise.
+
+No port accepts a transfer while the logic behind it is in reset, during flow
+initialization, during BIST, or while a slice write drains the lanes.
+``enqN_ready``, ``deqN_valid`` and ``drop_valid`` are 0 from the first clock
+edge of reset.
+
+Test access port
+----------------
+
+The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction
+register that captures ``0001``. The block has no boundary-scan register.
+
+=========== ======== ====== ==========================================================
+Instruction Code     Length Data register
+=========== ======== ====== ==========================================================
+IDCODE      ``0001`` 32     ``0x0000_0001``; reset value of the instruction register
+MBIST_RUN   ``0010`` 1      run bit, read and written. BIST runs while it is 1
+MBIST_STAT  ``0011`` 10     read only: bit 0 banks done, bit 1 banks fail, bits 2s+2 and
+                            2s+3 done and fail of slice s
+BYPASS      ``1111`` 1      bypass; every other code selects it too
+=========== ======== ====== ==========================================================
+
+A run bit that rises starts March C- on the eight flow banks and on the four
+SRAMs of every slice at once. Done bits rise when each engine finishes, and a
+fail bit is valid once its done bit is high. The status stays until the run
+bit falls, which returns every SRAM to functional use. The status bits cross
+to ``tck`` through synchronizers, so a read is taken at least three ``tck``
+cycles after the last done bit rose. A full run takes about 2,600 ``clk``
+cycles. A reset must follow BIST before traffic.
+
+Slice ports
+-----------
+
+The slice's ports are all on its spine edge, and every one is registered on
+both sides of the boundary.
+
+================ ===== ====== ===========================================================
+Port             Dir   Width  Function
+================ ===== ====== ===========================================================
+``clk``          in    1      core clock
+``rst_n``        in    1      synchronous reset, active low, from a register at the top
+``enq_valid``    in    1      entry valid
+``enq_ready``    out   1      registered ready, see Flow control
+``enq_entry``    in    60     entry, rank already tagged
+``enq_clamp``    in    1      the entry's tag was clamped at the top
+``deq_valid``    out   1      head entry valid
+``deq_ready``    in    1      entry taken (registered at the top, so it is a cycle old)
+``deq_entry``    out   60     head entry
+``drop_valid``   out   1      drop notice valid
+``drop_ready``   in    1      notice taken
+``drop_flow``    out   10     flow
+``drop_length``  out   14     length
+``drop_handle``  out   16     handle
+``drop_clamp``   out   1      the dropped entry was clamped and is not rewound
+``cfg_valid``    in    1      slice write, one cycle
+``cfg_reg``      in    2      register number
+``cfg_value``    in    6      value
+``cfg_ack``      out   1      one cycle, the answer to a slice write
+``cfg_accept``   out   1      with ``cfg_ack``: 1 if the write was accepted
+``cfg_width``    out   4      current G
+``vtime``        out   32     virtual time V
+``bist_run``     in    1      BIST run bit, synchronized to ``clk`` at the top
+``bist_done``    out   1      March C- finished on all four SRAMs
+``bist_fail``    out   1      a read differed, valid with ``bist_done``
+``scan_en``      in    1      scan shift enable
+``test_mode``    in    1      scan test mode
+``scan_in``      in    4      scan chain inputs
+``scan_out``     out   4      scan chain outputs
+================ ===== ====== ===========================================================
+
+A ``deq`` transfer at the slice happens in a cycle where ``deq_valid`` and
+``deq_ready`` are high. Because ``deq_ready`` is a cycle old, the top's
+dequeue port keeps room for every entry that can arrive after it lowers the
+ready. The same holds for ``drop``.
