@@ -121,9 +121,9 @@ With tag reset 0 the last tag is kept, including any change by an operation
 still in flight.
 
 Every operation on a flow (packet, flow write, rewind) sees the result of
-every older operation on the same flow, in whatever lane it ran. Operations
-are ordered by the cycle in which they leave their ``enq_port``, and, in one
-cycle, by lane number (rewind lane first, then lanes 0 to 3).
+every older operation on the same flow, in whatever lane it ran. Operations on
+one flow use one bank, so they are ordered by the cycle in which the bank
+arbiter grants their read (see Conflicts).
 
 Slices
 ------
@@ -204,9 +204,10 @@ empty there is no boundary.
   watermark, the head of the lowest nonempty bucket is read, one read a
   cycle. A read from another bucket waits until every read in flight has
   been inserted.
-* A refill is inserted in the third cycle after its read starts, unless an
-  enqueue takes the insert port in that cycle. It then waits for the next
-  free cycle.
+* A refill is inserted at most three cycles after the cycle in which the
+  window falls below the watermark (read address, read data, insert),
+  unless an enqueue takes the insert port in that cycle. It then waits for
+  the next free cycle.
 * The dequeue takes the window's head as it stood at the start of the cycle.
   An insert and a dequeue can happen in the same cycle.
 

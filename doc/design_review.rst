@@ -1,0 +1,221 @@
+Iller-PIFO design review
+========================
+
+The plan was reviewed before any design work. The reviewers had no part in
+writing it and were given only the customer requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets, and
+reported only the faults that they could show with a failing case. The plan
+was then fixed. Rows R1 to R11 are the findings of that review, and rows S1
+to S5 come from a second reading of the fixed plan. A later change to the
+architecture is reviewed in the same way.
+
+Each fix is now part of the Iller-PIFO plan or the Iller-PIFO interface,
+which give its figures and rules. Each case is covered by a directed test or
+a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - With G = 12 and 30 entries in bucket 0, a new flow's packet gets
+       F = 1,004, the smallest rank in the slice. Because the boundary was the
+       lower edge of bucket 0, the packet joined the back of that bucket and
+       reached ``deq`` about 50 cycles later.
+     - high
+     - An enqueue below the boundary of the lowest nonempty bucket is
+       inserted into the window, which spills its largest entry when full.
+       S1 later changed where the boundary lies.
+     - directed test: smallest rank while the lowest bucket holds entries,
+       on ``deq`` within 10 cycles
+   * - R2
+     - While slice 2 dequeues in each cycle, the spine's copy of V is 3 to
+       4 cycles old. An idle flow gets F = 10,016 while the slice's V is
+       11,200. Measured from V, the rank looked 2^20 - 1,184 ahead. It went
+       to the last bucket, left last and then pulled V nearly 2^20
+       forward. An entry left behind by an inversion in a bucket did the
+       same.
+     - high
+     - Ranks are compared as offsets from the bucket base, which trails
+       every queued rank, and a rank behind the base is raised to the base
+       when it arrives from ``enq`` or from a refill. V only moves forward,
+       and the base follows V's bucket once the buckets below are empty.
+     - directed test: idle flow tagged with a stale V during back-to-back
+       dequeues. Random traffic against the reference model, with the order
+       bound checked at each dequeue.
+   * - R3
+     - Bucket 1 holds only rank 1,100. Its refill read empties it, the
+       boundary jumps to bucket 6, and enqueues from 3,000 up take the
+       insert port in each cycle. The dequeue then takes 3,000 while 1,100
+       still waits, an inversion of more than one bucket width.
+     - high
+     - A bucket counts as nonempty, for the boundary and for the base,
+       until every refill read from it has been inserted.
+     - directed test of this case, and the random order check of R2
+   * - R4
+     - A flow write for flow 12 (new inverse weight and slice) enters in
+       cycle 0 and a packet of flow 12 in cycle 1. Because only the
+       tag was forwarded, the packet read the old word, was costed with the old
+       weight and sent to the old slice. Its write-back in cycle 5 then
+       restored the old weight and slice for good.
+     - high
+     - No read of a flow is granted while a flow write to it is in flight,
+       until the write is visible at the read port. A flow write takes the
+       last tag by forwarding unless it resets it.
+     - directed test: flow write, then a packet of that flow in the next
+       cycle on the same lane and on another lane, with a rewind of the
+       flow in the same window
+   * - R5
+     - Egress holds ``deq0_ready`` and ``deq1_ready`` low while ingress keeps
+       sending, and both slices drop an entry a cycle. The top rewinds and
+       reports one notice a cycle, and the drop FIFOs fill in about 10
+       cycles. Only a full spill buffer lowered ``enq_ready``, which stayed
+       high, and one notice in two was lost with its handle and its rewind.
+     - high
+     - ``drop_merge`` gives each slice a ready. The spill buffer and the
+       drop FIFO hold 8 entries each, and the slice lowers ``enq_ready``
+       while either has four or fewer free, which covers the four entries
+       still crossing the registered boundary.
+     - overload test with two and with four slices dropping. Each accepted
+       handle leaves once, on ``deq`` or on ``drop``, and each drop that is
+       not clamped rewinds its flow.
+   * - R6
+     - With G = 10 the last bucket took all ranks up to V + 491,520. A
+       packet at 23,994 sat there. When the base moved up one bucket, the
+       old bucket 15 became bucket 14 (15,360 to 16,383) with 23,994 still
+       in it, which then left ahead of smaller packets in the new bucket 15,
+       an inversion of 7,494.
+     - high
+     - The tag stage clamps F to V + 15 x 2^G - 1 with the slice's G, and
+       the base moves straight to V's bucket. No rank then lies past the
+       last bucket. G changes only while the slice is empty. S3 completes this
+       fix.
+     - directed test: a heavy flow at the clamp while the base slides, with
+       the order check on
+   * - R7
+     - A flow that is idle while V moves about 2^31 sees its old last tag as
+       just ahead of V, and the clamp holds its next burst about 2^19 too
+       late. At a cost near 2^18 a packet, V moves that far in about 8,200
+       packets.
+     - medium
+     - A last tag more than 2^19 ahead of V counts as behind it. The rewind
+       lane scrubs flow words in its free cycles and raises a tag that has
+       fallen behind V to V.
+     - directed test: one flow idle while another moves V by more than 2^31
+       (about 8,200 packets of maximum cost), then the idle flow's tag
+       checked against the model
+   * - R8
+     - Each slice's four SRAMs (10 mW on 2,809 um2, 3.6 W/mm2) sit at the
+       die edge beside the bump site lost to its monitor, and the eight
+       banks were packed in the middle third of the spine. The fake SRAM
+       Liberty also charges 1.345 pJ on each clock edge, about 2.2 mW a
+       clock pin on top of the 2.5 mW that the specification counts. A grid
+       sized for the average 2 W/mm2 misses the top's 1.9% share in these
+       cells.
+     - high
+     - The mesh is sized against the worst 48 um cell, the SRAM block
+       beside a monitor site. The banks are spread in two columns over the
+       middle half of the spine, and the slice SRAMs sit at the end of the
+       west edge away from the keep-out. Sign-off reads a run-time copy of
+       each SRAM Liberty without its clock energy and counts 2.5 mW a macro.
+     - IR run at the top with the real bump sources and the monitor sites
+       left out, reporting the worst cell
+   * - R9
+     - At a die width of 245 um the keep-out centres are 218 um apart, and
+       no two sites of a 48 um array are (192 or 240 um). Each monitor
+       site lands 11 to 13 um off centre, on the keep-out's edge. Down the
+       die, 2 x 136 + 12 - 27 = 257 um leaves each site 8.5 um off.
+     - medium
+     - Each monitor site lies within 5 um of its keep-out's centre. The die
+       is about 267 um wide, with a spine of about 63 um between 12 um
+       channels, and the horizontal channel is at most about 5 um.
+     - script that reads the bump map and the placed top and reports each
+       monitor site's offset
+   * - R10
+     - The latency table listed the cycle at whose end each register loads,
+       so the top's dequeue register loaded at the end of cycle 9 and the
+       entry reached ``deq`` in cycle 10, at the limit with nothing to
+       spare.
+     - medium
+     - The lane FIFO is bypassed when it is empty, and the window head
+       register drives the slice's ``deq`` port. The entry is on ``deq`` in
+       cycle 9.
+     - testbench assertion on each smallest-rank enqueue without
+       contention, and the same for the refill bound
+   * - R11
+     - The top holds about 4,400 to 4,600 flops (input and skid registers
+       520, lane FIFOs 992, slice drivers 244, dequeue registers 488, drop
+       path 361, virtual time copies 128, lanes about 1,400, and the rest),
+       more than four chains of 1,000 can hold.
+     - medium
+     - The top has six chains, which makes 22 in all.
+     - scan shift simulation through every chain, and the chain lengths in
+       the floorplan check
+   * - S1
+     - One flow with a cost of 64 a packet feeds an empty slice with G = 12,
+       base 0 and watermark 16. P1 to P32 fill the window while egress is
+       idle, and P33 (rank 2,112) spills to bucket 0. Egress then takes one
+       entry a cycle while the flow keeps sending. The boundary was the upper
+       edge of bucket 0 (4,096), and P34 (rank 2,176) and the packets after it
+       went into the window, which stayed above 16 entries. They left while
+       P33 waited in the bucket, and the flow's packets left out of order.
+     - high
+     - The boundary is the smallest rank written to the lowest nonempty
+       bucket since that bucket was last empty, here 2,112. A spilled entry
+       goes to the head of its bucket. P34 then goes to the tail of bucket
+       0, behind P33.
+     - directed test: one flow at a fixed cost that fills the window and
+       spills while the slice dequeues in each cycle, with per-flow order
+       checked
+   * - S2
+     - With G = 10 a flow's last tag is V + 13,000, and a packet of cost
+       4,000 is clamped at V + 15,359 and adds only 2,359. When that
+       packet is dropped, the rewind takes off the full 4,000 and leaves the
+       tag at V + 11,359, below where it stood before the packet.
+     - high
+     - The clamp mark travels with the entry (bit 60 of the SRAM word) and
+       returns with the drop notice, and the rewind lane skips a clamped
+       packet.
+     - directed test: a clamped packet dropped at a full bucket, with the
+       flow's tag checked against the model
+   * - S3
+     - After a bucket width write that the slice rejected because it held
+       entries, the top's copy of G could differ from the slice's G. With
+       a copy of 12 against a slice at 10, tags were clamped at
+       V + 61,439, far past the slice's last bucket. After an accepted
+       write, a lane could still hold an entry clamped with the old width.
+     - high
+     - The top closes the ``enq`` ports and drains the lanes before a slice
+       write. The slice answers accept or reject, and the tag stage clamps
+       with the width that the slice reports. The slice also lowers any
+       arriving rank beyond its last bucket and marks it clamped.
+     - directed test: a rejected width write while the slice holds
+       entries, then traffic at the clamp, and an accepted width write in
+       mid-traffic
+   * - S4
+     - With watermark 4, the controller read the last entry of bucket 1
+       and in the next cycle started reading bucket 2. An enqueue then
+       wrote a new entry to bucket 1. The bucket 2 entry reached the window
+       and could be dequeued before the new bucket 1 entry was read.
+       Entries of different buckets then left out of order.
+     - high
+     - Refill reads do not span two buckets while reads are in flight. The
+       boundary stays with the lower bucket until its last read has been
+       inserted.
+     - directed test: watermark 4, a refill that empties the lowest bucket
+       while an enqueue writes to it
+   * - S5
+     - Scrub reads had the first place at the bank arbiter and took one
+       read in eight from each bank. With each lane held to one bank, the
+       block then scheduled 3.5 packets a cycle instead of 4.
+     - medium
+     - Scrub reads take a bank only in a cycle in which no lane wants it.
+       Known limitation: a flow in a bank that the lanes read in every
+       cycle is not scrubbed while that lasts.
+     - sustained-workload run with each lane on a fixed bank and with
+       rotating banks, both at 3.2 G packets/s

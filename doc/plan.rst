@@ -1,0 +1,473 @@
+Iller-PIFO plan
+===============
+
+Iller-PIFO schedules packet descriptors for four port groups of the switch
+traffic manager. Four ingress pipes hand it 64-bit descriptors on the north
+edge. For each pipe a rank computer reads the state of the packet's flow and
+gives the packet a weighted fair-queuing finish tag, and a crossbar passes the
+tagged entry to the slice that serves the flow's port group. Each of the four
+slices keeps its entries in rank order and offers the smallest one on its
+dequeue port on the south edge. A slice takes one enqueue and gives one
+dequeue per cycle at 800 MHz, so the block schedules 3.2 G packets/s.
+
+The design has two levels. The top, ``iller_pifo``, is a spine of common logic
+down the middle of the die, and it holds four copies (``u_slice0`` to
+``u_slice3``) of the hardened partition ``pifo_slice``. What is seen at the
+ports of either level is specified in the Iller-PIFO interface. This
+document describes how the design meets that specification and how it is
+clocked, floorplanned and powered.
+
+Data flow
+---------
+
+A descriptor is captured by the ``enq_port`` of its pipe and decoded by kind.
+A packet goes down the ``tag_lane`` of that pipe. The lane reads the flow's
+word from one of eight ``flow_bank`` memories, multiplies the length by the
+inverse weight, computes the finish tag and writes the word back. Because the
+write-back comes a fixed number of cycles after the read, each bank sees at
+most one read and one write a cycle, and the lane does not stall between the
+two. The tag stage takes the last tag from the youngest older operation on the
+same flow that is still in flight in any lane, including writes that are not
+yet visible at the bank's read port, and it takes the bank's value only when
+there is none. Only the last tag is forwarded. For this reason the bank
+arbiter grants no read of a flow while a flow write to it is in flight. A
+later packet then reads the new inverse weight and slice, and its write-back
+cannot undo the flow write.
+
+The tagged entry goes to the 4-entry FIFO of its lane in ``slice_xbar``, which
+sends one entry a cycle to each slice in round-robin order over the lanes. An
+empty FIFO is bypassed. A lane admits a new descriptor only when its FIFO has
+room for everything that the lane already has in flight. The block reaches
+3.2 G packets/s when the four enqueues of a cycle use different banks and
+different slices. We measure it in the sustained-workload run twice, once with
+each lane held to one bank and once with the banks rotating.
+
+In the slice, an entry whose rank is below the boundary is inserted into the
+sorted window, and any other entry is written to the tail of its bucket in
+SRAM. The window's head is the slice's dequeue output, and the top registers
+it once more next to the ``deq`` pins. When the window runs below its
+watermark, the bucket controller refills it from the head of the lowest
+nonempty bucket. The rules for the boundary, spills, refills and the bucket
+base are given in Iller-PIFO interface, section Window and buckets.
+
+When a bucket is full, the slice drops the entry being written and returns a
+drop notice. ``drop_merge`` passes the notices into the fifth lane, the rewind
+lane, which takes the packet's cost back off its flow's last tag and then puts
+the notice on the block's ``drop`` port. The rewound tag is forwarded like any
+other. In cycles that no drop needs, the rewind lane scrubs flow words.
+
+Configuration travels on the enqueue stream. ``cfg_decode`` sends a flow
+write down its lane like a packet. A slice write goes to the slice's ``cfg``
+port only after the enqueue ports have been closed and the lanes have drained,
+as Iller-PIFO interface, section Registers, describes.
+
+Internal formats
+~~~~~~~~~~~~~~~~
+
+The formats at the ports are in Iller-PIFO interface, section Formats. Inside
+the slice, an entry carries one more bit, the clamp mark, which is set when
+the top clamped its tag or the slice lowered its rank. The mark travels with
+the entry through the window and the bucket and comes back with a drop
+notice. The rewind lane uses it to skip a packet whose tag added less than its
+cost.
+
+================= ===== ===================================================
+Format            Width Fields
+================= ===== ===================================================
+Window entry      61    entry [59:0] as at ``deq``, clamp mark [60]
+Bucket SRAM word  64    window entry [60:0], bits [63:61] written as zero
+Slice drop notice 41    flow, length, handle, clamp mark
+Lane FIFO entry   63    window entry, destination slice
+================= ===== ===================================================
+
+Pipeline and latency
+--------------------
+
+The table follows one enqueue that carries the smallest rank of its slice,
+without contention. Each row is the cycle at whose end the named register
+loads, counted from the transfer cycle at ``enqN``.
+
+===== =====================================================================
+Cycle Step
+===== =====================================================================
+0     transfer at ``enqN``, captured in the ``enq_port`` input register
+1     bank arbitration and read
+2, 3  read data and the two-stage multiply
+4     tag stage with forwarding, and write-back to the bank
+5     the top's slice driver register, loaded through the slice crossbar
+6     the slice's input register
+7     window insert, with the entry in the window head register, which
+      drives the slice's ``deq`` port
+8     the top's dequeue register at the south edge
+9     the entry is on ``deqN``
+===== =====================================================================
+
+The entry reaches the port in cycle 9, against the specification's limit of
+10 cycles. We keep the spare cycle for the bank read, or for the run from the
+spine to the far slices if timing needs it. The slice boundary is crossed
+from register to register in both directions (cycles 5 to 6 and 7 to 8).
+
+The virtual time of each slice is registered once in the spine on its way to
+the tag stage, and a tag is therefore computed with a V that is a few cycles
+old. The
+slice absorbs this by raising any rank that arrives behind its bucket base.
+
+A refill takes three cycles from the cycle in which the window, counted with
+its reads in flight, falls below the watermark (cycle 0). The limit is five.
+
+===== =====================================================================
+Cycle Step
+===== =====================================================================
+1     the SRAM takes the address of the bucket's head slot
+2     read data registered
+3     insert into the window
+===== =====================================================================
+
+Top units
+---------
+
+================= ===== ======================================================
+Unit              Count Function
+================= ===== ======================================================
+``enq_port``      4     input register and skid buffer at the north edge,
+                        kind decode
+``tag_lane``      5     four enqueue lanes and the rewind lane, with the same
+                        stages (read, multiply, tag, write-back)
+``flow_bank``     8     wrapper of ``fakeregfile_128x64`` (two-port,
+                        128 x 64) with its BIST multiplexer
+``flow_xbar``     1     bank arbiter and forwarding network
+``slice_xbar``    1     a 4-entry FIFO for each lane, and a round-robin
+                        arbiter and driver register for each slice
+``deq_port``      4     dequeue register and skid buffer at the south edge
+``drop_merge``    1     a FIFO and a ready for each slice into the rewind
+                        lane, and the block's ``drop`` port
+``cfg_decode``    1     flow writes down a lane, slice writes to ``cfg``, the
+                        copy of each slice's bucket width
+``flow_init``     1     writes every flow word after reset
+``jtag_tap``      1     IEEE 1149.1 TAP on ``tck``
+``mbist_ctrl``    1     March C- sequencer for the eight banks, and the run
+                        and status of the four slice engines
+================= ===== ======================================================
+
+The bank arbiter grants one read a bank a cycle. A rewind read goes first,
+and the enqueue lanes share the rest in round-robin order. A scrub read takes
+a bank only in a cycle in which no lane wants it, to avoid taking throughput
+from the lanes.
+
+The tag stage clamps a tag with the bucket width that the slice itself
+reports on ``cfg_width``, and it passes the clamp mark to the slice on
+``enq_clamp``. The rewind lane skips a notice that carries the clamp mark.
+
+Slice units
+-----------
+
+================= ======================================================
+Unit              Function
+================= ======================================================
+``slice_in``      input registers for ``enq``, ``cfg``, ``bist`` and the
+                  readies
+``window``        sorted array of ``WINDOW_DEPTH`` entries in flops
+                  (default 32, range 24 to 36), whose head register
+                  drives ``deq``
+``bucket_ctrl``   16 bucket queues, the bucket base and boundary, refill
+                  and spill, SRAM arbitration with the 8-entry spill
+                  buffer, tail drop, and the slice registers
+``bucket_ram``    4 wrappers of ``fakeram_256x64`` (single-port,
+                  256 x 64) with the BIST multiplexer
+``slice_bist``    March C- engine for the four SRAMs
+``deq_out``       dequeue handshake and the ``vtime`` register
+``drop_out``      drop FIFO of 8 entries and the ``drop`` port
+================= ======================================================
+
+The insert compares the new rank with all window entries in parallel and
+finds its place after any equal ranks. Each entry then moves by at most one
+place. With an insert alone, the entries behind the new one move one place
+toward the tail. With a dequeue alone, all move one place toward the head.
+With both in one cycle, the entries ahead of the insertion point move toward
+the head and the rest stay. Each bit of an entry therefore selects between
+its two neighbours and the new entry, and an entry that does not change is
+held by its clock gate. This broadcast and select across 61-bit entries is
+the densest logic in the slice.
+
+Each bucket is a queue of 64 slots. Slot s of bucket b lives in SRAM
+``s mod 4`` at address ``b * 16 + s / 4``. Consecutive reads and writes of one
+bucket thus move across the four SRAMs. For example, slots 0 to 3 of bucket 5
+are at address 80 of SRAMs 0 to 3, and slot 4 is at address 81 of SRAM 0. An
+enqueue is written at the tail of its bucket. A spill from the window goes
+to the head, one slot before the current head, because it is smaller than
+any entry of that bucket. A refill read wins its SRAM. A write that loses
+waits in the spill buffer, and a refill of a slot that is still in the
+buffer is taken from there. The refill does not read from a second bucket
+while reads from the first are in flight, and the boundary stays with the
+lower bucket until its last read has been inserted.
+
+Under overload a slice drops the entry being written to a full bucket. The
+spill buffer and the drop FIFO hold 8 entries each. The slice lowers its
+ready at four free entries (Iller-PIFO interface, section Flow control), and
+the four entries that can still arrive then leave at least one entry free.
+The block settles at one drop a cycle, which is what the rewind lane takes.
+The limits on arriving ranks and the width change are given in Iller-PIFO
+interface, sections Virtual time and base, and Registers.
+
+Clocks, resets and modes
+------------------------
+
+========= ============ ================================ ==================
+Clock     Source port  Period                           Where
+========= ============ ================================ ==================
+``clk``   ``clk``      1.25 ns in ``func`` and          both levels
+                       ``mbist``, 10 ns in ``shift``
+``tck``   ``tck``      40 ns, asynchronous to ``clk``   top only (TAP)
+========= ============ ================================ ==================
+
+Setup is closed at SS, 0.63 V and 100 C, and hold at both SS and FF. The
+uncertainty is 38 ps for setup and 8 ps for hold in all modes. The kit's
+SRAM models have a single typical corner (0.7 V, 25 C), and timing figures
+through an SRAM are therefore estimates.
+
+``clk`` enters on the north edge at the spine. The top's clock tree drives the
+spine's registers and the four slice ``clk`` pins, and it takes each slice's
+insertion delay from the slice's timing view. The registers on the
+two sides of a slice boundary then see the clock at nearly the same time. Each
+slice builds its tree from its pin on the spine edge. ``tck`` has a small
+separate tree inside the TAP.
+
+The ports get a fixed share of the period outside the block, in both
+directions, because each wire is the same length both ways. What is left
+inside is the period less that share and the setup uncertainty, and it is
+ample because each port is registered next to its pin.
+
+============================ ============== ================
+Ports                        Outside        Inside
+============================ ============== ================
+``enq*``                     560 ps         652 ps
+``deq*``, ``drop*``          625 ps         587 ps
+============================ ============== ================
+
+The modes are ``func``, ``mbist`` and ``shift``, each with a separate SDC at
+each level. ``mbist`` times the BIST engines at 800 MHz with the SRAM
+multiplexers on the BIST side. ``shift`` holds ``scan_en`` and ``test_mode``
+at 1 and runs ``clk`` at 100 MHz. ``tck`` is defined in all three. Signals
+between ``tck`` and ``clk`` cross through two-flop synchronizers behind the
+``sync_2ff`` wrapper, and those paths are bounded by a maximum delay of one
+``clk`` period.
+
+``rst_n`` is asserted asynchronously and released through the ``reset_sync``
+wrapper at the top, and the slices get a registered copy one cycle later. The
+core uses synchronous resets everywhere else, because the kit's scan flops
+have no asynchronous reset. ``trst_n`` resets the TAP alone. The minimum
+lengths and what each reset does alone are given in Iller-PIFO interface,
+section Resets.
+
+Scan is mux-D with the kit's scan flops. These have only an inverted output,
+so each flop on a chain inverts the value it passes on, and the shift
+simulation must expect a chain's output to be inverted once for each flop.
+Every flop on ``clk`` is on a chain except the reset synchronizers, which
+need the asynchronous reset that the kit's scan flops lack. The TAP runs on
+``tck`` and stays off the chains to keep test access working while they
+shift. There are 22 chains of at most 1,000 flops each, four in each slice
+and six at the top, with their pins on the west edge (``scan_in[21:0]``,
+``scan_out[21:0]``). By our count from the unit list, a slice holds about
+3,600 flops at the default depth (1,952 of them in the window and about 900
+in the spill buffer and drop FIFO), and about 3,800 at a depth of 36. Its
+chains then hold about 900 flops, or about 960 at the largest depth, which
+is close to the limit. The top holds about 4,500 flops, mostly in the port,
+skid and lane FIFO registers, which gives six chains of about 750.
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Their
+test enable is driven by ``scan_en | test_mode``, which holds the gates open
+during shift and capture.
+
+A TAP instruction starts March C- on all 24 SRAMs at once (Iller-PIFO
+interface, section Test access port). BIST destroys the memory contents and
+the flow state, and a reset must follow it.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline follows from its cell area. Its four SRAMs take
+4 x 16.72 x 42 um2 = 2,809 um2. Our estimate for 26,000 cells with scan flops
+is about 3,300 um2. Utilization is counted as the standard cell and macro area
+over the core less the keep-out. At 54% we need
+(3,300 + 2,809) / 0.54 = 11,313 um2 outside the keep-out. The keep-out takes
+6% of the outline, which makes the outline 11,313 / 0.94 = 12,035 um2. A 3:2
+rectangle of that area is 89.6 x 134.4 um. The die arithmetic below uses
+about 90 x 136 um, which is slightly larger (53% utilization) and so errs
+toward a larger die. Its keep-out is sqrt(0.06 x 90 x 136) = 27 um square.
+These figures rest on the cell area estimate, and the first synthesis fixes
+the outline at 54%.
+
+Drawn in its own coordinates, the slice stands on its 90 um edge, and its long east
+edge faces the spine and carries all the ports. The monitor keep-out is the
+square in the north-west corner. It blocks cells and all layers up to M6,
+which are all the layers that the slice routes on. The window sits against the
+port edge, away from the keep-out, and the bucket controller sits behind it.
+The four SRAMs stand in two columns of two at the south end of the west edge,
+as far from the keep-out as they fit, which leaves about 25 um between them and
+the keep-out. The SRAM pins are all on one M4 edge, and the SRAMs are
+mirrored to put that edge toward the controller. The west column's pins
+cross a narrow channel between the columns and continue on M5 and M6, which
+pass over the SRAMs because their blockage stops at M4.
+
+Top
+~~~
+
+``u_slice0`` (R0) and ``u_slice2`` (MX) stand west of the spine, and
+``u_slice1`` (MY) and ``u_slice3`` (R180) east of it. All port edges then
+face the spine, and each keep-out lands in a corner of the die. The
+channels between the slices and the spine are 12 um wide. The spine holds the
+enqueue ports and lanes at its north end, and the slice crossbar, dequeue
+ports and drop port toward its south end. The eight banks stand in two
+columns spread over the middle half of the spine, so that their power does
+not gather under one bump, and the TAP and BIST sequencer sit at mid-height.
+Signals route on M1 to M7, and M8 and M9 carry power.
+
+================================================== =========================
+Top ports                                          Edge
+================================================== =========================
+``enqN_*`` (264 pins)                              north, within the spine
+``clk``, ``rst_n``                                 north, at the spine
+``deqN_*``, ``drop_*`` (289 pins)                  south, within the spine
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,    west, at the horizontal
+``scan_en``, ``test_mode``, ``scan_in``,           channel between the west
+``scan_out`` (51 pins)                             slices
+================================================== =========================
+
+The pin counts are comfortable. The 266 north pins spread over the spine's
+63 um on M5 and M7, which offer about 2,300 tracks there, and the slice's
+230 pins spread over its 136 um port edge on M4 and M6.
+
+The bump array fixes the die size. The site above each monitor must lie
+within 5 um of its keep-out's centre. The distance between two keep-out
+centres must therefore be within 10 um of a multiple of 48 um. We write w and H
+for the slice's width and height, k for the keep-out's side, W for the die
+width and c for the horizontal channel.
+
+* Across the die the keep-out centres are ``W - k`` apart. A die width of
+  267 um puts them 240 um (5 x 48 um) apart, with the sites on centre. The
+  spine and its two channels then take ``W - 2w`` = 87 um, which is a spine
+  of 63 um between 12 um channels.
+* Down the die they are ``2H + c - k`` = 245 + c apart. That is within 10 um
+  of 240 um only for c up to 5 um. We plan c = 4 um, which leaves each
+  monitor site 4.5 um off centre and gives a die of about 267 x 276 um.
+
+The margin down the die is small. The spine width absorbs any change across,
+but down the die only the channel can. Since ``k^2 = 0.06 x w x H`` with
+``w = 2H/3``, the keep-out's side is 0.2H, and the distance down the die is
+``1.8H + c``. For c from 0 to 5 um, H may lie between about 125 and 139 um,
+which allows a slice cell area between about 2,500 and 3,700 um2. The
+estimate of 3,300 um2 thus has about 12% of headroom. The next multiple,
+288 um, would need a channel of more than 25 um. A slice that outgrows the
+range must be brought back with the window depth. We redo this
+arithmetic from the real outline after the first synthesis.
+
+The array then has 6 x 6 sites spanning 240 um each way, with the four
+corner sites over the monitors. In a checkerboard two of those corners are
+VDD and two are VSS, which leaves 16 sites for each core rail.
+
+Power grid and IR drop
+----------------------
+
+Bumps lie on the 48 um array over the whole block, with VDD and VSS
+alternating in a checkerboard. The site over each monitor feeds the monitor,
+and the core straps stop short of it. The top runs M9 and M8 straps from the
+bumps and M7 straps down onto the slices' M6 supply pins, with M1 to M7 over
+the spine. The slice grid has M1 rails and M5 and M6 straps, and its M6
+straps are its supply pins. The project writes the bump map (site, net and
+coordinates) as a hand-off view, and sign-off reads the grid's sources from
+it.
+
+The specification allows a static drop of 3% on each rail at 1.25 times the
+power of the peak workload. Static drop scales with current, and at the
+workload's power the limit is 3% / 1.25 = 2.4%. The drops of the two
+levels add, and we give 1.9% to the top (bumps to slice pins) and 0.5% to the
+slice (pins to cells). The peak workload is the testbench run in which all
+four slices enqueue and dequeue every cycle with random ranks while spill and
+refill run together, and the grid is sized to its activity.
+
+SRAMs are counted at 2.5 mW each at full rate. The kit's fake SRAM Liberty
+also charges 1.345 pJ on each edge of each clock pin, which is about 2.2 mW a
+clock pin at 800 MHz and would count a second time. Sign-off therefore reads a
+run-time copy of each SRAM's Liberty with that clock energy removed.
+
+Our estimate of the peak power is about 150 mW, of which 60 mW is the 24
+SRAMs. Over a die of 0.074 mm2 that averages about 2 W/mm2. Each slice's SRAM
+block puts 10 mW on 2,809 um2, which is 3.6 W/mm2, and it lies next to a site
+lost to a monitor. The mesh is therefore sized against the worst 48 um cell,
+the one that holds that SRAM block, and not against the average. This needs a
+dense M8 and M9 mesh. Inside the slice, the window has the highest
+switching density, and the slice's M5 and M6 straps are sized against the
+window region rather than the slice average.
+
+Cell budgets
+------------
+
+============================== ======== ====== ===========
+Level                          Cells    Copies Total cells
+============================== ======== ====== ===========
+``pifo_slice``                 26,000   4      104,000
+``iller_pifo``, own logic      18,000   1      18,000
+Block, placed                                  122,000
+============================== ======== ====== ===========
+
+The block also holds 24 SRAMs, four ``fakeram_256x64`` in each slice and
+eight ``fakeregfile_128x64`` at the top.
+
+The window depth is the size lever, and it does not change the throughput.
+A window entry is 61 scan flops, a three-way select in front of each flop, a
+20-bit comparator and its share of the broadcast buffers. We estimate about
+160 cells and 36 um2 an entry, of which the flops take 61 x 0.36 = 22 um2.
+
+============= ============ ============= ============= ===========
+Window depth  Window flops Window cells  Slice cells   Block cells
+============= ============ ============= ============= ===========
+24            1,464        about 3,800   about 24,700  about 117,000
+32 (default)  1,952        about 5,100   26,000        122,000
+36            2,196        about 5,800   about 26,600  about 124,600
+============= ============ ============= ============= ===========
+
+The depth is set after the first synthesis, together with the outline.
+
+SLVT cells may make up at most 28% of the placed cells, to fit the switch's
+leakage budget. LVT is unrestricted. SLVT cells are used only on paths
+whose timing needs them. The share is counted at each
+level, which also bounds the block's share.
+
+Targets measured by the project
+-------------------------------
+
+Sign-off checks timing, the grid and the layout. The project measures the
+following targets with its scripts and testbench. The floorplan check runs
+in CI on the placed design and the flow's settings.
+
+==================== ===================================== ====================
+Item                 Target                                Measured by
+==================== ===================================== ====================
+Placed cells         26,000 a slice, 18,000 at the top,    placement report
+                     122,000 in all
+SLVT share           at most 28% of cells at each level    placement report
+Slice outline        3:2 on its short edge, 54%            floorplan check
+                     utilization
+Keep-out             square of 6% of the outline in the    floorplan check
+                     north-west corner, cells and M1 to
+                     M6 blocked
+Pin edges            slice ports on the spine edge, top    floorplan check
+                     ports as in the table of top ports
+Routing layers       slice M1 to M6, top signals M1 to M7  floorplan check
+SRAM orientation     pins facing the bucket controller     floorplan check
+Monitor bump sites   within 5 um of the keep-out centre    bump map against the
+                                                           placed top
+Scan chains          22 chains, at most 1,000 flops each   floorplan check and
+                                                           shift simulation
+Reset                no control output unknown after       four-state
+                     reset                                 simulation
+Clock skew and       reported at each level and mode       clock tree report
+insertion delay
+Flat timing          setup and hold met across the         flat timing run
+                     hierarchy
+Enqueue latency      on ``deq`` within 10 cycles           testbench assertion
+Refill latency       inserted within 5 cycles              testbench assertion
+==================== ===================================== ====================
