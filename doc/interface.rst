@@ -196,14 +196,16 @@ empty there is no boundary.
 * An enqueue whose offset is below the boundary (or any enqueue, with no
   boundary) is inserted into the window, after every entry of equal rank.
 * Any other enqueue is written to the tail of its bucket.
-* When an insert finds the window full, the largest entry of the window and
+* When an enqueue finds the window full, the largest entry of the window and
   the new one (the youngest of equal ranks) is spilled to the head of its
-  bucket. A spilled entry is always smaller than every entry in its bucket,
-  and it becomes the new boundary.
+  bucket, and the boundary follows the rule above. A spilled entry is smaller
+  than every entry written to its bucket since it was last empty, except one
+  that was refilled early from an inversion inside the bucket.
+* A refill is never spilled. It waits while the window is full.
 * When the window plus its refills in flight hold fewer entries than the
   watermark, the head of the lowest nonempty bucket is read, one read a
-  cycle. A read from another bucket waits until every read in flight has
-  been inserted.
+  cycle and at most four in flight. A read from another bucket waits until
+  every read in flight has been inserted.
 * A refill is inserted at most three cycles after the cycle in which the
   window falls below the watermark (read address, read data, insert),
   unless an enqueue takes the insert port in that cycle. It then waits for
@@ -241,9 +243,10 @@ Flow control
 ~~~~~~~~~~~~
 
 The slice lowers its ``enq_ready`` while its spill buffer or its drop FIFO
-(8 entries each) has four or fewer free entries. The ready is registered on
-both sides of the slice boundary, so up to four entries still arrive after it
-falls. Under overload the block drops one entry a cycle and loses no entry
+(8 entries each) has four or fewer free entries. The drop FIFO's count
+includes the entries in the slice's own input and insert stages, since each
+of them can still cause a drop. The ready is registered on both sides of the
+slice boundary, so up to four entries still arrive after it falls. Under overload the block drops one entry a cycle and loses no entry
 and no notice.
 
 Throughput and latency
@@ -388,7 +391,9 @@ Port             Dir   Width  Function
 ``scan_out``     out   4      scan chain outputs
 ================ ===== ====== ===========================================================
 
-A ``deq`` transfer at the slice happens in a cycle where ``deq_valid`` and
-``deq_ready`` are high. Because ``deq_ready`` is a cycle old, the top's
+The slice acts on its own registered copy of ``deq_ready``, so a ``deq``
+transfer happens in a cycle where ``deq_valid`` is high at the slice's output
+and ``deq_ready`` was high at its input in the cycle before. The top's
 dequeue port keeps room for every entry that can arrive after it lowers the
-ready. The same holds for ``drop``.
+ready. The same holds for ``drop``. After a BIST run the slice stays closed
+until the next reset, because its SRAMs no longer hold its buckets.
