@@ -1,0 +1,24 @@
+# Floorplan stage
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/$level/setup.tcl
+
+read_technology
+read_libraries slow
+foreach view $block_views {
+  read_lef [lindex $view 0]
+  read_liberty [lindex $view 1]
+}
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+source $flow_dir/$level/floorplan.tcl
+
+set dir [stage_dir floorplan]
+swap_scan_flops $scan_excluded $dir/scan_excluded.txt
+
+report_design_area > $dir/area.rpt
+write_stage floorplan

@@ -1,0 +1,58 @@
+# Top settings by stage
+
+set design iller_pifo
+set slice_master pifo_slice
+set slice_stage place
+set slice_dir [file join $project_dir build pifo_slice $slice_stage]
+set block_views [list [list $slice_dir/$slice_master.lef $slice_dir/${slice_master}_slow.lib]]
+
+# Floorplan
+set slice_places {
+  u_slice0 {north west R0}
+  u_slice1 {north east MY}
+  u_slice2 {south west MX}
+  u_slice3 {south east R180}
+}
+set vertical_channel 10.0
+set horizontal_channel_range {3.0 12.0}
+set spine_minimum 40.0
+set core_margin 0.54
+set bank_master fakeregfile_128x64
+set bank_halo 1.08
+set bank_column_gap 4.32
+set bump_pitch 48.0
+set monitor_offset_limit 5.0
+set monitor_layers {M7 M8 M9}
+
+# Pins
+set north_layers {M5 M7}
+set west_layers {M4 M6}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.216 -spacing 0.096 -pitch 4.32 -offset 1.08}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16}
+set m7_strap {-width 0.544 -spacing 0.16 -pitch 8.64 -offset 2.16}
+set m8_strap {width 1.6 spacing 1.6 pitch 12.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 12.0}
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+# The kit's RC script gives M8 and M9 no resistance, and the grid analysis
+# stops without it. Resistance follows the extraction rules, capacitance M7.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set extra_layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}
+set place_density 0.60
+
+# Scan
+set scan_chain_indices {16 17 18 19 20 21}
+set scan_chain_limit 1000
+set scan_excluded {}
+set scan_no_chain_end {*stage1*}
+set scan_band_height 5.0
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R

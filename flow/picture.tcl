@@ -1,0 +1,12 @@
+# Layout picture from a stage's DEF, for the open GUI's renderer
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/$level/setup.tcl
+
+read_technology
+foreach view $block_views {
+  read_lef [lindex $view 0]
+}
+read_def $::env(DEF_FILE)
+
+save_image -width 1600 $::env(IMAGE_FILE)

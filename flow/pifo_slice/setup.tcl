@@ -1,0 +1,48 @@
+# Slice settings by stage
+
+set design pifo_slice
+set block_views {}
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 1.5
+set keepout_share 0.06
+set keepout_layers {M1 M2 M3 M4 M5 M6}
+set core_margin 0.54
+set outline_grid 2.16
+set sram_master fakeram_256x64
+set sram_halo 1.08
+set sram_column_gap 7.56
+
+# The top puts two slices and a channel under a 48 um bump array, and the
+# monitor site must sit within 5 um of each keep-out centre. We grow the slice
+# until that fits, so the die never has to break the monitor rule.
+set bump_pitch 48.0
+set monitor_offset_limit 5.0
+set horizontal_channel_range {3.0 12.0}
+
+# Pins
+set pin_layer M4
+set pin_edge right
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.216 -spacing 0.096 -pitch 4.32 -offset 1.08}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16}
+
+# Placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set extra_layer_rc {}
+set place_density 0.64
+
+# Scan
+set scan_chain_indices {0 1 2 3}
+set scan_chain_limit 1000
+set scan_excluded {}
+set scan_no_chain_end {*stage1*}
+set scan_band_height 5.0
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R

@@ -1,0 +1,40 @@
+# Placement stage
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/$level/setup.tcl
+
+read_technology
+read_libraries slow
+foreach view $block_views {
+  read_lef [lindex $view 0]
+  read_liberty [lindex $view 1]
+}
+read_db $build_dir/floorplan/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+foreach {layer resistance capacitance} $extra_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Global placement, timing driven
+apply_derates
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains by location, then the enable tree
+set dir [stage_dir place]
+stitch_scan_chains $scan_chain_indices $scan_chain_limit $scan_no_chain_end $scan_band_height \
+  $dir/scan_chains.txt
+buffer_scan_enable $scan_enable_port $scan_enable_buffer $scan_enable_fanout
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+report_placed_timing $dir
+write_stage place
