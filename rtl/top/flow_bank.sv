@@ -1,0 +1,43 @@
+// One 128 x 64 flow state bank, shared between the spine and the BIST sequencer
+module flow_bank (
+  input  logic        clk,
+  input  logic        bist_active,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  input  logic        bist_write_enable,
+  input  logic [6:0]  bist_write_address,
+  input  logic [63:0] bist_write_data,
+  input  logic        bist_read_enable,
+  input  logic [6:0]  bist_read_address,
+  output logic [63:0] read_data
+);
+
+  logic        bank_write_enable;
+  logic [6:0]  bank_write_address;
+  logic [63:0] bank_write_data;
+  logic        bank_read_enable;
+  logic [6:0]  bank_read_address;
+
+  // BIST multiplexer
+  assign bank_write_enable  = bist_active ? bist_write_enable : write_enable;
+  assign bank_write_address = bist_active ? bist_write_address : write_address;
+  assign bank_write_data    = bist_active ? bist_write_data : write_data;
+  assign bank_read_enable   = bist_active ? bist_read_enable : read_enable;
+  assign bank_read_address  = bist_active ? bist_read_address : read_address;
+
+  fakeregfile_128x64 u_regfile (
+    .wclk      (clk),
+    .wen_in    (bank_write_enable),
+    .waddr_in  (bank_write_address),
+    .wdata_in  (bank_write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (bank_read_enable),
+    .raddr_in  (bank_read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
