@@ -1,0 +1,52 @@
+# Sign-off configuration of the block top level
+include = "signoff/iller_pifo.limits.toml"
+design = "designs/iller_pifo.json"
+patience = 3
+
+[files]
+synth = "build/iller_pifo/synth/synth.v"
+def = "build/iller_pifo/final/final.def"
+gds = "build/iller_pifo/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iller_pifo/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/iller_pifo/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iller_pifo/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "pifo_slice"
+lef = "build/pifo_slice/final/pifo_slice.lef"
+gds = "build/pifo_slice/final/final.gds"
+lib = { slow = "build/pifo_slice/final/pifo_slice_slow.lib", typical = "build/pifo_slice/final/pifo_slice_typical.lib", fast = "build/pifo_slice/final/pifo_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "outside reset, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+reason = "TAP reset from a pin, asynchronous to clk"

@@ -1,0 +1,31 @@
+# Sign-off configuration of the slice partition
+include = "signoff/pifo_slice.limits.toml"
+design = "designs/pifo_slice.json"
+patience = 2
+
+[files]
+synth = "build/pifo_slice/synth/synth.v"
+def = "build/pifo_slice/final/final.def"
+gds = "build/pifo_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pifo_slice/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/pifo_slice/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pifo_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
