@@ -1,0 +1,130 @@
+# Iller-PIFO build
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
+endif
+
+.PHONY: all synth eq early flow-checks bench mutants ci FORCE
+
+all: synth $(LAYOUT_RESULTS) eq early
+
+# RTL of each level
+# A level's design file lists its RTL. Without one the RTL folders are read,
+# packages first. Macro models are never synthesized.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+package_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+
+ifneq ($(wildcard designs/pifo_slice.json),)
+SLICE_RTL := $(filter-out macros/%,$(call design_files,pifo_slice))
+else
+SLICE_RTL := $(call package_first,$(wildcard rtl/common/*.sv rtl/test/*.sv rtl/slice/*.sv))
+endif
+
+ifneq ($(wildcard designs/iller_pifo.json),)
+TOP_RTL := $(filter-out macros/%,$(call design_files,iller_pifo))
+else
+TOP_RTL := $(call package_first,$(wildcard rtl/common/*.sv rtl/test/*.sv rtl/slice/*.sv rtl/top/*.sv))
+endif
+
+# Content stamps
+# A stage depends on the stamp beside its output, which is rewritten only when
+# the hash of its input files and settings changes, so touching a file without
+# changing it redoes nothing.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: build/pifo_slice/synth/synth.v build/iller_pifo/synth/synth.v
+
+build/pifo_slice/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(SLICE_RTL) constraints/pifo_slice/func.sdc tools/synth.tcl tools/cell_report.py tools/tools.mk,$(TOOL_VERSIONS))
+
+build/pifo_slice/synth/synth.v: build/pifo_slice/synth/inputs.sha256
+	$(call synthesize,pifo_slice,fakeram_256x64,-,$(SLICE_RTL))
+
+build/iller_pifo/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(TOP_RTL) constraints/iller_pifo/func.sdc tools/synth.tcl tools/cell_report.py tools/tools.mk,$(TOOL_VERSIONS))
+
+build/iller_pifo/synth/synth.v: build/iller_pifo/synth/inputs.sha256
+	$(call synthesize,iller_pifo,fakeregfile_128x64,pifo_slice,$(TOP_RTL))
+
+# Last netlist and layout of each level
+# The slice is judged on its placed layout once the flow places it. The top
+# stays at its synthesized netlist in CI.
+ifneq ($(wildcard flow/flow.mk),)
+SLICE_NETLIST ?= build/pifo_slice/place/place.v
+SLICE_LAYOUT ?= build/pifo_slice/place/place.def
+else
+SLICE_NETLIST ?= build/pifo_slice/synth/synth.v
+SLICE_LAYOUT ?= build/pifo_slice/synth/synth.v
+endif
+TOP_NETLIST ?= build/iller_pifo/synth/synth.v
+TOP_LAYOUT ?= build/iller_pifo/synth/synth.v
+
+# Equivalence
+eq: build/pifo_slice/eq/result.txt build/iller_pifo/eq/result.txt
+
+build/pifo_slice/eq/inputs.sha256: $(SLICE_NETLIST) FORCE
+	$(call content_stamp,$(SLICE_NETLIST) $(SLICE_RTL) tools/eq_pifo_slice.yaml tools/drop_port.py tools/tools.mk,$(TOOL_VERSIONS))
+
+build/pifo_slice/eq/result.txt: build/pifo_slice/eq/inputs.sha256
+	$(call prove_equal,pifo_slice,$(SLICE_NETLIST),fakeram_256x64,-,$(SLICE_RTL),build/pifo_slice/synth/stages)
+
+build/iller_pifo/eq/inputs.sha256: $(TOP_NETLIST) FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_RTL) tools/eq_iller_pifo.yaml tools/drop_port.py tools/tools.mk,$(TOOL_VERSIONS))
+
+build/iller_pifo/eq/result.txt: build/iller_pifo/eq/inputs.sha256
+	$(call prove_equal,iller_pifo,$(TOP_NETLIST),fakeregfile_128x64,pifo_slice,$(TOP_RTL),build/iller_pifo/synth/stages)
+
+# Early sign-off
+# Each level reports into its own folder, which the run empties first, so the
+# stamps stay beside the level's other results. The levels run one after the
+# other to keep to four cores.
+early: build/signoff/pifo_slice.early/report.json build/signoff/iller_pifo.early/report.json
+
+build/pifo_slice/early/inputs.sha256: $(SLICE_LAYOUT) FORCE
+	$(call content_stamp,$(SLICE_LAYOUT) $(wildcard constraints/pifo_slice/*.sdc signoff/pifo_slice*.toml designs/pifo_slice.json),$(TOOL_VERSIONS))
+
+build/signoff/pifo_slice.early/report.json: build/pifo_slice/early/inputs.sha256
+	$(SIGNOFF) run signoff/pifo_slice.toml -j $(TOOL_THREADS) --early $(SLICE_LAYOUT) --out $(@D)
+
+build/iller_pifo/early/inputs.sha256: $(TOP_LAYOUT) FORCE
+	$(call content_stamp,$(TOP_LAYOUT) $(wildcard constraints/iller_pifo/*.sdc signoff/iller_pifo*.toml designs/iller_pifo.json),$(TOOL_VERSIONS))
+
+build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 | build/signoff/pifo_slice.early/report.json
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --early $(TOP_LAYOUT) --out $(@D)
+
+# Layout checks of the placed slice
+flow-checks: build/pifo_slice/checks/result.txt
+
+build/pifo_slice/checks/inputs.sha256: $(SLICE_LAYOUT) FORCE
+	$(call content_stamp,$(SLICE_LAYOUT) constraints/pifo_slice/func.sdc flow/common.tcl tools/flow_checks.tcl tools/check_flow.py tools/tools.mk,$(TOOL_VERSIONS))
+
+build/pifo_slice/checks/result.txt: build/pifo_slice/checks/inputs.sha256
+	$(call check_layout,pifo_slice,$(SLICE_LAYOUT),constraints/pifo_slice/func.sdc)
+
+# Testbench and mutants
+bench:
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/iller_pifo.bench
+
+mutants:
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only mutants --out build/signoff/iller_pifo.mutants
+
+# Continuous integration
+# With the flow in place, CI also places the slice, checks that layout and runs
+# the floorplan and scan check. The top is judged on its synthesized netlist.
+ifneq ($(wildcard flow/flow.mk),)
+CI_LAYOUT := flow-checks $(FLOORPLAN_CHECK)
+endif
+
+ci: bench mutants $(CI_LAYOUT) eq early
