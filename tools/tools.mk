@@ -1,0 +1,72 @@
+# Project tools and the recipes that need their own options
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+SIGNOFF := signoff
+
+TOOL_THREADS := 4
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIGNOFF) --version)
+
+comma := ,
+space := $(subst x,,x x)
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBERTY := $(foreach vt,LVT SLVT RVT,\
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Synthesis
+# $(call synthesize,LEVEL,MACRO,BLACKBOX or -,SOURCES) writes synth.v, the
+# cell report and the stages that guide equivalence into the target's folder.
+define synthesize
+	rm -rf $(@D)/stages
+	$(SYNTH) tools/synth.tcl $(1) $(@D) constraints/$(1)/func.sdc $(2) $(3) $(4) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	python3 tools/cell_report.py $@ $(1) $(@D)/cells.rpt
+	grep -h "FLOW-040" $(@D)/synth.log
+	head -n 10 $(@D)/cells.rpt
+endef
+
+# Equivalence of a netlist with the RTL
+# $(call prove_equal,LEVEL,NETLIST,MACRO,BLACKBOX or -,SOURCES,STAGES) proves
+# NETLIST with scan_en held at 0 and the scan outputs taken off both sides.
+# Where the reference findings show values that the RTL leaves open (an x, an
+# undriven net, a full or parallel case), the job lets those values be don't-care.
+# eqcheck refuses inputs in its working folder and paths through a link, so it
+# runs in the real folder with its inputs in in/.
+define prove_equal
+	rm -rf $(@D)/in $(@D)/report.json $(@D)/eqcheck.log $(@D)/eqcheck.work.*
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(KIT_LIBERTY) $(KIT_LIB)/$(3).lib) \
+	  $(if $(filter-out -,$(4)),--blackbox $(4)) --remove-port scan_out \
+	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(5) > $(@D)/ref.log 2>&1 \
+	  || { tail -n 20 $(@D)/ref.log; exit 1; }
+	python3 tools/drop_port.py $(2) $(1) scan_out $(@D)/in/net.v
+	cp -r $(6) $(@D)/in/stages
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBERTY) $(KIT_LIB)/$(3).lib,'$(lib)'))|" \
+	  tools/eq_$(1).yaml > $(@D)/job.yaml
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; then \
+	  sed -i 's/^golden_x: free$$/golden_x: dont_care/' $(@D)/job.yaml; \
+	  grep -E '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; fi
+	cd $(realpath $(@D)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -n 5 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $(2): exit $$status"; exit 1; fi
+	grep -h . $(@D)/eqcheck.out | tail -n 1 > $@
+endef
+
+# Layout checks
+# $(call check_layout,LEVEL,LAYOUT,SDC) fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro, an unconnected supply or a
+# log line that the parser does not know.
+define check_layout
+	LEVEL=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYOUT=$(2) SDC_FILE=$(3) \
+	  $(PNR) -threads $(TOOL_THREADS) -exit tools/flow_checks.tcl > $(@D)/checks.log 2>&1 \
+	  || { tail -n 20 $(@D)/checks.log; exit 1; }
+	python3 tools/check_flow.py $(@D)/checks.log > $@ || { cat $@; rm $@; exit 1; }
+	tail -n 1 $@
+endef
