@@ -143,8 +143,10 @@ a run of its own.
        spare.
      - medium
      - The lane FIFO is bypassed when it is empty, and the window head
-       register drives the slice's ``deq`` port. The entry is on ``deq`` in
-       cycle 9.
+       register drives the slice's ``deq`` port. Registering the slice
+       boundary on both sides and the decision stage before the insert take
+       the spare cycle back, so the entry is on ``deq`` in cycle 10, at the
+       limit. The assertion below holds every such entry to it.
      - testbench assertion on each smallest-rank enqueue without
        contention, and the same for the refill bound
    * - R11

@@ -123,7 +123,10 @@ still in flight.
 Every operation on a flow (packet, flow write, rewind) sees the result of
 every older operation on the same flow, in whatever lane it ran. Operations on
 one flow use one bank, so they are ordered by the cycle in which the bank
-arbiter grants their read (see Conflicts).
+arbiter grants their read. Descriptors of one ingress pipe are granted in the
+order of their transfers. Between pipes the order is the grant order, which
+is free where two of them wait for the bank at the same time (see
+Conflicts).
 
 Slices
 ------
@@ -231,7 +234,8 @@ the spill buffer) drops the entry being written, which is the arriving one or
 the spilled one. The slice sends a drop notice (flow, length, handle and the
 clamp mark) to the top. The top's rewind lane then sets the flow's last tag
 to ``last - cost``, with the flow's current inverse weight, but never below V
-of the flow's slice. A packet marked clamped is not rewound, because its
+of the flow's current slice (the one in its flow word when the rewind reads
+it). A packet marked clamped is not rewound, because its
 clamped tag added less than its cost. Every notice leaves on the block's
 ``drop`` port after its rewind, one a cycle, in the order in which the rewind
 lane took them.
@@ -291,7 +295,9 @@ Same flow in several lanes in one cycle      Different lanes read the same bank,
                                              Which lane goes first is free, and each packet's tag counts
                                              every packet of the flow granted before it.
 Flow write then packet of the same flow      No read of a flow is granted while a flow write to it is in
-                                             flight. The packet uses the new inverse weight and slice.
+                                             flight. From one pipe, the packet uses the new inverse weight
+                                             and slice. From another pipe, a packet granted before the
+                                             flow write uses the old ones, and its tag still counts.
 Rewind and enqueue of one flow               The rewind is granted first and its tag is forwarded, so an
                                              enqueue of the flow still in flight sees the rewound tag.
 Two lanes to one slice                       One entry a cycle, round robin. The order of the two is free.
@@ -346,7 +352,8 @@ BYPASS      ``1111`` 1      bypass; every other code selects it too
 A run bit that rises starts March C- on the eight flow banks and on the four
 SRAMs of every slice at once. Done bits rise when each engine finishes, and a
 fail bit is valid once its done bit is high. The status stays until the run
-bit falls, which returns every SRAM to functional use. The status bits cross
+bit falls, which returns every SRAM to functional use. The block takes
+traffic again only after ``rst_n`` has been asserted. The status bits cross
 to ``tck`` through synchronizers, so a read is taken at least three ``tck``
 cycles after the last done bit rose. A full run takes about 2,600 ``clk``
 cycles. A reset must follow BIST before traffic.

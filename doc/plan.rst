@@ -96,16 +96,23 @@ Cycle Step
 4     tag stage with forwarding, and write-back to the bank
 5     the top's slice driver register, loaded through the slice crossbar
 6     the slice's input register
-7     window insert, with the entry in the window head register, which
+7     the slice's decision stage: rank limits against the bucket base, window
+      or bucket against the boundary, and the grant of the insert port
+8     window insert, with the entry in the window head register, which
       drives the slice's ``deq`` port
-8     the top's dequeue register at the south edge
-9     the entry is on ``deqN``
+9     the top's dequeue register at the south edge
+10    the entry is on ``deqN``
 ===== =====================================================================
 
-The entry reaches the port in cycle 9, against the specification's limit of
-10 cycles. We keep the spare cycle for the bank read, or for the run from the
-spine to the far slices if timing needs it. The slice boundary is crossed
-from register to register in both directions (cycles 5 to 6 and 7 to 8).
+The entry reaches the port in cycle 10, which is the specification's limit.
+Two choices cost the spare cycle that the first plan had. The slice boundary
+is crossed from register to register in both directions (cycles 5 to 6 and
+8 to 9), because the slice is signed off on its own with port budgets. The
+insert also needs the decision stage in front of it, because the window or
+bucket decision, the rank limits and the broadcast compare did not fit in one
+1.25 ns cycle at the slow corner in trial synthesis. The decision stage sees
+the boundary as it will be after the operation in the insert stage, so
+back-to-back operations still see each other.
 
 The virtual time of each slice is registered once in the spine on its way to
 the tag stage, and a tag is therefore computed with a V that is a few cycles
