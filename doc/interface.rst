@@ -143,7 +143,7 @@ Slice registers are written by slice-write descriptors (kind 2).
 ======== ============= ======== ============ ===========================================
 Register Name          Reset    Accepted     Effect
 ======== ============= ======== ============ ===========================================
-0        bucket width  10       4 to 15      G, buckets are 2^G ranks wide. Accepted
+0        bucket width  10       4 to 14      G, buckets are 2^G ranks wide. Accepted
                                              only while the slice holds no entry.
 1        watermark     16       2 to         refill starts while the window and its
                                 WINDOW_DEPTH refills in flight hold fewer entries
@@ -158,7 +158,9 @@ slice's own.
 
 Before a slice write is sent, the top stops taking descriptors on all four
 ``enq`` ports and waits until no tagged entry is in flight between the tag
-stage and any slice. The write then goes to the slice, and the ports reopen
+stage and any slice. A descriptor that another pipe transferred in the same
+cycle as the slice write, or that still waits at its port, can be tagged
+before or after the write takes effect. The write then goes to the slice, and the ports reopen
 once its answer has reached the top. Every packet tagged after an accepted
 width write is therefore clamped with the new width, and one tagged before it
 reached the slice first. Writes from several lanes in one cycle are taken in
@@ -191,10 +193,16 @@ Window and buckets
 The window is a sorted array of ``WINDOW_DEPTH`` entries in flip-flops. Each
 of the 16 buckets is a queue of 64 slots in SRAM.
 
-The boundary is the smallest offset written to the lowest nonempty bucket
-since that bucket was last empty. A bucket counts as nonempty until every
-refill read from it has been inserted into the window. With every bucket
-empty there is no boundary.
+The boundary belongs to the lowest nonempty bucket. When the bucket becomes
+nonempty, the boundary is the rank written to it. Every later write (at the
+tail or at the head) lowers it to the written rank if that is smaller, and
+every refill read raises it to the rank read if that is larger. A bucket
+counts as nonempty until every refill read from it has been inserted into
+the window. With every bucket empty there is no boundary. For example, with
+ranks 100, 300 and 200 written in that order to an empty bucket 0, the
+boundary is 100. After the refill of 100 and 300 it is 300, so a new rank
+250 goes into the window and leaves ahead of 200, an inversion inside the
+bucket. A new rank 350 goes to the bucket's tail.
 
 * An enqueue whose offset is below the boundary (or any enqueue, with no
   boundary) is inserted into the window, after every entry of equal rank.
@@ -223,8 +231,16 @@ Let an entry x be queued in a slice when entry d is dequeued from it. Then
 ``rank(d) <= rank(x) + 2^G - 1``, comparing offsets from the base, and
 ``rank(d) <= rank(x)`` if d and x are in different buckets. Entries of equal
 rank leave in the order in which they reached the slice. Packets of one flow
-leave in order, unless a drop of that flow rewound its last tag while a later
-packet of it was queued.
+that entered on one pipe leave in order, unless a drop of that flow rewound
+its last tag while a later packet of it was queued. Packets of one flow that
+entered on different pipes can reach the slice in either order, because the
+lane FIFOs in between are served in round robin.
+
+The limits on G keep the rank classes apart. A new tag lies at most
+``15 * 2^G`` ahead of V and the base at most two buckets behind it, so an
+ahead offset stays below ``17 * 2^14``. A stale tag lies less than
+``16 * 2^G`` behind. Both stay clear of the 2^19 that separates ahead from
+behind.
 
 Tail drop
 ~~~~~~~~~
@@ -272,7 +288,7 @@ no room for everything it has in flight.
 Latency, without contention:
 
 * An enqueue that carries the smallest rank of its slice is on its ``deq``
-  port in the ninth cycle after its transfer cycle (limit: ten).
+  port in the tenth cycle after its transfer cycle (limit: ten).
 * A refill from the lowest nonempty bucket is inserted into the window
   within three cycles of the window (with refills in flight) falling below
   the watermark (limit: five).
@@ -303,6 +319,9 @@ Rewind and enqueue of one flow               The rewind is granted first and its
 Two lanes to one slice                       One entry a cycle, round robin. The order of the two is free.
 Enqueue and dequeue in one cycle of a slice  Both happen. The dequeue takes the head as it stood at the
                                              start of the cycle, and the enqueue is seen the next cycle.
+Dequeue port held                            With ``deqN_ready`` low the dequeue port still takes up to
+                                             three entries from its slice (output register and two skid
+                                             entries). V moves as each entry leaves the slice.
 Equal ranks                                  Leave in the order in which they reached the slice.
 Refill and spill on one SRAM                 The refill read wins. The spill waits in the spill buffer, and
                                              a refill of a slot still in the buffer takes it from there.
