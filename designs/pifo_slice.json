@@ -66,7 +66,8 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/pifo_slice/setup.tcl",

@@ -1,0 +1,1409 @@
+// Self-checking testbench of iller_pifo
+//
+// Runs (+test=NAME):
+//   workload       peak workload, four enqueues and dequeues a cycle, lanes on fixed then rotating banks
+//   random         random traffic, weights and backpressure, every dequeue checked against the model
+//   random_drops   random traffic under long backpressure, so tail drops and rewinds mix in
+//   review         R1 smallest rank behind a busy bucket, R2 stale V, R3 refill boundary, R6 clamp while the base slides, R10 latency
+//   flow_write     R4 flow write then a packet of the flow on the same and another lane, rewind close by
+//   overload       R5 two and four slices dropping, tail drop and rewind, clamped drop
+//   idle_flow      R7 one flow idle while V advances by nearly 2^32
+//   window         window keeps its smallest ranks, bucket order under refill with watermark 4
+//   config         flow writes, slice writes accepted and rejected, discards
+//   resets         random start, rst_n and trst_n alone and together in mid-traffic, at minimum length
+//   trst_crossing  trst_n in each clk cycle of the run bit crossing
+//   mbist          memory BIST over the TAP, then traffic after a reset
+// R8, R9 and R11 concern the layout and have no bench run.
+`timescale 1ns / 1ps
+
+module iller_pifo_tb;
+  import iller_pifo_model_pkg::*;
+  import iller_pifo_tb_pkg::*;
+
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int INIT_CYCLES_MIN = 130;
+  localparam int INIT_CYCLES_MAX = 170;
+  localparam int LANE_QUEUE_LIMIT = 3;
+  localparam real TCK_PERIOD_NS = 40.0;
+
+  // Clocks and resets
+  real period_ns = 0.0;
+  logic clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n;
+  logic trst_n;
+
+  // Block ports
+  logic [3:0] enq_valid;
+  logic [3:0] enq_ready;
+  logic [63:0] enq_desc [4];
+  logic [3:0] deq_valid;
+  logic [3:0] deq_ready;
+  logic [59:0] deq_entry [4];
+  logic drop_valid;
+  logic [9:0] drop_flow;
+  logic [13:0] drop_length;
+  logic [15:0] drop_handle;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic scan_en;
+  logic test_mode;
+  logic [21:0] scan_in;
+  logic [21:0] scan_out;
+
+  iller_pifo dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enq0_valid  (enq_valid[0]),
+    .enq0_ready  (enq_ready[0]),
+    .enq0_desc   (enq_desc[0]),
+    .enq1_valid  (enq_valid[1]),
+    .enq1_ready  (enq_ready[1]),
+    .enq1_desc   (enq_desc[1]),
+    .enq2_valid  (enq_valid[2]),
+    .enq2_ready  (enq_ready[2]),
+    .enq2_desc   (enq_desc[2]),
+    .enq3_valid  (enq_valid[3]),
+    .enq3_ready  (enq_ready[3]),
+    .enq3_desc   (enq_desc[3]),
+    .deq0_valid  (deq_valid[0]),
+    .deq0_ready  (deq_ready[0]),
+    .deq0_entry  (deq_entry[0]),
+    .deq1_valid  (deq_valid[1]),
+    .deq1_ready  (deq_ready[1]),
+    .deq1_entry  (deq_entry[1]),
+    .deq2_valid  (deq_valid[2]),
+    .deq2_ready  (deq_ready[2]),
+    .deq2_entry  (deq_entry[2]),
+    .deq3_valid  (deq_valid[3]),
+    .deq3_ready  (deq_ready[3]),
+    .deq3_entry  (deq_entry[3]),
+    .drop_valid  (drop_valid),
+    .drop_flow   (drop_flow),
+    .drop_length (drop_length),
+    .drop_handle (drop_handle),
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .trst_n      (trst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Bench state
+  iller_pifo_model model;
+  random_source random;
+  string test_name;
+  longint cycle = 0;
+  bit judging = 0;
+  int reset_edges = 0;
+  longint release_cycle = 0;
+  bit waiting_init = 0;
+  bit scramble = 0;
+  bit bist_closed = 0;
+  bit automatic_latency = 0;
+  bit [64:0] lane_queue [4][$];
+  bit presented [4];
+  int ready_mode [4];
+  int ready_percent [4];
+  int lane_ready_run [4];
+  longint last_drop_cycle = -1000;
+  longint enq_transfers = 0;
+  longint deq_transfers = 0;
+  longint drop_transfers = 0;
+  bit logging = 0;
+  bit tracing = 0;
+  int deq_log [4][$];
+  longint deq_log_cycle [4][$];
+  int drop_log [$];
+  longint enq_cycle_of [int];
+  event update_entered;
+
+  function automatic void error(string message);
+    model.error(message);
+  endfunction
+
+  // Clocks
+  initial begin
+    wait (period_ns > 0.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // TCK runs with a phase that never lines up with clk
+  initial begin
+    #7.3;
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+  end
+
+  // Port monitor
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      if (judging && reset_edges >= 2)
+        check_reset_outputs();
+    end else begin
+      reset_edges = 0;
+      if (judging)
+        sample_ports();
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (presented[lane] && lane_queue[lane].size() > 0 && !lane_queue[lane][0][64])
+        void'(lane_queue[lane].pop_front());
+  end
+
+  function automatic void check_reset_outputs();
+    if (enq_ready !== 4'b0000 || deq_valid !== 4'b0000 || drop_valid !== 1'b0)
+      error($sformatf("in reset: enq_ready %b deq_valid %b drop_valid %b, all must be 0", enq_ready, deq_valid, drop_valid));
+  endfunction
+
+  function automatic void sample_ports();
+    bit [3:0] enq_fire;
+    bit [3:0] deq_fire;
+    int slice_hits [4];
+    int bank_hits [8];
+    bit congested;
+
+    // Flow initialization
+    if (waiting_init) begin
+      if (enq_ready !== 4'b0000 && cycle - release_cycle < INIT_CYCLES_MIN)
+        error($sformatf("enq_ready %b only %0d cycles after rst_n rose, before flow initialization could finish", enq_ready, cycle - release_cycle));
+      if (enq_ready === 4'b1111)
+        waiting_init = 0;
+      else if (cycle - release_cycle > INIT_CYCLES_MAX) begin
+        error($sformatf("enq_ready still %b %0d cycles after rst_n rose", enq_ready, cycle - release_cycle));
+        waiting_init = 0;
+      end
+    end
+    if (bist_closed && (enq_ready !== 4'b0000 || deq_valid !== 4'b0000))
+      error($sformatf("during BIST: enq_ready %b deq_valid %b, all must be 0", enq_ready, deq_valid));
+
+    // Transfers of this edge
+    foreach (slice_hits[s])
+      slice_hits[s] = 0;
+    foreach (bank_hits[b])
+      bank_hits[b] = 0;
+    congested = (drop_valid === 1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      enq_fire[lane] = presented[lane] && lane_queue[lane].size() > 0 && lane_queue[lane][0][64] && enq_ready[lane] === 1'b1;
+      if (presented[lane] && lane_queue[lane].size() > 0 && lane_queue[lane][0][64] && enq_ready[lane] !== 1'b1)
+        congested = 1;
+      if (enq_ready[lane] === 1'b1)
+        lane_ready_run[lane]++;
+      else
+        lane_ready_run[lane] = 0;
+      if (enq_fire[lane] && lane_queue[lane][0][63:62] == 2'd0) begin
+        int flow;
+        flow = int'(lane_queue[lane][0][61:52]);
+        slice_hits[model.shadow_slice[flow]]++;
+        bank_hits[flow_bank(flow)]++;
+      end
+    end
+    foreach (slice_hits[s])
+      if (slice_hits[s] > 1)
+        congested = 1;
+    for (int s = 0; s < 4; s++)
+      deq_fire[s] = deq_valid[s] === 1'b1 && deq_ready[s] === 1'b1;
+    model.observe_cycle(deq_valid, deq_ready, drop_valid === 1'b1, congested);
+
+    // Dequeues and drops
+    for (int s = 0; s < 4; s++) begin
+      if (deq_fire[s]) begin
+        if (tracing)
+          $display("%0d deq%0d handle %0d flow %0d rank 0x%05h", cycle, s, deq_entry[s][15:0], deq_entry[s][39:30], deq_entry[s][59:40]);
+        void'(model.dequeue(s, deq_entry[s]));
+        deq_transfers++;
+        if (logging) begin
+          deq_log[s].push_back(int'(deq_entry[s][15:0]));
+          deq_log_cycle[s].push_back(cycle);
+        end
+      end
+    end
+    if (drop_valid === 1'b1) begin
+      if (tracing)
+        $display("%0d drop handle %0d flow %0d", cycle, drop_handle, drop_flow);
+      void'(model.drop(int'(drop_flow), int'(drop_length), int'(drop_handle)));
+      drop_transfers++;
+      last_drop_cycle = cycle;
+      if (logging)
+        drop_log.push_back(int'(drop_handle));
+    end
+
+    // Enqueues
+    for (int lane = 0; lane < 4; lane++) begin
+      if (enq_fire[lane]) begin
+        bit [63:0] descriptor;
+        packet_record packet;
+        int flow;
+        int target;
+        bit quiet;
+        descriptor = lane_queue[lane][0][63:0];
+        if (tracing)
+          $display("%0d enq%0d kind %0d flow %0d length %0d handle %0d", cycle, lane, descriptor[63:62],
+                   descriptor[61:52], descriptor[51:38], descriptor[37:22]);
+        flow = int'(descriptor[61:52]);
+        target = model.shadow_slice[flow];
+        quiet = descriptor[63:62] == 2'd0 && automatic_latency &&
+                model.outstanding_in_slice(target) == 0 && slice_hits[target] == 1 &&
+                bank_hits[flow_bank(flow)] == 1 && model.slices[target].ready_run >= 12 &&
+                cycle - last_drop_cycle > 16 && lane_ready_run[lane] >= 8 &&
+                cycle - model.flow_write_cycle[flow] > 8 && model.congestion_between(cycle - 16, cycle) == 0;
+        packet = model.enqueue(lane, descriptor);
+        if (packet != null) begin
+          enq_cycle_of[packet.handle] = cycle;
+          if (quiet)
+            model.arm_latency(packet, 1);
+        end
+        enq_transfers++;
+        void'(lane_queue[lane].pop_front());
+      end
+    end
+    model.process();
+  endfunction
+
+  // Input drivers, a quarter period after the edge
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (scramble) begin
+        presented[lane] = 0;
+        enq_valid[lane] = random.chance(50);
+        enq_desc[lane] = random.next();
+      end else if (lane_queue[lane].size() > 0) begin
+        presented[lane] = 1;
+        enq_valid[lane] = lane_queue[lane][0][64];
+        enq_desc[lane] = lane_queue[lane][0][63:0];
+      end else begin
+        presented[lane] = 0;
+        enq_valid[lane] = 1'b0;
+        enq_desc[lane] = '0;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (scramble)
+        deq_ready[s] = random.chance(50);
+      else if (ready_mode[s] == READY_LOW)
+        deq_ready[s] = 1'b0;
+      else if (ready_mode[s] == READY_HIGH)
+        deq_ready[s] = 1'b1;
+      else
+        deq_ready[s] = random.chance(ready_percent[s]);
+    end
+  end
+
+  // Stimulus helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void send(int lane, bit [63:0] descriptor);
+    lane_queue[lane].push_back({1'b1, descriptor});
+  endfunction
+
+  function automatic void send_idle(int lane, int count);
+    repeat (count) lane_queue[lane].push_back({1'b0, 64'd0});
+  endfunction
+
+  function automatic int send_packet(int lane, int flow, int length);
+    int handle;
+    handle = model.next_handle();
+    send(lane, packet_descriptor(flow, length, handle));
+    return handle;
+  endfunction
+
+  function automatic void set_ready(int mode, int percent = 100);
+    for (int s = 0; s < 4; s++) begin
+      ready_mode[s] = mode;
+      ready_percent[s] = percent;
+    end
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_queue[lane].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_lanes_empty(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!lanes_empty() && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!lanes_empty())
+      error($sformatf("lanes still hold descriptors after %0d cycles", limit));
+  endtask
+
+  // Every accepted packet must leave, on deq or on drop
+  task automatic drain(int limit = 6000);
+    int waited;
+    set_ready(READY_HIGH);
+    wait_lanes_empty(limit);
+    waited = 0;
+    while (model.outstanding_total() > 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model.outstanding_total() > 0) begin
+      int shown;
+      shown = 0;
+      foreach (model.outstanding[handle]) begin
+        if (shown < 8)
+          error($sformatf("handle %0d (flow %0d, slice %0d, enqueued in cycle %0d) never left", handle,
+                          model.outstanding[handle].flow, model.outstanding[handle].slice, model.outstanding[handle].enqueue_cycle));
+        shown++;
+      end
+      error($sformatf("%0d packets still queued after draining for %0d cycles", model.outstanding_total(), limit));
+      model.outstanding.delete();
+    end
+    wait_cycles(20);
+  endtask
+
+  // rst_n falls between clock edges and stays low for a whole number of periods
+  task automatic core_reset(int low_cycles = 4, bit clear_lanes = 1, bit wait_ready = 1);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    model.reset();
+    if (clear_lanes)
+      for (int lane = 0; lane < 4; lane++)
+        lane_queue[lane].delete();
+    #(period_ns * low_cycles);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    waiting_init = 1;
+    judging = 1;
+    if (wait_ready)
+      wait_init_done();
+  endtask
+
+  task automatic wait_init_done();
+    int waited;
+    waited = 0;
+    while (waiting_init && waited < INIT_CYCLES_MAX + 20) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic write_slice(int lane, int slice, int register_number, int value);
+    send(lane, slice_write_descriptor(slice, register_number, value));
+    wait_lanes_empty();
+    wait_cycles(40);
+  endtask
+
+  function automatic void clear_logs();
+    for (int s = 0; s < 4; s++) begin
+      deq_log[s].delete();
+      deq_log_cycle[s].delete();
+    end
+    drop_log.delete();
+  endfunction
+
+  function automatic int log_position(int slice, int handle);
+    foreach (deq_log[slice][i])
+      if (deq_log[slice][i] == handle)
+        return i;
+    return -1;
+  endfunction
+
+  // Packets must leave one slice in exactly this order
+  function automatic void expect_sequence(string name, int slice, int handles [$]);
+    int position;
+    int previous;
+    previous = -1;
+    foreach (handles[i]) begin
+      position = log_position(slice, handles[i]);
+      if (position < 0) begin
+        error($sformatf("%s: handle %0d never left deq%0d", name, handles[i], slice));
+        return;
+      end
+      if (position <= previous) begin
+        error($sformatf("%s: handle %0d left deq%0d out of order (place %0d of %0d expected after place %0d)",
+                        name, handles[i], slice, position, i, previous));
+        return;
+      end
+      previous = position;
+    end
+  endfunction
+
+  function automatic bit was_dropped(int handle);
+    foreach (drop_log[i])
+      if (drop_log[i] == handle)
+        return 1;
+    return 0;
+  endfunction
+
+  // The deq port buffers a few entries even with deq_ready low, so a fill
+  // overshoots and then waits for its first drop.
+  task automatic fill_until_drop(int lane, int flow, int length, int count, string name);
+    longint drops_before;
+    drops_before = drop_transfers;
+    repeat (count + 8) void'(send_packet(lane, flow, length));
+    wait_lanes_empty();
+    wait_cycles(40);
+    if (drop_transfers == drops_before)
+      error($sformatf("%s: %0d packets of flow %0d filled no bucket", name, count + 8, flow));
+  endtask
+
+  function automatic void expect_drop(string name, int handle);
+    if (!was_dropped(handle))
+      error($sformatf("%s: handle %0d was written to a full bucket but not dropped", name, handle));
+  endfunction
+
+  // Test access port
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset_state();
+    bit unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(input bit [3:0] code);
+    bit out;
+    bit [3:0] captured;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured !== 4'b0001)
+      error($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_data(input int length, input bit [31:0] value_in, output bit [31:0] value_out);
+    bit out;
+    value_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value_in[i], out);
+      value_out[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    -> update_entered;
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic check_idcode(string when);
+    bit [31:0] value;
+    tap_data(32, 32'h0, value);
+    if (value !== 32'h0000_0001)
+      error($sformatf("%s: IDCODE read 0x%08h, expected 0x00000001", when, value));
+  endtask
+
+  task automatic check_bypass(string when);
+    bit [31:0] value;
+    tap_data(9, 32'h0b5, value);
+    if (value[8:0] !== {8'hb5, 1'b0})
+      error($sformatf("%s: bypass returned 0x%03h, expected 0x16a", when, value[8:0]));
+  endtask
+
+  task automatic trst_pulse(real length_ns = TCK_PERIOD_NS);
+    trst_n = 1'b0;
+    #(length_ns);
+    trst_n = 1'b1;
+  endtask
+
+  // Traffic generators
+  function automatic int random_length(int small_percent, int large_percent);
+    int pick;
+    pick = random.below(100);
+    if (pick < small_percent)
+      return random.below(256);
+    if (pick < small_percent + large_percent)
+      return random.between(4000, 16383);
+    return random.between(256, 4000);
+  endfunction
+
+  function automatic int random_weight();
+    case (random.below(6))
+      0: return 256;
+      1: return 1;
+      2: return 4095;
+      3: return random.between(64, 512);
+      4: return 0;
+      default: return random.between(1, 4095);
+    endcase
+  endfunction
+
+  // Each flow keeps to one lane, so that its operations keep their order
+  task automatic random_traffic(int cycles, int send_percent, int small_percent, int large_percent,
+                                int write_percent, int flows_per_lane, bit drop_mode);
+    int choices [4][$];
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < flows_per_lane; i++)
+        choices[lane].push_back(((random.below(32) * 4 + lane) << 3) | random.below(8));
+    for (int t = 0; t < cycles; t++) begin
+      if (t % 250 == 0) begin
+        for (int s = 0; s < 4; s++) begin
+          int pick;
+          pick = random.below(10);
+          if (drop_mode && pick < 4)
+            ready_mode[s] = READY_LOW;
+          else if (pick < 7) begin
+            ready_mode[s] = READY_RANDOM;
+            ready_percent[s] = random.between(40, 95);
+          end else
+            ready_mode[s] = READY_HIGH;
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        int action;
+        int flow;
+        if (lane_queue[lane].size() >= LANE_QUEUE_LIMIT || !random.chance(send_percent))
+          continue;
+        flow = choices[lane][random.below(choices[lane].size())];
+        action = random.below(100);
+        if (action < write_percent)
+          send(lane, flow_write_descriptor(flow, random_weight(),
+                                           random.chance(25) ? random.below(4) : model.shadow_slice[flow],
+                                           random.chance(30)));
+        else if (action < write_percent + 1)
+          send(lane, discard_descriptor(62'(random.next())));
+        else
+          void'(send_packet(lane, flow, random_length(small_percent, large_percent)));
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Tests
+
+  task automatic run_random(bit drop_mode);
+    int rounds;
+    rounds = drop_mode ? 4 : 5;
+    core_reset();
+    automatic_latency = 1;
+    for (int round = 0; round < rounds; round++) begin
+      if (drop_mode)
+        random_traffic(1500, 70, 60, 5, 3, 8, 1);
+      else
+        random_traffic(1500, 45 + 10 * round, 30, 20, 4, 12, 0);
+      set_ready(READY_HIGH);
+      wait_cycles(200);
+    end
+    drain();
+    if (drop_mode && model.drops == 0)
+      error("random_drops: no tail drop happened, so no rewind was checked");
+  endtask
+
+  task automatic workload_stretch(int cycles, bit rotate, output longint enqueued, output longint dequeued, output longint dropped);
+    longint enq_start;
+    longint deq_start;
+    longint drop_start;
+    enq_start = enq_transfers;
+    deq_start = deq_transfers;
+    drop_start = drop_transfers;
+    for (int t = 0; t < cycles; t++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        int bank;
+        int word;
+        if (lane_queue[lane].size() >= LANE_QUEUE_LIMIT)
+          continue;
+        if (rotate) begin
+          bank = (lane + int'(cycle)) & 7;
+          word = random.below(32) * 4 + lane;
+        end else begin
+          bank = lane;
+          word = random.below(128);
+        end
+        void'(send_packet(lane, (word << 3) | bank, random.below(4001)));
+      end
+      wait_cycles(1);
+    end
+    enqueued = enq_transfers - enq_start;
+    dequeued = deq_transfers - deq_start;
+    dropped = drop_transfers - drop_start;
+  endtask
+
+  task automatic run_workload();
+    longint enqueued;
+    longint dequeued;
+    longint dropped;
+    longint total_dequeued;
+    real start_ns;
+    int measured_cycles;
+    measured_cycles = 2000;
+    total_dequeued = 0;
+    core_reset();
+
+    // Warm-up: fill every slice past its window, so spill and refill both run
+    set_ready(READY_LOW);
+    workload_stretch(160, 0, enqueued, dequeued, dropped);
+    set_ready(READY_HIGH);
+    workload_stretch(300, 0, enqueued, dequeued, dropped);
+
+    // Lanes on fixed banks and slices
+    start_ns = $realtime;
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    workload_stretch(measured_cycles, 0, enqueued, dequeued, dropped);
+    $display("workload fixed lanes: %0d enqueues, %0d dequeues, %0d drops in %0d cycles", enqueued, dequeued, dropped, measured_cycles);
+    if (enqueued < 4 * measured_cycles || dequeued < 4 * measured_cycles || dropped != 0)
+      error($sformatf("fixed lanes did not sustain 4 packets a cycle: %0d enqueues, %0d dequeues, %0d drops in %0d cycles",
+                      enqueued, dequeued, dropped, measured_cycles));
+    total_dequeued += dequeued;
+
+    // Lanes rotating over the banks
+    workload_stretch(100, 1, enqueued, dequeued, dropped);
+    workload_stretch(measured_cycles, 1, enqueued, dequeued, dropped);
+    $display("workload rotating lanes: %0d enqueues, %0d dequeues, %0d drops in %0d cycles", enqueued, dequeued, dropped, measured_cycles);
+    if (enqueued < 4 * measured_cycles - 8 || dequeued < 4 * measured_cycles || dropped != 0)
+      error($sformatf("rotating lanes did not sustain 4 packets a cycle: %0d enqueues, %0d dequeues, %0d drops in %0d cycles",
+                      enqueued, dequeued, dropped, measured_cycles));
+    total_dequeued += dequeued;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE throughput_gpps %0.3f", real'(total_dequeued) / (2.0 * measured_cycles * period_ns));
+    drain();
+  endtask
+
+  // R1: G = 12, bucket 0 holds entries behind the window, and a new flow's
+  // packet carries the smallest rank of the slice.
+  task automatic review_smallest_rank();
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    ready_mode[0] = READY_LOW;
+    void'(send_packet(0, 0, 3000));
+    repeat (61) void'(send_packet(0, 0, 15));
+    wait_lanes_empty();
+    wait_cycles(20);
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(8);
+
+    // V is still below the boundary, the rank of P33, so each one goes into the window
+    for (int k = 0; k < 4; k++) begin
+      int handle;
+      handle = send_packet(1, 4 + 8 * k, 1);
+      wait_cycles(1);
+      arm_handle(handle);
+      wait_cycles(4);
+    end
+    drain();
+  endtask
+
+  // Arm the latency check of a handle once it has been transferred
+  task automatic arm_handle(int handle);
+    int waited;
+    waited = 0;
+    while (!model.outstanding.exists(handle) && waited < 50) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model.outstanding.exists(handle))
+      model.arm_latency(model.outstanding[handle], 0);
+    else
+      error($sformatf("handle %0d was never accepted", handle));
+  endtask
+
+  // R2: while slice 1 dequeues every cycle, idle flows are tagged with a V
+  // that is a few cycles old.
+  task automatic review_stale_vtime();
+    int idle_flow;
+    core_reset();
+    write_slice(0, 1, 0, 4);
+    ready_mode[1] = READY_HIGH;
+    void'(send_packet(0, 1, 12));
+    idle_flow = 5;
+    for (int t = 0; t < 400; t++) begin
+      if (t % 25 == 24 && t > 50) begin
+        int handle;
+        handle = send_packet(0, idle_flow, 1);
+        idle_flow += 8;
+        wait_cycles(1);
+        arm_handle(handle);
+      end else begin
+        void'(send_packet(0, 1, 8));
+        wait_cycles(1);
+      end
+    end
+    drain();
+  endtask
+
+  // R3: bucket 1 holds only 1,100 while enqueues at 3,000 and up arrive in
+  // every cycle of its refill.
+  task automatic review_refill_boundary();
+    int lone;
+    int stream [$];
+    core_reset();
+    ready_mode[2] = READY_LOW;
+    repeat (32) void'(send_packet(0, 2, 20));
+    send_idle(1, 40);
+    lone = send_packet(1, 6, 1100);
+    send_idle(2, 44);
+    void'(send_packet(2, 10, 6200));
+    send_idle(3, 46);
+    void'(send_packet(3, 14, 6300));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[2] = READY_HIGH;
+    stream.push_back(send_packet(1, 18, 3000));
+    repeat (59) stream.push_back(send_packet(1, 18, 1));
+    drain();
+    expect_sequence("R3 refill boundary", 2, '{lone, stream[0]});
+    logging = 0;
+  endtask
+
+  // R6: a heavy flow sits at the clamp while another flow slides the base
+  task automatic review_clamp_slide();
+    core_reset();
+    ready_mode[3] = READY_HIGH;
+    for (int t = 0; t < 800; t++) begin
+      if (t % 4 == 3)
+        void'(send_packet(1, 7, 16000));
+      else
+        void'(send_packet(0, 3, 500));
+      wait_cycles(1);
+    end
+    drain();
+  endtask
+
+  // R10: one packet to each empty slice, on distinct banks
+  task automatic review_latency();
+    int handles [4];
+    core_reset();
+    set_ready(READY_HIGH);
+    wait_cycles(20);
+    for (int round = 0; round < 24; round++) begin
+      for (int lane = 0; lane < 4; lane++)
+        handles[lane] = send_packet(lane, lane + 8 * (round + 1), random.below(3000));
+      wait_cycles(1);
+      for (int lane = 0; lane < 4; lane++)
+        arm_handle(handles[lane]);
+      wait_cycles(14);
+    end
+    drain();
+  endtask
+
+  task automatic run_review();
+    review_smallest_rank();
+    review_stale_vtime();
+    review_refill_boundary();
+    review_clamp_slide();
+    review_latency();
+    $display("latency checks: %0d, worst %0d cycles", model.latency_checks, model.latency_worst);
+  endtask
+
+  // R4: flow 12 gets a new weight and slice, a packet of it follows in the
+  // next cycle, and one of its packets is dropped close by.
+  task automatic flow_write_case(int gap, bit other_lane);
+    int dropped;
+    longint drops_before;
+    core_reset();
+    ready_mode[0] = READY_LOW;
+    void'(send_packet(0, 12, 1000));
+    void'(send_packet(0, 0, 1100));
+    fill_until_drop(0, 0, 1, 94, $sformatf("R4 gap %0d", gap));
+    drops_before = drop_transfers;
+
+    // Bucket 1 is full, so this one is dropped
+    clear_logs();
+    logging = 1;
+    dropped = send_packet(1, 12, 150);
+    send_idle(0, gap + 1);
+    send(0, flow_write_descriptor(12, 512, 2, 1'b0));
+    if (other_lane) begin
+      send_idle(2, gap + 2);
+      void'(send_packet(2, 12, 10));
+    end else
+      void'(send_packet(0, 12, 10));
+    wait_lanes_empty();
+    wait_cycles(60);
+    void'(send_packet(3, 12, 10));
+    wait_lanes_empty();
+    wait_cycles(30);
+    drain();
+    if (model.slices[2].port_cycle.size() != 2)
+      error($sformatf("R4 gap %0d: deq2 gave %0d entries, expected the two packets after the flow write", gap,
+                      model.slices[2].port_cycle.size()));
+    logging = 0;
+    expect_drop($sformatf("R4 gap %0d", gap), dropped);
+    if (drop_transfers - drops_before != 1)
+      error($sformatf("R4 gap %0d: %0d drops, expected only handle %0d", gap, drop_transfers - drops_before, dropped));
+  endtask
+
+  task automatic run_flow_write();
+    for (int gap = 0; gap < 12; gap++) begin
+      flow_write_case(gap, 0);
+      flow_write_case(gap, 1);
+    end
+  endtask
+
+  // R5: slices dropping with deq_ready held low, ingress sending on
+  task automatic overload_case(int slices_dropping);
+    longint drops_before;
+    longint drops_window;
+    core_reset();
+    set_ready(READY_HIGH);
+    for (int s = 0; s < slices_dropping; s++)
+      ready_mode[s] = READY_LOW;
+    for (int t = 0; t < 700; t++) begin
+      if (t == 400)
+        drops_before = drop_transfers;
+      for (int lane = 0; lane < 4; lane++) begin
+        int slice;
+        if (lane_queue[lane].size() >= 2)
+          continue;
+        slice = (slices_dropping == 2) ? lane / 2 : lane;
+        void'(send_packet(lane, (random.below(64) << 4) | (lane << 2) | slice, random.below(3)));
+      end
+      wait_cycles(1);
+    end
+    drops_window = drop_transfers - drops_before;
+    $display("overload with %0d slices: %0d drops in 300 cycles", slices_dropping, drops_window);
+    if (drops_window < 270)
+      error($sformatf("overload with %0d slices dropped %0d entries in 300 cycles, expected one a cycle", slices_dropping, drops_window));
+    drain(8000);
+  endtask
+
+  // Tail drop and rewind with V held still, then every rewound flow's next tag
+  task automatic rewind_case();
+    int rewound [$];
+    int doomed [$];
+    core_reset();
+    ready_mode[2] = READY_HIGH;
+    void'(send_packet(0, 30, 500));
+    wait_lanes_empty();
+    wait_cycles(30);
+    ready_mode[2] = READY_LOW;
+    fill_until_drop(0, 2, 1, 96, "tail drop");
+    clear_logs();
+    logging = 1;
+    for (int k = 0; k < 6; k++) begin
+      int flow;
+      flow = 6 + 8 * k;
+      doomed.push_back(send_packet(1 + k % 3, flow, 100 + 40 * k));
+      if (k % 2 == 1)
+        doomed.push_back(send_packet(1 + k % 3, flow, 50));
+      rewound.push_back(flow);
+    end
+    wait_lanes_empty();
+    wait_cycles(60);
+    logging = 0;
+    foreach (doomed[i])
+      expect_drop("tail drop", doomed[i]);
+    foreach (rewound[i])
+      void'(send_packet(1 + i % 3, rewound[i], 3000 + 100 * i));
+    wait_lanes_empty();
+    wait_cycles(40);
+    drain();
+  endtask
+
+  // A clamped packet that is dropped must not rewind its flow
+  task automatic clamped_drop_case();
+    core_reset();
+    write_slice(0, 3, 0, 4);
+    ready_mode[3] = READY_LOW;
+    fill_until_drop(0, 3, 200, 96, "clamped drop");
+    repeat (4) void'(send_packet(1, 3, 1));
+    wait_lanes_empty();
+    wait_cycles(40);
+    drain();
+  endtask
+
+  task automatic run_overload();
+    overload_case(2);
+    overload_case(4);
+    rewind_case();
+    clamped_drop_case();
+  endtask
+
+  // R7: flow 4 stays idle on slice 0 while flow 0 moves V by nearly 2^32
+  task automatic run_idle_flow();
+    longint target;
+    longint coarse;
+    int steps;
+    core_reset();
+    write_slice(0, 0, 0, 15);
+    ready_mode[0] = READY_HIGH;
+    send(0, flow_write_descriptor(0, 4095, 0, 1'b0));
+    void'(send_packet(1, 4, 100));
+    wait_lanes_empty();
+    wait_cycles(30);
+
+    // The idle flow's last tag is 100, so an unscrubbed tag counts as ahead
+    // once V lies within 2^19 below 100 + 2^32.
+    target = 64'h1_0000_0000 + 100 - 64'd262144;
+    coarse = target - 64'd16777216;
+    while (model.vtime(0) < coarse) begin
+      while (lane_queue[0].size() < 2)
+        void'(send_packet(0, 0, 16383));
+      wait_cycles(1);
+    end
+    drain();
+    steps = 0;
+    while (model.vtime(0) < target - 64'd65536 && steps < 200) begin
+      longint remaining;
+      int length;
+      remaining = target - model.vtime(0);
+      length = (remaining > 64'd262080) ? 16383 : int'((remaining * 256) / 4095);
+      void'(send_packet(0, 0, length));
+      wait_lanes_empty();
+      wait_cycles(20);
+      steps++;
+    end
+    $display("idle flow: V of slice 0 is 0x%09h after %0d dequeues", model.vtime(0), model.slices[0].port_cycle.size());
+    if (model.vtime(0) < target - 64'd65536 || model.vtime(0) > target + 64'd65536)
+      error($sformatf("idle flow: V reached 0x%09h, wanted 0x%09h", model.vtime(0), target));
+    void'(send_packet(1, 4, 100));
+    drain();
+  endtask
+
+  // G = 12 and one flow of cost 64. P33 spills, then one enqueue and one
+  // dequeue a cycle, and the flow must leave in exactly its own order.
+  task automatic window_keeps_smallest();
+    int handles [$];
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    ready_mode[0] = READY_LOW;
+    repeat (33) handles.push_back(send_packet(0, 0, 64));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    repeat (60) handles.push_back(send_packet(0, 0, 64));
+    drain();
+    expect_sequence("window keeps smallest", 0, handles);
+    logging = 0;
+  endtask
+
+  // Watermark 4, A alone in bucket 1, B1 and on in bucket 5, and C for
+  // bucket 3 arriving while the refills run
+  task automatic bucket_order_case(int delay);
+    int first_a;
+    int first_b;
+    int late_c;
+    int position_b;
+    int position_c;
+    core_reset();
+    write_slice(0, 1, 1, 4);
+    ready_mode[1] = READY_LOW;
+    repeat (32) void'(send_packet(0, 1, 10));
+    send_idle(1, 40);
+    first_a = send_packet(1, 5, 1100);
+    send_idle(2, 44);
+    first_b = send_packet(2, 9, 5200);
+    repeat (9) void'(send_packet(2, 9, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[1] = READY_HIGH;
+    send_idle(3, delay);
+    late_c = send_packet(3, 13, 3100);
+    drain();
+    logging = 0;
+    position_b = log_position(1, first_b);
+    position_c = log_position(1, late_c);
+    if (position_b >= 0 && position_c > position_b &&
+        deq_log_cycle[1][position_b] >= enq_cycle_of[late_c] + 12)
+      error($sformatf("bucket order, delay %0d: C (bucket 3) left after B1 (bucket 5), though it was queued %0d cycles before B1 left",
+                      delay, deq_log_cycle[1][position_b] - enq_cycle_of[late_c]));
+    expect_sequence("bucket order A first", 1, '{first_a, first_b});
+  endtask
+
+  task automatic run_window();
+    window_keeps_smallest();
+    for (int delay = 16; delay < 44; delay += 2)
+      bucket_order_case(delay);
+  endtask
+
+  // In-band configuration, with V held at 0 so that every tag is exact
+  task automatic run_config();
+    core_reset();
+    set_ready(READY_LOW);
+
+    // Inverse weight, tag reset and slice of a flow
+    send(0, flow_write_descriptor(7, 1000, 3, 1'b0));
+    void'(send_packet(0, 7, 100));
+    send(0, flow_write_descriptor(7, 1000, 3, 1'b1));
+    void'(send_packet(0, 7, 100));
+    send(0, flow_write_descriptor(7, 1000, 3, 1'b0));
+    void'(send_packet(0, 7, 100));
+    send(0, flow_write_descriptor(7, 300, 1, 1'b0));
+    void'(send_packet(0, 7, 100));
+    send(1, flow_write_descriptor(11, 0, 3, 1'b0));
+    void'(send_packet(1, 11, 9000));
+    send(2, flow_write_descriptor(15, 4095, 3, 1'b0));
+    void'(send_packet(2, 15, 16383));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // Discards on every lane, between packets
+    for (int lane = 0; lane < 4; lane++)
+      send(lane, discard_descriptor(62'h2aaa_5555_0f0f_f0f0 + lane));
+    for (int lane = 0; lane < 4; lane++)
+      void'(send_packet(lane, 8 * (lane + 4) + lane, 700));
+    for (int lane = 0; lane < 4; lane++)
+      send(lane, discard_descriptor('0));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // A width write to slice 3 while it holds entries is rejected
+    write_slice(0, 3, 0, 4);
+    void'(send_packet(1, 19, 5000));
+    wait_lanes_empty();
+    wait_cycles(20);
+    set_ready(READY_HIGH);
+    drain();
+
+    // Accepted once slice 3 is empty, and every later packet clamps with it
+    set_ready(READY_LOW);
+    write_slice(0, 3, 0, 4);
+    for (int lane = 0; lane < 4; lane++)
+      void'(send_packet(lane, 3 + 8 * (lane + 1), 5000));
+    void'(send_packet(0, 3, 100));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // Values out of range and registers 2 and 3 change nothing
+    write_slice(1, 2, 0, 3);
+    write_slice(2, 2, 0, 16);
+    write_slice(3, 2, 0, 63);
+    write_slice(0, 2, 2, 5);
+    write_slice(0, 2, 3, 5);
+    void'(send_packet(0, 2, 16000));
+    wait_lanes_empty();
+    wait_cycles(20);
+    set_ready(READY_HIGH);
+    drain();
+
+    // Two writes in one cycle are taken in lane order
+    send(0, slice_write_descriptor(2, 0, 5));
+    send(1, slice_write_descriptor(2, 0, 6));
+    wait_lanes_empty();
+    wait_cycles(40);
+    ready_mode[2] = READY_LOW;
+    void'(send_packet(2, 2 + 8 * 9, 2000));
+    void'(send_packet(3, 2 + 8 * 10, 800));
+    wait_lanes_empty();
+    wait_cycles(20);
+    set_ready(READY_HIGH);
+    drain();
+
+    // Watermarks at the limits and outside them, then traffic on every slice
+    write_slice(0, 0, 1, 2);
+    write_slice(1, 1, 1, WINDOW_DEPTH - 4);
+    write_slice(2, 2, 1, 1);
+    write_slice(3, 3, 1, WINDOW_DEPTH - 3);
+    write_slice(0, 3, 1, 63);
+    write_slice(0, 2, 0, 15);
+    void'(send_packet(0, 2, 16383));
+    automatic_latency = 1;
+    random_traffic(1200, 60, 30, 20, 3, 8, 0);
+    drain();
+  endtask
+
+  // Traffic that keeps running across a reset
+  task automatic background_traffic(int cycles);
+    random_traffic(cycles, 60, 40, 10, 2, 8, 0);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] unused;
+
+    // Random start: every driven input random, then both resets together
+    scramble = 1;
+    fork
+      begin
+        repeat (12) begin
+          @(negedge tck);
+          tms = random.chance(50);
+          tdi = random.chance(50);
+        end
+      end
+      wait_cycles(60);
+    join
+    scramble = 0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    fork
+      trst_pulse();
+      core_reset(4, 1, 0);
+      begin
+        wait (rst_n === 1'b0);
+        for (int lane = 0; lane < 4; lane++)
+          void'(send_packet(lane, lane, 100 * (lane + 1)));
+      end
+    join
+    tap_step(1'b0, 1'b0, unused[0]);
+    check_idcode("first access after both resets");
+    wait_init_done();
+    set_ready(READY_HIGH);
+    automatic_latency = 1;
+    background_traffic(300);
+    drain();
+
+    // rst_n alone in mid-traffic, with the TAP left in BYPASS
+    tap_instruction(4'b1111);
+    fork
+      background_traffic(600);
+      begin
+        wait_cycles(250);
+        for (int lane = 0; lane < 4; lane++)
+          void'(send_packet(lane, 8 * 20 + lane, 50 * lane));
+        core_reset(4, 0, 1);
+      end
+    join
+    drain();
+    check_bypass("after rst_n alone");
+
+    // trst_n alone in mid-traffic, then IDCODE from the first TCK cycle
+    fork
+      background_traffic(600);
+      begin
+        wait_cycles(200);
+        #(3.1);
+        trst_pulse();
+        tap_step(1'b0, 1'b0, unused[0]);
+        check_idcode("first access after trst_n alone");
+      end
+    join
+    drain();
+
+    // Both in mid-traffic
+    tap_instruction(4'b1111);
+    fork
+      background_traffic(600);
+      begin
+        wait_cycles(250);
+        fork
+          trst_pulse();
+          core_reset(4, 0, 0);
+        join
+        tap_step(1'b0, 1'b0, unused[0]);
+        check_idcode("first access after both resets in traffic");
+      end
+    join
+    drain();
+  endtask
+
+  // The run bit crosses from TCK to clk. trst_n is pulsed in turn in each
+  // clk cycle around the crossing, found first from when the ports close.
+  task automatic run_trst_crossing();
+    bit [31:0] value;
+    real update_time;
+    real close_time;
+    int crossing_cycles;
+    core_reset();
+    tap_reset_state();
+    tap_instruction(4'b0010);
+    fork
+      tap_data(1, 32'h1, value);
+      begin
+        @(update_entered);
+        update_time = $realtime;
+        while (enq_ready !== 4'b0000) @(posedge clk);
+        close_time = $realtime;
+      end
+    join
+    crossing_cycles = int'((close_time - update_time) / period_ns);
+    $display("run bit: ports closed %0d clk cycles after the TAP entered Update-DR", crossing_cycles);
+    tap_instruction(4'b0010);
+    tap_data(1, 32'h0, value);
+    if (value[0] !== 1'b1)
+      error("run bit did not read back as 1");
+
+    for (int offset = 0; offset <= crossing_cycles + 3; offset += (offset < crossing_cycles - 8) ? 4 : 1) begin
+      int waited;
+      core_reset();
+      tap_reset_state();
+      tap_instruction(4'b0010);
+      fork
+        tap_data(1, 32'h1, value);
+        begin
+          @(update_entered);
+          #(period_ns * offset + 0.3);
+          trst_pulse();
+        end
+      join
+      tap_step(1'b0, 1'b0, value[0]);
+      tap_instruction(4'b0010);
+      tap_data(1, 32'h0, value);
+      if (value[0] !== 1'b0)
+        error($sformatf("trst_n at offset %0d: run bit still 1 after the TAP reset", offset));
+      waited = 0;
+      while (enq_ready !== 4'b1111 && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (enq_ready !== 4'b1111)
+        error($sformatf("trst_n at offset %0d: enq ports still closed %0d cycles after the run bit fell", offset, waited));
+
+      // BIST may have started, so a reset comes before traffic
+      core_reset();
+      automatic_latency = 1;
+      background_traffic(100);
+      drain();
+    end
+  endtask
+
+  task automatic run_mbist();
+    bit [31:0] value;
+    int polls;
+    int waited;
+    core_reset();
+    tap_reset_state();
+    check_idcode("IDCODE after reset");
+    automatic_latency = 1;
+    background_traffic(300);
+    drain();
+
+    tap_instruction(4'b0010);
+    tap_data(1, 32'h1, value);
+    waited = 0;
+    while (enq_ready !== 4'b0000 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (enq_ready !== 4'b0000)
+      error("enq ports stayed open after MBIST_RUN was set");
+    bist_closed = 1;
+
+    tap_instruction(4'b0011);
+    polls = 0;
+    value = '0;
+    while ((value[9:0] & 10'h155) != 10'h155 && polls < 40) begin
+      tap_data(10, 32'h0, value);
+      polls++;
+    end
+    repeat (4) @(posedge tck);
+    tap_data(10, 32'h0, value);
+    $display("MBIST_STAT 0x%03h after %0d polls", value[9:0], polls);
+    if ((value[9:0] & 10'h155) != 10'h155)
+      error($sformatf("BIST did not finish: MBIST_STAT 0x%03h", value[9:0]));
+    if ((value[9:0] & 10'h2aa) != 0)
+      error($sformatf("BIST reports a failure: MBIST_STAT 0x%03h", value[9:0]));
+
+    bist_closed = 0;
+    tap_instruction(4'b0010);
+    tap_data(1, 32'h0, value);
+    tap_data(1, 32'h0, value);
+    if (value[0] !== 1'b0)
+      error("run bit did not clear");
+
+    // A reset must follow BIST before traffic
+    core_reset();
+    tap_instruction(4'b0001);
+    check_idcode("IDCODE after BIST");
+    background_traffic(400);
+    drain();
+  endtask
+
+  // Run control
+  task automatic finish_run();
+    model.flush();
+    $display("%0d dequeues, %0d drops, %0d ranks and %0d orders checked, %0d latency checks (worst %0d), %0d errors",
+             model.dequeues, model.drops, model.checked_ranks, model.checked_orders, model.latency_checks,
+             model.latency_worst, model.errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic real watchdog_ns(string name);
+    case (name)
+      "idle_flow": return 400000.0;
+      "trst_crossing": return 200000.0;
+      "flow_write", "window": return 60000.0;
+      default: return 40000.0;
+    endcase
+  endfunction
+
+  initial begin
+    longint seed;
+    real period;
+    seed = 1;
+    period = 1.25;
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("seed=%d", seed));
+    tracing = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    model = new();
+    random = new(seed);
+
+    // Inputs only the netlist uses stay low
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    tms = 1'b1;
+    tdi = 1'b0;
+    enq_valid = '0;
+    deq_ready = '0;
+    foreach (enq_desc[lane])
+      enq_desc[lane] = '0;
+    set_ready(READY_HIGH);
+    period_ns = period;
+
+    fork
+      begin
+        #(watchdog_ns(test_name) * period_ns / 1.25);
+        error($sformatf("watchdog: test %s still running at %0t", test_name, $realtime));
+        finish_run();
+      end
+    join_none
+
+    // Both resets from the start, except where the start state is the test
+    if (test_name != "resets") begin
+      rst_n = 1'b0;
+      trst_n = 1'b0;
+      #(period_ns * 8.3);
+      trst_n = 1'b1;
+      #(TCK_PERIOD_NS);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      judging = 1;
+      waiting_init = 1;
+      wait_init_done();
+      tap_reset_state();
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random(0);
+      "random_drops": run_random(1);
+      "review": run_review();
+      "flow_write": run_flow_write();
+      "overload": run_overload();
+      "idle_flow": run_idle_flow();
+      "window": run_window();
+      "config": run_config();
+      "resets": run_resets();
+      "trst_crossing": run_trst_crossing();
+      "mbist": run_mbist();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
