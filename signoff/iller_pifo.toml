@@ -50,3 +50,57 @@ reason = "outside reset, asserted asynchronously and released through the reset 
 scheme = "synchroniser"
 from = ["trst_n"]
 reason = "TAP reset from a pin, asynchronous to clk"
+
+# Shift mode keeps the functional budgets on the data ports
+[[timing.port]]
+name = "enq*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "deq*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "drop*"
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan pins sit on the west edge next to the tester's drivers
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# TAP pins: half a TCK period in, a quarter out
+[[timing.port]]
+name = "t*"
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

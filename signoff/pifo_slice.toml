@@ -29,3 +29,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Slice ports: registered on both sides, 250 ps kept inside of each 1,212 ps port path
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.96]
+output_ns = [0.0, 0.96]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
