@@ -343,7 +343,8 @@ only then raises ``enqN_ready``. Queued entries, drop notices in flight and
 BIST results are lost. ``rst_n`` does not reset the TAP.
 
 ``trst_n`` resets the TAP alone: its state machine goes to Test-Logic-Reset,
-the instruction register to IDCODE, and the BIST run bit to 0. Its minimum low
+the instruction register to IDCODE, and the BIST run bit to 0. Entering
+Test-Logic-Reset through ``tms`` does the same. Its minimum low
 time is one ``tck`` period (40 ns). A BIST run in progress stops when the run
 bit falls, and traffic is not affected otherwise.
 
@@ -372,7 +373,9 @@ A run bit that rises starts March C- on the eight flow banks and on the four
 SRAMs of every slice at once. Done bits rise when each engine finishes, and a
 fail bit is valid once its done bit is high. The status stays until the run
 bit falls, which returns every SRAM to functional use. The block takes
-traffic again only after ``rst_n`` has been asserted. The status bits cross
+traffic again only after ``rst_n`` has been asserted. The run bit must be 0
+before that reset, because ``rst_n`` does not reach the TAP and a run bit
+still at 1 would start BIST again. The status bits cross
 to ``tck`` through synchronizers, so a read is taken at least three ``tck``
 cycles after the last done bit rose. A full run takes about 2,600 ``clk``
 cycles. A reset must follow BIST before traffic.
