@@ -98,7 +98,26 @@ module cfg_decode (
     width <= slice_cfg_width;
   end
 
-  // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) waiting |-> holds_slice_write != 4'd0);
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown.
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) waiting |-> holds_slice_write != 4'd0);
+`endif
 
 endmodule

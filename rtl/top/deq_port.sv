@@ -14,20 +14,21 @@ module deq_port (
   input  logic        deq_ready
 );
 
-  logic        ready_seen;
-  logic        arrive;
-  logic        depart;
-  logic        output_load;
+  logic             ready_seen;
+  logic             arrive;
+  logic             depart;
+  logic             output_load;
+  logic             skid_valid;
+  logic             skid_full;
   logic [1:0][59:0] skid;
-  logic        skid_read;
-  logic        skid_write;
-  logic        skid_pop;
-  logic        skid_push;
-  logic [1:0]  skid_count;
-  logic [1:0]  skid_count_next;
-  logic [2:0]  bound;
-  logic        output_clock;
-  logic [1:0]  skid_clock;
+  logic             skid_read;
+  logic             skid_write;
+  logic             skid_pop;
+  logic             skid_push;
+  logic [1:0]       skid_count;
+  logic [2:0]       bound;
+  logic             output_clock;
+  logic [1:0]       skid_clock;
 
   // Slice handshake
   // An entry is taken in a cycle where the slice's head is valid and the
@@ -36,10 +37,11 @@ module deq_port (
   assign depart = deq_valid && deq_ready;
 
   // Output register and skid
-  assign output_load = !deq_valid || depart;
-  assign skid_pop = output_load && skid_count != 2'd0;
-  assign skid_push = arrive && (!output_load || skid_count != 2'd0);
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign output_load = !deq_valid || deq_ready;
+  assign skid_valid = skid_count != 2'd0;
+  assign skid_full = skid_count == 2'd2;
+  assign skid_pop = output_load && skid_valid;
+  assign skid_push = arrive && (!output_load || skid_valid);
 
   // Ready to the slice
   // The bound counts what is held at the end of this cycle, one arrival under
@@ -56,9 +58,9 @@ module deq_port (
       ready_seen <= 1'b0;
     end else begin
       if (output_load) begin
-        deq_valid <= skid_count != 2'd0 || arrive;
+        deq_valid <= skid_valid || arrive;
       end
-      skid_count <= skid_count_next;
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
       if (skid_pop) begin
         skid_read <= !skid_read;
       end
@@ -71,21 +73,25 @@ module deq_port (
   end
 
   // Entry registers
+  // Their clock enables come from registers and deq_ready only. The output
+  // register loads the slice's head whenever it could arrive, and the free
+  // skid entry under the write pointer loads it in every such cycle, so the
+  // slice's entry reaches a flop through one multiplexer at most.
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load && (skid_count != 2'd0 || arrive)),
+    .enable      (output_load && (skid_valid || ready_seen)),
     .test_enable (test_enable),
     .gated_clk   (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    deq_entry <= skid_count != 2'd0 ? skid[skid_read] : slice_deq_entry;
+    deq_entry <= skid_valid ? skid[skid_read] : slice_deq_entry;
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
     clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_push && skid_write == 1'(i)),
+      .enable      (ready_seen && !skid_full && skid_write == 1'(i)),
       .test_enable (test_enable),
       .gated_clk   (skid_clock[i])
     );
@@ -99,7 +105,27 @@ module deq_port (
     assign skid[i] = stored;
   end
 
-  // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) skid_push |-> skid_count != 2'd2 || skid_pop);
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown.
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) skid_push |-> !skid_full);
+  assert property (@(posedge clk) disable iff (!checking) skid_count != 2'd3);
+`endif
 
 endmodule

@@ -1,23 +1,26 @@
 // Drop notices from the four slices into the rewind lane, and out of the block.
-// Each slice has a three-entry queue whose storage captures the slice's drop
-// port, and a ready that counts the round trip through the slice's registers.
-// A round-robin pick loads the notice register that the rewind lane requests
-// from, and the rewind lane's results leave on the block's drop port.
+// Each slice has a three-entry queue that captures the slice's drop port, and
+// a ready that counts the round trip through the slice's registers. The
+// request register of the rewind lane takes the next notice in round-robin
+// order, or a scrub of the next flow word when no notice waits, and the
+// rewind lane's results leave on the block's drop port.
 module drop_merge (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
+  input  logic             scrub_enable,
   input  logic [3:0]       slice_drop_valid,
   output logic [3:0]       slice_drop_ready,
   input  logic [3:0][9:0]  slice_drop_flow,
   input  logic [3:0][13:0] slice_drop_length,
   input  logic [3:0][15:0] slice_drop_handle,
   input  logic [3:0]       slice_drop_clamp,
-  output logic             notice_valid,
-  output logic [9:0]       notice_flow,
-  output logic [29:0]      notice_payload,
-  output logic             notice_clamp,
-  input  logic             notice_taken,
+  output logic             request_valid,
+  output logic             request_scrub,
+  output logic [9:0]       request_flow,
+  output logic [29:0]      request_payload,
+  output logic             request_clamp,
+  input  logic             request_taken,
   input  logic             rewound_valid,
   input  logic [39:0]      rewound_notice,
   output logic             drop_valid,
@@ -29,26 +32,35 @@ module drop_merge (
   localparam int DEPTH = 3;
 
   logic [3:0][DEPTH-1:0][40:0] queue;
+  logic [3:0][40:0]      head;
   logic [3:0][1:0]       read_pointer;
   logic [3:0][1:0]       write_pointer;
   logic [3:0][1:0]       count;
   logic [3:0]            ready_seen;
   logic [3:0]            arrive;
+  logic [3:0]            full;
   logic [3:0]            nonempty;
   logic [3:0]            pop;
   logic [3:0][2:0]       bound;
   logic [1:0]            pointer;
   logic [1:0]            pick;
   logic                  pick_valid;
+  logic                  hold;
   logic                  notice_load;
-  logic [40:0]           picked;
-  logic                  notice_clock;
+  logic                  request_load;
+  logic [9:0]            scrub_flow;
+  logic [9:0]            scrub_next;
+  logic                  request_clock;
   logic                  drop_clock;
   logic [3:0][DEPTH-1:0] queue_clock;
 
   // Slice queues
+  // An entry register loads the drop port in every cycle in which it is the
+  // free slot under a ready, so its clock enable comes from registers only and
+  // the wire from a far slice ends in a plain flop.
   for (genvar s = 0; s < 4; s++) begin : g_slice
     assign arrive[s] = slice_drop_valid[s] && ready_seen[s];
+    assign full[s] = count[s] == 2'(DEPTH);
     assign nonempty[s] = count[s] != 2'd0;
     assign pop[s] = notice_load && pick == 2'(s);
 
@@ -80,7 +92,7 @@ module drop_merge (
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (arrive[s] && write_pointer[s] == 2'(i)),
+        .enable      (ready_seen[s] && !full[s] && write_pointer[s] == 2'(i)),
         .test_enable (test_enable),
         .gated_clk   (queue_clock[s][i])
       );
@@ -94,7 +106,15 @@ module drop_merge (
       assign queue[s][i] = stored;
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) arrive[s] |-> count[s] != 2'(DEPTH) || pop[s]);
+    // Pointer value 3 never occurs after reset. It reads entry 0, so that
+    // every read stays inside the queue.
+    always_comb begin
+      case (read_pointer[s])
+        2'd1: head[s] = queue[s][1];
+        2'd2: head[s] = queue[s][2];
+        default: head[s] = queue[s][0];
+      endcase
+    end
   end
 
   // Round-robin pick
@@ -109,35 +129,43 @@ module drop_merge (
     end
   end
 
-  assign notice_load = pick_valid && (!notice_valid || notice_taken);
-  assign picked = queue[pick][read_pointer[pick]];
+  // Request register
+  // A notice that has not won its bank is held. A scrub is replaced by a
+  // notice as soon as one waits, and otherwise by the next scrub.
+  assign hold = request_valid && !request_scrub && !request_taken;
+  assign notice_load = pick_valid && !hold;
+  assign request_load = !hold && (pick_valid || scrub_enable);
+  assign scrub_next = request_valid && request_scrub && request_taken ? scrub_flow + 10'd1 : scrub_flow;
 
-  // Notice register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      notice_valid <= 1'b0;
+      request_valid <= 1'b0;
+      request_scrub <= 1'b0;
+      scrub_flow <= '0;
       pointer <= '0;
     end else begin
-      if (!notice_valid || notice_taken) begin
-        notice_valid <= pick_valid;
+      if (!hold) begin
+        request_valid <= pick_valid || scrub_enable;
+        request_scrub <= !pick_valid;
       end
+      scrub_flow <= scrub_next;
       if (notice_load) begin
         pointer <= pick + 2'd1;
       end
     end
   end
 
-  clock_gate u_notice_gate (
+  clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (notice_load),
+    .enable      (request_load),
     .test_enable (test_enable),
-    .gated_clk   (notice_clock)
+    .gated_clk   (request_clock)
   );
 
-  always_ff @(posedge notice_clock) begin
-    notice_clamp <= picked[40];
-    notice_flow <= picked[39:30];
-    notice_payload <= picked[29:0];
+  always_ff @(posedge request_clock) begin
+    request_clamp <= pick_valid && head[pick][40];
+    request_flow <= pick_valid ? head[pick][39:30] : scrub_next;
+    request_payload <= head[pick][29:0];
   end
 
   // Block drop port
@@ -162,7 +190,31 @@ module drop_merge (
     drop_handle <= rewound_notice[15:0];
   end
 
-  // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) notice_taken |-> notice_valid);
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown.
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (!checking) arrive[s] |-> !full[s] || pop[s]);
+    assert property (@(posedge clk) disable iff (!checking) read_pointer[s] != 2'd3 && write_pointer[s] != 2'd3);
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) request_taken |-> request_valid);
+`endif
 
 endmodule

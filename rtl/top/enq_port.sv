@@ -85,8 +85,27 @@ module enq_port (
   assign holds_slice_write = (head_valid && head[41:40] == KIND_SLICE_WRITE)
                           || (skid_valid && skid[41:40] == KIND_SLICE_WRITE);
 
-  // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) store |-> !(head_valid && skid_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head_valid);
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown.
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) store |-> !(head_valid && skid_valid));
+  assert property (@(posedge clk) disable iff (!checking) head_pop |-> head_valid);
+`endif
 
 endmodule

@@ -93,12 +93,12 @@ module flow_xbar (
           lane_winner[b] = candidate;
         end
       end
-      if (eligible[b][REWIND_LANE] && !request_scrub) begin
+      // A scrub goes only to a bank that no enqueue lane wants, so the rewind
+      // lane's grant never waits for the enqueue lanes' admission.
+      if (eligible[b][REWIND_LANE] && (!request_scrub || wants[b][3:0] == 4'd0)) begin
         bank_grant[b][REWIND_LANE] = 1'b1;
       end else if (lane_granted[b]) begin
         bank_grant[b][{1'b0, lane_winner[b]}] = 1'b1;
-      end else if (eligible[b][REWIND_LANE] && wants[b][3:0] == 4'd0) begin
-        bank_grant[b][REWIND_LANE] = 1'b1;
       end
     end
   end
@@ -198,15 +198,34 @@ module flow_xbar (
     end
   end
 
-  // Assertions
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown.
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_grant[b]));
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(writeback_match[b]));
-    assert property (@(posedge clk) disable iff (!rst_n) init_write |-> writeback_match[b] == 5'd0);
+    assert property (@(posedge clk) disable iff (!checking) $onehot0(bank_grant[b]));
+    assert property (@(posedge clk) disable iff (!checking) $onehot0(writeback_match[b]));
+    assert property (@(posedge clk) disable iff (!checking) init_write |-> writeback_match[b] == 5'd0);
   end
 
   for (genvar l = 0; l < 5; l++) begin : g_forward_check
-    assert property (@(posedge clk) disable iff (!rst_n) stage_valid[l][1] |-> $onehot0(forward_select[l]));
+    assert property (@(posedge clk) disable iff (!checking) stage_valid[l][1] |-> $onehot0(forward_select[l]));
   end
+`endif
 
 endmodule

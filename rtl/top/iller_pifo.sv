@@ -62,6 +62,7 @@ module iller_pifo (
   logic             mbist_run_sync;
   logic [9:0]       mbist_status;
   logic             bist_active;
+  logic             bist_hold;
   logic             slice_run;
   logic             slice_bist_run;
   logic [3:0]       slice_bist_done;
@@ -155,11 +156,12 @@ module iller_pifo (
   logic [3:0][3:0]  width;
   logic [3:0][31:0] vtime;
 
-  // Drop notices
-  logic             notice_valid;
-  logic [9:0]       notice_flow;
-  logic [29:0]      notice_payload;
-  logic             notice_clamp;
+  // Rewind requests
+  logic             rewind_valid;
+  logic             rewind_scrub;
+  logic [9:0]       rewind_flow;
+  logic [29:0]      rewind_payload;
+  logic             rewind_clamp;
 
   // Reset
   // The synchronizer keeps its asynchronous clear. Every other clk flop uses
@@ -174,8 +176,20 @@ module iller_pifo (
     slice_rst_n <= core_rst_n;
   end
 
-  // BIST clears the traffic logic, and flow initialization runs again after it.
-  assign traffic_rst_n = core_rst_n && !bist_active;
+  // BIST hold
+  // The traffic logic stays in reset from the first cycle of a BIST run until
+  // the next core reset, because BIST overwrites the flow banks and the slices
+  // stay closed after it. The hold register rises in the same cycle as the
+  // sequencer's active.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bist_hold <= 1'b0;
+    end else if (mbist_run_sync) begin
+      bist_hold <= 1'b1;
+    end
+  end
+
+  assign traffic_rst_n = core_rst_n && !bist_hold;
   assign test_enable = scan_en || test_mode;
 
   // Test access port and memory BIST
@@ -291,11 +305,11 @@ module iller_pifo (
   end
 
   // Tag lanes
-  assign op_valid[REWIND_LANE] = notice_valid;
-  assign op_kind[REWIND_LANE] = 1'b0;
-  assign op_flow[REWIND_LANE] = notice_flow;
-  assign op_payload[REWIND_LANE] = notice_payload;
-  assign op_clamp[REWIND_LANE] = notice_clamp;
+  assign op_valid[REWIND_LANE] = rewind_valid;
+  assign op_kind[REWIND_LANE] = rewind_scrub;
+  assign op_flow[REWIND_LANE] = rewind_flow;
+  assign op_payload[REWIND_LANE] = rewind_payload;
+  assign op_clamp[REWIND_LANE] = rewind_clamp;
 
   for (genvar l = 0; l < 5; l++) begin : g_lane
     tag_lane #(
@@ -310,7 +324,6 @@ module iller_pifo (
       .op_payload        (op_payload[l]),
       .op_clamp          (op_clamp[l]),
       .op_taken          (op_taken[l]),
-      .scrub_enable      (l == REWIND_LANE && !init_busy),
       .request_valid     (request_valid[l]),
       .request_flow      (request_flow[l]),
       .request_scrub     (request_scrub[l]),
@@ -410,22 +423,24 @@ module iller_pifo (
     .slice_enq_clamp   (slice_enq_clamp)
   );
 
-  // Drop notices
+  // Drop notices and scrubs
   drop_merge u_drop_merge (
     .clk               (clk),
     .rst_n             (traffic_rst_n),
     .test_enable       (test_enable),
+    .scrub_enable      (!init_busy),
     .slice_drop_valid  (slice_drop_valid),
     .slice_drop_ready  (slice_drop_ready),
     .slice_drop_flow   (slice_drop_flow),
     .slice_drop_length (slice_drop_length),
     .slice_drop_handle (slice_drop_handle),
     .slice_drop_clamp  (slice_drop_clamp),
-    .notice_valid      (notice_valid),
-    .notice_flow       (notice_flow),
-    .notice_payload    (notice_payload),
-    .notice_clamp      (notice_clamp),
-    .notice_taken      (op_taken[REWIND_LANE]),
+    .request_valid     (rewind_valid),
+    .request_scrub     (rewind_scrub),
+    .request_flow      (rewind_flow),
+    .request_payload   (rewind_payload),
+    .request_clamp     (rewind_clamp),
+    .request_taken     (op_taken[REWIND_LANE]),
     .rewound_valid     (result_valid[REWIND_LANE]),
     .rewound_notice    (result_entry[REWIND_LANE][39:0]),
     .drop_valid        (drop_valid),

@@ -87,9 +87,6 @@ module slice_xbar (
 
       assign queue[l][i] = stored;
     end
-
-    assert property (@(posedge clk) disable iff (!rst_n) push[l] |-> count[l] != 3'(DEPTH) || pop[l]);
-    assert property (@(posedge clk) disable iff (!rst_n) total[l] <= 4'(DEPTH));
   end
 
   // Slice arbitration
@@ -178,5 +175,30 @@ module slice_xbar (
       empty = empty && count[l] == 3'd0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown.
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_check
+    assert property (@(posedge clk) disable iff (!checking) push[l] |-> count[l] != 3'(DEPTH) || pop[l]);
+    assert property (@(posedge clk) disable iff (!checking) total[l] <= 4'(DEPTH));
+  end
+`endif
 
 endmodule

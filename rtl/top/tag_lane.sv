@@ -2,8 +2,10 @@
 // flow word, multiplies out its cost over two stages while its last tag is
 // collected from the bank or from the write-backs of younger stages, and in
 // the tag stage computes the new last tag, which is written back four cycles
-// after the read. The rewind lane (REWIND = 1) has the same stages with the
-// drop arithmetic in its tag stage, and fills its idle cycles with scrub reads.
+// after the read. The stage before the tag stage selects V and the clamp
+// limit of the flow's slice and forms the sums that do not need the last tag,
+// so the tag stage itself is one select, two subtractions and a final select.
+// The rewind lane (REWIND = 1) has the same stages with the drop arithmetic.
 module tag_lane #(
   parameter bit REWIND = 1'b0
 ) (
@@ -16,7 +18,6 @@ module tag_lane #(
   input  logic [29:0]      op_payload,
   input  logic             op_clamp,
   output logic             op_taken,
-  input  logic             scrub_enable,
   output logic             request_valid,
   output logic [9:0]       request_flow,
   output logic             request_scrub,
@@ -40,14 +41,13 @@ module tag_lane #(
   output logic [1:0]       result_slice
 );
 
-  logic        request_kind;
-
   logic        s1_valid;
   logic        s1_kind;
   logic        s1_mark;
   logic [9:0]  s1_flow;
   logic [7:0]  s1_bank;
   logic [29:0] s1_payload;
+  logic [15:0] s1_triple;
   logic        s1_forward_valid;
   logic [31:0] s1_forward_tag;
 
@@ -60,6 +60,7 @@ module tag_lane #(
   logic [11:0] s2_weight;
   logic [1:0]  s2_slice;
   logic [2:0][17:0] s2_product;
+  logic [31:0] s2_vtime;
 
   logic        s3_valid;
   logic        s3_kind;
@@ -69,9 +70,10 @@ module tag_lane #(
   logic [31:0] s3_last;
   logic [11:0] s3_weight;
   logic [1:0]  s3_slice;
-  logic [3:0]  s3_vtime_select;
   logic [17:0] s3_cost;
-  logic [4:0]  s3_select;
+  logic [5:0]  s3_select;
+  logic [31:0] s3_vtime;
+  logic [31:0] s3_bound;
 
   logic        s4_valid;
   logic        s4_kind;
@@ -83,14 +85,15 @@ module tag_lane #(
   logic        s4_clamp;
 
   logic [13:0] length;
+  logic [3:0][15:0] multiple;
   logic [25:0] product;
+  logic [17:0] cost;
   logic [1:0]  vtime_slice;
-  logic [31:0] forwarded;
   logic [31:0] last;
-  logic [31:0] slice_vtime;
-  logic [3:0]  slice_width;
-  logic [31:0] difference;
+  logic [39:0] vtime_cost;
+  logic [12:0] last_high_less;
   logic        ahead;
+  logic        past_bound;
   logic [31:0] new_last;
   logic [11:0] new_weight;
   logic [1:0]  new_slice;
@@ -100,28 +103,10 @@ module tag_lane #(
   logic        s4_clock;
 
   // Request
-  if (REWIND) begin : g_scrub
-    logic [9:0] scrub_flow;
-
-    assign request_valid = op_valid || scrub_enable;
-    assign request_flow = op_valid ? op_flow : scrub_flow;
-    assign request_scrub = !op_valid;
-    assign request_kind = !op_valid;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        scrub_flow <= '0;
-      end else if (grant && !op_valid) begin
-        scrub_flow <= scrub_flow + 10'd1;
-      end
-    end
-  end else begin : g_enqueue
-    assign request_valid = op_valid;
-    assign request_flow = op_flow;
-    assign request_scrub = 1'b0;
-    assign request_kind = op_kind;
-  end
-
+  // In the rewind lane op_kind marks a scrub, elsewhere a flow write.
+  assign request_valid = op_valid;
+  assign request_flow = op_flow;
+  assign request_scrub = REWIND && op_kind;
   assign op_taken = grant && op_valid;
 
   // Valid bits
@@ -142,19 +127,24 @@ module tag_lane #(
   // Read stage
   // These registers load every cycle, so the late grant only reaches the valid bit.
   always_ff @(posedge clk) begin
-    s1_kind <= request_kind;
-    s1_flow <= request_flow;
-    s1_bank <= 8'd1 << request_flow[2:0];
+    s1_kind <= op_kind;
+    s1_flow <= op_flow;
+    s1_bank <= 8'd1 << op_flow[2:0];
     s1_payload <= op_payload;
+    s1_triple <= 16'(op_payload[29:16]) + {1'b0, op_payload[29:16], 1'b0};
     s1_forward_valid <= forward_hit[0];
     s1_forward_tag <= forward_tag[0];
   end
 
   // Read data and first multiply stage
-  // The inverse weight is split into three 4-bit digits, which keeps the
-  // stage short behind the register file's late read data.
+  // The inverse weight is split into three 4-bit digits, and each digit's
+  // product is the sum of two multiples of the length picked by its 2-bit
+  // halves. Three times the length is formed in the read stage, so this
+  // stage has only a multiplexer and one adder behind the late read data.
   assign read_select = s1_bank;
   assign length = s1_payload[29:16];
+  assign multiple = {s1_triple, {1'b0, length, 1'b0}, {2'b00, length}, 16'd0};
+  assign vtime_slice = !REWIND && s1_kind ? s1_payload[17:16] : read_word[45:44];
 
   clock_gate u_s2_gate (
     .clk         (clk),
@@ -169,9 +159,10 @@ module tag_lane #(
     s2_payload <= s1_payload;
     s2_weight <= read_word[43:32];
     s2_slice <= read_word[45:44];
-    s2_product[0] <= length * read_word[35:32];
-    s2_product[1] <= length * read_word[39:36];
-    s2_product[2] <= length * read_word[43:40];
+    s2_vtime <= vtime[vtime_slice];
+    for (int d = 0; d < 3; d++) begin
+      s2_product[d] <= {multiple[read_word[32+4*d+2 +: 2]], 2'b00} + 18'(multiple[read_word[32+4*d +: 2]]);
+    end
     if (forward_hit[1]) begin
       s2_last <= forward_tag[1];
     end else if (s1_forward_valid) begin
@@ -183,7 +174,8 @@ module tag_lane #(
 
   // Second multiply stage
   assign product = 26'(s2_product[0]) + 26'({s2_product[1], 4'd0}) + {s2_product[2], 8'd0};
-  assign vtime_slice = !REWIND && s2_kind ? s2_payload[17:16] : s2_slice;
+  assign cost = product[25:8];
+  assign vtime_cost = {s2_vtime, 8'd0} + 40'(product);
 
   clock_gate u_s3_gate (
     .clk         (clk),
@@ -198,10 +190,10 @@ module tag_lane #(
     s3_payload <= s2_payload;
     s3_weight <= s2_weight;
     s3_slice <= s2_slice;
-    s3_cost <= product[25:8];
+    s3_cost <= cost;
     s3_last <= forward_hit[2] ? forward_tag[2] : s2_last;
-    s3_select <= forward_select;
-    s3_vtime_select <= 4'd1 << vtime_slice;
+    s3_select <= {forward_select == 5'd0, forward_select};
+    s3_vtime <= s2_vtime;
   end
 
   // Clamp mark of a drop notice
@@ -223,39 +215,43 @@ module tag_lane #(
     assign s3_mark = 1'b0;
   end
 
-  // Tag stage operands
+  // Tag stage
+  // The select of the last tag is one-hot and registered: a tag register of
+  // the operation just ahead on the flow, or the collected tag.
   always_comb begin
-    forwarded = '0;
+    last = s3_last & {32{s3_select[5]}};
     for (int j = 0; j < 5; j++) begin
-      forwarded = forwarded | (writeback_tags[j] & {32{s3_select[j]}});
-    end
-    slice_vtime = '0;
-    slice_width = '0;
-    for (int s = 0; s < 4; s++) begin
-      slice_vtime = slice_vtime | (vtime[s] & {32{s3_vtime_select[s]}});
-      slice_width = slice_width | (width[s] & {4{s3_vtime_select[s]}});
+      last = last | (writeback_tags[j] & {32{s3_select[j]}});
     end
   end
 
-  assign last = s3_select != 5'd0 ? forwarded : s3_last;
-  assign difference = last - slice_vtime;
-  assign ahead = difference[31:19] == 13'd0;
+  // Ahead and bound tests
+  // Each test asks whether last minus a base lies in [0, 2^19). That holds
+  // when the low 19 bits give no borrow and the high bits are equal, or
+  // give a borrow and the high bits of last are one more. Only the 19-bit
+  // compare is a carry chain. A last tag at or past the bound (and ahead of
+  // V) means a clamped finish tag in an enqueue lane and a rewind that stays
+  // ahead of V in the rewind lane.
+  assign last_high_less = last[31:19] - 13'd1;
+  assign ahead = last[18:0] < s3_vtime[18:0] ? last_high_less == s3_vtime[31:19] : last[31:19] == s3_vtime[31:19];
+  assign past_bound = last[18:0] < s3_bound[18:0] ? last_high_less == s3_bound[31:19] : last[31:19] == s3_bound[31:19];
 
   if (REWIND) begin : g_rewind
-    logic [31:0] rewound;
-    logic        keep;
+    // The bound is V + cost, so the rewind keeps its tag ahead of V.
+    always_ff @(posedge s3_clock) begin
+      s3_bound <= vtime_cost[39:8];
+    end
 
     // Rewind, clamped notice and scrub
-    assign rewound = last - 32'(s3_cost);
-    assign keep = ahead && difference[18:0] >= 19'(s3_cost);
-
     always_comb begin
       if (s3_kind) begin
-        new_last = ahead ? last : slice_vtime;
+        new_last = ahead ? last : s3_vtime;
       end else if (s3_mark) begin
         new_last = last;
+      end else if (ahead && past_bound) begin
+        new_last = last - 32'(s3_cost);
       end else begin
-        new_last = keep ? rewound : slice_vtime;
+        new_last = s3_vtime;
       end
     end
 
@@ -263,25 +259,41 @@ module tag_lane #(
     assign new_slice = s3_slice;
     assign s4_clamp = 1'b0;
   end else begin : g_finish
-    logic [19:0] limit;
-    logic [19:0] offset;
+    logic [19:0] s2_span;
+    logic [39:0] bound;
+    logic [31:0] s3_vtime_cost;
+    logic [31:0] s3_vtime_limit;
+    logic        s3_over;
     logic        clamp;
     logic [31:0] finish;
 
+    // The span 15 * 2^G is the clamp limit plus one. It is decoded in the
+    // read data stage, so no shifter sits in front of the sums below.
+    always_ff @(posedge s2_clock) begin
+      s2_span <= 20'd15 << width[vtime_slice];
+    end
+
+    // The bound is V + span - cost. Scaled by 256 with 255 added, the floor
+    // of the cost drops out of one sum.
+    assign bound = {s2_vtime, 8'd0} + {12'd0, s2_span, 8'hff} - 40'(product);
+
+    always_ff @(posedge s3_clock) begin
+      s3_bound <= bound[39:8];
+      s3_over <= 28'(product) >= {s2_span, 8'd0};
+      s3_vtime_cost <= vtime_cost[39:8];
+      s3_vtime_limit <= s2_vtime + 32'(s2_span) - 32'd1;
+    end
+
     // Finish tag
-    // The offset from V and the three candidate tags are formed side by side,
-    // so that only the final select waits for the clamp compare.
-    assign limit = (20'd15 << slice_width) - 20'd1;
-    assign offset = last[19:0] - slice_vtime[19:0] + 20'(s3_cost);
-    assign clamp = ahead ? offset > limit : 20'(s3_cost) > limit;
+    assign clamp = s3_over || (ahead && past_bound);
 
     always_comb begin
       if (clamp) begin
-        finish = slice_vtime + 32'(limit);
+        finish = s3_vtime_limit;
       end else if (ahead) begin
         finish = last + 32'(s3_cost);
       end else begin
-        finish = slice_vtime + 32'(s3_cost);
+        finish = s3_vtime_cost;
       end
     end
 
@@ -290,7 +302,7 @@ module tag_lane #(
       if (!s3_kind) begin
         new_last = finish;
       end else if (s3_payload[15]) begin
-        new_last = slice_vtime;
+        new_last = s3_vtime;
       end else begin
         new_last = last;
       end
