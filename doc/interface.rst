@@ -152,7 +152,9 @@ Register Name          Reset    Accepted     Effect
 ======== ============= ======== ============ ===========================================
 
 A write with a value outside its range, or a bucket width write while the
-slice holds an entry, is rejected and changes nothing. The slice reports
+slice holds an entry, is rejected and changes nothing. An entry is held by the
+slice until it leaves on the slice's ``deq`` port, so entries waiting in the
+top's dequeue port do not count. The slice reports
 acceptance on its ``cfg_ack`` port, and the top's copy of G follows the
 slice's own.
 
@@ -339,7 +341,7 @@ asynchronously, and its release passes a two-flop synchronizer, so the core
 leaves reset two or three ``clk`` cycles after ``rst_n`` rises. The slices get
 a registered copy one cycle later. The minimum low time of ``rst_n`` is four
 ``clk`` cycles. After reset the top writes every flow word (128 cycles), and
-only then raises ``enqN_ready``. Queued entries, drop notices in flight and
+only then raises ``enqN_ready``, at most 136 cycles after ``rst_n`` rises. Queued entries, drop notices in flight and
 BIST results are lost. ``rst_n`` does not reset the TAP.
 
 ``trst_n`` resets the TAP alone: its state machine goes to Test-Logic-Reset,
