@@ -131,7 +131,7 @@ Conflicts).
 Slices
 ------
 
-Each slice queues up to 1,024 + ``WINDOW_DEPTH`` entries (default 32) and
+Each slice queues up to 1,024 + ``WINDOW_DEPTH`` entries (28, set from the first synthesis) and
 dequeues them in rank order with the rules below. Ranks are 20 bits and are
 compared as offsets from the slice's bucket base.
 
@@ -195,16 +195,16 @@ Window and buckets
 The window is a sorted array of ``WINDOW_DEPTH`` entries in flip-flops. Each
 of the 16 buckets is a queue of 64 slots in SRAM.
 
-The boundary belongs to the lowest nonempty bucket. When the bucket becomes
-nonempty, the boundary is the rank written to it. Every later write (at the
-tail or at the head) lowers it to the written rank if that is smaller, and
-every refill read raises it to the rank read if that is larger. A bucket
-counts as nonempty until every refill read from it has been inserted into
-the window. With every bucket empty there is no boundary. For example, with
-ranks 100, 300 and 200 written in that order to an empty bucket 0, the
-boundary is 100. After the refill of 100 and 300 it is 300, so a new rank
-250 goes into the window and leaves ahead of 200, an inversion inside the
-bucket. A new rank 350 goes to the bucket's tail.
+The boundary is the smallest rank written to the lowest nonempty bucket
+since that bucket was last empty, at its tail or at its head. A bucket counts
+as nonempty until every refill read from it has been inserted into the
+window. With every bucket empty there is no boundary. Every entry in the
+buckets is therefore at or above the boundary, and every entry that goes into
+the window below it, so the window holds the smallest ranks of the slice. For
+example, with ranks 100, 300 and 200 written in that order to an empty bucket
+0, the boundary is 100, and it stays 100 after 100 and 300 have been refilled.
+A new rank 150 then goes to the bucket's tail and leaves after 200, because
+the slice does not track the smallest rank still left in a bucket.
 
 * An enqueue whose offset is below the boundary (or any enqueue, with no
   boundary) is inserted into the window, after every entry of equal rank.
@@ -217,8 +217,10 @@ bucket. A new rank 350 goes to the bucket's tail.
 * A refill is never spilled. It waits while the window is full.
 * When the window plus its refills in flight hold fewer entries than the
   watermark, the head of the lowest nonempty bucket is read, one read a
-  cycle and at most four in flight. A read from another bucket waits until
-  every read in flight has been inserted.
+  cycle and at most four in flight. Reads of the next nonempty bucket can
+  start while the last reads of the lower one are in flight, but the lower
+  bucket keeps the boundary until its last read has been inserted, and an
+  enqueue decided meanwhile never goes to the lower bucket.
 * A refill is inserted at most three cycles after the cycle in which the
   window falls below the watermark (read address, read data, insert),
   unless an enqueue takes the insert port in that cycle. It then waits for
@@ -289,8 +291,11 @@ no room for everything it has in flight.
 
 Latency, without contention:
 
-* An enqueue that carries the smallest rank of its slice is on its ``deq``
-  port in the tenth cycle after its transfer cycle (limit: ten).
+* An enqueue that carries the smallest rank of its slice, below the
+  boundary, is on its ``deq`` port in the tenth cycle after its transfer
+  cycle (limit: ten). A smallest rank at or above the boundary (the example
+  under Window and buckets) joins its bucket and waits for the refills ahead
+  of it. This misses the limit of ten cycles, and is listed as open.
 * A refill from the lowest nonempty bucket is inserted into the window
   within three cycles of the window (with refills in flight) falling below
   the watermark (limit: five).

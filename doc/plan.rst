@@ -174,7 +174,7 @@ Unit              Function
 ``slice_in``      input registers for ``enq``, ``cfg``, ``bist`` and the
                   readies
 ``window``        sorted array of ``WINDOW_DEPTH`` entries in flops
-                  (default 32, range 24 to 36), whose head register
+                  (28, from the range 24 to 36), whose head register
                   drives ``deq``
 ``bucket_ctrl``   16 bucket queues, the bucket base and boundary, refill
                   and spill, SRAM arbitration with the 8-entry spill

@@ -2,13 +2,14 @@
 // In the cycle after the input register, an enqueue is limited against the bucket base and sent
 // either to the window's insert register or to the tail of its bucket, judged against the
 // boundary as it will stand once the operation now in the insert stage is done. Below the
-// watermark the head of the lowest nonempty bucket is read, one read a cycle, and the refill
-// takes the insert register in any cycle that no enqueue needs it. Writes pass a store register
-// on their way to the SRAMs and wait in the spill buffer while a refill read holds their SRAM.
+// watermark the head of the lowest nonempty bucket is read, one read a cycle. The read that
+// follows the last one of a bucket goes to the next bucket in the same cycle, and a direct
+// write into a drained bucket passes straight to the insert register, so the window gets a
+// refill in every cycle that no enqueue takes its insert port.
 module bucket_ctrl
   import slice_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 28
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
@@ -30,11 +31,13 @@ module bucket_ctrl
 
   output logic                    insert_valid,
   output entry_t                  insert_entry,
+  output logic [3:0]              insert_bucket,
   input  logic                    take,
   input  logic                    head_valid,
-  input  rank_t                   head_rank,
+  input  logic [3:0]              head_bucket,
   input  logic [5:0]              window_count,
   input  entry_t                  last_entry,
+  input  logic [3:0]              last_bucket,
   input  logic                    spill_valid,
   input  logic                    spill_is_new,
 
@@ -57,7 +60,7 @@ module bucket_ctrl
   logic       holding;
   logic       config_clk;
 
-  assign accept_width = cfg_valid && cfg_reg == 2'd0 && cfg_value >= 6'd4 && cfg_value <= 6'd15 && !holding;
+  assign accept_width = cfg_valid && cfg_reg == 2'd0 && cfg_value >= 6'd4 && cfg_value <= 6'd14 && !holding;
   assign accept_mark  = cfg_valid && cfg_reg == 2'd1 && cfg_value >= 6'd2 && 32'(cfg_value) <= WINDOW_DEPTH - 4;
 
   clock_gate u_config_gate (
@@ -67,13 +70,19 @@ module bucket_ctrl
     .gated_clk   (config_clk)
   );
 
+  // Span of the sixteen buckets, kept beside the width to keep a shifter off the decision
+  rank_t span;
+
   always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       width     <= 4'd10;
+      span      <= (rank_t'(1) << 14) - rank_t'(1);
       watermark <= 6'd16;
     end else begin
-      if (accept_width)
+      if (accept_width) begin
         width <= cfg_value[3:0];
+        span  <= (rank_t'(1) << (5'(cfg_value[3:0]) + 5'd4)) - rank_t'(1);
+      end
       if (accept_mark)
         watermark <= cfg_value;
     end
@@ -91,20 +100,25 @@ module bucket_ctrl
 
   assign cfg_width = width;
 
-  // Span of the sixteen buckets, and the offset bits that lie past it
-  rank_t                 span;
+  // Offset bits that lie past the last bucket
   logic [RANK_WIDTH-2:0] high_mask;
 
-  assign span = (rank_t'(1) << (5'(width) + 5'd4)) - rank_t'(1);
   assign high_mask = ~span[RANK_WIDTH-2:0];
 
-  // Bucket base
+  // Bucket base, and the moved base that arriving ranks are limited against in its last phase
   rank_t      base;
   logic [3:0] base_bucket;
+  rank_t      base_next;
+  logic [3:0] base_bucket_next;
+  logic       base_apply;
+  rank_t      base_limit;
+  logic [3:0] bucket_limit;
+
+  assign base_limit   = base_apply ? base_next : base;
+  assign bucket_limit = base_apply ? base_bucket_next : base_bucket;
 
   // Insert stage registers
   logic       insert_refill;
-  logic [3:0] insert_bucket;
   logic       direct_valid;
   entry_t     direct_entry;
   logic [3:0] direct_bucket;
@@ -114,19 +128,24 @@ module bucket_ctrl
   logic [6:0]         count [BUCKETS];
   rank_t              least [BUCKETS];
   logic [BUCKETS-1:0] full;
+  logic [BUCKETS-1:0] occupied;
   logic [BUCKETS-1:0] nonempty;
 
   // Lowest nonempty bucket and the boundary
   logic       low_valid;
   logic [3:0] low_bucket;
+  logic [3:0] next_up;
   rank_t      boundary;
 
+  assign next_up = low_bucket + 4'd1;
+
   // Refills in flight
-  logic [2:0]              inflight;
-  logic [3:0]              refill_bucket;
-  logic [LANES-1:0]        lane_busy;
-  logic                    bypass_busy;
-  entry_t                  bypass_data;
+  logic [2:0]       inflight;
+  logic [3:0]       refill_bucket;
+  logic             switched;
+  logic [LANES-1:0] lane_busy;
+  logic             bypass_busy;
+  entry_t           bypass_data;
 
   // Store register and spill buffer
   logic                    store_valid;
@@ -141,7 +160,8 @@ module bucket_ctrl
   always_comb begin
     for (int b = 0; b < BUCKETS; b++) begin
       full[b]     = count[b][6];
-      nonempty[b] = count[b] != 7'd0 || (inflight != 3'd0 && refill_bucket == 4'(b));
+      occupied[b] = count[b] != 7'd0;
+      nonempty[b] = occupied[b] || (inflight != 3'd0 && refill_bucket == 4'(b)) || (switched && low_bucket == 4'(b));
     end
   end
 
@@ -155,12 +175,12 @@ module bucket_ctrl
   logic [3:0] enq_bucket;
 
   assign enq_rank      = rank_of(enq_entry);
-  assign enq_offset    = enq_rank - base;
+  assign enq_offset    = enq_rank - base_limit;
   assign behind        = enq_offset[RANK_WIDTH-1];
   assign beyond        = !behind && |(enq_offset[RANK_WIDTH-2:0] & high_mask);
-  assign limited_rank  = behind ? base : beyond ? base + span : enq_rank;
+  assign limited_rank  = behind ? base_limit : beyond ? base_limit + span : enq_rank;
   assign limited_entry = {enq_entry[60] || beyond, limited_rank, enq_entry[39:0]};
-  assign enq_bucket    = behind ? base_bucket : beyond ? base_bucket - 4'd1 : bucket_of(enq_rank, width);
+  assign enq_bucket    = behind ? bucket_limit : beyond ? bucket_limit - 4'd1 : bucket_of(enq_rank, width);
 
   // A raised rank equals the base and a lowered one the clamp, so each compare against a
   // queued rank is taken from the raw rank and fixed up, in parallel with the limiting.
@@ -193,7 +213,7 @@ module bucket_ctrl
   assign option_entry[DIRECT]  = direct_entry;
   assign option_bucket[NEW]    = insert_bucket;
   assign option_entry[NEW]     = insert_entry;
-  assign option_bucket[LAST]   = bucket_of(rank_of(last_entry), width);
+  assign option_bucket[LAST]   = last_bucket;
   assign option_entry[LAST]    = last_entry;
 
   always_comb begin
@@ -263,23 +283,25 @@ module bucket_ctrl
 
   assign spill_kept = spill_valid && !(spill_is_new ? option_full[NEW] : option_full[LAST]);
 
-  // Last refill of the lowest bucket inserted this cycle
+  // Last refill of the lowest bucket inserted this cycle. After a switch the refill in the
+  // insert stage is always the last one of the lowest bucket, and no write can reach that
+  // bucket in the same cycle.
   logic empties;
 
-  assign empties = insert_valid && insert_refill && inflight == 3'd1 && low_valid
-                && refill_bucket == low_bucket && count[low_bucket] == 7'd0
-                && !(direct_valid && direct_bucket == low_bucket);
+  assign empties = insert_valid && insert_refill && low_valid && count[low_bucket] == 7'd0
+                && !(direct_valid && direct_bucket == low_bucket)
+                && (switched || (inflight == 3'd1 && refill_bucket == low_bucket));
 
-  // Buckets that can become the lowest when it empties: the next nonempty bucket as it stood
-  // two cycles ago, the writes of the last two cycles, and this cycle's direct write
-  localparam int CANDIDATES = 4;
+  // Buckets that can become the lowest when it empties: the bucket that the refill moved on
+  // to, or else the next occupied bucket as it stood a cycle ago, the write of the last cycle
+  // and the direct write of this one
+  localparam int CANDIDATES = 3;
 
-  logic                  second_valid;
-  logic [3:0]            second_bucket;
-  rank_t                 second_least;
-  logic [1:0]            recent_valid;
-  logic [3:0]            recent_bucket [2];
-  rank_t                 recent_least  [2];
+  logic                  next_valid;
+  logic [3:0]            next_bucket;
+  logic                  recent_valid;
+  logic [3:0]            recent_bucket;
+  rank_t                 recent_least;
 
   logic [CANDIDATES-1:0] candidate_valid;
   logic [3:0]            candidate_bucket [CANDIDATES];
@@ -289,18 +311,15 @@ module bucket_ctrl
   logic [3:0]            chosen_bucket;
   rank_t                 empty_boundary;
 
-  assign candidate_valid[0]  = second_valid;
-  assign candidate_bucket[0] = second_bucket;
-  assign candidate_least[0]  = second_least;
-  assign candidate_valid[1]  = recent_valid[0] && recent_bucket[0] != low_bucket;
-  assign candidate_bucket[1] = recent_bucket[0];
-  assign candidate_least[1]  = recent_least[0];
-  assign candidate_valid[2]  = recent_valid[1] && recent_bucket[1] != low_bucket;
-  assign candidate_bucket[2] = recent_bucket[1];
-  assign candidate_least[2]  = recent_least[1];
-  assign candidate_valid[3]  = direct_valid && !full[direct_bucket] && direct_bucket != low_bucket;
-  assign candidate_bucket[3] = direct_bucket;
-  assign candidate_least[3]  = rank_of(direct_entry);
+  assign candidate_valid[0]  = switched || (next_valid && next_bucket != low_bucket);
+  assign candidate_bucket[0] = switched ? refill_bucket : next_bucket;
+  assign candidate_least[0]  = least[candidate_bucket[0]];
+  assign candidate_valid[1]  = recent_valid && recent_bucket != low_bucket;
+  assign candidate_bucket[1] = recent_bucket;
+  assign candidate_least[1]  = recent_least;
+  assign candidate_valid[2]  = direct_valid && !full[direct_bucket] && direct_bucket != low_bucket;
+  assign candidate_bucket[2] = direct_bucket;
+  assign candidate_least[2]  = rank_of(direct_entry);
 
   always_comb begin
     logic [3:0] index [CANDIDATES];
@@ -344,9 +363,9 @@ module bucket_ctrl
   logic                  to_window;
   logic                  enq_to_window;
 
-  assign below_boundary = arrives_below(enq_rank, behind, beyond, base, boundary);
-  assign below_last     = arrives_below(enq_rank, behind, beyond, base, option_rank[LAST]);
-  assign below_insert   = arrives_below(enq_rank, behind, beyond, base, option_rank[NEW]);
+  assign below_boundary = arrives_below(enq_rank, behind, beyond, base_limit, boundary);
+  assign below_last     = arrives_below(enq_rank, behind, beyond, base_limit, option_rank[LAST]);
+  assign below_insert   = arrives_below(enq_rank, behind, beyond, base_limit, option_rank[NEW]);
 
   assign open_now         = !low_valid || below_boundary;
   assign open_after_spill = open_now && (below_last || below_insert);
@@ -354,13 +373,15 @@ module bucket_ctrl
   always_comb begin
     open_after_empty = 1'b1;
     for (int k = 0; k < CANDIDATES; k++) begin
-      below_candidate[k] = arrives_below(enq_rank, behind, beyond, base, candidate_least[k]);
+      below_candidate[k] = arrives_below(enq_rank, behind, beyond, base_limit, candidate_least[k]);
       if (candidate_match[k] && !below_candidate[k])
         open_after_empty = 1'b0;
     end
   end
 
-  assign to_window     = spill_kept ? open_after_spill : empties ? open_after_empty : open_now;
+  assign to_window = spill_kept ? open_after_spill
+                   : empties ? open_after_empty
+                   : open_now;
   assign enq_to_window = enq_valid && to_window;
 
   // Lane and source of every refill read in flight, oldest first
@@ -370,66 +391,136 @@ module bucket_ctrl
   logic [1:0]              queue_write;
   logic [2:0]              queue_count;
 
-  // Refill into the insert register
-  logic   full_next;
-  logic   take_refill;
-  entry_t refill_entry;
+  // Refill into the insert register, from the queue or passed through from a direct write
+  logic       full_next;
+  logic       insert_free;
+  logic       pop;
+  logic       pass;
+  logic [3:0] pass_bucket;
+  logic       take_refill;
+  entry_t     refill_entry;
 
   assign full_next = (32'(window_count) == WINDOW_DEPTH && (!take || insert_valid))
                   || (32'(window_count) == WINDOW_DEPTH - 1 && insert_valid && !take);
-  assign take_refill  = !halt && queue_count != 3'd0 && !full_next && !enq_to_window;
-  assign refill_entry = queue_bypass[queue_read] ? bypass_data : ram_rdata[queue_lane[queue_read]];
+  assign insert_free  = !halt && !full_next && !enq_to_window;
+  assign pop          = insert_free && queue_count != 3'd0;
+  assign take_refill  = pop || pass;
+  assign refill_entry = !pop ? direct_entry
+                      : queue_bypass[queue_read] ? bypass_data : ram_rdata[queue_lane[queue_read]];
 
   always_ff @(posedge clk) begin
     if (!reset_n || halt) begin
       insert_valid <= 1'b0;
-      direct_valid  <= 1'b0;
+      direct_valid <= 1'b0;
     end else begin
       insert_valid <= enq_to_window || take_refill;
-      direct_valid  <= enq_valid && !to_window;
+      direct_valid <= enq_valid && !to_window;
     end
   end
 
   always_ff @(posedge clk) begin
     insert_refill <= !enq_to_window;
     insert_entry  <= enq_to_window ? limited_entry : refill_entry;
-    insert_bucket <= enq_to_window ? enq_bucket : refill_bucket;
-    direct_entry   <= limited_entry;
-    direct_bucket  <= enq_bucket;
+    insert_bucket <= enq_to_window ? enq_bucket : pop ? refill_bucket : pass_bucket;
+    direct_entry  <= limited_entry;
+    direct_bucket <= enq_bucket;
   end
 
-  // Refill read
+  // Read slots of the lowest bucket and of the one above it. A bucket whose direct write
+  // lands this cycle is read from the write itself.
+  logic                    pop_lane_free;
+  logic [LANES-1:0]        lane_free;
+  logic                    bypass_free;
+  logic [5:0]              slot_of     [2];
+  logic [1:0]              lane_of     [2];
+  logic [7:0]              addr_of     [2];
+  logic [1:0]              stocked;
+  logic [1:0]              from_direct;
+  logic [1:0]              from_store;
+  logic [BUFFER_DEPTH-1:0] from_pool   [2];
+  logic [1:0]              from_buffer;
+  logic [1:0]              slot_free;
+
+  assign pop_lane_free = pop && !queue_bypass[queue_read];
+  assign bypass_free   = !bypass_busy || (pop && queue_bypass[queue_read]);
+
+  // A lane popped this cycle can be read again, since its SRAM output changes only at the edge
+  always_comb begin
+    for (int k = 0; k < LANES; k++)
+      lane_free[k] = !lane_busy[k] || (pop_lane_free && queue_lane[queue_read] == 2'(k));
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [3:0] bucket;
+      bucket         = c == 0 ? low_bucket : next_up;
+      slot_of[c]     = head[bucket];
+      lane_of[c]     = slot_of[c][1:0];
+      addr_of[c]     = {bucket, slot_of[c][5:2]};
+      stocked[c]     = occupied[bucket];
+      from_direct[c] = !occupied[bucket] && direct_valid && direct_bucket == bucket && !full[bucket];
+      from_store[c]  = store_valid && store_lane == lane_of[c] && store_addr == addr_of[c];
+      for (int j = 0; j < BUFFER_DEPTH; j++)
+        from_pool[c][j] = pool_valid[j] && pool_lane[j] == lane_of[c] && pool_addr[j] == addr_of[c];
+      from_buffer[c] = from_direct[c] || from_store[c] || |from_pool[c];
+      slot_free[c]   = from_buffer[c] ? bypass_free : lane_free[lane_of[c]];
+    end
+  end
+
+  // Refill reads: from the lowest bucket, from the bucket above it in the cycle after a switch,
+  // and a switch itself, which reads the bucket above while the last refill of the lowest is
+  // taken into the insert register. A switch waits for two entries above, so that the bucket
+  // above cannot empty before the next occupied bucket has been found.
   logic                    refill_need;
-  logic [5:0]              read_slot;
+  logic                    pass_ready;
+  logic                    last_leaving;
+  logic                    normal_read;
+  logic                    switch_read;
+  logic                    use_next;
+  logic                    read_issue;
+  logic                    read_direct;
+  logic                    read_store;
+  logic [BUFFER_DEPTH-1:0] read_pool;
+  logic                    read_hit;
   logic [1:0]              read_lane;
   logic [7:0]              read_addr;
-  logic                    read_ok;
-  logic                    hit_store;
-  logic [BUFFER_DEPTH-1:0] hit_pool;
-  logic                    hit;
-  logic                    read_issue;
+  logic [3:0]              read_bucket;
   logic [LANES-1:0]        sram_read;
 
   assign refill_need = 7'(window_count) + 7'(inflight) < 7'(watermark);
-  assign read_slot   = head[low_bucket];
-  assign read_lane   = read_slot[1:0];
-  assign read_addr   = {low_bucket, read_slot[5:2]};
-  assign read_ok     = !halt && refill_need && low_valid && count[low_bucket] != 7'd0
-                    && (inflight == 3'd0 || refill_bucket == low_bucket)
-                    && inflight < 3'(REFILL_LIMIT);
-  assign hit_store   = store_valid && store_lane == read_lane && store_addr == read_addr;
 
-  always_comb begin
-    for (int j = 0; j < BUFFER_DEPTH; j++)
-      hit_pool[j] = pool_valid[j] && pool_lane[j] == read_lane && pool_addr[j] == read_addr;
-  end
+  // The direct write is the next entry of its bucket once nothing is queued ahead of it
+  assign pass_bucket = switched ? next_up : low_bucket;
+  assign pass_ready  = refill_need && low_valid && queue_count == 3'd0 && inflight < 3'(REFILL_LIMIT)
+                    && (switched ? from_direct[1] : from_direct[0] && (inflight == 3'd0 || refill_bucket == low_bucket));
+  assign pass        = insert_free && pass_ready;
 
-  assign hit        = hit_store || |hit_pool;
-  assign read_issue = read_ok && (hit ? !bypass_busy : !lane_busy[read_lane]);
+  assign normal_read = !halt && !pass && refill_need && low_valid && inflight < 3'(REFILL_LIMIT)
+                    && (switched ? stocked[1] || from_direct[1]
+                                 : (stocked[0] || from_direct[0]) && (inflight == 3'd0 || refill_bucket == low_bucket));
+
+  assign last_leaving = (pop && queue_count == 3'd1 && refill_bucket == low_bucket
+                         && !(direct_valid && direct_bucket == low_bucket))
+                     || (pass && !switched);
+
+  assign switch_read = !halt && refill_need && low_valid && !switched && last_leaving
+                    && 3'(inflight) + 3'(pass) < 3'(REFILL_LIMIT)
+                    && !occupied[low_bucket] && low_bucket - base_bucket != 4'd15 && count[next_up][6:1] != 6'd0
+                    && !(enq_valid && !to_window && enq_bucket == low_bucket);
+
+  assign use_next    = switched || switch_read;
+  assign read_issue  = use_next ? (normal_read || switch_read) && slot_free[1] : normal_read && slot_free[0];
+  assign read_direct = use_next ? from_direct[1] : from_direct[0];
+  assign read_store  = use_next ? from_store[1] : from_store[0];
+  assign read_pool   = use_next ? from_pool[1] : from_pool[0];
+  assign read_hit    = use_next ? from_buffer[1] : from_buffer[0];
+  assign read_lane   = use_next ? lane_of[1] : lane_of[0];
+  assign read_addr   = use_next ? addr_of[1] : addr_of[0];
+  assign read_bucket = use_next ? next_up : low_bucket;
 
   always_comb begin
     for (int k = 0; k < LANES; k++)
-      sram_read[k] = read_issue && !hit && read_lane == 2'(k);
+      sram_read[k] = read_issue && !read_hit && read_lane == 2'(k);
   end
 
   // Store register to SRAM or spill buffer
@@ -437,7 +528,7 @@ module bucket_ctrl
   logic store_to_ram;
   logic store_to_pool;
 
-  assign store_live    = store_valid && !(read_issue && hit_store);
+  assign store_live    = store_valid && !(read_issue && read_store);
   assign store_to_ram  = store_live && !sram_read[store_lane];
   assign store_to_pool = store_live && sram_read[store_lane];
 
@@ -445,7 +536,7 @@ module bucket_ctrl
     if (!reset_n)
       store_valid <= 1'b0;
     else
-      store_valid <= write_done;
+      store_valid <= write_done && !(read_issue && read_direct) && !pass;
   end
 
   always_ff @(posedge clk) begin
@@ -456,26 +547,33 @@ module bucket_ctrl
     end
   end
 
-  // Spill buffer drain, one entry a cycle on a lane left free
-  logic [LANES-1:0]        lane_taken;
-  logic [BUFFER_DEPTH-1:0] drain_ready;
-  logic                    drain_valid;
-  logic [2:0]              drain_index;
+  // Spill buffer drain, one entry a lane on every lane that no read or store takes. The choice
+  // is made from registers alone, so the write data never waits for the read decision.
+  logic [LANES-1:0]        store_on;
+  logic [LANES-1:0]        drain_has;
+  logic [2:0]              drain_pick [LANES];
+  logic [LANES-1:0]        drain_go;
+  logic [BUFFER_DEPTH-1:0] drained;
   logic [BUFFER_DEPTH-1:0] push_here;
   logic [3:0]              pool_count;
 
   always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      store_on[k]   = store_valid && store_lane == 2'(k);
+      drain_has[k]  = 1'b0;
+      drain_pick[k] = '0;
+      for (int j = BUFFER_DEPTH - 1; j >= 0; j--)
+        if (pool_valid[j] && pool_lane[j] == 2'(k)) begin
+          drain_has[k]  = 1'b1;
+          drain_pick[k] = 3'(j);
+        end
+      drain_go[k] = drain_has[k] && !store_on[k] && !sram_read[k];
+    end
+
+    drained = '0;
     for (int k = 0; k < LANES; k++)
-      lane_taken[k] = sram_read[k] || (store_to_ram && store_lane == 2'(k));
-
-    for (int j = 0; j < BUFFER_DEPTH; j++)
-      drain_ready[j] = pool_valid[j] && !(read_issue && hit_pool[j]) && !lane_taken[pool_lane[j]];
-
-    drain_valid = |drain_ready;
-    drain_index = '0;
-    for (int j = BUFFER_DEPTH - 1; j >= 0; j--)
-      if (drain_ready[j])
-        drain_index = 3'(j);
+      if (drain_go[k])
+        drained[drain_pick[k]] = 1'b1;
 
     push_here = '0;
     for (int j = BUFFER_DEPTH - 1; j >= 0; j--)
@@ -496,7 +594,7 @@ module bucket_ctrl
       for (int j = 0; j < BUFFER_DEPTH; j++) begin
         if (push_here[j])
           pool_valid[j] <= 1'b1;
-        else if ((read_issue && hit_pool[j]) || (drain_valid && drain_index == 3'(j)))
+        else if ((read_issue && read_pool[j]) || drained[j])
           pool_valid[j] <= 1'b0;
       end
     end
@@ -529,43 +627,27 @@ module bucket_ctrl
   // SRAM ports
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      ram_ce[k]    = 1'b0;
-      ram_we[k]    = 1'b0;
-      ram_addr[k]  = pool_addr[drain_index];
-      ram_wdata[k] = {3'b000, pool_data[drain_index]};
-      if (sram_read[k]) begin
-        ram_ce[k]   = 1'b1;
-        ram_addr[k] = read_addr;
-      end else if (store_to_ram && store_lane == 2'(k)) begin
-        ram_ce[k]    = 1'b1;
-        ram_we[k]    = 1'b1;
-        ram_addr[k]  = store_addr;
-        ram_wdata[k] = {3'b000, store_data};
-      end else if (drain_valid && pool_lane[drain_index] == 2'(k)) begin
-        ram_ce[k] = 1'b1;
-        ram_we[k] = 1'b1;
-      end
+      ram_ce[k]    = sram_read[k] || (store_on[k] && store_to_ram) || drain_go[k];
+      ram_we[k]    = !sram_read[k] && ((store_on[k] && store_to_ram) || drain_go[k]);
+      ram_addr[k]  = sram_read[k] ? read_addr : store_on[k] ? store_addr : pool_addr[drain_pick[k]];
+      ram_wdata[k] = {3'b000, store_on[k] ? store_data : pool_data[drain_pick[k]]};
     end
   end
 
   // Refill queue and the SRAM read data that it holds
-  logic pop;
-  logic pop_lane_free;
-
-  assign pop           = take_refill;
-  assign pop_lane_free = pop && !queue_bypass[queue_read];
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      inflight     <= '0;
-      queue_read   <= '0;
-      queue_write  <= '0;
-      queue_count  <= '0;
-      lane_busy    <= '0;
-      bypass_busy  <= 1'b0;
+      inflight    <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      lane_busy   <= '0;
+      bypass_busy <= 1'b0;
+      switched    <= 1'b0;
     end else begin
-      inflight    <= inflight + 3'(read_issue) - 3'(insert_valid && insert_refill);
+      inflight    <= inflight + 3'(read_issue) + 3'(pass) - 3'(insert_valid && insert_refill);
       queue_count <= queue_count + 3'(read_issue) - 3'(pop);
+      switched    <= switch_read && read_issue;
       if (read_issue)
         queue_write <= queue_write + 2'd1;
       if (pop)
@@ -579,7 +661,7 @@ module bucket_ctrl
           lane_busy[k] <= 1'b0;
       end
 
-      if (read_issue && hit)
+      if (read_issue && read_hit)
         bypass_busy <= 1'b1;
       else if (pop && queue_bypass[queue_read])
         bypass_busy <= 1'b0;
@@ -589,31 +671,34 @@ module bucket_ctrl
   always_ff @(posedge clk) begin
     if (read_issue) begin
       queue_lane[queue_write]   <= read_lane;
-      queue_bypass[queue_write] <= hit;
-      refill_bucket             <= low_bucket;
+      queue_bypass[queue_write] <= read_hit;
     end
+    if (read_issue)
+      refill_bucket <= read_bucket;
+    else if (pass)
+      refill_bucket <= pass_bucket;
   end
 
-  // A refill whose slot still waits in the store register or the spill buffer takes it from there
+  // A refill whose slot still waits in a write takes it from there
   entry_t pool_hit_data;
   logic   bypass_clk;
 
   always_comb begin
     pool_hit_data = '0;
     for (int j = 0; j < BUFFER_DEPTH; j++)
-      if (hit_pool[j])
+      if (read_pool[j])
         pool_hit_data = pool_hit_data | pool_data[j];
   end
 
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (read_issue && hit),
+    .enable      (read_issue && read_hit),
     .test_enable (test_enable),
     .gated_clk   (bypass_clk)
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_data <= hit_store ? store_data : pool_hit_data;
+    bypass_data <= read_direct ? direct_entry : read_store ? store_data : pool_hit_data;
   end
 
   // Bucket pointers and counts
@@ -626,7 +711,7 @@ module bucket_ctrl
       logic [2:0] chosen_here;
       for (int x = 0; x < 3; x++)
         chosen_here[x] = option_pick[x] && !option_full[x] && option_bucket[x] == 4'(b);
-      read_here[b]  = read_issue && low_bucket == 4'(b);
+      read_here[b]  = (read_issue && read_bucket == 4'(b)) || (pass && pass_bucket == 4'(b));
       write_here[b] = write_request && |chosen_here;
       spill_here[b] = spill_valid && (chosen_here[NEW] || chosen_here[LAST]);
     end
@@ -684,54 +769,54 @@ module bucket_ctrl
     end
   end
 
-  // Next nonempty bucket above the lowest, found over two cycles
-  logic [BUCKETS-1:0] above;
-  logic [3:0]         above_first;
-  logic [3:0]         above_base;
-  logic               above_valid;
+  // Next occupied bucket above the lowest, and the write of the last cycle that it misses
+  logic [BUCKETS-1:0] rotated;
+  logic [3:0]         low_index;
+  logic [3:0]         next_index;
+  logic               next_found;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUCKETS; i++)
-      above[i] <= nonempty[4'(i) + base_bucket] && 4'(i) > low_bucket - base_bucket;
-    above_base <= base_bucket;
-  end
+  assign low_index = low_bucket - base_bucket;
 
   always_comb begin
-    above_first = '0;
+    next_found = 1'b0;
+    next_index = '0;
+    for (int i = 0; i < BUCKETS; i++)
+      rotated[i] = occupied[4'(i) + base_bucket] && 4'(i) > low_index;
     for (int i = BUCKETS - 1; i >= 0; i--)
-      if (above[i])
-        above_first = 4'(i);
+      if (rotated[i]) begin
+        next_found = 1'b1;
+        next_index = 4'(i);
+      end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      above_valid  <= 1'b0;
-      second_valid <= 1'b0;
-      recent_valid <= '0;
+      next_valid   <= 1'b0;
+      recent_valid <= 1'b0;
     end else begin
-      above_valid  <= low_valid;
-      second_valid <= above_valid && |above;
-      recent_valid <= {recent_valid[0], write_done};
+      next_valid   <= next_found && low_valid;
+      recent_valid <= write_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    second_bucket    <= above_first + above_base;
-    second_least     <= least[above_first + above_base];
-    recent_bucket[0] <= write_bucket;
-    recent_least[0]  <= write_least;
-    recent_bucket[1] <= recent_bucket[0];
-    recent_least[1]  <= recent_least[0];
+    next_bucket   <= next_index + base_bucket;
+    recent_bucket <= write_bucket;
+    recent_least  <= write_least;
   end
 
-  // The base follows the lowest of V, the head, the buckets and the entries on their way in.
-  // The step found in one cycle is taken in the next, unless an entry then in the input or
-  // insert stage would fall behind it, so the base moves at most every other cycle.
+  // The base follows the lowest of V, the head, the lowest bucket and the entries on their way
+  // in, over four cycles: the step is found, its span is shifted into place, the moved base is
+  // added up, and then the base moves. Every entry decided in the middle two cycles is checked
+  // against the step, and in the last cycle the arriving entry is limited against the moved
+  // base already.
+  logic [1:0] base_phase;
   logic [3:0] step;
   logic [3:0] step_found;
+  rank_t      step_span;
   logic [3:0] enq_index;
   logic       step_blocked;
-  rank_t      step_span;
+  logic       blocked;
 
   function automatic logic [4:0] lower(logic [4:0] a, logic [4:0] b);
     return a < b ? a : b;
@@ -741,7 +826,7 @@ module bucket_ctrl
 
   always_comb begin
     index_of[0] = {1'b0, bucket_of(vtime_rank, width) - base_bucket};
-    index_of[1] = head_valid ? {1'b0, bucket_of(head_rank, width) - base_bucket} : 5'd16;
+    index_of[1] = head_valid ? {1'b0, head_bucket - base_bucket} : 5'd16;
     index_of[2] = low_valid ? {1'b0, low_bucket - base_bucket} : 5'd16;
     index_of[3] = insert_valid ? {1'b0, insert_bucket - base_bucket} : 5'd16;
     index_of[4] = direct_valid ? {1'b0, direct_bucket - base_bucket} : 5'd16;
@@ -749,15 +834,33 @@ module bucket_ctrl
   end
 
   assign enq_index    = behind ? 4'd0 : enq_bucket - base_bucket;
-  assign step_blocked = (enq_valid && enq_index < step) || (insert_valid && insert_bucket - base_bucket < step)
-                     || (direct_valid && direct_bucket - base_bucket < step) || (low_valid && low_bucket - base_bucket < step);
-  assign step_span    = rank_t'(step) << width;
+  assign step_blocked = (enq_valid && enq_index < step)
+                     || (insert_valid && insert_bucket - base_bucket < step)
+                     || (direct_valid && direct_bucket - base_bucket < step)
+                     || (low_valid && low_bucket - base_bucket < step)
+                     || (head_valid && head_bucket - base_bucket < step);
 
   always_ff @(posedge clk) begin
-    if (!reset_n || accept_width)
-      step <= '0;
-    else
-      step <= step != 4'd0 ? 4'd0 : step_found;
+    if (!reset_n || accept_width) begin
+      base_phase <= 2'd0;
+      base_apply <= 1'b0;
+    end else begin
+      base_phase <= base_phase == 2'd0 && step_found == 4'd0 ? 2'd0 : base_phase + 2'd1;
+      base_apply <= base_phase == 2'd2 && !blocked && !step_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_phase == 2'd0)
+      step <= step_found;
+    if (base_phase == 2'd1) begin
+      step_span <= rank_t'(step) << width;
+      blocked   <= step_blocked;
+    end
+    if (base_phase == 2'd2) begin
+      base_next        <= base + step_span;
+      base_bucket_next <= base_bucket + step;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -767,19 +870,16 @@ module bucket_ctrl
     end else if (accept_width) begin
       base        <= vtime_rank & ~((rank_t'(1) << cfg_value[3:0]) - rank_t'(1));
       base_bucket <= bucket_of(vtime_rank, cfg_value[3:0]);
-    end else if (step != 4'd0 && !step_blocked) begin
-      base        <= base + step_span;
-      base_bucket <= base_bucket + step;
+    end else if (base_apply) begin
+      base        <= base_next;
+      base_bucket <= base_bucket_next;
     end
   end
 
   // Anything queued or on its way blocks a width change
   always_comb begin
     holding = enq_valid || insert_valid || direct_valid || window_count != 6'd0 || inflight != 3'd0
-           || store_valid || pool_valid != '0;
-    for (int b = 0; b < BUCKETS; b++)
-      if (count[b] != 7'd0)
-        holding = 1'b1;
+           || store_valid || pool_valid != '0 || |occupied;
   end
 
   // Ready, with room kept for the enqueues already in the input and insert stages
@@ -797,6 +897,21 @@ module bucket_ctrl
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for a reset to have acted, since a random start state means nothing
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+    checking <= reset_seen && reset_n;
+  end
+
   // Refill latency bound, restarted by every enqueue that takes the insert port
   int refill_wait;
 
@@ -809,7 +924,7 @@ module bucket_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && !halt) begin
+    if (checking && !halt) begin
       assert (refill_wait < 5)
         else $error("refill not inserted within 5 cycles of the window falling below the watermark");
       assert (!(store_to_pool && pool_valid == '1))
@@ -818,6 +933,8 @@ module bucket_ctrl
         else $error("direct write and spill in one cycle");
       assert (!(spill_valid && insert_refill))
         else $error("refill insert spilled");
+      assert (!(switched && write_done && write_bucket == low_bucket))
+        else $error("write to the lowest bucket after its reads moved on");
       if (take_refill)
         assert (((rank_of(refill_entry) - base) >> (5'(width) + 5'd4)) == '0)
           else $error("refilled rank outside the buckets");

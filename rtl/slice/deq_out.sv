@@ -12,16 +12,19 @@ module deq_out
 );
 
   rank_t advance;
+  logic  wraps;
 
   assign take    = head_valid && deq_ready_q;
   assign advance = head_rank - vtime[19:0];
+  assign wraps   = head_rank < vtime[19:0];
 
-  // V moves to a dequeued rank that lies ahead of it, never back
+  // V moves to a dequeued rank that lies ahead of it, never back. The low bits take the rank
+  // itself and the high bits count a wrap, to keep a 32-bit adder off the path.
   always_ff @(posedge clk) begin
     if (!reset_n)
       vtime <= '0;
     else if (take && !advance[RANK_WIDTH-1])
-      vtime <= vtime + 32'(advance);
+      vtime <= {vtime[31:20] + 12'(wraps), head_rank};
   end
 
 endmodule

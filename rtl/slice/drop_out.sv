@@ -103,8 +103,23 @@ module drop_out
   assign count = 4'(drop_valid) + 4'(queued_count);
 
 `ifndef SYNTHESIS
+  // Checks wait for a reset to have acted, since a random start state means nothing
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && !halt)
+    if (!reset_n)
+      reset_seen <= 1'b1;
+    checking <= reset_seen && reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !halt)
       assert (!(enqueue && queued_count == 3'(QUEUED) && !load_queued))
         else $error("drop FIFO overflow");
   end

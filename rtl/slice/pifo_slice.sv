@@ -2,7 +2,7 @@
 module pifo_slice
   import slice_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 28
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -101,35 +101,43 @@ module pifo_slice
   assign halt = bist_run_q || bist_active || bist_seen;
 
   // Window
-  logic       insert_valid;
-  entry_t     insert_entry;
-  logic       take;
-  logic       head_valid;
-  entry_t     head_entry;
-  logic [5:0] window_count;
-  entry_t     last_entry;
-  logic       spill_valid;
-  logic       spill_is_new;
+  logic        insert_valid;
+  entry_t      insert_entry;
+  logic [3:0]  insert_bucket;
+  logic        take;
+  logic        head_valid;
+  entry_t      head_entry;
+  logic [3:0]  head_bucket;
+  logic [59:0] port_entry;
+  logic [5:0]  window_count;
+  entry_t      last_entry;
+  logic [3:0]  last_bucket;
+  logic        spill_valid;
+  logic        spill_is_new;
 
   window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_window (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .clear        (halt),
-    .insert_valid (insert_valid),
-    .insert_entry (insert_entry),
-    .take         (take),
-    .head_valid   (head_valid),
-    .head_entry   (head_entry),
-    .count        (window_count),
-    .last_entry   (last_entry),
-    .spill_valid  (spill_valid),
-    .spill_is_new (spill_is_new)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .clear         (halt),
+    .insert_valid  (insert_valid),
+    .insert_entry  (insert_entry),
+    .insert_bucket (insert_bucket),
+    .take          (take),
+    .head_valid    (head_valid),
+    .head_entry    (head_entry),
+    .port_entry    (port_entry),
+    .head_bucket   (head_bucket),
+    .count         (window_count),
+    .last_entry    (last_entry),
+    .last_bucket   (last_bucket),
+    .spill_valid   (spill_valid),
+    .spill_is_new  (spill_is_new)
   );
 
   assign deq_valid = head_valid;
-  assign deq_entry = head_entry[59:0];
+  assign deq_entry = port_entry;
 
   // Bucket controller
   logic [LANES-1:0]       ram_ce;
@@ -149,37 +157,39 @@ module pifo_slice
   bucket_ctrl #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_bucket_ctrl (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .halt         (halt),
-    .test_enable  (test_enable),
-    .enq_valid    (enq_valid_q),
-    .enq_entry    (enq_entry_q),
-    .enq_ready    (enq_ready),
-    .cfg_valid    (cfg_valid_q),
-    .cfg_reg      (cfg_reg_q),
-    .cfg_value    (cfg_value_q),
-    .cfg_ack      (cfg_ack),
-    .cfg_accept   (cfg_accept),
-    .cfg_width    (cfg_width),
-    .vtime_rank   (vtime[19:0]),
-    .insert_valid (insert_valid),
-    .insert_entry (insert_entry),
-    .take         (take),
-    .head_valid   (head_valid),
-    .head_rank    (rank_of(head_entry)),
-    .window_count (window_count),
-    .last_entry   (last_entry),
-    .spill_valid  (spill_valid),
-    .spill_is_new (spill_is_new),
-    .ram_ce       (ram_ce),
-    .ram_we       (ram_we),
-    .ram_addr     (ram_addr),
-    .ram_wdata    (ram_wdata),
-    .ram_rdata    (ram_entries),
-    .drop_push    (drop_push),
-    .drop_notice  (drop_notice),
-    .drop_count   (drop_count)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .halt          (halt),
+    .test_enable   (test_enable),
+    .enq_valid     (enq_valid_q),
+    .enq_entry     (enq_entry_q),
+    .enq_ready     (enq_ready),
+    .cfg_valid     (cfg_valid_q),
+    .cfg_reg       (cfg_reg_q),
+    .cfg_value     (cfg_value_q),
+    .cfg_ack       (cfg_ack),
+    .cfg_accept    (cfg_accept),
+    .cfg_width     (cfg_width),
+    .vtime_rank    (vtime[19:0]),
+    .insert_valid  (insert_valid),
+    .insert_entry  (insert_entry),
+    .insert_bucket (insert_bucket),
+    .take          (take),
+    .head_valid    (head_valid),
+    .head_bucket   (head_bucket),
+    .window_count  (window_count),
+    .last_entry    (last_entry),
+    .last_bucket   (last_bucket),
+    .spill_valid   (spill_valid),
+    .spill_is_new  (spill_is_new),
+    .ram_ce        (ram_ce),
+    .ram_we        (ram_we),
+    .ram_addr      (ram_addr),
+    .ram_wdata     (ram_wdata),
+    .ram_rdata     (ram_entries),
+    .drop_push     (drop_push),
+    .drop_notice   (drop_notice),
+    .drop_count    (drop_count)
   );
 
   // SRAMs and their BIST engine
@@ -245,5 +255,28 @@ module pifo_slice
     .drop_clamp   (drop_clamp),
     .count        (drop_count)
   );
+
+`ifndef SYNTHESIS
+  // Checks wait for a reset to have acted, since a random start state means nothing
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+    checking <= reset_seen && reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && head_valid)
+      assert (head_bucket == bucket_of(rank_of(head_entry), cfg_width))
+        else $error("window head carries bucket %0d for rank %05h", head_bucket, rank_of(head_entry));
+  end
+`endif
 
 endmodule

@@ -139,9 +139,26 @@ module mbist_ctrl (
   assign status = {slice_status, fail, done};
 
   // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) !active |-> !bank_ren && !bank_wen);
-  assert property (@(posedge clk) disable iff (!rst_n) done |-> !bank_ren && !bank_wen && !check);
-  assert property (@(posedge clk) disable iff (!rst_n) active && fail |=> fail || !active);
-  assert property (@(posedge clk) disable iff (!rst_n) active && done |=> done || !active);
+  // Checks wait for a reset to have acted, since a random start state means nothing
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    checking <= reset_seen && rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) !active |-> !bank_ren && !bank_wen);
+  assert property (@(posedge clk) disable iff (!checking) done |-> !bank_ren && !bank_wen && !check);
+  assert property (@(posedge clk) disable iff (!checking) active && fail |=> fail || !active);
+  assert property (@(posedge clk) disable iff (!checking) active && done |=> done || !active);
+`endif
 
 endmodule

@@ -124,10 +124,27 @@ module slice_bist (
   end
 
   // Assertions
-  assert property (@(posedge clk) disable iff (!rst_n) !bist_active |-> !ram_ce);
-  assert property (@(posedge clk) disable iff (!rst_n) bist_done |-> !ram_ce && !check);
-  assert property (@(posedge clk) disable iff (!rst_n) ram_we |-> ram_ce);
-  assert property (@(posedge clk) disable iff (!rst_n) bist_active && bist_fail |=> bist_fail || !bist_active);
-  assert property (@(posedge clk) disable iff (!rst_n) bist_active && bist_done |=> bist_done || !bist_active);
+  // Checks wait for a reset to have acted, since a random start state means nothing
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    checking <= reset_seen && rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!checking) !bist_active |-> !ram_ce);
+  assert property (@(posedge clk) disable iff (!checking) bist_done |-> !ram_ce && !check);
+  assert property (@(posedge clk) disable iff (!checking) ram_we |-> ram_ce);
+  assert property (@(posedge clk) disable iff (!checking) bist_active && bist_fail |=> bist_fail || !bist_active);
+  assert property (@(posedge clk) disable iff (!checking) bist_active && bist_done |=> bist_done || !bist_active);
+`endif
 
 endmodule
