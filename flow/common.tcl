@@ -24,19 +24,30 @@ proc read_technology {} {
   }
 }
 
-proc read_libraries {corner} {
+# Extra arguments go to read_liberty, such as -corner in a session with
+# several corners
+proc read_libraries {corner args} {
   global platform_dir corner_tag library_groups threshold_flavours macro_masters
   suppress_message STA 1212
   set tag [dict get $corner_tag $corner]
   foreach group $library_groups {
     foreach flavour $threshold_flavours {
       set pattern [string map [list * ${flavour}_${tag}_nldm] $group]
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$pattern
+      read_liberty {*}$args $platform_dir/lib/NLDM/asap7sc7p5t_$pattern
     }
   }
   # The kit's SRAM views are typical only, so every corner reads the same file
   foreach master $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
+    read_liberty {*}$args $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+proc read_block_views {corner args} {
+  global block_views
+  foreach view $block_views {
+    lassign $view lef liberty_files
+    read_lef $lef
+    read_liberty {*}$args [dict get $liberty_files $corner]
   }
 }
 
@@ -109,10 +120,43 @@ proc report_placed_timing {dir} {
   estimate_parasitics -placement
   report_worst_slack -max > $dir/setup_wns.rpt
   report_tns >> $dir/setup_wns.rpt
+  report_worst_slack -min >> $dir/setup_wns.rpt
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
     -format full_clock_expanded > $dir/setup_paths.rpt
   write_worst_paths $dir/worst_paths.txt 40
   report_design_area > $dir/area.rpt
+  write_cell_mix $dir/cell_mix.rpt
+}
+
+proc is_counted_cell {master} {
+  return [expr {[$master isCore] && ![string match TAPCELL* [$master getName]] &&
+                ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]}]
+}
+
+# Standard cells by threshold flavour, taps and fill left out
+proc write_cell_mix {file} {
+  set counts [dict create L 0 SL 0 R 0]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![is_counted_cell $master]} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      set flavour other
+    }
+    dict incr counts $flavour
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set out [open $file w]
+  puts $out [format "cells %d" $total]
+  puts $out [format "cell_area_um2 %.1f" $area]
+  foreach {flavour name} {L lvt SL slvt R rvt} {
+    set count [dict get $counts $flavour]
+    puts $out [format "%s_cells %d %.1f%%" $name $count [expr {100.0 * $count / max(1, $total)}]]
+  }
+  close $out
 }
 
 # Start, end and cell count of the worst setup paths, one line each

@@ -6,10 +6,7 @@ source $flow_dir/$level/setup.tcl
 
 read_technology
 read_libraries slow
-foreach view $block_views {
-  read_lef [lindex $view 0]
-  read_liberty [lindex $view 1]
-}
+read_block_views slow
 read_db $build_dir/place/place.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -20,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 source $flow_dir/$level/clock.tcl
-
+global_connect
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose

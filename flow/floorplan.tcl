@@ -6,10 +6,7 @@ source $flow_dir/$level/setup.tcl
 
 read_technology
 read_libraries slow
-foreach view $block_views {
-  read_lef [lindex $view 0]
-  read_liberty [lindex $view 1]
-}
+read_block_views slow
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC_FILE)
@@ -17,8 +14,11 @@ source $platform_dir/setRC.tcl
 
 source $flow_dir/$level/floorplan.tcl
 
+# Scan swap
+# The swapped flops are new instances, so they come without supply pins.
 set dir [stage_dir floorplan]
 swap_scan_flops $scan_excluded $dir/scan_excluded.txt
+global_connect
 
 report_design_area > $dir/area.rpt
 write_stage floorplan

@@ -6,10 +6,7 @@ source $flow_dir/$level/setup.tcl
 
 read_technology
 read_libraries slow
-foreach view $block_views {
-  read_lef [lindex $view 0]
-  read_liberty [lindex $view 1]
-}
+read_block_views slow
 read_db $build_dir/floorplan/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -22,16 +19,19 @@ set_dont_use $dont_use_cells
 # Global placement, timing driven
 apply_derates
 global_placement -timing_driven -routability_driven -density $place_density
+global_connect
 
 # Scan chains by location, then the enable tree
 set dir [stage_dir place]
 stitch_scan_chains $scan_chain_indices $scan_chain_limit $scan_no_chain_end $scan_band_height \
   $dir/scan_chains.txt
 buffer_scan_enable $scan_enable_port $scan_enable_buffer $scan_enable_fanout
+global_connect
 
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+global_connect
 detailed_placement
 improve_placement
 check_placement -verbose

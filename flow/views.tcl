@@ -1,8 +1,10 @@
-# Abstract and timing view of a placed block, one corner a session
+# Timing view of a placed block at one corner
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/setup.tcl
 
+# One corner a session, because with several loaded every view takes the
+# slow corner's clock-to-output and the top would read hold too kindly.
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 read_technology
@@ -10,22 +12,31 @@ read_libraries $corner
 read_db $build_dir/$stage/$stage.odb
 
 # A driving cell on the clock port would count its delay into every arc of
-# the view, so the view is written from a copy without set_driving_cell.
+# the view, so the view is read from a copy of the SDC without
+# set_driving_cell, continuation lines included.
 set dir [stage_dir $stage]
 set source [open $::env(SDC_FILE)]
 set copy [open $dir/view_$corner.sdc w]
+set dropping 0
 foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    set dropping 1
+  }
+  if {!$dropping} {
     puts $copy $line
+  }
+  if {![regexp {\\$} $line]} {
+    set dropping 0
   }
 }
 close $source
 close $copy
+
 read_sdc $dir/view_$corner.sdc
 source $platform_dir/setRC.tcl
+if {$stage ni {floorplan place}} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $dir/${design}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$design.lef
-}

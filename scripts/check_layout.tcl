@@ -2,8 +2,9 @@
 
 # Targets of the specification
 set targets [dict create \
-  pifo_slice {utilization 0.54 aspect 1.5 keepout_share 0.06 top_layer M6 supply_layer M6 chains 4 chain_limit 1000} \
-  iller_pifo {channel_limit 12.0 monitor_limit 5.0 top_layer M7 chains 6 chain_limit 1000}]
+  pifo_slice {utilization 0.54 aspect 1.5 keepout_share 0.06 top_layer M6 supply_layer M6 chains 4 chain_limit 1000
+              slvt_share 0.28} \
+  iller_pifo {channel_limit 12.0 monitor_limit 5.0 top_layer M7 chains 6 chain_limit 1000 slvt_share 0.28}]
 
 # The slice is sized from its synthesized netlist with scan flops and taps.
 # Placement then adds the scan enable tree and repair buffers, and the outline
@@ -169,6 +170,24 @@ proc check_chains {chain_file expected limit} {
     "$enable_faults scan flops without a buffered enable"
 }
 
+# SLVT share of the standard cells, taps and fill left out
+proc check_slvt_share {limit} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_counted_cell $master]} {
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set share [expr {double($slvt) / max(1, $cells)}]
+  verdict slvt_share [expr {$cells > 0 && $share <= $limit}] \
+    [format "%d of %d cells, %.1f %%, limit %.0f %%" $slvt $cells [expr {100 * $share}] [expr {100 * $limit}]]
+}
+
 proc check_slice {target dir} {
   global utilization_tolerance aspect_tolerance keepout_tolerance
   global keepout_layers signal_layers pin_layer sram_master core_margin
@@ -282,6 +301,7 @@ proc check_slice {target dir} {
   verdict routing_layers [expr {[layer_number $top_signal] <= [layer_number [dict get $target top_layer]]}] \
     "signals on $signal_layers, limit [dict get $target top_layer]"
 
+  check_slvt_share [dict get $target slvt_share]
   check_chains $dir/scan_chains.txt [dict get $target chains] [dict get $target chain_limit]
 }
 
@@ -395,6 +415,7 @@ proc check_top {target dir} {
   verdict routing_layers [expr {[layer_number $top_signal] <= [layer_number [dict get $target top_layer]]}] \
     "signals on $signal_layers, limit [dict get $target top_layer]"
 
+  check_slvt_share [dict get $target slvt_share]
   check_chains $dir/scan_chains.txt [dict get $target chains] [dict get $target chain_limit]
 }
 

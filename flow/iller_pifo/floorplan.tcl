@@ -9,20 +9,28 @@ lassign [read $record] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 close $record
 set keepout [expr {$keepout_x2 - $keepout_x1}]
 
-# Horizontal channel: the narrowest that puts the monitor sites on the array.
-# The die height moves in steps of 2.16 um, a whole number of rows and of M4
-# tracks, so that rows reach the north slices and their pins stay on track.
+# Horizontal channel: the narrowest that puts the monitor sites on the array
+# and holds the test pins on the west layers. Some slots there lie under
+# supply straps, so the pins get 15% more than their count. The die height
+# moves in steps of 2.16 um, a whole number of rows and of M4 tracks, so that
+# rows reach the north slices and their pins stay on track.
+set slots_per_micron 0.0
+foreach layer $west_layers {
+  set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set slots_per_micron [expr {$slots_per_micron + 1.0 / ($pin_track_step * $pitch)}]
+}
+set pin_channel [expr {1.15 * [llength [get_ports $test_pins]] / $slots_per_micron + 2 * $test_pin_clearance}]
 lassign $horizontal_channel_range channel channel_high
 while {1} {
   set die_height [snap_up [expr {2 * $slice_height + $channel}] 2.16]
   set span [expr {$die_height - $keepout}]
   set error [expr {abs($span - $bump_pitch * round($span / $bump_pitch)) / 2.0}]
-  if {$error <= $monitor_offset_limit - 1.0} {
+  if {$error <= $monitor_offset_limit - 1.0 && $die_height - 2 * $slice_height >= $pin_channel} {
     break
   }
   set channel [expr {$channel + 0.27}]
-  if {$channel > $channel_high} {
-    error "no horizontal channel up to $channel_high um puts the monitor sites within reach"
+  if {[snap_up [expr {2 * $slice_height + $channel}] 2.16] - 2 * $slice_height > $channel_high} {
+    error "no horizontal channel up to $channel_high um holds the test pins and puts the monitor sites within reach"
   }
 }
 set channel [expr {$die_height - 2 * $slice_height}]
@@ -120,7 +128,7 @@ foreach bank $banks {
 }
 
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $bank_halo -halo_width_y $bank_halo
 
 # Pins: enqueue north, dequeue and drop south, test west in the channel
@@ -142,11 +150,10 @@ foreach group $south_order {
   incr index
 }
 
-set channel_low [expr {$slice_height + 0.5}]
-set channel_high [expr {$die_height - $slice_height - 0.5}]
-set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}] \
-  -region left:$channel_low-$channel_high
-place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance 2 -min_distance_in_tracks
+set pin_low [expr {$slice_height + $test_pin_clearance}]
+set pin_high [expr {$die_height - $slice_height - $test_pin_clearance}]
+set_io_pin_constraint -pin_names [get_ports $test_pins] -region left:$pin_low-$pin_high
+place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance $pin_track_step -min_distance_in_tracks
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -4,7 +4,10 @@ set design iller_pifo
 set slice_master pifo_slice
 set slice_stage place
 set slice_dir [file join $project_dir build pifo_slice $slice_stage]
-set block_views [list [list $slice_dir/$slice_master.lef $slice_dir/${slice_master}_slow.lib]]
+set block_views [list [list $slice_dir/$slice_master.lef [dict create \
+  slow $slice_dir/${slice_master}_slow.lib \
+  typical $slice_dir/${slice_master}_typical.lib \
+  fast $slice_dir/${slice_master}_fast.lib]]]
 
 # Floorplan
 set slice_places {
@@ -19,6 +22,7 @@ set spine_minimum 40.0
 set core_margin 0.54
 set bank_master fakeregfile_128x64
 set bank_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_L
 set bank_column_gap 4.32
 set bump_pitch 48.0
 set monitor_offset_limit 5.0
@@ -27,6 +31,11 @@ set monitor_layers {M7 M8 M9}
 # Pins
 set north_layers {M5 M7}
 set west_layers {M4 M6}
+set test_pins {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}
+set test_pin_clearance 0.5
+# Pins may take every track, because the 51 test pins share a channel of
+# about 3 um between the west slices.
+set pin_track_step 1
 
 # Power grid
 set rail_width 0.018
@@ -41,9 +50,11 @@ set m8_m9_cut_pitch 0.114
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
+# RVT stays with the clock gates that the netlist brings. Placement's repairs
+# otherwise move LVT cells with spare slack to RVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 # The kit's RC script gives M8 and M9 no resistance, and the grid analysis
 # stops without it. Resistance follows the extraction rules, capacitance M7.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set extra_layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}
 set place_density 0.60
 
@@ -55,4 +66,4 @@ set scan_no_chain_end {*stage1*}
 set scan_band_height 5.0
 set scan_enable_port scan_en
 set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_L

@@ -30,24 +30,35 @@ proc slice_outline {width} {
 }
 
 # Smallest 3:2 outline that holds the cells and lets two slices and a channel
-# put each keep-out centre under a site of the bump array
+# put each keep-out centre under a site of the bump array. The top's die
+# height moves in steps of the outline grid, and so does the span here.
 proc bump_offset {height keepout} {
-  global bump_pitch horizontal_channel_range
+  global bump_pitch horizontal_channel_range outline_grid
   lassign $horizontal_channel_range channel_low channel_high
   set best 1e9
   for {set channel $channel_low} {$channel <= $channel_high} {set channel [expr {$channel + 0.27}]} {
-    set span [expr {2 * $height + $channel - $keepout}]
+    set die_height [snap_up [expr {2 * $height + $channel}] $outline_grid]
+    if {$die_height - 2 * $height > $channel_high} {
+      continue
+    }
+    set span [expr {$die_height - $keepout}]
     set error [expr {abs($span - $bump_pitch * round($span / $bump_pitch)) / 2.0}]
     set best [expr {min($best, $error)}]
   }
   return $best
 }
 
+# A slice that the array takes only at a much larger outline has outgrown the
+# floorplan, so the flow stops rather than miss the utilization target.
 set width [snap_up [expr {sqrt($needed / ($aspect_ratio - $keepout_share))}] 0.054]
 while {1} {
   lassign [slice_outline $width] width height keepout core
   if {$core >= $needed && [bump_offset $height $keepout] <= $monitor_offset_limit - 1.0} {
     break
+  }
+  if {($cell_area + $macro_area) / $core < $utilization - $utilization_tolerance} {
+    error [format "no outline within %.1f points of %.0f %% utilization puts the monitor sites on the bump array (%.0f um2 of cells and macros): bring the slice back with the window depth" \
+      [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}] [expr {$cell_area + $macro_area}]]
   }
   set width [expr {$width + 0.054}]
 }
@@ -88,7 +99,7 @@ foreach sram $srams {
 }
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Pins on the spine edge: outputs low, clock and test in the middle, inputs high

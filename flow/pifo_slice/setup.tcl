@@ -5,6 +5,7 @@ set block_views {}
 
 # Floorplan
 set utilization 0.54
+set utilization_tolerance 0.015
 set aspect_ratio 1.5
 set keepout_share 0.06
 set keepout_layers {M1 M2 M3 M4 M5 M6}
@@ -12,6 +13,7 @@ set core_margin 0.54
 set outline_grid 2.16
 set sram_master fakeram_256x64
 set sram_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_L
 set sram_column_gap 7.56
 
 # The top puts two slices and a channel under a 48 um bump array, and the
@@ -33,7 +35,9 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16}
 # Placement
 set signal_layers M2-M6
 set clock_layers M4-M6
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# RVT stays with the clock gates that the netlist brings. Placement's repairs
+# otherwise move LVT cells with spare slack to RVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 set extra_layer_rc {}
 set place_density 0.64
 
@@ -45,4 +49,4 @@ set scan_no_chain_end {*stage1*}
 set scan_band_height 5.0
 set scan_enable_port scan_en
 set scan_enable_fanout 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_L
