@@ -9,6 +9,11 @@ SIGNOFF := signoff
 TOOL_THREADS := 4
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIGNOFF) --version)
 
+# Place and route
+# PNR_RUN takes a Tcl script and ends the session when the script does.
+PNR_OPTIONS := -threads $(TOOL_THREADS) -no_splash -exit
+PNR_RUN = $(PNR) $(PNR_OPTIONS)
+
 comma := ,
 space := $(subst x,,x x)
 
