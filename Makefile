@@ -11,7 +11,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: all synth eq early flow-checks bench mutants ci FORCE
+.PHONY: all synth eq early flow-checks bench mutants latency-check ci FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -112,6 +112,14 @@ build/pifo_slice/checks/inputs.sha256: $(SLICE_LAYOUT) FORCE
 
 build/pifo_slice/checks/result.txt: build/pifo_slice/checks/inputs.sha256
 	$(call check_layout,pifo_slice,$(SLICE_LAYOUT),constraints/pifo_slice/func.sdc)
+
+# Latency of a smallest rank behind refilled ranks
+# A target of the specification that the sign-off bench does not hold: the
+# case stands outside the twelve sign-off runs and fails while it is open.
+BENCH_SOURCES = $(TOP_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/iller_pifo.json"))["bench"]["files"]))')
+
+latency-check:
+	$(call simulate,+test=latency_after_refill,build/checks/latency_after_refill.log)
 
 # Testbench and mutants
 bench:

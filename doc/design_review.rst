@@ -31,7 +31,7 @@ a run of its own.
      - An enqueue below the boundary of the lowest nonempty bucket is
        inserted into the window, which spills its largest entry when full.
        S1 later changed where the boundary lies.
-     - directed test: smallest rank while the lowest bucket holds entries,
+     - bench run ``test=review``: directed test: smallest rank while the lowest bucket holds entries,
        on ``deq`` within 10 cycles
    * - R2
      - While slice 2 dequeues in each cycle, the spine's copy of V is 3 to
@@ -45,7 +45,7 @@ a run of its own.
        every queued rank, and a rank behind the base is raised to the base
        when it arrives from ``enq`` or from a refill. V only moves forward,
        and the base follows V's bucket once the buckets below are empty.
-     - directed test: idle flow tagged with a stale V during back-to-back
+     - bench run ``test=review``: directed test: idle flow tagged with a stale V during back-to-back
        dequeues. Random traffic against the reference model, with the order
        bound checked at each dequeue.
    * - R3
@@ -56,7 +56,7 @@ a run of its own.
      - high
      - A bucket counts as nonempty, for the boundary and for the base,
        until every refill read from it has been inserted.
-     - directed test of this case, and the random order check of R2
+     - bench run ``test=review``: directed test of this case, and the random order check of R2
    * - R4
      - A flow write for flow 12 (new inverse weight and slice) enters in
        cycle 0 and a packet of flow 12 in cycle 1. Because only the
@@ -67,7 +67,7 @@ a run of its own.
      - No read of a flow is granted while a flow write to it is in flight,
        until the write is visible at the read port. A flow write takes the
        last tag by forwarding unless it resets it.
-     - directed test: flow write, then a packet of that flow in the next
+     - bench run ``test=flow_write``: directed test: flow write, then a packet of that flow in the next
        cycle on the same lane and on another lane, with a rewind of the
        flow in the same window
    * - R5
@@ -81,7 +81,7 @@ a run of its own.
        drop FIFO hold 8 entries each, and the slice lowers ``enq_ready``
        while either has four or fewer free, which covers the four entries
        still crossing the registered boundary.
-     - overload test with two and with four slices dropping. Each accepted
+     - bench run ``test=overload``: overload test with two and with four slices dropping. Each accepted
        handle leaves once, on ``deq`` or on ``drop``, and each drop that is
        not clamped rewinds its flow.
    * - R6
@@ -95,7 +95,7 @@ a run of its own.
        the base moves straight to V's bucket. No rank then lies past the
        last bucket. G changes only while the slice is empty. S3 completes this
        fix.
-     - directed test: a heavy flow at the clamp while the base slides, with
+     - bench run ``test=review``: directed test: a heavy flow at the clamp while the base slides, with
        the order check on
    * - R7
      - A flow that is idle while V moves about 2^31 sees its old last tag as
@@ -106,7 +106,7 @@ a run of its own.
      - A last tag more than 2^19 ahead of V counts as behind it. The rewind
        lane scrubs flow words in its free cycles and raises a tag that has
        fallen behind V to V.
-     - directed test: one flow idle while another moves V by more than 2^31
+     - bench run ``test=idle_flow``: directed test: one flow idle while another moves V by more than 2^31
        (about 8,200 packets of maximum cost), then the idle flow's tag
        checked against the model
    * - R8
@@ -147,7 +147,7 @@ a run of its own.
        boundary on both sides and the decision stage before the insert take
        the spare cycle back, so the entry is on ``deq`` in cycle 10, at the
        limit. The assertion below holds every such entry to it.
-     - testbench assertion on each smallest-rank enqueue without
+     - bench run ``test=review``: testbench assertion on each smallest-rank enqueue without
        contention, and the same for the refill bound
    * - R11
      - The top holds about 4,400 to 4,600 flops (input and skid registers
@@ -171,7 +171,7 @@ a run of its own.
        bucket since that bucket was last empty, here 2,112. A spilled entry
        goes to the head of its bucket. P34 then goes to the tail of bucket
        0, behind P33.
-     - directed test: one flow at a fixed cost that fills the window and
+     - bench run ``test=window``: directed test: one flow at a fixed cost that fills the window and
        spills while the slice dequeues in each cycle, with per-flow order
        checked
    * - S2
@@ -183,7 +183,7 @@ a run of its own.
      - The clamp mark travels with the entry (bit 60 of the SRAM word) and
        returns with the drop notice, and the rewind lane skips a clamped
        packet.
-     - directed test: a clamped packet dropped at a full bucket, with the
+     - bench run ``test=overload``: directed test: a clamped packet dropped at a full bucket, with the
        flow's tag checked against the model
    * - S3
      - After a bucket width write that the slice rejected because it held
@@ -196,7 +196,7 @@ a run of its own.
        write. The slice answers accept or reject, and the tag stage clamps
        with the width that the slice reports. The slice also lowers any
        arriving rank beyond its last bucket and marks it clamped.
-     - directed test: a rejected width write while the slice holds
+     - bench run ``test=config``: directed test: a rejected width write while the slice holds
        entries, then traffic at the clamp, and an accepted width write in
        mid-traffic
    * - S4
@@ -206,10 +206,12 @@ a run of its own.
        and could be dequeued before the new bucket 1 entry was read.
        Entries of different buckets then left out of order.
      - high
-     - Refill reads do not span two buckets while reads are in flight. The
-       boundary stays with the lower bucket until its last read has been
-       inserted.
-     - directed test: watermark 4, a refill that empties the lowest bucket
+     - The boundary stays with the lower bucket until its last read has
+       been inserted, and an enqueue decided meanwhile never goes to that
+       bucket. Reads of the next bucket may start while the last reads of
+       the lower one are in flight, because a pause at every bucket change
+       cost 3 to 4% of the dequeues in the peak workload.
+     - bench run ``test=window``: directed test: watermark 4, a refill that empties the lowest bucket
        while an enqueue writes to it
    * - S5
      - Scrub reads had the first place at the bank arbiter and took one
@@ -219,5 +221,20 @@ a run of its own.
      - Scrub reads take a bank only in a cycle in which no lane wants it.
        Known limitation: a flow in a bank that the lanes read in every
        cycle is not scrubbed while that lasts.
-     - sustained-workload run with each lane on a fixed bank and with
+     - bench run ``test=workload``: sustained-workload run with each lane on a fixed bank and with
        rotating banks, both at 3.2 G packets/s
+   * - S6
+     - Found by the bench. With G = 12, bucket 0 takes 20 small ranks and
+       then larger ones. After the small ranks have been refilled and have
+       left, a new flow's packet carries the smallest rank of the slice. It
+       lies above the boundary, which is still the smallest rank written
+       since the bucket was empty, so it joins the bucket's tail and
+       reaches ``deq`` 27 cycles after its transfer.
+     - medium
+     - None yet. Raising the boundary with each refill read put the packet
+       into the window, but broke the order of equal ranks and of one
+       flow's packets. The exact fix tracks the smallest rank still in the
+       bucket, about 1,300 flops, which the slice's four scan chains of
+       1,000 cannot take at this window depth. Listed as open.
+     - latency check ``test=latency_after_refill`` of the bench, run by
+       ``make latency-check`` outside the sign-off runs; it fails

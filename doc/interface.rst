@@ -236,7 +236,9 @@ Let an entry x be queued in a slice when entry d is dequeued from it. Then
 ``rank(d) <= rank(x)`` if d and x are in different buckets. Entries of equal
 rank leave in the order in which they reached the slice. Packets of one flow
 that entered on one pipe leave in order, unless a drop of that flow rewound
-its last tag while a later packet of it was queued. Packets of one flow that
+its last tag while a later packet of it was queued, or a flow write moved the
+flow to another slice and back (its tags then start again from that slice's
+V). Packets of one flow that
 entered on different pipes can reach the slice in either order, because the
 lane FIFOs in between are served in round robin.
 

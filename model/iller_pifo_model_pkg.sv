@@ -4,8 +4,10 @@ package iller_pifo_model_pkg;
   localparam int FLOWS = 1024;
   localparam int SLICES = 4;
   localparam int LANES = 4;
-  localparam int WINDOW_DEPTH = 32;
+  localparam int WINDOW_DEPTH = 28;
   localparam int DEFAULT_WIDTH = 10;
+  localparam int WIDTH_MIN = 4;
+  localparam int WIDTH_MAX = 14;
   localparam int DEFAULT_WATERMARK = 16;
   localparam int DEFAULT_WEIGHT = 256;
   localparam int LATENCY_LIMIT = 10;
@@ -24,7 +26,7 @@ package iller_pifo_model_pkg;
   localparam int REWIND_LATE = 0;
   localparam int ARRIVAL_CYCLES = 10;
   localparam int CONGESTION_WINDOW = 32;
-  localparam int CROSS_LANE_CYCLES = 16;
+  localparam int CROSS_PIPE_CYCLES = 8;
   localparam int ERROR_PRINT_LIMIT = 30;
 
   typedef enum int {
@@ -141,6 +143,9 @@ package iller_pifo_model_pkg;
     return tag_hull(a.low, range_high(a), b.low, range_high(b));
   endfunction
 
+  typedef class model_event;
+  typedef int int_queue_t [$];
+
   class packet_record;
     int handle;
     int flow;
@@ -158,6 +163,18 @@ package iller_pifo_model_pkg;
     bit latency_armed;
     bit latency_automatic;
     bit latency_done;
+
+    // Second outcome where a flow write on another pipe may be granted on
+    // either side of this packet
+    model_event rival;
+    bit rival_after;
+    int alternate_slice = -1;
+    int alternate_sequence;
+    tag_range_t alternate_tag;
+    bit alternate_clamp_possible;
+    bit alternate_clamp_certain;
+    tag_range_t last_before;
+    int left_slice = -1;
   endclass
 
   class model_event;
@@ -171,6 +188,24 @@ package iller_pifo_model_pkg;
     int new_slice;
     bit tag_reset;
     bit done;
+    int lane;
+    longint transfer_cycle;
+    int slice_before;
+    int weight_before;
+    tag_range_t last_before;
+    tag_range_t reset_range;
+    packet_record rivals[$];
+
+    // Slices whose V the event's outcomes use
+    function int_queue_t slice_list();
+      int_queue_t result;
+      result.push_back(slice);
+      if (kind == EVENT_PACKET && packet.rival != null && !packet.rival_after)
+        result.push_back(packet.alternate_slice);
+      foreach (rivals[i])
+        result.push_back(new_slice);
+      return result;
+    endfunction
   endclass
 
   class width_change;
@@ -278,6 +313,23 @@ package iller_pifo_model_pkg;
       end
       return DEFAULT_WIDTH;
     endfunction
+
+    // A descriptor of another pipe close to a width write can be tagged with
+    // either width.
+    function void width_choices(longint cycle, int lane_order, output int first, output int second);
+      first = width_at(cycle, lane_order);
+      second = first;
+      for (int i = width_history.size() - 1; i >= 0; i--) begin
+        if (width_history[i].lane_order != lane_order &&
+            width_history[i].effective_cycle - cycle <= CROSS_PIPE_CYCLES &&
+            cycle - width_history[i].effective_cycle <= CROSS_PIPE_CYCLES) begin
+          second = (i > 0) ? width_history[i - 1].width : DEFAULT_WIDTH;
+          if (second == first)
+            second = width_history[i].width;
+          return;
+        end
+      end
+    endfunction
   endclass
 
   // A rank check that waits until V is known on every slice its flow used
@@ -313,6 +365,7 @@ package iller_pifo_model_pkg;
     longint rewind_cost[FLOWS];
     int epoch[FLOWS];
     longint flow_write_cycle[FLOWS];
+    model_event recent_write[FLOWS];
 
     model_event flow_pending[FLOWS][$];
     packet_record flow_recent[FLOWS][$];
@@ -354,6 +407,7 @@ package iller_pifo_model_pkg;
         rewind_cost[f] = 0;
         epoch[f] = 0;
         flow_write_cycle[f] = -1000;
+        recent_write[f] = null;
         flow_pending[f].delete();
         flow_recent[f].delete();
         flow_outstanding[f].delete();
@@ -453,8 +507,13 @@ package iller_pifo_model_pkg;
           entry.flow = flow;
           entry.slice = packet.slice;
           entry.packet = packet;
+          entry.lane = lane;
+          entry.transfer_cycle = cycle;
           entry.effective_cycle = cycle + 1;
           entry.lane_order = lane + 1;
+          if (recent_write[flow] != null && recent_write[flow].lane != lane &&
+              cycle - recent_write[flow].transfer_cycle <= CROSS_PIPE_CYCLES)
+            pair_with_write(packet, recent_write[flow], 0);
           add_event(entry);
           return packet;
         end
@@ -466,10 +525,23 @@ package iller_pifo_model_pkg;
           entry.new_slice = int'(descriptor[39:38]);
           entry.tag_reset = descriptor[37];
           entry.slice = entry.new_slice;
+          entry.lane = lane;
+          entry.transfer_cycle = cycle;
           entry.effective_cycle = cycle + 1;
           entry.lane_order = lane + 1;
+          entry.slice_before = shadow_slice[flow];
+
+          // Packets of other pipes still waiting close by may be granted after it
+          foreach (flow_pending[flow][i]) begin
+            model_event older;
+            older = flow_pending[flow][i];
+            if (older.kind == EVENT_PACKET && older.lane != lane && older.packet.rival == null &&
+                cycle - older.transfer_cycle <= CROSS_PIPE_CYCLES)
+              pair_with_write(older.packet, entry, 1);
+          end
           shadow_slice[flow] = entry.new_slice;
           flow_write_cycle[flow] = cycle;
+          recent_write[flow] = entry;
           add_event(entry);
         end
         2'd2: slice_write(lane, int'(descriptor[61:60]), int'(descriptor[59:58]), int'(descriptor[57:52]));
@@ -478,11 +550,22 @@ package iller_pifo_model_pkg;
       return null;
     endfunction
 
+    // The packet keeps the outcome of the model's order in tag and slice, and
+    // the swapped order in the alternate fields.
+    function void pair_with_write(packet_record packet, model_event write, bit write_after);
+      packet.rival = write;
+      packet.rival_after = write_after;
+      packet.alternate_slice = write_after ? write.new_slice : write.slice_before;
+      packet.alternate_sequence = slices[packet.alternate_slice].lane_sequence[packet.lane]++;
+      if (write_after)
+        write.rivals.push_back(packet);
+    endfunction
+
     // Slice writes take effect in transfer order, since the ports close
     // until the lanes have drained.
     function void slice_write(int lane, int s, int register_number, int value);
       if (register_number == 0) begin
-        if (value >= 4 && value <= 15 && slices[s].outstanding == 0) begin
+        if (value >= WIDTH_MIN && value <= WIDTH_MAX && slices[s].outstanding == 0) begin
           width_change change;
           change = new();
           change.effective_cycle = cycle + 1;
@@ -528,7 +611,34 @@ package iller_pifo_model_pkg;
       return range;
     endfunction
 
-    function void run_event(model_event entry, int limit_index);
+    // Tag of a packet under one order of events, with every V and width it
+    // may have met
+    function void tag_outcome(tag_range_t last, int s, int weight_value, int length, longint effective_cycle,
+                              int lane_order, int limit_slice, int limit_index,
+                              output tag_range_t tag, output bit clamp_possible, output bit clamp_certain);
+      tag_range_t vtimes;
+      tag_range_t point;
+      tag_result_t corner;
+      longint cost;
+      int widths [2];
+      vtimes = vtime_range(s, effective_cycle, (s == limit_slice) ? limit_index : -1);
+      cost = packet_cost(length, weight_value);
+      slices[s].width_choices(effective_cycle, lane_order, widths[0], widths[1]);
+      clamp_possible = 0;
+      clamp_certain = 1;
+      for (int w = 0; w < 2; w++) begin
+        for (int c = 0; c < 4; c++) begin
+          corner = finish_tag(c[0] ? range_high(last) : last.low, c[1] ? range_high(vtimes) : vtimes.low, cost, widths[w]);
+          point.low = corner.tag;
+          point.span = 0;
+          tag = (w == 0 && c == 0) ? point : range_union(tag, point);
+          clamp_possible |= corner.clamped;
+          clamp_certain &= corner.clamped;
+        end
+      end
+    endfunction
+
+    function void run_event(model_event entry, int limit_slice, int limit_index);
       int flow;
       tag_range_t vtimes;
       tag_range_t last;
@@ -541,66 +651,91 @@ package iller_pifo_model_pkg;
       case (entry.kind)
         EVENT_PACKET: begin
           packet_record packet;
-          longint cost;
-          int width_now;
           bit close_rewind;
-          tag_result_t corner[4];
           packet = entry.packet;
-          vtimes = vtime_range(slice_of[flow], entry.effective_cycle, limit_index);
           close_rewind = rewind_until[flow] >= entry.effective_cycle;
           if (close_rewind) begin
             last.span += rewind_cost[flow];
             packet.epoch_uncertain = 1;
           end
-          cost = packet_cost(packet.length, weight[flow]);
-          width_now = slices[slice_of[flow]].width_at(entry.effective_cycle, entry.lane_order);
-          corner[0] = finish_tag(last.low, vtimes.low, cost, width_now);
-          corner[1] = finish_tag(range_high(last), range_high(vtimes), cost, width_now);
-          corner[2] = finish_tag(last.low, range_high(vtimes), cost, width_now);
-          corner[3] = finish_tag(range_high(last), vtimes.low, cost, width_now);
-          packet.tag = tag_hull(corner[0].tag, corner[1].tag, corner[2].tag, corner[3].tag);
-          packet.clamp_possible = corner[0].clamped | corner[1].clamped | corner[2].clamped | corner[3].clamped;
-          packet.clamp_certain = corner[0].clamped & corner[1].clamped & corner[2].clamped & corner[3].clamped;
+          packet.last_before = last;
+          tag_outcome(last, slice_of[flow], weight[flow], packet.length, entry.effective_cycle, entry.lane_order,
+                      limit_slice, limit_index, packet.tag, packet.clamp_possible, packet.clamp_certain);
           packet.epoch = epoch[flow];
           packet.processed = 1;
           if (packet.slice != slice_of[flow])
             error($sformatf("model lost the slice of flow %0d", flow));
-          last_low[flow] = packet.tag.low;
-          last_span[flow] = packet.tag.span;
+          last = packet.tag;
+
+          // The flow write of another pipe that the model ran first may have come after the packet
+          if (packet.rival != null && !packet.rival_after) begin
+            model_event write;
+            write = packet.rival;
+            tag_outcome(write.tag_reset ? write.last_before : packet.last_before, packet.alternate_slice,
+                        write.weight_before, packet.length, entry.effective_cycle, entry.lane_order,
+                        limit_slice, limit_index, packet.alternate_tag, packet.alternate_clamp_possible,
+                        packet.alternate_clamp_certain);
+            last = range_union(last, write.tag_reset ? write.reset_range : packet.alternate_tag);
+            packet.epoch_uncertain = 1;
+          end
 
           // If the rewind in fact came after this packet, it lowers the tag it left
           if (close_rewind) begin
-            last_low[flow] = packet.tag.low - 32'(rewind_cost[flow]);
-            last_span[flow] = packet.tag.span + rewind_cost[flow];
+            last.low -= 32'(rewind_cost[flow]);
+            last.span += rewind_cost[flow];
           end
+          last_low[flow] = last.low;
+          last_span[flow] = last.span;
           flow_recent[flow].push_back(packet);
           while (flow_recent[flow].size() > 0 &&
                  flow_recent[flow][0].enqueue_cycle < cycle - 4 * REWIND_EARLY)
             void'(flow_recent[flow].pop_front());
         end
         EVENT_FLOW_WRITE: begin
+          entry.weight_before = weight[flow];
+          entry.last_before = last;
           if (entry.weight != weight[flow] || entry.new_slice != slice_of[flow]) begin
             previous_weight[flow] = weight[flow];
             previous_slice[flow] = slice_of[flow];
             weight_cycle[flow] = entry.effective_cycle;
           end
           weight[flow] = entry.weight;
+
+          // A move to another slice starts the flow's tags afresh from that
+          // slice's V, so its order with packets queued before is lost.
+          if (entry.new_slice != slice_of[flow])
+            epoch[flow]++;
           slice_of[flow] = entry.new_slice;
           if (entry.tag_reset) begin
-            vtimes = vtime_range(entry.new_slice, entry.effective_cycle, limit_index);
-            last_low[flow] = vtimes.low;
-            last_span[flow] = vtimes.span;
+            vtimes = vtime_range(entry.new_slice, entry.effective_cycle, (entry.new_slice == limit_slice) ? limit_index : -1);
+            entry.reset_range = vtimes;
+            last = vtimes;
             epoch[flow]++;
           end
+
+          // Packets of other pipes that the model ran first may have come after the write
+          foreach (entry.rivals[i]) begin
+            packet_record packet;
+            packet = entry.rivals[i];
+            if (!packet.processed)
+              continue;
+            tag_outcome(entry.tag_reset ? entry.reset_range : packet.last_before, entry.new_slice, entry.weight,
+                        packet.length, entry.effective_cycle, packet.lane + 1, limit_slice, limit_index,
+                        packet.alternate_tag, packet.alternate_clamp_possible, packet.alternate_clamp_certain);
+            last = range_union(last, packet.alternate_tag);
+            packet.epoch_uncertain = 1;
+          end
+          last_low[flow] = last.low;
+          last_span[flow] = last.span;
         end
-        EVENT_REWIND: run_rewind(entry, limit_index);
+        EVENT_REWIND: run_rewind(entry, limit_slice, limit_index);
         default: ;
       endcase
     endfunction
 
     // The rewind's place among packets of its flow is known only to within a
     // few cycles, so packets close to it get both outcomes.
-    function void run_rewind(model_event entry, int limit_index);
+    function void run_rewind(model_event entry, int limit_slice, int limit_index);
       int flow;
       packet_record packet;
       tag_range_t last;
@@ -613,7 +748,7 @@ package iller_pifo_model_pkg;
       packet = entry.packet;
       last.low = last_low[flow];
       last.span = last_span[flow];
-      if (packet.clamp_certain)
+      if (packet.clamp_certain && (packet.rival == null || packet.alternate_clamp_certain))
         return;
 
       // Weights and slices the flow may have when the rewind reaches it
@@ -640,14 +775,14 @@ package iller_pifo_model_pkg;
         cost = packet_cost(packet.length, weights[i]);
         if (cost > widest)
           widest = cost;
-        vtimes = vtime_range(owners[i], entry.effective_cycle, (owners[i] == packet.slice) ? limit_index : -1);
+        vtimes = vtime_range(owners[i], entry.effective_cycle, (owners[i] == limit_slice) ? limit_index : -1);
         candidate = tag_hull(rewound_tag(last.low, vtimes.low, cost),
                              rewound_tag(range_high(last), range_high(vtimes), cost),
                              rewound_tag(last.low, range_high(vtimes), cost),
                              rewound_tag(range_high(last), vtimes.low, cost));
         rewound = (i == 0) ? candidate : range_union(rewound, candidate);
       end
-      if (packet.clamp_possible)
+      if (packet.clamp_possible || (packet.rival != null && packet.alternate_clamp_possible))
         rewound = range_union(rewound, last);
 
       close_packet = 0;
@@ -677,20 +812,33 @@ package iller_pifo_model_pkg;
     // Run the flow's operations up to a packet that has just left its slice.
     // An older operation on another slice whose V is not yet known stops it.
     function bit settle(packet_record target, int limit_slice, int limit_index);
-      while (!target.processed && flow_pending[target.flow].size() > 0) begin
+      while (!settled(target) && flow_pending[target.flow].size() > 0) begin
         model_event entry;
+        int needed [$];
         entry = flow_pending[target.flow][0];
-        if (entry.slice != limit_slice && slices[entry.slice].known_cycle < entry.effective_cycle + VTIME_LATE)
-          return 0;
-        run_event(entry, (entry.slice == limit_slice) ? limit_index : -1);
+        needed = entry.slice_list();
+        foreach (needed[i])
+          if (needed[i] != limit_slice && slices[needed[i]].known_cycle < entry.effective_cycle + VTIME_LATE)
+            return 0;
+        run_event(entry, limit_slice, limit_index);
       end
-      return target.processed;
+      return settled(target);
+    endfunction
+
+    // Both outcomes of a packet paired with a flow write are known
+    function bit settled(packet_record packet);
+      return packet.processed && (packet.rival == null || packet.rival.done);
     endfunction
 
     function bit event_ready(model_event entry);
-      // A stalled lane tags late, so congestion stretches the window
-      return slices[entry.slice].known_cycle >= entry.effective_cycle + VTIME_LATE +
-                                                 2 * congestion_between(entry.effective_cycle - 8, cycle);
+      int needed [$];
+      needed = entry.slice_list();
+      foreach (needed[i])
+        // A stalled lane tags late, so congestion stretches the window
+        if (slices[needed[i]].known_cycle < entry.effective_cycle + VTIME_LATE +
+                                            2 * congestion_between(entry.effective_cycle - 8, cycle))
+          return 0;
+      return 1;
     endfunction
 
     // Run whatever V is known for, once a cycle. A flow's older operations
@@ -714,7 +862,7 @@ package iller_pifo_model_pkg;
             if (first != entry && !event_ready(first))
               blocked = 1;
             else
-              run_event(first, -1);
+              run_event(first, -1, -1);
           end
           if (blocked)
             break;
@@ -729,7 +877,7 @@ package iller_pifo_model_pkg;
                           packet.handle, packet.flow, packet.lane, packet.slice, LATENCY_LIMIT, packet.enqueue_cycle));
       end
       for (int i = deferred.size() - 1; i >= 0; i--) begin
-        if (deferred[i].packet.processed) begin
+        if (settled(deferred[i].packet)) begin
           check_rank(deferred[i].packet, deferred[i].rank, deferred[i].unwrapped, deferred[i].vtime_before, deferred[i].width);
           deferred.delete(i);
         end
@@ -817,12 +965,16 @@ package iller_pifo_model_pkg;
       end
       packet = outstanding[handle];
       outstanding.delete(handle);
-      state.outstanding--;
+      packet.left_slice = s;
       if (packet.slice != s) begin
-        error($sformatf("handle %0d of flow %0d left on deq%0d, expected slice %0d", handle, packet.flow, s, packet.slice));
+        if (packet.rival != null && packet.alternate_slice == s)
+          packet.lane_sequence = packet.alternate_sequence;
+        else
+          error($sformatf("handle %0d of flow %0d left on deq%0d, expected slice %0d", handle, packet.flow, s, packet.slice));
         slices[packet.slice].outstanding--;
         state.outstanding++;
       end
+      state.outstanding--;
       if (int'(entry[39:30]) != packet.flow || int'(entry[29:16]) != packet.length)
         error($sformatf("handle %0d left with flow %0d length %0d, expected flow %0d length %0d",
                         handle, int'(entry[39:30]), int'(entry[29:16]), packet.flow, packet.length));
@@ -856,29 +1008,53 @@ package iller_pifo_model_pkg;
       return packet;
     endfunction
 
-    function void check_rank(packet_record packet, bit [19:0] rank, longint unwrapped, longint vtime_before, int width_now);
+    function bit rank_fits(tag_range_t tag, bit [19:0] rank, longint unwrapped, longint vtime_before, int width_now);
       bit [19:0] offset;
       bit [19:0] bucket_mask;
       bit [31:0] high;
-      checked_ranks++;
-      high = range_high(packet.tag);
-      if (packet.tag.span >= RANK_RANGE)
-        return;
-      offset = rank - packet.tag.low[19:0];
-      if (longint'(offset) <= packet.tag.span)
-        return;
+      high = range_high(tag);
+      if (tag.span >= RANK_RANGE)
+        return 1;
+      offset = rank - tag.low[19:0];
+      if (longint'(offset) <= tag.span)
+        return 1;
       bucket_mask = 20'((longint'(1) << width_now) - 1);
+
       // Raised to the base on arrival or on refill. The base can lag V by
       // several buckets, so a tag up to 2^19 ahead of it also reads as behind.
       if ((rank & bucket_mask) == 0 && unwrapped <= vtime_before &&
-          !(longint'(20'(packet.tag.low[19:0] - rank)) + packet.tag.span < AHEAD_LIMIT))
-        return;
+          !(longint'(20'(tag.low[19:0] - rank)) + tag.span < AHEAD_LIMIT))
+        return 1;
+
       // Lowered into the last bucket
       if ((rank & bucket_mask) == bucket_mask && longint'(20'(high[19:0] - rank)) < AHEAD_LIMIT)
+        return 1;
+      return 0;
+    endfunction
+
+    // A packet paired with a flow write is held to the outcome of the order
+    // that its slice shows. Where both orders use one slice, either passes.
+    function void check_rank(packet_record packet, bit [19:0] rank, longint unwrapped, longint vtime_before, int width_now);
+      bit usual;
+      bit swapped;
+      checked_ranks++;
+      usual = packet.left_slice == packet.slice;
+      swapped = packet.rival != null && packet.left_slice == packet.alternate_slice;
+      if (!usual && !swapped)
+        usual = 1;
+      if (usual && rank_fits(packet.tag, rank, unwrapped, vtime_before, width_now))
         return;
-      error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag allows 0x%08h to 0x%08h%s (V 0x%08h, G %0d)",
-                      packet.handle, packet.flow, packet.slice, rank, packet.tag.low, range_high(packet.tag),
-                      packet.clamp_possible ? " clamped" : "", vtime_before[31:0], width_now));
+      if (swapped && rank_fits(packet.alternate_tag, rank, unwrapped, vtime_before, width_now))
+        return;
+      if (swapped && !usual)
+        error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag after the flow write's order allows 0x%08h to 0x%08h%s (V 0x%08h, G %0d)",
+                        packet.handle, packet.flow, packet.left_slice, rank, packet.alternate_tag.low,
+                        range_high(packet.alternate_tag), packet.alternate_clamp_possible ? " clamped" : "",
+                        vtime_before[31:0], width_now));
+      else
+        error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag allows 0x%08h to 0x%08h%s (V 0x%08h, G %0d)",
+                        packet.handle, packet.flow, packet.left_slice, rank, packet.tag.low, range_high(packet.tag),
+                        packet.clamp_possible ? " clamped" : "", vtime_before[31:0], width_now));
     endfunction
 
     // Order bound: nothing dequeued while this entry sat in the slice lies in
@@ -919,7 +1095,7 @@ package iller_pifo_model_pkg;
         return 1;
       if (!older.processed || !newer.processed || older.epoch != newer.epoch || older.epoch_uncertain || newer.epoch_uncertain)
         return 1;
-      if (older.lane != newer.lane && newer.enqueue_cycle - older.enqueue_cycle < CROSS_LANE_CYCLES)
+      if (older.lane != newer.lane)
         return 1;
       return 0;
     endfunction

@@ -1,19 +1,4 @@
-// Self-checking testbench of iller_pifo
-//
-// Runs (+test=NAME):
-//   workload       peak workload, four enqueues and dequeues a cycle, lanes on fixed then rotating banks
-//   random         random traffic, weights and backpressure, every dequeue checked against the model
-//   random_drops   random traffic under long backpressure, so tail drops and rewinds mix in
-//   review         R1 smallest rank behind a busy bucket, R2 stale V, R3 refill boundary, R6 clamp while the base slides, R10 latency
-//   flow_write     R4 flow write then a packet of the flow on the same and another lane, rewind close by
-//   overload       R5 two and four slices dropping, tail drop and rewind, clamped drop
-//   idle_flow      R7 one flow idle while V advances by nearly 2^32
-//   window         window keeps its smallest ranks, bucket order under refill with watermark 4
-//   config         flow writes, slice writes accepted and rejected, discards
-//   resets         random start, rst_n and trst_n alone and together in mid-traffic, at minimum length
-//   trst_crossing  trst_n in each clk cycle of the run bit crossing
-//   mbist          memory BIST over the TAP, then traffic after a reset
-// R8, R9 and R11 concern the layout and have no bench run.
+// Self-checking testbench of iller_pifo, one run per +test=NAME
 `timescale 1ns / 1ps
 
 module iller_pifo_tb;
@@ -26,6 +11,9 @@ module iller_pifo_tb;
   localparam int INIT_CYCLES_MIN = 130;
   localparam int INIT_CYCLES_MAX = 170;
   localparam int LANE_QUEUE_LIMIT = 3;
+  localparam int HELD_ENTRIES = 3;
+  localparam int BUCKET_SLOTS = 64;
+  localparam int SLICE_FILL = HELD_ENTRIES + WINDOW_DEPTH + BUCKET_SLOTS;
   localparam real TCK_PERIOD_NS = 40.0;
 
   // Clocks and resets
@@ -107,7 +95,10 @@ module iller_pifo_tb;
   bit waiting_init = 0;
   bit scramble = 0;
   bit bist_closed = 0;
+  bit bist_watch = 0;
+  bit bist_ports_closed = 0;
   bit automatic_latency = 0;
+  bit rotating = 0;
   bit [64:0] lane_queue [4][$];
   bit presented [4];
   int ready_mode [4];
@@ -122,6 +113,8 @@ module iller_pifo_tb;
   int deq_log [4][$];
   longint deq_log_cycle [4][$];
   int drop_log [$];
+  int old_slice_followers [$];
+  int bist_started [$];
   longint enq_cycle_of [int];
   event update_entered;
 
@@ -184,6 +177,14 @@ module iller_pifo_tb;
     end
     if (bist_closed && (enq_ready !== 4'b0000 || deq_valid !== 4'b0000))
       error($sformatf("during BIST: enq_ready %b deq_valid %b, all must be 0", enq_ready, deq_valid));
+
+    // Once BIST has closed the ports, only rst_n opens them again
+    if (bist_watch) begin
+      if (enq_ready === 4'b0000)
+        bist_ports_closed = 1;
+      else if (bist_ports_closed)
+        error($sformatf("enq_ready %b after a BIST run, before rst_n was asserted", enq_ready));
+    end
 
     // Transfers of this edge
     foreach (slice_hits[s])
@@ -276,7 +277,9 @@ module iller_pifo_tb;
         presented[lane] = 0;
         enq_valid[lane] = random.chance(50);
         enq_desc[lane] = random.next();
-      end else if (lane_queue[lane].size() > 0) begin
+      end else if (rotating || lane_queue[lane].size() > 0) begin
+        if (lane_queue[lane].size() == 0)
+          lane_queue[lane].push_back({1'b1, rotating_descriptor(lane)});
         presented[lane] = 1;
         enq_valid[lane] = lane_queue[lane][0][64];
         enq_desc[lane] = lane_queue[lane][0][63:0];
@@ -373,6 +376,8 @@ module iller_pifo_tb;
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b0;
+    bist_watch = 0;
+    bist_ports_closed = 0;
     model.reset();
     if (clear_lanes)
       for (int lane = 0; lane < 4; lane++)
@@ -443,8 +448,22 @@ module iller_pifo_tb;
     return 0;
   endfunction
 
-  // The deq port buffers a few entries even with deq_ready low, so a fill
-  // overshoots and then waits for its first drop.
+  // A held deq port takes up to three entries, so once a slice whose ranks
+  // all fall in one bucket has been sent SLICE_FILL entries, the bucket is full
+  // and at most HELD_ENTRIES of them have been dropped.
+  task automatic fill_slice(int lane, int flow, int length, int count, string name);
+    longint drops_before;
+    drops_before = drop_transfers;
+    repeat (count) void'(send_packet(lane, flow, length));
+    wait_lanes_empty();
+    wait_cycles(40);
+    if (drop_transfers - drops_before > HELD_ENTRIES)
+      error($sformatf("%s: %0d drops while %0d packets of flow %0d filled the slice to %0d entries", name,
+                      drop_transfers - drops_before, count, flow, SLICE_FILL));
+  endtask
+
+  // Where ranks spread over several buckets the fill overshoots and waits
+  // for its first drop.
   task automatic fill_until_drop(int lane, int flow, int length, int count, string name);
     longint drops_before;
     drops_before = drop_transfers;
@@ -549,13 +568,18 @@ module iller_pifo_tb;
     endcase
   endfunction
 
-  // Each flow keeps to one lane, so that its operations keep their order
+  // Each flow keeps to one lane, so that its operations keep their order.
+  // Every draw of the generator stands in a statement of its own, because
+  // simulators evaluate the operands of one expression in different orders.
   task automatic random_traffic(int cycles, int send_percent, int small_percent, int large_percent,
                                 int write_percent, int flows_per_lane, bit drop_mode);
     int choices [4][$];
     for (int lane = 0; lane < 4; lane++)
-      for (int i = 0; i < flows_per_lane; i++)
-        choices[lane].push_back(((random.below(32) * 4 + lane) << 3) | random.below(8));
+      for (int i = 0; i < flows_per_lane; i++) begin
+        int word;
+        word = random.below(32) * 4 + lane;
+        choices[lane].push_back((word << 3) | random.below(8));
+      end
     for (int t = 0; t < cycles; t++) begin
       if (t % 250 == 0) begin
         for (int s = 0; s < 4; s++) begin
@@ -577,10 +601,15 @@ module iller_pifo_tb;
           continue;
         flow = choices[lane][random.below(choices[lane].size())];
         action = random.below(100);
-        if (action < write_percent)
-          send(lane, flow_write_descriptor(flow, random_weight(),
-                                           random.chance(25) ? random.below(4) : model.shadow_slice[flow],
-                                           random.chance(30)));
+        if (action < write_percent) begin
+          int weight;
+          int slice;
+          bit tag_reset;
+          weight = random_weight();
+          slice = random.chance(25) ? random.below(4) : model.shadow_slice[flow];
+          tag_reset = random.chance(30);
+          send(lane, flow_write_descriptor(flow, weight, slice, tag_reset));
+        end
         else if (action < write_percent + 1)
           send(lane, discard_descriptor(62'(random.next())));
         else
@@ -610,72 +639,83 @@ module iller_pifo_tb;
       error("random_drops: no tail drop happened, so no rewind was checked");
   endtask
 
-  task automatic workload_stretch(int cycles, bit rotate, output longint enqueued, output longint dequeued, output longint dropped);
-    longint enq_start;
-    longint deq_start;
-    longint drop_start;
-    enq_start = enq_transfers;
-    deq_start = deq_transfers;
-    drop_start = drop_transfers;
+  // Each lane keeps to its own bank and slice
+  task automatic fixed_stretch(int cycles);
     for (int t = 0; t < cycles; t++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        int bank;
-        int word;
+        int flow;
         if (lane_queue[lane].size() >= LANE_QUEUE_LIMIT)
           continue;
-        if (rotate) begin
-          bank = (lane + int'(cycle)) & 7;
-          word = random.below(32) * 4 + lane;
-        end else begin
-          bank = lane;
-          word = random.below(128);
-        end
-        void'(send_packet(lane, (word << 3) | bank, random.below(4001)));
+        flow = (random.below(128) << 3) | lane;
+        void'(send_packet(lane, flow, random.below(4001)));
       end
       wait_cycles(1);
     end
-    enqueued = enq_transfers - enq_start;
-    dequeued = deq_transfers - deq_start;
-    dropped = drop_transfers - drop_start;
   endtask
 
-  task automatic run_workload();
+  // The bank is picked in the cycle that the descriptor is first offered, so
+  // the four lanes hold four banks and four slices in every cycle where all
+  // of them move. Flow bits [4:3] keep every flow on one lane.
+  function automatic bit [63:0] rotating_descriptor(int lane);
+    int bank;
+    int flow;
+    int length;
+    bank = (lane + int'(cycle)) & 7;
+    flow = ((random.below(32) * 4 + lane) << 3) | bank;
+    length = random.below(4001);
+    return packet_descriptor(flow, length, model.next_handle());
+  endfunction
+
+  task automatic rotating_stretch(int cycles);
+    rotating = 1;
+    wait_cycles(cycles);
+    rotating = 0;
+  endtask
+
+  task automatic measure_stretch(string name, int cycles, bit rotate, output real gpps);
+    longint enq_start;
+    longint deq_start;
+    longint drop_start;
     longint enqueued;
     longint dequeued;
     longint dropped;
-    longint total_dequeued;
-    real start_ns;
+    enq_start = enq_transfers;
+    deq_start = deq_transfers;
+    drop_start = drop_transfers;
+    if (rotate)
+      rotating_stretch(cycles);
+    else
+      fixed_stretch(cycles);
+    enqueued = enq_transfers - enq_start;
+    dequeued = deq_transfers - deq_start;
+    dropped = drop_transfers - drop_start;
+    gpps = real'(dequeued) / (cycles * period_ns);
+    $display("workload %s lanes: %0d enqueues, %0d dequeues, %0d drops in %0d cycles", name, enqueued, dequeued, dropped, cycles);
+    $display("FIGURE throughput_%s_gpps %0.3f", name, gpps);
+    if (enqueued < 4 * cycles || dequeued < 4 * cycles || dropped != 0)
+      error($sformatf("%s lanes did not sustain 4 packets a cycle: %0d enqueues, %0d dequeues, %0d drops in %0d cycles",
+                      name, enqueued, dequeued, dropped, cycles));
+  endtask
+
+  task automatic run_workload();
+    real fixed_gpps;
+    real rotating_gpps;
     int measured_cycles;
     measured_cycles = 2000;
-    total_dequeued = 0;
     core_reset();
 
     // Warm-up: fill every slice past its window, so spill and refill both run
     set_ready(READY_LOW);
-    workload_stretch(160, 0, enqueued, dequeued, dropped);
+    fixed_stretch(160);
     set_ready(READY_HIGH);
-    workload_stretch(300, 0, enqueued, dequeued, dropped);
+    fixed_stretch(300);
 
-    // Lanes on fixed banks and slices
-    start_ns = $realtime;
-    $display("FIGURE workload_start_ns %0.1f", start_ns);
-    workload_stretch(measured_cycles, 0, enqueued, dequeued, dropped);
-    $display("workload fixed lanes: %0d enqueues, %0d dequeues, %0d drops in %0d cycles", enqueued, dequeued, dropped, measured_cycles);
-    if (enqueued < 4 * measured_cycles || dequeued < 4 * measured_cycles || dropped != 0)
-      error($sformatf("fixed lanes did not sustain 4 packets a cycle: %0d enqueues, %0d dequeues, %0d drops in %0d cycles",
-                      enqueued, dequeued, dropped, measured_cycles));
-    total_dequeued += dequeued;
-
-    // Lanes rotating over the banks
-    workload_stretch(100, 1, enqueued, dequeued, dropped);
-    workload_stretch(measured_cycles, 1, enqueued, dequeued, dropped);
-    $display("workload rotating lanes: %0d enqueues, %0d dequeues, %0d drops in %0d cycles", enqueued, dequeued, dropped, measured_cycles);
-    if (enqueued < 4 * measured_cycles - 8 || dequeued < 4 * measured_cycles || dropped != 0)
-      error($sformatf("rotating lanes did not sustain 4 packets a cycle: %0d enqueues, %0d dequeues, %0d drops in %0d cycles",
-                      enqueued, dequeued, dropped, measured_cycles));
-    total_dequeued += dequeued;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    measure_stretch("fixed", measured_cycles, 0, fixed_gpps);
+    rotating_stretch(100);
+    measure_stretch("rotating", measured_cycles, 1, rotating_gpps);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
-    $display("FIGURE throughput_gpps %0.3f", real'(total_dequeued) / (2.0 * measured_cycles * period_ns));
+    $display("FIGURE throughput_gpps %0.3f", (fixed_gpps < rotating_gpps) ? fixed_gpps : rotating_gpps);
     drain();
   endtask
 
@@ -692,7 +732,8 @@ module iller_pifo_tb;
     ready_mode[0] = READY_HIGH;
     wait_cycles(8);
 
-    // V is still below the boundary, the rank of P33, so each one goes into the window
+    // V is still below the boundary, the rank of the first entry that spilled,
+    // so each one goes into the window
     for (int k = 0; k < 4; k++) begin
       int handle;
       handle = send_packet(1, 4 + 8 * k, 1);
@@ -701,6 +742,41 @@ module iller_pifo_tb;
       wait_cycles(4);
     end
     drain();
+  endtask
+
+  // R1 after refills: with G = 12, bucket 0 takes a run of small ranks and
+  // then a run of larger ones. Once the small ones have been refilled and have
+  // left, a new flow's packet carries the smallest rank and must overtake the
+  // larger ones still in the bucket.
+  task automatic review_boundary_after_refill();
+    int small_handles [$];
+    int waited;
+    int handle;
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 10));
+    repeat (20) small_handles.push_back(send_packet(0, 0, 10));
+    void'(send_packet(0, 0, 2000));
+    repeat (39) void'(send_packet(0, 0, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+
+    waited = 0;
+    while (log_position(0, small_handles[small_handles.size() - 1]) < 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (log_position(0, small_handles[small_handles.size() - 1]) < 0)
+      error("R1 after refills: the small ranks of bucket 0 never left deq0");
+    handle = send_packet(1, 12, 1);
+    wait_cycles(1);
+    arm_handle(handle);
+    drain();
+    logging = 0;
   endtask
 
   // Arm the latency check of a handle once it has been transferred
@@ -748,7 +824,7 @@ module iller_pifo_tb;
     int stream [$];
     core_reset();
     ready_mode[2] = READY_LOW;
-    repeat (32) void'(send_packet(0, 2, 20));
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 2, 20));
     send_idle(1, 40);
     lone = send_packet(1, 6, 1100);
     send_idle(2, 44);
@@ -808,18 +884,27 @@ module iller_pifo_tb;
   endtask
 
   // R4: flow 12 gets a new weight and slice, a packet of it follows in the
-  // next cycle, and one of its packets is dropped close by.
+  // next cycle, and one of its packets is dropped close by. Slice 0 is held
+  // exactly full, with every rank of flow 0 in one bucket.
   task automatic flow_write_case(int gap, bit other_lane);
+    string name;
     int dropped;
+    int follower;
+    int expected_drops;
     longint drops_before;
+    if (other_lane)
+      name = $sformatf("R4 gap %0d, other pipe", gap);
+    else
+      name = $sformatf("R4 gap %0d, same pipe", gap);
     core_reset();
     ready_mode[0] = READY_LOW;
     void'(send_packet(0, 12, 1000));
     void'(send_packet(0, 0, 1100));
-    fill_until_drop(0, 0, 1, 94, $sformatf("R4 gap %0d", gap));
+    fill_slice(0, 0, 1, SLICE_FILL - 2, name);
     drops_before = drop_transfers;
 
-    // Bucket 1 is full, so this one is dropped
+    // Nothing else reads bank 4 when this packet does, so it is granted ahead
+    // of the flow write and dropped at the full bucket.
     clear_logs();
     logging = 1;
     dropped = send_packet(1, 12, 150);
@@ -827,22 +912,36 @@ module iller_pifo_tb;
     send(0, flow_write_descriptor(12, 512, 2, 1'b0));
     if (other_lane) begin
       send_idle(2, gap + 2);
-      void'(send_packet(2, 12, 10));
+      follower = send_packet(2, 12, 10);
     end else
-      void'(send_packet(0, 12, 10));
+      follower = send_packet(0, 12, 10);
     wait_lanes_empty();
     wait_cycles(60);
     void'(send_packet(3, 12, 10));
     wait_lanes_empty();
     wait_cycles(30);
     drain();
-    if (model.slices[2].port_cycle.size() != 2)
-      error($sformatf("R4 gap %0d: deq2 gave %0d entries, expected the two packets after the flow write", gap,
-                      model.slices[2].port_cycle.size()));
     logging = 0;
-    expect_drop($sformatf("R4 gap %0d", gap), dropped);
-    if (drop_transfers - drops_before != 1)
-      error($sformatf("R4 gap %0d: %0d drops, expected only handle %0d", gap, drop_transfers - drops_before, dropped));
+    expect_drop(name, dropped);
+
+    // From another pipe the follower may be granted before the flow write. It
+    // then goes to the full slice 0, where it or the entry that it spills is
+    // dropped. The model holds its tag to the order that its slice shows.
+    expected_drops = 1;
+    if (log_position(2, follower) < 0) begin
+      if (!other_lane)
+        error($sformatf("%s: handle %0d of the same pipe did not take the new slice", name, follower));
+      else if (log_position(0, follower) < 0 && !was_dropped(follower))
+        error($sformatf("%s: handle %0d left neither on deq2 nor on deq0 nor on drop", name, follower));
+      else
+        expected_drops = 2;
+    end
+    if (model.slices[2].port_cycle.size() != 3 - expected_drops)
+      error($sformatf("%s: deq2 gave %0d entries, expected %0d", name, model.slices[2].port_cycle.size(), 3 - expected_drops));
+    if (drop_transfers - drops_before != expected_drops)
+      error($sformatf("%s: %0d drops, expected %0d", name, drop_transfers - drops_before, expected_drops));
+    if (expected_drops == 2)
+      old_slice_followers.push_back(gap);
   endtask
 
   task automatic run_flow_write();
@@ -850,6 +949,7 @@ module iller_pifo_tb;
       flow_write_case(gap, 0);
       flow_write_case(gap, 1);
     end
+    $display("followers of another pipe granted before the flow write at gaps %p", old_slice_followers);
   endtask
 
   // R5: slices dropping with deq_ready held low, ingress sending on
@@ -865,10 +965,12 @@ module iller_pifo_tb;
         drops_before = drop_transfers;
       for (int lane = 0; lane < 4; lane++) begin
         int slice;
+        int flow;
         if (lane_queue[lane].size() >= 2)
           continue;
         slice = (slices_dropping == 2) ? lane / 2 : lane;
-        void'(send_packet(lane, (random.below(64) << 4) | (lane << 2) | slice, random.below(3)));
+        flow = (random.below(64) << 4) | (lane << 2) | slice;
+        void'(send_packet(lane, flow, random.below(3)));
       end
       wait_cycles(1);
     end
@@ -889,7 +991,7 @@ module iller_pifo_tb;
     wait_lanes_empty();
     wait_cycles(30);
     ready_mode[2] = READY_LOW;
-    fill_until_drop(0, 2, 1, 96, "tail drop");
+    fill_slice(0, 2, 1, SLICE_FILL, "tail drop");
     clear_logs();
     logging = 1;
     for (int k = 0; k < 6; k++) begin
@@ -937,7 +1039,7 @@ module iller_pifo_tb;
     longint coarse;
     int steps;
     core_reset();
-    write_slice(0, 0, 0, 15);
+    write_slice(0, 0, 0, WIDTH_MAX);
     ready_mode[0] = READY_HIGH;
     send(0, flow_write_descriptor(0, 4095, 0, 1'b0));
     void'(send_packet(1, 4, 100));
@@ -972,14 +1074,15 @@ module iller_pifo_tb;
     drain();
   endtask
 
-  // G = 12 and one flow of cost 64. P33 spills, then one enqueue and one
-  // dequeue a cycle, and the flow must leave in exactly its own order.
+  // G = 12 and one flow of cost 64. The last packet of the fill spills, then
+  // one enqueue and one dequeue a cycle, and the flow must leave in exactly
+  // its own order.
   task automatic window_keeps_smallest();
     int handles [$];
     core_reset();
     write_slice(0, 0, 0, 12);
     ready_mode[0] = READY_LOW;
-    repeat (33) handles.push_back(send_packet(0, 0, 64));
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 1) handles.push_back(send_packet(0, 0, 64));
     wait_lanes_empty();
     wait_cycles(20);
     clear_logs();
@@ -1002,7 +1105,7 @@ module iller_pifo_tb;
     core_reset();
     write_slice(0, 1, 1, 4);
     ready_mode[1] = READY_LOW;
-    repeat (32) void'(send_packet(0, 1, 10));
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 1, 10));
     send_idle(1, 40);
     first_a = send_packet(1, 5, 1100);
     send_idle(2, 44);
@@ -1084,6 +1187,7 @@ module iller_pifo_tb;
     write_slice(1, 2, 0, 3);
     write_slice(2, 2, 0, 16);
     write_slice(3, 2, 0, 63);
+    write_slice(0, 2, 0, WIDTH_MAX + 1);
     write_slice(0, 2, 2, 5);
     write_slice(0, 2, 3, 5);
     void'(send_packet(0, 2, 16000));
@@ -1111,7 +1215,7 @@ module iller_pifo_tb;
     write_slice(2, 2, 1, 1);
     write_slice(3, 3, 1, WINDOW_DEPTH - 3);
     write_slice(0, 3, 1, 63);
-    write_slice(0, 2, 0, 15);
+    write_slice(0, 2, 0, WIDTH_MAX);
     void'(send_packet(0, 2, 16383));
     automatic_latency = 1;
     random_traffic(1200, 60, 30, 20, 3, 8, 0);
@@ -1126,30 +1230,28 @@ module iller_pifo_tb;
   task automatic run_resets();
     bit [31:0] unused;
 
-    // Random start: every driven input random, then both resets together
-    scramble = 1;
+    // Random start: both resets from time zero at their minimum length, with
+    // every driven input random until well into flow initialization. The
+    // design never runs out of reset from its random state.
     fork
       begin
-        repeat (12) begin
-          @(negedge tck);
-          tms = random.chance(50);
-          tdi = random.chance(50);
-        end
+        #(TCK_PERIOD_NS);
+        trst_n = 1'b1;
       end
-      wait_cycles(60);
+      begin
+        #(period_ns * 4);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        waiting_init = 1;
+      end
     join
+
+    // trst_n rises on a falling clk edge, so count cycles from the next rising one
+    @(posedge clk);
+    wait_cycles(60);
     scramble = 0;
-    tms = 1'b1;
-    tdi = 1'b0;
-    fork
-      trst_pulse();
-      core_reset(4, 1, 0);
-      begin
-        wait (rst_n === 1'b0);
-        for (int lane = 0; lane < 4; lane++)
-          void'(send_packet(lane, lane, 100 * (lane + 1)));
-      end
-    join
+    for (int lane = 0; lane < 4; lane++)
+      void'(send_packet(lane, lane, 100 * (lane + 1)));
     tap_step(1'b0, 1'b0, unused[0]);
     check_idcode("first access after both resets");
     wait_init_done();
@@ -1216,6 +1318,7 @@ module iller_pifo_tb;
       tap_data(1, 32'h1, value);
       begin
         @(update_entered);
+        bist_watch = 1;
         update_time = $realtime;
         while (enq_ready !== 4'b0000) @(posedge clk);
         close_time = $realtime;
@@ -1227,9 +1330,11 @@ module iller_pifo_tb;
     tap_data(1, 32'h0, value);
     if (value[0] !== 1'b1)
       error("run bit did not read back as 1");
+    offer_after_bist("run bit cleared");
 
     for (int offset = 0; offset <= crossing_cycles + 3; offset += (offset < crossing_cycles - 8) ? 4 : 1) begin
-      int waited;
+      string name;
+      name = $sformatf("trst_n at offset %0d", offset);
       core_reset();
       tap_reset_state();
       tap_instruction(4'b0010);
@@ -1237,6 +1342,7 @@ module iller_pifo_tb;
         tap_data(1, 32'h1, value);
         begin
           @(update_entered);
+          bist_watch = 1;
           #(period_ns * offset + 0.3);
           trst_pulse();
         end
@@ -1245,21 +1351,34 @@ module iller_pifo_tb;
       tap_instruction(4'b0010);
       tap_data(1, 32'h0, value);
       if (value[0] !== 1'b0)
-        error($sformatf("trst_n at offset %0d: run bit still 1 after the TAP reset", offset));
-      waited = 0;
-      while (enq_ready !== 4'b1111 && waited < 200) begin
-        wait_cycles(1);
-        waited++;
-      end
-      if (enq_ready !== 4'b1111)
-        error($sformatf("trst_n at offset %0d: enq ports still closed %0d cycles after the run bit fell", offset, waited));
+        error($sformatf("%s: run bit still 1 after the TAP reset", name));
 
-      // BIST may have started, so a reset comes before traffic
+      // Where the run bit never reached clk, traffic goes on without a reset
+      offer_after_bist(name);
+      if (!bist_ports_closed) begin
+        wait_lanes_empty(200);
+        drain();
+      end else
+        bist_started.push_back(offset);
+
       core_reset();
       automatic_latency = 1;
       background_traffic(100);
       drain();
     end
+    $display("BIST started for trst_n at offsets %p", bist_started);
+  endtask
+
+  // Descriptors offered after the run bit fell. The monitor fails any
+  // transfer once BIST has closed the ports, until the next rst_n.
+  task automatic offer_after_bist(string name);
+    longint transfers_before;
+    transfers_before = enq_transfers;
+    for (int lane = 0; lane < 4; lane++)
+      repeat (2) void'(send_packet(lane, 8 * (lane + 1) + lane, 64));
+    wait_cycles(200);
+    if (bist_ports_closed && enq_transfers != transfers_before)
+      error($sformatf("%s: %0d descriptors taken after BIST, before rst_n", name, enq_transfers - transfers_before));
   endtask
 
   task automatic run_mbist();
@@ -1274,6 +1393,7 @@ module iller_pifo_tb;
     drain();
 
     tap_instruction(4'b0010);
+    bist_watch = 1;
     tap_data(1, 32'h1, value);
     waited = 0;
     while (enq_ready !== 4'b0000 && waited < 400) begin
@@ -1305,8 +1425,10 @@ module iller_pifo_tb;
     tap_data(1, 32'h0, value);
     if (value[0] !== 1'b0)
       error("run bit did not clear");
+    offer_after_bist("run bit cleared");
+    if (!bist_ports_closed)
+      error("the monitor never saw the ports closed by BIST");
 
-    // A reset must follow BIST before traffic
     core_reset();
     tap_instruction(4'b0001);
     check_idcode("IDCODE after BIST");
@@ -1323,8 +1445,12 @@ module iller_pifo_tb;
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL");
+
+      // The compiled simulator stops at the first $error, so it comes after the verdict
+      $error("%0d errors in run %s", model.errors, test_name);
+    end
     $finish;
   endtask
 
@@ -1354,8 +1480,8 @@ module iller_pifo_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    rst_n = 1'b1;
-    trst_n = 1'b1;
+
+    // Idle ports
     tms = 1'b1;
     tdi = 1'b0;
     enq_valid = '0;
@@ -1373,16 +1499,19 @@ module iller_pifo_tb;
       end
     join_none
 
-    // Both resets from the start, except where the start state is the test
-    if (test_name != "resets") begin
-      rst_n = 1'b0;
-      trst_n = 1'b0;
+    // Both resets from the start. The resets run releases them itself at
+    // their minimum length, with the inputs random meanwhile.
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    judging = 1;
+    if (test_name == "resets")
+      scramble = 1;
+    else begin
       #(period_ns * 8.3);
       trst_n = 1'b1;
       #(TCK_PERIOD_NS);
       rst_n = 1'b1;
       release_cycle = cycle;
-      judging = 1;
       waiting_init = 1;
       wait_init_done();
       tap_reset_state();
@@ -1401,6 +1530,7 @@ module iller_pifo_tb;
       "resets": run_resets();
       "trst_crossing": run_trst_crossing();
       "mbist": run_mbist();
+      "latency_after_refill": review_boundary_after_refill();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
