@@ -17,6 +17,7 @@ module flow_xbar (
   input  logic [4:0][3:0]       stage_flow_write,
   input  logic [4:0][3:0][9:0]  stage_flow,
   input  logic [4:0][45:0]      writeback_word,
+  input  logic [4:0]            writeback_tag_only,
   output logic [4:0][2:0]       forward_hit,
   output logic [4:0][2:0][31:0] forward_tag,
   output logic [4:0][4:0]       forward_select,
@@ -30,6 +31,7 @@ module flow_xbar (
   output logic [7:0]            bank_write_enable,
   output logic [7:0][6:0]       bank_write_address,
   output logic [7:0][63:0]      bank_write_data,
+  output logic [7:0]            bank_write_tag_only,
   input  logic [7:0][63:0]      bank_read_data
 );
 
@@ -49,6 +51,7 @@ module flow_xbar (
   logic [7:0][4:0]      writeback_match;
   logic [7:0][6:0]      lane_write_address;
   logic [7:0][45:0]     lane_write_data;
+  logic [7:0]           lane_write_tag_only;
   logic [4:0][2:0][9:0] forward_flow;
   logic [4:0][2:0][4:0] forward_match;
 
@@ -156,22 +159,26 @@ module flow_xbar (
       writeback_match[b] = '0;
       lane_write_address[b] = '0;
       lane_write_data[b] = '0;
+      lane_write_tag_only[b] = 1'b0;
       for (int l = 0; l < 5; l++) begin
         writeback_match[b][l] = writeback_valid[l] && writeback_flow[l][2:0] == 3'(b);
         lane_write_address[b] = lane_write_address[b] | (writeback_flow[l][9:3] & {7{writeback_match[b][l]}});
         lane_write_data[b] = lane_write_data[b] | (writeback_word[l] & {46{writeback_match[b][l]}});
+        lane_write_tag_only[b] = lane_write_tag_only[b] || (writeback_tag_only[l] && writeback_match[b][l]);
       end
     end
   end
 
   // Bank writes
   // Flow initialization writes last tag 0, inverse weight 256 and slice
-  // flow[1:0], which is the bank number's low two bits.
+  // flow[1:0], which is the bank number's low two bits. Packets and the
+  // rewind lane write the last tag alone, under the bank's write mask.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_write_enable[b] = init_write || writeback_match[b] != 5'd0;
       bank_write_address[b] = init_write ? init_address : lane_write_address[b];
       bank_write_data[b] = init_write ? {18'd0, 2'(b), 12'd256, 32'd0} : {18'd0, lane_write_data[b]};
+      bank_write_tag_only[b] = !init_write && lane_write_tag_only[b];
     end
   end
 

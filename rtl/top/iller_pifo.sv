@@ -113,11 +113,13 @@ module iller_pifo (
   logic [4:0][3:0]       stage_flow_write;
   logic [4:0][3:0][9:0]  stage_flow;
   logic [4:0][45:0]      writeback_word;
+  logic [4:0]            writeback_tag_only;
   logic [4:0][2:0]       packets_in_flight;
   logic [4:0]            result_valid;
-  logic [4:0][59:0]      result_entry;
+  logic [4:0][19:0]      result_rank;
   logic [4:0]            result_clamp;
   logic [4:0][1:0]       result_slice;
+  logic [4:0][39:0]      result_notice;
   logic [3:0]            admit;
   logic                  lanes_empty;
   logic                  crossbar_empty;
@@ -131,6 +133,7 @@ module iller_pifo (
   logic [7:0]       bank_write_enable;
   logic [7:0][6:0]  bank_write_address;
   logic [7:0][63:0] bank_write_data;
+  logic [7:0]       bank_write_tag_only;
   logic [7:0][63:0] bank_read_data;
 
   // Slice ports
@@ -315,36 +318,38 @@ module iller_pifo (
     tag_lane #(
       .REWIND (l == REWIND_LANE)
     ) u_lane (
-      .clk               (clk),
-      .rst_n             (traffic_rst_n),
-      .test_enable       (test_enable),
-      .op_valid          (op_valid[l]),
-      .op_kind           (op_kind[l]),
-      .op_flow           (op_flow[l]),
-      .op_payload        (op_payload[l]),
-      .op_clamp          (op_clamp[l]),
-      .op_taken          (op_taken[l]),
-      .request_valid     (request_valid[l]),
-      .request_flow      (request_flow[l]),
-      .request_scrub     (request_scrub[l]),
-      .grant             (grant[l]),
-      .read_select       (read_select[l]),
-      .read_word         (read_word[l]),
-      .forward_hit       (forward_hit[l]),
-      .forward_tag       (forward_tag[l]),
-      .forward_select    (forward_select[l]),
-      .writeback_tags    (writeback_tags),
-      .vtime             (vtime),
-      .width             (width),
-      .stage_valid       (stage_valid[l]),
-      .stage_flow_write  (stage_flow_write[l]),
-      .stage_flow        (stage_flow[l]),
-      .writeback_word    (writeback_word[l]),
-      .packets_in_flight (packets_in_flight[l]),
-      .result_valid      (result_valid[l]),
-      .result_entry      (result_entry[l]),
-      .result_clamp      (result_clamp[l]),
-      .result_slice      (result_slice[l])
+      .clk                (clk),
+      .rst_n              (traffic_rst_n),
+      .test_enable        (test_enable),
+      .op_valid           (op_valid[l]),
+      .op_kind            (op_kind[l]),
+      .op_flow            (op_flow[l]),
+      .op_payload         (op_payload[l]),
+      .op_clamp           (op_clamp[l]),
+      .op_taken           (op_taken[l]),
+      .request_valid      (request_valid[l]),
+      .request_flow       (request_flow[l]),
+      .request_scrub      (request_scrub[l]),
+      .grant              (grant[l]),
+      .read_select        (read_select[l]),
+      .read_word          (read_word[l]),
+      .forward_hit        (forward_hit[l]),
+      .forward_tag        (forward_tag[l]),
+      .forward_select     (forward_select[l]),
+      .writeback_tags     (writeback_tags),
+      .vtime              (vtime),
+      .width              (width),
+      .stage_valid        (stage_valid[l]),
+      .stage_flow_write   (stage_flow_write[l]),
+      .stage_flow         (stage_flow[l]),
+      .writeback_word     (writeback_word[l]),
+      .writeback_tag_only (writeback_tag_only[l]),
+      .packets_in_flight  (packets_in_flight[l]),
+      .result_valid       (result_valid[l]),
+      .result_rank        (result_rank[l]),
+      .result_clamp       (result_clamp[l]),
+      .result_slice       (result_slice[l]),
+      .result_notice      (result_notice[l])
     );
   end
 
@@ -358,32 +363,34 @@ module iller_pifo (
   );
 
   flow_xbar u_flow_xbar (
-    .clk                (clk),
-    .rst_n              (traffic_rst_n),
-    .enable             (!init_busy),
-    .request_valid      (request_valid),
-    .request_flow       (request_flow),
-    .request_scrub      (request_scrub[REWIND_LANE]),
-    .admit              (admit),
-    .grant              (grant),
-    .stage_valid        (stage_valid),
-    .stage_flow_write   (stage_flow_write),
-    .stage_flow         (stage_flow),
-    .writeback_word     (writeback_word),
-    .forward_hit        (forward_hit),
-    .forward_tag        (forward_tag),
-    .forward_select     (forward_select),
-    .writeback_tags     (writeback_tags),
-    .read_select        (read_select),
-    .read_word          (read_word),
-    .init_write         (init_write),
-    .init_address       (init_address),
-    .bank_read_enable   (bank_read_enable),
-    .bank_read_address  (bank_read_address),
-    .bank_write_enable  (bank_write_enable),
-    .bank_write_address (bank_write_address),
-    .bank_write_data    (bank_write_data),
-    .bank_read_data     (bank_read_data)
+    .clk                 (clk),
+    .rst_n               (traffic_rst_n),
+    .enable              (!init_busy),
+    .request_valid       (request_valid),
+    .request_flow        (request_flow),
+    .request_scrub       (request_scrub[REWIND_LANE]),
+    .admit               (admit),
+    .grant               (grant),
+    .stage_valid         (stage_valid),
+    .stage_flow_write    (stage_flow_write),
+    .stage_flow          (stage_flow),
+    .writeback_word      (writeback_word),
+    .writeback_tag_only  (writeback_tag_only),
+    .forward_hit         (forward_hit),
+    .forward_tag         (forward_tag),
+    .forward_select      (forward_select),
+    .writeback_tags      (writeback_tags),
+    .read_select         (read_select),
+    .read_word           (read_word),
+    .init_write          (init_write),
+    .init_address        (init_address),
+    .bank_read_enable    (bank_read_enable),
+    .bank_read_address   (bank_read_address),
+    .bank_write_enable   (bank_write_enable),
+    .bank_write_address  (bank_write_address),
+    .bank_write_data     (bank_write_data),
+    .bank_write_tag_only (bank_write_tag_only),
+    .bank_read_data      (bank_read_data)
   );
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -393,6 +400,7 @@ module iller_pifo (
       .write_enable       (bank_write_enable[b]),
       .write_address      (bank_write_address[b]),
       .write_data         (bank_write_data[b]),
+      .write_tag_only     (bank_write_tag_only[b]),
       .read_enable        (bank_read_enable[b]),
       .read_address       (bank_read_address[b]),
       .bist_write_enable  (mbist_write_enable),
@@ -409,13 +417,15 @@ module iller_pifo (
     .clk               (clk),
     .rst_n             (traffic_rst_n),
     .test_enable       (test_enable),
+    .head_packet       (head_packet),
+    .head_flow         (head_flow),
+    .head_payload      (head_payload),
+    .packets_in_flight (packets_in_flight[3:0]),
+    .admit             (admit),
     .tag_valid         (result_valid[3:0]),
-    .tag_entry         (result_entry[3:0]),
+    .tag_rank          (result_rank[3:0]),
     .tag_clamp         (result_clamp[3:0]),
     .tag_slice         (result_slice[3:0]),
-    .packets_in_flight (packets_in_flight[3:0]),
-    .head_packet       (head_packet),
-    .admit             (admit),
     .empty             (crossbar_empty),
     .slice_enq_ready   (slice_enq_ready),
     .slice_enq_valid   (slice_enq_valid),
@@ -442,7 +452,7 @@ module iller_pifo (
     .request_clamp     (rewind_clamp),
     .request_taken     (op_taken[REWIND_LANE]),
     .rewound_valid     (result_valid[REWIND_LANE]),
-    .rewound_notice    (result_entry[REWIND_LANE][39:0]),
+    .rewound_notice    (result_notice[REWIND_LANE]),
     .drop_valid        (drop_valid),
     .drop_flow         (drop_flow),
     .drop_length       (drop_length),

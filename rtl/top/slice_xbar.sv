@@ -1,19 +1,23 @@
 // Tagged entries from the four enqueue lanes to the four slices. Each lane has
-// a four-entry queue that an entry bypasses when it is empty, and each slice a
-// round-robin arbiter over the lane heads that drives the slice's enq port
-// from a register, only while the captured enq_ready of the slice is high. A
-// lane is admitted a packet only if its queue has room for all it has in flight.
+// four entry slots, which take a packet's flow, length and handle when it wins
+// its bank and its rank, clamp mark and slice from the tag stage, and a rank
+// bypasses them when no older entry waits. Each slice has a round-robin
+// arbiter over the lane heads that drives its enq port from a register, only
+// while the captured enq_ready of the slice is high. A lane is admitted a
+// packet only if its slots can hold all it has in flight.
 module slice_xbar (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
+  input  logic [3:0]       head_packet,
+  input  logic [3:0][9:0]  head_flow,
+  input  logic [3:0][29:0] head_payload,
+  input  logic [3:0][2:0]  packets_in_flight,
+  output logic [3:0]       admit,
   input  logic [3:0]       tag_valid,
-  input  logic [3:0][59:0] tag_entry,
+  input  logic [3:0][19:0] tag_rank,
   input  logic [3:0]       tag_clamp,
   input  logic [3:0][1:0]  tag_slice,
-  input  logic [3:0][2:0]  packets_in_flight,
-  input  logic [3:0]       head_packet,
-  output logic [3:0]       admit,
   output logic             empty,
   input  logic [3:0]       slice_enq_ready,
   output logic [3:0]       slice_enq_valid,
@@ -23,10 +27,14 @@ module slice_xbar (
 
   localparam int DEPTH = 4;
 
-  logic [3:0][DEPTH-1:0][62:0] queue;
+  logic [3:0][DEPTH-1:0][39:0] store;
+  logic [3:0][DEPTH-1:0][22:0] queue;
   logic [3:0][1:0]             read_pointer;
-  logic [3:0][1:0]             write_pointer;
+  logic [3:0][1:0]             store_pointer;
   logic [3:0][2:0]             count;
+  logic [3:0][1:0]             store_slot;
+  logic [3:0][1:0]             queue_slot;
+  logic [3:0]                  store_load;
   logic [3:0][62:0]            head;
   logic [3:0]                  head_valid;
   logic [3:0]                  pop;
@@ -40,52 +48,78 @@ module slice_xbar (
   logic [3:0][1:0]             winner;
   logic [3:0]                  granted;
   logic [3:0][62:0]            selected;
+  logic [3:0][DEPTH-1:0]       store_clock;
   logic [3:0][DEPTH-1:0]       queue_clock;
   logic [3:0]                  driver_clock;
 
-  // Lane queues
+  // Lane slots
+  // Entries leave a lane in the order in which they won their bank, so the
+  // store and the queue use the same slot numbers, and each writes the slot
+  // after its own last entry.
+  // The store reads through its own copy of the read pointer. The 40-bit
+  // multiplexer on the shared pointer delayed the slice requests and, through
+  // admission, the bank read address.
   for (genvar l = 0; l < 4; l++) begin : g_lane
     assign head_valid[l] = count[l] != 3'd0 || tag_valid[l];
-    assign head[l] = count[l] != 3'd0 ? queue[l][read_pointer[l]] : {tag_slice[l], tag_clamp[l], tag_entry[l]};
+    assign head[l][62:40] = count[l] != 3'd0 ? queue[l][read_pointer[l]] : {tag_slice[l], tag_clamp[l], tag_rank[l]};
+    assign head[l][39:0] = store[l][store_pointer[l]];
     assign push[l] = tag_valid[l] && !(pop[l] && count[l] == 3'd0);
 
     // Admission
-    // A packet at the port head is admitted when the queue could take it and
+    // A packet at the port head is admitted when the slots could take it and
     // everything ahead of it in the lane, counting a head that leaves now.
     assign total[l] = 4'(count[l]) + 4'(packets_in_flight[l]);
     assign admit[l] = !head_packet[l] || total[l] < 4'(DEPTH) || (total[l] == 4'(DEPTH) && pop[l]);
 
+    // The free store slot loads the port head in every cycle in which it
+    // could be granted, so the late bank grant only moves the slot on,
+    // through the count of packets in flight.
+    assign store_slot[l] = read_pointer[l] + total[l][1:0];
+    assign queue_slot[l] = read_pointer[l] + count[l][1:0];
+    assign store_load[l] = head_packet[l] && (total[l] < 4'(DEPTH) || pop[l]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_pointer[l] <= '0;
-        write_pointer[l] <= '0;
+        store_pointer[l] <= '0;
         count[l] <= '0;
       end else begin
-        if (pop[l] && count[l] != 3'd0) begin
+        if (pop[l]) begin
           read_pointer[l] <= read_pointer[l] + 2'd1;
-        end
-        if (push[l]) begin
-          write_pointer[l] <= write_pointer[l] + 2'd1;
+          store_pointer[l] <= store_pointer[l] + 2'd1;
         end
         count[l] <= count[l] + 3'(push[l]) - 3'(pop[l] && count[l] != 3'd0);
       end
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_load[l] && store_slot[l] == 2'(i)),
+        .test_enable (test_enable),
+        .gated_clk   (store_clock[l][i])
+      );
+
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (push[l] && write_pointer[l] == 2'(i)),
+        .enable      (push[l] && queue_slot[l] == 2'(i)),
         .test_enable (test_enable),
         .gated_clk   (queue_clock[l][i])
       );
 
-      logic [62:0] stored;
+      logic [39:0] packet;
+      logic [22:0] queued;
 
-      always_ff @(posedge queue_clock[l][i]) begin
-        stored <= {tag_slice[l], tag_clamp[l], tag_entry[l]};
+      always_ff @(posedge store_clock[l][i]) begin
+        packet <= {head_flow[l], head_payload[l]};
       end
 
-      assign queue[l][i] = stored;
+      always_ff @(posedge queue_clock[l][i]) begin
+        queued <= {tag_slice[l], tag_clamp[l], tag_rank[l]};
+      end
+
+      assign store[l][i] = packet;
+      assign queue[l][i] = queued;
     end
   end
 
@@ -198,6 +232,7 @@ module slice_xbar (
   for (genvar l = 0; l < 4; l++) begin : g_check
     assert property (@(posedge clk) disable iff (!checking) push[l] |-> count[l] != 3'(DEPTH) || pop[l]);
     assert property (@(posedge clk) disable iff (!checking) total[l] <= 4'(DEPTH));
+    assert property (@(posedge clk) disable iff (!checking) store_pointer[l] == read_pointer[l]);
   end
 `endif
 

@@ -34,42 +34,42 @@ module tag_lane #(
   output logic [3:0]       stage_flow_write,
   output logic [3:0][9:0]  stage_flow,
   output logic [45:0]      writeback_word,
+  output logic             writeback_tag_only,
   output logic [2:0]       packets_in_flight,
   output logic             result_valid,
-  output logic [59:0]      result_entry,
+  output logic [19:0]      result_rank,
   output logic             result_clamp,
-  output logic [1:0]       result_slice
+  output logic [1:0]       result_slice,
+  output logic [39:0]      result_notice
 );
 
-  logic        s1_valid;
-  logic        s1_kind;
-  logic        s1_mark;
-  logic [9:0]  s1_flow;
-  logic [7:0]  s1_bank;
-  logic [29:0] s1_payload;
-  logic [15:0] s1_triple;
-  logic        s1_forward_valid;
-  logic [31:0] s1_forward_tag;
+  // An enqueue lane keeps only the payload bits that the multiply and a flow
+  // write use. A packet's length and handle wait for it in the slice
+  // crossbar's store, while the rewind lane carries its whole notice.
+  localparam int PAYLOAD_LOW = REWIND ? 0 : 15;
+
+  logic                   s1_valid;
+  logic                   s1_kind;
+  logic [9:0]             s1_flow;
+  logic [7:0]             s1_bank;
+  logic [29:PAYLOAD_LOW]  s1_payload;
+  logic [15:0]            s1_triple;
+  logic                   s1_forward_valid;
+  logic [31:0]            s1_forward_tag;
 
   logic        s2_valid;
   logic        s2_kind;
-  logic        s2_mark;
   logic [9:0]  s2_flow;
-  logic [29:0] s2_payload;
   logic [31:0] s2_last;
-  logic [11:0] s2_weight;
-  logic [1:0]  s2_slice;
-  logic [2:0][17:0] s2_product;
+  logic [17:4] s2_product_low;
+  logic [17:0] s2_product_middle;
+  logic [17:0] s2_product_high;
   logic [31:0] s2_vtime;
 
   logic        s3_valid;
   logic        s3_kind;
-  logic        s3_mark;
   logic [9:0]  s3_flow;
-  logic [29:0] s3_payload;
   logic [31:0] s3_last;
-  logic [11:0] s3_weight;
-  logic [1:0]  s3_slice;
   logic [17:0] s3_cost;
   logic [5:0]  s3_select;
   logic [31:0] s3_vtime;
@@ -78,25 +78,20 @@ module tag_lane #(
   logic        s4_valid;
   logic        s4_kind;
   logic [9:0]  s4_flow;
-  logic [29:0] s4_payload;
   logic [31:0] s4_last;
-  logic [11:0] s4_weight;
-  logic [1:0]  s4_slice;
-  logic        s4_clamp;
 
-  logic [13:0] length;
+  logic [13:0]      length;
   logic [3:0][15:0] multiple;
-  logic [25:0] product;
-  logic [17:0] cost;
-  logic [1:0]  vtime_slice;
-  logic [31:0] last;
-  logic [39:0] vtime_cost;
-  logic [12:0] last_high_less;
-  logic        ahead;
-  logic        past_bound;
-  logic [31:0] new_last;
-  logic [11:0] new_weight;
-  logic [1:0]  new_slice;
+  logic [2:0][17:0] digit_product;
+  logic [25:0]      product;
+  logic [17:0]      cost;
+  logic [1:0]       vtime_slice;
+  logic [31:0]      last;
+  logic [39:0]      vtime_cost;
+  logic [12:0]      last_high_less;
+  logic             ahead;
+  logic             past_bound;
+  logic [31:0]      new_last;
 
   logic        s2_clock;
   logic        s3_clock;
@@ -130,7 +125,7 @@ module tag_lane #(
     s1_kind <= op_kind;
     s1_flow <= op_flow;
     s1_bank <= 8'd1 << op_flow[2:0];
-    s1_payload <= op_payload;
+    s1_payload <= op_payload[29:PAYLOAD_LOW];
     s1_triple <= 16'(op_payload[29:16]) + {1'b0, op_payload[29:16], 1'b0};
     s1_forward_valid <= forward_hit[0];
     s1_forward_tag <= forward_tag[0];
@@ -146,6 +141,12 @@ module tag_lane #(
   assign multiple = {s1_triple, {1'b0, length, 1'b0}, {2'b00, length}, 16'd0};
   assign vtime_slice = !REWIND && s1_kind ? s1_payload[17:16] : read_word[45:44];
 
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      digit_product[d] = {multiple[read_word[32+4*d+2 +: 2]], 2'b00} + 18'(multiple[read_word[32+4*d +: 2]]);
+    end
+  end
+
   clock_gate u_s2_gate (
     .clk         (clk),
     .enable      (s1_valid),
@@ -153,16 +154,15 @@ module tag_lane #(
     .gated_clk   (s2_clock)
   );
 
+  // The other digits start at bit 4, so the low four bits of the first
+  // digit's product never reach the cost and are not kept.
   always_ff @(posedge s2_clock) begin
     s2_kind <= s1_kind;
     s2_flow <= s1_flow;
-    s2_payload <= s1_payload;
-    s2_weight <= read_word[43:32];
-    s2_slice <= read_word[45:44];
     s2_vtime <= vtime[vtime_slice];
-    for (int d = 0; d < 3; d++) begin
-      s2_product[d] <= {multiple[read_word[32+4*d+2 +: 2]], 2'b00} + 18'(multiple[read_word[32+4*d +: 2]]);
-    end
+    s2_product_low <= digit_product[0][17:4];
+    s2_product_middle <= digit_product[1];
+    s2_product_high <= digit_product[2];
     if (forward_hit[1]) begin
       s2_last <= forward_tag[1];
     end else if (s1_forward_valid) begin
@@ -173,7 +173,7 @@ module tag_lane #(
   end
 
   // Second multiply stage
-  assign product = 26'(s2_product[0]) + 26'({s2_product[1], 4'd0}) + {s2_product[2], 8'd0};
+  assign product = 26'({s2_product_low, 4'd0}) + 26'({s2_product_middle, 4'd0}) + {s2_product_high, 8'd0};
   assign cost = product[25:8];
   assign vtime_cost = {s2_vtime, 8'd0} + 40'(product);
 
@@ -187,32 +187,9 @@ module tag_lane #(
   always_ff @(posedge s3_clock) begin
     s3_kind <= s2_kind;
     s3_flow <= s2_flow;
-    s3_payload <= s2_payload;
-    s3_weight <= s2_weight;
-    s3_slice <= s2_slice;
-    s3_cost <= cost;
     s3_last <= forward_hit[2] ? forward_tag[2] : s2_last;
     s3_select <= {forward_select == 5'd0, forward_select};
     s3_vtime <= s2_vtime;
-  end
-
-  // Clamp mark of a drop notice
-  if (REWIND) begin : g_mark
-    always_ff @(posedge clk) begin
-      s1_mark <= op_clamp;
-    end
-
-    always_ff @(posedge s2_clock) begin
-      s2_mark <= s1_mark;
-    end
-
-    always_ff @(posedge s3_clock) begin
-      s3_mark <= s2_mark;
-    end
-  end else begin : g_no_mark
-    assign s1_mark = 1'b0;
-    assign s2_mark = 1'b0;
-    assign s3_mark = 1'b0;
   end
 
   // Tag stage
@@ -236,9 +213,42 @@ module tag_lane #(
   assign ahead = last[18:0] < s3_vtime[18:0] ? last_high_less == s3_vtime[31:19] : last[31:19] == s3_vtime[31:19];
   assign past_bound = last[18:0] < s3_bound[18:0] ? last_high_less == s3_bound[31:19] : last[31:19] == s3_bound[31:19];
 
+  // Tag register
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s4_clock)
+  );
+
+  always_ff @(posedge s4_clock) begin
+    s4_kind <= s3_kind;
+    s4_flow <= s3_flow;
+    s4_last <= new_last;
+  end
+
   if (REWIND) begin : g_rewind
+    logic        s1_mark;
+    logic        s2_mark;
+    logic        s3_mark;
+    logic [29:0] s2_payload;
+    logic [29:0] s3_payload;
+    logic [29:0] s4_payload;
+
+    always_ff @(posedge clk) begin
+      s1_mark <= op_clamp;
+    end
+
+    always_ff @(posedge s2_clock) begin
+      s2_mark <= s1_mark;
+      s2_payload <= s1_payload;
+    end
+
     // The bound is V + cost, so the rewind keeps its tag ahead of V.
     always_ff @(posedge s3_clock) begin
+      s3_mark <= s2_mark;
+      s3_payload <= s2_payload;
+      s3_cost <= cost;
       s3_bound <= vtime_cost[39:8];
     end
 
@@ -255,33 +265,55 @@ module tag_lane #(
       end
     end
 
-    assign new_weight = s3_weight;
-    assign new_slice = s3_slice;
-    assign s4_clamp = 1'b0;
+    always_ff @(posedge s4_clock) begin
+      s4_payload <= s3_payload;
+    end
+
+    // Only the last tag is written back, so the flow's inverse weight and
+    // slice need not travel down the lane.
+    assign writeback_word = {14'd0, s4_last};
+    assign writeback_tag_only = 1'b1;
+    assign result_clamp = 1'b0;
+    assign result_slice = 2'd0;
+    assign result_notice = {s4_flow, s4_payload};
   end else begin : g_finish
-    logic [19:0] s2_span;
+    logic [13:0] span;
+    logic [13:0] s2_span;
+    logic [1:0]  s2_slice;
     logic [39:0] bound;
+    logic [1:0]  s3_slice;
     logic [31:0] s3_vtime_cost;
     logic [31:0] s3_vtime_limit;
     logic        s3_over;
     logic        clamp;
     logic [31:0] finish;
+    logic [1:0]  s4_slice;
+    logic [11:0] s4_weight;
+    logic        s4_clamp;
 
-    // The span 15 * 2^G is the clamp limit plus one. It is decoded in the
-    // read data stage, so no shifter sits in front of the sums below.
+    // The span 15 * 2^G is the clamp limit plus one, decoded in the read data
+    // stage so that no shifter sits in front of the sums below. G lies in
+    // 4 to 14, so the span is kept from bit 4 up.
+    // A flow write has no cost and is never clamped, so its new inverse weight
+    // and tag reset ride in the span register and then in the cost register.
+    assign span = 14'd15 << (width[vtime_slice] - 4'd4);
+
     always_ff @(posedge s2_clock) begin
-      s2_span <= 20'd15 << width[vtime_slice];
+      s2_slice <= vtime_slice;
+      s2_span <= s1_kind ? {1'b0, s1_payload[15], s1_payload[29:18]} : span;
     end
 
     // The bound is V + span - cost. Scaled by 256 with 255 added, the floor
     // of the cost drops out of one sum.
-    assign bound = {s2_vtime, 8'd0} + {12'd0, s2_span, 8'hff} - 40'(product);
+    assign bound = {s2_vtime, 8'd0} + {14'd0, s2_span, 12'h0ff} - 40'(product);
 
     always_ff @(posedge s3_clock) begin
+      s3_slice <= s2_slice;
+      s3_cost <= s2_kind ? 18'(s2_span[12:0]) : cost;
       s3_bound <= bound[39:8];
-      s3_over <= 28'(product) >= {s2_span, 8'd0};
+      s3_over <= 28'(product) >= {2'd0, s2_span, 12'd0};
       s3_vtime_cost <= vtime_cost[39:8];
-      s3_vtime_limit <= s2_vtime + 32'(s2_span) - 32'd1;
+      s3_vtime_limit <= s2_vtime + {14'd0, s2_span, 4'd0} - 32'd1;
     end
 
     // Finish tag
@@ -301,50 +333,61 @@ module tag_lane #(
     always_comb begin
       if (!s3_kind) begin
         new_last = finish;
-      end else if (s3_payload[15]) begin
+      end else if (s3_cost[12]) begin
         new_last = s3_vtime;
       end else begin
         new_last = last;
       end
     end
 
-    assign new_weight = s3_kind ? s3_payload[29:18] : s3_weight;
-    assign new_slice = s3_kind ? s3_payload[17:16] : s3_slice;
-
     always_ff @(posedge s4_clock) begin
+      s4_slice <= s3_slice;
+      s4_weight <= s3_cost[11:0];
       s4_clamp <= !s3_kind && clamp;
     end
-  end
 
-  // Tag register
-  clock_gate u_s4_gate (
-    .clk         (clk),
-    .enable      (s3_valid),
-    .test_enable (test_enable),
-    .gated_clk   (s4_clock)
-  );
-
-  always_ff @(posedge s4_clock) begin
-    s4_kind <= s3_kind;
-    s4_flow <= s3_flow;
-    s4_payload <= s3_payload;
-    s4_last <= new_last;
-    s4_weight <= new_weight;
-    s4_slice <= new_slice;
+    // A packet writes back its last tag alone, a flow write the whole word.
+    assign writeback_word = {s4_slice, s4_weight, s4_last};
+    assign writeback_tag_only = !s4_kind;
+    assign result_clamp = s4_clamp;
+    assign result_slice = s4_slice;
+    assign result_notice = '0;
   end
 
   // Stage state for the crossbar
   assign stage_valid = {s4_valid, s3_valid, s2_valid, s1_valid};
   assign stage_flow = {s4_flow, s3_flow, s2_flow, s1_flow};
   assign stage_flow_write = REWIND ? 4'd0 : stage_valid & {s4_kind, s3_kind, s2_kind, s1_kind};
-  assign writeback_word = {s4_slice, s4_weight, s4_last};
   assign packets_in_flight = 3'(s1_valid && !s1_kind) + 3'(s2_valid && !s2_kind)
                            + 3'(s3_valid && !s3_kind) + 3'(s4_valid && !s4_kind);
 
   // Result
   assign result_valid = s4_valid && !s4_kind;
-  assign result_entry = {s4_last[19:0], s4_flow, s4_payload};
-  assign result_clamp = s4_clamp;
-  assign result_slice = s4_slice;
+  assign result_rank = s4_last[19:0];
+
+`ifndef SYNTHESIS
+  // Checks
+  // They start a cycle after a reset has been seen, because the state before
+  // the first reset is random or unknown. The span register keeps bits 4 to
+  // 17 alone, which holds for bucket widths of 4 to 14.
+  if (!REWIND) begin : g_check
+    bit reset_seen;
+    bit checking;
+
+    initial begin
+      reset_seen = 1'b0;
+      checking = 1'b0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+      checking <= reset_seen && rst_n;
+    end
+
+    assert property (@(posedge clk) disable iff (!checking) s1_valid && !s1_kind |-> width[vtime_slice] >= 4'd4 && width[vtime_slice] <= 4'd14);
+  end
+`endif
 
 endmodule
