@@ -12,7 +12,7 @@ Cells                     18,865       17,794       24,920
 Flops                     4,207        3,943        6,322
 Clock gates               34           34           70
 SLVT share                7.9%         8.5%         3.8%
-Worst slack, ideal clocks -6.5 ps      (see log)    -47.1 ps
+Worst slack, ideal clocks -6.5 ps      +13.1 ps     -47.1 ps
 ========================= ============ ============ ============
 
 The slice's own logic came out well below the plan's 26,000 cells, and the
@@ -31,4 +31,7 @@ The top also holds more flops than its six chains of 1,000 take (6,322,
 against about 6,000 less the TAP and synchronizers, which stay off the
 chains). That is open work on the top's lanes.
 
-The synthesis logs of this run are excerpted in tools/logs.
+The top's figures are from its first netlist. After the lanes were trimmed
+(run 03) the top has 23,741 cells and 5,740 flops, with a worst slack of
+-13.7 ps. The depth-28 slice and the trimmed top are at commit 570487e. The
+synthesis logs of this run are excerpted in tools/logs.

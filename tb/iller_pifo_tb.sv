@@ -1499,8 +1499,13 @@ module iller_pifo_tb;
       end
     join_none
 
-    // Both resets from the start. The resets run releases them itself at
-    // their minimum length, with the inputs random meanwhile.
+    // Both resets from the start. A falling edge is made at 0.1 ns, because
+    // a reset that is already low at time zero gives the asynchronous clear
+    // of the reset synchronizer no event. The resets run releases them itself
+    // at their minimum length, with the inputs random meanwhile.
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     trst_n = 1'b0;
     judging = 1;

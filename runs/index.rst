@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that reached a stage. Timing is at the slow corner with
+5% derates and 38 ps of setup uncertainty; hold before the clock tree is with
+ideal clocks. A dash means that the stage produces no such figure.
+
+=== ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
+Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Cells    Cell area um2
+=== ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
+01  570487e   pifo_slice  synthesis +13.1    0        \-       \-       \-    17,794   \-
+01  570487e   iller_pifo  synthesis -13.7    -39.8    \-       \-       \-    23,741   \-
+02  570487e   pifo_slice  placement +17.6    0        -7.8     \-       \-    19,062   3,176
+03  570487e   iller_pifo  placement -5.5     -5.5     +9.0     \-       \-    27,305   4,430
+=== ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
+
+Records: run 01 (first synthesis and the window depth), run 02 (slice
+placement), run 03 (top placement).
