@@ -11,7 +11,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: all synth eq early flow-checks bench mutants latency-check ci FORCE
+.PHONY: all synth eq early flow-checks bench mutants latency-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -101,8 +101,8 @@ build/signoff/pifo_slice.early/report.json: build/pifo_slice/early/inputs.sha256
 build/iller_pifo/early/inputs.sha256: $(TOP_LAYOUT) FORCE
 	$(call content_stamp,$(TOP_LAYOUT) $(wildcard constraints/iller_pifo/*.sdc signoff/iller_pifo*.toml designs/iller_pifo.json),$(TOOL_VERSIONS))
 
-build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 | build/signoff/pifo_slice.early/report.json
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --early $(TOP_LAYOUT) --out $(@D)
+build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 $(SLICE_VIEWS) | build/signoff/pifo_slice.early/report.json
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) -D slice_views=$(SLICE_PLACED) --early $(TOP_LAYOUT) --out $(@D)
 
 # Layout checks of the placed slice
 flow-checks: build/pifo_slice/checks/result.txt
@@ -125,8 +125,11 @@ latency-check:
 bench:
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/iller_pifo.bench
 
+# Mutant runs are independent simulations, so they take most of the cores.
+MUTANT_THREADS := 12
+
 mutants:
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only mutants --out build/signoff/iller_pifo.mutants
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(MUTANT_THREADS) --only mutants --out build/signoff/iller_pifo.mutants
 
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs
@@ -135,4 +138,9 @@ ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := flow-checks $(FLOORPLAN_CHECK)
 endif
 
-ci: bench mutants $(CI_LAYOUT) eq early
+CI_STEPS := bench mutants $(CI_LAYOUT) eq early
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)

@@ -9,4 +9,8 @@ foreach view $block_views {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1600 $::env(IMAGE_FILE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_FILE)

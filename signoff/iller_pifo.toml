@@ -3,6 +3,10 @@ include = "signoff/iller_pifo.limits.toml"
 design = "designs/iller_pifo.json"
 patience = 3
 
+# Views of the slice: the routed ones at sign-off, the placed ones for an early run
+[vars]
+slice_views = "build/pifo_slice/final"
+
 [files]
 synth = "build/iller_pifo/synth/synth.v"
 def = "build/iller_pifo/final/final.def"
@@ -30,9 +34,9 @@ model = ["macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "pifo_slice"
-lef = "build/pifo_slice/final/pifo_slice.lef"
+lef = "$slice_views/pifo_slice.lef"
 gds = "build/pifo_slice/final/final.gds"
-lib = { slow = "build/pifo_slice/final/pifo_slice_slow.lib", typical = "build/pifo_slice/final/pifo_slice_typical.lib", fast = "build/pifo_slice/final/pifo_slice_fast.lib" }
+lib = { slow = "$slice_views/pifo_slice_slow.lib", typical = "$slice_views/pifo_slice_typical.lib", fast = "$slice_views/pifo_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
