@@ -5,8 +5,9 @@ The plan was reviewed before any design work. The reviewers had no part in
 writing it and were given only the customer requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets, and
 reported only the faults that they could show with a failing case. The plan
-was then fixed. Rows R1 to R11 are the findings of that review, and rows S1
-to S5 come from a second reading of the fixed plan. A later change to the
+was then fixed. Rows R1 to R11 are the findings of that review, rows S1 to
+S5 come from a second reading of the fixed plan, and row S6 was found by the
+testbench. A later change to the
 architecture is reviewed in the same way.
 
 Each fix is now part of the Iller-PIFO plan or the Iller-PIFO interface,
@@ -155,7 +156,9 @@ a run of its own.
        path 361, virtual time copies 128, lanes about 1,400, and the rest),
        more than four chains of 1,000 can hold.
      - medium
-     - The top has six chains, which makes 22 in all.
+     - The top has six chains, which makes 22 in all. The built top held
+       6,322 flops at first, more than six chains take; the lanes were
+       trimmed to 5,670 flops on chains (run 03).
      - scan shift simulation through every chain, and the chain lengths in
        the floorplan check
    * - S1

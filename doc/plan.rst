@@ -23,7 +23,8 @@ Data flow
 A descriptor is captured by the ``enq_port`` of its pipe and decoded by kind.
 A packet goes down the ``tag_lane`` of that pipe. The lane reads the flow's
 word from one of eight ``flow_bank`` memories, multiplies the length by the
-inverse weight, computes the finish tag and writes the word back. Because the
+inverse weight, computes the finish tag and writes the last tag back under
+the bank's write mask. Flow writes write the whole word. Because the
 write-back comes a fixed number of cycles after the read, each bank sees at
 most one read and one write a cycle, and the lane does not stall between the
 two. The tag stage takes the last tag from the youngest older operation on the
@@ -74,10 +75,13 @@ cost.
 ================= ===== ===================================================
 Format            Width Fields
 ================= ===== ===================================================
-Window entry      61    entry [59:0] as at ``deq``, clamp mark [60]
+Window entry      65    entry [59:0] as at ``deq``, clamp mark [60],
+                        bucket number [64:61]
 Bucket SRAM word  64    window entry [60:0], bits [63:61] written as zero
 Slice drop notice 41    flow, length, handle, clamp mark
-Lane FIFO entry   63    window entry, destination slice
+Lane FIFO slot    63    flow, length and handle (40 bits) taken from the
+                        port head at the bank grant, rank, clamp mark and
+                        slice (23 bits) from the tag stage
 ================= ===== ===================================================
 
 Pipeline and latency
@@ -274,12 +278,13 @@ need the asynchronous reset that the kit's scan flops lack. The TAP runs on
 ``tck`` and stays off the chains to keep test access working while they
 shift. There are 22 chains of at most 1,000 flops each, four in each slice
 and six at the top, with their pins on the west edge (``scan_in[21:0]``,
-``scan_out[21:0]``). By our count from the unit list, a slice holds about
-3,600 flops at the default depth (1,952 of them in the window and about 900
-in the spill buffer and drop FIFO), and about 3,800 at a depth of 36. Its
-chains then hold about 900 flops, or about 960 at the largest depth, which
-is close to the limit. The top holds about 4,500 flops, mostly in the port,
-skid and lane FIFO registers, which gives six chains of about 750.
+``scan_out[21:0]``). The chains bound the flop count of each level. At a
+window depth of 32 the slice synthesized to 4,207 flops, which four chains of
+1,000 cannot hold, so the depth is 28 and the slice holds 3,943 flops, 986 a
+chain. The top's first netlist held 6,322 flops. With the packet fields
+taken past the lanes and only the last tag written back, it holds 5,740, of
+which 5,670 are on chains (945 a chain) and the TAP and synchronizers are
+off them (runs 01 and 03).
 
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Their
 test enable is driven by ``scan_en | test_mode``, which holds the gates open
@@ -304,8 +309,10 @@ over the core less the keep-out. At 54% we need
 rectangle of that area is 89.6 x 134.4 um. The die arithmetic below uses
 about 90 x 136 um, which is slightly larger (53% utilization) and so errs
 toward a larger die. Its keep-out is sqrt(0.06 x 90 x 136) = 27 um square.
-These figures rest on the cell area estimate, and the first synthesis fixes
-the outline at 54%.
+These figures rest on the cell area estimate. From the synthesized slice at
+depth 28 the floorplan sets the outline to 89.316 x 134.460 um (height over
+width 1.505) with a 27 um keep-out (6.07%), and the placed slice fills 54.6%
+of it (run 02).
 
 Drawn in its own coordinates, the slice stands on its 90 um edge, and its long east
 edge faces the spine and carries all the ports. The monitor keep-out is the
@@ -325,7 +332,8 @@ Top
 ``u_slice0`` (R0) and ``u_slice2`` (MX) stand west of the spine, and
 ``u_slice1`` (MY) and ``u_slice3`` (R180) east of it. All port edges then
 face the spine, and each keep-out lands in a corner of the die. The
-channels between the slices and the spine are 12 um wide. The spine holds the
+channels between the slices and the spine are at most 12 um wide (10.04 um
+in the placed top). The spine holds the
 enqueue ports and lanes at its north end, and the slice crossbar, dequeue
 ports and drop port toward its south end. The eight banks stand in two
 columns spread over the middle half of the spine, so that their power does
@@ -360,6 +368,13 @@ width and c for the horizontal channel.
 * Down the die they are ``2H + c - k`` = 245 + c apart. That is within 10 um
   of 240 um only for c up to 5 um. We plan c = 4 um, which leaves each
   monitor site 4.5 um off centre and gives a die of about 267 x 276 um.
+
+With the real slice outline the floorplan script searches the narrowest
+channels that put every monitor site within 4 um of its keep-out's centre
+(1 um below the limit, for the snapping of the outline to sites and rows).
+It gives a die of 267.03 x 272.16 um, a spine of 68.3 um between channels of
+10.04 um, and a horizontal channel of 3.24 um, with each monitor site
+2.58 um from its keep-out's centre (run 03).
 
 The margin down the die is small. The spine width absorbs any change across,
 but down the die only the channel can. Since ``k^2 = 0.06 x w x H`` with
