@@ -1,0 +1,106 @@
+# Iller-PIFO
+
+Iller-PIFO is the sliding-window PIFO packet scheduler of the switch traffic
+manager, in ASAP7 at 800 MHz. Four ingress pipes hand it 64-bit descriptors.
+A rank computer per pipe gives each packet a weighted fair-queuing finish tag
+from its flow's state (1,024 flows in eight two-port banks), and a crossbar
+passes the tagged entry to one of four scheduler slices. Each slice keeps its
+smallest ranks in a sorted window of flip-flops, backs it with 16 rank buckets
+in four SRAMs, and offers one entry per cycle on its dequeue port, so the
+block schedules 3.2 G packets/s. The top level is `iller_pifo`, and the slice
+`pifo_slice` is a hardened partition placed four times.
+
+<img src="doc/images/iller_pifo_place.png" width="320" alt="Placed top level: four slices around the spine">
+
+The placed top (run 03): slices R0 and MX west of the spine, MY and R180 east,
+the monitor keep-outs in the die's corners, and the eight flow banks in two
+columns in the spine.
+
+## Targets and results
+
+Figures are from commit 570487e and name the run that made them
+(runs/index.rst; `bench` is the sign-off testbench run). Nothing here is
+signed off yet: no level has been routed or run through the whole sign-off.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload` |
+| Smallest rank to `deq` | within 10 cycles | 10 cycles below the boundary; 27 cycles in the open case S6 | bench `test=review`; `make latency-check` |
+| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
+| Setup at SS, 1.25 ns, placed | WNS no worse than -62 ps at this stage | slice +17.6 ps, top -5.5 ps | runs 02, 03 |
+| Hold at FF | closed | not measured (no clock tree yet) | |
+| Placed cells, all levels | about 122,000 | 103,553 (4 x 19,062 + 27,305) | runs 02, 03 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | runs 02, 03 |
+| SLVT share | at most 28% of cells | slice 0.8%, top 5.9% | runs 02, 03 |
+| Slice outline | 3:2 at 54% | 89.316 x 134.460 um (1.505), 54.6% | run 02 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27 um square, 6.07% | run 02 |
+| Channels | at most 12 um | 10.04 um vertical, 3.24 um horizontal | run 03 |
+| Monitor bump site | within 5 um of keep-out centre | 2.58 um | run 03 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946 | runs 02, 03 |
+| Static IR drop | 3% a rail at 1.25 x peak power | not run | |
+| Timing in every mode, with parasitics | closed | not run | |
+
+## Status
+
+Closed: the interface specification and plan with the design review table
+(doc/), the reference model and a self-checking testbench of twelve runs that
+all pass, mutants within the sign-off bars, constraints for three modes at
+both levels, synthesis, floorplan, power grid, scan swap and stitch, and
+placement of both levels, equivalence of the placed slice and of the
+synthesized top with the RTL, and the early sign-off runs of both levels.
+
+Open:
+
+- The smallest rank of a slice waits in its bucket when smaller ranks of that
+  bucket have already left (design review S6): 27 cycles against 10. Listed in
+  signoff/pending.
+- Placed cells fall short of the planned 122,000 by 15%. The window depth, the
+  plan's only size lever, is bounded by the slice's four scan chains of 1,000
+  flops, and logic is not added to reach a size (run 01).
+- A flow in a bank that the lanes read in every cycle is not scrubbed while
+  that lasts (design review S5).
+- Equivalence of the slice treats one constant that the RTL leaves open as
+  don't-care.
+- Clock trees, routing, GDS, the views of the slice, IR drop and the whole
+  sign-off of both levels, the scan shift simulation, the four-state reset
+  check, flat timing and coverage are not done yet.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+testbench and mutants, takes the slice through synthesis and placement with
+the flow's checks and the floorplan and scan check, proves the placed slice
+and the synthesized top equal to the RTL, and runs the early sign-off of both
+levels.
+
+| Command | What it does |
+|---|---|
+| `make` | synthesis, placement, checks, equivalence and early runs of both levels |
+| `make bench` | the testbench, through the sign-off command |
+| `make latency-check` | the open smallest-rank latency case (fails, see Status) |
+| `make pifo_slice-place`, `make iller_pifo-place` | a level's floorplan and placement |
+
+Every stage writes under build/, which should be a link to a folder outside
+the checkout. Stages are redone when the content of their inputs changes.
+
+The project needs the sign-off command `signoff`, which is the project's
+sign-off (only SIGNOFF PASS counts), the synthesis, place-and-route,
+simulation and equivalence tools listed with their versions in
+tools/README.rst, OpenROAD, Verilator, KLayout, Python 3 and the ASAP7
+platform under `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog of both levels, one module per file |
+| macros/ | simulation models of the two SRAMs, with their LEF pins |
+| model/, tb/ | reference model and testbench |
+| constraints/ | SDC per level and mode |
+| flow/ | floorplan, power grid, scan, placement and ECO scripts |
+| scripts/ | layout check and bump map |
+| signoff/, designs/ | sign-off configurations, locked limits, pending items |
+| tools/ | everything specific to the project's tools |
+| doc/ | interface, plan, design review |
+| runs/ | table of runs and a record of each |
+| tests/cases/ | inputs that the project's own checks use |
