@@ -59,8 +59,6 @@ Open:
   flops, and logic is not added to reach a size (run 01).
 - A flow in a bank that the lanes read in every cycle is not scrubbed while
   that lasts (design review S5).
-- Equivalence of the slice treats one constant that the RTL leaves open as
-  don't-care.
 - Clock trees, routing, GDS, the views of the slice, IR drop and the whole
   sign-off of both levels, the scan shift simulation, the four-state reset
   check, flat timing and coverage are not done yet.
