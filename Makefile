@@ -11,7 +11,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: all synth eq early flow-checks bench mutants latency-check ci ci-steps FORCE
+.PHONY: all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -125,6 +125,9 @@ latency-check:
 bench:
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/iller_pifo.bench
 
+coverage:
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only coverage --out build/signoff/iller_pifo.coverage
+
 # Mutant runs are independent simulations, so they take most of the cores.
 MUTANT_THREADS := 12
 
@@ -138,7 +141,7 @@ ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := flow-checks $(FLOORPLAN_CHECK)
 endif
 
-CI_STEPS := bench mutants $(CI_LAYOUT) eq early
+CI_STEPS := bench coverage mutants $(CI_LAYOUT) eq early
 
 ci: $(CI_STEPS)
 
