@@ -6,6 +6,8 @@
 
 include tools/tools.mk
 
+include checks/checks.mk
+
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)

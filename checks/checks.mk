@@ -1,0 +1,162 @@
+# Checks of both levels beside sign-off
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_OUT ?= build/checks
+CHECK_CPUS ?=
+CHECK_TIMEOUT ?= 1800
+CHECK_RUN = timeout $(CHECK_TIMEOUT) $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+CHECK_VIEWER ?= $(or $(LAYOUT_VIEWER),openroad)
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Stage under test
+# The routed netlists once both levels have them, else the placed ones. The
+# chains are stitched at placement, so their files always come from there.
+CHECK_STAGE ?= $(if $(and $(wildcard build/pifo_slice/final/final.spef),$(wildcard build/iller_pifo/final/final.spef)),final,place)
+SLICE_CHECK_NETLIST ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).v
+SLICE_CHECK_DEF ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).def
+TOP_CHECK_DEF ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).def
+SLICE_CHAINS ?= build/pifo_slice/place/scan_chains.txt
+TOP_CHAINS ?= build/iller_pifo/place/scan_chains.txt
+
+OWN_CHECKS := scan-check reset-check flat-timing targets-check
+
+.PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
+  scan-check-case reset-check-case flat-timing-case targets-check-case
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# Cell models for netlists
+# The kit models its RVT cells only. The LVT and SLVT cells get run-time copies
+# under their flavours' names, whose primitives are guarded and so defined once.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODEL_FILES := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+CELL_COPIES := build/checks/cells
+CELL_MODELS := $(KIT_MODEL_FILES) \
+  $(foreach flavour,L SL,$(patsubst $(KIT_MODELS)/%.v,$(CELL_COPIES)/%_$(flavour).v,$(KIT_MODEL_FILES)))
+
+$(CELL_COPIES)/%_L.v: $(KIT_MODELS)/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CELL_COPIES)/%_SL.v: $(KIT_MODELS)/%.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Scan shift
+# The top is simulated with the slice netlist in all four slices, so the 16
+# slice chains are shifted from the top's pins as well as the top's 6.
+scan-check:
+	@failed=""; \
+	for level in slice top; do $(CHECKS_MAKE) scan-check-$$level || failed="$$failed $$level"; done; \
+	test -z "$$failed"
+
+scan-check-slice: $(CELL_MODELS)
+	mkdir -p $(CHECKS_OUT)/scan/pifo_slice
+	tclsh checks/scan_chains.tcl $(CHECKS_OUT)/scan/pifo_slice/scan_chains.svh $(SLICE_CHAINS)
+	$(call check_simulation,scan_shift_tb,$(CELL_MODELS) macros/fakeram_256x64.v $(SLICE_CHECK_NETLIST) \
+	  checks/scan_shift_tb.sv,$(CHECKS_OUT)/scan/pifo_slice/shift.log,SCAN SHIFT,gates,$(CHECKS_OUT)/scan/pifo_slice,)
+
+scan-check-top: $(CELL_MODELS)
+	mkdir -p $(CHECKS_OUT)/scan/iller_pifo
+	tclsh checks/scan_chains.tcl $(CHECKS_OUT)/scan/iller_pifo/scan_chains.svh $(TOP_CHAINS) $(SLICE_CHAINS)
+	$(call check_simulation,scan_shift_tb,$(CELL_MODELS) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+	  $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) checks/scan_shift_tb.sv,$(CHECKS_OUT)/scan/iller_pifo/shift.log,SCAN SHIFT,gates,$(CHECKS_OUT)/scan/iller_pifo,SCAN_TOP)
+
+# Four-state reset
+RESET_RTL ?= $(TOP_RTL)
+
+reset-check:
+	@failed=""; \
+	for view in rtl netlist; do $(CHECKS_MAKE) reset-check-$$view || failed="$$failed $$view"; done; \
+	test -z "$$failed"
+
+reset-check-rtl:
+	$(call check_simulation,reset_tb,tb/cells/icg_model.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+	  $(RESET_RTL) checks/reset_tb.sv,$(CHECKS_OUT)/reset/rtl.log,RESET CHECK,,,)
+
+reset-check-netlist: $(CELL_MODELS)
+	$(call check_simulation,reset_tb,$(CELL_MODELS) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+	  $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) checks/reset_tb.sv,$(CHECKS_OUT)/reset/netlist.log,RESET CHECK,gates,,)
+
+# Flat timing
+# Placed levels are timed on wires estimated from their placement, routed
+# levels on their extracted parasitics.
+FLAT_MODES ?= func mbist shift
+FLAT_CORNERS ?= slow fast
+FLAT_SDC_DIR ?= constraints/iller_pifo
+FLAT_OUT = $(CHECKS_OUT)/timing
+FLAT_RUNS = $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
+
+ifeq ($(CHECK_STAGE),place)
+SLICE_CHECK_SPEF ?= $(FLAT_OUT)/pifo_slice_place.spef
+TOP_CHECK_SPEF ?= $(FLAT_OUT)/iller_pifo_place.spef
+else
+SLICE_CHECK_SPEF ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).spef
+TOP_CHECK_SPEF ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).spef
+endif
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/summary.txt
+ifeq ($(CHECK_STAGE),place)
+	LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SLICE_CHECK_DEF) SPEF_FILE=$(SLICE_CHECK_SPEF) \
+	  $(CHECK_RUN) $(PNR_RUN) checks/wire_estimate.tcl > $(FLAT_OUT)/pifo_slice_wires.log 2>&1 \
+	  || { tail -n 5 $(FLAT_OUT)/pifo_slice_wires.log; exit 1; }
+	LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TOP_CHECK_DEF) SPEF_FILE=$(TOP_CHECK_SPEF) \
+	  SLICE_VIEWS=$(dir $(SLICE_CHECK_DEF)) $(CHECK_RUN) $(PNR_RUN) checks/wire_estimate.tcl > $(FLAT_OUT)/iller_pifo_wires.log 2>&1 \
+	  || { tail -n 5 $(FLAT_OUT)/iller_pifo_wires.log; exit 1; }
+	echo "Placed netlists ($(TOP_CHECK_NETLIST), $(SLICE_CHECK_NETLIST)) with wires estimated from placement and ideal clocks" \
+	  > $(FLAT_OUT)/summary.txt
+else
+	echo "$(CHECK_STAGE) netlists ($(TOP_CHECK_NETLIST), $(SLICE_CHECK_NETLIST)) with their parasitics and propagated clocks" \
+	  > $(FLAT_OUT)/summary.txt
+endif
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	  LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner STAGE=$(CHECK_STAGE) \
+	    TOP_NETLIST=$(TOP_CHECK_NETLIST) SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_SPEF=$(TOP_CHECK_SPEF) \
+	    SLICE_SPEF=$(SLICE_CHECK_SPEF) SDC_FILE=$(FLAT_SDC_DIR)/$$mode.sdc \
+	    $(CHECK_RUN) $(PNR_RUN) checks/flat_timing.tcl > $$log 2>&1; \
+	  grep -h '^FLAT TIMING ' $$log >> $(FLAT_OUT)/summary.txt \
+	    || echo "FLAT TIMING FAIL $$mode $$corner: no result, see $$log" >> $(FLAT_OUT)/summary.txt; \
+	done; done
+	cat $(FLAT_OUT)/summary.txt
+	test "$$(grep -c '^FLAT TIMING PASS ' $(FLAT_OUT)/summary.txt)" -eq $(FLAT_RUNS)
+	! grep -q '^FLAT TIMING FAIL' $(FLAT_OUT)/summary.txt
+
+# Cell targets, and the floorplan targets of the placed slice
+targets-check:
+	mkdir -p $(CHECKS_OUT)/targets
+	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(TOP_CHECK_DEF) > $(CHECKS_OUT)/targets/cells.txt 2>&1; \
+	  cells=$$?; cat $(CHECKS_OUT)/targets/cells.txt; \
+	  LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/pifo_slice/place/place.def \
+	    $(CHECK_RUN) $(CHECK_VIEWER) -no_splash -exit scripts/check_layout.tcl > $(CHECKS_OUT)/targets/layout.txt 2>&1; \
+	  layout=$$?; grep -E '^(PASS|FAIL) +(outline|utilization) |^LAYOUT CHECK' $(CHECKS_OUT)/targets/layout.txt; \
+	  test $$cells -eq 0 -a $$layout -eq 0
+
+# Bad inputs
+# Each of these runs a check on an input of tests/cases and must fail.
+CASES := tests/cases
+CASES_OUT := $(CHECKS_OUT)/cases
+
+scan-check-case:
+	mkdir -p $(CASES_OUT)/scan_swapped_flops
+	sed -f $(CASES)/scan_swapped_flops/swap.sed $(SLICE_CHAINS) > $(CASES_OUT)/scan_swapped_flops/scan_chains.txt
+	$(CHECKS_MAKE) scan-check-slice CHECKS_OUT=$(CASES_OUT)/scan_swapped_flops \
+	  SLICE_CHAINS=$(CASES_OUT)/scan_swapped_flops/scan_chains.txt
+
+reset-check-case:
+	$(CHECKS_MAKE) reset-check-rtl CHECKS_OUT=$(CASES_OUT)/reset_unknown_drop \
+	  RESET_RTL=$(CASES)/reset_unknown_drop/iller_pifo.sv
+
+flat-timing-case:
+	$(CHECKS_MAKE) flat-timing CHECKS_OUT=$(CASES_OUT)/timing_tight_clock \
+	  FLAT_SDC_DIR=$(CASES)/timing_tight_clock FLAT_MODES=func FLAT_CORNERS=slow
+
+targets-check-case:
+	tclsh checks/cell_targets.tcl $(CASES)/targets_slvt_heavy/place.def $(TOP_CHECK_DEF)
