@@ -87,3 +87,17 @@ define simulate
 	  status=$$?; tail -n 3 $(2); \
 	  test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -n 1)" = "BENCH PASS"
 endef
+
+# Simulation of the project's own checks
+# $(call check_simulation,TOP,SOURCES,LOG,VERDICT,GATES,INCLUDE_DIRS,DEFINES)
+# runs a bench of checks/ in four states. A non-empty GATES reads the kit's cell
+# models without their timing. The run passes only when the simulator exits 0
+# and the bench's last verdict line is VERDICT PASS. CHECK_RUN, from checks.mk,
+# may bound the run's time and pin its cores.
+define check_simulation
+	mkdir -p $(dir $(3))
+	$(CHECK_RUN) $(SIM) sim --threads $(TOOL_THREADS) $(if $(5),-nospecify) $(addprefix -I ,$(6)) $(addprefix -D,$(7)) \
+	  $(2) --top $(1) > $(3) 2>&1; \
+	  status=$$?; grep -v 'names an instance and a net\|more like \[row' $(3) | tail -n 12; \
+	  test $$status -eq 0 && test "$$(grep -E '^$(4) (PASS|FAIL)' $(3) | tail -n 1)" = "$(4) PASS"
+endef
