@@ -104,7 +104,7 @@ build/iller_pifo/early/inputs.sha256: $(TOP_LAYOUT) FORCE
 	$(call content_stamp,$(TOP_LAYOUT) $(wildcard constraints/iller_pifo/*.sdc signoff/iller_pifo*.toml designs/iller_pifo.json),$(TOOL_VERSIONS))
 
 build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 $(SLICE_VIEWS) | build/signoff/pifo_slice.early/report.json
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) -D slice_views=$(SLICE_PLACED) --early $(TOP_LAYOUT) --out $(@D)
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) -D slice_views=build/pifo_slice/place --early $(TOP_LAYOUT) --out $(@D)
 
 # Layout checks of the placed slice
 flow-checks: build/pifo_slice/checks/result.txt

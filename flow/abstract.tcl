@@ -1,4 +1,4 @@
-# Abstract of a placed block, in a session of its own
+# Abstract of a block, in a session of its own
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/setup.tcl

@@ -42,6 +42,16 @@ proc read_libraries {corner args} {
   }
 }
 
+# Slow and fast corners in one session, for repair and reports after the
+# clock tree
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_libraries $corner -corner $corner
+    read_block_views $corner -corner $corner
+  }
+}
+
 proc read_block_views {corner args} {
   global block_views
   foreach view $block_views {
@@ -180,4 +190,155 @@ proc write_worst_paths {file count} {
     puts $out [format "%-9.1f %-6d %-60s %s" $slack $depth [get_full_name $start] [get_full_name $end]]
   }
   close $out
+}
+
+# Parasitics, routing layers and cell choice of the layout stages
+proc apply_layout_settings {} {
+  global platform_dir extra_layer_rc signal_layers clock_layers dont_use_cells
+  source $platform_dir/setRC.tcl
+  foreach {layer resistance capacitance} $extra_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+}
+
+# The constraints again, now against the built tree. The port budgets then
+# count from the mean arrival at the registers.
+proc read_constraints_on_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  apply_derates
+}
+
+# Macro clock pins come off the clock net while the tree is built, and each
+# remembers the registers that shared the net with it
+proc detach_clock_pins {masters} {
+  set detached {}
+  foreach master $masters {
+    foreach inst [find_instances_of $master] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || ![string match -nocase *clk* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set registers {}
+        foreach other [$net getITerms] {
+          set other_master [[$other getInst] getMaster]
+          if {[$other_master isCore] && [$other_master isSequential] && ![string match ICG* [$other_master getName]]} {
+            lappend registers [$other getInst]
+          }
+        }
+        if {[llength $registers] == 0} {
+          error "no register shares the clock net of [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        $iterm disconnect
+        lappend detached [list $iterm $registers]
+      }
+    }
+  }
+  return $detached
+}
+
+# Each detached pin gets a buffer of its own beside it, fed from the net that
+# feeds the leaf buffer of the nearest register that shared its net before the
+# tree. The macro then sees the clock one leaf stage down, as the registers do.
+# Hung straight on a leaf net, the pin lengthened that net until its slew
+# passed 140 ps.
+proc hang_on_register_tree {detached buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set index 0
+  foreach entry $detached {
+    lassign $entry iterm registers
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xCenter]
+    set pin_y [$pin_box yCenter]
+    set nearest ""
+    set distance 1e18
+    foreach register $registers {
+      lassign [location_of $register] x y
+      set d [expr {hypot($x - $pin_x, $y - $pin_y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $register
+      }
+    }
+    set leaf_net ""
+    foreach pin [$nearest getITerms] {
+      if {[$pin isInputSignal] && [sta::is_clock [sta::db_to_sta_pin $pin]]} {
+        set leaf_net [$pin getNet]
+      }
+    }
+    set feed_net $leaf_net
+    foreach pin [$leaf_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        foreach input [[$pin getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set feed_net [$input getNet]
+          }
+        }
+      }
+    }
+
+    set name "clock_macro_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $feed_net
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $net
+      }
+    }
+    $iterm connect $net
+    incr index
+  }
+}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc picoseconds {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# Worst setup and hold slack, setup TNS and failing endpoints of each corner
+proc write_corner_slack {file {corners {slow fast}}} {
+  set out [open $file w]
+  puts $out [format "%-6s %12s %12s %10s %12s" corner setup_ps tns_ps failing hold_ps]
+  foreach corner $corners {
+    set setup [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    set hold [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
+    set tns 0.0
+    set failing 0
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [$path_end slack]}]
+      incr failing
+    }
+    puts $out [format "%-6s %12s %12s %10d %12s" $corner [picoseconds [$setup slack]] [picoseconds $tns] \
+      $failing [picoseconds [$hold slack]]]
+  }
+  close $out
+}
+
+# Reports of a stage timed at both corners, on the parasitics already loaded
+proc report_corner_timing {dir} {
+  write_corner_slack $dir/slack.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} \
+    -format full_clock_expanded > $dir/setup_paths.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout cap slew} \
+    -format full_clock_expanded > $dir/hold_paths.rpt
+  write_worst_paths $dir/worst_paths.txt 40
+  report_clock_skew > $dir/clock_skew.rpt
+  report_clock_latency > $dir/clock_latency.rpt
+  report_design_area > $dir/area.rpt
+  write_cell_mix $dir/cell_mix.rpt
 }

@@ -5,24 +5,30 @@ source $flow_dir/scan.tcl
 source $flow_dir/$level/setup.tcl
 
 read_technology
-read_libraries slow
-read_block_views slow
+read_corner_libraries
 read_db $build_dir/place/place.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-foreach {layer resistance capacitance} $extra_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
+apply_layout_settings
 
 source $flow_dir/$level/clock.tcl
 global_connect
-set_propagated_clock [all_clocks]
 detailed_placement
-check_placement -verbose
 
 set dir [stage_dir cts]
-report_clock_skew > $dir/clock_skew.rpt
-report_placed_timing $dir
+read_constraints_on_tree
+estimate_parasitics -placement
+write_corner_slack $dir/slack_before_repair.rpt
+
+# Slew and load after the tree, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_limit
+repair_timing -setup -setup_margin 0 -skip_size_down
+
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corner_timing $dir
 write_stage cts

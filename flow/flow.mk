@@ -11,8 +11,14 @@ pifo_slice_SDC ?= constraints/pifo_slice/func.sdc
 iller_pifo_SDC ?= constraints/iller_pifo/func.sdc
 
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl
-SLICE_PLACED := build/pifo_slice/place
-SLICE_VIEWS := $(SLICE_PLACED)/pifo_slice.lef $(foreach corner,slow typical fast,$(SLICE_PLACED)/pifo_slice_$(corner).lib)
+PYTHON_EXE ?= python3
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+slice_views = build/pifo_slice/$(1)/pifo_slice.lef $(foreach corner,slow typical fast,build/pifo_slice/$(1)/pifo_slice_$(corner).lib)
+SLICE_VIEWS := $(call slice_views,place)
+SLICE_FINAL_VIEWS := $(call slice_views,final)
 
 layout_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC)
 
@@ -29,13 +35,16 @@ define layout_picture
 	  IMAGE_FILE=$(abspath $(3)) $(LAYOUT_VIEWER) -no_splash -exit flow/picture.tcl > $(3:.png=_picture.log) 2>&1
 endef
 
-.PHONY: floorplan place cts eco layout-check
-.PHONY: pifo_slice-floorplan pifo_slice-place pifo_slice-cts pifo_slice-eco pifo_slice-check
-.PHONY: iller_pifo-floorplan iller_pifo-place iller_pifo-cts iller_pifo-eco iller_pifo-check
+LEVELS := pifo_slice iller_pifo
+STAGES := floorplan place cts route final eco check clocks
+.PHONY: $(STAGES) layout-check $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) layout-signoff))
 
 floorplan: pifo_slice-floorplan iller_pifo-floorplan
 place: pifo_slice-place iller_pifo-place
 cts: pifo_slice-cts iller_pifo-cts
+route: pifo_slice-route iller_pifo-route
+final: pifo_slice-final iller_pifo-final
+clocks: pifo_slice-clocks iller_pifo-clocks
 eco: pifo_slice-eco iller_pifo-eco
 
 # Slice
@@ -52,38 +61,118 @@ build/pifo_slice/place/place.odb: build/pifo_slice/floorplan/floorplan.odb flow/
 
 build/pifo_slice/place/place.def build/pifo_slice/place/place.v: build/pifo_slice/place/place.odb ;
 
-# Views of the placed slice, each written in a session of its own. The order-only
+# Views of a slice stage, each written in a session of its own. The order-only
 # links keep the sessions apart, since they share the stage folder.
-$(SLICE_PLACED)/pifo_slice_%.lib: build/pifo_slice/place/place.odb flow/views.tcl $(pifo_slice_SDC)
-	$(call run_layout,pifo_slice,flow/views.tcl,$(@D)/views_$*.log,CORNER=$* STAGE=place)
+define slice_view_rules
+build/pifo_slice/$(1)/pifo_slice_%.lib: build/pifo_slice/$(1)/$(1).odb flow/views.tcl $$(pifo_slice_SDC)
+	$$(call run_layout,pifo_slice,flow/views.tcl,$$(@D)/views_$$*.log,CORNER=$$* STAGE=$(1))
 
-$(SLICE_PLACED)/pifo_slice.lef: build/pifo_slice/place/place.odb flow/abstract.tcl
-	$(call run_layout,pifo_slice,flow/abstract.tcl,$(@D)/abstract.log,STAGE=place)
+build/pifo_slice/$(1)/pifo_slice.lef: build/pifo_slice/$(1)/$(1).odb flow/abstract.tcl
+	$$(call run_layout,pifo_slice,flow/abstract.tcl,$$(@D)/abstract.log,STAGE=$(1))
 
-$(SLICE_PLACED)/pifo_slice_typical.lib: | $(SLICE_PLACED)/pifo_slice_slow.lib
-$(SLICE_PLACED)/pifo_slice_fast.lib: | $(SLICE_PLACED)/pifo_slice_typical.lib
-$(SLICE_PLACED)/pifo_slice.lef: | $(SLICE_PLACED)/pifo_slice_fast.lib
-$(SLICE_PLACED)/place.png: | $(SLICE_PLACED)/pifo_slice.lef
+build/pifo_slice/$(1)/pifo_slice_typical.lib: | build/pifo_slice/$(1)/pifo_slice_slow.lib
+build/pifo_slice/$(1)/pifo_slice_fast.lib: | build/pifo_slice/$(1)/pifo_slice_typical.lib
+build/pifo_slice/$(1)/pifo_slice.lef: | build/pifo_slice/$(1)/pifo_slice_fast.lib
+build/pifo_slice/$(1)/$(1).png: | build/pifo_slice/$(1)/pifo_slice.lef
+endef
+$(eval $(call slice_view_rules,place))
+$(eval $(call slice_view_rules,final))
 
 # Top
 iller_pifo-floorplan: build/iller_pifo/floorplan/floorplan.odb
 iller_pifo-place: build/iller_pifo/place/place.odb build/iller_pifo/place/place.png
 
+# The top is built on the routed slice's views, which sign-off also reads
 build/iller_pifo/floorplan/floorplan.odb: $(iller_pifo_NETLIST) $(iller_pifo_SDC) flow/floorplan.tcl \
     $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl flow/iller_pifo/floorplan.tcl scripts/bump_map.tcl \
-    $(SLICE_VIEWS) build/pifo_slice/floorplan/floorplan.odb
+    $(SLICE_FINAL_VIEWS) build/pifo_slice/floorplan/floorplan.odb
 	$(call run_layout,iller_pifo,flow/floorplan.tcl,$(@D)/floorplan.log)
 
 build/iller_pifo/place/place.odb: build/iller_pifo/floorplan/floorplan.odb flow/place.tcl \
     $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl
 	$(call run_layout,iller_pifo,flow/place.tcl,$(@D)/place.log)
 
-# Clock trees
+# Clock tree, with setup and hold repaired at both corners
 pifo_slice-cts: build/pifo_slice/cts/cts.odb
 iller_pifo-cts: build/iller_pifo/cts/cts.odb
 
-build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/%/clock.tcl
+build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/%/clock.tcl $(FLOW_LIBRARY) flow/%/setup.tcl
 	$(call run_layout,$*,flow/cts.tcl,$(@D)/cts.log)
+
+build/%/cts/cts.def build/%/cts/cts.v: build/%/cts/cts.odb ;
+
+# Global route, repair on its wires, detailed route
+pifo_slice-route: build/pifo_slice/route/route.odb
+iller_pifo-route: build/iller_pifo/route/route.odb
+
+build/%/route/route.odb: build/%/cts/cts.odb flow/route.tcl $(FLOW_LIBRARY) flow/%/setup.tcl
+	$(call run_layout,$*,flow/route.tcl,$(@D)/route.log)
+
+build/%/route/route.def build/%/route/route.v build/%/route/route.spef: build/%/route/route.odb ;
+
+# Fill, final database, DEF, netlist and parasitics
+pifo_slice-final: build/pifo_slice/final/final.gds build/pifo_slice/final/final.png $(SLICE_FINAL_VIEWS) \
+  build/pifo_slice/final/pifo_slice_pins.csv build/pifo_slice/final/clocks.rpt
+iller_pifo-final: build/iller_pifo/final/final.gds build/iller_pifo/final/final.png build/iller_pifo/final/clocks.rpt
+
+build/%/final/final.odb: build/%/route/route.odb flow/final.tcl $(FLOW_LIBRARY) flow/%/setup.tcl
+	$(call run_layout,$*,flow/final.tcl,$(@D)/final.log)
+
+build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/final/final.odb ;
+
+# GDS, the DEF streamed with the kit's cell layouts. The SRAMs and banks have
+# no layout in the kit and stay empty cells.
+build/pifo_slice/final/final.gds: build/pifo_slice/final/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top pifo_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEF) --gds $(KIT_GDS) --allow-empty 'fakeram_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+build/iller_pifo/final/final.gds: build/iller_pifo/final/final.def flow/gds.py build/pifo_slice/final/final.gds
+	$(PYTHON_EXE) flow/gds.py --def $< --top iller_pifo --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef --gds $(KIT_GDS) build/pifo_slice/final/final.gds \
+	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Pin order of the slice, a hand-off view
+build/pifo_slice/final/pifo_slice_pins.csv: build/pifo_slice/final/final.def scripts/pin_order.tcl
+	LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PIN_FILE=$@ \
+	  $(LAYOUT_VIEWER) -no_splash -exit scripts/pin_order.tcl > $(@D)/pin_order.log 2>&1 \
+	  || { tail -20 $(@D)/pin_order.log; rm -f $@; exit 1; }
+
+# Clock skew, insertion delay and clock-path slew at every corner in every
+# mode, one session each
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES := func mbist shift
+
+define clock_report
+	rm -f $@ $@.new
+	printf '%-10s %-6s %-8s %-5s %6s %7s %9s %9s %9s %8s %8s %8s %s\n' level mode corner clock sinks stopped \
+	  earliest mean latest skew slew limit macros > $@.new
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(1)/$$mode.sdc MODE=$$mode CORNER=$$corner LAYOUT=$(2) \
+	    $(if $(3),SPEF_FILE=$(3)) REPORT=$@.new $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(@D)/clocks_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/clocks_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	mv $@.new $@
+	cat $@
+endef
+
+build/%/cts/clocks.rpt: build/%/cts/cts.odb scripts/clock_report.tcl constraints/%/func.sdc \
+    constraints/%/mbist.sdc constraints/%/shift.sdc
+	$(call clock_report,$*,$<)
+
+build/%/final/clocks.rpt: build/%/final/final.odb scripts/clock_report.tcl constraints/%/func.sdc \
+    constraints/%/mbist.sdc constraints/%/shift.sdc
+	$(call clock_report,$*,$<,$(@D)/final.spef)
+
+pifo_slice-clocks: build/pifo_slice/cts/clocks.rpt build/pifo_slice/final/clocks.rpt
+iller_pifo-clocks: build/iller_pifo/cts/clocks.rpt build/iller_pifo/final/clocks.rpt
+
+# Sign-off of the routed layout: timing, electrical, clocks, placement and routing
+pifo_slice-layout-signoff iller_pifo-layout-signoff: %-layout-signoff: build/%/final/final.gds
+	$(SIGNOFF) run signoff/$*.toml --only slack,electrical,clocks,placement,routing -j $(TOOL_THREADS) \
+	  --out build/signoff/$*.layout
 
 # Timing ECO on the placed database, or on the clock tree stage's with ECO_SOURCE=cts
 pifo_slice-eco: build/pifo_slice/eco/eco.odb
@@ -98,6 +187,9 @@ build/%/eco/eco.def build/%/eco/eco.v: build/%/eco/eco.odb ;
 # Pictures
 build/%/place/place.png: build/%/place/place.odb flow/picture.tcl
 	$(call layout_picture,$*,$(@D)/place.def,$@)
+
+build/%/final/final.png: build/%/final/final.odb flow/picture.tcl
+	$(call layout_picture,$*,$(@D)/final.def,$@)
 
 # Floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK := pifo_slice-check

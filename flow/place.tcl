@@ -26,10 +26,14 @@ set dir [stage_dir place]
 stitch_scan_chains $scan_chain_indices $scan_chain_limit $scan_no_chain_end $scan_band_height \
   $dir/scan_chains.txt
 buffer_scan_enable $scan_enable_port $scan_enable_buffer $scan_enable_fanout
+buffer_gate_test_enables $scan_enable_buffer $scan_enable_fanout
 global_connect
 
 # Repair and legalize
+# Every port gets a buffer of its own, so that no port drives or loads logic
+# straight from the pin.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 global_connect
 detailed_placement

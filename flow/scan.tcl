@@ -133,11 +133,6 @@ proc connect_scan_output {port_name net} {
   $bterm connect $net
 }
 
-proc location_of {inst} {
-  set box [$inst getBBox]
-  return [list [$box xCenter] [$box yCenter]]
-}
-
 # Boustrophedon order inside one stripe, starting and ending on the port side
 proc serpentine {flops band_height start_east} {
   set ys {}
@@ -269,26 +264,17 @@ proc split_by_location {items limit} {
                  [split_by_location [lrange $sorted $half end] $limit]]
 }
 
-# Buffer tree from the scan enable port to every SE pin, built bottom up from
+# Buffer tree from a net to the given load pins, built bottom up from
 # clusters of nearby loads
-proc buffer_scan_enable {port_name master_name fanout} {
+proc buffer_tree {root loads master_name fanout prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set root [port_net $port_name]
-
-  set loads {}
-  foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
-      lappend loads [$inst findITerm SE]
-    }
-  }
-
   set level 0
   while {[llength $loads] > $fanout} {
     set inputs {}
     set group_index 0
     foreach group [split_by_location $loads $fanout] {
-      set name "scan_enable_${level}_$group_index"
+      set name "${prefix}_${level}_$group_index"
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block $name]
       set x 0
@@ -310,5 +296,41 @@ proc buffer_scan_enable {port_name master_name fanout} {
   }
   foreach iterm $loads {
     $iterm connect $root
+  }
+}
+
+proc buffer_scan_enable {port_name master_name fanout} {
+  set loads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend loads [$inst findITerm SE]
+    }
+  }
+  buffer_tree [port_net $port_name] $loads $master_name $fanout scan_enable
+}
+
+# The clock gates' test enable (scan_en | test_mode) is constant in every
+# mode's case analysis, so timing repair never buffers it. It gets a tree of
+# its own, or its slew at the slow corner passes the gates' limit.
+proc buffer_gate_test_enables {master_name fanout} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set index 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    buffer_tree $net $loads $master_name $fanout gate_enable_$index
+    incr index
   }
 }

@@ -1,4 +1,4 @@
-# Timing view of a placed block at one corner
+# Timing view of a block at one corner
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/setup.tcl
@@ -32,11 +32,19 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
+set clock_tree [expr {$stage ni {floorplan place}}]
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $dir/view_$corner.sdc
 source $platform_dir/setRC.tcl
-if {$stage ni {floorplan place}} {
+if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[file exists $dir/$stage.spef]} {
+  read_spef $dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $dir/${design}_$corner.lib

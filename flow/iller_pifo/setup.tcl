@@ -2,7 +2,7 @@
 
 set design iller_pifo
 set slice_master pifo_slice
-set slice_stage place
+set slice_stage final
 set slice_dir [file join $project_dir build pifo_slice $slice_stage]
 set block_views [list [list $slice_dir/$slice_master.lef [dict create \
   slow $slice_dir/${slice_master}_slow.lib \
@@ -67,3 +67,23 @@ set scan_band_height 5.0
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 25
+set clock_detached_masters {fakeregfile_128x64}
+
+# Repair after the tree
+set cts_setup_margin 15
+set cts_hold_margin 10
+set hold_buffer_limit 10
+
+# Routing
+set route_setup_margin 5
+set route_hold_margin 10
+
+# Fill
+# Fill cells in every flavour, since a gap next to an SLVT cell takes an SLVT filler
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

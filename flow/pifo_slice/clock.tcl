@@ -1,36 +1,13 @@
 # Slice clock tree
 
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # The SRAM clock pins are taken off the net while the tree is built and then
-# hung on the leaf net of the nearest flop. Left on the net, the tree builder
-# gives them a macro tree of their own that clocks them well before the flops,
-# which then costs hold buffers on every SRAM input.
-set clock_net [[[lindex [find_instances_of $sram_master] 0] findITerm clk] getNet]
-set sram_clock_pins {}
-foreach sram [find_instances_of $sram_master] {
-  set pin [$sram findITerm clk]
-  lappend sram_clock_pins $pin
-  $pin disconnect
-}
+# hung on the leaf net of the nearest register. Left on the net, the tree
+# builder gives them a macro tree of their own that clocks them well before
+# the registers, which then costs hold buffers on every SRAM input.
+set detached [detach_clock_pins $clock_detached_masters]
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
 
-foreach pin $sram_clock_pins {
-  lassign [location_of [$pin getInst]] sram_x sram_y
-  set nearest ""
-  set distance 1e18
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_scan_flop $inst]} {
-      continue
-    }
-    lassign [location_of $inst] x y
-    set d [expr {hypot($x - $sram_x, $y - $sram_y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $inst
-    }
-  }
-  $pin connect [[$nearest findITerm CLK] getNet]
-}
+hang_on_register_tree $detached $clock_root_buffer

@@ -88,8 +88,10 @@ close $record
 # SRAM block at the south end of the west edge, two columns of two. Both
 # columns are mirrored so that their pins on the west side of the master face
 # east toward the bucket controller. Positions keep the M4 pins on track.
+# Stacked without a gap, the supply strips on the SRAM edges (VDD on top, VSS
+# below) stand 48 nm apart, which breaks the M4 spacing rule.
 set column_x [list $core_margin [expr {$core_margin + $sram_width + $sram_column_gap}]]
-set row_y [list [snap_up $core_margin 0.048] [snap_up [expr {$core_margin + $sram_height}] 0.048]]
+set row_y [list [snap_up $core_margin 0.048] [snap_up [expr {$core_margin + $sram_height + $sram_row_gap}] 0.048]]
 set index 0
 foreach sram $srams {
   set x [lindex $column_x [expr {$index / 2}]]

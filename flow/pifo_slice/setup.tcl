@@ -15,6 +15,7 @@ set sram_master fakeram_256x64
 set sram_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 set sram_column_gap 7.56
+set sram_row_gap 1.08
 
 # The top puts two slices and a channel under a 48 um bump array, and the
 # monitor site must sit within 5 um of each keep-out centre. We grow the slice
@@ -50,3 +51,27 @@ set scan_band_height 5.0
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+# The skew limit keeps every port register within 25 ps of the mean arrival,
+# inside the 30 ps that the port budgets allow.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 25
+set clock_detached_masters {fakeram_256x64}
+
+# Repair after the tree
+# Flat timing reads hold inside the slice 4 to 6 ps worse than the slice
+# alone, so hold keeps 12 ps in hand.
+set cts_setup_margin 15
+set cts_hold_margin 12
+set hold_buffer_limit 10
+
+# Routing
+set route_setup_margin 5
+set route_hold_margin 12
+
+# Fill
+# Fill cells in every flavour, since a gap next to an SLVT cell takes an SLVT filler
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
