@@ -286,6 +286,13 @@ taken past the lanes and only the last tag written back, it holds 5,740, of
 which 5,670 are on chains (945 a chain) and the TAP and synchronizers are
 off them (runs 01 and 03).
 
+The slice's clock tree is budgeted at 180 ps of mean insertion delay at SS
+with at most 25 ps of skew, on M5 wires with BUFx12-class buffers. The SRAM
+clock pins hang on the register tree, each behind a buffer of its own fed
+from the level above the leaf. The routed slice measures 165 ps mean and
+12.3 ps of skew at SS (run 04). The top's tree is balanced against the
+latency that the slice's timing views give.
+
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Their
 test enable is driven by ``scan_en | test_mode``, which holds the gates open
 during shift and capture.

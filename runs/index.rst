@@ -12,7 +12,10 @@ Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Ce
 01  570487e   iller_pifo  synthesis -13.7    -39.8    \-       \-       \-    23,741   \-
 02  570487e   pifo_slice  placement +17.6    0        -7.8     \-       \-    19,062   3,176
 03  570487e   iller_pifo  placement -5.5     -5.5     +9.0     \-       \-    27,305   4,430
+04  28f7913   pifo_slice  cts       +37.6    0        +11.7    \-       \-    20,175   3,315
+04  28f7913   pifo_slice  global rt +42.7    0        +12.1    0        \-    \-      \-
+04  28f7913   pifo_slice  routed    +59.7    0        +12.2    0        0     20,629   3,358
 === ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
-placement), run 03 (top placement).
+placement), run 03 (top placement), run 04 (slice clock tree and routing).
