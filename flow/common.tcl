@@ -284,7 +284,8 @@ proc hang_on_register_tree {detached buffer_master} {
 
     set name "clock_macro_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its buffer's name, because the written netlist declares both
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED

@@ -276,7 +276,7 @@ proc buffer_tree {root loads master_name fanout prefix} {
     foreach group [split_by_location $loads $fanout] {
       set name "${prefix}_${level}_$group_index"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach iterm $group {

@@ -37,3 +37,8 @@ input_ns = [0.0, 0.96]
 output_ns = [0.0, 0.96]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# The slice is tested where it stands, in the block's bench, which also needs the top's register files
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
