@@ -65,7 +65,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random_drops +seed=2",
+      "+test=review",
+      "+test=flow_write",
+      "+test=overload",
+      "+test=idle_flow",
+      "+test=window",
+      "+test=config",
+      "+test=resets",
+      "+test=trst_crossing",
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

@@ -123,10 +123,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 define_pdn_grid -name core -pins M6
+# M2 doubles the M1 rails, so that no via stack lands beside a signal's V1 on a
+# bare rail: the deck's V1 corner spacing (V1.S.3), which the router does not
+# check, failed there.
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name sram -macro -cells $sram_master -halo [lrepeat 4 $sram_halo]
