@@ -242,11 +242,13 @@ V). Packets of one flow that
 entered on different pipes can reach the slice in either order, because the
 lane FIFOs in between are served in round robin.
 
-The limits on G keep the rank classes apart. A new tag lies at most
-``15 * 2^G`` ahead of V and the base at most two buckets behind it, so an
-ahead offset stays below ``17 * 2^14``. A stale tag lies less than
-``16 * 2^G`` behind. Both stay clear of the 2^19 that separates ahead from
-behind.
+The limits on G keep the rank classes apart. V is a dequeued rank, so it
+lies less than ``16 * 2^G`` above the base, and a new tag lies at most
+``15 * 2^G`` ahead of V. An ahead offset therefore stays below
+``31 * 2^14 = 507,904`` (it can come near that when V jumps with a clamped
+entry that leaves a nearly empty slice, and such tags are then lowered into
+the last bucket). A stale tag lies less than ``16 * 2^G`` behind. Both stay
+clear of the 2^19 that separates ahead from behind.
 
 Tail drop
 ~~~~~~~~~

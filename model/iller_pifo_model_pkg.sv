@@ -221,6 +221,7 @@ package iller_pifo_model_pkg;
     longint vtime_after[$];
     longint port_cycle[$];
     longint slice_bound[$];
+    bit [31:0] left_rank[$];
     int stack_index[$];
     longint stack_rank[$];
     int ready_run;
@@ -364,6 +365,9 @@ package iller_pifo_model_pkg;
     longint rewind_until[FLOWS];
     longint rewind_cost[FLOWS];
     int epoch[FLOWS];
+    bit scrubbed[FLOWS];
+    bit [31:0] unscrubbed_low[FLOWS];
+    longint unscrubbed_span[FLOWS];
     longint flow_write_cycle[FLOWS];
     model_event recent_write[FLOWS];
 
@@ -406,6 +410,7 @@ package iller_pifo_model_pkg;
         rewind_until[f] = -1000;
         rewind_cost[f] = 0;
         epoch[f] = 0;
+        scrubbed[f] = 0;
         flow_write_cycle[f] = -1000;
         recent_write[f] = null;
         flow_pending[f].delete();
@@ -580,6 +585,28 @@ package iller_pifo_model_pkg;
       end
     endfunction
 
+    // A width write that meets a packet of another pipe for the same slice
+    // can be taken on either side of it, while the model took them in lane
+    // order. The bench settles the width from what the packet's rank shows.
+    function void settle_width(int s, int value);
+      width_change change;
+      if (slices[s].width == value)
+        return;
+      if (slices[s].width_history.size() > 0) begin
+        void'(slices[s].width_history.pop_back());
+        slices[s].width = (slices[s].width_history.size() > 0) ?
+                          slices[s].width_history[slices[s].width_history.size() - 1].width : DEFAULT_WIDTH;
+      end
+      if (slices[s].width != value) begin
+        change = new();
+        change.effective_cycle = cycle;
+        change.lane_order = 0;
+        change.width = value;
+        slices[s].width_history.push_back(change);
+        slices[s].width = value;
+      end
+    endfunction
+
     function bit event_before(model_event a, model_event b);
       return a.effective_cycle < b.effective_cycle ||
              (a.effective_cycle == b.effective_cycle && a.lane_order < b.lane_order);
@@ -636,6 +663,16 @@ package iller_pifo_model_pkg;
           clamp_certain &= corner.clamped;
         end
       end
+
+      // Whatever the last tag, F lies from V to V + 15 * 2^G - 1. A last tag
+      // known only to a range that crosses from ahead of V to behind it
+      // gives no tighter bound than that.
+      if (last.span >= AHEAD_LIMIT / 2 || tag.span > vtimes.span + longint'(clamp_limit(WIDTH_MAX))) begin
+        tag.low = vtimes.low;
+        tag.span = vtimes.span + longint'(clamp_limit(widths[0] > widths[1] ? widths[0] : widths[1]));
+        clamp_possible = 1;
+        clamp_certain = 0;
+      end
     endfunction
 
     function void run_event(model_event entry, int limit_slice, int limit_index);
@@ -685,6 +722,7 @@ package iller_pifo_model_pkg;
             last.span += rewind_cost[flow];
           end
           last_low[flow] = last.low;
+          scrubbed[flow] = 0;
           last_span[flow] = last.span;
           flow_recent[flow].push_back(packet);
           while (flow_recent[flow].size() > 0 &&
@@ -692,6 +730,8 @@ package iller_pifo_model_pkg;
             void'(flow_recent[flow].pop_front());
         end
         EVENT_FLOW_WRITE: begin
+          bit keeps_scrub;
+          keeps_scrub = scrubbed[flow] && !entry.tag_reset && entry.new_slice == slice_of[flow];
           entry.weight_before = weight[flow];
           entry.last_before = last;
           if (entry.weight != weight[flow] || entry.new_slice != slice_of[flow]) begin
@@ -703,8 +743,11 @@ package iller_pifo_model_pkg;
 
           // A move to another slice starts the flow's tags afresh from that
           // slice's V, so its order with packets queued before is lost.
-          if (entry.new_slice != slice_of[flow])
+          if (entry.new_slice != slice_of[flow]) begin
             epoch[flow]++;
+            if (!entry.tag_reset)
+              last = moved_last(flow, last, entry, limit_slice, limit_index);
+          end
           slice_of[flow] = entry.new_slice;
           if (entry.tag_reset) begin
             vtimes = vtime_range(entry.new_slice, entry.effective_cycle, (entry.new_slice == limit_slice) ? limit_index : -1);
@@ -726,11 +769,79 @@ package iller_pifo_model_pkg;
             packet.epoch_uncertain = 1;
           end
           last_low[flow] = last.low;
+          scrubbed[flow] = keeps_scrub;
           last_span[flow] = last.span;
         end
         EVENT_REWIND: run_rewind(entry, limit_slice, limit_index);
         default: ;
       endcase
+    endfunction
+
+    // The slice lowers an arriving rank that lies beyond its last bucket and
+    // marks it clamped, so a drop of it is not rewound either. The base is
+    // unknown at the ports, but it lies less than a bucket below the lowest
+    // of V and the ranks queued while the packet was. A V that jumps ahead
+    // with a clamped entry can leave the base up to fifteen buckets behind
+    // it while older tags are still queued.
+    function bit lowered_possible(packet_record packet);
+      slice_state state;
+      bit [31:0] lowest;
+      bit [31:0] high;
+      tag_range_t vtimes;
+      int first;
+      int last_index;
+      longint reach;
+      state = slices[packet.slice];
+      vtimes = vtime_range(packet.slice, packet.enqueue_cycle, -1);
+      lowest = vtimes.low;
+      high = range_high(packet.tag);
+      first = state.count_by(packet.enqueue_cycle - VTIME_EARLY);
+      last_index = state.left_rank.size();
+      if (last_index - first > 4096)
+        last_index = first + 4096;
+      for (int i = first; i < last_index; i++)
+        if (int'(state.left_rank[i] - lowest) < 0)
+          lowest = state.left_rank[i];
+      foreach (outstanding[handle])
+        if (outstanding[handle].slice == packet.slice && outstanding[handle].processed &&
+            int'(outstanding[handle].tag.low - lowest) < 0)
+          lowest = outstanding[handle].tag.low;
+      reach = 15 * (longint'(1) << state.width_at(packet.enqueue_cycle + 1, packet.lane + 1));
+      return longint'(high - lowest) >= reach && longint'(high - lowest) < AHEAD_LIMIT;
+    endfunction
+
+    // Scrubbing raises a tag that counts as behind its slice's V in whatever
+    // free cycle the rewind lane reaches it, and never while drops keep that
+    // lane busy. A flow that moves to another slice brings whichever value
+    // it had, from its unscrubbed tag up to the newest V of the old slice.
+    function tag_range_t moved_last(int flow, tag_range_t last, model_event entry, int limit_slice, int limit_index);
+      tag_range_t old_vtimes;
+      tag_range_t point;
+      int granted;
+      int old_slice;
+
+      // The old slice's V can count only up to the write's own read, which
+      // a stalled lane delays. Entries held in the deq port have moved V
+      // before the port shows them.
+      old_slice = slice_of[flow];
+      granted = slices[old_slice].count_by(entry.effective_cycle + VTIME_LATE +
+                                           2 * congestion_between(entry.effective_cycle - 8, entry.effective_cycle + CONGESTION_WINDOW)) + 3;
+      if (old_slice == limit_slice && limit_index >= 0 && granted > limit_index)
+        granted = limit_index;
+      if (granted > slices[old_slice].port_cycle.size())
+        granted = slices[old_slice].port_cycle.size();
+      old_vtimes = vtime_range(old_slice, entry.effective_cycle, granted);
+      point.low = range_high(old_vtimes);
+      point.span = 0;
+      if (!scrubbed[flow] && (last.low - point.low) < 32'(AHEAD_LIMIT))
+        return last;
+      last = range_union(last, point);
+      if (scrubbed[flow]) begin
+        point.low = unscrubbed_low[flow];
+        point.span = unscrubbed_span[flow];
+        last = range_union(last, point);
+      end
+      return last;
     endfunction
 
     // The rewind's place among packets of its flow is known only to within a
@@ -754,7 +865,10 @@ package iller_pifo_model_pkg;
       // Weights and slices the flow may have when the rewind reaches it
       weights.push_back(weight[flow]);
       owners.push_back(slice_of[flow]);
-      if (weight_cycle[flow] >= entry.effective_cycle - REWIND_EARLY) begin
+      // A rewind follows its own packet's tag, so a write that the packet
+      // surely came after has been read by the rewind too.
+      if (weight_cycle[flow] >= entry.effective_cycle - REWIND_EARLY &&
+          !(packet.rival == null && weight_cycle[flow] <= packet.enqueue_cycle)) begin
         weights.push_back(previous_weight[flow]);
         owners.push_back(previous_slice[flow]);
       end
@@ -782,7 +896,8 @@ package iller_pifo_model_pkg;
                              rewound_tag(range_high(last), vtimes.low, cost));
         rewound = (i == 0) ? candidate : range_union(rewound, candidate);
       end
-      if (packet.clamp_possible || (packet.rival != null && packet.alternate_clamp_possible))
+      if (packet.clamp_possible || (packet.rival != null && packet.alternate_clamp_possible) ||
+          lowered_possible(packet))
         rewound = range_union(rewound, last);
 
       close_packet = 0;
@@ -803,9 +918,15 @@ package iller_pifo_model_pkg;
         rewound = range_union(rewound, lowered);
       end
       last_low[flow] = rewound.low;
+      scrubbed[flow] = 0;
       last_span[flow] = rewound.span;
+      // Rewinds that follow one another closely can all land after one
+      // packet, so their costs add up.
+      if (rewind_until[flow] >= entry.effective_cycle)
+        rewind_cost[flow] += widest;
+      else
+        rewind_cost[flow] = widest;
       rewind_until[flow] = entry.effective_cycle + REWIND_EARLY - REWIND_LATE;
-      rewind_cost[flow] = widest;
       epoch[flow]++;
     endfunction
 
@@ -869,7 +990,10 @@ package iller_pifo_model_pkg;
           void'(slices[s].pending.pop_front());
         end
       end
-      while (armed.size() > 0 && (armed[0].latency_done || cycle > armed[0].enqueue_cycle + LATENCY_LIMIT)) begin
+      // An entry armed on its own is judged once it leaves, because a
+      // younger one with a smaller rank can still overtake it
+      while (armed.size() > 0 && (armed[0].latency_done ||
+             cycle > armed[0].enqueue_cycle + (armed[0].latency_automatic ? 4 * LATENCY_LIMIT : LATENCY_LIMIT))) begin
         packet_record packet;
         packet = armed.pop_front();
         if (!packet.latency_done && packet.latency_armed)
@@ -911,7 +1035,12 @@ package iller_pifo_model_pkg;
         high = last_low[f] + 32'(last_span[f]);
         if ((last_low[f] - old_vtime) >= 32'(AHEAD_LIMIT) && (high - old_vtime) >= 32'(AHEAD_LIMIT) &&
             last_span[f] < AHEAD_LIMIT) begin
+          if (!scrubbed[f]) begin
+            unscrubbed_low[f] = last_low[f];
+            unscrubbed_span[f] = last_span[f];
+          end
           last_low[f] = old_vtime;
+          scrubbed[f] = 1;
           last_span[f] = 0;
         end
       end
@@ -955,6 +1084,7 @@ package iller_pifo_model_pkg;
       if (index > 0 && state.slice_bound[index - 1] > bound)
         bound = state.slice_bound[index - 1];
       state.slice_bound.push_back(bound);
+      state.left_rank.push_back(vtime_before[31:0] + 32'(signed'(20'(rank - vtime_before[19:0]))));
       state.vtime_after.push_back((delta < AHEAD_LIMIT) ? vtime_before + delta : vtime_before);
       dequeues++;
       width_now = state.width;
@@ -994,6 +1124,13 @@ package iller_pifo_model_pkg;
       check_order(packet, state, index, unwrapped, width_now);
       check_flow_order(packet);
       state.push_rank(index, unwrapped);
+
+      // A younger entry that leaves first carried a smaller rank, so an
+      // older one armed on its own no longer held the smallest
+      foreach (armed[i])
+        if (armed[i].latency_automatic && armed[i].slice == s && !armed[i].latency_done &&
+            armed[i].enqueue_cycle < packet.enqueue_cycle)
+          armed[i].latency_armed = 0;
 
       if (packet.latency_armed) begin
         longint latency;

@@ -113,6 +113,7 @@ module iller_pifo_tb;
   int deq_log [4][$];
   longint deq_log_cycle [4][$];
   int drop_log [$];
+  int rank_log [int];
   int old_slice_followers [$];
   int bist_started [$];
   longint enq_cycle_of [int];
@@ -200,15 +201,22 @@ module iller_pifo_tb;
         lane_ready_run[lane]++;
       else
         lane_ready_run[lane] = 0;
-      if (enq_fire[lane] && lane_queue[lane][0][63:62] == 2'd0) begin
+      // Flow writes read their bank too
+      if (enq_fire[lane] && lane_queue[lane][0][63:62] <= 2'd1) begin
         int flow;
         flow = int'(lane_queue[lane][0][61:52]);
-        slice_hits[model.shadow_slice[flow]]++;
+        if (lane_queue[lane][0][63:62] == 2'd0)
+          slice_hits[model.shadow_slice[flow]]++;
         bank_hits[flow_bank(flow)]++;
       end
     end
     foreach (slice_hits[s])
       if (slice_hits[s] > 1)
+        congested = 1;
+
+    // The lane that loses its bank holds up the next descriptor of its pipe
+    foreach (bank_hits[b])
+      if (bank_hits[b] > 1)
         congested = 1;
     for (int s = 0; s < 4; s++)
       deq_fire[s] = deq_valid[s] === 1'b1 && deq_ready[s] === 1'b1;
@@ -224,6 +232,7 @@ module iller_pifo_tb;
         if (logging) begin
           deq_log[s].push_back(int'(deq_entry[s][15:0]));
           deq_log_cycle[s].push_back(cycle);
+          rank_log[int'(deq_entry[s][15:0])] = int'(deq_entry[s][59:40]);
         end
       end
     end
@@ -412,6 +421,7 @@ module iller_pifo_tb;
       deq_log_cycle[s].delete();
     end
     drop_log.delete();
+    rank_log.delete();
   endfunction
 
   function automatic int log_position(int slice, int handle);
@@ -1129,10 +1139,42 @@ module iller_pifo_tb;
     expect_sequence("bucket order A first", 1, '{first_a, first_b});
   endtask
 
+  // Slice 3 refills from bucket 4 while a run of smaller ranks takes the
+  // insert port in every cycle, and deq3 stops meanwhile, so the window fills
+  // up with refills still waiting. Enqueues for bucket 7 follow at once. No
+  // bucket comes near 64 entries, so nothing may be dropped or lost.
+  task automatic refill_waits_while_full(int stop_delay);
+    longint drops_before;
+    core_reset();
+    ready_mode[3] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 3, 1));
+    void'(send_packet(0, 11, 5000));
+    repeat (29) void'(send_packet(0, 11, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    drops_before = drop_transfers;
+
+    ready_mode[3] = READY_HIGH;
+    wait_cycles(16);
+    repeat (40) void'(send_packet(0, 19, 10));
+    void'(send_packet(0, 27, 8000));
+    repeat (15) void'(send_packet(0, 27, 1));
+    wait_cycles(stop_delay);
+    ready_mode[3] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(40);
+    if (drop_transfers != drops_before)
+      error($sformatf("refill into a full window, stop after %0d cycles: %0d drops, expected none",
+                      stop_delay, drop_transfers - drops_before));
+    drain();
+  endtask
+
   task automatic run_window();
     window_keeps_smallest();
     for (int delay = 16; delay < 44; delay += 2)
       bucket_order_case(delay);
+    for (int delay = 4; delay <= 16; delay += 4)
+      refill_waits_while_full(delay);
   endtask
 
   // In-band configuration, with V held at 0 so that every tag is exact
@@ -1220,6 +1262,68 @@ module iller_pifo_tb;
     automatic_latency = 1;
     random_traffic(1200, 60, 30, 20, 3, 8, 0);
     drain();
+    automatic_latency = 0;
+    write_beside_packet();
+  endtask
+
+  // A width write and a packet for the same empty slice reach two ports in
+  // one cycle. Either the packet is tagged with G = 10 and reaches the slice
+  // first, so the write is rejected, or it is tagged after the write with
+  // G = 4. A packet tagged with the old width must never land in a slice that
+  // has taken the new one. Three entries of rank 1 to 3 fill each held deq
+  // port first, so that V is 3 and the packet stays in its slice.
+  task automatic write_beside_packet();
+    int handles [4];
+    int probes [4];
+    int first_rank;
+    int probe_rank;
+    core_reset();
+    set_ready(READY_LOW);
+    for (int port = 0; port < 4; port++)
+      repeat (HELD_ENTRIES) void'(send_packet(port, 8 * (port + 9) + port, 1));
+    wait_lanes_empty();
+    wait_cycles(40);
+    for (int port = 0; port < 4; port++) begin
+      send((port + 1) % 4, slice_write_descriptor(port, 0, 4));
+      handles[port] = send_packet(port, 8 * (port + 1) + port, 5000);
+      wait_lanes_empty();
+      wait_cycles(40);
+    end
+    clear_logs();
+    logging = 1;
+    set_ready(READY_HIGH);
+    wait_cycles(40);
+
+    // The model follows the order that the rank shows
+    for (int port = 0; port < 4; port++) begin
+      if (!rank_log.exists(handles[port])) begin
+        error($sformatf("width write beside a packet on port %0d: handle %0d never left deq%0d", port, handles[port], port));
+        continue;
+      end
+      first_rank = rank_log[handles[port]];
+      if (first_rank == 5003)
+        model.settle_width(port, DEFAULT_WIDTH);
+      else if (first_rank == 242)
+        model.settle_width(port, 4);
+      else
+        error($sformatf("width write beside a packet on port %0d: rank %0d on deq%0d, expected 5003 (packet first, write rejected) or 242 (write first)",
+                        port, first_rank, port));
+    end
+
+    // A fresh flow on each slice shows the width that the slice kept
+    for (int port = 0; port < 4; port++)
+      probes[port] = send_packet(port, 8 * (port + 5) + port, 1000);
+    drain();
+    logging = 0;
+    for (int port = 0; port < 4; port++) begin
+      if (!rank_log.exists(probes[port]) || !rank_log.exists(handles[port]))
+        continue;
+      first_rank = rank_log[handles[port]];
+      probe_rank = rank_log[probes[port]];
+      if (probe_rank != first_rank + ((first_rank == 5003) ? 1000 : 239))
+        error($sformatf("width write beside a packet on port %0d: next rank %0d after %0d does not match the width that the first showed",
+                        port, probe_rank, first_rank));
+    end
   endtask
 
   // Traffic that keeps running across a reset
