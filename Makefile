@@ -13,7 +13,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
+.PHONY: macro-views all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -88,6 +88,17 @@ build/iller_pifo/eq/inputs.sha256: $(TOP_NETLIST) FORCE
 build/iller_pifo/eq/result.txt: build/iller_pifo/eq/inputs.sha256
 	$(call prove_equal,iller_pifo,$(TOP_NETLIST),fakeregfile_128x64,pifo_slice,$(TOP_RTL),build/iller_pifo/synth/stages)
 
+# Macro views for sign-off
+# The kit's SRAM views charge energy on every clock edge, and sign-off adds
+# each SRAM's power as a fixed figure, so it reads copies without power groups.
+MACRO_VIEWS := build/macros/fakeram_256x64.lib build/macros/fakeregfile_128x64.lib
+
+macro-views: $(MACRO_VIEWS)
+
+build/macros/%.lib: scripts/strip_power.py
+	mkdir -p $(@D)
+	python3 scripts/strip_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # Early sign-off
 # Each level reports into its own folder, which the run empties first, so the
 # stamps stay beside the level's other results. The levels run one after the
@@ -97,13 +108,13 @@ early: build/signoff/pifo_slice.early/report.json build/signoff/iller_pifo.early
 build/pifo_slice/early/inputs.sha256: $(SLICE_LAYOUT) FORCE
 	$(call content_stamp,$(SLICE_LAYOUT) $(wildcard constraints/pifo_slice/*.sdc signoff/pifo_slice*.toml designs/pifo_slice.json),$(TOOL_VERSIONS))
 
-build/signoff/pifo_slice.early/report.json: build/pifo_slice/early/inputs.sha256
+build/signoff/pifo_slice.early/report.json: build/pifo_slice/early/inputs.sha256 $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/pifo_slice.toml -j $(TOOL_THREADS) --early $(SLICE_LAYOUT) --out $(@D)
 
 build/iller_pifo/early/inputs.sha256: $(TOP_LAYOUT) FORCE
 	$(call content_stamp,$(TOP_LAYOUT) $(wildcard constraints/iller_pifo/*.sdc signoff/iller_pifo*.toml designs/iller_pifo.json),$(TOOL_VERSIONS))
 
-build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 $(SLICE_VIEWS) | build/signoff/pifo_slice.early/report.json
+build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 $(SLICE_VIEWS) $(MACRO_VIEWS) | build/signoff/pifo_slice.early/report.json
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) -D slice_views=build/pifo_slice/place --early $(TOP_LAYOUT) --out $(@D)
 
 # Layout checks of the placed slice
@@ -124,16 +135,16 @@ latency-check:
 	$(call simulate,+test=latency_after_refill,build/checks/latency_after_refill.log)
 
 # Testbench and mutants
-bench:
+bench: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/iller_pifo.bench
 
-coverage:
+coverage: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only coverage --out build/signoff/iller_pifo.coverage
 
 # Mutant runs are independent simulations, so they take most of the cores.
 MUTANT_THREADS := 12
 
-mutants:
+mutants: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(MUTANT_THREADS) --only mutants --out build/signoff/iller_pifo.mutants
 
 # Continuous integration

@@ -27,10 +27,14 @@ sdc = ["constraints/iller_pifo/shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+# Run-time copy of the kit view without power groups: power.macro_mw counts the SRAM
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+# Run-time copy of the kit view without power groups: power.macro_mw counts the SRAM
+lib = { typical = "build/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name = "pifo_slice"

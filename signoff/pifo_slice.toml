@@ -23,6 +23,8 @@ sdc = ["constraints/pifo_slice/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+# Run-time copy of the kit view without power groups: power.macro_mw counts the SRAM
+lib = { typical = "build/macros/fakeram_256x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -42,3 +44,5 @@ load_ff = 5
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+# Run-time copy of the kit view without power groups: power.macro_mw counts the SRAM
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
