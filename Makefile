@@ -13,7 +13,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: macro-views all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top macro-views all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -146,6 +146,19 @@ MUTANT_THREADS := 12
 
 mutants: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(MUTANT_THREADS) --only mutants --out build/signoff/iller_pifo.mutants
+
+# Whole sign-off
+# Every level from committed files to GDS, the sign-off command on each, then
+# the project's own checks. Run with -k to see every failure in one pass.
+SIGNOFF_THREADS := 8
+
+signoff: signoff-slice signoff-top own-checks latency-check
+
+signoff-slice: $(MACRO_VIEWS) build/pifo_slice/final/final.gds $(SLICE_FINAL_VIEWS)
+	$(SIGNOFF) run signoff/pifo_slice.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: $(MACRO_VIEWS) build/iller_pifo/final/final.gds | signoff-slice
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(SIGNOFF_THREADS)
 
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs

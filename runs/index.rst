@@ -15,7 +15,11 @@ Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Ce
 04  28f7913   pifo_slice  cts       +37.6    0        +11.7    \-       \-    20,175   3,315
 04  28f7913   pifo_slice  global rt +42.7    0        +12.1    0        \-    \-      \-
 04  28f7913   pifo_slice  routed    +59.7    0        +12.2    0        0     20,629   3,358
+05  eb1a525   pifo_slice  sign-off  +73.2    0        +11.9    0        40    20,629   3,358
+06  c97f457   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
 === ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
-placement), run 03 (top placement), run 04 (slice clock tree and routing).
+placement), run 03 (top placement), run 04 (slice clock tree and routing), runs 05 and 06 (whole
+sign-off of the slice). The DRC column of a sign-off run counts the deck's
+markers in the windows that it drew.

@@ -5,15 +5,15 @@ pifo_slice,bench_throughput_gpps,3.2
 pifo_slice,bench_throughput_rotating_gpps,3.2
 pifo_slice,bench_workload_end_ns,6338.8
 pifo_slice,bench_workload_start_ns,1213.8
-pifo_slice,cell_area_um2,3357.61
+pifo_slice,cell_area_um2,3385.88
 pifo_slice,core_area_um2,11768.9
 pifo_slice,die_area_um2,12009.4
 pifo_slice,excepted_endpoints,0
 pifo_slice,exceptions,7
-pifo_slice,hold_slack_ns,0.011914
+pifo_slice,hold_slack_ns,0.011247
 pifo_slice,period_ns,1.25
-pifo_slice,power_mw,25.7427
-pifo_slice,setup_slack_ns,0.073158
+pifo_slice,power_mw,25.7574
+pifo_slice,setup_slack_ns,0.060638
 pifo_slice,synth_cells,17790
-pifo_slice,timed_endpoints,23354
-pifo_slice,wire_length_um,187922
+pifo_slice,timed_endpoints,23374
+pifo_slice,wire_length_um,188854
