@@ -18,50 +18,60 @@ columns in the spine.
 
 ## Targets and results
 
-Figures are from commit 570487e and name the run that made them
-(runs/index.rst; `bench` is the sign-off testbench run). Nothing here is
-signed off yet: no level has been routed or run through the whole sign-off.
+Each figure names the run that made it (runs/index.rst has the commit of
+each run; `bench` is the sign-off testbench). The slice's figures come from
+its whole sign-off at commit c97f457 (run 06), the top's from its placement
+at commit 570487e (run 03). Nothing is signed off yet: the slice's whole
+sign-off fails on mutants alone, and the top has not been routed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload` |
-| Smallest rank to `deq` | within 10 cycles | 10 cycles below the boundary; 27 cycles in the open case S6 | bench `test=review`; `make latency-check` |
+| Smallest rank to `deq` | within 10 cycles | 10 cycles below the boundary; 27 in the open case S6 | bench `test=review`; `make latency-check` |
 | Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
-| Setup at SS, 1.25 ns, placed | WNS no worse than -62 ps at this stage | slice +17.6 ps, top -5.5 ps | runs 02, 03 |
-| Hold at FF | closed | not measured (no clock tree yet) | |
-| Placed cells, all levels | about 122,000 | 103,553 (4 x 19,062 + 27,305) | runs 02, 03 |
+| Setup, SS, 1.25 ns | closed in every mode | slice +60.6 ps (extracted); top -5.5 ps placed | runs 06, 03 |
+| Hold, FF | closed in every mode | slice +11.2 ps (extracted); top not measured | run 06 |
+| Placed cells, all levels | about 122,000 | 104,741 (4 x 19,287 + 27,593), 14% short | `make targets-check` |
 | SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | runs 02, 03 |
-| SLVT share | at most 28% of cells | slice 0.8%, top 5.9% | runs 02, 03 |
-| Slice outline | 3:2 at 54% | 89.316 x 134.460 um (1.505), 54.6% | run 02 |
+| SLVT share | at most 28% of cells | slice 0.9%, top 5.9% | runs 04, 03 |
+| Slice outline | 3:2 at 54% | 89.316 x 134.460 um (1.505), 54.6% placed, 53.1% routed | runs 02, 06 |
 | Monitor keep-out | 6% of the outline, NW corner, to M6 | 27 um square, 6.07% | run 02 |
 | Channels | at most 12 um | 10.04 um vertical, 3.24 um horizontal | run 03 |
 | Monitor bump site | within 5 um of keep-out centre | 2.58 um | run 03 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946 | runs 02, 03 |
-| Static IR drop | 3% a rail at 1.25 x peak power | not run | |
-| Timing in every mode, with parasitics | closed | not run | |
+| Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946; shift simulation passes | runs 02, 03; `make scan-check` |
+| Static IR drop, slice share | 0.5% | 0.14% | run 06 |
+| Static IR drop, top share | 1.9% | not run | |
+| Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.6 ps, 12.3 ps | run 04 |
+| Line and branch coverage | at least 90% | block 99.4% and 96.4%; slice 99.6% and 99.2% | CI `coverage`; run 06 |
+| Mutants | 26 of 30 and 14 of 20 | block 27 and 19; slice 24 of 30 (fails) | bench; run 06 |
 
 ## Status
 
-Closed: the interface specification and plan with the design review table
-(doc/), the reference model and a self-checking testbench of twelve runs that
-all pass, mutants within the sign-off bars, constraints for three modes at
-both levels, synthesis, floorplan, power grid, scan swap and stitch, and
-placement of both levels, equivalence of the placed slice and of the
-synthesized top with the RTL, and the early sign-off runs of both levels.
+Closed: the interface specification, the plan and the design review table
+(doc/); the reference model and a self-checking testbench of twelve runs that
+all pass, with mutants and coverage within the bars at the block level;
+constraints for three modes at both levels; synthesis, floorplan, power grid,
+scan swap and stitch, and placement of both levels; the slice's clock tree,
+routing, GDS, LEF, timing views and pin order file; the slice's whole
+sign-off, which passes every check but mutants; the project's own checks (scan
+shift through all 22 chains, four-state reset outputs, flat timing across the
+hierarchy on placed netlists, SLVT share).
 
 Open:
 
+- The slice's own mutant draw catches 24 of 30 against 26 (run 06). Listed
+  in signoff/pending.
+- The top's global route detours in the spine (setup -344 ps after global
+  routing), so the top has no routed layout, GDS or sign-off yet, and its IR
+  drop from the bump map is not run.
 - The smallest rank of a slice waits in its bucket when smaller ranks of that
-  bucket have already left (design review S6): 27 cycles against 10. Listed in
-  signoff/pending.
-- Placed cells fall short of the planned 122,000 by 15%. The window depth, the
-  plan's only size lever, is bounded by the slice's four scan chains of 1,000
+  bucket have already left (design review S6): 27 cycles against 10.
+- Placed cells fall short of the planned 122,000 by 14%. The window depth,
+  the plan's size lever, is bounded by the slice's four scan chains of 1,000
   flops, and logic is not added to reach a size (run 01).
 - A flow in a bank that the lanes read in every cycle is not scrubbed while
   that lasts (design review S5).
-- Clock trees, routing, GDS, the views of the slice, IR drop and the whole
-  sign-off of both levels, the scan shift simulation, the four-state reset
-  check, flat timing and coverage are not done yet.
+- RTL freeze is not declared yet.
 
 ## Building and testing
 
@@ -76,6 +86,8 @@ levels.
 | `make` | synthesis, placement, checks, equivalence and early runs of both levels |
 | `make bench` | the testbench, through the sign-off command |
 | `make latency-check` | the open smallest-rank latency case (fails, see Status) |
+| `make own-checks` | scan shift, four-state reset, flat timing and cell targets |
+| `make -k signoff` | both levels to GDS, the sign-off command on each, and the own checks |
 | `make pifo_slice-place`, `make iller_pifo-place` | a level's floorplan and placement |
 
 Every stage writes under build/, which should be a link to a folder outside
@@ -96,7 +108,8 @@ platform under `$FLOW_HOME`.
 | model/, tb/ | reference model and testbench |
 | constraints/ | SDC per level and mode |
 | flow/ | floorplan, power grid, scan, placement and ECO scripts |
-| scripts/ | layout check and bump map |
+| scripts/ | layout check, bump map, clock report, pin order, SRAM view copies |
+| checks/ | the project's own sign-off checks |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
 | tools/ | everything specific to the project's tools |
 | doc/ | interface, plan, design review |
