@@ -26,6 +26,9 @@ global_connect
 global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 write_corner_slack $dir/slack_repaired.rpt
+
+# Antennas on the global routes
+repair_antennas
 check_antennas -report_file $dir/antenna_global_route.rpt
 
 # Detailed route

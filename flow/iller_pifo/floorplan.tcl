@@ -67,7 +67,10 @@ foreach row [$block getRows] {
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Slices in the corners, port edges toward the spine. The y of each copy keeps
-# its M4 pins on the top's tracks, which lie at 0.012 + 0.048 k.
+# its M4 pins on the top's tracks, which lie at 0.012 + 0.048 k. A pin at
+# 0.012 + 0.048 k inside a mirrored copy lands at y + H - 0.012 - 0.048 k, so
+# that copy needs y = 0.024 - H modulo the pitch. Half a pitch off, the router
+# finds no access point on any of its pins.
 set monitors {}
 dict for {name place} $slice_places {
   lassign $place side end orientation
@@ -75,7 +78,7 @@ dict for {name place} $slice_places {
   if {$side eq "north"} {
     set y [snap_down [expr {$die_height - $slice_height}] 0.048]
   } else {
-    set y [expr {fmod(0.048 - fmod($slice_height, 0.048), 0.048)}]
+    set y [expr {fmod(0.024 - fmod($slice_height, 0.048) + 0.048, 0.048)}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
@@ -108,12 +111,38 @@ close $handle
 set bump_x [tcl::mathfunc::min {*}$bump_xs]
 set bump_y [tcl::mathfunc::min {*}$bump_ys]
 
-# Flow banks in two columns back to back at the middle of the spine, spread
-# over its middle half. Pins of the west column face west, of the east column east.
+# Flow banks in two columns against the spine's edges, spread over its middle
+# half, with their pins facing each other across the spine. The logic then
+# lies between the columns, and only the slices' own wires cross over a bank.
+# Over a bank M6 is the only free horizontal layer. With the columns in the
+# middle, logic on both sides of each column sent over 2,000 nets across it,
+# which detailed routing could not fit.
 set spine_middle [expr {($spine_left + $spine_right) / 2}]
-set column_x [list [snap_down [expr {$spine_middle - $bank_column_gap / 2 - $bank_width}] 0.054] \
-                   [snap_up [expr {$spine_middle + $bank_column_gap / 2}] 0.054]]
-set orientations {R0 MY}
+set column_x [list [snap_up $spine_left 0.054] [snap_down [expr {$spine_right - $bank_width}] 0.054]]
+set orientations {MY R0}
+
+# Each column steps inward by sites until its pins lie between two M5 tracks
+# (0.012 + 0.048 k). Where a track crossed the pins, the router reached them by
+# vias from above the bank, and that column's pin edge was left with over a
+# thousand spacing faults after detailed routing.
+set pin_box [[[[lindex $banks 0] getMaster] findMTerm {raddr_in[0]}] getBBox]
+set pin_low [microns [$pin_box xMin]]
+set pin_high [microns [$pin_box xMax]]
+foreach column {0 1} step {0.054 -0.054} {
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set x [lindex $column_x $column]
+    if {[lindex $orientations $column] eq "MY"} {
+      set low [expr {$x + $bank_width - $pin_high}]
+    } else {
+      set low [expr {$x + $pin_low}]
+    }
+    set phase [expr {fmod($low - 0.012 + 48.0, 0.048)}]
+    if {$phase >= 0.006 - 1e-6 && $phase + $pin_high - $pin_low <= 0.042 + 1e-6} {
+      break
+    }
+    lset column_x $column [expr {$x + $step}]
+  }
+}
 set per_column [expr {[llength $banks] / 2}]
 set band [expr {max($die_height / 2, $per_column * $bank_height + ($per_column - 1) * 2 * $bank_halo)}]
 set band_low [expr {($die_height - $band) / 2}]
@@ -174,11 +203,36 @@ proc bump_strap {layer settings bump origin} {
     -offset $offset -extend_to_boundary -allow_out_of_core
 }
 
+# M5 and M7 pairs as far from the bank columns' pin edges as their pitch
+# allows, because every bank pin is reached on M4 or M5 within a track or two
+# of that edge. The offset of such a pair is the centre of its first strap.
+proc clear_strap {layer settings edges} {
+  set width [dict get $settings width]
+  set spacing [dict get $settings spacing]
+  set pitch [dict get $settings pitch]
+  set best_offset 0.0
+  set best -1e9
+  for {set offset 0.0} {$offset < $pitch} {set offset [expr {$offset + 0.054}]} {
+    set clearance 1e9
+    foreach edge $edges {
+      set distance [expr {fmod($edge - $offset - ($width + $spacing) / 2 + 1000 * $pitch, $pitch)}]
+      set distance [expr {min($distance, $pitch - $distance) - $width - $spacing / 2}]
+      set clearance [expr {min($clearance, $distance)}]
+    }
+    if {$clearance > $best} {
+      set best $clearance
+      set best_offset $offset
+    }
+  }
+  add_pdn_stripe -grid spine -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $best_offset
+}
+
 define_pdn_grid -name spine
 add_pdn_stripe -grid spine -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid spine -layer M5 {*}$m5_strap
+set pin_edges [list [expr {[lindex $column_x 0] + $bank_width}] [lindex $column_x 1]]
+clear_strap M5 $m5_strap $pin_edges
 add_pdn_stripe -grid spine -layer M6 {*}$m6_strap
-add_pdn_stripe -grid spine -layer M7 {*}$m7_strap
+clear_strap M7 $m7_strap $pin_edges
 bump_strap M8 $m8_strap $bump_y $core_margin
 bump_strap M9 $m9_strap $bump_x $spine_left
 add_pdn_connect -grid spine -layers {M1 M5}
@@ -189,7 +243,8 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # M7 straps across each slice onto its M6 supply pins
 define_pdn_grid -name slices -macro -cells $slice_master -grid_over_boundary
-add_pdn_stripe -grid slices -layer M7 {*}$m7_strap
+add_pdn_stripe -grid slices -layer M7 -width [dict get $m7_strap width] \
+  -spacing [dict get $m7_strap spacing] -pitch [dict get $m7_strap pitch] -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid slices -layers {M7 M8}
 

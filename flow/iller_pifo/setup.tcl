@@ -23,7 +23,9 @@ set core_margin 0.54
 set bank_master fakeregfile_128x64
 set bank_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_L
-set bank_column_gap 4.32
+# Least room between the bank columns, which holds the lanes and the read and
+# write multiplexers of all eight banks
+set bank_column_gap 19.44
 set bump_pitch 48.0
 set monitor_offset_limit 5.0
 set monitor_layers {M7 M8 M9}
@@ -39,9 +41,13 @@ set pin_track_step 1
 
 # Power grid
 set rail_width 0.018
-set m5_strap {-width 0.216 -spacing 0.096 -pitch 4.32 -offset 1.08}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16}
-set m7_strap {-width 0.544 -spacing 0.16 -pitch 8.64 -offset 2.16}
+# The spine's cells draw far less current per area than the slice's window,
+# so its M5 and M6 straps stand twice as far apart as the slice's. That leaves
+# tracks and fewer via stacks around the bank columns, where routing is tight.
+set m5_strap {width 0.216 spacing 0.096 pitch 8.64}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16}
+set m7_strap {width 0.544 spacing 0.16 pitch 8.64}
+set slice_m7_offset 2.16
 set m8_strap {width 1.6 spacing 1.6 pitch 12.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 12.0}
 set m6_m7_cut_pitch {0.34 0.08}
@@ -56,7 +62,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 # The kit's RC script gives M8 and M9 no resistance, and the grid analysis
 # stops without it. Resistance follows the extraction rules, capacitance M7.
 set extra_layer_rc {M8 8.4e-3 1.47e-1 M9 8.9e-3 1.47e-1}
-set place_density 0.60
+# The spine is about a third full. At 0.6 the lanes and bank multiplexers
+# were packed around the bank columns beyond what detailed routing can fill.
+set place_density 0.40
 
 # Scan
 set scan_chain_indices {16 17 18 19 20 21}
@@ -78,7 +86,9 @@ set clock_detached_masters {fakeregfile_128x64}
 # Repair after the tree
 set cts_setup_margin 15
 set cts_hold_margin 10
-set hold_buffer_limit 10
+# The tree leaves over 2,000 hold misses against the slices' views and the
+# banks, and 10% of the cells in buffers did not cover them.
+set hold_buffer_limit 15
 
 # Routing
 set route_setup_margin 5
