@@ -345,6 +345,15 @@ enqueue ports and lanes at its north end, and the slice crossbar, dequeue
 ports and drop port toward its south end. The eight banks stand in two
 columns spread over the middle half of the spine, so that their power does
 not gather under one bump, and the TAP and BIST sequencer sit at mid-height.
+The columns stand against the spine's edges with their pins facing each
+other (west column MY, east column R0), so that every piece of spine logic
+lies between them and only the wires to the slices cross a bank. Back to
+back in the middle, with their pins facing out, they forced every wire from
+logic that serves both columns over a bank on M6 (run 07). Each column steps
+inward until its pins lie between two M5 tracks, and the spine's M5 and M6
+straps stand 8.64 um apart. No placement region holds the lanes, the
+crossbar or the TAP, so the placer puts them where the pins and banks draw
+them.
 Signals route on M1 to M7, and M8 and M9 carry power.
 
 ================================================== =========================
