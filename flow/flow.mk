@@ -130,7 +130,7 @@ build/pifo_slice/final/final.gds: build/pifo_slice/final/final.def flow/gds.py
 build/iller_pifo/final/final.gds: build/iller_pifo/final/final.def flow/gds.py build/pifo_slice/final/final.gds
 	$(PYTHON_EXE) flow/gds.py --def $< --top iller_pifo --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef --gds $(KIT_GDS) build/pifo_slice/final/final.gds \
-	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  --blocks pifo_slice --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Pin order of the slice, a hand-off view

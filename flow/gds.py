@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed in the DEF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -39,6 +40,21 @@ def main():
             cell.clear()
     for gds in args.gds:
         layout.read(gds)
+
+    # The DEF reader turns a block's instance about its origin, before the
+    # block's own layout is read, so a mirrored or turned copy lands beside
+    # its place. DEF gives the lower-left corner of the turned outline: move
+    # each copy back there.
+    for instance in top.each_inst():
+        if instance.cell.name not in args.blocks:
+            continue
+        trans = instance.dcplx_trans
+        corner = instance.dbbox().p1
+        place = kdb.DPoint(trans.disp.x, trans.disp.y)
+        if corner != place:
+            shift = kdb.DCplxTrans(place - corner)
+            instance.dcplx_trans = shift * trans
+            print(f"gds: {instance.cell.name} at {place} moved onto its outline, {trans} to {instance.dcplx_trans}")
 
     result = kdb.Layout()
     result.dbu = layout.dbu
