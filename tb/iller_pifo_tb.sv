@@ -1169,8 +1169,145 @@ module iller_pifo_tb;
     drain();
   endtask
 
+  // Bucket 14 of slice 0 fills with 64 entries of one flow, the first spilled
+  // to its head and the rest written to its tail. A smaller enqueue then
+  // spills the window's largest entry to the full bucket. That entry is
+  // dropped, and the bucket must still leave in order, each entry once.
+  task automatic spill_to_full_bucket();
+    int spilled;
+    int bucket_handles [$];
+    core_reset();
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 4, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    spilled = send_packet(0, 8, 14400);
+    repeat (WINDOW_DEPTH - 1) spilled = send_packet(0, 8, 1);
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    bucket_handles.push_back(send_packet(0, 12, 14600));
+    repeat (BUCKET_SLOTS - 1) bucket_handles.push_back(send_packet(0, 12, 5));
+    wait_lanes_empty();
+    wait_cycles(40);
+
+    clear_logs();
+    logging = 1;
+    void'(send_packet(0, 16, 14350));
+    wait_lanes_empty();
+    wait_cycles(40);
+    expect_drop("spill to a full bucket", spilled);
+
+    ready_mode[0] = READY_HIGH;
+    drain();
+    logging = 0;
+    expect_sequence("spill to a full bucket", 0, bucket_handles);
+  endtask
+
+  // Slice 0 holds 14 ranks of flow 8 in bucket 1 and 14 of flow 12 in
+  // bucket 3. Larger ranks for bucket 3 arrive in falling order while deq0
+  // runs for a few cycles, so that inserts and dequeues meet in one cycle.
+  // Ranks below every queued one then push the remaining flow 8 entries up
+  // the window until they spill, and each must go to bucket 1. Thirty more
+  // ranks for the tail of bucket 1 keep it from emptying while the refills
+  // run, so that a spill to any other bucket would leave late.
+  task automatic spill_after_insert_with_dequeue();
+    int lower [$];
+    core_reset();
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 4, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    lower.push_back(send_packet(0, 8, 1100));
+    repeat (13) lower.push_back(send_packet(0, 8, 40));
+
+    void'(send_packet(0, 12, 3200));
+    repeat (13) void'(send_packet(0, 12, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    for (int k = 0; k < 20; k++)
+      void'(send_packet(0, 16 + 4 * k, 3897 - 10 * k));
+    wait_cycles(8);
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(6);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    repeat (30) void'(send_packet(0, 96, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    void'(send_packet(0, 100, 700));
+    repeat (29) void'(send_packet(0, 100, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
+    logging = 0;
+    expect_sequence("spill after an insert with a dequeue", 0, lower);
+  endtask
+
+  // Bucket 2 of slice 0 first holds a rank near 2,100 and empties, and a
+  // reset follows. It is then written once more, with a rank near 2,600
+  // spilled from the window into it while empty, and filled from its tail
+  // while bucket 0 is the lowest. Once bucket 0 has been refilled, the
+  // boundary is that spilled rank, the smallest written to bucket 2 since it
+  // was last empty. The deq port then stops, and a rank of about 2,300 must
+  // go into the window and leave first.
+  task automatic boundary_after_switch();
+    int spilled;
+    int late;
+    core_reset();
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 4, 1));
+    repeat (WINDOW_DEPTH) void'(send_packet(0, 8, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    void'(send_packet(0, 12, 2100));
+    drain();
+
+    core_reset();
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 4, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    repeat (WINDOW_DEPTH - 1) void'(send_packet(0, 8, 1));
+    spilled = send_packet(0, 12, 2600);
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    void'(send_packet(0, 16, 500));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    void'(send_packet(0, 20, 600));
+    void'(send_packet(0, 24, 2700));
+    repeat (39) void'(send_packet(0, 24, 2));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(20);
+    ready_mode[0] = READY_LOW;
+    wait_cycles(20);
+    late = send_packet(0, 28, 2275);
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
+    logging = 0;
+    expect_sequence("boundary after a switch", 0, '{late, spilled});
+  endtask
+
   task automatic run_window();
     window_keeps_smallest();
+    spill_to_full_bucket();
+    spill_after_insert_with_dequeue();
+    boundary_after_switch();
     for (int delay = 16; delay < 44; delay += 2)
       bucket_order_case(delay);
     for (int delay = 4; delay <= 16; delay += 4)
@@ -1263,6 +1400,14 @@ module iller_pifo_tb;
     random_traffic(1200, 60, 30, 20, 3, 8, 0);
     drain();
     automatic_latency = 0;
+
+    // A watermark of 0 is rejected, so slice 0 keeps refilling from its buckets
+    write_slice(1, 0, 1, 0);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 8) void'(send_packet(2, 4, 30));
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
     write_beside_packet();
   endtask
 
