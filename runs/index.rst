@@ -20,9 +20,12 @@ Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Ce
 07A 28f7913   iller_pifo  global rt -344.5   -27200   -41.8    0        \-    \-      \-
 07H bb7202f   iller_pifo  global rt +15.9    0        -9.4     0        \-    31,146   \-
 07H bb7202f   iller_pifo  routed    +76.7    0        +8.6     0        0     41,904   5,664
+08  3b155e5   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
+08  3b155e5   iller_pifo  sign-off  met      0        met      0        \-    41,904   5,664
 === ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
 placement), run 03 (top placement), run 04 (slice clock tree and routing), runs 05 and 06 (whole
-sign-off of the slice), run 07 (routing the top). The DRC column of a sign-off run counts the deck's
+sign-off of the slice), run 07 (routing the top), run 08 (whole sign-off of both
+levels). The DRC column of a sign-off run counts the deck's
 markers in the windows that it drew.

@@ -10,60 +10,59 @@ in four SRAMs, and offers one entry per cycle on its dequeue port, so the
 block schedules 3.2 G packets/s. The top level is `iller_pifo`, and the slice
 `pifo_slice` is a hardened partition placed four times.
 
-<img src="doc/images/iller_pifo_place.png" width="320" alt="Placed top level: four slices around the spine">
+<img src="doc/images/iller_pifo_final.png" width="320" alt="Routed top level: four slices around the spine">
 
-The placed top (run 03): slices R0 and MX west of the spine, MY and R180 east,
-the monitor keep-outs in the die's corners, and the eight flow banks in two
-columns in the spine.
+The routed top (run 07): slices R0 and MX west of the spine, MY and R180
+east, the monitor keep-outs in the die's corners, and the eight flow banks
+in two columns against the spine's edges. The picture is made by
+flow/picture.tcl from the routed DEF, and doc/images also holds the routed
+slice.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/index.rst has the commit of
-each run; `bench` is the sign-off testbench). The slice's figures come from
-its whole sign-off at commit c97f457 (run 06), the top's from its placement
-at commit 570487e (run 03). Nothing is signed off yet: the slice's whole
-sign-off fails on mutants alone, and the top has not been routed.
+each run; `bench` is the sign-off testbench). The figures of both levels come
+from their whole sign-off runs (run 08) at commits 3b155e5 (top) and
+e06fad3 (slice). The block is not signed off: the top fails on the slew of
+one pin and on IR drop, and the items in signoff/pending are open.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload` |
 | Smallest rank to `deq` | within 10 cycles | 10 cycles below the boundary; 27 in the open case S6 | bench `test=review`; `make latency-check` |
 | Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
-| Setup, SS, 1.25 ns | closed in every mode | slice +60.6 ps (extracted); top -5.5 ps placed | runs 06, 03 |
-| Hold, FF | closed in every mode | slice +11.2 ps (extracted); top not measured | run 06 |
-| Placed cells, all levels | about 122,000 | 104,741 (4 x 19,287 + 27,593), 14% short | `make targets-check` |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | runs 02, 03 |
-| SLVT share | at most 28% of cells | slice 0.9%, top 5.9% | runs 04, 03 |
+| Setup, SS, 1.25 ns, every mode | closed | slice +60.6 ps, top closed (sign-off slack passes) | runs 06, 08 |
+| Hold, FF, every mode | closed | slice +11.2 ps, top closed (sign-off slack passes) | runs 06, 08 |
+| Placed cells, all levels | about 122,000 | 104,741 (4 x 19,287 + 27,593) at placement, 14% short | `make targets-check` |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 08 |
+| SLVT share | at most 28% of cells | slice 0.9%, top 5.9% at placement | runs 04, 03 |
 | Slice outline | 3:2 at 54% | 89.316 x 134.460 um (1.505), 54.6% placed, 53.1% routed | runs 02, 06 |
 | Monitor keep-out | 6% of the outline, NW corner, to M6 | 27 um square, 6.07% | run 02 |
-| Channels | at most 12 um | 10.04 um vertical, 3.24 um horizontal | run 03 |
-| Monitor bump site | within 5 um of keep-out centre | 2.58 um | run 03 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946; shift simulation passes | runs 02, 03; `make scan-check` |
+| Channels | at most 12 um | 10.04 um vertical, 3.24 um horizontal | run 07 |
+| Monitor bump site | within 5 um of keep-out centre | 2.57 to 2.59 um | run 07 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946; shift simulation passes | `make scan-check` |
 | Static IR drop, slice share | 0.5% | 0.14% | run 06 |
-| Static IR drop, top share | 1.9% | not run | |
+| Static IR drop, top share | 1.9% | 2.44% VDD, 2.70% VSS, fed at the top's pins, not yet at the bumps | run 08 |
 | Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.6 ps, 12.3 ps | run 04 |
 | Line and branch coverage | at least 90% | block 99.4% and 96.4%; slice 99.6% and 99.2% | CI `coverage`; run 06 |
-| Mutants | 26 of 30 and 14 of 20 | block 27 and 19; slice 24 of 30 (fails) | bench; run 06 |
+| Mutants | 26 of 30 and 14 of 20 | block 27 and 19; slice 27 of 30 and 18 of 20 | bench, run 08 |
 
 ## Status
 
 Closed: the interface specification, the plan and the design review table
 (doc/); the reference model and a self-checking testbench of twelve runs that
-all pass, with mutants and coverage within the bars at the block level;
-constraints for three modes at both levels; synthesis, floorplan, power grid,
-scan swap and stitch, and placement of both levels; the slice's clock tree,
-routing, GDS, LEF, timing views and pin order file; the slice's whole
-sign-off, which passes every check but mutants; the project's own checks (scan
-shift through all 22 chains, four-state reset outputs, flat timing across the
-hierarchy on placed netlists, SLVT share).
+all pass, with mutants and coverage within the bars; constraints for three
+modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
+placement, clock trees, routing and GDS of both levels, with the slice's LEF,
+timing views and pin order file; the slice's whole sign-off; the project's
+own checks (scan shift through all 22 chains, four-state reset outputs, flat
+timing across the hierarchy on placed netlists, SLVT share).
 
 Open:
 
-- The slice's own mutant draw catches 24 of 30 against 26 (run 06). Listed
-  in signoff/pending.
-- The top's global route detours in the spine (setup -344 ps after global
-  routing), so the top has no routed layout, GDS or sign-off yet, and its IR
-  drop from the bump map is not run.
+- The top's IR drop is over its share (2.44% and 2.70% against 1.9%), and
+  the bump map is not yet the source of the IR run. One pin of the top's
+  scan-enable tree is over its slew limit. Both are in signoff/pending.
 - The smallest rank of a slice waits in its bucket when smaller ranks of that
   bucket have already left (design review S6): 27 cycles against 10.
 - Placed cells fall short of the planned 122,000 by 14%. The window depth,
@@ -71,7 +70,7 @@ Open:
   flops, and logic is not added to reach a size (run 01).
 - A flow in a bank that the lanes read in every cycle is not scrubbed while
   that lasts (design review S5).
-- RTL freeze is not declared yet.
+- Flat timing runs on placed netlists only. RTL freeze is not declared.
 
 ## Building and testing
 
