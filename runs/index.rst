@@ -21,7 +21,8 @@ Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Ce
 07H bb7202f   iller_pifo  global rt +15.9    0        -9.4     0        \-    31,146   \-
 07H bb7202f   iller_pifo  routed    +76.7    0        +8.6     0        0     41,904   5,664
 08  3b155e5   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
-08  3b155e5   iller_pifo  sign-off  met      0        met      0        \-    41,904   5,664
+08  e06fad3   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
+08  3b155e5   iller_pifo  sign-off  +78.5    0        +7.6     0        512   41,904   5,628
 === ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice

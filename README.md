@@ -23,16 +23,17 @@ slice.
 Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
 from their whole sign-off runs (run 08) at commits 3b155e5 (top) and
-e06fad3 (slice). The block is not signed off: the top fails on the slew of
-one pin and on IR drop, and the items in signoff/pending are open.
+e06fad3 (slice). The slice is signed off (SIGNOFF PASS at e06fad3). The block
+is not: the top's run fails on IR drop, DRC, the slew of one pin and the
+levels check, and the items in signoff/pending are open.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload` |
 | Smallest rank to `deq` | within 10 cycles | 10 cycles below the boundary; 27 in the open case S6 | bench `test=review`; `make latency-check` |
 | Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
-| Setup, SS, 1.25 ns, every mode | closed | slice +60.6 ps, top closed (sign-off slack passes) | runs 06, 08 |
-| Hold, FF, every mode | closed | slice +11.2 ps, top closed (sign-off slack passes) | runs 06, 08 |
+| Setup, SS, 1.25 ns, every mode | closed | slice +60.6 ps, top +78.5 ps | run 08 |
+| Hold, FF, every mode | closed | slice +11.2 ps, top +7.6 ps | run 08 |
 | Placed cells, all levels | about 122,000 | 104,741 (4 x 19,287 + 27,593) at placement, 14% short | `make targets-check` |
 | SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 08 |
 | SLVT share | at most 28% of cells | slice 0.9%, top 5.9% at placement | runs 04, 03 |
@@ -42,6 +43,7 @@ one pin and on IR drop, and the items in signoff/pending are open.
 | Monitor bump site | within 5 um of keep-out centre | 2.57 to 2.59 um | run 07 |
 | Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946; shift simulation passes | `make scan-check` |
 | Static IR drop, slice share | 0.5% | 0.14% | run 06 |
+| DRC | no class beyond a stock block's | slice clean; top 470 M4.W.3 and 42 V1.S.3 markers | run 08 |
 | Static IR drop, top share | 1.9% | 2.44% VDD, 2.70% VSS, fed at the top's pins, not yet at the bumps | run 08 |
 | Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.6 ps, 12.3 ps | run 04 |
 | Line and branch coverage | at least 90% | block 99.4% and 96.4%; slice 99.6% and 99.2% | CI `coverage`; run 06 |
@@ -54,15 +56,18 @@ Closed: the interface specification, the plan and the design review table
 all pass, with mutants and coverage within the bars; constraints for three
 modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
 placement, clock trees, routing and GDS of both levels, with the slice's LEF,
-timing views and pin order file; the slice's whole sign-off; the project's
+timing views and pin order file; the slice's whole sign-off (SIGNOFF PASS);
+the top's timing in every mode and corner; the project's
 own checks (scan shift through all 22 chains, four-state reset outputs, flat
 timing across the hierarchy on placed netlists, SLVT share).
 
 Open:
 
 - The top's IR drop is over its share (2.44% and 2.70% against 1.9%), and
-  the bump map is not yet the source of the IR run. One pin of the top's
-  scan-enable tree is over its slew limit. Both are in signoff/pending.
+  the bump map is not yet the source of the IR run. The top's layout has
+  DRC markers of two rules (M4 width at the test pins, V1 corner spacing in
+  the spine), and one pin of its scan-enable tree is over its slew limit.
+  All are in signoff/pending.
 - The smallest rank of a slice waits in its bucket when smaller ranks of that
   bucket have already left (design review S6): 27 cycles against 10.
 - Placed cells fall short of the planned 122,000 by 14%. The window depth,
