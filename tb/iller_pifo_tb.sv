@@ -310,7 +310,7 @@ module iller_pifo_tb;
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask

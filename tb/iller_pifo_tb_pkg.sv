@@ -1,4 +1,4 @@
-// Stimulus helpers of the iller_pifo testbench
+// Stimulus generator of the iller_pifo testbench
 package iller_pifo_tb_pkg;
 
   // Repeatable pseudo-random numbers, independent of the simulator's own generator

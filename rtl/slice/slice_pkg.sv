@@ -1,4 +1,4 @@
-// Shared widths and helpers of the slice
+// Shared widths and functions of the slice
 package slice_pkg;
 
   localparam int ENTRY_WIDTH  = 61;
