@@ -2,6 +2,7 @@
   "top": "pifo_slice",
   "files": [
     "rtl/slice/slice_pkg.sv",
+    "rtl/common/check_arm.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",

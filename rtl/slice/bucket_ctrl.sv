@@ -898,19 +898,13 @@ module bucket_ctrl
 
 `ifndef SYNTHESIS
   // Checks wait for a reset to have acted, since a random start state means nothing
-  logic reset_seen;
   logic checking;
 
-  initial begin
-    reset_seen = 1'b0;
-    checking   = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      reset_seen <= 1'b1;
-    checking <= reset_seen && reset_n;
-  end
+  check_arm u_check_arm (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .checking (checking)
+  );
 
   // Refill latency bound, restarted by every enqueue that takes the insert port
   int refill_wait;

@@ -104,19 +104,13 @@ module drop_out
 
 `ifndef SYNTHESIS
   // Checks wait for a reset to have acted, since a random start state means nothing
-  logic reset_seen;
   logic checking;
 
-  initial begin
-    reset_seen = 1'b0;
-    checking   = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      reset_seen <= 1'b1;
-    checking <= reset_seen && reset_n;
-  end
+  check_arm u_check_arm (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .checking (checking)
+  );
 
   always_ff @(posedge clk) begin
     if (checking && !halt)

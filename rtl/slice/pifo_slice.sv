@@ -258,19 +258,13 @@ module pifo_slice
 
 `ifndef SYNTHESIS
   // Checks wait for a reset to have acted, since a random start state means nothing
-  logic reset_seen;
   logic checking;
 
-  initial begin
-    reset_seen = 1'b0;
-    checking   = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      reset_seen <= 1'b1;
-    checking <= reset_seen && reset_n;
-  end
+  check_arm u_check_arm (
+    .clk      (clk),
+    .rst_n    (reset_n),
+    .checking (checking)
+  );
 
   always_ff @(posedge clk) begin
     if (checking && head_valid)

@@ -126,19 +126,13 @@ module slice_bist (
   // Assertions
   // Checks wait for a reset to have acted, since a random start state means nothing
 `ifndef SYNTHESIS
-  logic reset_seen;
   logic checking;
 
-  initial begin
-    reset_seen = 1'b0;
-    checking   = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-    checking <= reset_seen && rst_n;
-  end
+  check_arm u_check_arm (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
 
   assert property (@(posedge clk) disable iff (!checking) !bist_active |-> !ram_ce);
   assert property (@(posedge clk) disable iff (!checking) bist_done |-> !ram_ce && !check);

@@ -194,20 +194,13 @@ module drop_merge (
   // Checks
   // They start a cycle after a reset has been seen, because the state before
   // the first reset is random or unknown.
-  bit reset_seen;
-  bit checking;
+  logic checking;
 
-  initial begin
-    reset_seen = 1'b0;
-    checking = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-    checking <= reset_seen && rst_n;
-  end
+  check_arm u_check_arm (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
 
   for (genvar s = 0; s < 4; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!checking) arrive[s] |-> !full[s] || pop[s]);

@@ -214,20 +214,13 @@ module slice_xbar (
   // Checks
   // They start a cycle after a reset has been seen, because the state before
   // the first reset is random or unknown.
-  bit reset_seen;
-  bit checking;
+  logic checking;
 
-  initial begin
-    reset_seen = 1'b0;
-    checking = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-    checking <= reset_seen && rst_n;
-  end
+  check_arm u_check_arm (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
 
   for (genvar l = 0; l < 4; l++) begin : g_check
     assert property (@(posedge clk) disable iff (!checking) push[l] |-> count[l] != 3'(DEPTH) || pop[l]);

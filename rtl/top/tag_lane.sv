@@ -371,20 +371,13 @@ module tag_lane #(
   // the first reset is random or unknown. The span register keeps bits 4 to
   // 17 alone, which holds for bucket widths of 4 to 14.
   if (!REWIND) begin : g_check
-    bit reset_seen;
-    bit checking;
+    logic checking;
 
-    initial begin
-      reset_seen = 1'b0;
-      checking = 1'b0;
-    end
-
-    always @(posedge clk) begin
-      if (!rst_n) begin
-        reset_seen <= 1'b1;
-      end
-      checking <= reset_seen && rst_n;
-    end
+    check_arm u_check_arm (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .checking (checking)
+    );
 
     assert property (@(posedge clk) disable iff (!checking) s1_valid && !s1_kind |-> width[vtime_slice] >= 4'd4 && width[vtime_slice] <= 4'd14);
   end
