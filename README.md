@@ -23,7 +23,9 @@ slice.
 Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
 from their whole sign-off runs (run 08) at commits 3b155e5 (top) and
-e06fad3 (slice). The slice is signed off (SIGNOFF PASS at e06fad3). The block
+e06fad3 (slice). Later commits change the RTL only in comments and in the
+enable of its assertions, which synthesis leaves out. The slice is signed
+off (SIGNOFF PASS at e06fad3). The block
 is not: the top's run fails on IR drop, DRC, the slew of one pin and the
 levels check, and the items in signoff/pending are open.
 
