@@ -22,6 +22,18 @@ SLICE_FINAL_VIEWS := $(call slice_views,final)
 
 layout_env = LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC)
 
+# Every stage's database is kept for the next run and for the checks
+.NOTINTERMEDIATE:
+
+# Content stamps of the stages
+# A stage's result depends on build/LEVEL/STAGE/inputs.sha256, the hash of its
+# inputs and settings (content_stamp in the top Makefile), which is rewritten
+# only when their content changes.
+define stage_stamp
+build/$(1)/$(2)/inputs.sha256: $(3) FORCE
+	$$(call content_stamp,$(3),$(1) $(2) $(PLATFORM_DIR) $(TOOL_VERSIONS) $(4))
+endef
+
 # Runs the router on a stage script and keeps its log beside the results
 define run_layout
 	@test -n "$(PNR_RUN)" || { echo "PNR_RUN, the place-and-route command, is not set"; exit 1; }
@@ -51,12 +63,14 @@ eco: pifo_slice-eco iller_pifo-eco
 pifo_slice-floorplan: build/pifo_slice/floorplan/floorplan.odb
 pifo_slice-place: build/pifo_slice/place/place.odb build/pifo_slice/place/place.png $(SLICE_VIEWS)
 
-build/pifo_slice/floorplan/floorplan.odb: $(pifo_slice_NETLIST) $(pifo_slice_SDC) flow/floorplan.tcl \
-    $(FLOW_LIBRARY) flow/pifo_slice/setup.tcl flow/pifo_slice/floorplan.tcl
+$(eval $(call stage_stamp,pifo_slice,floorplan,$(pifo_slice_NETLIST) $(pifo_slice_SDC) flow/floorplan.tcl \
+  $(FLOW_LIBRARY) flow/pifo_slice/setup.tcl flow/pifo_slice/floorplan.tcl))
+build/pifo_slice/floorplan/floorplan.odb: build/pifo_slice/floorplan/inputs.sha256
 	$(call run_layout,pifo_slice,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-build/pifo_slice/place/place.odb: build/pifo_slice/floorplan/floorplan.odb flow/place.tcl \
-    $(FLOW_LIBRARY) flow/pifo_slice/setup.tcl
+$(eval $(call stage_stamp,pifo_slice,place,build/pifo_slice/floorplan/floorplan.odb flow/place.tcl \
+  $(FLOW_LIBRARY) flow/pifo_slice/setup.tcl))
+build/pifo_slice/place/place.odb: build/pifo_slice/place/inputs.sha256
 	$(call run_layout,pifo_slice,flow/place.tcl,$(@D)/place.log)
 
 build/pifo_slice/place/place.def build/pifo_slice/place/place.v: build/pifo_slice/place/place.odb ;
@@ -64,10 +78,12 @@ build/pifo_slice/place/place.def build/pifo_slice/place/place.v: build/pifo_slic
 # Views of a slice stage, each written in a session of its own. The order-only
 # links keep the sessions apart, since they share the stage folder.
 define slice_view_rules
-build/pifo_slice/$(1)/pifo_slice_%.lib: build/pifo_slice/$(1)/$(1).odb flow/views.tcl $$(pifo_slice_SDC)
+$$(eval $$(call stage_stamp,pifo_slice,$(1)/views,build/pifo_slice/$(1)/$(1).odb flow/views.tcl \
+  flow/abstract.tcl $$(FLOW_LIBRARY) flow/pifo_slice/setup.tcl $$(pifo_slice_SDC)))
+build/pifo_slice/$(1)/pifo_slice_%.lib: build/pifo_slice/$(1)/views/inputs.sha256
 	$$(call run_layout,pifo_slice,flow/views.tcl,$$(@D)/views_$$*.log,CORNER=$$* STAGE=$(1))
 
-build/pifo_slice/$(1)/pifo_slice.lef: build/pifo_slice/$(1)/$(1).odb flow/abstract.tcl
+build/pifo_slice/$(1)/pifo_slice.lef: build/pifo_slice/$(1)/views/inputs.sha256
 	$$(call run_layout,pifo_slice,flow/abstract.tcl,$$(@D)/abstract.log,STAGE=$(1))
 
 build/pifo_slice/$(1)/pifo_slice_typical.lib: | build/pifo_slice/$(1)/pifo_slice_slow.lib
@@ -83,20 +99,24 @@ iller_pifo-floorplan: build/iller_pifo/floorplan/floorplan.odb
 iller_pifo-place: build/iller_pifo/place/place.odb build/iller_pifo/place/place.png
 
 # The top is built on the routed slice's views, which sign-off also reads
-build/iller_pifo/floorplan/floorplan.odb: $(iller_pifo_NETLIST) $(iller_pifo_SDC) flow/floorplan.tcl \
-    $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl flow/iller_pifo/floorplan.tcl scripts/bump_map.tcl \
-    $(SLICE_FINAL_VIEWS) build/pifo_slice/floorplan/floorplan.odb
+$(eval $(call stage_stamp,iller_pifo,floorplan,$(iller_pifo_NETLIST) $(iller_pifo_SDC) flow/floorplan.tcl \
+  $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl flow/iller_pifo/floorplan.tcl scripts/bump_map.tcl \
+  $(SLICE_FINAL_VIEWS) build/pifo_slice/floorplan/floorplan.odb))
+build/iller_pifo/floorplan/floorplan.odb: build/iller_pifo/floorplan/inputs.sha256
 	$(call run_layout,iller_pifo,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-build/iller_pifo/place/place.odb: build/iller_pifo/floorplan/floorplan.odb flow/place.tcl \
-    $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl
+$(eval $(call stage_stamp,iller_pifo,place,build/iller_pifo/floorplan/floorplan.odb flow/place.tcl \
+  $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl))
+build/iller_pifo/place/place.odb: build/iller_pifo/place/inputs.sha256
 	$(call run_layout,iller_pifo,flow/place.tcl,$(@D)/place.log)
 
 # Clock tree, with setup and hold repaired at both corners
 pifo_slice-cts: build/pifo_slice/cts/cts.odb
 iller_pifo-cts: build/iller_pifo/cts/cts.odb
 
-build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/%/clock.tcl $(FLOW_LIBRARY) flow/%/setup.tcl
+$(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),cts,build/$(level)/place/place.odb flow/cts.tcl \
+  flow/$(level)/clock.tcl $(FLOW_LIBRARY) flow/$(level)/setup.tcl)))
+build/%/cts/cts.odb: build/%/cts/inputs.sha256
 	$(call run_layout,$*,flow/cts.tcl,$(@D)/cts.log)
 
 build/%/cts/cts.def build/%/cts/cts.v: build/%/cts/cts.odb ;
@@ -105,7 +125,9 @@ build/%/cts/cts.def build/%/cts/cts.v: build/%/cts/cts.odb ;
 pifo_slice-route: build/pifo_slice/route/route.odb
 iller_pifo-route: build/iller_pifo/route/route.odb
 
-build/%/route/route.odb: build/%/cts/cts.odb flow/route.tcl $(FLOW_LIBRARY) flow/%/setup.tcl
+$(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),route,build/$(level)/cts/cts.odb flow/route.tcl \
+  $(FLOW_LIBRARY) flow/$(level)/setup.tcl)))
+build/%/route/route.odb: build/%/route/inputs.sha256
 	$(call run_layout,$*,flow/route.tcl,$(@D)/route.log)
 
 build/%/route/route.def build/%/route/route.v build/%/route/route.spef: build/%/route/route.odb ;
@@ -115,23 +137,50 @@ pifo_slice-final: build/pifo_slice/final/final.gds build/pifo_slice/final/final.
   build/pifo_slice/final/pifo_slice_pins.csv build/pifo_slice/final/clocks.rpt
 iller_pifo-final: build/iller_pifo/final/final.gds build/iller_pifo/final/final.png build/iller_pifo/final/clocks.rpt
 
-build/%/final/final.odb: build/%/route/route.odb flow/final.tcl $(FLOW_LIBRARY) flow/%/setup.tcl
+$(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),final,build/$(level)/route/route.odb flow/final.tcl \
+  $(FLOW_LIBRARY) flow/$(level)/setup.tcl)))
+build/%/final/final.odb: build/%/final/inputs.sha256
 	$(call run_layout,$*,flow/final.tcl,$(@D)/final.log)
 
 build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/final/final.odb ;
 
 # GDS, the DEF streamed with the kit's cell layouts. The SRAMs and banks have
-# no layout in the kit and stay empty cells.
-build/pifo_slice/final/final.gds: build/pifo_slice/final/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --top pifo_slice --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(KIT_LEF) --gds $(KIT_GDS) --allow-empty 'fakeram_.*' --out $@ > $(@D)/gds.log 2>&1 \
+# no layout in the kit and are drawn as their LEF pins.
+$(eval $(call stage_stamp,pifo_slice,final/gds,build/pifo_slice/final/final.def flow/gds.py $(KIT_LEF)))
+build/pifo_slice/final/final.gds: build/pifo_slice/final/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/pifo_slice/final/final.def --top pifo_slice \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
+	  --abstracts 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-build/iller_pifo/final/final.gds: build/iller_pifo/final/final.def flow/gds.py build/pifo_slice/final/final.gds
-	$(PYTHON_EXE) flow/gds.py --def $< --top iller_pifo --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef --gds $(KIT_GDS) build/pifo_slice/final/final.gds \
-	  --blocks pifo_slice --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
+$(eval $(call stage_stamp,iller_pifo,final/gds,build/iller_pifo/final/final.def flow/gds.py $(KIT_LEF) \
+  build/pifo_slice/final/pifo_slice.lef build/pifo_slice/final/final.gds))
+build/iller_pifo/final/final.gds: build/iller_pifo/final/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/iller_pifo/final/final.def --top iller_pifo \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef \
+	  --gds $(KIT_GDS) build/pifo_slice/final/final.gds --blocks pifo_slice \
+	  --abstracts 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Sign-off feed points of the core rails from the bump map, a 16 um pad on M9
+# at each bump site. The file that sign-off reads is committed, and the
+# check fails when the floorplan's bumps or straps no longer give it.
+BUMP_PAD := 16
+BUMP_POINT_STEP := 2
+BUMP_SOURCES := signoff/iller_pifo.bumps.toml
+.PHONY: bump-sources bump-sources-check
+
+build/iller_pifo/floorplan/bumps.toml: build/iller_pifo/floorplan/floorplan.odb scripts/bump_sources.tcl
+	LAYOUT=$< BUMP_MAP=$(@D)/bump_map.csv PAD=$(BUMP_PAD) STEP=$(BUMP_POINT_STEP) OUT=$@ \
+	  $(PNR_RUN) scripts/bump_sources.tcl > $(@D)/bump_sources.log 2>&1 \
+	  || { tail -5 $(@D)/bump_sources.log; rm -f $@; exit 1; }
+
+bump-sources: build/iller_pifo/floorplan/bumps.toml
+	cp $< $(BUMP_SOURCES)
+
+bump-sources-check: build/iller_pifo/floorplan/bumps.toml
+	@cmp -s $< $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) differs from the floorplan's bumps: make bump-sources"; exit 1; }
+	@echo "$(BUMP_SOURCES) matches the floorplan's bump map and M9 straps"
 
 # Pin order of the slice, a hand-off view
 build/pifo_slice/final/pifo_slice_pins.csv: build/pifo_slice/final/final.def scripts/pin_order.tcl
