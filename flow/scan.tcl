@@ -246,13 +246,23 @@ proc stitch_scan_chains {chain_indices chain_limit no_end_patterns band_height c
   close $out
 }
 
+# A load's place: a cell's centre, or the pin itself on a hardened block
+proc load_location {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [location_of $inst]
+}
+
 proc split_by_location {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
   }
   set points {}
   foreach item $items {
-    lappend points [concat [location_of [$item getInst]] [list $item]]
+    lappend points [concat [load_location $item] [list $item]]
   }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -280,7 +290,7 @@ proc buffer_tree {root loads master_name fanout prefix} {
       set x 0
       set y 0
       foreach iterm $group {
-        lassign [location_of [$iterm getInst]] load_x load_y
+        lassign [load_location $iterm] load_x load_y
         incr x $load_x
         incr y $load_y
         $iterm connect $net
@@ -299,11 +309,15 @@ proc buffer_tree {root loads master_name fanout prefix} {
   }
 }
 
+# The tree also reaches the hardened blocks' own scan enable pins. Left on
+# the port's net, the far slice's pin saw a slew above its limit.
 proc buffer_scan_enable {port_name master_name fanout} {
   set loads {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[is_scan_flop $inst]} {
       lappend loads [$inst findITerm SE]
+    } elseif {[$inst isBlock] && [$inst findITerm $port_name] ne "NULL"} {
+      lappend loads [$inst findITerm $port_name]
     }
   }
   buffer_tree [port_net $port_name] $loads $master_name $fanout scan_enable

@@ -227,15 +227,20 @@ proc clear_strap {layer settings edges} {
   add_pdn_stripe -grid spine -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $best_offset
 }
 
+# M2 doubles the M1 rails, as in the slice, so that no via stack lands beside
+# a signal's V1 on a bare rail (V1 corner spacing, which the router does not
+# check).
 define_pdn_grid -name spine
 add_pdn_stripe -grid spine -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid spine -layer M2 -width $rail_width -followpins
 set pin_edges [list [expr {[lindex $column_x 0] + $bank_width}] [lindex $column_x 1]]
 clear_strap M5 $m5_strap $pin_edges
 add_pdn_stripe -grid spine -layer M6 {*}$m6_strap
 clear_strap M7 $m7_strap $pin_edges
 bump_strap M8 $m8_strap $bump_y $core_margin
 bump_strap M9 $m9_strap $bump_x $spine_left
-add_pdn_connect -grid spine -layers {M1 M5}
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
 add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid spine -layers {M7 M8}
