@@ -13,7 +13,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top macro-views all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -157,8 +157,15 @@ signoff: signoff-slice signoff-top own-checks latency-check
 signoff-slice: $(MACRO_VIEWS) build/pifo_slice/final/final.gds $(SLICE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/pifo_slice.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: $(MACRO_VIEWS) build/iller_pifo/final/final.gds | signoff-slice
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(SIGNOFF_THREADS)
+signoff-top: $(MACRO_VIEWS) build/iller_pifo/final/final.gds bump-sources-check | signoff-slice
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(SIGNOFF_THREADS); status=$$?; \
+	  $(MAKE) --no-print-directory ir-cells || status=1; exit $$status
+
+# Drop in each bump cell of the top, from the pin voltages of the last top run
+ir-cells:
+	python3 scripts/ir_cells.py --bump-map build/iller_pifo/floorplan/bump_map.csv --supply 0.7 \
+	  --voltages build/signoff/iller_pifo/ir/VDD.voltage.csv build/signoff/iller_pifo/ir/VSS.voltage.csv \
+	  --out build/signoff/ir_cells.txt
 
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs

@@ -1,5 +1,7 @@
 # Sign-off configuration of the block top level
-include = "signoff/iller_pifo.limits.toml"
+# The bump file holds the feed points of both core rails, made from the bump
+# map by make bump-sources
+include = ["signoff/iller_pifo.limits.toml", "signoff/iller_pifo.bumps.toml"]
 design = "designs/iller_pifo.json"
 patience = 3
 
