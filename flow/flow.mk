@@ -145,12 +145,12 @@ build/%/final/final.odb: build/%/final/inputs.sha256
 build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/final/final.odb ;
 
 # GDS, the DEF streamed with the kit's cell layouts. The SRAMs and banks have
-# no layout in the kit and are drawn as their LEF pins.
+# no layout in the kit and stay empty cells.
 $(eval $(call stage_stamp,pifo_slice,final/gds,build/pifo_slice/final/final.def flow/gds.py $(KIT_LEF)))
 build/pifo_slice/final/final.gds: build/pifo_slice/final/gds/inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def build/pifo_slice/final/final.def --top pifo_slice \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
-	  --abstracts 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  --allow-empty 'fakeram_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
 $(eval $(call stage_stamp,iller_pifo,final/gds,build/iller_pifo/final/final.def flow/gds.py $(KIT_LEF) \
@@ -159,7 +159,7 @@ build/iller_pifo/final/final.gds: build/iller_pifo/final/gds/inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def build/iller_pifo/final/final.def --top iller_pifo \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef \
 	  --gds $(KIT_GDS) build/pifo_slice/final/final.gds --blocks pifo_slice \
-	  --abstracts 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Sign-off feed points of the core rails from the bump map, a 16 um pad on M9

@@ -3,47 +3,8 @@
 import argparse
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
-
-
-def lef_pins(lef_files, names):
-    """Pin rectangles of the named macros, as {macro: [(layer, x1, y1, x2, y2)]} in um."""
-    pins = {}
-    for lef in lef_files:
-        macro = None
-        in_port = False
-        layer = None
-        with open(lef) as handle:
-            for line in handle:
-                words = line.replace(";", " ").split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1] if names.fullmatch(words[1]) else None
-                elif macro is None:
-                    continue
-                elif words[0] == "PORT":
-                    in_port = True
-                elif words[0] == "END" and in_port:
-                    in_port = False
-                elif words[0] == "LAYER" and in_port:
-                    layer = words[1]
-                elif words[0] == "RECT" and in_port:
-                    box = tuple(float(word) for word in words[1:5])
-                    pins.setdefault(macro, []).append((layer, *box))
-    return pins
-
-
-def drawing_layers(tech_file):
-    """Metal layers of the technology's LEF/DEF layer map, as {name: (layer, datatype)}."""
-    tree = ElementTree.parse(tech_file)
-    layers = {}
-    for node in tree.iter("layer-map"):
-        for name, layer, datatype in re.findall(r"'(M\d+) : (\d+)/(\d+)'", node.text or ""):
-            layers[name] = (int(layer), int(datatype))
-    return layers
 
 
 def main():
@@ -55,7 +16,6 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--allow-empty", default="", help="cells that may stay without a layout")
     parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed in the DEF")
-    parser.add_argument("--abstracts", default="", help="macros without a layout, drawn as their LEF pins")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -95,20 +55,6 @@ def main():
             shift = kdb.DCplxTrans(place - corner)
             instance.dcplx_trans = shift * trans
             print(f"gds: {instance.cell.name} at {place} moved onto its outline, {trans} to {instance.dcplx_trans}")
-
-    # The SRAMs have no layout in the kit. Their LEF pins are drawn as metal,
-    # as sign-off takes them at the level that places them, so that a level
-    # above sees the pins that the grid's and router's vias land on.
-    if args.abstracts:
-        layers = drawing_layers(args.tech)
-        for name, rectangles in lef_pins(args.lef, re.compile(args.abstracts)).items():
-            cell = layout.cell(name)
-            if cell is None or not cell.is_empty():
-                continue
-            for layer_name, x1, y1, x2, y2 in rectangles:
-                index = layout.layer(*layers[layer_name])
-                cell.shapes(index).insert(kdb.DBox(x1, y1, x2, y2))
-            print(f"gds: {name} drawn as {len(rectangles)} pin shapes of its LEF")
 
     result = kdb.Layout()
     result.dbu = layout.dbu
