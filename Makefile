@@ -127,8 +127,8 @@ build/pifo_slice/checks/result.txt: build/pifo_slice/checks/inputs.sha256
 	$(call check_layout,pifo_slice,$(SLICE_LAYOUT),constraints/pifo_slice/func.sdc)
 
 # Latency of a smallest rank behind refilled ranks
-# A target of the specification that the sign-off bench does not hold: the
-# case stands outside the twelve sign-off runs and fails while it is open.
+# The smallest rank's latency after a refill (design review S6) on its own.
+# The sign-off bench runs the same case inside its review run.
 BENCH_SOURCES = $(TOP_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/iller_pifo.json"))["bench"]["files"]))')
 
 latency-check:

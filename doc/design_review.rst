@@ -230,14 +230,26 @@ a run of its own.
      - Found by the bench. With G = 12, bucket 0 takes 20 small ranks and
        then larger ones. After the small ranks have been refilled and have
        left, a new flow's packet carries the smallest rank of the slice. It
-       lies above the boundary, which is still the smallest rank written
-       since the bucket was empty, so it joins the bucket's tail and
-       reaches ``deq`` 27 cycles after its transfer.
+       lay above the boundary, which was still the smallest rank written
+       since the bucket was empty, so it joined the bucket's tail and
+       reached ``deq`` 27 cycles after its transfer.
      - medium
-     - None yet. Raising the boundary with each refill read put the packet
-       into the window, but broke the order of equal ranks and of one
-       flow's packets. The exact fix tracks the smallest rank still in the
-       bucket, about 1,300 flops, which the slice's four scan chains of
-       1,000 cannot take at this window depth. Listed as open.
-     - latency check ``test=latency_after_refill`` of the bench, run by
-       ``make latency-check`` outside the sign-off runs; it fails
+     - The boundary is a lower bound on the ranks left in the lowest bucket.
+       The slice follows a sorted run at that bucket's tail, counts the
+       entries ahead of it, and raises the boundary to each rank refilled
+       from the run, but never above an enqueue for that bucket decided in
+       the same cycle. A spill, or a tail write below the run, puts the
+       entries ahead of it into the front part. The packet above is now on
+       ``deq`` 10 cycles after its transfer, for 27 more flops. Raising the
+       boundary with each refill read had broken the order of equal ranks
+       and of one flow's packets, and tracking the smallest rank still in
+       each bucket would cost about 1,300 flops, more than the four scan
+       chains take. Known limitation: a bucket that becomes the lowest keeps
+       its smallest written rank as the boundary until the entries that it
+       held then have been refilled.
+     - bench run ``test=review``: this case, and the same after a tail write
+       below the run. Bench run ``test=window``: a refill that raises the
+       boundary while an enqueue is decided, a spill behind waiting refills,
+       and random traffic near the boundary, all under the bucket
+       controller's check that the boundary stays at or below every rank of
+       the lowest bucket. ``make latency-check`` runs the first case alone.

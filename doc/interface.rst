@@ -195,16 +195,12 @@ Window and buckets
 The window is a sorted array of ``WINDOW_DEPTH`` entries in flip-flops. Each
 of the 16 buckets is a queue of 64 slots in SRAM.
 
-The boundary is the smallest rank written to the lowest nonempty bucket
-since that bucket was last empty, at its tail or at its head. A bucket counts
-as nonempty until every refill read from it has been inserted into the
+The boundary lies at or below every rank still in the lowest nonempty
+bucket, counting the refills read from it and not yet inserted. A bucket
+counts as nonempty until every refill read from it has been inserted into the
 window. With every bucket empty there is no boundary. Every entry in the
 buckets is therefore at or above the boundary, and every entry that goes into
-the window below it, so the window holds the smallest ranks of the slice. For
-example, with ranks 100, 300 and 200 written in that order to an empty bucket
-0, the boundary is 100, and it stays 100 after 100 and 300 have been refilled.
-A new rank 150 then goes to the bucket's tail and leaves after 200, because
-the slice does not track the smallest rank still left in a bucket.
+the window below it, so the window holds the smallest ranks of the slice.
 
 * An enqueue whose offset is below the boundary (or any enqueue, with no
   boundary) is inserted into the window, after every entry of equal rank.
@@ -227,6 +223,53 @@ the slice does not track the smallest rank still left in a bucket.
   the next free cycle.
 * The dequeue takes the window's head as it stood at the start of the cycle.
   An insert and a dequeue can happen in the same cycle.
+
+The slice keeps the boundary by seeing the lowest bucket, in the order in
+which it will be refilled, as a front part in any order and behind it a
+sorted run, whose ranks do not fall from head to tail. It keeps three
+registers for that bucket alone.
+
+=============== ===== ==========================================================
+Register        Bits  Content
+=============== ===== ==========================================================
+``boundary``    20    at or below every rank of the front part and of the run
+``front_count`` 7     entries ahead of the run, refills in flight included
+``run_tail``    20    rank of the entry last written to the run
+=============== ===== ==========================================================
+
+They change as follows.
+
+* A write to the tail at or above ``run_tail`` extends the run.
+* A write to the tail below ``run_tail`` starts a new run with that entry.
+  Every entry then in the bucket or in flight joins the front part. A tail
+  write is never below the boundary, because the boundary never rises past
+  an enqueue that can still go to the tail (below).
+* A spill to the head joins the front part. The refills in flight join it
+  too, because they reach the window ahead of the spilled entry. The boundary
+  falls to the spilled rank if that is lower.
+* A refill insert from the front part shortens it by one. A refill insert
+  from the run raises the boundary to the refilled rank, or to the rank of an
+  enqueue for the same bucket decided in the same cycle if that is lower,
+  because that enqueue can still go to the bucket's tail.
+* A bucket that becomes the lowest because the one below it has emptied
+  starts with every entry in its front part, and with the boundary at the
+  smallest rank written to it since it was last empty. Its order was not
+  followed while it lay above.
+* An empty bucket below the lowest that takes a spill becomes the lowest, with
+  the spilled entry as its run and its rank as the boundary. Refills of the
+  former lowest bucket still in flight form its front part. The boundary
+  never lies below the lowest bucket, so an enqueue for a lower bucket always
+  goes into the window.
+
+``front_count`` may exceed the true front part by a few entries, because at
+a change of the lowest bucket the slice counts a refill read, a pass and a
+write that are decided late in that cycle as if each of them happened. This
+only holds the boundary down for as many more refills.
+
+For example, with ranks 100, 300 and 200 written in that order to an empty bucket
+0, 200 starts a new run behind a front part of 100 and 300, and the boundary
+is 100. Once 100 and 300 have been refilled, the refill of 200 raises the
+boundary to 200, and a new rank 150 goes into the window and leaves first.
 
 Order bound
 ~~~~~~~~~~~
@@ -297,9 +340,12 @@ Latency, without contention:
 
 * An enqueue that carries the smallest rank of its slice, below the
   boundary, is on its ``deq`` port in the tenth cycle after its transfer
-  cycle (limit: ten). A smallest rank at or above the boundary (the example
-  under Window and buckets) joins its bucket and waits for the refills ahead
-  of it. This misses the limit of ten cycles, and is listed as open.
+  cycle (limit: ten). A smallest rank at or above the boundary joins its
+  bucket and waits for the refills ahead of it, which misses the limit. Under
+  the rules of section Window and buckets this happens while the lowest
+  bucket still holds a front part, for example entries that it held when it
+  became the lowest, and to a rank equal to the boundary, which must stay
+  behind the entries of equal rank.
 * A refill from the lowest nonempty bucket is inserted into the window
   within three cycles of the window (with refills in flight) falling below
   the watermark (limit: five).

@@ -1,7 +1,8 @@
 // The bucket controller keeps sixteen bucket queues in the four SRAMs behind the window.
 // In the cycle after the input register, an enqueue is limited against the bucket base and sent
 // either to the window's insert register or to the tail of its bucket, judged against the
-// boundary as it will stand once the operation now in the insert stage is done. Below the
+// boundary as it will stand once the operation now in the insert stage is done. The boundary
+// rises with the refills of the sorted run at the tail of the lowest bucket. Below the
 // watermark the head of the lowest nonempty bucket is read, one read a cycle. The read that
 // follows the last one of a bucket goes to the next bucket in the same cycle, and a direct
 // write into a drained bucket passes straight to the insert register, so the window gets a
@@ -131,11 +132,14 @@ module bucket_ctrl
   logic [BUCKETS-1:0] occupied;
   logic [BUCKETS-1:0] nonempty;
 
-  // Lowest nonempty bucket and the boundary
+  // Lowest nonempty bucket and the boundary. The lowest bucket holds a front part in any order
+  // and behind it a sorted run, and the boundary lies at or below every rank of both.
   logic       low_valid;
   logic [3:0] low_bucket;
   logic [3:0] next_up;
   rank_t      boundary;
+  rank_t      run_tail;
+  logic [6:0] front_count;
 
   assign next_up = low_bucket + 4'd1;
 
@@ -308,8 +312,10 @@ module bucket_ctrl
   rank_t                 candidate_least  [CANDIDATES];
   logic [CANDIDATES-1:0] candidate_match;
   logic [CANDIDATES-1:0] candidate_first;
+  logic [6:0]            candidate_count  [CANDIDATES];
   logic [3:0]            chosen_bucket;
   rank_t                 empty_boundary;
+  logic [6:0]            chosen_count;
 
   assign candidate_valid[0]  = switched || (next_valid && next_bucket != low_bucket);
   assign candidate_bucket[0] = switched ? refill_bucket : next_bucket;
@@ -323,8 +329,10 @@ module bucket_ctrl
 
   always_comb begin
     logic [3:0] index [CANDIDATES];
-    for (int k = 0; k < CANDIDATES; k++)
-      index[k] = candidate_bucket[k] - base_bucket;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      index[k]           = candidate_bucket[k] - base_bucket;
+      candidate_count[k] = count[candidate_bucket[k]];
+    end
 
     for (int k = 0; k < CANDIDATES; k++) begin
       candidate_match[k] = candidate_valid[k];
@@ -345,10 +353,12 @@ module bucket_ctrl
 
     chosen_bucket  = '0;
     empty_boundary = '0;
+    chosen_count   = '0;
     for (int k = 0; k < CANDIDATES; k++)
       if (candidate_first[k]) begin
         chosen_bucket  = candidate_bucket[k];
         empty_boundary = candidate_least[k];
+        chosen_count   = candidate_count[k];
       end
   end
 
@@ -751,20 +761,70 @@ module bucket_ctrl
   end
 
   // Lowest nonempty bucket and boundary
+  logic       refill_insert;
+  logic       direct_sorted;
+  logic [6:0] queued_low;
+  logic [6:0] front_spilled;
+  logic       rise_capped;
+  rank_t      rise_rank;
+
+  assign refill_insert = insert_valid && insert_refill;
+  assign direct_sorted = !rank_less(rank_of(direct_entry), run_tail);
+
+  // Refills of another bucket still in flight after a change of the lowest bucket are counted
+  // in its front part, which they reach the window ahead of. A spill needs a full window, so no
+  // refill read is issued in its cycle.
+  assign queued_low    = count[low_bucket] + 7'(inflight);
+  assign front_spilled = (front_count > 7'(inflight) ? front_count : 7'(inflight)) + 7'd1;
+
+  // A rise stops at an enqueue for this bucket now being decided. That entry was judged against
+  // the boundary as it stood and may go to the tail, where the next decision must still see it.
+  // Enqueues for other buckets are left out, so that the boundary never falls below the lowest
+  // bucket and no tail write can land below that bucket while its refills are in flight.
+  assign rise_capped = enq_valid && enq_bucket == low_bucket && below_insert;
+  assign rise_rank   = rise_capped ? limited_rank : option_rank[NEW];
+
+  // Every count here may run high, which only holds the boundary down for longer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       low_valid <= 1'b0;
+
+    // A bucket that becomes the lowest starts with all of its entries in the front part, since
+    // its order was not followed while it lay above. A read, a pass and a write of this cycle
+    // are decided late, so each is counted as if it happened.
     end else if (empties) begin
-      low_valid  <= |candidate_valid;
-      low_bucket <= chosen_bucket;
-      boundary   <= empty_boundary;
-    end else if (write_done) begin
-      if (!low_valid || write_below) begin
-        low_valid  <= 1'b1;
-        low_bucket <= write_bucket;
-        boundary   <= write_rank;
-      end else if (write_at_low && write_under) begin
-        boundary <= write_rank;
+      low_valid   <= |candidate_valid;
+      low_bucket  <= chosen_bucket;
+      boundary    <= empty_boundary;
+      run_tail    <= empty_boundary;
+      front_count <= chosen_count + 7'(inflight) + 7'd3;
+    end else if (write_done && (!low_valid || write_below)) begin
+      low_valid   <= 1'b1;
+      low_bucket  <= write_bucket;
+      boundary    <= write_rank;
+      run_tail    <= write_rank;
+      front_count <= 7'(inflight);
+    end else if (low_valid) begin
+
+      // Spill to the head, which lands behind the refills in flight
+      if (write_done && write_at_low && !direct_valid) begin
+        front_count <= front_spilled;
+        if (write_under)
+          boundary <= write_rank;
+
+      // Tail write below the run's tail, which starts a new run
+      end else if (write_done && write_at_low && !direct_sorted) begin
+        front_count <= queued_low;
+        run_tail    <= write_rank;
+
+      // Tail write that extends the run, and refill inserts
+      end else begin
+        if (write_done && write_at_low)
+          run_tail <= write_rank;
+        if (refill_insert && front_count == 7'd0)
+          boundary <= rise_rank;
+        else if (refill_insert)
+          front_count <= front_count - 7'd1;
       end
     end
   end
@@ -929,9 +989,66 @@ module bucket_ctrl
         else $error("refill insert spilled");
       assert (!(switched && write_done && write_bucket == low_bucket))
         else $error("write to the lowest bucket after its reads moved on");
+      assert (!(direct_valid && write_done && low_valid && write_at_low && write_under))
+        else $error("tail write below the boundary of the lowest bucket");
+      assert (!(direct_valid && write_done && low_valid && write_below))
+        else $error("tail write to a bucket below the lowest");
       if (take_refill)
         assert (((rank_of(refill_entry) - base) >> (5'(width) + 5'd4)) == '0)
           else $error("refilled rank outside the buckets");
+    end
+  end
+
+  // Shadow of the ranks in every bucket and in flight. The boundary must stay at or below each
+  // rank of the lowest bucket and of the refills read from it, because an enqueue below the
+  // boundary overtakes them all.
+  typedef struct {
+    rank_t      rank;
+    logic [3:0] bucket;
+  } flight_t;
+
+  rank_t   shadow [BUCKETS][$];
+  flight_t flight [$];
+
+  always @(posedge clk) begin
+    if (!reset_n || halt) begin
+      for (int b = 0; b < BUCKETS; b++)
+        shadow[b].delete();
+      flight.delete();
+    end else begin
+      if (checking && low_valid) begin
+        for (int i = 0; i < shadow[low_bucket].size(); i++)
+          assert (!rank_less(shadow[low_bucket][i], boundary))
+            else $error("boundary %0d above rank %0d in bucket %0d", boundary, shadow[low_bucket][i], low_bucket);
+        for (int i = 0; i < flight.size(); i++)
+          if (flight[i].bucket == low_bucket)
+            assert (!rank_less(flight[i].rank, boundary))
+              else $error("boundary %0d above refill %0d in flight", boundary, flight[i].rank);
+      end
+
+      // Refills are inserted in read order
+      if (insert_valid && insert_refill) begin
+        assert (flight.size() != 0 && flight[0].rank == rank_of(insert_entry))
+          else $error("refill %0d inserted out of read order", rank_of(insert_entry));
+        if (flight.size() != 0)
+          void'(flight.pop_front());
+      end
+
+      // Writes first, then the reads of the cycle, a pass ahead of the read it goes with. A
+      // spill needs a full window and a read a window below the watermark, so they never meet.
+      if (checking)
+        assert (!(spill_valid && (read_issue || pass)))
+          else $error("refill read in the cycle of a spill");
+      for (int b = 0; b < BUCKETS; b++) begin
+        if (spill_here[b])
+          shadow[b].push_front(write_rank);
+        else if (write_here[b])
+          shadow[b].push_back(write_rank);
+      end
+      if (pass)
+        flight.push_back('{shadow[pass_bucket].pop_front(), pass_bucket});
+      if (read_issue)
+        flight.push_back('{shadow[read_bucket].pop_front(), read_bucket});
     end
   end
 `endif
