@@ -789,6 +789,40 @@ module iller_pifo_tb;
     logging = 0;
   endtask
 
+  // R1 after a broken run: with G = 12, bucket 0 takes ranks 320 to 510 of
+  // flow 0, then rank 400 of flow 4, below the tail, and then 520 to 710 of
+  // flow 0. Once flow 4's packet has left, a new flow's packet carries the
+  // smallest rank and must overtake the rest of the bucket.
+  task automatic review_boundary_after_break();
+    int middle;
+    int waited;
+    int handle;
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 20) void'(send_packet(0, 0, 10));
+    middle = send_packet(0, 4, 400);
+    repeat (20) void'(send_packet(0, 0, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+
+    waited = 0;
+    while (log_position(0, middle) < 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (log_position(0, middle) < 0)
+      error("R1 after a broken run: flow 4's packet never left deq0");
+    handle = send_packet(1, 12, 1);
+    wait_cycles(1);
+    arm_handle(handle);
+    drain();
+    logging = 0;
+  endtask
+
   // Arm the latency check of a handle once it has been transferred
   task automatic arm_handle(int handle);
     int waited;
@@ -886,6 +920,8 @@ module iller_pifo_tb;
 
   task automatic run_review();
     review_smallest_rank();
+    review_boundary_after_refill();
+    review_boundary_after_break();
     review_stale_vtime();
     review_refill_boundary();
     review_clamp_slide();
@@ -1250,6 +1286,78 @@ module iller_pifo_tb;
     expect_sequence("spill after an insert with a dequeue", 0, lower);
   endtask
 
+  // Slice 0 with G = 12 refills a sorted run of flow 0, ranks 560 to 3,310
+  // and 250 apart, and each refill raises the boundary. Flow 4 sends a rank
+  // near 1,100 and then one a step above it. Over the delays the first is
+  // decided in the cycle of a refill that raises the boundary past it, and
+  // the second must still leave after the first.
+  task automatic boundary_rise_race(int delay);
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 10));
+    repeat (12) void'(send_packet(0, 0, 250));
+    wait_lanes_empty();
+    wait_cycles(20);
+    ready_mode[0] = READY_HIGH;
+    send_idle(1, delay);
+    void'(send_packet(1, 4, 1000));
+    void'(send_packet(1, 4, 1));
+    drain();
+  endtask
+
+  // Slice 0 with G = 12 and watermark 4 refills a sorted run in bucket 0, one
+  // packet of each of 30 flows, while a stream of new flows, all ranked below
+  // the run, takes the insert port in every cycle. The refills read meanwhile
+  // wait. deq0 then stops, the window fills, and its largest entry, an
+  // earlier refill, spills to the head of the run's bucket, behind the
+  // refills that still wait. The run has one packet a flow because those
+  // refills then leave ahead of the spilled entry, an inversion inside the
+  // bucket.
+  task automatic spill_behind_refills(int run_cycles);
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 10));
+    for (int k = 0; k < 30; k++)
+      void'(send_packet(0, 8 * k + 4, 320 + 10 * k));
+    wait_lanes_empty();
+    wait_cycles(20);
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles - 8);
+    for (int k = 0; k < 40; k++)
+      void'(send_packet(1, 8 * k + 260, 1));
+    wait_cycles(8);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
+  endtask
+
+  // Slice 0 takes eight flows of small random costs while deq0 runs at a
+  // changing random rate. Refills, spills to the lowest bucket, tail writes
+  // below its sorted run and bucket changes then meet near the boundary,
+  // under the order checks and the bucket controller's own check that the
+  // boundary stays at or below every rank of the lowest bucket. With G = 6
+  // the costs span several buckets, so the lowest bucket often lies above
+  // the window's.
+  task automatic boundary_stress(int width, int watermark);
+    core_reset();
+    write_slice(0, 0, 0, width);
+    write_slice(0, 0, 1, watermark);
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 50;
+    for (int t = 0; t < 2400; t++) begin
+      if (t % 300 == 299)
+        ready_percent[0] = random.between(30, 95);
+      if (lane_queue[0].size() < LANE_QUEUE_LIMIT && random.chance(85))
+        void'(send_packet(0, 4 * random.below(8), random.below(160)));
+      wait_cycles(1);
+    end
+    drain();
+  endtask
+
   // Bucket 2 of slice 0 first holds a rank near 2,100 and empties, and a
   // reset follows. It is then written once more, with a rank near 2,600
   // spilled from the window into it while empty, and filled from its tail
@@ -1308,6 +1416,14 @@ module iller_pifo_tb;
     spill_to_full_bucket();
     spill_after_insert_with_dequeue();
     boundary_after_switch();
+    for (int delay = 0; delay < 24; delay++)
+      boundary_rise_race(delay);
+    for (int run = 24; run < 44; run++)
+      spill_behind_refills(run);
+    boundary_stress(12, 4);
+    boundary_stress(12, 16);
+    boundary_stress(6, 4);
+    boundary_stress(6, 16);
     for (int delay = 16; delay < 44; delay += 2)
       bucket_order_case(delay);
     for (int delay = 4; delay <= 16; delay += 4)
