@@ -212,6 +212,16 @@ buffer is taken from there. The refill does not read from a second bucket
 while reads from the first are in flight, and the boundary stays with the
 lower bucket until its last read has been inserted.
 
+The boundary is a lower bound on the ranks left in the lowest bucket. We
+treat that bucket as a front part in any order followed by a sorted run,
+count the entries of the front part, and raise the boundary to each rank
+that is refilled from the run. A bucket fed by one backlogged flow is one
+long run, because a flow's tags only rise, and a new flow's small rank then
+overtakes the entries still waiting in it. The rules
+are given in Iller-PIFO interface, section Window and buckets. The run's tail
+rank and the count take 27 flops, which the slice's four scan chains hold at
+a window depth of 28 (3,970 flops after synthesis).
+
 Under overload a slice drops the entry being written to a full bucket. The
 spill buffer and the drop FIFO hold 8 entries each. The slice lowers its
 ready at four free entries (Iller-PIFO interface, section Flow control), and
@@ -280,7 +290,8 @@ shift. There are 22 chains of at most 1,000 flops each, four in each slice
 and six at the top, with their pins on the west edge (``scan_in[21:0]``,
 ``scan_out[21:0]``). The chains bound the flop count of each level. At a
 window depth of 32 the slice synthesized to 4,207 flops, which four chains of
-1,000 cannot hold, so the depth is 28 and the slice holds 3,943 flops, 986 a
+1,000 cannot hold, so the depth is 28. The slice then held 3,943 flops, and
+with the boundary's run tracking of design review S6 it holds 3,970, 993 a
 chain. The top's first netlist held 6,322 flops. With the packet fields
 taken past the lanes and only the last tag written back, it holds 5,740, of
 which 5,670 are on chains (945 a chain) and the TAP and synchronizers are
@@ -417,6 +428,19 @@ the spine. The slice grid has M1 rails and M5 and M6 straps, and its M6
 straps are its supply pins. The project writes the bump map (site, net and
 coordinates) as a hand-off view, and sign-off reads the grid's sources from
 it.
+
+The M9 and M8 straps are 1.6 um wide in VDD and VSS pairs at a 12 um pitch,
+with one pair near each bump column and row. We take a landing pad of 16 um
+on M9 under each bump. Sign-off feeds each rail at points 2 um apart where
+such a pad covers one of the rail's M9 straps, which gives 144 points for VDD
+and 288 for VSS (the pairs stand about 4 um off the bump columns, so a VSS pad
+covers two VSS straps and a VDD pad one VDD strap). The monitor sites feed no
+points. ``make bump-sources`` writes the points from the floorplan's bump map
+and straps into the sign-off configuration, and the top's sign-off target
+first checks that the committed points still match the floorplan. A smaller
+pad gives fewer points and a higher drop. ``make signoff`` also reports the
+worst drop in each 48 um bump cell from the sign-off run's pin voltages
+(build/signoff/ir_cells.txt).
 
 The specification allows a static drop of 3% on each rail at 1.25 times the
 power of the peak workload. Static drop scales with current, and at the
