@@ -152,7 +152,9 @@ mutants: $(MACRO_VIEWS)
 # the project's own checks. Run with -k to see every failure in one pass.
 SIGNOFF_THREADS := 8
 
-signoff: signoff-slice signoff-top own-checks latency-check
+signoff: signoff-slice signoff-top own-checks latency-check drc-nested
+
+drc-nested: | signoff-top
 
 signoff-slice: $(MACRO_VIEWS) build/pifo_slice/final/final.gds $(SLICE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/pifo_slice.toml -j $(SIGNOFF_THREADS)

@@ -22,7 +22,7 @@ TOP_CHAINS ?= build/iller_pifo/place/scan_chains.txt
 OWN_CHECKS := scan-check reset-check flat-timing targets-check
 
 .PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
-  scan-check-case reset-check-case flat-timing-case targets-check-case
+  scan-check-case reset-check-case flat-timing-case targets-check-case drc-nested drc-nested-case
 
 own-checks:
 	@failed=""; \
@@ -139,6 +139,20 @@ targets-check:
 	  layout=$$?; grep -E '^(PASS|FAIL) +(outline|utilization) |^LAYOUT CHECK' $(CHECKS_OUT)/targets/layout.txt; \
 	  test $$cells -eq 0 -a $$layout -eq 0
 
+# DRC of the SRAMs inside the slices
+# Sign-off draws an SRAM without layout as its LEF pins and leaves out the
+# markers among them, but only at the level that places the SRAM. At the top
+# the slices' SRAMs are not drawn, so the slice's vias on their pins stand
+# alone. This check passes only when every marker of each rule that fails the
+# top's DRC lies on a pin of an SRAM inside a slice.
+NESTED_MACRO_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TOP_SIGNOFF ?= build/signoff/iller_pifo
+
+drc-nested:
+	python3 checks/nested_abstracts.py --report $(TOP_SIGNOFF)/report.json --violations $(TOP_SIGNOFF)/drc/violations.txt \
+	  --top-def build/iller_pifo/final/final.def --block pifo_slice --block-def build/pifo_slice/final/final.def \
+	  --macro fakeram_256x64 --macro-lef $(NESTED_MACRO_LEF)
+
 # Bad inputs
 # Each of these runs a check on an input of tests/cases and must fail.
 CASES := tests/cases
@@ -157,6 +171,12 @@ reset-check-case:
 flat-timing-case:
 	$(CHECKS_MAKE) flat-timing CHECKS_OUT=$(CASES_OUT)/timing_tight_clock \
 	  FLAT_SDC_DIR=$(CASES)/timing_tight_clock FLAT_MODES=func FLAT_CORNERS=slow
+
+drc-nested-case:
+	python3 checks/nested_abstracts.py --report $(CASES)/drc_marker_off_pins/report.json \
+	  --violations $(CASES)/drc_marker_off_pins/violations.txt --top-def $(CASES)/drc_marker_off_pins/top.def \
+	  --block pifo_slice --block-def $(CASES)/drc_marker_off_pins/block.def \
+	  --macro fakeram_256x64 --macro-lef $(NESTED_MACRO_LEF)
 
 targets-check-case:
 	tclsh checks/cell_targets.tcl $(CASES)/targets_slvt_heavy/place.def $(TOP_CHECK_DEF)
