@@ -151,16 +151,18 @@ mutants: $(MACRO_VIEWS)
 # Every level from committed files to GDS, the sign-off command on each, then
 # the project's own checks. Run with -k to see every failure in one pass.
 SIGNOFF_THREADS := 8
+# --record adds the figures of a whole run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-slice signoff-top own-checks latency-check drc-nested
 
 drc-nested: | signoff-top
 
 signoff-slice: $(MACRO_VIEWS) build/pifo_slice/final/final.gds $(SLICE_FINAL_VIEWS)
-	$(SIGNOFF) run signoff/pifo_slice.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/pifo_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(MACRO_VIEWS) build/iller_pifo/final/final.gds bump-sources-check | signoff-slice
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(SIGNOFF_THREADS); status=$$?; \
+	$(SIGNOFF) run signoff/iller_pifo.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory ir-cells || status=1; exit $$status
 
 # Drop in each bump cell of the top, from the pin voltages of the last top run
