@@ -211,6 +211,12 @@ the window below it, so the window holds the smallest ranks of the slice.
   than every entry written to its bucket since it was last empty, except one
   that was refilled early from an inversion inside the bucket.
 * A refill is never spilled. It waits while the window is full.
+* A spill puts every refill that is read and not yet inserted back at the
+  head of its bucket, in read order and behind the spilled entry, so that
+  none of them reaches the window first. They are read again once the window
+  falls below the watermark. A bucket keeps the slots of its refills in flight
+  for this, and a write to it is dropped while its entries and its refills in
+  flight add up to 64.
 * When the window plus its refills in flight hold fewer entries than the
   watermark, the head of the lowest nonempty bucket is read, one read a
   cycle and at most four in flight. Reads of the next nonempty bucket can
@@ -244,9 +250,9 @@ They change as follows.
   Every entry then in the bucket or in flight joins the front part. A tail
   write is never below the boundary, because the boundary never rises past
   an enqueue that can still go to the tail (below).
-* A spill to the head joins the front part. The refills in flight join it
-  too, because they reach the window ahead of the spilled entry. The boundary
-  falls to the spilled rank if that is lower.
+* A spill to the head joins the front part, and the boundary falls to the
+  spilled rank if that is lower. The refills that it puts back keep their
+  places behind it, in the front part or in the run.
 * A refill insert from the front part shortens it by one. A refill insert
   from the run raises the boundary to the refilled rank, or to the rank of an
   enqueue for the same bucket decided in the same cycle if that is lower,
@@ -256,15 +262,15 @@ They change as follows.
   smallest rank written to it since it was last empty. Its order was not
   followed while it lay above.
 * An empty bucket below the lowest that takes a spill becomes the lowest, with
-  the spilled entry as its run and its rank as the boundary. Refills of the
-  former lowest bucket still in flight form its front part. The boundary
-  never lies below the lowest bucket, so an enqueue for a lower bucket always
-  goes into the window.
+  the spilled entry as its run and its rank as the boundary, and with no
+  front part, because the refills of the former lowest bucket go back to
+  that bucket. The boundary never lies below the lowest bucket, so an
+  enqueue for a lower bucket always goes into the window.
 
-``front_count`` may exceed the true front part by a few entries, because at
-a change of the lowest bucket the slice counts a refill read, a pass and a
-write that are decided late in that cycle as if each of them happened. This
-only holds the boundary down for as many more refills.
+``front_count`` may exceed the true front part by a few entries, because
+when a bucket above becomes the lowest the slice counts a refill read, a pass
+and a write that are decided late in that cycle as if each of them happened.
+This only holds the boundary down for as many more refills.
 
 For example, with ranks 100, 300 and 200 written in that order to an empty bucket
 0, 200 starts a new run behind a front part of 100 and 300, and the boundary
@@ -297,7 +303,8 @@ Tail drop
 ~~~~~~~~~
 
 A write to a bucket that holds 64 entries (counting writes still waiting in
-the spill buffer) drops the entry being written, which is the arriving one or
+the spill buffer and refills read from it that are not yet inserted) drops
+the entry being written, which is the arriving one or
 the spilled one. The slice sends a drop notice (flow, length, handle and the
 clamp mark) to the top. The top's rewind lane then sets the flow's last tag
 to ``last - cost``, with the flow's current inverse weight, but never below V

@@ -212,6 +212,18 @@ buffer is taken from there. The refill does not read from a second bucket
 while reads from the first are in flight, and the boundary stays with the
 lower bucket until its last read has been inserted.
 
+Refills that were read but still wait for the insert port must not reach the
+window ahead of a spill, because the spilled entry can be smaller than they
+are, in the same bucket or in a lower one. Each spill therefore puts the
+waiting refills back. Their bucket's head moves back over their slots, the
+spilled entry goes in front of them, and the refill queue empties. Nothing is
+lost by reading them again, because the window is full at a spill. A bucket
+keeps the slots of its refills in flight until they are inserted, and a tail
+write that would need one of them is dropped as at a full bucket. A refill
+taken from the spill buffer gave up its write, and the slice puts that write
+back into the buffer in the cycle after the spill, when no read can compete
+for it.
+
 The boundary is a lower bound on the ranks left in the lowest bucket. We
 treat that bucket as a front part in any order followed by a sorted run,
 count the entries of the front part, and raise the boundary to each rank
@@ -219,8 +231,9 @@ that is refilled from the run. A bucket fed by one backlogged flow is one
 long run, because a flow's tags only rise, and a new flow's small rank then
 overtakes the entries still waiting in it. The rules
 are given in Iller-PIFO interface, section Window and buckets. The run's tail
-rank and the count take 27 flops, which the slice's four scan chains hold at
-a window depth of 28 (3,970 flops after synthesis).
+rank and the count take 27 flops, and the write-back of a refill put back
+by a spill 7 more. The slice's four scan chains hold them at a window depth
+of 28 (3,977 flops after synthesis).
 
 Under overload a slice drops the entry being written to a full bucket. The
 spill buffer and the drop FIFO hold 8 entries each. The slice lowers its
@@ -290,9 +303,10 @@ shift. There are 22 chains of at most 1,000 flops each, four in each slice
 and six at the top, with their pins on the west edge (``scan_in[21:0]``,
 ``scan_out[21:0]``). The chains bound the flop count of each level. At a
 window depth of 32 the slice synthesized to 4,207 flops, which four chains of
-1,000 cannot hold, so the depth is 28. The slice then held 3,943 flops, and
-with the boundary's run tracking of design review S6 it holds 3,970, 993 a
-chain. The top's first netlist held 6,322 flops. With the packet fields
+1,000 cannot hold, so the depth is 28. The slice then held 3,943 flops. With
+the boundary's run tracking of design review S6 and the refills put back by
+a spill (design review S7) it holds 3,977, 995 a chain. The top's first
+netlist held 6,322 flops. With the packet fields
 taken past the lanes and only the last tag written back, it holds 5,740, of
 which 5,670 are on chains (945 a chain) and the TAP and synchronizers are
 off them (runs 01 and 03).

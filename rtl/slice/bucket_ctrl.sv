@@ -6,7 +6,8 @@
 // watermark the head of the lowest nonempty bucket is read, one read a cycle. The read that
 // follows the last one of a bucket goes to the next bucket in the same cycle, and a direct
 // write into a drained bucket passes straight to the insert register, so the window gets a
-// refill in every cycle that no enqueue takes its insert port.
+// refill in every cycle that no enqueue takes its insert port. A spill puts the refills still
+// waiting back at the head of their bucket, so they leave behind the spilled entry.
 module bucket_ctrl
   import slice_pkg::*;
 #(
@@ -150,6 +151,16 @@ module bucket_ctrl
   logic [LANES-1:0] lane_busy;
   logic             bypass_busy;
   entry_t           bypass_data;
+  logic [2:0]       queue_count;
+  logic [6:0]       count_put;
+  logic [5:0]       head_put;
+  logic             crowded;
+
+  // Refills put back by a spill. A refill read from the spill buffer took the place of its
+  // write, which is redone from the bypass register in the next cycle.
+  logic             put_back;
+  logic             restore_valid;
+  logic [5:0]       restore_slot;
 
   // Store register and spill buffer
   logic                    store_valid;
@@ -161,9 +172,15 @@ module bucket_ctrl
   logic [7:0]              pool_addr [BUFFER_DEPTH];
   entry_t                  pool_data [BUFFER_DEPTH];
 
+  // A bucket keeps the slots of its refills waiting in the queue, so that a spill can put them
+  // back. The queue only ever holds refills of one bucket.
+  assign count_put = count[refill_bucket] + 7'(queue_count);
+  assign head_put  = head[refill_bucket] - 6'(queue_count);
+  assign crowded   = queue_count != 3'd0 && count_put[6];
+
   always_comb begin
     for (int b = 0; b < BUCKETS; b++) begin
-      full[b]     = count[b][6];
+      full[b]     = count[b][6] || (crowded && refill_bucket == 4'(b));
       occupied[b] = count[b] != 7'd0;
       nonempty[b] = occupied[b] || (inflight != 3'd0 && refill_bucket == 4'(b)) || (switched && low_bucket == 4'(b));
     end
@@ -232,7 +249,8 @@ module bucket_ctrl
       option_least[x]  = !nonempty[option_bucket[x]] || rank_less(option_rank[x], least[option_bucket[x]])
                        ? option_rank[x] : least[option_bucket[x]];
       option_slot[x]   = x == DIRECT ? head[option_bucket[x]] + count[option_bucket[x]][5:0]
-                                     : head[option_bucket[x]] - 6'd1;
+                                     : head[option_bucket[x]] - 6'd1
+                                       - (option_bucket[x] == refill_bucket ? 6'(queue_count) : 6'd0);
     end
   end
 
@@ -399,7 +417,6 @@ module bucket_ctrl
   logic [REFILL_LIMIT-1:0] queue_bypass;
   logic [1:0]              queue_read;
   logic [1:0]              queue_write;
-  logic [2:0]              queue_count;
 
   // Refill into the insert register, from the queue or passed through from a direct write
   logic       full_next;
@@ -566,6 +583,16 @@ module bucket_ctrl
   logic [BUFFER_DEPTH-1:0] drained;
   logic [BUFFER_DEPTH-1:0] push_here;
   logic [3:0]              pool_count;
+  logic                    pool_push;
+  logic [1:0]              push_lane;
+  logic [7:0]              push_addr;
+  entry_t                  push_data;
+
+  // A restore write takes the buffer in the cycle after a spill, when no read can push a store
+  assign pool_push = store_to_pool || restore_valid;
+  assign push_lane = restore_valid ? restore_slot[1:0] : store_lane;
+  assign push_addr = restore_valid ? {refill_bucket, restore_slot[5:2]} : store_addr;
+  assign push_data = restore_valid ? bypass_data : store_data;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -589,7 +616,7 @@ module bucket_ctrl
     for (int j = BUFFER_DEPTH - 1; j >= 0; j--)
       if (!pool_valid[j]) begin
         push_here    = '0;
-        push_here[j] = store_to_pool;
+        push_here[j] = pool_push;
       end
 
     pool_count = '0;
@@ -624,9 +651,9 @@ module bucket_ctrl
     );
 
     always_ff @(posedge pool_clk) begin
-      lane_q <= store_lane;
-      addr_q <= store_addr;
-      data_q <= store_data;
+      lane_q <= push_lane;
+      addr_q <= push_addr;
+      data_q <= push_data;
     end
 
     assign pool_lane[j] = lane_q;
@@ -644,12 +671,22 @@ module bucket_ctrl
     end
   end
 
-  // Refill queue and the SRAM read data that it holds
+  // Refill queue and the SRAM read data that it holds. A spill finds no refill in the insert
+  // register, so every refill in flight is in the queue and is put back.
+  assign put_back = spill_valid && queue_count != 3'd0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       inflight    <= '0;
       queue_read  <= '0;
       queue_write <= '0;
+      queue_count <= '0;
+      lane_busy   <= '0;
+      bypass_busy <= 1'b0;
+      switched    <= 1'b0;
+    end else if (put_back) begin
+      inflight    <= '0;
+      queue_read  <= queue_write;
       queue_count <= '0;
       lane_busy   <= '0;
       bypass_busy <= 1'b0;
@@ -711,10 +748,40 @@ module bucket_ctrl
     bypass_data <= read_direct ? direct_entry : read_store ? store_data : pool_hit_data;
   end
 
+  // Slot of a refill from the spill buffer that is put back, by its place in the queue
+  logic [5:0] bypass_slot;
+
+  always_comb begin
+    bypass_slot = '0;
+    for (int i = 0; i < REFILL_LIMIT; i++) begin
+      logic [1:0] place;
+      place = 2'(i) - queue_read;
+      if (queue_bypass[i] && 3'(place) < queue_count)
+        bypass_slot = head_put + 6'(place);
+    end
+  end
+
+  // No read follows a spill in the next cycle, since the window is still full, so no store
+  // needs the spill buffer then and the restore write goes there
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      restore_valid <= 1'b0;
+    else
+      restore_valid <= put_back && bypass_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (put_back)
+      restore_slot <= bypass_slot;
+  end
+
   // Bucket pointers and counts
   logic [BUCKETS-1:0] read_here;
   logic [BUCKETS-1:0] write_here;
   logic [BUCKETS-1:0] spill_here;
+  logic [BUCKETS-1:0] back_here;
+  logic [6:0]         count_back [BUCKETS];
+  logic [5:0]         head_back  [BUCKETS];
 
   always_comb begin
     for (int b = 0; b < BUCKETS; b++) begin
@@ -724,6 +791,15 @@ module bucket_ctrl
       read_here[b]  = (read_issue && read_bucket == 4'(b)) || (pass && pass_bucket == 4'(b));
       write_here[b] = write_request && |chosen_here;
       spill_here[b] = spill_valid && (chosen_here[NEW] || chosen_here[LAST]);
+      back_here[b]  = put_back && refill_bucket == 4'(b);
+    end
+  end
+
+  // Pointers with the refills put back
+  always_comb begin
+    for (int b = 0; b < BUCKETS; b++) begin
+      count_back[b] = back_here[b] ? count_put : count[b];
+      head_back[b]  = back_here[b] ? head_put : head[b];
     end
   end
 
@@ -735,8 +811,8 @@ module bucket_ctrl
       end
     end else begin
       for (int b = 0; b < BUCKETS; b++) begin
-        count[b] <= count[b] + 7'(write_here[b]) - 7'(read_here[b]);
-        head[b]  <= head[b] + 6'(read_here[b]) - 6'(spill_here[b]);
+        count[b] <= count_back[b] + 7'(write_here[b]) - 7'(read_here[b]);
+        head[b]  <= head_back[b] + 6'(read_here[b]) - 6'(spill_here[b]);
       end
     end
   end
@@ -771,11 +847,10 @@ module bucket_ctrl
   assign refill_insert = insert_valid && insert_refill;
   assign direct_sorted = !rank_less(rank_of(direct_entry), run_tail);
 
-  // Refills of another bucket still in flight after a change of the lowest bucket are counted
-  // in its front part, which they reach the window ahead of. A spill needs a full window, so no
-  // refill read is issued in its cycle.
+  // A spill puts the refills in flight back behind itself, so it adds only itself to the front
+  // part. After a spill no refill of another bucket is in flight.
   assign queued_low    = count[low_bucket] + 7'(inflight);
-  assign front_spilled = (front_count > 7'(inflight) ? front_count : 7'(inflight)) + 7'd1;
+  assign front_spilled = front_count + 7'd1;
 
   // A rise stops at an enqueue for this bucket now being decided. That entry was judged against
   // the boundary as it stood and may go to the tail, where the next decision must still see it.
@@ -803,10 +878,10 @@ module bucket_ctrl
       low_bucket  <= write_bucket;
       boundary    <= write_rank;
       run_tail    <= write_rank;
-      front_count <= 7'(inflight);
+      front_count <= '0;
     end else if (low_valid) begin
 
-      // Spill to the head, which lands behind the refills in flight
+      // Spill to the head
       if (write_done && write_at_low && !direct_valid) begin
         front_count <= front_spilled;
         if (write_under)
@@ -947,7 +1022,7 @@ module bucket_ctrl
   logic [3:0] pool_reserved;
 
   assign drop_reserved = drop_count + 4'(insert_valid && !insert_refill) + 4'(direct_valid) + 4'(enq_valid);
-  assign pool_reserved = pool_count + 4'(store_to_pool);
+  assign pool_reserved = pool_count + 4'(pool_push);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -981,10 +1056,16 @@ module bucket_ctrl
     if (checking && !halt) begin
       assert (refill_wait < 5)
         else $error("refill not inserted within 5 cycles of the window falling below the watermark");
-      assert (!(store_to_pool && pool_valid == '1))
+      assert (!(pool_push && pool_valid == '1))
         else $error("spill buffer overflow");
+      assert (!(store_to_pool && restore_valid))
+        else $error("store and restore write into the spill buffer in one cycle");
       assert (!(direct_valid && spill_valid))
         else $error("direct write and spill in one cycle");
+      assert (!(spill_valid && inflight != queue_count))
+        else $error("spill while a refill is outside the queue");
+      assert (!(restore_valid && (read_issue || pass)))
+        else $error("refill read in the cycle of a restore write");
       assert (!(spill_valid && insert_refill))
         else $error("refill insert spilled");
       assert (!(switched && write_done && write_bucket == low_bucket))
@@ -1034,11 +1115,18 @@ module bucket_ctrl
           void'(flight.pop_front());
       end
 
-      // Writes first, then the reads of the cycle, a pass ahead of the read it goes with. A
-      // spill needs a full window and a read a window below the watermark, so they never meet.
+      // Refills put back, then writes, then the reads of the cycle, a pass ahead of the read it
+      // goes with. A spill needs a full window and a read a window below the watermark, so they
+      // never meet.
       if (checking)
         assert (!(spill_valid && (read_issue || pass)))
           else $error("refill read in the cycle of a spill");
+      if (put_back)
+        while (flight.size() != 0) begin
+          flight_t back;
+          back = flight.pop_back();
+          shadow[back.bucket].push_front(back.rank);
+        end
       for (int b = 0; b < BUCKETS; b++) begin
         if (spill_here[b])
           shadow[b].push_front(write_rank);
