@@ -13,7 +13,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -133,6 +133,14 @@ BENCH_SOURCES = $(TOP_RTL) $(shell python3 -c 'import json; print(" ".join(json.
 
 latency-check:
 	$(call simulate,+test=latency_after_refill,build/checks/latency_after_refill.log)
+
+# Order of the spill path (design review S7) on its own
+# Sweeps of a spill against the refills in flight, checked against the order
+# rules at deq0. The sign-off bench runs the same test, and on a failure this
+# recipe lists the broken cases and rules.
+order-check:
+	$(call simulate,+test=spill_order,build/checks/spill_order.log) \
+	  || { grep -E '^ORDER (FAIL|SUMMARY)' build/checks/spill_order.log; exit 1; }
 
 # Testbench and mutants
 bench: $(MACRO_VIEWS)

@@ -90,7 +90,8 @@
       "+test=config",
       "+test=resets",
       "+test=trst_crossing",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=spill_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,7 +77,8 @@
       "+test=config",
       "+test=resets",
       "+test=trst_crossing",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=spill_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -345,6 +345,8 @@ package iller_pifo_model_pkg;
   class iller_pifo_model;
     longint cycle;
     int errors;
+    int printed;
+    int print_limit;
     int checked_ranks;
     int checked_orders;
     int latency_checks;
@@ -384,16 +386,21 @@ package iller_pifo_model_pkg;
     function new();
       handle_counter = 0;
       errors = 0;
+      printed = 0;
+      print_limit = ERROR_PRINT_LIMIT;
       cycle = 0;
       reset();
     endfunction
 
+    // A bench that judges many cases in one run lowers print_limit and
+    // clears printed at the start of each case.
     function void error(string message);
       errors++;
-      if (errors <= ERROR_PRINT_LIMIT)
+      if (printed < print_limit)
         $display("ERROR cycle %0d: %s", cycle, message);
-      else if (errors == ERROR_PRINT_LIMIT + 1)
+      else if (printed == print_limit)
         $display("ERROR cycle %0d: further errors are counted but not printed", cycle);
+      printed++;
     endfunction
 
     // Core reset: queued entries, notices in flight and flow state are lost

@@ -14,6 +14,7 @@ module iller_pifo_tb;
   localparam int HELD_ENTRIES = 3;
   localparam int BUCKET_SLOTS = 64;
   localparam int SLICE_FILL = HELD_ENTRIES + WINDOW_DEPTH + BUCKET_SLOTS;
+  localparam int CASE_PRINT_LIMIT = 4;
   localparam real TCK_PERIOD_NS = 40.0;
 
   // Clocks and resets
@@ -118,6 +119,11 @@ module iller_pifo_tb;
   int bist_started [$];
   longint enq_cycle_of [int];
   event update_entered;
+  int case_errors;
+  int example_checks;
+  string case_rules [$];
+  string failed_names [$];
+  string failed_rules [$];
 
   function automatic void error(string message);
     model.error(message);
@@ -448,6 +454,32 @@ module iller_pifo_tb;
         return;
       end
       previous = position;
+    end
+  endfunction
+
+  // Entries of one slice that left after a cycle by which all were queued
+  // must leave in bucket order. The first HELD_ENTRIES of them may have left
+  // the slice earlier, into the held deq port, so they are skipped.
+  function automatic void expect_bucket_order(string name, int slice, int width, longint since);
+    int seen;
+    int previous;
+    seen = 0;
+    previous = -1;
+    for (int i = 0; i < deq_log[slice].size(); i++) begin
+      int handle;
+      if (deq_log_cycle[slice][i] < since)
+        continue;
+      seen++;
+      if (seen <= HELD_ENTRIES)
+        continue;
+      handle = deq_log[slice][i];
+      if (previous >= 0 && (rank_log[handle] >> width) < (rank_log[previous] >> width)) begin
+        error($sformatf("%s: handle %0d (rank %0d, bucket %0d) left deq%0d after handle %0d (rank %0d, bucket %0d)",
+                        name, handle, rank_log[handle], rank_log[handle] >> width, slice, previous,
+                        rank_log[previous], rank_log[previous] >> width));
+        return;
+      end
+      previous = handle;
     end
   endfunction
 
@@ -922,6 +954,13 @@ module iller_pifo_tb;
     review_smallest_rank();
     review_boundary_after_refill();
     review_boundary_after_break();
+    for (int run = 24; run < 32; run++)
+      boundary_example(run, 4);
+    for (int run = 14; run < 34; run += 2)
+      boundary_example(run, 16);
+    $display("boundary example: rank 150 checked at %0d timings", example_checks);
+    if (example_checks == 0)
+      error("boundary example: no timing met the condition for the check of rank 150");
     review_stale_vtime();
     review_refill_boundary();
     review_clamp_slide();
@@ -1311,9 +1350,10 @@ module iller_pifo_tb;
   // the run, takes the insert port in every cycle. The refills read meanwhile
   // wait. deq0 then stops, the window fills, and its largest entry, an
   // earlier refill, spills to the head of the run's bucket, behind the
-  // refills that still wait. The run has one packet a flow because those
-  // refills then leave ahead of the spilled entry, an inversion inside the
-  // bucket.
+  // refills that still wait. The run has one packet a flow, so those refills
+  // may leave ahead of the spilled entry, an inversion inside the bucket. The
+  // spill order run makes the same spill with one flow's packets, which must
+  // not invert.
   task automatic spill_behind_refills(int run_cycles);
     core_reset();
     write_slice(0, 0, 0, 12);
@@ -1411,6 +1451,139 @@ module iller_pifo_tb;
     expect_sequence("boundary after a switch", 0, '{late, spilled});
   endtask
 
+  // The example of the boundary rule with G = 12: ranks 100, 300 and 200
+  // are written in that order to the empty bucket 0, behind 31 ranks of 1 to
+  // 31, and a run of flow 48 follows 200 from 240 up. Flow 56 took last tag
+  // 150 on slice 1 and now has inverse weight 0 on slice 0, so its packet is
+  // ranked 150 while V stays below that. deq0 runs for run_cycles and stops,
+  // and the packet arrives once the window has been topped up to the
+  // watermark.
+  task automatic boundary_example(int run_cycles, int watermark);
+    string name;
+    int broken;
+    int probe;
+    int ahead;
+    name = $sformatf("boundary example, watermark %0d, deq0 stops after %0d cycles", watermark, run_cycles);
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, watermark);
+    send(2, flow_write_descriptor(56, DEFAULT_WEIGHT, 1, 1'b0));
+    void'(send_packet(2, 56, 150));
+    send(2, flow_write_descriptor(56, 0, 0, 1'b0));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    repeat (WINDOW_DEPTH) void'(send_packet(0, 24, 1));
+    void'(send_packet(0, 32, 97));
+    void'(send_packet(0, 40, 297));
+    broken = send_packet(0, 48, 197);
+    repeat (30) void'(send_packet(0, 48, 40));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    ready_mode[0] = READY_LOW;
+    wait_cycles(20);
+    probe = send_packet(1, 56, 64);
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // The held port has taken HELD_ENTRIES more from the slice
+    ahead = deq_log[0].size() + HELD_ENTRIES;
+    drain();
+    logging = 0;
+
+    // The bucket is read in the order 100, 300, 200, and the window holds at
+    // least the watermark once topped up, of which 31 - ahead are ranks of 1
+    // to 31. The refill of 200 has then raised the boundary past 150 when
+    // ahead is at least 34 - watermark, and no rank above 150 has left while
+    // ahead is at most 32. The packet must then go into the window and leave
+    // right after the 32 smaller ranks.
+    if (ahead < 34 - watermark || ahead > 32)
+      return;
+    example_checks++;
+    if (!rank_log.exists(probe) || rank_log[probe] != 150)
+      error($sformatf("%s: flow 56's packet did not leave deq0 with rank 150", name));
+    else if (log_position(0, probe) != 32)
+      error($sformatf("%s: rank 150 left deq0 at place %0d, expected 32, right after the smaller ranks",
+                      name, log_position(0, probe)));
+    expect_sequence(name, 0, '{probe, broken});
+  endtask
+
+  // Slice 0 with G = 12 holds ranks 4 to 31 in its window, rank 400 of flow
+  // 32 spilled to the head of bucket 0, and behind it a run of rank 503 of
+  // flows 0 and 8, which then get inverse weight 0 and so keep last tag 503.
+  // The refills raise the boundary from 400 to 503, while eight more packets
+  // of both flows, each ranked 503 and so equal to the boundary, arrive in
+  // consecutive cycles after a sweep of delays. Every rank 503 entry came
+  // from pipe 0 and must leave in the order in which it arrived.
+  task automatic equal_ranks_at_boundary(int delay, int watermark);
+    string name;
+    int tied [$];
+    name = $sformatf("equal ranks at the boundary, delay %0d, watermark %0d", delay, watermark);
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, watermark);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, 24, 1));
+    void'(send_packet(0, 32, 397));
+    tied.push_back(send_packet(0, 0, 500));
+    tied.push_back(send_packet(0, 8, 500));
+    send(0, flow_write_descriptor(0, 0, 0, 1'b0));
+    send(0, flow_write_descriptor(8, 0, 0, 1'b0));
+    for (int k = 0; k < 22; k++)
+      tied.push_back(send_packet(0, 8 * (k % 2), 64));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    send_idle(0, delay);
+    for (int k = 0; k < 8; k++)
+      tied.push_back(send_packet(0, 8 * (k % 2), 64));
+    drain();
+    logging = 0;
+    expect_sequence(name, 0, tied);
+  endtask
+
+  // Slice 0 with G = 8 and watermark 4 refills a sorted run of flow 0 that
+  // crosses from bucket 0 (ranks 51 to 251) into bucket 1 (271 to 451), so
+  // the boundary rises through bucket 0 and then moves to bucket 1. After a
+  // sweep of delays, new flows send two packets each, the first ranked 50 to
+  // 110 above V, around the boundary, which runs about four refills (80
+  // ranks) ahead of V. The model's checks hold every entry to the bucket
+  // order and each flow to its own order.
+  task automatic bucket_change_rise(int delay);
+    core_reset();
+    write_slice(0, 0, 0, 8);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 1));
+    repeat (21) void'(send_packet(0, 0, 20));
+    wait_lanes_empty();
+    wait_cycles(20);
+    ready_mode[0] = READY_HIGH;
+    send_idle(1, delay);
+    for (int k = 0; k < 4; k++)
+      void'(send_packet(1, 8 * k + 260, 50 + 20 * k));
+    for (int k = 0; k < 4; k++)
+      void'(send_packet(1, 8 * k + 260, 1));
+    drain();
+  endtask
+
   task automatic run_window();
     window_keeps_smallest();
     spill_to_full_bucket();
@@ -1420,6 +1593,12 @@ module iller_pifo_tb;
       boundary_rise_race(delay);
     for (int run = 24; run < 44; run++)
       spill_behind_refills(run);
+    for (int delay = 0; delay < 40; delay += 4) begin
+      equal_ranks_at_boundary(delay, 4);
+      equal_ranks_at_boundary(delay, 16);
+    end
+    for (int delay = 20; delay < 50; delay++)
+      bucket_change_rise(delay);
     boundary_stress(12, 4);
     boundary_stress(12, 16);
     boundary_stress(6, 4);
@@ -1428,6 +1607,236 @@ module iller_pifo_tb;
       bucket_order_case(delay);
     for (int delay = 4; delay <= 16; delay += 4)
       refill_waits_while_full(delay);
+  endtask
+
+  // Order cases of the spill path
+  // Each case of a sweep is judged on its own and named in the log, so that
+  // one run shows every timing at which an order rule breaks.
+  function automatic void case_start();
+    case_errors = model.errors;
+    case_rules.delete();
+    model.printed = 0;
+    model.print_limit = CASE_PRINT_LIMIT;
+  endfunction
+
+  // The case's own check of a rule, against the error count before it
+  function automatic void note_rule(int errors_before, string rule);
+    if (model.errors != errors_before)
+      case_rules.push_back(rule);
+  endfunction
+
+  function automatic void case_verdict(string name);
+    string rules;
+    if (model.errors == case_errors) begin
+      $display("ORDER PASS %s", name);
+      return;
+    end
+    rules = "";
+    foreach (case_rules[i]) begin
+      rules = {rules, (i == 0) ? "" : ", ", case_rules[i]};
+      failed_names.push_back(name);
+      failed_rules.push_back(case_rules[i]);
+    end
+    if (case_rules.size() == 0)
+      rules = "rules checked by the model";
+    $display("ORDER FAIL %s: %0d errors, broken: %s", name, model.errors - case_errors, rules);
+  endfunction
+
+  // Slice 0 with G = 12 and watermark 4 refills a sorted run of flow 0 from
+  // bucket 0, while new flows ranked below the run take the insert port in
+  // every cycle, so the refills read meanwhile wait. deq0 then stops, the
+  // window fills, and its largest entry, an earlier refill of flow 0, spills
+  // to the head of the bucket behind those refills. Every packet of flow 0
+  // came from pipe 0 and must leave in order. The new flows start run_cycles
+  // after deq0 does, and deq0 stops stop_cycles after them.
+  task automatic spill_head_one_flow(int run_cycles, int stop_cycles);
+    string name;
+    int flow_handles [$];
+    int checked;
+    name = $sformatf("spill to the head behind waiting refills, one flow, run %0d, stop %0d", run_cycles, stop_cycles);
+    case_start();
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 30) flow_handles.push_back(send_packet(0, 0, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    for (int k = 0; k < 40; k++)
+      void'(send_packet(1, 8 * k + 260, 1));
+    wait_cycles(stop_cycles);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_sequence(name, 0, flow_handles);
+    note_rule(checked, "order of flow 0");
+    case_verdict(name);
+  endtask
+
+  // As above, but the bucket holds only eight entries of flow 0 when deq0
+  // starts, and twenty more of flow 0 follow on pipe 0 once the refills have
+  // begun. The refills then catch up with the tail writes and read slots
+  // just written, some still in the spill buffer or passed on directly.
+  task automatic spill_head_fed(int run_cycles, int stop_cycles);
+    string name;
+    int flow_handles [$];
+    int checked;
+    name = $sformatf("spill to the head behind waiting refills, fed run, run %0d, stop %0d", run_cycles, stop_cycles);
+    case_start();
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 8) flow_handles.push_back(send_packet(0, 0, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    send_idle(0, 28);
+    repeat (20) flow_handles.push_back(send_packet(0, 0, 10));
+    wait_cycles(run_cycles);
+    for (int k = 0; k < 40; k++)
+      void'(send_packet(1, 8 * k + 260, 1));
+    wait_cycles(stop_cycles);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_sequence(name, 0, flow_handles);
+    note_rule(checked, "order of flow 0");
+    case_verdict(name);
+  endtask
+
+  // The same with equal ranks. Flows 0 and 8 have inverse weight 0 and last
+  // tag 503, so each of their packets is ranked 503. Two sit at the tail of
+  // the window and twenty more in a sorted run in bucket 0, all from pipe 0,
+  // and every one of them must leave in the order in which it arrived.
+  task automatic spill_head_equal_ranks(int run_cycles, int stop_cycles);
+    string name;
+    int tied [$];
+    int checked;
+    name = $sformatf("spill to the head behind waiting refills, equal ranks, run %0d, stop %0d", run_cycles, stop_cycles);
+    case_start();
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    tied.push_back(send_packet(0, 0, 500));
+    tied.push_back(send_packet(0, 8, 500));
+    send(0, flow_write_descriptor(0, 0, 0, 1'b0));
+    send(0, flow_write_descriptor(8, 0, 0, 1'b0));
+    repeat (WINDOW_DEPTH - 2) void'(send_packet(0, 24, 1));
+    for (int k = 0; k < 20; k++)
+      tied.push_back(send_packet(0, 8 * (k % 2), 64));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    for (int k = 0; k < 40; k++)
+      void'(send_packet(1, 8 * k + 260, 1));
+    wait_cycles(stop_cycles);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_sequence(name, 0, tied);
+    note_rule(checked, "arrival order of equal ranks");
+    case_verdict(name);
+  endtask
+
+  // Slice 0 with G = 12 and watermark 4 holds ranks 4 to 31 in its window
+  // and a sorted run of flow 8 in bucket 1, ranks near 4,200 and up. As the
+  // window drains, the reads of bucket 1 wait behind new flows ranked in
+  // bucket 0, which take the insert port in every cycle. deq0 then stops,
+  // the window fills with bucket 0 ranks, and the next one spills to the
+  // empty bucket 0 while the refills of bucket 1 still wait. Enqueues have
+  // ended well before deq0 runs again, so from then on the slice must give
+  // every bucket 0 entry before any entry of bucket 1.
+  task automatic spill_below_refills(int run_cycles, int stop_cycles);
+    string name;
+    int run_handles [$];
+    longint quiet_cycle;
+    int checked;
+    name = $sformatf("spill to an empty lower bucket behind refills of the lowest, run %0d, stop %0d", run_cycles, stop_cycles);
+    case_start();
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 1));
+    run_handles.push_back(send_packet(0, 8, 4200));
+    repeat (29) run_handles.push_back(send_packet(0, 8, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    for (int k = 0; k < 48; k++)
+      void'(send_packet(1, 8 * k + 260, 1));
+    wait_cycles(stop_cycles);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+    quiet_cycle = cycle;
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_bucket_order(name, 0, 12, quiet_cycle);
+    note_rule(checked, "bucket order");
+    checked = model.errors;
+    expect_sequence(name, 0, run_handles);
+    note_rule(checked, "order of flow 8");
+    case_verdict(name);
+  endtask
+
+  // Cases of one sweep, named by their prefix, that broke one rule
+  function automatic void report_sweep(string prefix, string rule, int total);
+    int failed;
+    failed = 0;
+    foreach (failed_names[i])
+      if (failed_names[i].substr(0, prefix.len() - 1) == prefix && failed_rules[i] == rule)
+        failed++;
+    $display("ORDER SUMMARY %s: %s broken at %0d of %0d timings", prefix, rule, failed, total);
+  endfunction
+
+  task automatic run_spill_order();
+    for (int stop = 4; stop <= 12; stop += 4)
+      for (int run = 10; run < 40; run++)
+        spill_head_one_flow(run, stop);
+    for (int stop = 4; stop <= 12; stop += 4)
+      for (int run = 10; run < 50; run++)
+        spill_head_fed(run, stop);
+    for (int stop = 4; stop <= 12; stop += 4)
+      for (int run = 10; run < 40; run++)
+        spill_head_equal_ranks(run, stop);
+    for (int stop = 4; stop <= 12; stop += 4)
+      for (int run = 10; run < 40; run++)
+        spill_below_refills(run, stop);
+    report_sweep("spill to the head behind waiting refills, one flow", "order of flow 0", 90);
+    report_sweep("spill to the head behind waiting refills, fed run", "order of flow 0", 120);
+    report_sweep("spill to the head behind waiting refills, equal ranks", "arrival order of equal ranks", 90);
+    report_sweep("spill to an empty lower bucket behind refills of the lowest", "bucket order", 90);
+    report_sweep("spill to an empty lower bucket behind refills of the lowest", "order of flow 8", 90);
   endtask
 
   // In-band configuration, with V held at 0 so that every tag is exact
@@ -1823,7 +2232,9 @@ module iller_pifo_tb;
     case (name)
       "idle_flow": return 400000.0;
       "trst_crossing": return 200000.0;
-      "flow_write", "window": return 60000.0;
+      "flow_write": return 60000.0;
+      "window": return 120000.0;
+      "spill_order": return 400000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -1901,6 +2312,7 @@ module iller_pifo_tb;
       "trst_crossing": run_trst_crossing();
       "mbist": run_mbist();
       "latency_after_refill": review_boundary_after_refill();
+      "spill_order": run_spill_order();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
