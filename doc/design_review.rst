@@ -6,8 +6,10 @@ writing it and were given only the customer requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets, and
 reported only the faults that they could show with a failing case. The plan
 was then fixed. Rows R1 to R11 are the findings of that review, rows S1 to
-S5 come from a second reading of the fixed plan, and row S6 was found by the
-testbench. A later change to the
+S5 come from a second reading of the fixed plan, rows S6 and S7 were
+found by the testbench, and rows S8 to S11 come from a review of the S6
+rules, worked from the requirements, the plan and the interface alone. A
+later change to the
 architecture is reviewed in the same way.
 
 Each fix is now part of the Iller-PIFO plan or the Iller-PIFO interface,
@@ -253,3 +255,91 @@ a run of its own.
        and random traffic near the boundary, all under the bucket
        controller's check that the boundary stays at or below every rank of
        the lowest bucket. ``make latency-check`` runs the first case alone.
+   * - S7
+     - Found by the bench. With G = 12 and watermark 4, bucket 0 holds a
+       sorted run of one flow's packets, and refills read from it wait
+       while new flows ranked below the run take the insert port in every
+       cycle. The window fills, and its largest entry, a packet of that
+       flow, spills to the head of bucket 0. The refills that still waited,
+       in the queue or taken from the spill buffer, reached the window
+       first, and the flow's packets left out of order. With the run in
+       bucket 1 and the spill going to an empty bucket 0, the refills of
+       bucket 1 left ahead of the smaller ranks of bucket 0.
+     - high
+     - A spill puts every refill still in flight back at the head of its
+       bucket, behind the spilled entry, and empties the refill queue. The
+       window is full at a spill, and the refills are read again once it
+       falls below the watermark. A bucket keeps the slots of its refills
+       in flight, and a write to it is dropped while its entries and those
+       refills add up to 64. A refill that was taken from the spill buffer
+       had given up its write, which goes back into the buffer in the next
+       cycle. This takes 7 flops (3,977 in the slice). Holding the spill in
+       the spill buffer until the refills had been inserted was not taken,
+       because they would still reach the window ahead of the spilled
+       entry.
+     - bench run ``test=spill_order``: a spill against the refills in
+       flight at 30 timings and 3 stop times, with one flow filling the
+       run, with equal ranks, with the run still being written, and into an
+       empty lower bucket, checked against the order rules at ``deq0``
+       (``make order-check`` runs it alone). A refill taken from the spill
+       buffer and put back is not reached by the bench.
+   * - S8
+     - From the review of the S6 rules. With G = 10 and a full window of
+       rank 50, a spill of 100 makes bucket 0 the lowest. Twenty ranks of
+       900 follow, then 200, 400 and 600, so 200 starts a run behind a
+       front part of 21 entries. Once the 50s and 100 have left, a new rank
+       150 is the smallest in the slice, but it is not below the boundary
+       (100) and joins the tail. After the run's refill of 200 has raised
+       the boundary to 200 and 200 has left, a new 300 joins the tail behind
+       400 in the same way. Both reach ``deq`` well after 10 cycles.
+     - high
+     - None yet. The boundary rises only with refills of the run, so it
+       stays low behind a front part and lags the run by one refill. A full
+       fix needs the smallest rank still in the bucket. Open, and the
+       latency limit is met only in the cases that S6 names.
+     - found by reasoning; no test yet
+   * - S9
+     - From the review of the S6 rules. Bucket 0, the lowest, holds only
+       rank 700 and bucket 1 holds larger ranks. The read of 700 is in
+       flight when the reads of bucket 1 start, as the interface allows, and
+       two enqueues take the insert port in turn. An enqueue of rank 700
+       that arrives after the queued one is decided meanwhile and, since it
+       may not go to the lower bucket, goes into the window ahead of it.
+       The equal ranks leave out of arrival order.
+     - high
+     - None yet. Reading the next bucket only after the lower bucket's last
+       refill has been inserted, as the plan first said, removes it at the
+       cost of refill latency at a bucket change. Open.
+     - found by reasoning; no test yet
+   * - S10
+     - From the review of the S6 rules. At watermark 2, with one entry of
+       bucket 5 in flight, a spill makes an empty bucket 2 the lowest. Once
+       the window holds only that bucket-5 entry, the read of bucket 2
+       starts, and the next dequeue takes the bucket-5 entry while bucket 2
+       still holds a smaller rank. The review finds watermarks up to 7
+       exposed.
+     - high
+     - The case as written is removed by S7, because the spill now puts the
+       bucket-5 refill back. The review's other trigger, a tail write into an
+       empty bucket between the lowest and a bucket whose reads have started
+       early, is not checked. Raising the smallest accepted watermark to 8
+       (four reads in flight and three cycles of refill, plus one) would
+       cover it. Open.
+     - found by reasoning; no test yet
+   * - S11
+     - From the review of the S6 rules. An enqueue's rank is limited against
+       the bucket base in the decision stage. If a dequeue in that cycle
+       moves the base past the rank (V from 1,000 to 1,100 with G = 10), the
+       entry is inserted behind the new base, and its offset wraps to near
+       2^20, so it sorts after every later entry.
+     - high
+     - None yet. The limit must use the base as it will stand at the
+       insert. Open.
+     - found by reasoning; no test yet
+
+The same review found four rules of the interface that two readers could
+build differently: the cycle in which each boundary rule acts (decision or
+SRAM write), whether a spill counts as a write for the smallest rank written
+to a bucket, the exact update and saturation of ``front_count``, and the plan
+against the interface on reads of the next bucket while the lower bucket's
+reads are in flight. They are open with rows S8 to S11.
