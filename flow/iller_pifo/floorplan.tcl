@@ -25,7 +25,7 @@ while {1} {
   set die_height [snap_up [expr {2 * $slice_height + $channel}] 2.16]
   set span [expr {$die_height - $keepout}]
   set error [expr {abs($span - $bump_pitch * round($span / $bump_pitch)) / 2.0}]
-  if {$error <= $monitor_offset_limit - 1.0 && $die_height - 2 * $slice_height >= $pin_channel} {
+  if {$error <= $monitor_offset_limit - $monitor_offset_margin && $die_height - 2 * $slice_height >= $pin_channel} {
     break
   }
   set channel [expr {$channel + 0.27}]
@@ -154,6 +154,21 @@ foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $orientations $column] -exact
   incr index
+}
+
+# No M5 over a bank's pin edge. The bank's M4 supply strips begin 24 nm
+# inside its pins, and a via dropped from the first M5 track over the bank
+# onto a pin shorted them (run 11).
+foreach bank $banks {
+  set box [$bank getBBox]
+  if {[$bank getOrient] eq "MY"} {
+    set edge_x2 [microns [$box xMax]]
+    set edge_x1 [expr {$edge_x2 - $bank_edge_keepout}]
+  } else {
+    set edge_x1 [microns [$box xMin]]
+    set edge_x2 [expr {$edge_x1 + $bank_edge_keepout}]
+  }
+  create_obstruction -region [list $edge_x1 [microns [$box yMin]] $edge_x2 [microns [$box yMax]]] -layer M5
 }
 
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo

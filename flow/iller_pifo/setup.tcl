@@ -22,12 +22,17 @@ set spine_minimum 40.0
 set core_margin 0.54
 set bank_master fakeregfile_128x64
 set bank_halo 1.08
+# Strip inside each bank's pin edge kept free of M5, one M5 pitch
+set bank_edge_keepout 0.072
 set tap_master TAPCELL_ASAP7_75t_L
 # Least room between the bank columns, which holds the lanes and the read and
 # write multiplexers of all eight banks
 set bank_column_gap 19.44
 set bump_pitch 48.0
 set monitor_offset_limit 5.0
+# The outline search keeps this much below the limit for the snapping of the
+# die to rows and tracks. The bump map checks the limit itself.
+set monitor_offset_margin 0.5
 set monitor_layers {M7 M8 M9}
 
 # Pins

@@ -53,7 +53,7 @@ proc bump_offset {height keepout} {
 set width [snap_up [expr {sqrt($needed / ($aspect_ratio - $keepout_share))}] 0.054]
 while {1} {
   lassign [slice_outline $width] width height keepout core
-  if {$core >= $needed && [bump_offset $height $keepout] <= $monitor_offset_limit - 1.0} {
+  if {$core >= $needed && [bump_offset $height $keepout] <= $monitor_offset_limit - $monitor_offset_margin} {
     break
   }
   if {($cell_area + $macro_area) / $core < $utilization - $utilization_tolerance} {

@@ -22,6 +22,9 @@ set sram_row_gap 1.08
 # until that fits, so the die never has to break the monitor rule.
 set bump_pitch 48.0
 set monitor_offset_limit 5.0
+# The outline search keeps this much below the limit for the snapping of the
+# die to rows and tracks. The bump map checks the limit itself.
+set monitor_offset_margin 0.5
 set horizontal_channel_range {3.0 12.0}
 
 # Pins
