@@ -136,8 +136,9 @@ latency-check:
 
 # Order of the spill path (design review S7) on its own
 # Sweeps of a spill against the refills in flight, checked against the order
-# rules at deq0. The sign-off bench runs the same test, and on a failure this
-# recipe lists the broken cases and rules.
+# rules at deq0. The sign-off bench runs them at the end of its review run,
+# since sign-off takes at most twelve runs, and on a failure this recipe
+# lists the broken cases and rules.
 order-check:
 	$(call simulate,+test=spill_order,build/checks/spill_order.log) \
 	  || { grep -E '^ORDER (FAIL|SUMMARY)' build/checks/spill_order.log; exit 1; }

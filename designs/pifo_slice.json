@@ -77,8 +77,7 @@
       "+test=config",
       "+test=resets",
       "+test=trst_crossing",
-      "+test=mbist",
-      "+test=spill_order"
+      "+test=mbist"
     ],
     "timescale": "1ns/1ps"
   },

@@ -277,7 +277,8 @@ a run of its own.
        the spill buffer until the refills had been inserted was not taken,
        because they would still reach the window ahead of the spilled
        entry.
-     - bench run ``test=spill_order``: a spill against the refills in
+     - bench run ``test=review``, its spill-order part (also run alone as
+       ``test=spill_order``): a spill against the refills in
        flight at 30 timings and 3 stop times, with one flow filling the
        run, with equal ranks, with the run still being written, and into an
        empty lower bucket, checked against the order rules at ``deq0``

@@ -2235,6 +2235,7 @@ module iller_pifo_tb;
       "flow_write": return 60000.0;
       "window": return 120000.0;
       "spill_order": return 400000.0;
+      "review": return 440000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -2302,7 +2303,10 @@ module iller_pifo_tb;
       "workload": run_workload();
       "random": run_random(0);
       "random_drops": run_random(1);
-      "review": run_review();
+      "review": begin
+        run_review();
+        run_spill_order();
+      end
       "flow_write": run_flow_write();
       "overload": run_overload();
       "idle_flow": run_idle_flow();
