@@ -342,9 +342,11 @@ rectangle of that area is 89.6 x 134.4 um. The die arithmetic below uses
 about 90 x 136 um, which is slightly larger (53% utilization) and so errs
 toward a larger die. Its keep-out is sqrt(0.06 x 90 x 136) = 27 um square.
 These figures rest on the cell area estimate. From the synthesized slice at
-depth 28 the floorplan sets the outline to 89.316 x 134.460 um (height over
-width 1.505) with a 27 um keep-out (6.07%), and the placed slice fills 54.6%
-of it (run 02).
+depth 28 the floorplan first set the outline to 89.316 x 134.460 um with a
+27 um keep-out, and the placed slice filled 54.6% of it (run 02). With the
+boundary and spill changes of design review S6 and S7 the outline is
+90.396 x 136.080 um (height over width 1.505) with a 27.54 um keep-out
+(6.17%), at 53.9% (run 11).
 
 Drawn in its own coordinates, the slice stands on its 90 um edge, and its long east
 edge faces the spine and carries all the ports. The monitor keep-out is the
@@ -411,11 +413,14 @@ width and c for the horizontal channel.
   monitor site 4.5 um off centre and gives a die of about 267 x 276 um.
 
 With the real slice outline the floorplan script searches the narrowest
-channels that put every monitor site within 4 um of its keep-out's centre
-(1 um below the limit, for the snapping of the outline to sites and rows).
-It gives a die of 267.03 x 272.16 um, a spine of 68.3 um between channels of
-10.04 um, and a horizontal channel of 3.24 um, with each monitor site
-2.58 um from its keep-out's centre (run 03).
+channels that put every monitor site within 4.5 um of its keep-out's centre
+(0.5 um below the limit, for the snapping of the outline to sites and rows),
+and the bump map then checks the 5 um limit itself. For the slice of run 11
+it gives a die of 267.57 x 276.48 um, a spine of 66.69 um between channels of
+10.04 um, and a horizontal channel of 4.32 um, with each monitor site
+4.46 um from its keep-out's centre. The first slice outline had given
+2.58 um (run 03), but the slice of S7 fits the array only with the smaller
+margin.
 
 The margin down the die is small. The spine width absorbs any change across,
 but down the die only the channel can. Since ``k^2 = 0.06 x w x H`` with
@@ -446,9 +451,10 @@ it.
 The M9 and M8 straps are 1.6 um wide in VDD and VSS pairs at a 12 um pitch,
 with one pair near each bump column and row. We take a landing pad of 16 um
 on M9 under each bump. Sign-off feeds each rail at points 2 um apart where
-such a pad covers one of the rail's M9 straps, which gives 144 points for VDD
-and 288 for VSS (the pairs stand about 4 um off the bump columns, so a VSS pad
-covers two VSS straps and a VDD pad one VDD strap). The monitor sites feed no
+such a pad covers one of the rail's M9 straps. How many straps a pad covers
+depends on where the pairs fall against the bump columns. On the die of run
+11 every pad covers two straps of its rail, which gives 288 points for each
+rail. The monitor sites feed no
 points. ``make bump-sources`` writes the points from the floorplan's bump map
 and straps into the sign-off configuration, and the top's sign-off target
 first checks that the committed points still match the floorplan. A smaller
