@@ -240,6 +240,13 @@ build/%/place/place.png: build/%/place/place.odb flow/picture.tcl
 build/%/final/final.png: build/%/final/final.odb flow/picture.tcl
 	$(call layout_picture,$*,$(@D)/final.def,$@)
 
+# Small pictures of the routed levels for the documents
+.PHONY: doc-images
+doc-images: build/iller_pifo/final/final.odb build/pifo_slice/final/final.odb
+	IMAGE_WIDTH=360 $(call layout_picture,iller_pifo,build/iller_pifo/final/final.def,doc/images/iller_pifo_final.png)
+	IMAGE_WIDTH=300 $(call layout_picture,pifo_slice,build/pifo_slice/final/final.def,doc/images/pifo_slice_final.png)
+	rm -f doc/images/*_picture.log
+
 # Floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK := pifo_slice-check
 layout-check: pifo_slice-check iller_pifo-check
