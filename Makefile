@@ -13,7 +13,7 @@ include flow/flow.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -142,6 +142,18 @@ latency-check:
 order-check:
 	$(call simulate,+test=spill_order,build/checks/spill_order.log) \
 	  || { grep -E '^ORDER (FAIL|SUMMARY)' build/checks/spill_order.log; exit 1; }
+
+# Open cases of the design review (S8 to S11)
+# Each case sweeps the timing of its stimulus and ends with one REVIEW line
+# that gives its figure. These cases stay outside the sign-off runs until the
+# RTL meets them. A case without its line did not run, so it fails.
+review-check:
+	$(call simulate,+test=review_open,build/checks/review_open.log); status=$$?; \
+	  grep -E '^REVIEW (PASS|FAIL) ' build/checks/review_open.log; \
+	  for case in S8 S9 S10 S11; do \
+	    grep -qE "^REVIEW (PASS|FAIL) $$case:" build/checks/review_open.log \
+	      || { echo "REVIEW FAIL $$case: no verdict, the run ended before it"; status=1; }; \
+	  done; exit $$status
 
 # Testbench and mutants
 bench: $(MACRO_VIEWS)

@@ -347,6 +347,7 @@ package iller_pifo_model_pkg;
     int errors;
     int printed;
     int print_limit;
+    string first_error;
     int checked_ranks;
     int checked_orders;
     int latency_checks;
@@ -388,14 +389,17 @@ package iller_pifo_model_pkg;
       errors = 0;
       printed = 0;
       print_limit = ERROR_PRINT_LIMIT;
+      first_error = "";
       cycle = 0;
       reset();
     endfunction
 
     // A bench that judges many cases in one run lowers print_limit and
-    // clears printed at the start of each case.
+    // clears printed and first_error at the start of each case.
     function void error(string message);
       errors++;
+      if (first_error.len() == 0)
+        first_error = $sformatf("cycle %0d: %s", cycle, message);
       if (printed < print_limit)
         $display("ERROR cycle %0d: %s", cycle, message);
       else if (printed == print_limit)

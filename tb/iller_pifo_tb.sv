@@ -1615,6 +1615,7 @@ module iller_pifo_tb;
   function automatic void case_start();
     case_errors = model.errors;
     case_rules.delete();
+    model.first_error = "";
     model.printed = 0;
     model.print_limit = CASE_PRINT_LIMIT;
   endfunction
@@ -1837,6 +1838,400 @@ module iller_pifo_tb;
     report_sweep("spill to the head behind waiting refills, equal ranks", "arrival order of equal ranks", 90);
     report_sweep("spill to an empty lower bucket behind refills of the lowest", "bucket order", 90);
     report_sweep("spill to an empty lower bucket behind refills of the lowest", "order of flow 8", 90);
+  endtask
+
+  // Open review cases
+  // Each case sweeps the timing of its stimulus, judges every timing on its
+  // own, prints the timings that fail and ends with one REVIEW line.
+  int next_flow;
+  int sweep_total;
+  int sweep_failed;
+  int sweep_errors;
+  string sweep_example;
+  int probe_checked;
+  int probe_late;
+  int probe_worst;
+  int probe_hits;
+  int probe_misses;
+
+  function automatic void sweep_start();
+    sweep_total = 0;
+    sweep_failed = 0;
+    sweep_errors = 0;
+    sweep_example = "";
+    probe_checked = 0;
+    probe_late = 0;
+    probe_worst = 0;
+    probe_hits = 0;
+    probe_misses = 0;
+  endfunction
+
+  function automatic void timing_verdict(string name);
+    int found;
+    found = model.errors - case_errors;
+    sweep_total++;
+    if (found == 0)
+      return;
+    sweep_failed++;
+    sweep_errors += found;
+    if (sweep_example.len() == 0)
+      sweep_example = {name, ": ", model.first_error};
+    $display("REVIEW TIMING FAIL %s: %0d errors", name, found);
+  endfunction
+
+  function automatic string sweep_figure();
+    if (sweep_failed == 0)
+      return $sformatf("no errors at %0d timings", sweep_total);
+    return $sformatf("%0d errors at %0d of %0d timings, first at %s", sweep_errors, sweep_failed, sweep_total,
+                     sweep_example);
+  endfunction
+
+  // Slice 0 flows 100 and up, clear of the flows that the cases name
+  function automatic int fresh_flow();
+    next_flow += 4;
+    return next_flow;
+  endfunction
+
+  // Flow 56 takes last tag `tag` on slice 1 and then moves to slice 0 with
+  // inverse weight 0, so each of its packets there is ranked max(tag, V). A
+  // case may do this once only, since slice 1 keeps the V that it leaves.
+  task automatic preset_tag(int tag);
+    send(2, flow_write_descriptor(56, DEFAULT_WEIGHT, 1, 1'b0));
+    void'(send_packet(2, 56, tag));
+    send(2, flow_write_descriptor(56, 0, 0, 1'b0));
+    wait_lanes_empty();
+    wait_cycles(20);
+  endtask
+
+  // A handle held the smallest rank of slice 0 at its transfer when nothing
+  // at or below its rank left the slice afterwards. The first HELD_ENTRIES
+  // on deq0 from that cycle on may have left the slice before it.
+  function automatic bit smallest_at_transfer(int handle);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < deq_log[0].size(); i++) begin
+      if (deq_log_cycle[0][i] < enq_cycle_of[handle] || deq_log[0][i] == handle)
+        continue;
+      seen++;
+      if (seen > HELD_ENTRIES && rank_log[deq_log[0][i]] <= rank_log[handle])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Latency limit of a probe that held the smallest rank, from enq to deq
+  function automatic void check_probe_latency(string name, int probe);
+    int place;
+    int latency;
+    place = log_position(0, probe);
+    if (place < 0 || !smallest_at_transfer(probe))
+      return;
+    latency = int'(deq_log_cycle[0][place] - enq_cycle_of[probe]);
+    probe_checked++;
+    if (latency > probe_worst)
+      probe_worst = latency;
+    if (latency > LATENCY_LIMIT) begin
+      probe_late++;
+      error($sformatf("%s: rank %0d held the smallest rank of slice 0 and took %0d cycles from enq to deq",
+                      name, rank_log[probe], latency));
+    end
+  endfunction
+
+  // Reset, watermark and flow numbering of one timing
+  task automatic open_case(int watermark);
+    core_reset();
+    if (watermark != DEFAULT_WATERMARK)
+      write_slice(0, 0, 1, watermark);
+    next_flow = 96;
+  endtask
+
+  // S8: with G = 10, a full window of rank 50 and a spill of 100 make bucket
+  // 0 the lowest. Twenty ranks of 900 follow, then 200, 400 and 600, so 200
+  // starts a run behind a front part of 21 entries. Flow 56 then sends its
+  // probe send_cycle cycles after deq0 starts, ranked probe_rank while V
+  // stays below. Where the probe held the smallest rank of the slice, it
+  // must be on deq0 within 10 cycles.
+  task automatic front_part_probe(int probe_rank, int watermark, int send_cycle);
+    string name;
+    int probe;
+    name = $sformatf("S8 rank %0d, watermark %0d, sent %0d cycles after deq0 starts", probe_rank, watermark,
+                     send_cycle);
+    case_start();
+    open_case(watermark);
+    preset_tag(probe_rank);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
+    void'(send_packet(0, fresh_flow(), 97));
+    repeat (20) void'(send_packet(0, fresh_flow(), 897));
+    void'(send_packet(0, fresh_flow(), 197));
+    void'(send_packet(0, fresh_flow(), 397));
+    void'(send_packet(0, fresh_flow(), 597));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(send_cycle);
+    probe = send_packet(2, 56, 64);
+    drain();
+    logging = 0;
+
+    if (rank_log.exists(probe) && rank_log[probe] == probe_rank)
+      check_probe_latency(name, probe);
+    timing_verdict(name);
+  endtask
+
+  // S8, one refill behind the run: with G = 12 and a full window of rank 50,
+  // bucket 0 takes a sorted run from 200 to 4,000 in steps of 100, and deq0
+  // starts. The probe of a new flow sent send_cycle cycles later is ranked
+  // V + cost. The spine's V trails the slice's by a few cycles, so the cost
+  // is swept over two steps of the run to put the probe between the last
+  // rank refilled and the next. It must be on deq0 within 10 cycles where it
+  // held the smallest rank. The row's own second probe (300 once 200 has
+  // left) cannot be made at the ports. At the watermarks swept, the 900s of
+  // the front part leave ahead of 200 and take V past 300.
+  task automatic run_lag_probe(int watermark, int cost, int send_cycle);
+    string name;
+    int probe;
+    name = $sformatf("S8 run, watermark %0d, cost %0d, sent %0d cycles after deq0 starts", watermark, cost,
+                     send_cycle);
+    case_start();
+    open_case(watermark);
+    write_slice(0, 0, 0, 12);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
+    for (int k = 0; k <= 38; k++)
+      void'(send_packet(0, fresh_flow(), 197 + 100 * k));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(send_cycle);
+    probe = send_packet(2, fresh_flow(), cost);
+    drain();
+    logging = 0;
+
+    check_probe_latency(name, probe);
+    timing_verdict(name);
+  endtask
+
+  // S9: with G = 10, rank 700 of flow 56 spills from a full window of rank
+  // 50 into bucket 0, the lowest, and bucket 1 holds ranks 1,100 to 1,190.
+  // deq0 starts, and after run_cycles up to five new flows ranked near 630
+  // take the insert port in turn, followed by a second packet of flow 56,
+  // again ranked 700 while V stays below. Both packets of flow 56 came from
+  // pipe 0 and must leave in that order.
+  task automatic equal_ranks_at_switch(int watermark, int interferers, int run_cycles);
+    string name;
+    int first;
+    int probe;
+    name = $sformatf("S9 watermark %0d, %0d enqueues ahead, sent %0d cycles after deq0 starts", watermark,
+                     interferers, run_cycles);
+    case_start();
+    open_case(watermark);
+    preset_tag(700);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
+    first = send_packet(0, 56, 64);
+    for (int k = 0; k < 10; k++)
+      void'(send_packet(0, fresh_flow(), 1097 + 10 * k));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    repeat (interferers) void'(send_packet(0, fresh_flow(), 580));
+    probe = send_packet(0, 56, 64);
+    drain();
+    logging = 0;
+    if (rank_log.exists(probe) && rank_log[probe] == 700)
+      probe_hits++;
+    expect_sequence(name, 0, '{first, probe});
+    timing_verdict(name);
+  endtask
+
+  // S10 as the row gives it: G = 10 and a watermark of 2 to 7. The window
+  // holds ranks 4 to 31 and bucket 5 a sorted run of flow 8 from 5,200. Once
+  // deq0 has run for run_cycles, new flows ranked near 2,100 arrive in every
+  // cycle, deq0 stops stop_cycles later, and the full window spills into the
+  // empty bucket 2 while a refill of bucket 5 may be in flight. Once
+  // enqueues have ended, every bucket 2 entry must leave before any entry of
+  // bucket 5.
+  task automatic spill_below_inflight(int watermark, int run_cycles, int stop_cycles);
+    string name;
+    int run_handles [$];
+    longint quiet_cycle;
+    name = $sformatf("S10 spill to bucket 2, watermark %0d, run %0d, stop %0d", watermark, run_cycles, stop_cycles);
+    case_start();
+    open_case(watermark);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 1));
+    run_handles.push_back(send_packet(0, 8, 5197));
+    repeat (9) run_handles.push_back(send_packet(0, 8, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    repeat (48) void'(send_packet(1, fresh_flow(), 2100));
+    wait_cycles(stop_cycles);
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+    quiet_cycle = cycle;
+    drain();
+    logging = 0;
+    expect_bucket_order(name, 0, 10, quiet_cycle);
+    expect_sequence(name, 0, run_handles);
+    timing_verdict(name);
+  endtask
+
+  // S10 by a tail write: G = 10. The window holds ranks 4 to 31, bucket 1
+  // (the lowest) holds one or two entries from 1,100, and bucket 3 a sorted
+  // run of flow 8 from 3,100, with bucket 2 empty. The reads of bucket 3 may
+  // start while the last reads of bucket 1 are in flight. After run_cycles
+  // flow 56 sends a packet ranked 2,500, which goes to the tail of bucket 2
+  // and must leave before every entry of bucket 3 still queued.
+  task automatic tail_write_between(int watermark, int low_entries, int run_cycles);
+    string name;
+    int probe;
+    name = $sformatf("S10 tail write to bucket 2, watermark %0d, %0d in bucket 1, sent %0d cycles after deq0 starts",
+                     watermark, low_entries, run_cycles);
+    case_start();
+    open_case(watermark);
+    preset_tag(2500);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 1));
+    for (int k = 0; k < low_entries; k++)
+      void'(send_packet(0, fresh_flow(), 1097 + 50 * k));
+    void'(send_packet(0, 8, 3097));
+    repeat (11) void'(send_packet(0, 8, 10));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    probe = send_packet(2, 56, 64);
+    drain();
+    logging = 0;
+    if (rank_log.exists(probe) && rank_log[probe] == 2500)
+      probe_hits++;
+    timing_verdict(name);
+  endtask
+
+  // S11: with G = 10, flow 56 has last tag 1,000 and inverse weight 0. Slice
+  // 0 holds ranks 100 to 1,000 in steps of 100, then next_rank and forty more
+  // from there in steps of 100. deq0 starts, and after run_cycles flow 56
+  // sends its probe, ranked 1,000 where its tag used a V from before
+  // next_rank left, and four new flows follow. A probe decided as the base
+  // moves past 1,000 must be raised to the new base and leave in rank order.
+  task automatic base_move_probe(int next_rank, int run_cycles);
+    string name;
+    int probe;
+    name = $sformatf("S11 next rank %0d, sent %0d cycles after deq0 starts", next_rank, run_cycles);
+    case_start();
+    open_case(DEFAULT_WATERMARK);
+    preset_tag(1000);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+    for (int k = 1; k <= 10; k++)
+      void'(send_packet(0, fresh_flow(), 100 * k - 3));
+    void'(send_packet(0, fresh_flow(), next_rank - 3));
+    for (int k = 1; k <= 40; k++)
+      void'(send_packet(0, fresh_flow(), next_rank - 3 + 100 * k));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    probe = send_packet(2, 56, 64);
+    repeat (4) void'(send_packet(2, fresh_flow(), 2000));
+    drain();
+    logging = 0;
+    if (rank_log.exists(probe) && rank_log[probe] == 1000)
+      probe_misses++;
+    else if (rank_log.exists(probe) && rank_log[probe] % 1024 == 0)
+      probe_hits++;
+    timing_verdict(name);
+  endtask
+
+  task automatic run_review_open();
+    string figure;
+    bit failed;
+
+    sweep_start();
+    for (int watermark = 2; watermark <= 16; watermark *= 2)
+      for (int send = 0; send < 76; send++)
+        front_part_probe(150, watermark, send);
+    figure = $sformatf("rank 150 behind the front part: worst %0d cycles (limit %0d), late at %0d of %0d timings %s",
+                       probe_worst, LATENCY_LIMIT, probe_late, probe_checked, "at which it held the smallest rank");
+    failed = sweep_failed != 0 || probe_checked == 0;
+    sweep_start();
+    for (int watermark = 2; watermark <= 16; watermark *= 2)
+      for (int cost = 10; cost < 200; cost += 20)
+        for (int send = 0; send < 76; send++)
+          run_lag_probe(watermark, cost, send);
+    figure = {figure, $sformatf("; a new flow one refill behind the run: worst %0d cycles, late at %0d of %0d",
+                                probe_worst, probe_late, probe_checked)};
+    failed = failed || sweep_failed != 0 || probe_checked == 0;
+    $display("REVIEW %s S8: %s", failed ? "FAIL" : "PASS", figure);
+
+    sweep_start();
+    for (int watermark = 2; watermark <= 16; watermark *= 2)
+      for (int interferers = 0; interferers < 6; interferers++)
+        for (int run = 0; run < 46; run++)
+          equal_ranks_at_switch(watermark, interferers, run);
+    $display("REVIEW %s S9: %s; the second packet was ranked 700 at %0d timings",
+             (sweep_failed != 0 || probe_hits == 0) ? "FAIL" : "PASS", sweep_figure(), probe_hits);
+
+    sweep_start();
+    for (int watermark = 2; watermark <= 7; watermark++)
+      for (int stop = 4; stop <= 12; stop += 4)
+        for (int run = 20; run < 51; run++)
+          spill_below_inflight(watermark, run, stop);
+    figure = {"spill into bucket 2: ", sweep_figure()};
+    failed = sweep_failed != 0;
+    sweep_start();
+    for (int watermark = 2; watermark <= 7; watermark++)
+      for (int low_entries = 1; low_entries <= 2; low_entries++)
+        for (int run = 0; run < 61; run++)
+          tail_write_between(watermark, low_entries, run);
+    figure = {figure, "; tail write into bucket 2: ", sweep_figure()};
+    failed = failed || sweep_failed != 0 || probe_hits == 0;
+    $display("REVIEW %s S10: %s", failed ? "FAIL" : "PASS", figure);
+
+    sweep_start();
+    for (int run = 0; run < 51; run++) begin
+      base_move_probe(1100, run);
+      base_move_probe(2100, run);
+      base_move_probe(5100, run);
+    end
+    $display("REVIEW %s S11: %s; the probe left raised to a bucket edge at %0d timings and as 1,000 at %0d",
+             (sweep_failed != 0) ? "FAIL" : "PASS", sweep_figure(), probe_hits, probe_misses);
   endtask
 
   // In-band configuration, with V held at 0 so that every tag is exact
@@ -2236,6 +2631,7 @@ module iller_pifo_tb;
       "window": return 120000.0;
       "spill_order": return 400000.0;
       "review": return 440000.0;
+      "review_open": return 6000000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -2317,6 +2713,7 @@ module iller_pifo_tb;
       "mbist": run_mbist();
       "latency_after_refill": review_boundary_after_refill();
       "spill_order": run_spill_order();
+      "review_open": run_review_open();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1109,8 +1109,9 @@ module bucket_ctrl
 
       // Refills are inserted in read order
       if (insert_valid && insert_refill) begin
-        assert (flight.size() != 0 && flight[0].rank == rank_of(insert_entry))
-          else $error("refill %0d inserted out of read order", rank_of(insert_entry));
+        if (checking)
+          assert (flight.size() != 0 && flight[0].rank == rank_of(insert_entry))
+            else $error("refill %0d inserted out of read order", rank_of(insert_entry));
         if (flight.size() != 0)
           void'(flight.pop_front());
       end
