@@ -298,7 +298,13 @@ a run of its own.
        stays low behind a front part and lags the run by one refill. A full
        fix needs the smallest rank still in the bucket. Open, and the
        latency limit is met only in the cases that S6 names.
-     - found by reasoning; no test yet
+     - ``make review-check`` (bench test ``review_open``, outside the
+       sign-off runs): rank 150 behind the front part is on ``deq`` up to 52
+       cycles after its transfer (watermarks 2 to 16, late at every timing at
+       which it held the smallest rank), so it fails. The second case, 300
+       after 200 has left, cannot be made at the ports, because the 900s of
+       the front part leave first and take V past 300. A new flow one refill
+       behind a plain run met 10 cycles at 1,924 timings.
    * - S9
      - From the review of the S6 rules. Bucket 0, the lowest, holds only
        rank 700 and bucket 1 holds larger ranks. The read of 700 is in
@@ -311,7 +317,12 @@ a run of its own.
      - None yet. Reading the next bucket only after the lower bucket's last
        refill has been inserted, as the plan first said, removes it at the
        cost of refill latency at a bucket change. Open.
-     - found by reasoning; no test yet
+     - ``make review-check``: two rank-700 packets of one flow around the
+       change of the lowest bucket, with 0 to 5 enqueues ahead of the
+       second, pass at 1,104 timings. The RTL reads the next bucket early
+       only when it is adjacent and only in the cycle in which the lower
+       bucket's last refill enters the insert register, which is narrower
+       than the interface allows.
    * - S10
      - From the review of the S6 rules. At watermark 2, with one entry of
        bucket 5 in flight, a spill makes an empty bucket 2 the lowest. Once
@@ -323,10 +334,13 @@ a run of its own.
      - The case as written is removed by S7, because the spill now puts the
        bucket-5 refill back. The review's other trigger, a tail write into an
        empty bucket between the lowest and a bucket whose reads have started
-       early, is not checked. Raising the smallest accepted watermark to 8
-       (four reads in flight and three cycles of refill, plus one) would
-       cover it. Open.
-     - found by reasoning; no test yet
+       early, cannot arise in this RTL (below). Raising the smallest accepted
+       watermark to 8 (four reads in flight and three cycles of refill, plus
+       one) would cover it in any build. Open in the interface.
+     - ``make review-check``: the spill into bucket 2 passes at 558
+       timings and the tail write into bucket 2 at 732, at watermarks 2 to
+       7. The RTL never reads a bucket that is not adjacent early, so the
+       second trigger cannot arise in it.
    * - S11
      - From the review of the S6 rules. An enqueue's rank is limited against
        the bucket base in the decision stage. If a dequeue in that cycle
@@ -334,9 +348,13 @@ a run of its own.
        entry is inserted behind the new base, and its offset wraps to near
        2^20, so it sorts after every later entry.
      - high
-     - None yet. The limit must use the base as it will stand at the
-       insert. Open.
-     - found by reasoning; no test yet
+     - None needed in this RTL, which holds the base move or raises arriving
+       ranks to the new base. The interface does not say so, and the limit
+       must use the base as it will stand at the insert. Open in the
+       interface.
+     - ``make review-check``: a probe ranked 1,000 decided as the base moves
+       (V to 1,100, 2,100 or 5,100) leaves in rank order at 153 timings, 36
+       of them raised to the new base.
 
 The same review found four rules of the interface that two readers could
 build differently: the cycle in which each boundary rule acts (decision or
