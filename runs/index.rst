@@ -23,10 +23,16 @@ Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Ce
 08  3b155e5   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
 08  e06fad3   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
 08  3b155e5   iller_pifo  sign-off  +78.5    0        +7.6     0        512   41,904   5,628
+09  6dab02b   iller_pifo  routed    +63.5    0        +7.0     0        0     \-       \-
+09  9cd5648   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
+10  b5857e0   pifo_slice  sign-off  +57.1    0        +10.0    0        0     21,095   3,412
+11  61f1a22   pifo_slice  sign-off  +57.1    0        +11.6    0        0     22,319   3,532
+11  61f1a22   iller_pifo  sign-off  +76.3    0        +11.5    0        464   40,805   5,574
 === ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
 placement), run 03 (top placement), run 04 (slice clock tree and routing), runs 05 and 06 (whole
 sign-off of the slice), run 07 (routing the top), run 08 (whole sign-off of both
-levels). The DRC column of a sign-off run counts the deck's
+levels), run 09 (the top's IR drop, DRC, slew and flat timing), run 10 (the
+slice with the boundary of S6), run 11 (whole sign-off with S6 and S7). The DRC column of a sign-off run counts the deck's
 markers in the windows that it drew.

@@ -5,34 +5,34 @@ iller_pifo,bench_throughput_gpps,3.2
 iller_pifo,bench_throughput_rotating_gpps,3.2
 iller_pifo,bench_workload_end_ns,6338.8
 iller_pifo,bench_workload_start_ns,1213.8
-iller_pifo,cell_area_um2,5628.43
-iller_pifo,core_area_um2,18517.5
-iller_pifo,die_area_um2,72674.9
+iller_pifo,cell_area_um2,5574.25
+iller_pifo,core_area_um2,18366.4
+iller_pifo,die_area_um2,73977.8
 iller_pifo,excepted_endpoints,138
 iller_pifo,exceptions,31
-iller_pifo,hold_slack_ns,0.007578
+iller_pifo,hold_slack_ns,0.011489
 iller_pifo,max_delays_ns,1.25
 iller_pifo,period_ns,1.25
-iller_pifo,power_mw,33.6462
-iller_pifo,setup_slack_ns,0.078474
+iller_pifo,power_mw,100.975
+iller_pifo,setup_slack_ns,0.076321
 iller_pifo,synth_cells,23729
 iller_pifo,timed_endpoints,38554
-iller_pifo,wire_length_um,485269
+iller_pifo,wire_length_um,471731
 pifo_slice,bench_cycles,5252
 pifo_slice,bench_throughput_fixed_gpps,3.2
 pifo_slice,bench_throughput_gpps,3.2
 pifo_slice,bench_throughput_rotating_gpps,3.2
 pifo_slice,bench_workload_end_ns,6338.8
 pifo_slice,bench_workload_start_ns,1213.8
-pifo_slice,cell_area_um2,3385.88
-pifo_slice,core_area_um2,11768.9
-pifo_slice,die_area_um2,12009.4
+pifo_slice,cell_area_um2,3532.35
+pifo_slice,core_area_um2,12057.7
+pifo_slice,die_area_um2,12301.1
 pifo_slice,excepted_endpoints,0
 pifo_slice,exceptions,7
-pifo_slice,hold_slack_ns,0.011247
+pifo_slice,hold_slack_ns,0.011567
 pifo_slice,period_ns,1.25
-pifo_slice,power_mw,16.6
-pifo_slice,setup_slack_ns,0.060638
-pifo_slice,synth_cells,17790
-pifo_slice,timed_endpoints,23374
-pifo_slice,wire_length_um,188854
+pifo_slice,power_mw,16.8263
+pifo_slice,setup_slack_ns,0.057084
+pifo_slice,synth_cells,19098
+pifo_slice,timed_endpoints,25064
+pifo_slice,wire_length_um,198347
