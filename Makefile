@@ -175,7 +175,7 @@ SIGNOFF_THREADS := 8
 # --record adds the figures of a whole run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-slice signoff-top own-checks latency-check drc-nested
+signoff: signoff-slice signoff-top own-checks latency-check review-check drc-nested
 
 drc-nested: | signoff-top
 
