@@ -551,5 +551,11 @@ insertion delay
 Flat timing          setup and hold met across the         flat timing run
                      hierarchy
 Enqueue latency      on ``deq`` within 10 cycles           testbench assertion
+                                                           and ``make
+                                                           review-check``
 Refill latency       inserted within 5 cycles              testbench assertion
 ==================== ===================================== ====================
+
+RTL freeze is declared once every high-severity row of the design review is
+closed. Row S8 is still open (``make review-check`` fails), so the RTL is not
+frozen at commit 61f1a22, whose layouts have the whole sign-off of run 11.

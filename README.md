@@ -12,44 +12,45 @@ block schedules 3.2 G packets/s. The top level is `iller_pifo`, and the slice
 
 <img src="doc/images/iller_pifo_final.png" width="320" alt="Routed top level: four slices around the spine">
 
-The routed top (run 07): slices R0 and MX west of the spine, MY and R180
+The routed top (run 11): slices R0 and MX west of the spine, MY and R180
 east, the monitor keep-outs in the die's corners, and the eight flow banks
-in two columns against the spine's edges. The picture is made by
-flow/picture.tcl from the routed DEF, and doc/images also holds the routed
-slice.
+in two columns against the spine's edges. `make doc-images` makes the
+picture with flow/picture.tcl from the routed DEF, and doc/images also holds
+the routed slice.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
-from their whole sign-off runs (run 08) at commits 3b155e5 (top) and
-e06fad3 (slice). Later commits change the RTL only in comments and in the
-enable of its assertions, which synthesis leaves out. The slice is signed
-off (SIGNOFF PASS at e06fad3). The block
-is not: the top's run fails on IR drop, DRC, the slew of one pin and the
-levels check, and the items in signoff/pending are open.
+from one `make signoff` (run 11) at commit 61f1a22, in which both levels'
+whole sign-off ran in one folder. Later commits change only documents,
+pending rows and make targets. The slice is signed off (SIGNOFF PASS). The
+block is not: the top's run is SIGNOFF OPEN, with its DRC open as a fault of
+the sign-off command (signoff/pending), and one latency target of the
+specification fails (`make review-check`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload` |
-| Smallest rank to `deq` | within 10 cycles | 10 cycles below the boundary; 27 in the open case S6 | bench `test=review`; `make latency-check` |
+| Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload`, run 11 |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases; 52 behind a front part of the lowest bucket (S8) | bench `test=review`; `make review-check` |
 | Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
-| Setup, SS, 1.25 ns, every mode | closed | slice +60.6 ps, top +78.5 ps | run 08 |
-| Hold, FF, every mode | closed | slice +11.2 ps, top +7.6 ps | run 08 |
-| Placed cells, all levels | about 122,000 | 104,741 (4 x 19,287 + 27,593) at placement, 14% short | `make targets-check` |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 08 |
-| SLVT share | at most 28% of cells | slice 0.9%, top 5.9% at placement | runs 04, 03 |
-| Slice outline | 3:2 at 54% | 89.316 x 134.460 um (1.505), 54.6% placed, 53.1% routed | runs 02, 06 |
-| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27 um square, 6.07% | run 02 |
-| Channels | at most 12 um | 10.04 um vertical, 3.24 um horizontal | run 07 |
-| Monitor bump site | within 5 um of keep-out centre | 2.57 to 2.59 um | run 07 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x 986, top 6 x 946; shift simulation passes | `make scan-check` |
-| Static IR drop, slice share | 0.5% | 0.14% | run 06 |
-| DRC | no class beyond a stock block's | slice clean; top 470 M4.W.3 and 42 V1.S.3 markers | run 08 |
-| Static IR drop, top share | 1.9% | 2.44% VDD, 2.70% VSS, fed at the top's pins, not yet at the bumps | run 08 |
-| Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.6 ps, 12.3 ps | run 04 |
-| Line and branch coverage | at least 90% | block 99.4% and 96.4%; slice 99.6% and 99.2% | CI `coverage`; run 06 |
-| Mutants | 26 of 30 and 14 of 20 | block 27 and 19; slice 27 of 30 and 18 of 20 | bench, run 08 |
+| Setup, SS, 1.25 ns, every mode | closed | slice +57.1 ps, top +76.3 ps | run 11 |
+| Hold, FF, every mode | closed | slice +11.6 ps, top +11.5 ps | run 11 |
+| Flat timing, both levels linked | closed | setup +46.1 ps, hold +11.6 ps, three modes | `make flat-timing`, run 11 |
+| Placed cells, all levels | about 122,000 | 130,081 (4 x 22,319 + 40,805) routed | `make targets-check`, run 11 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 11 |
+| SLVT share | at most 28% of cells | slice 1.2%, top 5.1% | run 11 |
+| Slice outline | 3:2 at 54% | 90.396 x 136.080 um (1.505), 54.9% placed | run 11 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.17% | run 11 |
+| Channels | at most 12 um | 10.04 um vertical, 4.32 um horizontal | run 11 |
+| Monitor bump site | within 5 um of keep-out centre | 4.46 um | run 11 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x at most 995, top 6 x at most 946; shift simulation passes | `make scan-check`, run 11 |
+| Static IR drop, slice share | 0.5% | 0.13% | run 11 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.17% VDD, 1.08% VSS; worst bump cell B2_3 | run 11 |
+| DRC | no class beyond a stock block's | slice clean; top 464 M4.W.3, all on the SRAM pins inside the slices (tool fault) | run 11 |
+| Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.4 ps, 12.2 ps | run 11 |
+| Line and branch coverage | at least 90% | block 99.4% and 95.6%; slice 99.6% and 97.6% | run 11 |
+| Mutants | 85% of all, 70% of control | block 28 of 30, 18 of 20; slice 26 of 30, 18 of 20 | run 11 |
 
 ## Status
 
@@ -58,26 +59,38 @@ Closed: the interface specification, the plan and the design review table
 all pass, with mutants and coverage within the bars; constraints for three
 modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
 placement, clock trees, routing and GDS of both levels, with the slice's LEF,
-timing views and pin order file; the slice's whole sign-off (SIGNOFF PASS);
-the top's timing in every mode and corner; the project's
-own checks (scan shift through all 22 chains, four-state reset outputs, flat
-timing across the hierarchy on placed netlists, SLVT share).
+timing views per corner and pin order file; the bump map and the top's IR
+drop fed at the bumps; the slice's whole sign-off (SIGNOFF PASS); the top's
+timing, IR drop, slew, LVS, levels and every other check but DRC; the
+project's own checks (scan shift through all 22 chains, four-state reset
+outputs, flat timing on routed parasitics, cell and SLVT targets, the top's
+DRC markers on the slices' SRAM pins), all run by `make signoff`. The RTL
+changes of design review S6 (boundary tracking) and S7 (spill put-back).
 
 Open:
 
-- The top's IR drop is over its share (2.44% and 2.70% against 1.9%), and
-  the bump map is not yet the source of the IR run. The top's layout has
-  DRC markers of two rules (M4 width at the test pins, V1 corner spacing in
-  the spine), and one pin of its scan-enable tree is over its slew limit.
-  All are in signoff/pending.
-- The smallest rank of a slice waits in its bucket when smaller ranks of that
-  bucket have already left (design review S6): 27 cycles against 10.
-- Placed cells fall short of the planned 122,000 by 14%. The window depth,
-  the plan's size lever, is bounded by the slice's four scan chains of 1,000
-  flops, and logic is not added to reach a size (run 01).
+- The top's DRC: sign-off draws an SRAM that has no layout as its LEF pins
+  only at the level that places it, so at the top the slice's via pads on
+  the SRAMs' M4 supply pins stand alone (464 markers of M4.W.3). This is a
+  fault of the sign-off command, listed in signoff/pending. The project's
+  check `make drc-nested` stands in for it: every marker lies on those pins,
+  and the slice's own run, which draws them, is clean.
+- Design review S8: the smallest rank of a slice that arrives behind a front
+  part of the lowest bucket reaches `deq` up to 52 cycles after its transfer,
+  against 10 (`make review-check`, in signoff/pending). A full fix needs the
+  smallest rank still in each bucket.
+- Design review S9 to S11 pass their directed tests on this RTL, which is
+  narrower than the interface, and four interface rules are ambiguous, as
+  doc/design_review.rst lists. RTL freeze is not declared while S8 is open.
 - A flow in a bank that the lanes read in every cycle is not scrubbed while
   that lasts (design review S5).
-- Flat timing runs on placed netlists only. RTL freeze is not declared.
+- Mutants that survive: the clock gates' test enable, the slice's BIST flag,
+  the reset of the spill put-back's restore flag, and three spill-buffer and
+  insert terms; no port-level test sees them yet. The bench does not reach a
+  refill taken from the spill buffer and then put back.
+- The top's placement does not gather the lanes north or the crossbar south,
+  and about 7,000 hold buffers and 7,000 repair buffers from the router's
+  crosstalk cure make up a third of its cells.
 
 ## Building and testing
 
@@ -91,9 +104,11 @@ levels.
 |---|---|
 | `make` | synthesis, placement, checks, equivalence and early runs of both levels |
 | `make bench` | the testbench, through the sign-off command |
-| `make latency-check` | the open smallest-rank latency case (fails, see Status) |
+| `make latency-check`, `make order-check` | the S6 latency case and the S7 spill-order sweeps alone |
+| `make review-check` | the open design-review cases S8 to S11 (fails on S8, see Status) |
 | `make own-checks` | scan shift, four-state reset, flat timing and cell targets |
-| `make -k signoff` | both levels to GDS, the sign-off command on each, and the own checks |
+| `make -k signoff` | both levels to GDS, the sign-off command on each, the own checks and the review cases |
+| `make bump-sources` | the top's sign-off feed points from the floorplan's bump map |
 | `make pifo_slice-place`, `make iller_pifo-place` | a level's floorplan and placement |
 
 Every stage writes under build/, which should be a link to a folder outside
@@ -114,7 +129,7 @@ platform under `$FLOW_HOME`.
 | model/, tb/ | reference model and testbench |
 | constraints/ | SDC per level and mode |
 | flow/ | floorplan, power grid, scan, placement and ECO scripts |
-| scripts/ | layout check, bump map, clock report, pin order, SRAM view copies |
+| scripts/ | layout check, bump map and feed points, drop per bump cell, clock report, pin order, SRAM view copies |
 | checks/ | the project's own sign-off checks |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
 | tools/ | everything specific to the project's tools |
