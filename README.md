@@ -46,7 +46,8 @@ specification fails (`make review-check`).
 | Monitor bump site | within 5 um of keep-out centre | 4.46 um | run 11 |
 | Scan chains | 22, at most 1,000 flops | slice 4 x at most 995, top 6 x at most 946; shift simulation passes | `make scan-check`, run 11 |
 | Static IR drop, slice share | 0.5% | 0.13% | run 11 |
-| Static IR drop, top share, fed at the bumps | 1.9% | 1.17% VDD, 1.08% VSS; worst bump cell B2_3 | run 11 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.17% VDD, 1.08% VSS at the workload run's 101 mW; worst bump cell B2_3 | run 11 |
+| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.63% (1.25 x (1.17% + 0.13%)) | run 11 |
 | DRC | no class beyond a stock block's | slice clean; top 464 M4.W.3, all on the SRAM pins inside the slices (tool fault) | run 11 |
 | Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.4 ps, 12.2 ps | run 11 |
 | Line and branch coverage | at least 90% | block 99.4% and 95.6%; slice 99.6% and 97.6% | run 11 |
