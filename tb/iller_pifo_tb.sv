@@ -16,6 +16,8 @@ module iller_pifo_tb;
   localparam int SLICE_FILL = HELD_ENTRIES + WINDOW_DEPTH + BUCKET_SLOTS;
   localparam int CASE_PRINT_LIMIT = 4;
   localparam real TCK_PERIOD_NS = 40.0;
+  // A full BIST run is given as about 2,600 cycles, so the bench allows 200 more
+  localparam int BIST_CYCLES_LIMIT = 2800;
 
   // Clocks and resets
   real period_ns = 0.0;
@@ -1345,31 +1347,32 @@ module iller_pifo_tb;
     drain();
   endtask
 
-  // Slice 0 with G = 12 and watermark 4 refills a sorted run in bucket 0, one
+  // A slice with G = 12 and watermark 4 refills a sorted run in bucket 0, one
   // packet of each of 30 flows, while a stream of new flows, all ranked below
   // the run, takes the insert port in every cycle. The refills read meanwhile
-  // wait. deq0 then stops, the window fills, and its largest entry, an
+  // wait. The deq port then stops, the window fills, and its largest entry, an
   // earlier refill, spills to the head of the run's bucket, behind the
   // refills that still wait. The run has one packet a flow, so those refills
   // may leave ahead of the spilled entry, an inversion inside the bucket. The
   // spill order run makes the same spill with one flow's packets, which must
-  // not invert.
-  task automatic spill_behind_refills(int run_cycles);
+  // not invert. Every slice runs the sweep, since this is the one case in
+  // which a refill waits for a full window.
+  task automatic spill_behind_refills(int run_cycles, int slice = 0);
     core_reset();
-    write_slice(0, 0, 0, 12);
-    write_slice(0, 0, 1, 4);
-    ready_mode[0] = READY_LOW;
-    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 10));
+    write_slice(0, slice, 0, 12);
+    write_slice(0, slice, 1, 4);
+    ready_mode[slice] = READY_LOW;
+    repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, slice, 10));
     for (int k = 0; k < 30; k++)
-      void'(send_packet(0, 8 * k + 4, 320 + 10 * k));
+      void'(send_packet(0, 8 * k + 4 + slice, 320 + 10 * k));
     wait_lanes_empty();
     wait_cycles(20);
-    ready_mode[0] = READY_HIGH;
+    ready_mode[slice] = READY_HIGH;
     wait_cycles(run_cycles - 8);
     for (int k = 0; k < 40; k++)
-      void'(send_packet(1, 8 * k + 260, 1));
+      void'(send_packet(1, 8 * k + 260 + slice, 1));
     wait_cycles(8);
-    ready_mode[0] = READY_LOW;
+    ready_mode[slice] = READY_LOW;
     wait_lanes_empty();
     wait_cycles(20);
     drain();
@@ -1591,8 +1594,9 @@ module iller_pifo_tb;
     boundary_after_switch();
     for (int delay = 0; delay < 24; delay++)
       boundary_rise_race(delay);
-    for (int run = 24; run < 44; run++)
-      spill_behind_refills(run);
+    for (int slice = 0; slice < 4; slice++)
+      for (int run = 24; run < 44; run++)
+        spill_behind_refills(run, slice);
     for (int delay = 0; delay < 40; delay += 4) begin
       equal_ranks_at_boundary(delay, 4);
       equal_ranks_at_boundary(delay, 16);
@@ -2554,6 +2558,7 @@ module iller_pifo_tb;
     bit [31:0] value;
     int polls;
     int waited;
+    longint bist_start;
     core_reset();
     tap_reset_state();
     check_idcode("IDCODE after reset");
@@ -2572,8 +2577,17 @@ module iller_pifo_tb;
     if (enq_ready !== 4'b0000)
       error("enq ports stayed open after MBIST_RUN was set");
     bist_closed = 1;
+    bist_start = cycle;
 
+    // Every done bit by the run's length, read after its synchronizer
     tap_instruction(4'b0011);
+    while (cycle - bist_start < BIST_CYCLES_LIMIT)
+      wait_cycles(1);
+    repeat (3) @(posedge tck);
+    tap_data(10, 32'h0, value);
+    if ((value[9:0] & 10'h155) != 10'h155)
+      error($sformatf("BIST not done %0d cycles after the ports closed: MBIST_STAT 0x%03h", BIST_CYCLES_LIMIT, value[9:0]));
+
     polls = 0;
     value = '0;
     while ((value[9:0] & 10'h155) != 10'h155 && polls < 40) begin
@@ -2628,7 +2642,7 @@ module iller_pifo_tb;
       "idle_flow": return 400000.0;
       "trst_crossing": return 200000.0;
       "flow_write": return 60000.0;
-      "window": return 120000.0;
+      "window": return 200000.0;
       "spill_order": return 400000.0;
       "review": return 440000.0;
       "review_open": return 6000000.0;
