@@ -442,7 +442,8 @@ before that reset, because ``rst_n`` does not reach the TAP and a run bit
 still at 1 would start BIST again. The status bits cross
 to ``tck`` through synchronizers, so a read is taken at least three ``tck``
 cycles after the last done bit rose. A full run takes about 2,600 ``clk``
-cycles. A reset must follow BIST before traffic.
+cycles, and every done bit is high at most 2,800 cycles after the ports
+close. A reset must follow BIST before traffic.
 
 Slice ports
 -----------
