@@ -5,34 +5,36 @@ One row for each run that reached a stage. Timing is at the slow corner with
 5% derates and 38 ps of setup uncertainty; hold before the clock tree is with
 ideal clocks. A dash means that the stage produces no such figure.
 
-=== ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
-Run Commit    Level       Stage     WNS ps   TNS ps   Hold ps  Overflow DRC   Cells    Cell area um2
-=== ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
-01  570487e   pifo_slice  synthesis +13.1    0        \-       \-       \-    17,794   \-
-01  570487e   iller_pifo  synthesis -13.7    -39.8    \-       \-       \-    23,741   \-
-02  570487e   pifo_slice  placement +17.6    0        -7.8     \-       \-    19,062   3,176
-03  570487e   iller_pifo  placement -5.5     -5.5     +9.0     \-       \-    27,305   4,430
-04  28f7913   pifo_slice  cts       +37.6    0        +11.7    \-       \-    20,175   3,315
-04  28f7913   pifo_slice  global rt +42.7    0        +12.1    0        \-    \-      \-
-04  28f7913   pifo_slice  routed    +59.7    0        +12.2    0        0     20,629   3,358
-05  eb1a525   pifo_slice  sign-off  +73.2    0        +11.9    0        40    20,629   3,358
-06  c97f457   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
-07A 28f7913   iller_pifo  global rt -344.5   -27200   -41.8    0        \-    \-      \-
-07H bb7202f   iller_pifo  global rt +15.9    0        -9.4     0        \-    31,146   \-
-07H bb7202f   iller_pifo  routed    +76.7    0        +8.6     0        0     41,904   5,664
-08  3b155e5   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
-08  e06fad3   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
-08  3b155e5   iller_pifo  sign-off  +78.5    0        +7.6     0        512   41,904   5,628
-09  6dab02b   iller_pifo  routed    +63.5    0        +7.0     0        0     \-       \-
-09  9cd5648   pifo_slice  sign-off  +60.6    0        +11.2    0        0     21,011   3,386
-10  b5857e0   pifo_slice  sign-off  +57.1    0        +10.0    0        0     21,095   3,412
-11  61f1a22   pifo_slice  sign-off  +57.1    0        +11.6    0        0     22,319   3,532
-11  61f1a22   iller_pifo  sign-off  +76.3    0        +11.5    0        464   40,805   5,574
-=== ========= =========== ========= ======== ======== ======== ======== ===== ======== =============
+=== ======= ========== ========= ====== ====== ======= ======== === ====== =============
+Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells  Cell area um2
+=== ======= ========== ========= ====== ====== ======= ======== === ====== =============
+01  570487e pifo_slice synthesis +13.1  0      \-      \-       \-  17,794 \-
+01  570487e iller_pifo synthesis -13.7  -39.8  \-      \-       \-  23,741 \-
+02  570487e pifo_slice placement +17.6  0      -7.8    \-       \-  19,062 3,176
+03  570487e iller_pifo placement -5.5   -5.5   +9.0    \-       \-  27,305 4,430
+04  28f7913 pifo_slice cts       +37.6  0      +11.7   \-       \-  20,175 3,315
+04  28f7913 pifo_slice global rt +42.7  0      +12.1   0        \-  \-     \-
+04  28f7913 pifo_slice routed    +59.7  0      +12.2   0        0   20,629 3,358
+05  eb1a525 pifo_slice sign-off  +73.2  0      +11.9   0        40  20,629 3,358
+06  c97f457 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
+07A 28f7913 iller_pifo global rt -344.5 -27200 -41.8   0        \-  \-     \-
+07H bb7202f iller_pifo global rt +15.9  0      -9.4    0        \-  31,146 \-
+07H bb7202f iller_pifo routed    +76.7  0      +8.6    0        0   41,904 5,664
+08  3b155e5 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
+08  e06fad3 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
+08  3b155e5 iller_pifo sign-off  +78.5  0      +7.6    0        512 41,904 5,628
+09  6dab02b iller_pifo routed    +63.5  0      +7.0    0        0   \-     \-
+09  9cd5648 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
+10  b5857e0 pifo_slice sign-off  +57.1  0      +10.0   0        0   21,095 3,412
+11  61f1a22 pifo_slice sign-off  +57.1  0      +11.6   0        0   22,319 3,532
+11  61f1a22 iller_pifo sign-off  +76.3  0      +11.5   0        464 40,805 5,574
+12  7b8fe65 both       bench     \-     \-     \-      \-       \-  \-     \-
+=== ======= ========== ========= ====== ====== ======= ======== === ====== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
 placement), run 03 (top placement), run 04 (slice clock tree and routing), runs 05 and 06 (whole
 sign-off of the slice), run 07 (routing the top), run 08 (whole sign-off of both
 levels), run 09 (the top's IR drop, DRC, slew and flat timing), run 10 (the
-slice with the boundary of S6), run 11 (whole sign-off with S6 and S7). The DRC column of a sign-off run counts the deck's
+slice with the boundary of S6), run 11 (whole sign-off with S6 and S7), run
+12 (the bench's checks after two new tests). The DRC column of a sign-off run counts the deck's
 markers in the windows that it drew.

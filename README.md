@@ -23,8 +23,9 @@ the routed slice.
 Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
 from one `make signoff` (run 11) at commit 61f1a22, in which both levels'
-whole sign-off ran in one folder. Later commits change only documents,
-pending rows and make targets. The slice is signed off (SIGNOFF PASS). The
+whole sign-off ran in one folder. Later commits change documents, pending
+rows, make targets and the testbench, whose bench, coverage, mutant and
+gate-level checks ran again on the same layouts at commit 7b8fe65 (run 12). The slice is signed off (SIGNOFF PASS). The
 block is not: the top's run is SIGNOFF OPEN, with its DRC open as a fault of
 the sign-off command (signoff/pending), and one latency target of the
 specification fails (`make review-check`).
@@ -51,7 +52,7 @@ specification fails (`make review-check`).
 | DRC | no class beyond a stock block's | slice clean; top 464 M4.W.3, all on the SRAM pins inside the slices (tool fault) | run 11 |
 | Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.4 ps, 12.2 ps | run 11 |
 | Line and branch coverage | at least 90% | block 99.4% and 95.6%; slice 99.6% and 97.6% | run 11 |
-| Mutants | 85% of all, 70% of control | block 28 of 30, 18 of 20; slice 26 of 30, 18 of 20 | run 11 |
+| Mutants | 85% of all, 70% of control | block 28 of 30, 19 of 20; slice 26 of 30, 19 of 20 | run 12 |
 
 ## Status
 
@@ -85,10 +86,11 @@ Open:
   doc/design_review.rst lists. RTL freeze is not declared while S8 is open.
 - A flow in a bank that the lanes read in every cycle is not scrubbed while
   that lasts (design review S5).
-- Mutants that survive: the clock gates' test enable, the slice's BIST flag,
-  the reset of the spill put-back's restore flag, and three spill-buffer and
-  insert terms; no port-level test sees them yet. The bench does not reach a
-  refill taken from the spill buffer and then put back.
+- Mutants that survive (run 12): the clock gates' test enable, the slice's
+  BIST flag, the reset of the spill put-back's restore flag, and four
+  spill-buffer and refill terms. Run 12's record says why no port-level test
+  sees each. The bench does not fill the spill buffer beyond three entries,
+  and does not reach a refill taken from the spill buffer and then put back.
 - The top's placement does not gather the lanes north or the crossbar south,
   and about 7,000 hold buffers and 7,000 repair buffers from the router's
   crosstalk cure make up a third of its cells.
