@@ -67,7 +67,8 @@ timing, IR drop, slew, LVS, levels and every other check but DRC; the
 project's own checks (scan shift through all 22 chains, four-state reset
 outputs, flat timing on routed parasitics, cell and SLVT targets, the top's
 DRC markers on the slices' SRAM pins), all run by `make signoff`. The RTL
-changes of design review S6 (boundary tracking) and S7 (spill put-back).
+has the changes of design review S6 (boundary tracking) and S7 (spill
+put-back).
 
 Open:
 
