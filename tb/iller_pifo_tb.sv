@@ -803,11 +803,7 @@ module iller_pifo_tb;
     repeat (20) small_handles.push_back(send_packet(0, 0, 10));
     void'(send_packet(0, 0, 2000));
     repeat (39) void'(send_packet(0, 0, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
 
     waited = 0;
     while (log_position(0, small_handles[small_handles.size() - 1]) < 0 && waited < 400) begin
@@ -837,11 +833,7 @@ module iller_pifo_tb;
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 20) void'(send_packet(0, 0, 10));
     middle = send_packet(0, 4, 400);
     repeat (20) void'(send_packet(0, 0, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
 
     waited = 0;
     while (log_position(0, middle) < 0 && waited < 400) begin
@@ -1170,11 +1162,7 @@ module iller_pifo_tb;
     write_slice(0, 0, 0, 12);
     ready_mode[0] = READY_LOW;
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 1) handles.push_back(send_packet(0, 0, 64));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     repeat (60) handles.push_back(send_packet(0, 0, 64));
     drain();
     expect_sequence("window keeps smallest", 0, handles);
@@ -1310,9 +1298,7 @@ module iller_pifo_tb;
     wait_cycles(8);
     ready_mode[0] = READY_HIGH;
     wait_cycles(6);
-    ready_mode[0] = READY_LOW;
-    wait_lanes_empty();
-    wait_cycles(20);
+    hold_deq0();
 
     repeat (30) void'(send_packet(0, 96, 1));
     wait_lanes_empty();
@@ -1437,12 +1423,7 @@ module iller_pifo_tb;
     void'(send_packet(0, 20, 600));
     void'(send_packet(0, 24, 2700));
     repeat (39) void'(send_packet(0, 24, 2));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(20);
     ready_mode[0] = READY_LOW;
     wait_cycles(20);
@@ -1485,12 +1466,7 @@ module iller_pifo_tb;
     void'(send_packet(0, 40, 297));
     broken = send_packet(0, 48, 197);
     repeat (30) void'(send_packet(0, 48, 40));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     ready_mode[0] = READY_LOW;
     wait_cycles(20);
@@ -1548,12 +1524,7 @@ module iller_pifo_tb;
     send(0, flow_write_descriptor(8, 0, 0, 1'b0));
     for (int k = 0; k < 22; k++)
       tied.push_back(send_packet(0, 8 * (k % 2), 64));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     send_idle(0, delay);
     for (int k = 0; k < 8; k++)
       tied.push_back(send_packet(0, 8 * (k % 2), 64));
@@ -1647,6 +1618,30 @@ module iller_pifo_tb;
     $display("ORDER FAIL %s: %0d errors, broken: %s", name, model.errors - case_errors, rules);
   endfunction
 
+  // deq0 runs once the queued traffic has settled, with the logs cleared
+  task automatic release_deq0();
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    ready_mode[0] = READY_HIGH;
+  endtask
+
+  task automatic hold_deq0();
+    ready_mode[0] = READY_LOW;
+    wait_lanes_empty();
+    wait_cycles(20);
+  endtask
+
+  // Slice 0 at G = 12 and watermark 4, with deq0 held
+  task automatic start_spill_case();
+    case_start();
+    core_reset();
+    write_slice(0, 0, 0, 12);
+    write_slice(0, 0, 1, 4);
+    ready_mode[0] = READY_LOW;
+  endtask
+
   // Slice 0 with G = 12 and watermark 4 refills a sorted run of flow 0 from
   // bucket 0, while new flows ranked below the run take the insert port in
   // every cycle, so the refills read meanwhile wait. deq0 then stops, the
@@ -1659,24 +1654,14 @@ module iller_pifo_tb;
     int flow_handles [$];
     int checked;
     name = $sformatf("spill to the head behind waiting refills, one flow, run %0d, stop %0d", run_cycles, stop_cycles);
-    case_start();
-    core_reset();
-    write_slice(0, 0, 0, 12);
-    write_slice(0, 0, 1, 4);
-    ready_mode[0] = READY_LOW;
+    start_spill_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 30) flow_handles.push_back(send_packet(0, 0, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     for (int k = 0; k < 40; k++)
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
-    ready_mode[0] = READY_LOW;
-    wait_lanes_empty();
-    wait_cycles(20);
+    hold_deq0();
     drain();
     logging = 0;
     checked = model.errors;
@@ -1694,26 +1679,16 @@ module iller_pifo_tb;
     int flow_handles [$];
     int checked;
     name = $sformatf("spill to the head behind waiting refills, fed run, run %0d, stop %0d", run_cycles, stop_cycles);
-    case_start();
-    core_reset();
-    write_slice(0, 0, 0, 12);
-    write_slice(0, 0, 1, 4);
-    ready_mode[0] = READY_LOW;
+    start_spill_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 8) flow_handles.push_back(send_packet(0, 0, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     send_idle(0, 28);
     repeat (20) flow_handles.push_back(send_packet(0, 0, 10));
     wait_cycles(run_cycles);
     for (int k = 0; k < 40; k++)
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
-    ready_mode[0] = READY_LOW;
-    wait_lanes_empty();
-    wait_cycles(20);
+    hold_deq0();
     drain();
     logging = 0;
     checked = model.errors;
@@ -1731,11 +1706,7 @@ module iller_pifo_tb;
     int tied [$];
     int checked;
     name = $sformatf("spill to the head behind waiting refills, equal ranks, run %0d, stop %0d", run_cycles, stop_cycles);
-    case_start();
-    core_reset();
-    write_slice(0, 0, 0, 12);
-    write_slice(0, 0, 1, 4);
-    ready_mode[0] = READY_LOW;
+    start_spill_case();
     repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
     wait_lanes_empty();
     wait_cycles(20);
@@ -1748,18 +1719,12 @@ module iller_pifo_tb;
     repeat (WINDOW_DEPTH - 2) void'(send_packet(0, 24, 1));
     for (int k = 0; k < 20; k++)
       tied.push_back(send_packet(0, 8 * (k % 2), 64));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     for (int k = 0; k < 40; k++)
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
-    ready_mode[0] = READY_LOW;
-    wait_lanes_empty();
-    wait_cycles(20);
+    hold_deq0();
     drain();
     logging = 0;
     checked = model.errors;
@@ -1782,26 +1747,16 @@ module iller_pifo_tb;
     longint quiet_cycle;
     int checked;
     name = $sformatf("spill to an empty lower bucket behind refills of the lowest, run %0d, stop %0d", run_cycles, stop_cycles);
-    case_start();
-    core_reset();
-    write_slice(0, 0, 0, 12);
-    write_slice(0, 0, 1, 4);
-    ready_mode[0] = READY_LOW;
+    start_spill_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 1));
     run_handles.push_back(send_packet(0, 8, 4200));
     repeat (29) run_handles.push_back(send_packet(0, 8, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     for (int k = 0; k < 48; k++)
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
-    ready_mode[0] = READY_LOW;
-    wait_lanes_empty();
-    wait_cycles(20);
+    hold_deq0();
     quiet_cycle = cycle;
     drain();
     logging = 0;
@@ -1975,12 +1930,7 @@ module iller_pifo_tb;
     void'(send_packet(0, fresh_flow(), 197));
     void'(send_packet(0, fresh_flow(), 397));
     void'(send_packet(0, fresh_flow(), 597));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(send_cycle);
     probe = send_packet(2, 56, 64);
     drain();
@@ -2015,12 +1965,7 @@ module iller_pifo_tb;
     repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
     for (int k = 0; k <= 38; k++)
       void'(send_packet(0, fresh_flow(), 197 + 100 * k));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(send_cycle);
     probe = send_packet(2, fresh_flow(), cost);
     drain();
@@ -2053,12 +1998,7 @@ module iller_pifo_tb;
     first = send_packet(0, 56, 64);
     for (int k = 0; k < 10; k++)
       void'(send_packet(0, fresh_flow(), 1097 + 10 * k));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     repeat (interferers) void'(send_packet(0, fresh_flow(), 580));
     probe = send_packet(0, 56, 64);
@@ -2088,18 +2028,11 @@ module iller_pifo_tb;
     repeat (HELD_ENTRIES + WINDOW_DEPTH) void'(send_packet(0, 0, 1));
     run_handles.push_back(send_packet(0, 8, 5197));
     repeat (9) run_handles.push_back(send_packet(0, 8, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     repeat (48) void'(send_packet(1, fresh_flow(), 2100));
     wait_cycles(stop_cycles);
-    ready_mode[0] = READY_LOW;
-    wait_lanes_empty();
-    wait_cycles(20);
+    hold_deq0();
     quiet_cycle = cycle;
     drain();
     logging = 0;
@@ -2128,12 +2061,7 @@ module iller_pifo_tb;
       void'(send_packet(0, fresh_flow(), 1097 + 50 * k));
     void'(send_packet(0, 8, 3097));
     repeat (11) void'(send_packet(0, 8, 10));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     probe = send_packet(2, 56, 64);
     drain();
@@ -2165,12 +2093,7 @@ module iller_pifo_tb;
     void'(send_packet(0, fresh_flow(), next_rank - 3));
     for (int k = 1; k <= 40; k++)
       void'(send_packet(0, fresh_flow(), next_rank - 3 + 100 * k));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    clear_logs();
-    logging = 1;
-    ready_mode[0] = READY_HIGH;
+    release_deq0();
     wait_cycles(run_cycles);
     probe = send_packet(2, 56, 64);
     repeat (4) void'(send_packet(2, fresh_flow(), 2000));
