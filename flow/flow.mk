@@ -146,15 +146,16 @@ build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/
 
 # GDS, the DEF streamed with the kit's cell layouts. The SRAMs and banks have
 # no layout in the kit and stay empty cells.
-$(eval $(call stage_stamp,pifo_slice,final/gds,build/pifo_slice/final/final.def flow/gds.py $(KIT_LEF)))
+$(eval $(call stage_stamp,pifo_slice,final/gds,build/pifo_slice/final/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt))
 build/pifo_slice/final/final.gds: build/pifo_slice/final/gds/inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def build/pifo_slice/final/final.def --top pifo_slice \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
 	  --allow-empty 'fakeram_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-$(eval $(call stage_stamp,iller_pifo,final/gds,build/iller_pifo/final/final.def flow/gds.py $(KIT_LEF) \
-  build/pifo_slice/final/pifo_slice.lef build/pifo_slice/final/final.gds))
+$(eval $(call stage_stamp,iller_pifo,final/gds,build/iller_pifo/final/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt build/pifo_slice/final/pifo_slice.lef build/pifo_slice/final/final.gds))
 build/iller_pifo/final/final.gds: build/iller_pifo/final/gds/inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def build/iller_pifo/final/final.def --top iller_pifo \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef \
