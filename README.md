@@ -24,8 +24,10 @@ Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
 from one `make signoff` (run 11) at commit 61f1a22, in which both levels'
 whole sign-off ran in one folder. Later commits change documents, pending
-rows, make targets and the testbench, whose bench, coverage, mutant and
-gate-level checks ran again on the same layouts at commit 7b8fe65 (run 12). The slice is signed off (SIGNOFF PASS). The
+rows, make rules and the testbench. The bench, coverage, mutant and
+gate-level checks ran again on the same layouts at commit 7b8fe65 (run 12),
+and the testbench's later rearrangement into shared tasks prints the same
+verdict, order and cycle lines in every run as run 12 did. The slice is signed off (SIGNOFF PASS). The
 block is not: the top's run is SIGNOFF OPEN, with its DRC open as a fault of
 the sign-off command (signoff/pending), and one latency target of the
 specification fails (`make review-check`).
@@ -33,7 +35,7 @@ specification fails (`make review-check`).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload`, run 11 |
-| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases; 52 behind a front part of the lowest bucket (S8) | bench `test=review`; `make review-check` |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases; 52 behind a front part of the lowest bucket (S8) | bench `test=review`, run 12; `make review-check` |
 | Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
 | Setup, SS, 1.25 ns, every mode | closed | slice +57.1 ps, top +76.3 ps | run 11 |
 | Hold, FF, every mode | closed | slice +11.6 ps, top +11.5 ps | run 11 |
