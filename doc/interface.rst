@@ -182,7 +182,10 @@ The bucket base is a multiple of 2^G, 0 after reset. The offset of a rank r is
 bucket that holds V, the bucket of the window's head, and the lowest bucket
 that holds an entry or a refill in flight.
 
-An arriving rank (from ``enq`` or from a bucket) is limited on arrival:
+An arriving rank (from ``enq`` or from a bucket) is limited on arrival,
+against the base as it will stand when the entry is inserted or written. The
+base does not move past the bucket of an entry that has been limited and is
+not yet inserted or written.
 
 * an offset of 2^19 or more is behind the base, and the rank is raised to
   the base;
@@ -219,10 +222,14 @@ the window below it, so the window holds the smallest ranks of the slice.
   flight add up to 64.
 * When the window plus its refills in flight hold fewer entries than the
   watermark, the head of the lowest nonempty bucket is read, one read a
-  cycle and at most four in flight. Reads of the next nonempty bucket can
-  start while the last reads of the lower one are in flight, but the lower
-  bucket keeps the boundary until its last read has been inserted, and an
-  enqueue decided meanwhile never goes to the lower bucket.
+  cycle and at most four in flight. Reads of the bucket just above can start
+  in the cycle in which the lowest bucket's last refill is taken into the
+  insert register, if that bucket holds at least two entries and no
+  enqueue is being decided for the lowest bucket's tail. In every other case the
+  reads of the next nonempty bucket wait until the last read of the lower one
+  has been inserted. The lower bucket keeps the boundary until its last read
+  has been inserted, and an enqueue decided meanwhile never goes to the lower
+  bucket.
 * A refill is inserted at most three cycles after the cycle in which the
   window falls below the watermark (read address, read data, insert),
   unless an enqueue takes the insert port in that cycle. It then waits for
@@ -231,51 +238,69 @@ the window below it, so the window holds the smallest ranks of the slice.
   An insert and a dequeue can happen in the same cycle.
 
 The slice keeps the boundary by seeing the lowest bucket, in the order in
-which it will be refilled, as a front part in any order and behind it a
-sorted run, whose ranks do not fall from head to tail. It keeps three
+which it will be refilled, as a front part and behind it a sorted run, whose
+ranks do not fall from head to tail. The front part is sorted too when it
+was a whole run of its own, and in any order otherwise. The slice keeps five
 registers for that bucket alone.
 
-=============== ===== ==========================================================
-Register        Bits  Content
-=============== ===== ==========================================================
-``boundary``    20    at or below every rank of the front part and of the run
-``front_count`` 7     entries ahead of the run, refills in flight included
-``run_tail``    20    rank of the entry last written to the run
-=============== ===== ==========================================================
+================ ===== =========================================================
+Register         Bits  Content
+================ ===== =========================================================
+``boundary``     20    at or below every rank of the front part and of the run
+``front_count``  7     entries ahead of the run, refills in flight included
+``front_sorted`` 1     the front part is sorted
+``run_tail``     20    rank of the entry last written to the run
+``run_floor``    20    at or below every rank of the run, while a front part
+                       exists
+================ ===== =========================================================
 
-They change as follows.
+They change as follows, at the end of the cycle in which the bucket write
+is made or the refill is inserted. An enqueue is judged against the
+boundary as it stands in its decision cycle, which is one cycle before its
+write.
 
 * A write to the tail at or above ``run_tail`` extends the run.
-* A write to the tail below ``run_tail`` starts a new run with that entry.
-  Every entry then in the bucket or in flight joins the front part. A tail
-  write is never below the boundary, because the boundary never rises past
-  an enqueue that can still go to the tail (below).
+* A write to the tail below ``run_tail`` starts a new run with that entry,
+  and its rank becomes ``run_floor``. Every entry then in the bucket or in
+  flight joins the front part. The front part is sorted if it was empty
+  before, since it is then the old run. A tail write is never below the
+  boundary, because the boundary never rises past an enqueue that can still
+  go to the tail (below).
 * A spill to the head joins the front part, and the boundary falls to the
-  spilled rank if that is lower. The refills that it puts back keep their
-  places behind it, in the front part or in the run.
-* A refill insert from the front part shortens it by one. A refill insert
-  from the run raises the boundary to the refilled rank, or to the rank of an
-  enqueue for the same bucket decided in the same cycle if that is lower,
-  because that enqueue can still go to the bucket's tail.
+  spilled rank if that is lower. Without a front part, the boundary as it
+  stood becomes ``run_floor`` and the front part is the spilled entry alone,
+  which is sorted. With a sorted front part, the front part stays sorted if
+  the spilled rank is at or below the boundary. The refills that the spill
+  puts back keep their places behind it, in the front part or in the run.
+* A refill insert from the front part shortens it by one. From a sorted
+  front part it also raises the boundary to the refilled rank or to
+  ``run_floor``, whichever is lower. A refill insert from the run raises the
+  boundary to the refilled rank. Each raise stops at the rank of an enqueue
+  for the same bucket decided in the same cycle, if that is lower, because
+  that enqueue can still go to the bucket's tail.
 * A bucket that becomes the lowest because the one below it has emptied
-  starts with every entry in its front part, and with the boundary at the
-  smallest rank written to it since it was last empty. Its order was not
-  followed while it lay above.
+  starts with every entry in its front part, in any order, and with the
+  boundary at the smallest rank written to it, spills included, since it was
+  last empty. Its order was not followed while it lay above.
 * An empty bucket below the lowest that takes a spill becomes the lowest, with
   the spilled entry as its run and its rank as the boundary, and with no
   front part, because the refills of the former lowest bucket go back to
-  that bucket. The boundary never lies below the lowest bucket, so an
-  enqueue for a lower bucket always goes into the window.
+  that bucket. The same holds for the first write to an empty slice. The
+  boundary never lies below the lowest bucket, so an enqueue for a lower
+  bucket always goes into the window.
 
-``front_count`` may exceed the true front part by a few entries, because
-when a bucket above becomes the lowest the slice counts a refill read, a pass
-and a write that are decided late in that cycle as if each of them happened.
-This only holds the boundary down for as many more refills.
+``front_count`` is exact except when a bucket above becomes the lowest. The
+slice then sets it to the entries of that bucket, plus the refills in flight,
+plus 3, because a refill read, a pass and a write that are decided late in
+that cycle are each counted as if they happened. It is therefore at most
+64 + 4 + 3 and never saturates. A count that runs high only holds the
+boundary down for as many more refills.
 
 For example, with ranks 100, 300 and 200 written in that order to an empty bucket
-0, 200 starts a new run behind a front part of 100 and 300, and the boundary
-is 100. Once 100 and 300 have been refilled, the refill of 200 raises the
-boundary to 200, and a new rank 150 goes into the window and leaves first.
+0, 200 starts a new run behind a front part of 100 and 300, which is sorted,
+and the boundary is 100. The refill of 100 leaves the boundary at 100, the
+refill of 300 raises it to 200 (``run_floor``), and a new rank 150 then goes
+into the window and leaves first.
 
 Order bound
 ~~~~~~~~~~~
@@ -350,9 +375,10 @@ Latency, without contention:
   cycle (limit: ten). A smallest rank at or above the boundary joins its
   bucket and waits for the refills ahead of it, which misses the limit. Under
   the rules of section Window and buckets this happens while the lowest
-  bucket still holds a front part, for example entries that it held when it
-  became the lowest, and to a rank equal to the boundary, which must stay
-  behind the entries of equal rank.
+  bucket still holds a front part in any order, for example the entries
+  that it held when it became the lowest, in the cycles before the next
+  refill of a sorted part is inserted, and to a rank equal to the boundary,
+  which must stay behind the entries of equal rank.
 * A refill from the lowest nonempty bucket is inserted into the window
   within three cycles of the window (with refills in flight) falling below
   the watermark (limit: five).

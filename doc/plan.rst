@@ -208,9 +208,11 @@ enqueue is written at the tail of its bucket. A spill from the window goes
 to the head, one slot before the current head, because it is smaller than
 any entry of that bucket. A refill read wins its SRAM. A write that loses
 waits in the spill buffer, and a refill of a slot that is still in the
-buffer is taken from there. The refill does not read from a second bucket
-while reads from the first are in flight, and the boundary stays with the
-lower bucket until its last read has been inserted.
+buffer is taken from there. The refill reads a second bucket while reads
+from the first are in flight only in one case: the bucket just above, in the
+cycle in which the last refill of the lower bucket is taken into the insert
+register. The boundary stays with the lower bucket until its last read has
+been inserted.
 
 Refills that were read but still wait for the insert port must not reach the
 window ahead of a spill, because the spilled entry can be smaller than they
@@ -225,15 +227,21 @@ back into the buffer in the cycle after the spill, when no read can compete
 for it.
 
 The boundary is a lower bound on the ranks left in the lowest bucket. We
-treat that bucket as a front part in any order followed by a sorted run,
-count the entries of the front part, and raise the boundary to each rank
-that is refilled from the run. A bucket fed by one backlogged flow is one
-long run, because a flow's tags only rise, and a new flow's small rank then
-overtakes the entries still waiting in it. The rules
-are given in Iller-PIFO interface, section Window and buckets. The run's tail
-rank and the count take 27 flops, and the write-back of a refill put back
-by a spill 7 more. The slice's four scan chains hold them at a window depth
-of 28 (3,977 flops after synthesis).
+treat that bucket as a front part followed by a sorted run, count the
+entries of the front part, and raise the boundary to each rank that is
+refilled from the run. A bucket fed by one backlogged flow is one long run,
+because a flow's tags only rise, and a new flow's small rank then overtakes
+the entries still waiting in it. When a new run starts behind a bucket that
+had no front part, the old run becomes the front part and stays sorted, so
+its refills raise the boundary too, as far as the first rank of the new
+run. A front part in any order, such as the entries that a bucket holds when
+it becomes the lowest, holds the boundary down until it has been refilled,
+and a smallest rank above the boundary then misses the latency limit (design
+review S12). The rules are given in Iller-PIFO interface, section Window and
+buckets. The run's tail and first rank, the count and the sorted flag take
+48 flops, and the write-back of a refill put back by a spill 7 more. The
+slice's four scan chains hold them at a window depth of 28 (3,998 flops
+after synthesis, 2 below the chains' 4,000).
 
 Under overload a slice drops the entry being written to a full bucket. The
 spill buffer and the drop FIFO hold 8 entries each. The slice lowers its

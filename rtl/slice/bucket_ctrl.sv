@@ -2,7 +2,8 @@
 // In the cycle after the input register, an enqueue is limited against the bucket base and sent
 // either to the window's insert register or to the tail of its bucket, judged against the
 // boundary as it will stand once the operation now in the insert stage is done. The boundary
-// rises with the refills of the sorted run at the tail of the lowest bucket. Below the
+// rises with the refills of the sorted run at the tail of the lowest bucket, and with those of a
+// front part that was a whole run before it. Below the
 // watermark the head of the lowest nonempty bucket is read, one read a cycle. The read that
 // follows the last one of a bucket goes to the next bucket in the same cycle, and a direct
 // write into a drained bucket passes straight to the insert register, so the window gets a
@@ -133,14 +134,17 @@ module bucket_ctrl
   logic [BUCKETS-1:0] occupied;
   logic [BUCKETS-1:0] nonempty;
 
-  // Lowest nonempty bucket and the boundary. The lowest bucket holds a front part in any order
-  // and behind it a sorted run, and the boundary lies at or below every rank of both.
+  // Lowest nonempty bucket and the boundary. The lowest bucket holds a front part and behind it
+  // a sorted run, and the boundary lies at or below every rank of both. A front part that was a
+  // whole run of its own is known to be sorted too.
   logic       low_valid;
   logic [3:0] low_bucket;
   logic [3:0] next_up;
   rank_t      boundary;
   rank_t      run_tail;
+  rank_t      run_floor;
   logic [6:0] front_count;
+  logic       front_sorted;
 
   assign next_up = low_bucket + 4'd1;
 
@@ -859,6 +863,20 @@ module bucket_ctrl
   assign rise_capped = enq_valid && enq_bucket == low_bucket && below_insert;
   assign rise_rank   = rise_capped ? limited_rank : option_rank[NEW];
 
+  // A refill from a sorted front part raises the boundary as far as the run's first rank. Both
+  // compares against that rank are made beside the enqueue's own, to keep them off its path.
+  logic  floor_capped;
+  rank_t front_rise;
+
+  assign floor_capped = rise_capped ? !arrives_below(enq_rank, behind, beyond, base_limit, run_floor)
+                                    : !rank_less(option_rank[NEW], run_floor);
+  assign front_rise   = floor_capped ? run_floor : rise_rank;
+
+  // A spill at or below the boundary goes ahead of a sorted front part and keeps it sorted
+  logic spill_sorted;
+
+  assign spill_sorted = front_count == 7'd0 || (front_sorted && !rank_less(boundary, write_rank));
+
   // Every count here may run high, which only holds the boundary down for longer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -868,11 +886,12 @@ module bucket_ctrl
     // its order was not followed while it lay above. A read, a pass and a write of this cycle
     // are decided late, so each is counted as if it happened.
     end else if (empties) begin
-      low_valid   <= |candidate_valid;
-      low_bucket  <= chosen_bucket;
-      boundary    <= empty_boundary;
-      run_tail    <= empty_boundary;
-      front_count <= chosen_count + 7'(inflight) + 7'd3;
+      low_valid    <= |candidate_valid;
+      low_bucket   <= chosen_bucket;
+      boundary     <= empty_boundary;
+      run_tail     <= empty_boundary;
+      front_count  <= chosen_count + 7'(inflight) + 7'd3;
+      front_sorted <= 1'b0;
     end else if (write_done && (!low_valid || write_below)) begin
       low_valid   <= 1'b1;
       low_bucket  <= write_bucket;
@@ -881,16 +900,21 @@ module bucket_ctrl
       front_count <= '0;
     end else if (low_valid) begin
 
-      // Spill to the head
+      // Spill to the head. Without a front part the run keeps its own floor.
       if (write_done && write_at_low && !direct_valid) begin
-        front_count <= front_spilled;
+        front_count  <= front_spilled;
+        front_sorted <= spill_sorted;
+        if (front_count == 7'd0)
+          run_floor <= boundary;
         if (write_under)
           boundary <= write_rank;
 
-      // Tail write below the run's tail, which starts a new run
+      // Tail write below the run's tail, which starts a new run. The old run alone stays sorted.
       end else if (write_done && write_at_low && !direct_sorted) begin
-        front_count <= queued_low;
-        run_tail    <= write_rank;
+        front_count  <= queued_low;
+        front_sorted <= front_count == 7'd0;
+        run_tail     <= write_rank;
+        run_floor    <= write_rank;
 
       // Tail write that extends the run, and refill inserts
       end else begin
@@ -898,8 +922,11 @@ module bucket_ctrl
           run_tail <= write_rank;
         if (refill_insert && front_count == 7'd0)
           boundary <= rise_rank;
-        else if (refill_insert)
+        else if (refill_insert) begin
           front_count <= front_count - 7'd1;
+          if (front_sorted)
+            boundary <= front_rise;
+        end
       end
     end
   end
