@@ -143,14 +143,15 @@ order-check:
 	$(call simulate,+test=spill_order,build/checks/spill_order.log) \
 	  || { grep -E '^ORDER (FAIL|SUMMARY)' build/checks/spill_order.log; exit 1; }
 
-# Open cases of the design review (S8 to S11)
+# Cases of the design review from S8 on
 # Each case sweeps the timing of its stimulus and ends with one REVIEW line
-# that gives its figure. These cases stay outside the sign-off runs until the
-# RTL meets them. A case without its line did not run, so it fails.
+# that gives its figure. They stay outside the sign-off runs, since S12 is a
+# known miss of the latency limit. A case without its line did not run, so it
+# fails.
 review-check:
 	$(call simulate,+test=review_open,build/checks/review_open.log); status=$$?; \
 	  grep -E '^REVIEW (PASS|FAIL) ' build/checks/review_open.log; \
-	  for case in S8 S9 S10 S11; do \
+	  for case in S8 S9 S10 S11 S12; do \
 	    grep -qE "^REVIEW (PASS|FAIL) $$case:" build/checks/review_open.log \
 	      || { echo "REVIEW FAIL $$case: no verdict, the run ended before it"; status=1; }; \
 	  done; exit $$status

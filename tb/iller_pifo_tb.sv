@@ -1941,6 +1941,46 @@ module iller_pifo_tb;
     timing_verdict(name);
   endtask
 
+  // S8 with a spill onto the sorted front part: the same stimulus, then rank
+  // 97 while the window still holds its 50s. It goes into the full window
+  // and is the largest there, so it spills itself to the head of bucket 0.
+  // Its rank lies below the boundary of 100, so the front part of 97, 100
+  // and the 900s stays sorted, and the probe of 150 must again be on deq0
+  // within 10 cycles where it held the smallest rank. A spill at the
+  // boundary itself cannot be made here, because a rank of 100 is not below
+  // it and goes to the tail, and every entry of the window lies below it.
+  task automatic front_part_spill_probe(int watermark, int send_cycle);
+    string name;
+    int probe;
+    name = $sformatf("S8 spill of 97, rank 150, watermark %0d, sent %0d cycles after deq0 starts", watermark,
+                     send_cycle);
+    case_start();
+    open_case(watermark);
+    preset_tag(150);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
+    void'(send_packet(0, fresh_flow(), 97));
+    repeat (20) void'(send_packet(0, fresh_flow(), 897));
+    void'(send_packet(0, fresh_flow(), 197));
+    void'(send_packet(0, fresh_flow(), 397));
+    void'(send_packet(0, fresh_flow(), 597));
+    void'(send_packet(0, fresh_flow(), 94));
+    release_deq0();
+    wait_cycles(send_cycle);
+    probe = send_packet(2, 56, 64);
+    drain();
+    logging = 0;
+
+    if (rank_log.exists(probe) && rank_log[probe] == 150)
+      check_probe_latency(name, probe);
+    timing_verdict(name);
+  endtask
+
   // S8, one refill behind the run: with G = 12 and a full window of rank 50,
   // bucket 0 takes a sorted run from 200 to 4,000 in steps of 100, and deq0
   // starts. The probe of a new flow sent send_cycle cycles later is ranked
@@ -2106,17 +2146,63 @@ module iller_pifo_tb;
     timing_verdict(name);
   endtask
 
+  // S12: with G = 10, a full window of rank 50 and a spill of 100 make
+  // bucket 0 the lowest. Rank 1,100 and twenty of 1,900 then go to the tail
+  // of bucket 1, whose order the slice does not follow while it lies above.
+  // Once bucket 0 has emptied, bucket 1 is the lowest with all of them in a
+  // front part in any order and the boundary at 1,100. Flow 56 sends its
+  // probe send_cycle cycles after deq0 starts, ranked 1,150 while V stays
+  // below. It is not below the boundary, so the interface puts it behind
+  // the 1,900s still in the bucket, and where it held the smallest rank it
+  // misses the 10-cycle limit. The case stays in as a known miss.
+  task automatic new_lowest_probe(int watermark, int send_cycle);
+    string name;
+    int probe;
+    name = $sformatf("S12 rank 1150, watermark %0d, sent %0d cycles after deq0 starts", watermark, send_cycle);
+    case_start();
+    open_case(watermark);
+    preset_tag(1150);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
+    void'(send_packet(0, fresh_flow(), 97));
+    void'(send_packet(0, fresh_flow(), 1097));
+    repeat (20) void'(send_packet(0, fresh_flow(), 1897));
+    release_deq0();
+    wait_cycles(send_cycle);
+    probe = send_packet(2, 56, 64);
+    drain();
+    logging = 0;
+
+    if (rank_log.exists(probe) && rank_log[probe] == 1150)
+      check_probe_latency(name, probe);
+    timing_verdict(name);
+  endtask
+
   task automatic run_review_open();
     string figure;
     bit failed;
+    int front_ranks [3] = '{120, 150, 190};
 
+    sweep_start();
+    foreach (front_ranks[i])
+      for (int watermark = 2; watermark <= 16; watermark *= 2)
+        for (int send = 0; send < 76; send++)
+          front_part_probe(front_ranks[i], watermark, send);
+    figure = $sformatf("ranks 120, 150, 190 behind the front part: worst %0d cycles (limit %0d), late at %0d of %0d %s",
+                       probe_worst, LATENCY_LIMIT, probe_late, probe_checked, "timings at which it held the smallest rank");
+    failed = sweep_failed != 0 || probe_checked == 0;
     sweep_start();
     for (int watermark = 2; watermark <= 16; watermark *= 2)
       for (int send = 0; send < 76; send++)
-        front_part_probe(150, watermark, send);
-    figure = $sformatf("rank 150 behind the front part: worst %0d cycles (limit %0d), late at %0d of %0d timings %s",
-                       probe_worst, LATENCY_LIMIT, probe_late, probe_checked, "at which it held the smallest rank");
-    failed = sweep_failed != 0 || probe_checked == 0;
+        front_part_spill_probe(watermark, send);
+    figure = {figure, $sformatf("; 150 after a spill of 97: worst %0d cycles, late at %0d of %0d",
+                                probe_worst, probe_late, probe_checked)};
+    failed = failed || sweep_failed != 0 || probe_checked == 0;
     sweep_start();
     for (int watermark = 2; watermark <= 16; watermark *= 2)
       for (int cost = 10; cost < 200; cost += 20)
@@ -2159,6 +2245,14 @@ module iller_pifo_tb;
     end
     $display("REVIEW %s S11: %s; the probe left raised to a bucket edge at %0d timings and as 1,000 at %0d",
              (sweep_failed != 0) ? "FAIL" : "PASS", sweep_figure(), probe_hits, probe_misses);
+
+    sweep_start();
+    for (int watermark = 2; watermark <= 16; watermark *= 2)
+      for (int send = 0; send < 76; send++)
+        new_lowest_probe(watermark, send);
+    $display("REVIEW %s S12: rank 1,150 behind a front part in any order: worst %0d cycles (limit %0d), late at %0d of %0d %s",
+             (sweep_failed != 0 || probe_checked == 0) ? "FAIL" : "PASS", probe_worst, LATENCY_LIMIT, probe_late,
+             probe_checked, "timings at which it held the smallest rank");
   endtask
 
   // In-band configuration, with V held at 0 so that every tag is exact
