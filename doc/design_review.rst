@@ -7,9 +7,9 @@ worked concrete cases through it step by step, recomputed its budgets, and
 reported only the faults that they could show with a failing case. The plan
 was then fixed. Rows R1 to R11 are the findings of that review, rows S1 to
 S5 come from a second reading of the fixed plan, rows S6 and S7 were
-found by the testbench, and rows S8 to S11 come from a review of the S6
-rules, worked from the requirements, the plan and the interface alone. A
-later change to the
+found by the testbench, rows S8 to S11 come from a review of the S6
+rules, worked from the requirements, the plan and the interface alone, and
+row S12 was found while the S8 fix was worked out. A later change to the
 architecture is reviewed in the same way.
 
 Each fix is now part of the Iller-PIFO plan or the Iller-PIFO interface,
@@ -294,17 +294,23 @@ a run of its own.
        the boundary to 200 and 200 has left, a new 300 joins the tail behind
        400 in the same way. Both reach ``deq`` well after 10 cycles.
      - high
-     - None yet. The boundary rises only with refills of the run, so it
-       stays low behind a front part and lags the run by one refill. A full
-       fix needs the smallest rank still in the bucket. Open, and the
-       latency limit is met only in the cases that S6 names.
+     - A front part that was a whole run of its own is kept as sorted, and
+       the first rank of the run behind it is kept as ``run_floor``. Each
+       refill from a sorted front part raises the boundary to its rank or to
+       ``run_floor``, whichever is lower, and a spill at or below the
+       boundary keeps the front part sorted. Here the refill of the first 900
+       raises the boundary to 200, and 150 goes into the window. This takes
+       21 flops (3,998 in the slice). The boundary still lags a sorted part
+       by one refill, which the second case needs, and a front part in any
+       order is row S12.
      - ``make review-check`` (bench test ``review_open``, outside the
-       sign-off runs): rank 150 behind the front part is on ``deq`` up to 52
-       cycles after its transfer (watermarks 2 to 16, late at every timing at
-       which it held the smallest rank), so it fails. The second case, 300
-       after 200 has left, cannot be made at the ports, because the 900s of
-       the front part leave first and take V past 300. A new flow one refill
-       behind a plain run met 10 cycles at 1,924 timings.
+       sign-off runs): ranks 120, 150 and 190 behind the front part, and
+       150 after a spill of 97 onto it, are on ``deq`` within 10 cycles at
+       every timing at which they held the smallest rank (52 cycles before
+       the fix, and again with the spill rule taken out). The second case,
+       300 after 200 has left, cannot be made at the ports, because the 900s
+       of the front part leave first and take V past 300. A new flow one
+       refill behind a plain run met 10 cycles at 1,924 timings.
    * - S9
      - From the review of the S6 rules. Bucket 0, the lowest, holds only
        rank 700 and bucket 1 holds larger ranks. The read of 700 is in
@@ -314,15 +320,14 @@ a run of its own.
        may not go to the lower bucket, goes into the window ahead of it.
        The equal ranks leave out of arrival order.
      - high
-     - None yet. Reading the next bucket only after the lower bucket's last
-       refill has been inserted, as the plan first said, removes it at the
-       cost of refill latency at a bucket change. Open.
+     - The interface now allows an early read only of the bucket just
+       above, and only in the cycle in which the lowest bucket's last refill
+       is taken into the insert register. That refill is inserted in the
+       next cycle, ahead of every enqueue decided after it, so the equal
+       ranks leave in order. This was already the RTL's rule.
      - ``make review-check``: two rank-700 packets of one flow around the
        change of the lowest bucket, with 0 to 5 enqueues ahead of the
-       second, pass at 1,104 timings. The RTL reads the next bucket early
-       only when it is adjacent and only in the cycle in which the lower
-       bucket's last refill enters the insert register, which is narrower
-       than the interface allows.
+       second, pass at 1,104 timings.
    * - S10
      - From the review of the S6 rules. At watermark 2, with one entry of
        bucket 5 in flight, a spill makes an empty bucket 2 the lowest. Once
@@ -334,13 +339,11 @@ a run of its own.
      - The case as written is removed by S7, because the spill now puts the
        bucket-5 refill back. The review's other trigger, a tail write into an
        empty bucket between the lowest and a bucket whose reads have started
-       early, cannot arise in this RTL (below). Raising the smallest accepted
-       watermark to 8 (four reads in flight and three cycles of refill, plus
-       one) would cover it in any build. Open in the interface.
+       early, is excluded by the early-read rule of S9, which allows an
+       early read only of the bucket just above the lowest.
      - ``make review-check``: the spill into bucket 2 passes at 558
        timings and the tail write into bucket 2 at 732, at watermarks 2 to
-       7. The RTL never reads a bucket that is not adjacent early, so the
-       second trigger cannot arise in it.
+       7.
    * - S11
      - From the review of the S6 rules. An enqueue's rank is limited against
        the bucket base in the decision stage. If a dequeue in that cycle
@@ -348,17 +351,40 @@ a run of its own.
        entry is inserted behind the new base, and its offset wraps to near
        2^20, so it sorts after every later entry.
      - high
-     - None needed in this RTL, which holds the base move or raises arriving
-       ranks to the new base. The interface does not say so, and the limit
-       must use the base as it will stand at the insert. Open in the
-       interface.
+     - The interface now says that an arriving rank is limited against the
+       base as it will stand at its insert or write, and that the base does
+       not move past the bucket of an entry that has been limited and is not
+       yet inserted or written. This was already the RTL's rule.
      - ``make review-check``: a probe ranked 1,000 decided as the base moves
        (V to 1,100, 2,100 or 5,100) leaves in rank order at 153 timings, 36
        of them raised to the new base.
+   * - S12
+     - With G = 10, a full window of rank 50 and a spill of 100, bucket 0 is
+       the lowest. Rank 1,100 and twenty ranks of 1,900 go to the tail of
+       bucket 1. Once bucket 0 has emptied, bucket 1 is the lowest with all
+       of them in a front part in any order and the boundary at 1,100. After
+       1,100 has left, a new rank 1,150 is the smallest in the slice but not
+       below the boundary, so it joins the tail behind the 1,900s.
+     - medium
+     - None. The slice follows the order of the lowest bucket only.
+       Following the order of all 16 buckets would take a tail rank and a
+       flag for each (336 flops), and the slice's four scan chains have 2
+       flops left at a window depth of 28. A front part written by several
+       flows is in any order anyway, and only the smallest rank still in the
+       bucket would serve it, which a queue in SRAM cannot give without
+       reading it. Known limitation, the one that S6 names.
+     - ``make review-check``: rank 1,150 is on ``deq`` up to 47 cycles after
+       its transfer, late at 11 of the 12 timings at which it held the
+       smallest rank, so the check fails.
 
 The same review found four rules of the interface that two readers could
 build differently: the cycle in which each boundary rule acts (decision or
 SRAM write), whether a spill counts as a write for the smallest rank written
 to a bucket, the exact update and saturation of ``front_count``, and the plan
 against the interface on reads of the next bucket while the lower bucket's
-reads are in flight. They are open with rows S8 to S11.
+reads are in flight. The interface, section Window and buckets, now settles
+each of them as the RTL builds it. The boundary registers change at the end
+of the cycle of the bucket write or the refill insert, and an enqueue is
+judged against them in its decision cycle. A spill counts as a write.
+``front_count`` is exact except for 3 added when a bucket above becomes the
+lowest, and stays below 72. Only the bucket just above is read early (S9).
