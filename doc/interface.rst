@@ -228,8 +228,10 @@ the window below it, so the window holds the smallest ranks of the slice.
   enqueue is being decided for the lowest bucket's tail. In every other case the
   reads of the next nonempty bucket wait until the last read of the lower one
   has been inserted. The lower bucket keeps the boundary until its last read
-  has been inserted, and an enqueue decided meanwhile never goes to the lower
-  bucket.
+  has been inserted. An enqueue decided in that cycle is decided against the
+  bucket that then becomes the lowest, so it goes into the window if it
+  belongs to the lower bucket. A bucket write chosen for the lower bucket in
+  that cycle keeps it nonempty.
 * A refill is inserted at most three cycles after the cycle in which the
   window falls below the watermark (read address, read data, insert),
   unless an enqueue takes the insert port in that cycle. It then waits for
@@ -254,15 +256,19 @@ Register         Bits  Content
                        exists
 ================ ===== =========================================================
 
-They change as follows, at the end of the cycle in which the bucket write
-is made or the refill is inserted. An enqueue is judged against the
-boundary as it stands in its decision cycle, which is one cycle before its
-write.
+They change at the end of the cycle in which a bucket write is chosen,
+whether it reaches its SRAM then or waits in the spill buffer, or in which a
+refill is inserted. An enqueue is decided one cycle before its write or
+insert, against the boundary and the lowest bucket as they will stand after
+a spill or a change of the lowest bucket in the same cycle. It sees the
+boundary from before a raise of the same cycle, and the raise stops at its
+rank (below).
 
 * A write to the tail at or above ``run_tail`` extends the run.
 * A write to the tail below ``run_tail`` starts a new run with that entry,
   and its rank becomes ``run_floor``. Every entry then in the bucket or in
-  flight joins the front part. The front part is sorted if it was empty
+  flight joins the front part, a refill inserted in the same cycle too,
+  which then raises nothing. The front part is sorted if it was empty
   before, since it is then the old run. A tail write is never below the
   boundary, because the boundary never rises past an enqueue that can still
   go to the tail (below).
@@ -289,11 +295,13 @@ write.
   boundary never lies below the lowest bucket, so an enqueue for a lower
   bucket always goes into the window.
 
-``front_count`` is exact except when a bucket above becomes the lowest. The
-slice then sets it to the entries of that bucket, plus the refills in flight,
-plus 3, because a refill read, a pass and a write that are decided late in
-that cycle are each counted as if they happened. It is therefore at most
-64 + 4 + 3 and never saturates. A count that runs high only holds the
+``front_count`` is exact except when a bucket above becomes the lowest or a
+new run starts in the cycle of a refill insert. In the first case the slice
+sets it to the entries of that bucket, plus the refills in flight, plus 3.
+The 3 stand for a refill read, a pass (a write into an empty bucket that goes
+straight to the insert register as that bucket's refill) and a bucket write,
+each decided late in that cycle, whether or not it happens. It is therefore
+at most 64 + 4 + 3 and never saturates. A count that runs high only holds the
 boundary down for as many more refills.
 
 For example, with ranks 100, 300 and 200 written in that order to an empty bucket
