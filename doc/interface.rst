@@ -214,12 +214,18 @@ the window below it, so the window holds the smallest ranks of the slice.
   than every entry written to its bucket since it was last empty, except one
   that was refilled early from an inversion inside the bucket.
 * A refill is never spilled. It waits while the window is full.
+* A bucket write goes to its SRAM in the cycle after it is chosen, or, if a
+  refill read takes that SRAM, later from the spill buffer. A refill of a
+  slot whose write has not reached its SRAM takes the entry from that write
+  (the write of the cycle, the write waiting for its SRAM, or the spill
+  buffer), and the write is not made.
 * A spill puts every refill that is read and not yet inserted back at the
   head of its bucket, in read order and behind the spilled entry, so that
   none of them reaches the window first. They are read again once the window
   falls below the watermark. A bucket keeps the slots of its refills in flight
   for this, and a write to it is dropped while its entries and its refills in
-  flight add up to 64.
+  flight add up to 64. A refill put back that had taken its entry from a
+  write is written again through the spill buffer in the next cycle.
 * When the window plus its refills in flight hold fewer entries than the
   watermark, the head of the lowest nonempty bucket is read, one read a
   cycle and at most four in flight. Reads of the bucket just above can start
@@ -421,7 +427,7 @@ Dequeue port held                            With ``deqN_ready`` low the dequeue
                                              three entries from its slice (output register and two skid
                                              entries). V moves as each entry leaves the slice.
 Equal ranks                                  Leave in the order in which they reached the slice.
-Refill and spill on one SRAM                 The refill read wins. The spill waits in the spill buffer, and
+Refill and write on one SRAM                 The refill read wins. The write waits in the spill buffer, and
                                              a refill of a slot still in the buffer takes it from there.
 Bucket full                                  The entry being written is dropped and a notice sent.
 Slice write during traffic                   Ports close until the lanes drain; see Registers.

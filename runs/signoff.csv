@@ -24,15 +24,15 @@ pifo_slice,bench_throughput_gpps,3.2
 pifo_slice,bench_throughput_rotating_gpps,3.2
 pifo_slice,bench_workload_end_ns,6338.8
 pifo_slice,bench_workload_start_ns,1213.8
-pifo_slice,cell_area_um2,3532.35
-pifo_slice,core_area_um2,12057.7
-pifo_slice,die_area_um2,12301.1
+pifo_slice,cell_area_um2,3556.69
+pifo_slice,core_area_um2,12101.4
+pifo_slice,die_area_um2,12345.2
 pifo_slice,excepted_endpoints,0
 pifo_slice,exceptions,7
-pifo_slice,hold_slack_ns,0.011567
+pifo_slice,hold_slack_ns,0.011373
 pifo_slice,period_ns,1.25
-pifo_slice,power_mw,16.8263
-pifo_slice,setup_slack_ns,0.057084
-pifo_slice,synth_cells,19098
-pifo_slice,timed_endpoints,25064
-pifo_slice,wire_length_um,198347
+pifo_slice,power_mw,16.8337
+pifo_slice,setup_slack_ns,0.064629
+pifo_slice,synth_cells,19314
+pifo_slice,timed_endpoints,25190
+pifo_slice,wire_length_um,203309
