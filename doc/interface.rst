@@ -237,7 +237,8 @@ the window below it, so the window holds the smallest ranks of the slice.
   has been inserted. An enqueue decided in that cycle is decided against the
   bucket that then becomes the lowest, so it goes into the window if it
   belongs to the lower bucket. A bucket write chosen for the lower bucket in
-  that cycle keeps it nonempty.
+  that cycle keeps it nonempty, so it stays the lowest, and an enqueue
+  decided in that cycle is then judged against it as usual.
 * A refill is inserted at most three cycles after the cycle in which the
   window falls below the watermark (read address, read data, insert),
   unless an enqueue takes the insert port in that cycle. It then waits for
@@ -266,9 +267,9 @@ They change at the end of the cycle in which a bucket write is chosen,
 whether it reaches its SRAM then or waits in the spill buffer, or in which a
 refill is inserted. An enqueue is decided one cycle before its write or
 insert, against the boundary and the lowest bucket as they will stand after
-a spill or a change of the lowest bucket in the same cycle. It sees the
-boundary from before a raise of the same cycle, and the raise stops at its
-rank (below).
+a spill or a change of the lowest bucket in the same cycle. A spill that is
+dropped at a full bucket changes nothing. The enqueue sees the boundary from
+before a raise of the same cycle, and the raise stops at its rank (below).
 
 * A write to the tail at or above ``run_tail`` extends the run.
 * A write to the tail below ``run_tail`` starts a new run with that entry,
@@ -289,11 +290,14 @@ rank (below).
   ``run_floor``, whichever is lower. A refill insert from the run raises the
   boundary to the refilled rank. Each raise stops at the rank of an enqueue
   for the same bucket decided in the same cycle, if that is lower, because
-  that enqueue can still go to the bucket's tail.
+  that enqueue can still go to the bucket's tail. It stops there even when
+  the enqueue goes into the window, so the boundary can fall to that rank,
+  which only holds it lower.
 * A bucket that becomes the lowest because the one below it has emptied
   starts with every entry in its front part, in any order, and with the
   boundary at the smallest rank written to it, spills included, since it was
-  last empty. Its order was not followed while it lay above.
+  last empty. A write chosen for it in that cycle, and one still waiting in
+  the spill buffer, count as written. Its order was not followed while it lay above.
 * An empty bucket below the lowest that takes a spill becomes the lowest, with
   the spilled entry as its run and its rank as the boundary, and with no
   front part, because the refills of the former lowest bucket go back to
