@@ -138,7 +138,10 @@ latency-check:
 # Sweeps of a spill against the refills in flight, checked against the order
 # rules at deq0. The sign-off bench runs them at the end of its review run,
 # since sign-off takes at most twelve runs, and on a failure this recipe
-# lists the broken cases and rules.
+# lists the broken cases and rules. Only this run binds the spill buffer's reach
+# counters into the slices, since the sign-off bench must not look inside the
+# design.
+order-check: BENCH_SOURCES += tb/spill_reach.sv
 order-check:
 	$(call simulate,+test=spill_order,build/checks/spill_order.log) \
 	  || { grep -E '^ORDER (FAIL|SUMMARY)' build/checks/spill_order.log; exit 1; }

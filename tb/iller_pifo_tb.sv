@@ -127,6 +127,12 @@ module iller_pifo_tb;
   string failed_names [$];
   string failed_rules [$];
 
+  // Spill buffer reach, counted only where the order check binds its probe
+  bit reach_counted = 0;
+  int reach_deep_cycles = 0;
+  int reach_deepest = 0;
+  int reach_restores = 0;
+
   function automatic void error(string message);
     model.error(message);
   endfunction
@@ -1769,6 +1775,73 @@ module iller_pifo_tb;
     case_verdict(name);
   endtask
 
+  // Slice 0 at the reset width and watermark 24 with deq0 held
+  task automatic start_buffer_case();
+    case_start();
+    core_reset();
+    write_slice(0, 0, 1, WINDOW_DEPTH - 4);
+    ready_mode[0] = READY_LOW;
+  endtask
+
+  // Bucket 0 holds 60 ranks of flow 0, and deq0 runs, so the window is
+  // refilled at one read a cycle across the four SRAMs. After a sweep of
+  // delays, pipe 0 writes once to the tail of each of buckets 1 to 14 in
+  // turn, four times over. Those buckets start empty, so each pass writes one
+  // SRAM 14 times in a row while the refills take it every fourth cycle, and
+  // the writes that lose queue up in the spill buffer. This takes the head of
+  // every bucket to be slot 0 after reset, which the plan does not state.
+  task automatic spill_buffer_flood(int delay);
+    string name;
+    int flow_handles [15][$];
+    int checked;
+    name = $sformatf("spill buffer flood, delay %0d", delay);
+    start_buffer_case();
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 60) flow_handles[0].push_back(send_packet(0, 0, 1));
+    release_deq0();
+    wait_cycles(delay);
+    for (int pass = 0; pass < 4; pass++)
+      for (int b = 1; b < 15; b++)
+        flow_handles[b].push_back(send_packet(0, 4 * b, (pass == 0) ? 1024 * b + 300 : 1));
+    drain();
+    logging = 0;
+    checked = model.errors;
+    foreach (flow_handles[b])
+      expect_sequence(name, 0, flow_handles[b]);
+    note_rule(checked, "order of each flow");
+    case_verdict(name);
+  endtask
+
+  // Bucket 0 holds six ranks of flow 0 when deq0 starts, and twelve more
+  // follow on pipe 0 back to back after feed_delay cycles, so that the
+  // refills run just behind the tail and take slots still in the spill
+  // buffer. Right behind them on the same pipe come 30 new flows ranked
+  // below the bucket, which take the insert port in every cycle, so those
+  // refills wait. deq0 stops stop_cycles after the new flows are sent, the
+  // window fills, and a spill puts the waiting refills back. At none of these
+  // timings has the probe yet seen a refill from the spill buffer put back,
+  // so the reach check of the order check fails on it.
+  task automatic buffered_refill_put_back(int feed_delay, int stop_cycles);
+    string name;
+    int flow_handles [$];
+    int checked;
+    name = $sformatf("spill behind refills taken from the spill buffer, delay %0d, stop %0d", feed_delay, stop_cycles);
+    start_buffer_case();
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 6) flow_handles.push_back(send_packet(0, 0, 20));
+    release_deq0();
+    send_idle(0, feed_delay);
+    repeat (12) flow_handles.push_back(send_packet(0, 0, 20));
+    for (int k = 0; k < 30; k++)
+      void'(send_packet(0, 4 * k + 64, 1));
+    wait_cycles(feed_delay + 12 + stop_cycles);
+    hold_deq0();
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_sequence(name, 0, flow_handles);
+    note_rule(checked, "order of flow 0");
+    case_verdict(name);
+  endtask
+
   // Cases of one sweep, named by their prefix, that broke one rule
   function automatic void report_sweep(string prefix, string rule, int total);
     int failed;
@@ -1797,7 +1870,39 @@ module iller_pifo_tb;
     report_sweep("spill to the head behind waiting refills, equal ranks", "arrival order of equal ranks", 90);
     report_sweep("spill to an empty lower bucket behind refills of the lowest", "bucket order", 90);
     report_sweep("spill to an empty lower bucket behind refills of the lowest", "order of flow 8", 90);
+
+    for (int delay = 0; delay < 40; delay += 2)
+      spill_buffer_flood(delay);
+    for (int delay = 0; delay <= 8; delay++)
+      for (int stop = 0; stop <= 12; stop += 3)
+        buffered_refill_put_back(delay, stop);
+    report_sweep("spill buffer flood", "order of each flow", 20);
+    report_sweep("spill behind refills taken from the spill buffer", "order of flow 0", 45);
+    report_reach();
   endtask
+
+  // A case that never reached its target tested nothing, so a zero count
+  // fails. The sign-off build has no probe and only notes that.
+  function automatic void report_reach();
+    if (!reach_counted) begin
+      if (test_name == "spill_order") begin
+        $display("ORDER FAIL reach: the spill buffer probe is not compiled in");
+        error("spill buffer reach not counted");
+      end else
+        $display("ORDER REACH not counted in this build");
+      return;
+    end
+    $display("ORDER REACH spill buffer depth >= 4: %0d cycles (deepest %0d); put-back of a buffered refill: %0d times",
+             reach_deep_cycles, reach_deepest, reach_restores);
+    if (reach_deep_cycles == 0) begin
+      $display("ORDER FAIL reach: the spill buffer never held four entries");
+      error("spill buffer depth of four never reached");
+    end
+    if (reach_restores == 0) begin
+      $display("ORDER FAIL reach: no refill taken from the spill buffer was put back by a spill");
+      error("put-back of a buffered refill never reached");
+    end
+  endfunction
 
   // Open review cases
   // Each case sweeps the timing of its stimulus, judges every timing on its
