@@ -282,8 +282,10 @@ a run of its own.
        flight at 30 timings and 3 stop times, with one flow filling the
        run, with equal ranks, with the run still being written, and into an
        empty lower bucket, checked against the order rules at ``deq0``
-       (``make order-check`` runs it alone). A refill taken from the spill
-       buffer and put back is not reached by the bench.
+       (``make order-check`` runs it alone). A refill that takes its entry
+       from the tail write of the same slot, made in the cycle of the read,
+       is put back by a spill at 6 of 36 timings, and the order check
+       counts these put-backs and fails without one.
    * - S8
      - From the review of the S6 rules. With G = 10 and a full window of
        rank 50, a spill of 100 makes bucket 0 the lowest. Twenty ranks of

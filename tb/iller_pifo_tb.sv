@@ -1818,8 +1818,7 @@ module iller_pifo_tb;
   // below the bucket, which take the insert port in every cycle, so those
   // refills wait. deq0 stops stop_cycles after the new flows are sent, the
   // window fills, and a spill puts the waiting refills back. At none of these
-  // timings has the probe yet seen a refill from the spill buffer put back,
-  // so the reach check of the order check fails on it.
+  // timings does the probe see a refill from the spill buffer put back.
   task automatic buffered_refill_put_back(int feed_delay, int stop_cycles);
     string name;
     int flow_handles [$];
@@ -1839,6 +1838,51 @@ module iller_pifo_tb;
     checked = model.errors;
     expect_sequence(name, 0, flow_handles);
     note_rule(checked, "order of flow 0");
+    case_verdict(name);
+  endtask
+
+  // The window holds 28 ranks of 50 and bucket 0 only rank 500 of flow 100.
+  // deq0 runs for run_cycles, and 500 is read once the window is below the
+  // watermark. The next packet of flow 100, rank 600, goes to the tail of
+  // bucket 0 at the head of a stream of new flows ranked below 500 on pipe 0,
+  // sent arrival cycles after deq0 starts (before it where negative). Where
+  // 600 is decided in the cycle in which 500 is read, the read of its slot
+  // meets its own tail write and takes the entry from the write. The stream
+  // then holds the insert port in every cycle, so both refills wait until
+  // the window fills and a spill puts them back.
+  task automatic spill_behind_tail_write(int arrival, int run_cycles);
+    string name;
+    int flow_handles [$];
+    int checked;
+    name = $sformatf("spill behind a refill taken from a tail write, arrival %0d, run %0d", arrival, run_cycles);
+    start_buffer_case();
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 until deq0 runs, and 50 once it does
+    for (int k = 0; k < WINDOW_DEPTH; k++)
+      void'(send_packet(0, 512 + 4 * k, 47));
+    flow_handles.push_back(send_packet(0, 100, 497));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+
+    // New flows alternate between the two banks of slice 0
+    send_idle(0, (arrival > 0) ? arrival : 0);
+    flow_handles.push_back(send_packet(0, 100, 100));
+    for (int k = 1; k <= 16; k++)
+      void'(send_packet(0, 128 + 8 * k + 4 * ((k + 1) % 2), 100));
+    wait_cycles((arrival < 0) ? -arrival : 0);
+    ready_mode[0] = READY_HIGH;
+    wait_cycles(run_cycles);
+    hold_deq0();
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_sequence(name, 0, flow_handles);
+    note_rule(checked, "order of flow 100");
     case_verdict(name);
   endtask
 
@@ -1876,8 +1920,12 @@ module iller_pifo_tb;
     for (int delay = 0; delay <= 8; delay++)
       for (int stop = 0; stop <= 12; stop += 3)
         buffered_refill_put_back(delay, stop);
+    for (int run = 6; run <= 14; run += 4)
+      for (int arrival = -6; arrival < 6; arrival++)
+        spill_behind_tail_write(arrival, run);
     report_sweep("spill buffer flood", "order of each flow", 20);
     report_sweep("spill behind refills taken from the spill buffer", "order of flow 0", 45);
+    report_sweep("spill behind a refill taken from a tail write", "order of flow 100", 36);
     report_reach();
   endtask
 
