@@ -77,13 +77,13 @@ define check_layout
 endef
 
 # Simulation of the bench outside sign-off
-# $(call simulate,PLUSARGS,LOG) runs the block's bench in four states with the
-# kit's clock gate modelled by tb/cells, and passes only on a last line of
-# BENCH PASS.
+# $(call simulate,PLUSARGS,LOG,DEFINES) runs the block's bench in four states
+# with the kit's clock gate modelled by tb/cells, and passes only on a last line
+# of BENCH PASS. DEFINES is optional.
 define simulate
 	mkdir -p $(dir $(2))
-	$(SIM) sim --threads $(TOOL_THREADS) tb/cells/icg_model.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
-	  $(BENCH_SOURCES) --top iller_pifo_tb +period_ns=1.25 $(1) > $(2) 2>&1; \
+	$(SIM) sim --threads $(TOOL_THREADS) $(addprefix -D,$(3)) tb/cells/icg_model.sv macros/fakeram_256x64.v \
+	  macros/fakeregfile_128x64.v $(BENCH_SOURCES) --top iller_pifo_tb +period_ns=1.25 $(1) > $(2) 2>&1; \
 	  status=$$?; tail -n 3 $(2); \
 	  test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -n 1)" = "BENCH PASS"
 endef
