@@ -147,11 +147,13 @@ order-check:
 # Each case sweeps the timing of its stimulus and ends with one REVIEW line
 # that gives its figure. They stay outside the sign-off runs, since S12 is a
 # known miss of the latency limit. A case without its line did not run, so it
-# fails.
+# fails. S13 reads names inside the slice to count the timings that reach
+# its coincidences, so only this run defines REVIEW_REACH. A netlist has no
+# such names.
 review-check:
-	$(call simulate,+test=review_open,build/checks/review_open.log); status=$$?; \
+	$(call simulate,+test=review_open,build/checks/review_open.log,REVIEW_REACH); status=$$?; \
 	  grep -E '^REVIEW (PASS|FAIL) ' build/checks/review_open.log; \
-	  for case in S8 S9 S10 S11 S12; do \
+	  for case in S8 S9 S10 S11 S12 S13; do \
 	    grep -qE "^REVIEW (PASS|FAIL) $$case:" build/checks/review_open.log \
 	      || { echo "REVIEW FAIL $$case: no verdict, the run ended before it"; status=1; }; \
 	  done; exit $$status

@@ -1813,6 +1813,25 @@ module iller_pifo_tb;
   int probe_hits;
   int probe_misses;
 
+  // S13 reach. Slice 0's bucket control is read only to count the timings
+  // that hit each case's coincidence, and only in a build with REVIEW_REACH,
+  // because a netlist has none of these names. Without it nothing counts as
+  // reached and S13 fails.
+  localparam int REACH_NONE = 0;
+  localparam int REACH_SPILL = 1;
+  localparam int REACH_RAISE = 2;
+  localparam int REACH_LAST_INSERT = 3;
+
+  int reach_kind = REACH_NONE;
+  int reach_first;
+  int reach_second;
+  int reach_last;
+  bit reach_hit;
+  bit reach_extra;
+  longint reach_cycle;
+  int reach_hits;
+  int reach_extras;
+
   function automatic void sweep_start();
     sweep_total = 0;
     sweep_failed = 0;
@@ -1823,6 +1842,8 @@ module iller_pifo_tb;
     probe_worst = 0;
     probe_hits = 0;
     probe_misses = 0;
+    reach_hits = 0;
+    reach_extras = 0;
   endfunction
 
   function automatic void timing_verdict(string name);
@@ -2183,6 +2204,241 @@ module iller_pifo_tb;
     timing_verdict(name);
   endtask
 
+  function automatic void reach_watch(int kind, int first, int second, int last);
+    reach_kind = kind;
+    reach_first = first;
+    reach_second = second;
+    reach_last = last;
+    reach_hit = 0;
+    reach_extra = 0;
+  endfunction
+
+  function automatic void reach_count();
+    reach_hits += reach_hit;
+    reach_extras += reach_extra;
+    reach_kind = REACH_NONE;
+  endfunction
+
+`ifdef REVIEW_REACH
+  function automatic bit watched(logic [60:0] entry);
+    return int'(entry[15:0]) == reach_first || int'(entry[15:0]) == reach_second;
+  endfunction
+
+  always @(negedge clk) begin
+    case (reach_kind)
+
+      // The second packet decided while the first spills into an empty slice,
+      // and a dequeue in the next cycle
+      REACH_SPILL:
+        if (dut.u_slice0.u_bucket_ctrl.enq_valid && int'(dut.u_slice0.u_bucket_ctrl.enq_entry[15:0]) == reach_second &&
+            dut.u_slice0.u_bucket_ctrl.spill_valid && dut.u_slice0.u_bucket_ctrl.write_done &&
+            !dut.u_slice0.u_bucket_ctrl.direct_valid && !dut.u_slice0.u_bucket_ctrl.low_valid &&
+            int'(dut.u_slice0.u_bucket_ctrl.write_entry[15:0]) == reach_first) begin
+          reach_hit = 1;
+          reach_cycle = cycle;
+        end else if (reach_hit && cycle == reach_cycle + 1 && dut.u_slice0.u_bucket_ctrl.take)
+          reach_extra = 1;
+
+      // A tail write chosen while a refill of the run above its rank is inserted
+      REACH_RAISE: begin
+        if (dut.u_slice0.u_bucket_ctrl.direct_valid && dut.u_slice0.u_bucket_ctrl.write_done &&
+            int'(dut.u_slice0.u_bucket_ctrl.direct_entry[15:0]) == reach_first &&
+            dut.u_slice0.u_bucket_ctrl.insert_valid && dut.u_slice0.u_bucket_ctrl.insert_refill &&
+            dut.u_slice0.u_bucket_ctrl.front_count == 7'd0 &&
+            dut.u_slice0.u_bucket_ctrl.insert_entry[59:40] > dut.u_slice0.u_bucket_ctrl.direct_entry[59:40])
+          reach_hit = 1;
+        if (dut.u_slice0.u_bucket_ctrl.store_to_pool && int'(dut.u_slice0.u_bucket_ctrl.store_data[15:0]) == reach_first &&
+            reach_hit)
+          reach_extra = 1;
+      end
+
+      // A packet decided, or its bucket write chosen, as the lowest bucket's last refill is inserted
+      REACH_LAST_INSERT:
+        if (dut.u_slice0.u_bucket_ctrl.insert_valid && dut.u_slice0.u_bucket_ctrl.insert_refill &&
+            int'(dut.u_slice0.u_bucket_ctrl.insert_entry[15:0]) == reach_last) begin
+          if (dut.u_slice0.u_bucket_ctrl.enq_valid && watched(dut.u_slice0.u_bucket_ctrl.enq_entry))
+            reach_hit = 1;
+          if (dut.u_slice0.u_bucket_ctrl.direct_valid && watched(dut.u_slice0.u_bucket_ctrl.direct_entry))
+            reach_extra = 1;
+        end
+
+      default: ;
+    endcase
+  end
+`endif
+
+  // Order checks of one S13 timing. Every entry that leaves after the cycle
+  // by which the second packet sat in slice 0 is held to bucket order.
+  function automatic void check_pair(string name, int first, int second, bit same_order);
+    if (!rank_log.exists(first) || !rank_log.exists(second)) begin
+      error($sformatf("%s: handle %0d or %0d never left deq0", name, first, second));
+      return;
+    end
+    if (same_order || rank_log[first] == rank_log[second])
+      expect_sequence(name, 0, '{first, second});
+    expect_bucket_order(name, 0, 10, enq_cycle_of[second] + ARRIVAL_CYCLES);
+  endfunction
+
+  // S13, a decision in the cycle of a spill: with G = 10 and deq0 held, the
+  // window holds 28 entries of rank 100 and every bucket is empty. The first
+  // packet, ranked 200, finds the window full and spills into bucket 0, and
+  // the second follows gap cycles later, ranked 200 from another flow or 264
+  // from the same flow. deq0 starts start_cycle cycles after the first is
+  // sent. The second packet is judged against the boundary that the spill
+  // sets, so it must leave after the first.
+  task automatic spill_cycle_decision(int watermark, bit one_flow, int gap, int start_cycle);
+    string name;
+    int flow;
+    int first;
+    int second;
+    name = $sformatf("S13 spill cycle, %s, watermark %0d, gap %0d, deq0 from %0d", one_flow ? "one flow" : "two flows",
+                     watermark, gap, start_cycle);
+    case_start();
+    open_case(watermark);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 97));
+    wait_lanes_empty();
+    wait_cycles(20);
+    clear_logs();
+    logging = 1;
+    flow = fresh_flow();
+    first = send_packet(0, flow, 197);
+    send_idle(0, gap);
+    second = one_flow ? send_packet(0, flow, 64) : send_packet(0, fresh_flow(), 197);
+    reach_watch(REACH_SPILL, first, second, -1);
+    wait_cycles(start_cycle);
+    ready_mode[0] = READY_HIGH;
+    drain();
+    logging = 0;
+    reach_count();
+    check_pair(name, first, second, one_flow);
+    timing_verdict(name);
+  endtask
+
+  // S13, a raise against a tail write: flow 56 has tag 250 and inverse
+  // weight 0. With G = 10, deq0 held and a window of rank 100, a spill of 150
+  // makes bucket 0 the lowest, and 200 and then run_length ranks from 300 in
+  // steps of 10 extend its run. deq0 starts, and send_cycle cycles later
+  // flow 56 sends two packets gap cycles apart, both ranked 250. A refill
+  // inserted as the first is written below the run's tail joins the front
+  // part and raises nothing, so the second packet must leave after the first.
+  task automatic raise_past_tail_write(int watermark, int run_length, int gap, int send_cycle);
+    string name;
+    int first;
+    int second;
+    name = $sformatf("S13 raise, watermark %0d, run of %0d, gap %0d, sent %0d cycles after deq0 starts", watermark,
+                     run_length, gap, send_cycle);
+    case_start();
+    open_case(watermark);
+    preset_tag(250);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 97));
+    void'(send_packet(0, fresh_flow(), 147));
+    void'(send_packet(0, fresh_flow(), 197));
+    for (int k = 0; k < run_length; k++)
+      void'(send_packet(0, fresh_flow(), 297 + 10 * k));
+    release_deq0();
+    wait_cycles(send_cycle);
+    first = send_packet(2, 56, 64);
+    send_idle(2, gap);
+    second = send_packet(2, 56, 64);
+    reach_watch(REACH_RAISE, first, second, -1);
+    drain();
+    logging = 0;
+    reach_count();
+    check_pair(name, first, second, 1);
+    timing_verdict(name);
+  endtask
+
+  // S13, decisions at the last insert of the lowest bucket: flow 56 has tag
+  // probe_rank and inverse weight 0. With G = 10, deq0 held and a window of
+  // rank 100, a spill of 500 makes bucket 0 the lowest with that entry
+  // alone, and bucket 2 takes forty ranks from 2,500 in steps of 10. deq0
+  // starts, and send_cycle cycles later flow 56 sends two packets gap cycles
+  // apart. Ranked 600 they belong to bucket 0, and ranked 2,100 to bucket 2,
+  // which becomes the lowest once 500 has been inserted. Either way they
+  // must leave in order, and 600 ahead of every rank of bucket 2.
+  task automatic last_insert_decision(int probe_rank, int watermark, int gap, int send_cycle);
+    string name;
+    int last;
+    int first;
+    int second;
+    name = $sformatf("S13 last insert, rank %0d, watermark %0d, gap %0d, sent %0d cycles after deq0 starts", probe_rank,
+                     watermark, gap, send_cycle);
+    case_start();
+    open_case(watermark);
+    preset_tag(probe_rank);
+    ready_mode[0] = READY_LOW;
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 from here on until deq0 runs
+    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 97));
+    last = send_packet(0, fresh_flow(), 497);
+    for (int k = 0; k < 40; k++)
+      void'(send_packet(0, fresh_flow(), 2497 + 10 * k));
+    release_deq0();
+    wait_cycles(send_cycle);
+    first = send_packet(2, 56, 64);
+    send_idle(2, gap);
+    second = send_packet(2, 56, 64);
+    reach_watch(REACH_LAST_INSERT, first, second, last);
+    drain();
+    logging = 0;
+    reach_count();
+    check_pair(name, first, second, 1);
+    timing_verdict(name);
+  endtask
+
+  // S13 sweeps. Each sub-case must reach its coincidence and the harder
+  // timing counted beside it, or it tested nothing.
+  task automatic review_decision_cycles();
+    string figure;
+    bit failed;
+    int last_ranks [2] = '{600, 2100};
+
+    sweep_start();
+    for (int watermark = 2; watermark <= 16; watermark *= 8)
+      for (int one_flow = 0; one_flow <= 1; one_flow++)
+        for (int gap = 0; gap <= 1; gap++)
+          for (int start = 0; start < 24; start++)
+            spill_cycle_decision(watermark, one_flow, gap, start);
+    figure = $sformatf("spill cycle: %0d timings, coincidence at %0d (%0d with a dequeue in the next cycle), %s",
+                       sweep_total, reach_hits, reach_extras, sweep_figure());
+    failed = sweep_failed != 0 || reach_hits == 0 || reach_extras == 0;
+    sweep_start();
+    for (int watermark = 4; watermark <= 16; watermark *= 4)
+      for (int run_length = 40; run_length <= 43; run_length++)
+        for (int gap = 0; gap <= 3; gap++)
+          for (int send = 0; send < 32; send++)
+            raise_past_tail_write(watermark, run_length, gap, send);
+    figure = {figure, $sformatf("; raise against a new run: %0d timings, coincidence at %0d (%0d with the write %s), %s",
+                                sweep_total, reach_hits, reach_extras, "in the spill buffer", sweep_figure())};
+    failed = failed || sweep_failed != 0 || reach_hits == 0 || reach_extras == 0;
+    foreach (last_ranks[i]) begin
+      sweep_start();
+      for (int watermark = 4; watermark <= 16; watermark *= 4)
+        for (int gap = 0; gap <= 2; gap++)
+          for (int send = 0; send < 40; send++)
+            last_insert_decision(last_ranks[i], watermark, gap, send);
+      figure = {figure, $sformatf("; last insert, rank %0d: %0d timings, decided in it at %0d, written in it at %0d, %s",
+                                  last_ranks[i], sweep_total, reach_hits, reach_extras, sweep_figure())};
+      failed = failed || sweep_failed != 0 || reach_hits == 0 || reach_extras == 0;
+    end
+    $display("REVIEW %s S13: %s", failed ? "FAIL" : "PASS", figure);
+  endtask
+
   task automatic run_review_open();
     string figure;
     bit failed;
@@ -2253,6 +2509,8 @@ module iller_pifo_tb;
     $display("REVIEW %s S12: rank 1,150 behind a front part in any order: worst %0d cycles (limit %0d), late at %0d of %0d %s",
              (sweep_failed != 0 || probe_checked == 0) ? "FAIL" : "PASS", probe_worst, LATENCY_LIMIT, probe_late,
              probe_checked, "timings at which it held the smallest rank");
+
+    review_decision_cycles();
   endtask
 
   // In-band configuration, with V held at 0 so that every tag is exact
