@@ -8,8 +8,9 @@ reported only the faults that they could show with a failing case. The plan
 was then fixed. Rows R1 to R11 are the findings of that review, rows S1 to
 S5 come from a second reading of the fixed plan, rows S6 and S7 were
 found by the testbench, rows S8 to S11 come from a review of the S6
-rules, worked from the requirements, the plan and the interface alone, and
-row S12 was found while the S8 fix was worked out. A later change to the
+rules, worked from the requirements, the plan and the interface alone, row
+S12 was found while the S8 fix was worked out, and row S13 comes from a
+review of that fix, worked in the same way. A later change to the
 architecture is reviewed in the same way.
 
 Each fix is now part of the Iller-PIFO plan or the Iller-PIFO interface,
@@ -378,6 +379,34 @@ a run of its own.
      - ``make review-check``: rank 1,150 is on ``deq`` up to 47 cycles after
        its transfer, late at 11 of the 12 timings at which it held the
        smallest rank, so the check fails.
+   * - S13
+     - From the review of the S8 fix. The interface said that an enqueue is
+       judged against the boundary as it stands in its decision cycle, and
+       that the registers change when the bucket write is made. Read so, an
+       enqueue of rank 200 decided as an equal rank spills goes into the
+       window and leaves first. A raise to 300 passes a tail write of 250
+       decided the cycle before, so the same flow's 260 leaves first. An
+       enqueue of 600 decided as bucket 0's last refill is inserted is
+       written to bucket 0 after bucket 2 (from 2,500) has become the
+       lowest. A bucket that becomes the lowest takes the boundary 2,500
+       above a write of 2,100 decided for it in that cycle. Read broadly,
+       "an enqueue decided meanwhile never goes to the lower bucket" sends
+       an equal rank into the window ahead of the last refill.
+     - high
+     - The interface now gives the rules as the RTL builds them. An enqueue
+       is decided against a spill and a change of the lowest bucket in its
+       own cycle, and a raise of that cycle stops at its rank. A new run
+       takes the refill inserted in its cycle into the front part. The
+       registers change when a write is chosen, even if it waits in the
+       spill buffer. A write chosen for the lower bucket in the cycle of its
+       last insert keeps it the lowest, and the writes of that cycle count
+       for a bucket that becomes the lowest. The RTL was not changed.
+     - ``make review-check`` S13: the spill cycle is reached at 136 of 192
+       timings, the raise against a new run at 64 of 1,024 (16 with the
+       write in the spill buffer), and the last insert at 12 of 240 for
+       each of 600 and 2,100, all without an order error. Each part fails on
+       a copy of the bucket controller changed to the old reading. The broad
+       reading is S9's test.
 
 The same review found four rules of the interface that two readers could
 build differently: the cycle in which each boundary rule acts (decision or
