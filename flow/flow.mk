@@ -126,7 +126,7 @@ pifo_slice-route: build/pifo_slice/route/route.odb
 iller_pifo-route: build/iller_pifo/route/route.odb
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),route,build/$(level)/cts/cts.odb flow/route.tcl \
-  $(FLOW_LIBRARY) flow/$(level)/setup.tcl)))
+  $(FLOW_LIBRARY) flow/$(level)/setup.tcl $(wildcard constraints/$(level)/route_hold.sdc))))
 build/%/route/route.odb: build/%/route/inputs.sha256
 	$(call run_layout,$*,flow/route.tcl,$(@D)/route.log)
 

@@ -20,7 +20,13 @@ write_corner_slack $dir/slack_global_route.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+if {[info exists route_hold_sdc]} {
+  read_sdc $route_hold_sdc
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit
+if {[info exists route_hold_sdc]} {
+  read_constraints_on_tree
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt

@@ -97,11 +97,11 @@ set hold_buffer_limit 15
 
 # Routing
 set route_setup_margin 5
-# Flat timing reads hold on the input ports up to 8 ps worse at FF than the
-# top alone, because its port reference is a slice register, which the tree
-# clocks a little earlier than the top's own. Hold after global routing is
-# padded to 16 ps for that.
 set route_hold_margin 16
+# Flat timing reads hold on the input ports up to 15 ps worse at FF than the
+# top alone, so their repair after global routing starts from an earlier
+# launch (the constraint file says why).
+set route_hold_sdc constraints/iller_pifo/route_hold.sdc
 
 # Fill
 # Fill cells in every flavour, since a gap next to an SLVT cell takes an SLVT filler
