@@ -129,3 +129,14 @@ load_ff = 5
 what = "unread_input"
 names = ["enq0_desc[0]", "enq0_desc[1]", "enq0_desc[2]", "enq0_desc[3]", "enq0_desc[4]", "enq0_desc[5]", "enq0_desc[6]", "enq0_desc[7]", "enq0_desc[8]", "enq0_desc[9]", "enq0_desc[10]", "enq0_desc[11]", "enq0_desc[12]", "enq0_desc[13]", "enq0_desc[14]", "enq0_desc[15]", "enq0_desc[16]", "enq0_desc[17]", "enq0_desc[18]", "enq0_desc[19]", "enq0_desc[20]", "enq0_desc[21]", "enq1_desc[0]", "enq1_desc[1]", "enq1_desc[2]", "enq1_desc[3]", "enq1_desc[4]", "enq1_desc[5]", "enq1_desc[6]", "enq1_desc[7]", "enq1_desc[8]", "enq1_desc[9]", "enq1_desc[10]", "enq1_desc[11]", "enq1_desc[12]", "enq1_desc[13]", "enq1_desc[14]", "enq1_desc[15]", "enq1_desc[16]", "enq1_desc[17]", "enq1_desc[18]", "enq1_desc[19]", "enq1_desc[20]", "enq1_desc[21]", "enq2_desc[0]", "enq2_desc[1]", "enq2_desc[2]", "enq2_desc[3]", "enq2_desc[4]", "enq2_desc[5]", "enq2_desc[6]", "enq2_desc[7]", "enq2_desc[8]", "enq2_desc[9]", "enq2_desc[10]", "enq2_desc[11]", "enq2_desc[12]", "enq2_desc[13]", "enq2_desc[14]", "enq2_desc[15]", "enq2_desc[16]", "enq2_desc[17]", "enq2_desc[18]", "enq2_desc[19]", "enq2_desc[20]", "enq2_desc[21]", "enq3_desc[0]", "enq3_desc[1]", "enq3_desc[2]", "enq3_desc[3]", "enq3_desc[4]", "enq3_desc[5]", "enq3_desc[6]", "enq3_desc[7]", "enq3_desc[8]", "enq3_desc[9]", "enq3_desc[10]", "enq3_desc[11]", "enq3_desc[12]", "enq3_desc[13]", "enq3_desc[14]", "enq3_desc[15]", "enq3_desc[16]", "enq3_desc[17]", "enq3_desc[18]", "enq3_desc[19]", "enq3_desc[20]", "enq3_desc[21]"]
 reason = "descriptor bits [21:0] are unused in every kind of the descriptor format"
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 267.57
+max = 267.57
+
+[[goal]]
+figure = "die_height_um"
+min = 276.48
+max = 276.48

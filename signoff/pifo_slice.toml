@@ -46,3 +46,14 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 # Run-time copy of the kit view without power groups: power.macro_mw counts the SRAM
 lib = { typical = "build/macros/fakeregfile_128x64.lib" }
+
+# Outline, fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 90.72
+max = 90.72
+
+[[goal]]
+figure = "die_height_um"
+min = 136.08
+max = 136.08
