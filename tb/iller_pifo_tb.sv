@@ -1790,23 +1790,37 @@ module iller_pifo_tb;
   // SRAM 14 times in a row while the refills take it every fourth cycle, and
   // the writes that lose queue up in the spill buffer. This takes the head of
   // every bucket to be slot 0 after reset, which the plan does not state.
+  // The handles are kept in flat queues with their flow's number, because
+  // one simulator mixes up the elements of an array of queues when pushes
+  // to different elements alternate.
   task automatic spill_buffer_flood(int delay);
     string name;
-    int flow_handles [15][$];
+    int sent_flow [$];
+    int sent_handle [$];
     int checked;
     name = $sformatf("spill buffer flood, delay %0d", delay);
     start_buffer_case();
-    repeat (HELD_ENTRIES + WINDOW_DEPTH + 60) flow_handles[0].push_back(send_packet(0, 0, 1));
+    repeat (HELD_ENTRIES + WINDOW_DEPTH + 60) begin
+      sent_flow.push_back(0);
+      sent_handle.push_back(send_packet(0, 0, 1));
+    end
     release_deq0();
     wait_cycles(delay);
     for (int pass = 0; pass < 4; pass++)
-      for (int b = 1; b < 15; b++)
-        flow_handles[b].push_back(send_packet(0, 4 * b, (pass == 0) ? 1024 * b + 300 : 1));
+      for (int b = 1; b < 15; b++) begin
+        sent_flow.push_back(b);
+        sent_handle.push_back(send_packet(0, 4 * b, (pass == 0) ? 1024 * b + 300 : 1));
+      end
     drain();
     logging = 0;
     checked = model.errors;
-    foreach (flow_handles[b])
-      expect_sequence(name, 0, flow_handles[b]);
+    for (int b = 0; b < 15; b++) begin
+      int flow_handles [$];
+      foreach (sent_flow[i])
+        if (sent_flow[i] == b)
+          flow_handles.push_back(sent_handle[i]);
+      expect_sequence(name, 0, flow_handles);
+    end
     note_rule(checked, "order of each flow");
     case_verdict(name);
   endtask
