@@ -5,19 +5,19 @@ iller_pifo,bench_throughput_gpps,3.2
 iller_pifo,bench_throughput_rotating_gpps,3.2
 iller_pifo,bench_workload_end_ns,6338.8
 iller_pifo,bench_workload_start_ns,1213.8
-iller_pifo,cell_area_um2,5574.25
-iller_pifo,core_area_um2,18366.4
+iller_pifo,cell_area_um2,5700.04
+iller_pifo,core_area_um2,18188
 iller_pifo,die_area_um2,73977.8
 iller_pifo,excepted_endpoints,138
 iller_pifo,exceptions,31
-iller_pifo,hold_slack_ns,0.011489
+iller_pifo,hold_slack_ns,0.008642
 iller_pifo,max_delays_ns,1.25
 iller_pifo,period_ns,1.25
-iller_pifo,power_mw,100.975
-iller_pifo,setup_slack_ns,0.076321
+iller_pifo,power_mw,101.181
+iller_pifo,setup_slack_ns,0.061976
 iller_pifo,synth_cells,23729
 iller_pifo,timed_endpoints,38554
-iller_pifo,wire_length_um,471731
+iller_pifo,wire_length_um,490074
 pifo_slice,bench_cycles,5252
 pifo_slice,bench_throughput_fixed_gpps,3.2
 pifo_slice,bench_throughput_gpps,3.2
