@@ -352,9 +352,10 @@ toward a larger die. Its keep-out is sqrt(0.06 x 90 x 136) = 27 um square.
 These figures rest on the cell area estimate. From the synthesized slice at
 depth 28 the floorplan first set the outline to 89.316 x 134.460 um with a
 27 um keep-out, and the placed slice filled 54.6% of it (run 02). With the
-boundary and spill changes of design review S6 and S7 the outline is
-90.396 x 136.080 um (height over width 1.505) with a 27.54 um keep-out
-(6.17%), at 53.9% (run 11).
+boundary and spill changes of design review S6, S7 and S8 the outline is
+90.72 x 136.08 um (height over width 1.500) with a 27.54 um keep-out
+(6.14%), at 55.0% placed (run 15). It is fixed at RTL freeze, and sign-off
+holds both levels' outlines as goals.
 
 Drawn in its own coordinates, the slice stands on its 90 um edge, and its long east
 edge faces the spine and carries all the ports. The monitor keep-out is the
@@ -423,8 +424,8 @@ width and c for the horizontal channel.
 With the real slice outline the floorplan script searches the narrowest
 channels that put every monitor site within 4.5 um of its keep-out's centre
 (0.5 um below the limit, for the snapping of the outline to sites and rows),
-and the bump map then checks the 5 um limit itself. For the slice of run 11
-it gives a die of 267.57 x 276.48 um, a spine of 66.69 um between channels of
+and the bump map then checks the 5 um limit itself. For the slice of run 15
+it gives a die of 267.57 x 276.48 um, a spine of 66.04 um between channels of
 10.04 um, and a horizontal channel of 4.32 um, with each monitor site
 4.46 um from its keep-out's centre. The first slice outline had given
 2.58 um (run 03), but the slice of S7 fits the array only with the smaller
@@ -565,5 +566,10 @@ Refill latency       inserted within 5 cycles              testbench assertion
 ==================== ===================================== ====================
 
 RTL freeze is declared once every high-severity row of the design review is
-closed. Row S8 is still open (``make review-check`` fails), so the RTL is not
-frozen at commit 61f1a22, whose layouts have the whole sign-off of run 11.
+closed. None is open now. S8 is fixed in the RTL, and S9 to S11 and S13 are
+settled in the interface with the rules that the RTL already had. The RTL is
+frozen at commit a802cd1, whose layouts have the whole sign-off of run 15,
+and its last change is commit 6e11973. Rows S5 and S12, both of medium
+severity, stay open as known limitations, and S12 fails ``make
+review-check``. A later change to the RTL is made as an ECO, with its patch
+in eco/ and the frozen RTL left as it is.

@@ -12,7 +12,7 @@ block schedules 3.2 G packets/s. The top level is `iller_pifo`, and the slice
 
 <img src="doc/images/iller_pifo_final.png" width="320" alt="Routed top level: four slices around the spine">
 
-The routed top (run 11): slices R0 and MX west of the spine, MY and R180
+The routed top (run 15): slices R0 and MX west of the spine, MY and R180
 east, the monitor keep-outs in the die's corners, and the eight flow banks
 in two columns against the spine's edges. `make doc-images` makes the
 picture with flow/picture.tcl from the routed DEF, and doc/images also holds
@@ -22,39 +22,39 @@ the routed slice.
 
 Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
-from one `make signoff` (run 11) at commit 61f1a22, in which both levels'
-whole sign-off ran in one folder. Later commits change documents, pending
-rows, make rules and the testbench. The bench, coverage, mutant and
-gate-level checks ran again on the same layouts at commit 7b8fe65 (run 12),
-and the testbench's later rearrangement into shared tasks prints the same
-verdict, order and cycle lines in every run as run 12 did. The slice is signed off (SIGNOFF PASS). The
-block is not: the top's run is SIGNOFF OPEN, with its DRC open as a fault of
-the sign-off command (signoff/pending), and one latency target of the
-specification fails (`make review-check`).
+from one `make signoff` (run 15) at commit a802cd1, in which both levels'
+whole sign-off ran in one folder. Later commits change only documents and
+run records. The slice is signed off (SIGNOFF PASS). The block is not: the
+top's run is SIGNOFF OPEN, with its DRC open as a fault of the sign-off
+command (signoff/pending), and one latency case of the specification fails
+as a known limitation (`make review-check`, design review S12).
+
+The RTL is frozen at commit a802cd1 (its last change is commit 6e11973).
+doc/plan.rst gives the rule and what stays open.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload`, run 11 |
-| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases; 52 behind a front part of the lowest bucket (S8) | bench `test=review`, run 12; `make review-check` |
+| Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload`, run 15 |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12) | bench `test=review`, run 15; `make review-check` |
 | Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
-| Setup, SS, 1.25 ns, every mode | closed | slice +57.1 ps, top +76.3 ps | run 11 |
-| Hold, FF, every mode | closed | slice +11.6 ps, top +11.5 ps | run 11 |
-| Flat timing, both levels linked | closed | setup +46.1 ps, hold +11.6 ps, three modes | `make flat-timing`, run 11 |
-| Placed cells, all levels | about 122,000 | 130,081 (4 x 22,319 + 40,805) routed | `make targets-check`, run 11 |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 11 |
-| SLVT share | at most 28% of cells | slice 1.2%, top 5.1% | run 11 |
-| Slice outline | 3:2 at 54% | 90.396 x 136.080 um (1.505), 54.9% placed | run 11 |
-| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.17% | run 11 |
-| Channels | at most 12 um | 10.04 um vertical, 4.32 um horizontal | run 11 |
-| Monitor bump site | within 5 um of keep-out centre | 4.46 um | run 11 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x at most 995, top 6 x at most 946; shift simulation passes | `make scan-check`, run 11 |
-| Static IR drop, slice share | 0.5% | 0.13% | run 11 |
-| Static IR drop, top share, fed at the bumps | 1.9% | 1.17% VDD, 1.08% VSS at the workload run's 101 mW; worst bump cell B2_3 | run 11 |
-| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.63% (1.25 x (1.17% + 0.13%)) | run 11 |
-| DRC | no class beyond a stock block's | slice clean; top 464 M4.W.3, all on the SRAM pins inside the slices (tool fault) | run 11 |
-| Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 164.4 ps, 12.2 ps | run 11 |
-| Line and branch coverage | at least 90% | block 99.4% and 95.6%; slice 99.6% and 97.6% | run 11 |
-| Mutants | 85% of all, 70% of control | block 28 of 30, 19 of 20; slice 26 of 30, 19 of 20 | run 12 |
+| Setup, SS, 1.25 ns, every mode | closed | slice +64.6 ps, top +62.0 ps | run 15 |
+| Hold, FF, every mode | closed | slice +11.4 ps, top +8.6 ps | run 15 |
+| Flat timing, both levels linked | closed | setup +50.0 ps, hold +9.7 ps, three modes | `make flat-timing`, run 15 |
+| Placed cells, all levels | about 122,000 | 131,885 (4 x 22,437 + 42,137) routed | `make targets-check`, run 15 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 15 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 4.9% | run 15 |
+| Slice outline | 3:2 at 54% | 90.72 x 136.08 um (1.500), 55.0% placed | run 15 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | run 15 |
+| Channels | at most 12 um | 10.04 um vertical, 4.32 um horizontal | run 15 |
+| Monitor bump site | within 5 um of keep-out centre | 4.46 um | run 15 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x at most 946; shift simulation passes | `make scan-check`, run 15 |
+| Static IR drop, slice share | 0.5% | 0.195% | run 15 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.214% VDD, 1.119% VSS at the workload run's 101 mW; worst bump cell B2_3 | run 15 |
+| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.76% (1.25 x (1.214% + 0.195%)) | run 15 |
+| DRC | no class beyond a stock block's | slice clean; top 464 M4.W.3, all on the SRAM pins inside the slices (tool fault) | run 15 |
+| Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 167.4 ps, 12.8 ps | run 15 |
+| Line and branch coverage | at least 90% | block 99.6% and 96.6%; slice 100% and 99.3% | run 15 |
+| Mutants | 85% of all, 70% of control | block 28 of 30, 19 of 20; slice 26 of 30, 19 of 20 | run 15 |
 
 ## Status
 
@@ -65,38 +65,41 @@ modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
 placement, clock trees, routing and GDS of both levels, with the slice's LEF,
 timing views per corner and pin order file; the bump map and the top's IR
 drop fed at the bumps; the slice's whole sign-off (SIGNOFF PASS); the top's
-timing, IR drop, slew, LVS, levels and every other check but DRC; the
-project's own checks (scan shift through all 22 chains, four-state reset
-outputs, flat timing on routed parasitics, cell and SLVT targets, the top's
-DRC markers on the slices' SRAM pins), all run by `make signoff`. The RTL
-has the changes of design review S6 (boundary tracking) and S7 (spill
-put-back).
+timing, IR drop, slew, LVS, levels, outline goals and every other check but
+DRC; the project's own checks (scan shift through all 22 chains, four-state
+reset outputs, flat timing on routed parasitics, cell and SLVT targets, the
+top's DRC markers on the slices' SRAM pins), all run by `make signoff`; RTL
+freeze. The RTL has the changes of design review S6 (boundary tracking), S7
+(spill put-back) and S8 (sorted front part), and the interface settles the
+rules of S9 to S11 and S13 as the RTL builds them, each with a directed test
+in `make review-check`.
 
 Open:
 
 - The top's DRC: sign-off draws an SRAM that has no layout as its LEF pins
   only at the level that places it, so at the top the slice's via pads on
-  the SRAMs' M4 supply pins stand alone (464 markers of M4.W.3). This is a
-  fault of the sign-off command, listed in signoff/pending. The project's
-  check `make drc-nested` stands in for it: every marker lies on those pins,
-  and the slice's own run, which draws them, is clean.
-- Design review S8: the smallest rank of a slice that arrives behind a front
-  part of the lowest bucket reaches `deq` up to 52 cycles after its transfer,
-  against 10 (`make review-check`, in signoff/pending). A full fix needs the
-  smallest rank still in each bucket.
-- Design review S9 to S11 pass their directed tests on this RTL, which is
-  narrower than the interface, and four interface rules are ambiguous, as
-  doc/design_review.rst lists. RTL freeze is not declared while S8 is open.
+  the SRAMs' M4 supply pins stand alone (464 markers of M4.W.3, again in
+  run 15). This is a fault of the sign-off command, listed in
+  signoff/pending. The project's check `make drc-nested` stands in for it:
+  every marker lies on those pins, and the slice's own run, which draws
+  them, is clean.
+- Design review S12: a smallest rank above the boundary of a bucket that
+  became the lowest with a front part in any order joins the bucket's tail,
+  and reaches `deq` up to 47 cycles after its transfer, against 10 (`make
+  review-check`, in signoff/pending). The slice follows the order of the
+  lowest bucket only, and following all 16 would take more flops than its
+  scan chains hold. It is a known limitation of the frozen RTL.
 - A flow in a bank that the lanes read in every cycle is not scrubbed while
   that lasts (design review S5).
-- Mutants that survive (run 12): the clock gates' test enable, the slice's
-  BIST flag, the reset of the spill put-back's restore flag, and four
-  spill-buffer and refill terms. Run 12's record says why no port-level test
-  sees each. The bench does not fill the spill buffer beyond three entries,
-  and does not reach a refill taken from the spill buffer and then put back.
+- Mutants that survive (run 15, the same as run 12): the clock gates' test
+  enable, the slice's BIST flag, the reset of the spill put-back's restore
+  flag, and four spill-buffer and refill terms. Run 12's record says why no
+  port-level test sees each. The bench now holds four entries in the spill
+  buffer and puts back a refill taken from a write (`make order-check`), but
+  never fills the buffer beyond four.
 - The top's placement does not gather the lanes north or the crossbar south,
-  and about 7,000 hold buffers and 7,000 repair buffers from the router's
-  crosstalk cure make up a third of its cells.
+  and its 6,737 hold buffers and 7,308 slew repair buffers make up a third of
+  its cells (run 15).
 
 ## Building and testing
 
@@ -110,8 +113,8 @@ levels.
 |---|---|
 | `make` | synthesis, placement, checks, equivalence and early runs of both levels |
 | `make bench` | the testbench, through the sign-off command |
-| `make latency-check`, `make order-check` | the S6 latency case and the S7 spill-order sweeps alone |
-| `make review-check` | the open design-review cases S8 to S11 (fails on S8, see Status) |
+| `make latency-check`, `make order-check` | the S6 latency case, and the S7 spill-order sweeps with their spill buffer reach counts |
+| `make review-check` | the design-review cases S8 to S13 (fails on S12, see Status) |
 | `make own-checks` | scan shift, four-state reset, flat timing and cell targets |
 | `make -k signoff` | both levels to GDS, the sign-off command on each, the own checks and the review cases |
 | `make bump-sources` | the top's sign-off feed points from the floorplan's bump map |
