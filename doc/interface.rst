@@ -231,9 +231,9 @@ the window below it, so the window holds the smallest ranks of the slice.
   cycle and at most four in flight. Reads of the bucket just above can start
   in the cycle in which the lowest bucket's last refill is taken into the
   insert register, if that bucket holds at least two entries and no
-  enqueue is being decided for the lowest bucket's tail. In every other case the
-  reads of the next nonempty bucket wait until the last read of the lower one
-  has been inserted. The lower bucket keeps the boundary until its last read
+  enqueue is being decided for the lowest bucket's tail. In every other case
+  the reads of the next nonempty bucket wait until the last read of the lower
+  one has been inserted. The lower bucket keeps the boundary until its last read
   has been inserted. An enqueue decided in that cycle is decided against the
   bucket that then becomes the lowest, so it goes into the window if it
   belongs to the lower bucket. A bucket write chosen for the lower bucket in
@@ -297,7 +297,8 @@ before a raise of the same cycle, and the raise stops at its rank (below).
   starts with every entry in its front part, in any order, and with the
   boundary at the smallest rank written to it, spills included, since it was
   last empty. A write chosen for it in that cycle, and one still waiting in
-  the spill buffer, count as written. Its order was not followed while it lay above.
+  the spill buffer, count as written. Its order was not followed while it
+  lay above.
 * An empty bucket below the lowest that takes a spill becomes the lowest, with
   the spilled entry as its run and its rank as the boundary, and with no
   front part, because the refills of the former lowest bucket go back to
