@@ -70,3 +70,10 @@ of ``slot_free``; at the top a slice's clock gate test enable, its BIST flag
 and the ``!to_window`` term of ``switch_read``. The flood now holds four
 entries in the spill buffer, and the ``drain_has`` mutant still survives. The deck ran on 152 of the top's 756 windows and 36 of the
 slice's 140.
+
+After this run the top was laid out once more with a route hold margin of
+12 ps instead of 16, since the input ports now have their own margin. It
+removed only 371 of the 6,737 hold buffers, most of which sit on scan-in
+pins of the top's chains, and the final hold at FF fell from +9.7 to
++7.7 ps in the route stage's report, so the margin stays at 16 ps. That
+layout was not signed off.
