@@ -99,8 +99,9 @@ Open:
   never fills the buffer beyond four.
 - The top's placement does not gather the lanes north or the crossbar south,
   and its 6,737 hold buffers and 7,308 slew repair buffers make up a third of
-  its cells (run 15). Most hold buffers sit on the scan-in pins of its
-  chains, which are stitched by location before the clock tree is built.
+  its cells (run 15). About four in five of the pins that the hold buffers
+  feed are scan-in pins of its chains, which are stitched by location
+  before the clock tree is built.
 
 ## Building and testing
 
