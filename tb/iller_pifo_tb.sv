@@ -1639,6 +1639,17 @@ module iller_pifo_tb;
     wait_cycles(20);
   endtask
 
+  // Drains the slice and checks that the handles left deq0 in this order
+  task automatic finish_order_case(string name, int handles [$], string rule);
+    int checked;
+    drain();
+    logging = 0;
+    checked = model.errors;
+    expect_sequence(name, 0, handles);
+    note_rule(checked, rule);
+    case_verdict(name);
+  endtask
+
   // Slice 0 at G = 12 and watermark 4, with deq0 held
   task automatic start_spill_case();
     case_start();
@@ -1658,7 +1669,6 @@ module iller_pifo_tb;
   task automatic spill_head_one_flow(int run_cycles, int stop_cycles);
     string name;
     int flow_handles [$];
-    int checked;
     name = $sformatf("spill to the head behind waiting refills, one flow, run %0d, stop %0d", run_cycles, stop_cycles);
     start_spill_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 30) flow_handles.push_back(send_packet(0, 0, 10));
@@ -1668,12 +1678,7 @@ module iller_pifo_tb;
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
     hold_deq0();
-    drain();
-    logging = 0;
-    checked = model.errors;
-    expect_sequence(name, 0, flow_handles);
-    note_rule(checked, "order of flow 0");
-    case_verdict(name);
+    finish_order_case(name, flow_handles, "order of flow 0");
   endtask
 
   // As above, but the bucket holds only eight entries of flow 0 when deq0
@@ -1683,7 +1688,6 @@ module iller_pifo_tb;
   task automatic spill_head_fed(int run_cycles, int stop_cycles);
     string name;
     int flow_handles [$];
-    int checked;
     name = $sformatf("spill to the head behind waiting refills, fed run, run %0d, stop %0d", run_cycles, stop_cycles);
     start_spill_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 8) flow_handles.push_back(send_packet(0, 0, 10));
@@ -1695,12 +1699,7 @@ module iller_pifo_tb;
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
     hold_deq0();
-    drain();
-    logging = 0;
-    checked = model.errors;
-    expect_sequence(name, 0, flow_handles);
-    note_rule(checked, "order of flow 0");
-    case_verdict(name);
+    finish_order_case(name, flow_handles, "order of flow 0");
   endtask
 
   // The same with equal ranks. Flows 0 and 8 have inverse weight 0 and last
@@ -1710,7 +1709,6 @@ module iller_pifo_tb;
   task automatic spill_head_equal_ranks(int run_cycles, int stop_cycles);
     string name;
     int tied [$];
-    int checked;
     name = $sformatf("spill to the head behind waiting refills, equal ranks, run %0d, stop %0d", run_cycles, stop_cycles);
     start_spill_case();
     repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
@@ -1731,12 +1729,7 @@ module iller_pifo_tb;
       void'(send_packet(1, 8 * k + 260, 1));
     wait_cycles(stop_cycles);
     hold_deq0();
-    drain();
-    logging = 0;
-    checked = model.errors;
-    expect_sequence(name, 0, tied);
-    note_rule(checked, "arrival order of equal ranks");
-    case_verdict(name);
+    finish_order_case(name, tied, "arrival order of equal ranks");
   endtask
 
   // Slice 0 with G = 12 and watermark 4 holds ranks 4 to 31 in its window
@@ -1836,7 +1829,6 @@ module iller_pifo_tb;
   task automatic buffered_refill_put_back(int feed_delay, int stop_cycles);
     string name;
     int flow_handles [$];
-    int checked;
     name = $sformatf("spill behind refills taken from the spill buffer, delay %0d, stop %0d", feed_delay, stop_cycles);
     start_buffer_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 6) flow_handles.push_back(send_packet(0, 0, 20));
@@ -1847,12 +1839,7 @@ module iller_pifo_tb;
       void'(send_packet(0, 4 * k + 64, 1));
     wait_cycles(feed_delay + 12 + stop_cycles);
     hold_deq0();
-    drain();
-    logging = 0;
-    checked = model.errors;
-    expect_sequence(name, 0, flow_handles);
-    note_rule(checked, "order of flow 0");
-    case_verdict(name);
+    finish_order_case(name, flow_handles, "order of flow 0");
   endtask
 
   // The window holds 28 ranks of 50 and bucket 0 only rank 500 of flow 100.
@@ -1867,7 +1854,6 @@ module iller_pifo_tb;
   task automatic spill_behind_tail_write(int arrival, int run_cycles);
     string name;
     int flow_handles [$];
-    int checked;
     name = $sformatf("spill behind a refill taken from a tail write, arrival %0d, run %0d", arrival, run_cycles);
     start_buffer_case();
     repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
@@ -1892,12 +1878,7 @@ module iller_pifo_tb;
     ready_mode[0] = READY_HIGH;
     wait_cycles(run_cycles);
     hold_deq0();
-    drain();
-    logging = 0;
-    checked = model.errors;
-    expect_sequence(name, 0, flow_handles);
-    note_rule(checked, "order of flow 100");
-    case_verdict(name);
+    finish_order_case(name, flow_handles, "order of flow 100");
   endtask
 
   // Cases of one sweep, named by their prefix, that broke one rule
@@ -2092,17 +2073,11 @@ module iller_pifo_tb;
     next_flow = 96;
   endtask
 
-  // S8: with G = 10, a full window of rank 50 and a spill of 100 make bucket
-  // 0 the lowest. Twenty ranks of 900 follow, then 200, 400 and 600, so 200
-  // starts a run behind a front part of 21 entries. Flow 56 then sends its
-  // probe send_cycle cycles after deq0 starts, ranked probe_rank while V
-  // stays below. Where the probe held the smallest rank of the slice, it
-  // must be on deq0 within 10 cycles.
-  task automatic front_part_probe(int probe_rank, int watermark, int send_cycle);
-    string name;
-    int probe;
-    name = $sformatf("S8 rank %0d, watermark %0d, sent %0d cycles after deq0 starts", probe_rank, watermark,
-                     send_cycle);
+  // Setup of the probes behind a front part: flow 56's next packet is ranked
+  // probe_rank, the window holds WINDOW_DEPTH ranks of 50 with deq0 held, and
+  // a rank of 100 spills into bucket 0 and makes it the lowest. V is 3 from
+  // here on until deq0 runs.
+  task automatic start_probe_case(int probe_rank, int watermark);
     case_start();
     open_case(watermark);
     preset_tag(probe_rank);
@@ -2110,14 +2085,15 @@ module iller_pifo_tb;
     repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
     wait_lanes_empty();
     wait_cycles(20);
-
-    // V is 3 from here on until deq0 runs
     repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
     void'(send_packet(0, fresh_flow(), 97));
-    repeat (20) void'(send_packet(0, fresh_flow(), 897));
-    void'(send_packet(0, fresh_flow(), 197));
-    void'(send_packet(0, fresh_flow(), 397));
-    void'(send_packet(0, fresh_flow(), 597));
+  endtask
+
+  // Flow 56 sends its probe send_cycle cycles after deq0 starts. Where it
+  // left ranked probe_rank and held the smallest rank of the slice, it must
+  // be on deq0 within 10 cycles.
+  task automatic send_probe(string name, int probe_rank, int send_cycle);
+    int probe;
     release_deq0();
     wait_cycles(send_cycle);
     probe = send_packet(2, 56, 64);
@@ -2129,44 +2105,34 @@ module iller_pifo_tb;
     timing_verdict(name);
   endtask
 
-  // S8 with a spill onto the sorted front part: the same stimulus, then rank
-  // 97 while the window still holds its 50s. It goes into the full window
-  // and is the largest there, so it spills itself to the head of bucket 0.
-  // Its rank lies below the boundary of 100, so the front part of 97, 100
-  // and the 900s stays sorted, and the probe of 150 must again be on deq0
-  // within 10 cycles where it held the smallest rank. A spill at the
-  // boundary itself cannot be made here, because a rank of 100 is not below
-  // it and goes to the tail, and every entry of the window lies below it.
-  task automatic front_part_spill_probe(int watermark, int send_cycle);
+  // S8: with G = 10, a full window of rank 50 and a spill of 100 make bucket
+  // 0 the lowest. Twenty ranks of 900 follow, then 200, 400 and 600, so 200
+  // starts a run behind a front part of 21 entries. Flow 56 then sends its
+  // probe, ranked probe_rank while V stays below.
+  //
+  // With spill_onto_front, rank 97 follows while the window still holds its
+  // 50s. It goes into the full window and is the largest there, so it
+  // spills itself to the head of bucket 0. Its rank lies below the boundary
+  // of 100, so the front part of 97, 100 and the 900s stays sorted. A spill
+  // at the boundary itself cannot be made here, because a rank of 100 is not
+  // below it and goes to the tail, and every entry of the window lies below
+  // it.
+  task automatic front_part_probe(int probe_rank, int watermark, int send_cycle, bit spill_onto_front);
     string name;
-    int probe;
-    name = $sformatf("S8 spill of 97, rank 150, watermark %0d, sent %0d cycles after deq0 starts", watermark,
-                     send_cycle);
-    case_start();
-    open_case(watermark);
-    preset_tag(150);
-    ready_mode[0] = READY_LOW;
-    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    // V is 3 from here on until deq0 runs
-    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
-    void'(send_packet(0, fresh_flow(), 97));
+    if (spill_onto_front)
+      name = $sformatf("S8 spill of 97, rank %0d, watermark %0d, sent %0d cycles after deq0 starts", probe_rank,
+                       watermark, send_cycle);
+    else
+      name = $sformatf("S8 rank %0d, watermark %0d, sent %0d cycles after deq0 starts", probe_rank, watermark,
+                       send_cycle);
+    start_probe_case(probe_rank, watermark);
     repeat (20) void'(send_packet(0, fresh_flow(), 897));
     void'(send_packet(0, fresh_flow(), 197));
     void'(send_packet(0, fresh_flow(), 397));
     void'(send_packet(0, fresh_flow(), 597));
-    void'(send_packet(0, fresh_flow(), 94));
-    release_deq0();
-    wait_cycles(send_cycle);
-    probe = send_packet(2, 56, 64);
-    drain();
-    logging = 0;
-
-    if (rank_log.exists(probe) && rank_log[probe] == 150)
-      check_probe_latency(name, probe);
-    timing_verdict(name);
+    if (spill_onto_front)
+      void'(send_packet(0, fresh_flow(), 94));
+    send_probe(name, probe_rank, send_cycle);
   endtask
 
   // S8, one refill behind the run: with G = 12 and a full window of rank 50,
@@ -2344,31 +2310,11 @@ module iller_pifo_tb;
   // the 1,900s still in the bucket, and where it held the smallest rank it
   // misses the 10-cycle limit. The case stays in as a known miss.
   task automatic new_lowest_probe(int watermark, int send_cycle);
-    string name;
-    int probe;
-    name = $sformatf("S12 rank 1150, watermark %0d, sent %0d cycles after deq0 starts", watermark, send_cycle);
-    case_start();
-    open_case(watermark);
-    preset_tag(1150);
-    ready_mode[0] = READY_LOW;
-    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
-    wait_lanes_empty();
-    wait_cycles(20);
-
-    // V is 3 from here on until deq0 runs
-    repeat (WINDOW_DEPTH) void'(send_packet(0, fresh_flow(), 47));
-    void'(send_packet(0, fresh_flow(), 97));
+    start_probe_case(1150, watermark);
     void'(send_packet(0, fresh_flow(), 1097));
     repeat (20) void'(send_packet(0, fresh_flow(), 1897));
-    release_deq0();
-    wait_cycles(send_cycle);
-    probe = send_packet(2, 56, 64);
-    drain();
-    logging = 0;
-
-    if (rank_log.exists(probe) && rank_log[probe] == 1150)
-      check_probe_latency(name, probe);
-    timing_verdict(name);
+    send_probe($sformatf("S12 rank 1150, watermark %0d, sent %0d cycles after deq0 starts", watermark, send_cycle),
+               1150, send_cycle);
   endtask
 
   function automatic void reach_watch(int kind, int first, int second, int last);
@@ -2615,14 +2561,14 @@ module iller_pifo_tb;
     foreach (front_ranks[i])
       for (int watermark = 2; watermark <= 16; watermark *= 2)
         for (int send = 0; send < 76; send++)
-          front_part_probe(front_ranks[i], watermark, send);
+          front_part_probe(front_ranks[i], watermark, send, 0);
     figure = $sformatf("ranks 120, 150, 190 behind the front part: worst %0d cycles (limit %0d), late at %0d of %0d %s",
                        probe_worst, LATENCY_LIMIT, probe_late, probe_checked, "timings at which it held the smallest rank");
     failed = sweep_failed != 0 || probe_checked == 0;
     sweep_start();
     for (int watermark = 2; watermark <= 16; watermark *= 2)
       for (int send = 0; send < 76; send++)
-        front_part_spill_probe(watermark, send);
+        front_part_probe(150, watermark, send, 1);
     figure = {figure, $sformatf("; 150 after a spill of 97: worst %0d cycles, late at %0d of %0d",
                                 probe_worst, probe_late, probe_checked)};
     failed = failed || sweep_failed != 0 || probe_checked == 0;
