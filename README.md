@@ -23,8 +23,10 @@ the routed slice.
 Each figure names the run that made it (runs/index.rst has the commit of
 each run; `bench` is the sign-off testbench). The figures of both levels come
 from one `make signoff` (run 15) at commit a802cd1, in which both levels'
-whole sign-off ran in one folder. Later commits change only documents and
-run records. The slice is signed off (SIGNOFF PASS). The block is not: the
+whole sign-off ran in one folder. Later commits change documents, run
+records and the testbench, whose probe and order cases now share their
+setup and ending tasks. Those runs print the same lines as in run 15, and
+`make bench` passed on the final commit. The slice is signed off (SIGNOFF PASS). The block is not: the
 top's run is SIGNOFF OPEN, with its DRC open as a fault of the sign-off
 command (signoff/pending), and one latency case of the specification fails
 as a known limitation (`make review-check`, design review S12).
@@ -36,7 +38,7 @@ doc/plan.rst gives the rule and what stays open.
 |---|---|---|---|
 | Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload`, run 15 |
 | Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12) | bench `test=review`, run 15; `make review-check` |
-| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run |
+| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run, run 15 |
 | Setup, SS, 1.25 ns, every mode | closed | slice +64.6 ps, top +62.0 ps | run 15 |
 | Hold, FF, every mode | closed | slice +11.4 ps, top +8.6 ps | run 15 |
 | Flat timing, both levels linked | closed | setup +50.0 ps, hold +9.7 ps, three modes | `make flat-timing`, run 15 |
