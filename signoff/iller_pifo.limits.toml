@@ -66,3 +66,8 @@ macro_mw.fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_throughput_gpps"
 min = 3.2
+
+# Outline at RTL freeze: 267.57 x 276.48 um, four slices, the spine and the channels under the bump array
+[[goal]]
+figure = "die_area_um2"
+max = 73977.8

@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5
+
+# Outline at RTL freeze: 90.72 x 136.08 um, 3:2 at 54% utilization with the monitor keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 12345.2
