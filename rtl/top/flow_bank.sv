@@ -31,8 +31,9 @@ module flow_bank (
   assign bank_read_address  = bist_active ? bist_read_address : read_address;
 
   // Write mask
-  // Only the inverse weight and slice are ever masked. The bits above them
-  // are zero in every functional write and stay unmasked, which keeps the
+  // Only the inverse weight and slice are ever masked. The last tag's high
+  // bits above them are written with its low bits, and the top eight bits
+  // are zero in every functional write, so all stay unmasked, which keeps the
   // mask's fan-out at 14 pins.
   assign bank_write_mask = {{18{1'b1}}, {14{bist_active || !write_tag_only}}, {32{1'b1}}};
 

@@ -16,12 +16,12 @@ module flow_xbar (
   input  logic [4:0][3:0]       stage_valid,
   input  logic [4:0][3:0]       stage_flow_write,
   input  logic [4:0][3:0][9:0]  stage_flow,
-  input  logic [4:0][45:0]      writeback_word,
+  input  logic [4:0][55:0]      writeback_word,
   input  logic [4:0]            writeback_tag_only,
   output logic [4:0][2:0]       forward_hit,
-  output logic [4:0][2:0][31:0] forward_tag,
+  output logic [4:0][2:0][41:0] forward_tag,
   output logic [4:0][4:0]       forward_select,
-  output logic [4:0][31:0]      writeback_tags,
+  output logic [4:0][41:0]      writeback_tags,
   input  logic [4:0][7:0]       read_select,
   output logic [4:0][63:0]      read_word,
   input  logic                  init_write,
@@ -50,7 +50,7 @@ module flow_xbar (
   logic [4:0][9:0]      writeback_flow;
   logic [7:0][4:0]      writeback_match;
   logic [7:0][6:0]      lane_write_address;
-  logic [7:0][45:0]     lane_write_data;
+  logic [7:0][55:0]     lane_write_data;
   logic [7:0]           lane_write_tag_only;
   logic [4:0][2:0][9:0] forward_flow;
   logic [4:0][2:0][4:0] forward_match;
@@ -150,7 +150,7 @@ module flow_xbar (
     for (int l = 0; l < 5; l++) begin
       writeback_valid[l] = stage_valid[l][3];
       writeback_flow[l] = stage_flow[l][3];
-      writeback_tags[l] = writeback_word[l][31:0];
+      writeback_tags[l] = {writeback_word[l][55:46], writeback_word[l][31:0]};
     end
   end
 
@@ -163,7 +163,7 @@ module flow_xbar (
       for (int l = 0; l < 5; l++) begin
         writeback_match[b][l] = writeback_valid[l] && writeback_flow[l][2:0] == 3'(b);
         lane_write_address[b] = lane_write_address[b] | (writeback_flow[l][9:3] & {7{writeback_match[b][l]}});
-        lane_write_data[b] = lane_write_data[b] | (writeback_word[l] & {46{writeback_match[b][l]}});
+        lane_write_data[b] = lane_write_data[b] | (writeback_word[l] & {56{writeback_match[b][l]}});
         lane_write_tag_only[b] = lane_write_tag_only[b] || (writeback_tag_only[l] && writeback_match[b][l]);
       end
     end
@@ -172,12 +172,13 @@ module flow_xbar (
   // Bank writes
   // Flow initialization writes last tag 0, inverse weight 256 and slice
   // flow[1:0], which is the bank number's low two bits. Packets and the
-  // rewind lane write the last tag alone, under the bank's write mask.
+  // rewind lane write the last tag alone (bits 55 to 46 and 31 to 0), under
+  // the bank's write mask.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_write_enable[b] = init_write || writeback_match[b] != 5'd0;
       bank_write_address[b] = init_write ? init_address : lane_write_address[b];
-      bank_write_data[b] = init_write ? {18'd0, 2'(b), 12'd256, 32'd0} : {18'd0, lane_write_data[b]};
+      bank_write_data[b] = init_write ? {18'd0, 2'(b), 12'd256, 32'd0} : {8'd0, lane_write_data[b]};
       bank_write_tag_only[b] = !init_write && lane_write_tag_only[b];
     end
   end
@@ -196,7 +197,7 @@ module flow_xbar (
         for (int j = 0; j < 5; j++) begin
           forward_match[l][k][j] = writeback_valid[j] && writeback_flow[j] == forward_flow[l][k];
           forward_hit[l][k] = forward_hit[l][k] || forward_match[l][k][j];
-          forward_tag[l][k] = forward_tag[l][k] | (writeback_tags[j] & {32{forward_match[l][k][j]}});
+          forward_tag[l][k] = forward_tag[l][k] | (writeback_tags[j] & {42{forward_match[l][k][j]}});
         end
       end
       for (int j = 0; j < 5; j++) begin

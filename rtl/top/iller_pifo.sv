@@ -106,13 +106,13 @@ module iller_pifo (
   logic [4:0][7:0]       read_select;
   logic [4:0][63:0]      read_word;
   logic [4:0][2:0]       forward_hit;
-  logic [4:0][2:0][31:0] forward_tag;
+  logic [4:0][2:0][41:0] forward_tag;
   logic [4:0][4:0]       forward_select;
-  logic [4:0][31:0]      writeback_tags;
+  logic [4:0][41:0]      writeback_tags;
   logic [4:0][3:0]       stage_valid;
   logic [4:0][3:0]       stage_flow_write;
   logic [4:0][3:0][9:0]  stage_flow;
-  logic [4:0][45:0]      writeback_word;
+  logic [4:0][55:0]      writeback_word;
   logic [4:0]            writeback_tag_only;
   logic [4:0][2:0]       packets_in_flight;
   logic [4:0]            result_valid;
@@ -158,6 +158,9 @@ module iller_pifo (
   logic [3:0][31:0] slice_vtime;
   logic [3:0][3:0]  width;
   logic [3:0][31:0] vtime;
+  logic [3:0][9:0]  vtime_era;
+  logic [3:0][9:0]  vtime_era_next;
+  logic [3:0][1:0]  vtime_top;
 
   // Rewind requests
   logic             rewind_valid;
@@ -307,6 +310,30 @@ module iller_pifo (
     vtime <= slice_vtime;
   end
 
+  // Eras
+  // Each copy is extended by an era that counts its wraps. V moves less than
+  // 2^19 a cycle, so a fall of bit 31 is one wrap. The era is counted from
+  // bit 31 of the copy two cycles back, the age of the V that a tag stage
+  // holds, so a lane needs no correction, and the vtime pins still end in
+  // plain flops.
+  always_ff @(posedge clk) begin
+    if (!traffic_rst_n) begin
+      vtime_era <= '0;
+      vtime_top <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        vtime_top[s] <= {vtime_top[s][0], vtime[s][31]};
+        if (vtime_top[s][1] && !vtime_top[s][0]) begin
+          vtime_era[s] <= vtime_era[s] + 10'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_era
+    assign vtime_era_next[s] = vtime_era[s] + 10'd1;
+  end
+
   // Tag lanes
   assign op_valid[REWIND_LANE] = rewind_valid;
   assign op_kind[REWIND_LANE] = rewind_scrub;
@@ -338,6 +365,8 @@ module iller_pifo (
       .forward_select     (forward_select[l]),
       .writeback_tags     (writeback_tags),
       .vtime              (vtime),
+      .vtime_era          (vtime_era),
+      .vtime_era_next     (vtime_era_next),
       .width              (width),
       .stage_valid        (stage_valid[l]),
       .stage_flow_write   (stage_flow_write[l]),

@@ -5,7 +5,9 @@
 // after the read. The stage before the tag stage selects V and the clamp
 // limit of the flow's slice and forms the sums that do not need the last tag,
 // so the tag stage itself is one select, two subtractions and a final select.
-// The rewind lane (REWIND = 1) has the same stages with the drop arithmetic.
+// Tags are 42 bits, V extended by its era, and the rank is the tag's low 20
+// bits. The rewind lane (REWIND = 1) has the same stages with the drop
+// arithmetic.
 module tag_lane #(
   parameter bit REWIND = 1'b0
 ) (
@@ -25,15 +27,17 @@ module tag_lane #(
   output logic [7:0]       read_select,
   input  logic [63:0]      read_word,
   input  logic [2:0]       forward_hit,
-  input  logic [2:0][31:0] forward_tag,
+  input  logic [2:0][41:0] forward_tag,
   input  logic [4:0]       forward_select,
-  input  logic [4:0][31:0] writeback_tags,
+  input  logic [4:0][41:0] writeback_tags,
   input  logic [3:0][31:0] vtime,
+  input  logic [3:0][9:0]  vtime_era,
+  input  logic [3:0][9:0]  vtime_era_next,
   input  logic [3:0][3:0]  width,
   output logic [3:0]       stage_valid,
   output logic [3:0]       stage_flow_write,
   output logic [3:0][9:0]  stage_flow,
-  output logic [45:0]      writeback_word,
+  output logic [55:0]      writeback_word,
   output logic             writeback_tag_only,
   output logic [2:0]       packets_in_flight,
   output logic             result_valid,
@@ -55,12 +59,13 @@ module tag_lane #(
   logic [29:PAYLOAD_LOW]  s1_payload;
   logic [15:0]            s1_triple;
   logic                   s1_forward_valid;
-  logic [31:0]            s1_forward_tag;
+  logic [41:0]            s1_forward_tag;
 
   logic        s2_valid;
   logic        s2_kind;
   logic [9:0]  s2_flow;
-  logic [31:0] s2_last;
+  logic [1:0]  s2_slice;
+  logic [41:0] s2_last;
   logic [17:4] s2_product_low;
   logic [17:0] s2_product_middle;
   logic [17:0] s2_product_high;
@@ -69,7 +74,8 @@ module tag_lane #(
   logic        s3_valid;
   logic        s3_kind;
   logic [9:0]  s3_flow;
-  logic [31:0] s3_last;
+  logic [1:0]  s3_slice;
+  logic [41:0] s3_last;
   logic [17:0] s3_cost;
   logic [5:0]  s3_select;
   logic [31:0] s3_vtime;
@@ -78,7 +84,7 @@ module tag_lane #(
   logic        s4_valid;
   logic        s4_kind;
   logic [9:0]  s4_flow;
-  logic [31:0] s4_last;
+  logic [41:0] s4_last;
 
   logic [13:0]      length;
   logic [3:0][15:0] multiple;
@@ -86,12 +92,17 @@ module tag_lane #(
   logic [25:0]      product;
   logic [17:0]      cost;
   logic [1:0]       vtime_slice;
-  logic [31:0]      last;
+  logic [41:0]      read_tag;
+  logic [41:0]      last;
   logic [39:0]      vtime_cost;
+  logic [9:0]       era;
+  logic [9:0]       era_next;
+  logic [41:0]      vtime_full;
   logic [12:0]      last_high_less;
+  logic             era_match;
   logic             ahead;
   logic             past_bound;
-  logic [31:0]      new_last;
+  logic [41:0]      new_last;
 
   logic        s2_clock;
   logic        s3_clock;
@@ -140,6 +151,7 @@ module tag_lane #(
   assign length = s1_payload[29:16];
   assign multiple = {s1_triple, {1'b0, length, 1'b0}, {2'b00, length}, 16'd0};
   assign vtime_slice = !REWIND && s1_kind ? s1_payload[17:16] : read_word[45:44];
+  assign read_tag = {read_word[55:46], read_word[31:0]};
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
@@ -159,6 +171,7 @@ module tag_lane #(
   always_ff @(posedge s2_clock) begin
     s2_kind <= s1_kind;
     s2_flow <= s1_flow;
+    s2_slice <= vtime_slice;
     s2_vtime <= vtime[vtime_slice];
     s2_product_low <= digit_product[0][17:4];
     s2_product_middle <= digit_product[1];
@@ -168,7 +181,7 @@ module tag_lane #(
     end else if (s1_forward_valid) begin
       s2_last <= s1_forward_tag;
     end else begin
-      s2_last <= read_word[31:0];
+      s2_last <= read_tag;
     end
   end
 
@@ -187,6 +200,7 @@ module tag_lane #(
   always_ff @(posedge s3_clock) begin
     s3_kind <= s2_kind;
     s3_flow <= s2_flow;
+    s3_slice <= s2_slice;
     s3_last <= forward_hit[2] ? forward_tag[2] : s2_last;
     s3_select <= {forward_select == 5'd0, forward_select};
     s3_vtime <= s2_vtime;
@@ -196,22 +210,41 @@ module tag_lane #(
   // The select of the last tag is one-hot and registered: a tag register of
   // the operation just ahead on the flow, or the collected tag.
   always_comb begin
-    last = s3_last & {32{s3_select[5]}};
+    last = s3_last & {42{s3_select[5]}};
     for (int j = 0; j < 5; j++) begin
-      last = last | (writeback_tags[j] & {32{s3_select[j]}});
+      last = last | (writeback_tags[j] & {42{s3_select[j]}});
     end
   end
 
+  // Era of V
+  // V was captured two cycles before the tag stage, and the spine counts each
+  // slice's era two cycles behind its copy of V, so the era is that of the
+  // captured V.
+  assign era = vtime_era[s3_slice];
+  assign era_next = vtime_era_next[s3_slice];
+  assign vtime_full = {era, s3_vtime};
+
   // Ahead and bound tests
   // Each test asks whether last minus a base lies in [0, 2^19). That holds
-  // when the low 19 bits give no borrow and the high bits are equal, or
-  // give a borrow and the high bits of last are one more. Only the 19-bit
-  // compare is a carry chain. A last tag at or past the bound (and ahead of
-  // V) means a clamped finish tag in an enqueue lane and a rewind that stays
-  // ahead of V in the rewind lane.
+  // when the low 19 bits give no borrow and bits 31 to 19 are equal, or give
+  // a borrow and bits 31 to 19 of last are one more. Only the 19-bit compare
+  // is a carry chain. Inside that window last has wrapped past V's era only
+  // if V lies in the upper half and last in the lower, which picks the era
+  // that last must carry. The bound lies less than 2^18 above V and is only
+  // used with ahead, so its test needs no era. A last tag at or past the
+  // bound (and ahead of V) means a clamped finish tag in an enqueue lane and
+  // a rewind that stays ahead of V in the rewind lane.
   assign last_high_less = last[31:19] - 13'd1;
-  assign ahead = last[18:0] < s3_vtime[18:0] ? last_high_less == s3_vtime[31:19] : last[31:19] == s3_vtime[31:19];
+  assign era_match = s3_vtime[31] && !last[31] ? last[41:32] == era_next : last[41:32] == era;
+  assign ahead = era_match && (last[18:0] < s3_vtime[18:0] ? last_high_less == s3_vtime[31:19] : last[31:19] == s3_vtime[31:19]);
   assign past_bound = last[18:0] < s3_bound[18:0] ? last_high_less == s3_bound[31:19] : last[31:19] == s3_bound[31:19];
+
+  // Tags ahead of V
+  // Every tag that the lane computes lies less than 2^20 ahead of V, so its
+  // era is V's or the next, as bit 31 shows.
+  function automatic logic [41:0] extend(logic [31:0] tag, logic vtime_high, logic [9:0] base_era, logic [9:0] next_era);
+    return {vtime_high && !tag[31] ? next_era : base_era, tag};
+  endfunction
 
   // Tag register
   clock_gate u_s4_gate (
@@ -255,13 +288,13 @@ module tag_lane #(
     // Rewind, clamped notice and scrub
     always_comb begin
       if (s3_kind) begin
-        new_last = ahead ? last : s3_vtime;
+        new_last = ahead ? last : vtime_full;
       end else if (s3_mark) begin
         new_last = last;
       end else if (ahead && past_bound) begin
-        new_last = last - 32'(s3_cost);
+        new_last = extend(last[31:0] - 32'(s3_cost), s3_vtime[31], era, era_next);
       end else begin
-        new_last = s3_vtime;
+        new_last = vtime_full;
       end
     end
 
@@ -271,7 +304,7 @@ module tag_lane #(
 
     // Only the last tag is written back, so the flow's inverse weight and
     // slice need not travel down the lane.
-    assign writeback_word = {14'd0, s4_last};
+    assign writeback_word = {s4_last[41:32], 14'd0, s4_last[31:0]};
     assign writeback_tag_only = 1'b1;
     assign result_clamp = 1'b0;
     assign result_slice = 2'd0;
@@ -279,14 +312,13 @@ module tag_lane #(
   end else begin : g_finish
     logic [13:0] span;
     logic [13:0] s2_span;
-    logic [1:0]  s2_slice;
     logic [39:0] bound;
-    logic [1:0]  s3_slice;
     logic [31:0] s3_vtime_cost;
     logic [31:0] s3_vtime_limit;
     logic        s3_over;
     logic        clamp;
-    logic [31:0] finish;
+    logic [31:0] sum;
+    logic [41:0] finish;
     logic [1:0]  s4_slice;
     logic [11:0] s4_weight;
     logic        s4_clamp;
@@ -299,7 +331,6 @@ module tag_lane #(
     assign span = 14'd15 << (width[vtime_slice] - 4'd4);
 
     always_ff @(posedge s2_clock) begin
-      s2_slice <= vtime_slice;
       s2_span <= s1_kind ? {1'b0, s1_payload[15], s1_payload[29:18]} : span;
     end
 
@@ -308,7 +339,6 @@ module tag_lane #(
     assign bound = {s2_vtime, 8'd0} + {14'd0, s2_span, 12'h0ff} - 40'(product);
 
     always_ff @(posedge s3_clock) begin
-      s3_slice <= s2_slice;
       s3_cost <= s2_kind ? 18'(s2_span[12:0]) : cost;
       s3_bound <= bound[39:8];
       s3_over <= 28'(product) >= {2'd0, s2_span, 12'd0};
@@ -318,14 +348,15 @@ module tag_lane #(
 
     // Finish tag
     assign clamp = s3_over || (ahead && past_bound);
+    assign sum = last[31:0] + 32'(s3_cost);
 
     always_comb begin
       if (clamp) begin
-        finish = s3_vtime_limit;
+        finish = extend(s3_vtime_limit, s3_vtime[31], era, era_next);
       end else if (ahead) begin
-        finish = last + 32'(s3_cost);
+        finish = extend(sum, s3_vtime[31], era, era_next);
       end else begin
-        finish = s3_vtime_cost;
+        finish = extend(s3_vtime_cost, s3_vtime[31], era, era_next);
       end
     end
 
@@ -334,7 +365,7 @@ module tag_lane #(
       if (!s3_kind) begin
         new_last = finish;
       end else if (s3_cost[12]) begin
-        new_last = s3_vtime;
+        new_last = vtime_full;
       end else begin
         new_last = last;
       end
@@ -347,7 +378,7 @@ module tag_lane #(
     end
 
     // A packet writes back its last tag alone, a flow write the whole word.
-    assign writeback_word = {s4_slice, s4_weight, s4_last};
+    assign writeback_word = {s4_last[41:32], s4_slice, s4_weight, s4_last[31:0]};
     assign writeback_tag_only = !s4_kind;
     assign result_clamp = s4_clamp;
     assign result_slice = s4_slice;
@@ -369,7 +400,8 @@ module tag_lane #(
   // Checks
   // They start a cycle after a reset has been seen, because the state before
   // the first reset is random or unknown. The span register keeps bits 4 to
-  // 17 alone, which holds for bucket widths of 4 to 14.
+  // 17 alone, which holds for bucket widths of 4 to 14. A finish tag must lie
+  // less than 2^20 ahead of V, or its era would be wrong.
   if (!REWIND) begin : g_check
     logic checking;
 
@@ -380,6 +412,7 @@ module tag_lane #(
     );
 
     assert property (@(posedge clk) disable iff (!checking) s1_valid && !s1_kind |-> width[vtime_slice] >= 4'd4 && width[vtime_slice] <= 4'd14);
+    assert property (@(posedge clk) disable iff (!checking) s3_valid && !s3_kind |-> g_finish.finish[31:0] - s3_vtime < 32'h0010_0000);
   end
 `endif
 
