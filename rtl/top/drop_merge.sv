@@ -2,8 +2,10 @@
 // Each slice has a three-entry queue that captures the slice's drop port, and
 // a ready that counts the round trip through the slice's registers. The
 // request register of the rewind lane takes the next notice in round-robin
-// order, or a scrub of the next flow word when no notice waits, and the
-// rewind lane's results leave on the block's drop port.
+// order, or a free scrub of the next flow word when no notice waits. Once
+// every 8,192 cycles it takes a forced scrub of the next word of a second
+// pointer instead, ahead of the notices. The rewind lane's results leave on
+// the block's drop port.
 module drop_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +19,7 @@ module drop_merge (
   input  logic [3:0]       slice_drop_clamp,
   output logic             request_valid,
   output logic             request_scrub,
+  output logic             request_forced,
   output logic [9:0]       request_flow,
   output logic [29:0]      request_payload,
   output logic             request_clamp,
@@ -30,6 +33,7 @@ module drop_merge (
 );
 
   localparam int DEPTH = 3;
+  localparam int FORCE_PERIOD_LOG2 = 13;
 
   logic [3:0][DEPTH-1:0][40:0] queue;
   logic [3:0][40:0]      head;
@@ -47,9 +51,13 @@ module drop_merge (
   logic                  pick_valid;
   logic                  hold;
   logic                  notice_load;
+  logic                  force_load;
   logic                  request_load;
   logic [9:0]            scrub_flow;
   logic [9:0]            scrub_next;
+  logic [FORCE_PERIOD_LOG2-1:0] force_count;
+  logic                  force_pending;
+  logic [9:0]            force_flow;
   logic                  request_clock;
   logic                  drop_clock;
   logic [3:0][DEPTH-1:0] queue_clock;
@@ -129,24 +137,53 @@ module drop_merge (
     end
   end
 
+  // Forced scrubs
+  // The period counter runs from the end of flow initialization. A forced
+  // scrub is pending from the counter's wrap until the request register takes
+  // it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_count <= '0;
+      force_pending <= 1'b0;
+      force_flow <= '0;
+    end else begin
+      if (scrub_enable) begin
+        force_count <= force_count + 1'b1;
+      end
+      if (scrub_enable && force_count == '1) begin
+        force_pending <= 1'b1;
+      end else if (force_load) begin
+        force_pending <= 1'b0;
+      end
+      if (force_load) begin
+        force_flow <= force_flow + 10'd1;
+      end
+    end
+  end
+
   // Request register
-  // A notice that has not won its bank is held. A scrub is replaced by a
-  // notice as soon as one waits, and otherwise by the next scrub.
-  assign hold = request_valid && !request_scrub && !request_taken;
-  assign notice_load = pick_valid && !hold;
-  assign request_load = !hold && (pick_valid || scrub_enable);
-  assign scrub_next = request_valid && request_scrub && request_taken ? scrub_flow + 10'd1 : scrub_flow;
+  // A notice or a forced scrub that has not won its bank is held. A pending
+  // forced scrub goes ahead of the notices. A free scrub stays for one cycle,
+  // granted or not, and is then replaced by a notice if one waits, and
+  // otherwise by the free scrub of the next flow.
+  assign hold = request_valid && (!request_scrub || request_forced) && !request_taken;
+  assign force_load = force_pending && !hold;
+  assign notice_load = pick_valid && !hold && !force_pending;
+  assign request_load = !hold && (force_pending || pick_valid || scrub_enable);
+  assign scrub_next = request_valid && request_scrub && !request_forced ? scrub_flow + 10'd1 : scrub_flow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_scrub <= 1'b0;
+      request_forced <= 1'b0;
       scrub_flow <= '0;
       pointer <= '0;
     end else begin
       if (!hold) begin
-        request_valid <= pick_valid || scrub_enable;
-        request_scrub <= !pick_valid;
+        request_valid <= force_pending || pick_valid || scrub_enable;
+        request_scrub <= force_pending || !pick_valid;
+        request_forced <= force_pending;
       end
       scrub_flow <= scrub_next;
       if (notice_load) begin
@@ -164,7 +201,13 @@ module drop_merge (
 
   always_ff @(posedge request_clock) begin
     request_clamp <= pick_valid && head[pick][40];
-    request_flow <= pick_valid ? head[pick][39:30] : scrub_next;
+    if (force_pending) begin
+      request_flow <= force_flow;
+    end else if (pick_valid) begin
+      request_flow <= head[pick][39:30];
+    end else begin
+      request_flow <= scrub_next;
+    end
     request_payload <= head[pick][29:0];
   end
 
@@ -208,6 +251,7 @@ module drop_merge (
   end
 
   assert property (@(posedge clk) disable iff (!checking) request_taken |-> request_valid);
+  assert property (@(posedge clk) disable iff (!checking) scrub_enable && force_count == '1 |-> !force_pending);
 `endif
 
 endmodule

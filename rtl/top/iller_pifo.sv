@@ -101,7 +101,6 @@ module iller_pifo (
   logic [4:0]            op_taken;
   logic [4:0]            request_valid;
   logic [4:0][9:0]       request_flow;
-  logic [4:0]            request_scrub;
   logic [4:0]            grant;
   logic [4:0][7:0]       read_select;
   logic [4:0][63:0]      read_word;
@@ -165,6 +164,7 @@ module iller_pifo (
   // Rewind requests
   logic             rewind_valid;
   logic             rewind_scrub;
+  logic             rewind_forced;
   logic [9:0]       rewind_flow;
   logic [29:0]      rewind_payload;
   logic             rewind_clamp;
@@ -356,7 +356,6 @@ module iller_pifo (
       .op_taken           (op_taken[l]),
       .request_valid      (request_valid[l]),
       .request_flow       (request_flow[l]),
-      .request_scrub      (request_scrub[l]),
       .grant              (grant[l]),
       .read_select        (read_select[l]),
       .read_word          (read_word[l]),
@@ -397,7 +396,7 @@ module iller_pifo (
     .enable              (!init_busy),
     .request_valid       (request_valid),
     .request_flow        (request_flow),
-    .request_scrub       (request_scrub[REWIND_LANE]),
+    .request_free_scrub  (rewind_scrub && !rewind_forced),
     .admit               (admit),
     .grant               (grant),
     .stage_valid         (stage_valid),
@@ -476,6 +475,7 @@ module iller_pifo (
     .slice_drop_clamp  (slice_drop_clamp),
     .request_valid     (rewind_valid),
     .request_scrub     (rewind_scrub),
+    .request_forced    (rewind_forced),
     .request_flow      (rewind_flow),
     .request_payload   (rewind_payload),
     .request_clamp     (rewind_clamp),

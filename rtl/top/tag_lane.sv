@@ -22,7 +22,6 @@ module tag_lane #(
   output logic             op_taken,
   output logic             request_valid,
   output logic [9:0]       request_flow,
-  output logic             request_scrub,
   input  logic             grant,
   output logic [7:0]       read_select,
   input  logic [63:0]      read_word,
@@ -112,7 +111,6 @@ module tag_lane #(
   // In the rewind lane op_kind marks a scrub, elsewhere a flow write.
   assign request_valid = op_valid;
   assign request_flow = op_flow;
-  assign request_scrub = REWIND && op_kind;
   assign op_taken = grant && op_valid;
 
   // Valid bits
