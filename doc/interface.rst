@@ -85,16 +85,19 @@ Flow state
 ~~~~~~~~~~
 
 Each of the 1,024 flows has one 64-bit word. Flow bits [2:0] select one of
-eight banks and bits [9:3] the word inside it.
+eight banks and bits [9:3] the word inside it. The last tag is 42 bits wide
+and is stored in two fields, its low 32 bits in [31:0] and its high 10 bits
+in [55:46].
 
-============== ======= ==================================================
-Field          Bits    Reset value (after flow initialization)
-============== ======= ==================================================
-last tag       [31:0]  0
-inverse weight [43:32] 256 (cost equals length)
-slice          [45:44] flow bits [1:0]
-(zero)         [63:46] 0
-============== ======= ==================================================
+=============== ======= ==================================================
+Field           Bits    Reset value (after flow initialization)
+=============== ======= ==================================================
+last tag, low   [31:0]  0
+inverse weight  [43:32] 256 (cost equals length)
+slice           [45:44] flow bits [1:0]
+last tag, high  [55:46] 0
+(zero)          [63:56] 0
+=============== ======= ==================================================
 
 The flow state can only be changed by flow writes and by packets. It cannot
 be read back.
@@ -102,23 +105,37 @@ be read back.
 Finish tag
 ----------
 
+Tags are 42 bits wide, and all tag arithmetic is modulo 2^42. Each slice's
+own V is 32 bits (section Virtual time and base). The top extends its copy
+of each slice's V with a 10-bit era, which is 0 after reset and goes up by
+one each time V passes a multiple of 2^32. The extended V is
+``era * 2^32 + V``, which is V without the wraps, modulo 2^42. In this
+section and in sections Tail drop and Scrubbing, V is the extended V.
+
 For a packet of flow f with length L, read at the tag stage of its lane:
 
 * ``cost = (L * W) >> 8``, where W is the flow's inverse weight. The largest
   cost is 262,080.
-* V is the spine's copy of the virtual time of the flow's slice. The copy is
-  a few cycles old, because it crosses the spine.
-* ``d = (last - V) mod 2^32``. If ``d < 2^19`` the last tag counts as ahead of
-  V, and ``start = last``. Otherwise it counts as behind, and ``start = V``.
-* ``F = start + cost`` (mod 2^32).
-* If ``(F - V) mod 2^32 > 15 * 2^G - 1``, where G is the bucket width
+* V is the top's copy of the extended V of the flow's slice. The copy is a
+  few cycles old, because it crosses the spine.
+* ``d = (last - V) mod 2^42``, with the flow's 42-bit last tag. If
+  ``d < 2^19`` the last tag counts as ahead of V, and ``start = last``.
+  Otherwise it counts as behind, and ``start = V``.
+* ``F = start + cost`` (mod 2^42).
+* If ``(F - V) mod 2^42 > 15 * 2^G - 1``, where G is the bucket width
   exponent of the flow's slice, F becomes ``V + 15 * 2^G - 1`` and the packet
   is marked clamped.
 * The flow's last tag becomes F, and the entry's rank is F[19:0].
 
 A flow write with tag reset 1 sets the last tag to V of the flow's new slice.
-With tag reset 0 the last tag is kept, including any change by an operation
-still in flight.
+With tag reset 0 all 42 bits of the last tag are kept, including any change
+by an operation still in flight.
+
+For example, take a slice whose V has wrapped twice and now reads 1,000, so
+the extended V is ``2 * 2^32 + 1,000``. A flow of that slice whose last tag
+``2^32 + 5,000`` was written one era earlier has ``d = 2^42 - 2^32 + 4,000``,
+so its tag counts as behind and its next packet starts at V. With 32-bit
+tags the same tag would have read 5,000 and counted as ahead.
 
 Every operation on a flow (packet, flow write, rewind) sees the result of
 every older operation on the same flow, in whatever lane it ran. Operations on
@@ -353,10 +370,11 @@ the spilled one. The slice sends a drop notice (flow, length, handle and the
 clamp mark) to the top. The top's rewind lane then sets the flow's last tag
 to ``last - cost``, with the flow's current inverse weight, but never below V
 of the flow's current slice (the one in its flow word when the rewind reads
-it). A packet marked clamped is not rewound, because its
-clamped tag added less than its cost. Every notice leaves on the block's
-``drop`` port after its rewind, one a cycle, in the order in which the rewind
-lane took them.
+it). With d as in section Finish tag, the last tag becomes ``last - cost``
+if ``cost <= d < 2^19``, and V otherwise. A packet marked clamped is not
+rewound, because its clamped tag added less than its cost. Every notice
+leaves on the block's ``drop`` port after its rewind, one a cycle, in the
+order in which the rewind lane took them.
 
 Every accepted packet leaves exactly once, on a ``deq`` port or on the
 ``drop`` port.
@@ -377,15 +395,16 @@ Throughput and latency
 Each slice takes one enqueue and gives one dequeue per cycle, so the block
 schedules 3.2 G packets/s at 800 MHz. This holds when the four enqueues of a
 cycle use four different banks and four different slices, whether or not
-each lane keeps to one bank.
+each lane keeps to one bank, except that a forced scrub visit (section
+Scrubbing) can take one read from a lane once in 8,192 cycles.
 
 Where two lanes want the same bank in one cycle, the bank arbiter grants one
 read per bank per cycle in round-robin order over the lanes. A rewind read
-comes first. Flow-word scrubbing (below) takes a bank only in a cycle that no
-lane wants it. Where two lanes send to one slice, the slice crossbar grants
-one entry per slice per cycle in round-robin order, and the other waits in
-its lane FIFO (4 entries). A lane stops taking descriptors while its FIFO has
-no room for everything it has in flight.
+and a forced scrub visit come first. A free scrub visit takes a bank only in
+a cycle that no lane wants it. Where two lanes send to one slice, the slice
+crossbar grants one entry per slice per cycle in round-robin order, and the
+other waits in its lane FIFO (4 entries). A lane stops taking descriptors
+while its FIFO has no room for everything it has in flight.
 
 Latency, without contention:
 
@@ -405,9 +424,40 @@ Latency, without contention:
 Scrubbing
 ---------
 
-In cycles that no drop needs, the rewind lane visits flow words in turn and
-raises a last tag that counts as behind V (d of 2^19 or more) to V. A flow in
-a bank that the lanes read in every cycle is not visited while that lasts.
+A last tag that V has passed by more than ``2^42 - 2^19`` would count as
+ahead of V again. The rewind lane therefore visits every flow word. A visit
+is an operation on the flow and is ordered with the others as in section
+Finish tag. It sets a last tag that counts as behind V of the flow's slice
+(d of 2^19 or more) to V, and keeps one that counts as ahead. The other
+fields of the word do not change. There are two kinds of visit.
+
+Free visits take the flows in the order 0, 1, ..., 1,023, 0, 1, ... from a
+pointer of their own. The rewind lane offers one in every cycle in which no
+drop notice and no forced visit waits. The visit reads the word only if no
+enqueue lane wants that bank in that cycle and no flow write to the flow is
+in flight. The pointer moves to the next flow in either case.
+
+Forced visits take the flows in the same order from a second pointer, one
+every 8,192 cycles. With cycle 0 the first cycle after flow initialization,
+forced visit k (k = 0, 1, 2, ...) is of flow ``k mod 1,024`` and reads its
+word in a cycle from ``8,192 * (k + 1) + 1`` to ``8,192 * (k + 1) + 9``. A
+forced visit goes ahead of the drop notices that wait in the top, and its
+read is granted ahead of the enqueue lanes. It waits only while a notice
+that the rewind lane has already offered waits for a flow write to the
+notice's flow, and while a flow write to its own flow is in flight. Each of
+the two waits lasts at most four cycles.
+
+Consecutive forced visits of one flow word are therefore at most
+``1,024 * 8,192 + 8 = 8,388,616`` cycles apart, whatever the traffic. A tag
+written by a packet, a rewind, a flow write with tag reset or a visit lies
+less than 2^19 ahead of V, or at V. Once behind, it cannot count as ahead
+again before V has moved by ``2^42 - 2^19``, which takes at least 17,895,767
+cycles, more than twice that bound. The Iller-PIFO plan, section Tags and
+scrubbing, derives both figures.
+
+A forced visit takes at most one read from the enqueue lanes and delays the
+waiting drop notices by one cycle. A lane whose bank is busy in every cycle
+thus loses at most one transfer in 8,192 cycles.
 
 Conflicts
 ---------
@@ -425,6 +475,10 @@ Flow write then packet of the same flow      No read of a flow is granted while 
                                              flow write uses the old ones, and its tag still counts.
 Rewind and enqueue of one flow               The rewind is granted first and its tag is forwarded, so an
                                              enqueue of the flow still in flight sees the rewound tag.
+Forced scrub visit and enqueue on one bank   The visit is granted first, and the lane's read waits one
+                                             cycle.
+Free scrub visit and enqueue on one bank     The enqueue is granted, and the free visit moves on to the
+                                             next flow without reading.
 Two lanes to one slice                       One entry a cycle, round robin. The order of the two is free.
 Enqueue and dequeue in one cycle of a slice  Both happen. The dequeue takes the head as it stood at the
                                              start of the cycle, and the enqueue is seen the next cycle.
