@@ -55,7 +55,8 @@ When a bucket is full, the slice drops the entry being written and returns a
 drop notice. ``drop_merge`` passes the notices into the fifth lane, the rewind
 lane, which takes the packet's cost back off its flow's last tag and then puts
 the notice on the block's ``drop`` port. The rewound tag is forwarded like any
-other. In cycles that no drop needs, the rewind lane scrubs flow words.
+other. The rewind lane also visits the flow words to scrub old tags (section
+Tags and scrubbing).
 
 Configuration travels on the enqueue stream. ``cfg_decode`` sends a flow
 write down its lane like a packet. A slice write goes to the slice's ``cfg``
@@ -83,6 +84,80 @@ Lane FIFO slot    63    flow, length and handle (40 bits) taken from the
                         port head at the bank grant, rank, clamp mark and
                         slice (23 bits) from the tag stage
 ================= ===== ===================================================
+
+Tags and scrubbing
+~~~~~~~~~~~~~~~~~~
+
+A lane decides whether a flow's last tag is ahead of V by comparing the two
+modulo the tag width, so a tag that V has passed by nearly the whole range
+counts as ahead again. With 32-bit tags that happened after about 17,500
+cycles of fast dequeues (21.8 us), and the single scrub pointer waited at a
+bank that a lane read in every cycle, so no word was
+visited while such traffic lasted (design review S5). We widen the tags by E
+bits and give every word a visit at least once every F x 1,024 cycles.
+
+The tags are 42 bits (E = 10). The high bits sit in the flow word's free
+bits above the slice field, so the banks keep their size. The slice still
+sees a 20-bit rank and a 32-bit V, and the spine extends its copy of each
+slice's V with a 10-bit era. V moves by less than 2^19 in a cycle, so a fall
+of bit 31 of the copy is one wrap. The spine counts the era from bit 31 of
+the copy two cycles back, which is exactly the age of the V that a lane's
+tag stage holds, so no lane carries the era down its stages.
+
+The tag stage keeps its depth. Inside the 2^19 window of the ahead test, last
+can only have wrapped past V's era when V lies in the upper half of its era
+and last in the lower, so the test adds a 10-bit equality with the era or
+the next one, beside the 19-bit compare. Every tag that a lane computes lies
+less than 2^20 ahead of V, so its era is V's era or the next, chosen by its
+bit 31, and no adder grows. The bound test is only used together with the
+ahead test, and the bound lies less than 2^18 above V, so it stays 32 bits
+wide.
+
+We size E and F as follows.
+
+* V moves on a dequeue, at most one a cycle, by at most
+  15 x 2^14 - 1 = 245,759. A dequeued rank was tagged at most the clamp
+  limit 15 x 2^G - 1 ahead of a copy of V no newer than the current one, with
+  G at most 14. The slice raises a rank only to its base, which lies at or
+  below V, and lowers a rank only below its own value, so neither puts it
+  further ahead.
+* A packet, a rewind, a flow write with tag reset and a visit all leave a
+  tag less than 2^19 ahead of the V that they used, or at it. Once V has
+  passed the tag, the tag can only count as ahead again after V has moved
+  by 2^(32+E) - 2^19, which takes at least (2^(32+E) - 2^19) / 245,759
+  cycles. We call this the safe time.
+* A forced visit falls due every F cycles and is granted within 8 cycles of
+  its slot. It waits at most four cycles for a drop notice already offered
+  and held by a flow write in flight, and at most four for a flow write to
+  its own flow. Visits of one word are thus at most 1,024 x F + 8 cycles
+  apart, and we keep that within half the safe time.
+* A forced visit takes one read from a lane whose bank is busy, so a lane
+  loses at most one transfer in F cycles.
+
+=== ====== ================= =============== ==================
+E   F      Safe time         Visit bound     Lane reads lost
+=== ====== ================= =============== ==================
+8   2^11   4,473,940 cycles  2,097,160       1 in 2,048
+10  2^13   17,895,767 cycles 8,388,616       1 in 8,192
+12  2^15   71,583,077 cycles 33,554,440      1 in 32,768
+=== ====== ================= =============== ==================
+
+E = 10 and F = 2^13 keep the visit bound 559,267 cycles below half the safe
+time (8,947,883 cycles, or 11.2 ms) and cost a busy lane one read in 8,192.
+The extra bits cost 277 flops: 40 in each of the five lanes (the forwarded
+tag of the read stage, the two collected tags and the tag register), 12 for
+each slice's era and its two copies of bit 31, 4 for the slice number of the
+rewind lane's last two stages, and 25 for the forced visits (a 13-bit period
+counter, a 10-bit pointer, the pending flag and the request's forced bit).
+The top's synthesized netlist grows from 5,740 to 6,017 registers. E = 12
+would need about 330 flops, more than the roughly 300 that the top's six
+scan chains leave free, and E = 8 would cost a busy lane four times as many
+reads.
+
+Free visits still take every cycle in which no lane wants a bank and no
+notice waits, and their pointer moves on when the bank is taken, so in
+light traffic a word is visited about every thousand cycles. Only forced
+visits count toward the bound.
 
 Pipeline and latency
 --------------------
@@ -160,10 +235,10 @@ Unit              Count Function
                         and status of the four slice engines
 ================= ===== ======================================================
 
-The bank arbiter grants one read a bank a cycle. A rewind read goes first,
-and the enqueue lanes share the rest in round-robin order. A scrub read takes
-a bank only in a cycle in which no lane wants it, to avoid taking throughput
-from the lanes.
+The bank arbiter grants one read a bank a cycle. A rewind read and a forced
+scrub read go first, and the enqueue lanes share the rest in round-robin
+order. A free scrub read takes a bank only in a cycle in which no lane wants
+it, so scrubbing takes at most one lane read in 8,192 cycles.
 
 The tag stage clamps a tag with the bucket width that the slice itself
 reports on ``cfg_width``, and it passes the clamp mark to the slice on
