@@ -15,6 +15,10 @@ global_connect
 detailed_placement
 
 set dir [stage_dir cts]
+if {[info exists scan_chains_after_tree] && $scan_chains_after_tree} {
+  restitch_by_clock_tree $scan_chain_indices $scan_no_chain_end $dir/scan_chains.txt
+  global_connect
+}
 read_constraints_on_tree
 estimate_parasitics -placement
 write_corner_slack $dir/slack_before_repair.rpt

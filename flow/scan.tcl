@@ -348,3 +348,245 @@ proc buffer_gate_test_enables {master_name fanout} {
     incr index
   }
 }
+
+# Restitch after the clock tree
+# Chains stitched by location link flops whose clock paths part high in the
+# tree, so each link carries the derate of both long branches and most links
+# of the top needed a hold buffer. Here the chains follow the tree itself: a
+# walk from the root visits each driver's flops and subtrees nearest first, so
+# neighbours in a chain share a leaf buffer wherever one has more flops.
+proc clock_driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return root
+}
+
+proc clock_input_of {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $pin]]} {
+      return $pin
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+proc tree_walk {node children centres position order_name} {
+  upvar $order_name order
+  set pending [dict get $children $node]
+  while {[llength $pending] > 0} {
+    lassign $position x y
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach item $pending {
+      lassign [dict get $centres $item] item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set item [lindex $pending $best]
+    set pending [lreplace $pending $best $best]
+    if {[dict exists $children $item]} {
+      set position [tree_walk $item $children $centres $position order]
+    } else {
+      lappend order $item
+      set position [dict get $centres $item]
+    }
+  }
+  return $position
+}
+
+# Buffers left behind on a net that no longer reaches a load are removed,
+# back to the flop or port that drove them
+proc remove_dead_buffers {net keep} {
+  while {$net ne "NULL" && ![net_has_loads $net] && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [dict exists $keep [$driver getName]]} {
+      return
+    }
+    set input [$driver findITerm A]
+    set next [$input getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc restitch_by_clock_tree {chain_indices no_end_patterns chain_file} {
+  set block [ord::get_db_block]
+
+  # Clock tree of the scan flops, by driver
+  set children [dict create root {}]
+  set centres [dict create]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+    }
+  }
+  foreach flop $flops {
+    dict set centres $flop [location_of $flop]
+    set node $flop
+    set driver [clock_driver_of [$flop findITerm CLK]]
+    while {1} {
+      if {$driver eq ""} {
+        error "scan flop [$flop getName] has no clock"
+      }
+      set known [dict exists $children $driver]
+      dict lappend children $driver $node
+      if {$known} {
+        break
+      }
+      dict set centres $driver {0 0}
+      set node $driver
+      set driver [clock_driver_of [clock_input_of $driver]]
+    }
+  }
+
+  # Centre of each subtree, from its flops
+  set sums [dict create]
+  foreach flop $flops {
+    lassign [dict get $centres $flop] x y
+    set node $flop
+    while {$node ne "root"} {
+      set driver [clock_driver_of [expr {[dict exists $children $node] ? [clock_input_of $node] : [$node findITerm CLK]}]]
+      if {![dict exists $sums $driver]} {
+        dict set sums $driver {0 0 0}
+      }
+      lassign [dict get $sums $driver] sum_x sum_y count
+      dict set sums $driver [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+      set node $driver
+    }
+  }
+  dict for {driver sum} $sums {
+    lassign $sum sum_x sum_y count
+    dict set centres $driver [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # Ports, their buffers and the order of their pins along the edge
+  set keep [dict create]
+  set ports {}
+  foreach index $chain_indices {
+    set in_net [port_net "scan_in\[$index\]"]
+    set loads {}
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      dict set keep [$buffer getName] 1
+      set in_net [[$buffer findITerm Y] getNet]
+    }
+    set out_bterm [$block findBTerm "scan_out\[$index\]"]
+    set out_feed $out_bterm
+    foreach iterm [[$out_bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set keep [[$iterm getInst] getName] 1
+        set out_feed [[$iterm getInst] findITerm A]
+      }
+    }
+    set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    lappend ports [list [$box yCenter] $index $in_net $out_feed [$box xCenter]]
+  }
+  set ports [lsort -real -index 0 $ports]
+
+  # Old chains off
+  set old_nets {}
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+      $si disconnect
+      lappend old_nets $net
+    }
+  }
+  foreach port $ports {
+    set out_feed [lindex $port 3]
+    set net [$out_feed getNet]
+    if {$net ne "NULL"} {
+      $out_feed disconnect
+      lappend old_nets $net
+    }
+  }
+  foreach net [lsort -unique $old_nets] {
+    if {![catch {$net getName}]} {
+      remove_dead_buffers $net $keep
+    }
+  }
+
+  # Walk of the tree, cut into chains of equal length
+  set order {}
+  tree_walk root $children $centres [list [lindex $ports 0 4] [lindex $ports 0 0]] order
+  set count [llength $chain_indices]
+  set length [expr {int(ceil(double([llength $order]) / $count))}]
+  set segments {}
+  for {set first 0} {$first < [llength $order]} {incr first $length} {
+    set segment [lrange $order $first [expr {$first + $length - 1}]]
+    set sum_y 0
+    foreach flop $segment {
+      set sum_y [expr {$sum_y + [lindex [location_of $flop] 1]}]
+    }
+    lappend segments [list [expr {double($sum_y) / [llength $segment]}] $segment]
+  }
+  set segments [lsort -real -index 0 $segments]
+
+  set out [open $chain_file w]
+  foreach port $ports segment $segments {
+    lassign $port pin_y index in_net out_feed pin_x
+    set members [lindex $segment 1]
+
+    # Start at the end nearer the pin
+    lassign [location_of [lindex $members 0]] x0 y0
+    lassign [location_of [lindex $members end]] x1 y1
+    if {abs($x1 - $pin_x) + abs($y1 - $pin_y) < abs($x0 - $pin_x) + abs($y0 - $pin_y)} {
+      set members [lreverse $members]
+    }
+
+    # No chain may end on the first stage of a synchronizer
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+      set blocked 0
+      foreach pattern $no_end_patterns {
+        if {[string match $pattern [[lindex $members $i] getName]]} {
+          set blocked 1
+        }
+      }
+      if {!$blocked} {
+        break
+      }
+    }
+    if {$i < 0} {
+      error "chain $index holds only synchronizer first stages"
+    }
+    set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
+
+    set previous $in_net
+    foreach flop $members {
+      [$flop findITerm SI] connect $previous
+      set previous [output_net $flop QN]
+    }
+    $out_feed connect $previous
+
+    puts $out "chain $index scan_in\[$index\] scan_out\[$index\] [llength $members]"
+    foreach flop $members {
+      puts $out "  [$flop getName]"
+    }
+  }
+  close $out
+}

@@ -10,9 +10,12 @@ TOOL_THREADS := 4
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIGNOFF) --version)
 
 # Place and route
-# PNR_RUN takes a Tcl script and ends the session when the script does.
+# PNR_RUN takes a Tcl script and ends the session when the script does. The
+# layout stages source PNR_SETTINGS, the router's own settings, with their
+# other settings.
 PNR_OPTIONS := -threads $(TOOL_THREADS) -no_splash -exit
-PNR_RUN = $(PNR) $(PNR_OPTIONS)
+PNR_SETTINGS := tools/router_settings.tcl
+PNR_RUN = env PNR_SETTINGS=$(abspath $(PNR_SETTINGS)) $(PNR) $(PNR_OPTIONS)
 
 comma := ,
 space := $(subst x,,x x)
