@@ -17,7 +17,7 @@ TOP_CHECK_NETLIST ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).v
 SLICE_CHECK_DEF ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).def
 TOP_CHECK_DEF ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).def
 SLICE_CHAINS ?= build/pifo_slice/place/scan_chains.txt
-TOP_CHAINS ?= build/iller_pifo/place/scan_chains.txt
+TOP_CHAINS ?= build/iller_pifo/cts/scan_chains.txt
 
 OWN_CHECKS := scan-check reset-check flat-timing targets-check
 

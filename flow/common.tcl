@@ -201,6 +201,47 @@ proc apply_layout_settings {} {
   }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
+  if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+  }
+}
+
+# Inputs that the port buffering leaves out (rst_n, whose only loads are the
+# reset synchronizer's reset pins) get a buffer too, kept through later
+# repairs, since sign-off wants one between every port and the logic
+proc buffer_remaining_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0 ||
+        ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+                  -buffer_name port_input_$index -net_name port_input_${index}_net]
+    set_dont_touch $buffer
+    puts "Input [get_full_name $port] buffered by [get_full_name $buffer]"
+    incr index
+  }
+}
+
+# Extra options of the router's own for hold repair, which its settings file
+# may give
+proc hold_repair_options {} {
+  if {[info exists ::hold_repair_options]} {
+    return $::hold_repair_options
+  }
+  return {}
 }
 
 # The constraints again, now against the built tree. The port budgets then

@@ -10,7 +10,7 @@ iller_pifo_NETLIST ?= build/iller_pifo/synth/synth.v
 pifo_slice_SDC ?= constraints/pifo_slice/func.sdc
 iller_pifo_SDC ?= constraints/iller_pifo/func.sdc
 
-FLOW_LIBRARY := flow/common.tcl flow/scan.tcl
+FLOW_LIBRARY := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS)
 PYTHON_EXE ?= python3
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -182,6 +182,20 @@ bump-sources: build/iller_pifo/floorplan/bumps.toml
 bump-sources-check: build/iller_pifo/floorplan/bumps.toml
 	@cmp -s $< $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) differs from the floorplan's bumps: make bump-sources"; exit 1; }
 	@echo "$(BUMP_SOURCES) matches the floorplan's bump map and M9 straps"
+
+# Cells of each level by the step that put them in, at placement and at the
+# final layout
+CELL_CLASS_FILES := $(foreach level,$(LEVELS),$(foreach stage,place final,build/$(level)/$(stage)/cell_classes.txt))
+.PHONY: cell-classes
+cell-classes: $(CELL_CLASS_FILES)
+
+define cell_class_rule
+build/$(1)/$(2)/cell_classes.txt: build/$(1)/$(2)/$(2).def scripts/cell_classes.tcl
+	LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) DEF_FILE=$$< OUT_FILE=$$@ \
+	  $$(LAYOUT_VIEWER) -no_splash -exit scripts/cell_classes.tcl > $$(@D)/cell_classes.log 2>&1 \
+	  || { tail -20 $$(@D)/cell_classes.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach stage,place final,$(eval $(call cell_class_rule,$(level),$(stage)))))
 
 # Pin order of the slice, a hand-off view
 build/pifo_slice/final/pifo_slice_pins.csv: build/pifo_slice/final/final.def scripts/pin_order.tcl

@@ -15,6 +15,9 @@ foreach {layer resistance capacitance} $extra_layer_rc {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
 
 # Global placement, timing driven
 apply_derates
@@ -34,6 +37,9 @@ global_connect
 # straight from the pin.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+if {[info exists port_buffer_cell]} {
+  buffer_remaining_inputs $port_buffer_cell
+}
 repair_design
 global_connect
 detailed_placement

@@ -18,12 +18,12 @@ write_corner_slack $dir/slack_global_route.rpt
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 if {[info exists route_hold_sdc]} {
   read_sdc $route_hold_sdc
 }
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit {*}[hold_repair_options]
 if {[info exists route_hold_sdc]} {
   read_constraints_on_tree
 }

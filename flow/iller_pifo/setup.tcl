@@ -59,6 +59,7 @@ set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
 # Placement
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
 # RVT stays with the clock gates that the netlist brings. Placement's repairs
@@ -80,6 +81,8 @@ set scan_band_height 5.0
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+# Chains are stitched again in the order of the clock tree once it stands
+set scan_chains_after_tree 1
 
 # Clock tree
 set clock_wire_layer M5
@@ -96,8 +99,16 @@ set cts_hold_margin 10
 set hold_buffer_limit 15
 
 # Routing
+# No limit asks for the router's buffers against crosstalk on the nets into
+# and over the slices, which were a sixth of the top's cells
+set crosstalk_repair 0
 set route_setup_margin 5
-set route_hold_margin 16
+# Sign-off read slews up to 8% over the limit on nets that the repair had
+# left just under it on the global routes
+set route_slew_margin 10
+set route_hold_margin 8
+# Hold repair fixes ends under the margin and pads no others
+set hold_padding 0
 # Flat timing reads hold on the input ports up to 15 ps worse at FF than the
 # top alone, so their repair after global routing starts from an earlier
 # launch (the constraint file says why).

@@ -73,6 +73,7 @@ set hold_buffer_limit 10
 
 # Routing
 set route_setup_margin 5
+set route_slew_margin 0
 set route_hold_margin 12
 
 # Fill
