@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 source $flow_dir/$level/setup.tcl
 
 read_technology
+foreach view $block_views {
+  read_lef [lindex $view 0]
+}
 read_def $::env(DEF_FILE)
 
 set block [ord::get_db_block]
