@@ -10,6 +10,7 @@ include checks/checks.mk
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 

@@ -1,0 +1,105 @@
+# Hand-off views of both levels for chip integration, included by the top Makefile
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func mbist shift
+HANDOFF_BLOCK := iller_pifo:pifo_slice:4
+HANDOFF_BUMPS := $(HANDOFF)/iller_pifo_bumps.csv
+
+handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc)
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_BUMPS)
+
+.PHONY: handoff
+
+# The bump map is written by the top's floorplan
+build/iller_pifo/floorplan/bump_map.csv: build/iller_pifo/floorplan/floorplan.odb ;
+
+# Content stamp of a view's inputs: $(call handoff_stamp,NAME,FILES)
+define handoff_stamp
+$(HANDOFF_WORK)/$(1)/inputs.sha256: $(2) FORCE
+	$$(call content_stamp,$(2),$(1) $(PLATFORM_DIR) $(TOOL_VERSIONS))
+endef
+
+# Copied views
+# The slice's abstract, Liberty and pin order are those that the top was
+# built on. The kit's extraction rules hold one model (rcx_patterns.rules), so
+# the SPEF of every corner is a copy of the one extraction of the final stage.
+HANDOFF_COPIES_pifo_slice := $(addprefix build/pifo_slice/final/,final.gds final.v final.spef \
+  pifo_slice.lef pifo_slice_pins.csv $(foreach corner,$(HANDOFF_CORNERS),pifo_slice_$(corner).lib))
+HANDOFF_COPIES_iller_pifo := $(addprefix build/iller_pifo/final/,final.gds final.v final.spef) \
+  build/iller_pifo/floorplan/bump_map.csv
+
+define handoff_copies
+$(call handoff_stamp,$(1)/copies,$(HANDOFF_COPIES_$(1)))
+
+$(HANDOFF)/$(1).gds: $(HANDOFF_WORK)/$(1)/copies/inputs.sha256
+	@mkdir -p $$(@D)
+	cp build/$(1)/final/final.gds $$@
+
+$(HANDOFF)/$(1).v: $(HANDOFF_WORK)/$(1)/copies/inputs.sha256
+	@mkdir -p $$(@D)
+	cp build/$(1)/final/final.v $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF_WORK)/$(1)/copies/inputs.sha256
+	@mkdir -p $$(@D)
+	cp build/$(1)/final/final.spef $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(level))))
+
+$(HANDOFF)/pifo_slice.lef $(HANDOFF)/pifo_slice_pins.csv: $(HANDOFF_WORK)/pifo_slice/copies/inputs.sha256
+	@mkdir -p $(@D)
+	cp build/pifo_slice/final/$(@F) $@
+
+$(HANDOFF)/pifo_slice_%.lib: $(HANDOFF_WORK)/pifo_slice/copies/inputs.sha256
+	@mkdir -p $(@D)
+	cp build/pifo_slice/final/$(@F) $@
+
+$(HANDOFF_BUMPS): $(HANDOFF_WORK)/iller_pifo/copies/inputs.sha256
+	@mkdir -p $(@D)
+	cp build/iller_pifo/floorplan/bump_map.csv $@
+
+# Abstract of the top, with its M8 and M9 straps as supply pins
+$(eval $(call handoff_stamp,iller_pifo/abstract,build/iller_pifo/final/final.odb flow/block_abstract.tcl \
+  flow/common.tcl flow/iller_pifo/setup.tcl build/pifo_slice/final/pifo_slice.lef))
+
+$(HANDOFF)/iller_pifo.lef: $(HANDOFF_WORK)/iller_pifo/abstract/inputs.sha256
+	@mkdir -p $(@D)
+	$(call run_layout,iller_pifo,flow/block_abstract.tcl,$(HANDOFF_WORK)/iller_pifo/abstract.log,LEF_FILE=$@)
+
+# Liberty of the top at each corner, one session each, on the slice's view of
+# the same corner
+TOP_VIEW_SETTINGS = CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/iller_pifo/view_$*.sdc LIB_FILE=$@
+
+$(eval $(call handoff_stamp,iller_pifo/views,build/iller_pifo/final/final.odb build/iller_pifo/final/final.spef \
+  flow/handoff_views.tcl flow/common.tcl flow/iller_pifo/setup.tcl $(iller_pifo_SDC) $(SLICE_FINAL_VIEWS)))
+
+$(HANDOFF)/iller_pifo_%.lib: $(HANDOFF_WORK)/iller_pifo/views/inputs.sha256
+	@mkdir -p $(@D)
+	$(call run_layout,iller_pifo,flow/handoff_views.tcl,$(HANDOFF_WORK)/iller_pifo/views_$*.log,$(TOP_VIEW_SETTINGS))
+
+# Standalone SDC of each mode, one session each
+define handoff_constraints
+$(call handoff_stamp,$(1)/constraints,build/$(1)/final/final.odb build/$(1)/final/final.spef \
+  flow/handoff_sdc.tcl flow/common.tcl flow/$(1)/setup.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(if $(filter iller_pifo,$(1)),$(SLICE_FINAL_VIEWS)))
+
+$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/constraints/inputs.sha256
+	@mkdir -p $$(@D)
+	$$(call run_layout,$(1),flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/constraints_$$*.log,MODE=$$* SDC_FILE=constraints/$(1)/$$*.sdc SDC_OUT=$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
+
+# Pin order of the top, as the slice's
+$(eval $(call handoff_stamp,iller_pifo/pins,build/iller_pifo/final/final.def scripts/pin_order.tcl \
+  flow/common.tcl flow/iller_pifo/setup.tcl build/pifo_slice/final/pifo_slice.lef))
+
+$(HANDOFF)/iller_pifo_pins.csv: $(HANDOFF_WORK)/iller_pifo/pins/inputs.sha256
+	@mkdir -p $(@D)
+	LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/iller_pifo/final/final.def PIN_FILE=$@ \
+	  $(LAYOUT_VIEWER) -no_splash -exit scripts/pin_order.tcl > $(HANDOFF_WORK)/iller_pifo/pin_order.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/iller_pifo/pin_order.log; rm -f $@; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
