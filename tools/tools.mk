@@ -13,6 +13,9 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version
 # PNR_RUN takes a Tcl script and ends the session when the script does.
 PNR_OPTIONS := -threads $(TOOL_THREADS) -no_splash -exit
 PNR_RUN = $(PNR) $(PNR_OPTIONS)
+# The router notes every file that it reads on a line of its own. A check that
+# counts the messages of a session skips these lines.
+PNR_READ_NOTE := ^read \S+ generated-by:
 
 comma := ,
 space := $(subst x,,x x)
