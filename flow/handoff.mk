@@ -12,7 +12,7 @@ handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v $(HAND
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc)
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_BUMPS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 # The bump map is written by the top's floorplan
 build/iller_pifo/floorplan/bump_map.csv: build/iller_pifo/floorplan/floorplan.odb ;
@@ -102,4 +102,33 @@ $(HANDOFF)/iller_pifo_pins.csv: $(HANDOFF_WORK)/iller_pifo/pins/inputs.sha256
 	  $(LAYOUT_VIEWER) -no_splash -exit scripts/pin_order.tcl > $(HANDOFF_WORK)/iller_pifo/pin_order.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/iller_pifo/pin_order.log; rm -f $@; exit 1; }
 
+# Read-back check
+# $(call check_handoff,VIEWS,LOGS,OUT) reads each SDC of VIEWS on the hand-off
+# netlist at every corner, and the level's Liberty after it, one session each.
+# check_views.py then judges those logs with the other views. A session that
+# stops leaves no end marker in its log, so the check fails on it.
+define check_handoff
+	rm -rf $(2)
+	mkdir -p $(2) $(dir $(3))
+	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=$$level PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(1) SDC_FILE=$(1)/$${level}_$$mode.sdc \
+	    $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR_RUN) scripts/sdc_readback.tcl \
+	    > $(2)/$${level}_$${mode}_$$corner.log 2>&1; \
+	done; done; done
+	$(PYTHON_EXE) scripts/check_views.py --views $(1) --logs $(2) \
+	  $(foreach level,$(LEVELS),--level $(level)=build/$(level)/final/final.def) --block $(HANDOFF_BLOCK) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --bump-map iller_pifo:$(notdir $(HANDOFF_BUMPS)) \
+	  --pad $(BUMP_PAD) --quiet-line '$(PNR_READ_NOTE)' > $(3).new; \
+	  status=$$?; mv $(3).new $(3); cat $(3); exit $$status
+endef
+
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_LOGS ?= $(HANDOFF_WORK)/readback
+HANDOFF_CHECK_OUT ?= $(HANDOFF)/check.txt
+
 handoff: $(HANDOFF_VIEWS)
+	$(call check_handoff,$(HANDOFF),$(HANDOFF_WORK)/readback,$(HANDOFF)/check.txt)
+
+# The check alone, on the views at hand
+handoff-check:
+	$(call check_handoff,$(HANDOFF_CHECK_VIEWS),$(HANDOFF_CHECK_LOGS),$(HANDOFF_CHECK_OUT))
