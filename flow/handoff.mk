@@ -12,7 +12,7 @@ handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v $(HAND
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc)
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_BUMPS)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-case
 
 # The bump map is written by the top's floorplan
 build/iller_pifo/floorplan/bump_map.csv: build/iller_pifo/floorplan/floorplan.odb ;
@@ -132,3 +132,28 @@ handoff: $(HANDOFF_VIEWS)
 # The check alone, on the views at hand
 handoff-check:
 	$(call check_handoff,$(HANDOFF_CHECK_VIEWS),$(HANDOFF_CHECK_LOGS),$(HANDOFF_CHECK_OUT))
+
+# Bad views
+# The case links every view of the last hand-off, replaces the top's LEF with
+# a copy in which one output pin has turned into an input, empties one SPEF
+# and leaves out one SDC. It passes only when the check fails with each line
+# of expected.txt.
+HANDOFF_CASE := $(CASES)/handoff_bad_views
+HANDOFF_CASE_OUT := $(CASES_OUT)/handoff_bad_views
+
+handoff-check-case:
+	rm -rf $(HANDOFF_CASE_OUT)
+	mkdir -p $(HANDOFF_CASE_OUT)/views
+	ln -s $(abspath $(filter-out %/check.txt,$(wildcard $(HANDOFF)/*))) $(HANDOFF_CASE_OUT)/views/
+	rm $(HANDOFF_CASE_OUT)/views/iller_pifo.lef $(HANDOFF_CASE_OUT)/views/iller_pifo_typical.spef \
+	  $(HANDOFF_CASE_OUT)/views/pifo_slice_mbist.sdc
+	sed -f $(HANDOFF_CASE)/lef.sed $(HANDOFF)/iller_pifo.lef > $(HANDOFF_CASE_OUT)/views/iller_pifo.lef
+	touch $(HANDOFF_CASE_OUT)/views/iller_pifo_typical.spef
+	$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(HANDOFF_CASE_OUT)/views \
+	  HANDOFF_CHECK_LOGS=$(HANDOFF_CASE_OUT)/readback HANDOFF_CHECK_OUT=$(HANDOFF_CASE_OUT)/check.txt; \
+	  status=$$?; unmet=0; \
+	  while read -r line; do grep -qF -- "$$line" $(HANDOFF_CASE_OUT)/check.txt \
+	    || { echo "HANDOFF CASE: no line '$$line'"; unmet=1; }; done < $(HANDOFF_CASE)/expected.txt; \
+	  if [ $$status -eq 0 ]; then echo "HANDOFF CASE FAIL: the check passed the bad views"; exit 1; fi; \
+	  if [ $$unmet -ne 0 ]; then echo "HANDOFF CASE FAIL: the check failed, but not on every fault of the case"; exit 1; fi; \
+	  echo "HANDOFF CASE PASS: the check failed on the bad views"

@@ -1,0 +1,1 @@
+/^  PIN deq0_valid$/,/^  END deq0_valid$/s/DIRECTION OUTPUT ;/DIRECTION INPUT ;/
