@@ -16,6 +16,9 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) -version; $(EQUIV) --version
 PNR_OPTIONS := -threads $(TOOL_THREADS) -no_splash -exit
 PNR_SETTINGS := tools/router_settings.tcl
 PNR_RUN = env PNR_SETTINGS=$(abspath $(PNR_SETTINGS)) $(PNR) $(PNR_OPTIONS)
+# The router notes every file that it reads on a line of its own. A check that
+# counts the messages of a session skips these lines.
+PNR_READ_NOTE := ^read \S+ generated-by:
 
 comma := ,
 space := $(subst x,,x x)
