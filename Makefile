@@ -198,6 +198,18 @@ ir-cells:
 	  --voltages build/signoff/iller_pifo/ir/VDD.voltage.csv build/signoff/iller_pifo/ir/VSS.voltage.csv \
 	  --out build/signoff/ir_cells.txt
 
+# Drop maps of the top's rails from the same pin voltages, with the bump
+# sites, the monitor keep-outs and the worst bump cell marked. The pictures
+# are committed for the integration notes.
+.PHONY: ir-map
+ir-map: ir-cells
+	python3 scripts/ir_map.py --supply 0.7 --limits signoff/iller_pifo.limits.toml \
+	  --bump-map build/iller_pifo/floorplan/bump_map.csv --cells build/signoff/ir_cells.txt \
+	  --def build/iller_pifo/final/final.def \
+	  --lef build/pifo_slice/final/pifo_slice.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --voltages build/signoff/iller_pifo/ir/VDD.voltage.csv build/signoff/iller_pifo/ir/VSS.voltage.csv \
+	  --out doc/images/ir_map_vdd.png doc/images/ir_map_vss.png
+
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs
 # the floorplan and scan check. The top is judged on its synthesized netlist.
