@@ -1,0 +1,499 @@
+Iller-PIFO integration notes
+============================
+
+Iller-PIFO is delivered as one hard block, ``iller_pifo``, of 267.57 x
+276.48 um in ASAP7. It holds four copies of the hardened slice
+``pifo_slice`` in its corners and a spine of common logic down the middle,
+and it runs from one core clock ``clk`` at 800 MHz and a test clock ``tck``
+at 25 MHz. Descriptors enter on the north edge, entries and drop notices
+leave on the south edge, and the test pins sit on the west edge. The block
+is fed from a 6 x 6 bump array at a 48 um pitch over its whole area, and each
+corner has a keep-out for one of the chip's monitors.
+
+What is seen at the ports is specified in the Iller-PIFO interface, and the
+Iller-PIFO plan explains how the block is built. Every figure below names the
+run that made it, and all of them come from run 15, the whole sign-off of both
+levels at RTL freeze.
+
+Outline and floorplan
+---------------------
+
+The die, the slices and the keep-outs are fixed, and sign-off holds both
+outlines as goals. Coordinates are in um from the block's south-west corner.
+
+========================= =================================================
+Item                      Value
+========================= =================================================
+Block outline             267.57 x 276.48 um
+Slice outline             90.72 x 136.08 um, four copies
+Spine                     x = 100.764 to 166.806 (66.042 um wide)
+Vertical channels         10.044 um between each slice column and the spine
+Horizontal channel        y = 136.104 to 140.400, between the west slices
+Routing layers            signals M1 to M7, supply grid M1 to M9
+========================= =================================================
+
+============ ============= ================== ==========
+Instance     Orientation   Origin             Corner
+============ ============= ================== ==========
+``u_slice0`` R0            (0, 140.400)       north-west
+``u_slice1`` MY            (176.850, 140.400) north-east
+``u_slice2`` MX            (0, 0.024)         south-west
+``u_slice3`` R180          (176.850, 0.024)   south-east
+============ ============= ================== ==========
+
+Every slice faces the spine with its port edge, so its keep-out lands in a
+corner of the die. The eight flow banks (``fakeregfile_128x64``) stand in two
+columns against the spine's edges between y = 67.8 and 208.7 um.
+
+Keep-outs and monitor sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each keep-out is a square of 27.54 um (6.14% of the slice outline). Inside the
+slice it blocks cells and M1 to M6, and the top blocks M7 to M9 over it, so the
+chip's monitor has the whole stack to itself. The bump site over each keep-out
+belongs to the monitor. Sign-off feeds the block's grid at no monitor site,
+and the block's M8 and M9 straps stop short of the keep-outs.
+
+========== ============================== ================== ===== === ========
+Corner     Keep-out (x1, y1, x2, y2)      Centre             Site  Net Distance
+========== ============================== ================== ===== === ========
+south-west 0, 0.024, 27.54, 27.564        (13.770, 13.794)   B0_0  VDD 4.46 um
+north-west 0, 248.94, 27.54, 276.48       (13.770, 262.710)  B0_5  VSS 4.46 um
+south-east 240.03, 0.024, 267.57, 27.564  (253.800, 13.794)  B5_0  VSS 4.46 um
+north-east 240.03, 248.94, 267.57, 276.48 (253.800, 262.710) B5_5  VDD 4.46 um
+========== ============================== ================== ===== === ========
+
+The specification allows 5 um between a monitor site and its keep-out's
+centre. The bump map gives a monitor site the net of its place in the
+checkerboard, but the block draws no current from it.
+
+Pins
+----
+
+All signal pins of the top are on three edges. The pin order view lists each
+pin with its direction, edge, layer and position, in order along its edge
+counterclockwise from the south-west corner.
+
+========== ====== ============================== ============== ============
+Edge       Pins   Ports                          Span           Layers
+========== ====== ============================== ============== ============
+north      266    ``enqN_*``, ``clk``, ``rst_n`` x = 100.81 to  M5, M7
+                                                 166.80
+south      289    ``deqN_*``, ``drop_*``         x = 101.68 to  M5, M7
+                                                 166.76
+west       51     TAP and scan pins              y = 136.59 to  M4, M6
+                                                 139.88
+========== ====== ============================== ============== ============
+
+The enqueue pins are grouped by pipe from west to east (``enq0`` to
+``enq3``), and ``clk`` and ``rst_n`` sit at x = 132.8 um. On the south edge
+the groups run ``deq2``, ``deq0``, ``drop``, ``deq1``, ``deq3`` from west to
+east, so the ports of the west slices lie on the west half and those of the
+east slices on the east half. The test pins lie in the horizontal channel
+between the two west slices.
+
+The slice abstract has its 230 signal pins on its east edge, on M4, between
+y = 16.38 and 98.17 um in its own coordinates, and its supply pins are its M6
+straps. It blocks M1 to M6 over its whole outline.
+
+Ports and timing budgets
+------------------------
+
+Every port is registered next to its pin, so the chip gets a fixed share of
+each period and the block keeps the rest. The constraints give each port an
+external delay against the mean clock arrival at the block's registers, with
+a minimum of 0, a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every
+output. Setup uncertainty is 38 ps and hold uncertainty 8 ps, with 5% early
+and late derates.
+
+============== ====================================== ===== ===== ===================
+Interface      Ports                                  Clock Edge  External delay
+============== ====================================== ===== ===== ===================
+Ingress pipes  ``enqN_valid``, ``enqN_desc`` in,      clk   north 560 ps each way
+               ``enqN_ready`` out
+Egress         ``deqN_ready`` in, ``deqN_valid``,     clk   south 625 ps each way
+               ``deqN_entry`` out
+Drop notices   ``drop_valid``, ``drop_flow``,         clk   south 625 ps out
+               ``drop_length``, ``drop_handle`` out
+Core reset     ``rst_n`` in                           clk   north 1,250 ps to the
+                                                                  synchronizer, no
+                                                                  hold check
+TAP            ``tms``, ``tdi`` in, ``tdo`` out       tck   west  20 ns in, 10 ns out
+TAP reset      ``trst_n`` in                          tck   west  1,250 ps, no hold
+                                                                  check
+Scan data      ``scan_in[21:0]`` in,                  clk   west  625 ps each way,
+               ``scan_out[21:0]`` out                             3,000 ps in shift
+Test controls  ``scan_en``, ``test_mode`` in          \-    west  static, 0 in func
+                                                                  and mbist, 1 in
+                                                                  shift
+============== ====================================== ===== ===== ===================
+
+The functional ports keep their budgets in all three modes. ``drop_valid``
+has no ready, so the chip must take a drop notice in the cycle that it is
+valid. The tester drives ``tms`` and ``tdi`` on the falling edge of ``tck``
+and samples ``tdo`` a quarter period before the next rising edge. Inside the
+block each ``enq`` path keeps 652 ps and each ``deq`` or ``drop`` path 587 ps
+of the period.
+
+Inside the block, every slice port is registered on both sides of the slice
+boundary, and the slice's constraints give the spine 960 ps of each 1,250 ps
+period against the mean clock arrival, in both directions.
+
+Timing at sign-off
+~~~~~~~~~~~~~~~~~~
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, in the modes
+func, mbist and shift. The kit's SRAM and bank views are typical only
+(0.7 V, 25 C), so the constraints derate their delays by 10% each way, and a
+figure on a path through them is an estimate.
+
+============================== =============== =============== ===
+Figure                         pifo_slice      iller_pifo      Run
+============================== =============== =============== ===
+Worst setup, SS, every mode    +64.6 ps        +62.0 ps (a     15
+                                               bank's read
+                                               data, estimate)
+Worst hold, FF, every mode     +11.4 ps        +8.6 ps         15
+Flat setup and hold, both      \-              +50.0 ps,       15
+levels linked, three modes                     +9.7 ps
+============================== =============== =============== ===
+
+Clocks
+------
+
+============ ============================================ ===================
+Clock        Period                                       Pin
+============ ============================================ ===================
+``clk``      1.25 ns in func and mbist, 10 ns in shift     north edge, M5,
+                                                           x = 132.83 um
+``tck``      40 ns in every mode, asynchronous to ``clk``  west edge, M4,
+                                                           y = 139.45 um
+============ ============================================ ===================
+
+The top's tree drives the spine's registers, the bank clock pins and the four
+slice ``clk`` pins, and it is balanced against the insertion delay that each
+slice's timing view gives. Each slice builds its own tree from its pin on the
+spine edge. ``tck`` has a small tree inside the TAP. Signals between ``tck``
+and ``clk`` cross through two-flop synchronizers and are bounded to one
+``clk`` period.
+
+The table gives the insertion delay from each level's clock pin to its own
+registers at each corner in mode func, and mbist and shift read the same. It
+comes from the clock report (``scripts/clock_report.tcl``) on run 15's routed
+layouts, which reads the late arrival under the SDC's derates.
+
+=========== ====== ======= ======== ======= ======== ======= ===
+Clock       Corner Sinks   Earliest Mean    Latest   Skew    Run
+                           (ps)     (ps)    (ps)     (ps)
+=========== ====== ======= ======== ======= ======== ======= ===
+top ``clk`` SS     5,674   342.1    350.8   365.1    22.9    15
+top ``clk`` TT     5,674   256.2    263.0   273.1    17.0    15
+top ``clk`` FF     5,674   205.5    213.3   220.9    15.4    15
+top ``tck`` SS     66      143.2    146.5   147.6    4.4     15
+top ``tck`` TT     66      106.3    108.7   109.6    3.3     15
+top ``tck`` FF     66      86.1     87.8    88.6     2.5     15
+slice clk   SS     3,998   175.6    181.4   188.4    12.7    15
+slice clk   TT     3,998   129.3    133.6   140.0    10.7    15
+slice clk   FF     3,998   102.7    106.7   112.7    9.9     15
+=========== ====== ======= ======== ======= ======== ======= ===
+
+For the same layouts, sign-off reports a mean arrival of 333.6 ps at the top
+and 167.4 ps in the slice at SS, and a skew of 22.7 ps and 12.8 ps. The
+Iller-PIFO plan budgets the slice's tree at 180 ps of mean insertion delay at
+SS with at most 25 ps of skew. Sign-off's 167.4 ps meets it, and the clock
+report's 181.4 ps under the 5% late derate is 1.4 ps above it.
+
+Reset and start-up
+------------------
+
+The core resets synchronously except for the reset synchronizer, so ``clk``
+must run while ``rst_n`` is low. The TAP has a reset of its own and is not
+touched by ``rst_n``.
+
+#. Start ``clk`` and ``tck``, and hold ``scan_en`` and ``test_mode`` at 0.
+#. Assert ``trst_n`` for at least one ``tck`` period (40 ns), and release it
+   with ``tms`` high. Entering Test-Logic-Reset through ``tms`` does the
+   same.
+#. Assert ``rst_n`` for at least four ``clk`` cycles. ``enqN_ready``,
+   ``deqN_valid`` and ``drop_valid`` are 0 from the first clock edge of the
+   reset.
+#. Release ``rst_n``. The core leaves reset two or three ``clk`` cycles later
+   and the slices one cycle after that. The top then writes every flow word
+   (128 cycles), and only then raises ``enqN_ready``, at most 136 cycles after
+   ``rst_n`` rises.
+
+================================ =========================================
+Item                             Value
+================================ =========================================
+``rst_n`` low                    at least 4 ``clk`` cycles (5 ns)
+``trst_n`` low                   at least 1 ``tck`` period (40 ns)
+Flow initialization              128 ``clk`` cycles
+``enqN_ready`` after ``rst_n``   at most 136 ``clk`` cycles (170 ns)
+================================ =========================================
+
+The project's reset check holds ``rst_n`` for exactly four cycles from an
+all-x start and fails if a control output is unknown or ``enqN_ready`` is
+late. It passed on the RTL and on the routed netlists of both levels (run 15).
+A reset also follows every BIST run (below).
+
+Supply and the bump array
+-------------------------
+
+The block has one supply, VDD and VSS. Its bump map lists 36 sites on a 48 um
+pitch, named ``B<column>_<row>`` from the south-west, with their net, their
+position and a monitor flag. The first site is at (13.78, 18.25) and the last
+at (253.78, 258.25). VDD and VSS alternate in a checkerboard, which leaves 16
+core sites for each rail once the four monitor sites are taken out.
+
+The grid runs from the bumps down to the cells:
+
+========= ================================================================
+Layer     Straps
+========= ================================================================
+M9        vertical, 1.6 um wide, in VDD and VSS pairs at a 12 um pitch,
+          with one pair centred under each bump column
+M8        horizontal, the same widths and pitch, a pair under each bump row
+M7        0.544 um at an 8.64 um pitch, over the spine and across each
+          slice onto its M6 supply pins
+M5, M6    the spine's straps at an 8.64 um pitch
+M1, M2    rails over every row of the spine
+========= ================================================================
+
+The block's layout ends at its M9 straps, and its GDS draws no landing pad.
+Sign-off feeds each rail at points 2 um apart where a landing pad of 16 um
+on M9 over a core site covers one of the rail's M9 straps, which gives 288
+points for each rail. The chip's bump connection at each core site must
+therefore join every M9 strap of the site's rail that such a pad covers. A
+smaller pad gives fewer points and a higher drop.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail at 1.25 times the
+power of the peak workload, which is 2.4% at the workload's power. It is
+shared as 0.5% in the slice (pins to cells) and 1.9% at the top (bumps to the
+slice pins and the spine's cells), and the two levels' drops add. Both
+levels' figures rest on the typical-only SRAM views and on SRAM power counted
+at a fixed figure, so they are estimates.
+
+========== ==== ================= ====== ============== ========= ===
+Level      Rail Drop at the       Limit  At 1.25 times  Limit at  Run
+                workload's power         the power      1.25 x
+========== ==== ================= ====== ============== ========= ===
+pifo_slice VDD  0.195% (1.36 mV)  0.5%   0.244%         0.625%    15
+pifo_slice VSS  0.183% (1.28 mV)  0.5%   0.228%         0.625%    15
+iller_pifo VDD  1.214% (8.50 mV)  1.9%   1.518%         2.375%    15
+iller_pifo VSS  1.119% (7.84 mV)  1.9%   1.399%         2.375%    15
+both       VDD  1.409%            2.4%   1.761%         3%        15
+both       VSS  1.302%            2.4%   1.627%         3%        15
+========== ==== ================= ====== ============== ========= ===
+
+The sum takes the worst of each level, although the top's worst lies in the
+spine and not at a slice. The worst pin of the top is on the bank
+``g_bank[2]`` at (105.16, 156.24) on VDD and on ``g_bank[6]`` at
+(162.56, 155.86) on VSS. In the 48 um bump cells (``make ir-cells``) the
+worst are B2_3 for VDD and B3_3 for VSS. Both lie at the bank columns of the
+spine, and each is the cell of a site of the other rail, as far as the cells
+get from the rail's own feeds.
+
+Workload
+~~~~~~~~
+
+Sign-off takes the activity for power and drop from the testbench run
+``test=workload``, which it picks by name because the configuration names no
+run, and it averages over the whole run because the configuration sets no
+window. In its two sustained phases all four slices enqueue and dequeue in
+every cycle with random ranks, spill and refill running together, first with
+each lane on a fixed bank and then with rotating banks (2,000 cycles each,
+3.2 G packets/s). Power is taken at the typical corner (0.7 V) in mode func.
+
+================================= ==========================================
+Item                              Value (run 15)
+================================= ==========================================
+Window                            the whole run, 0 to 6,565 ns (5,252 ``clk``
+                                  cycles), with the sustained phases from
+                                  1,213.8 to 6,338.8 ns
+Activity                          100% of the pins annotated (156,241 at the
+                                  top, 108,185 in the slice), each
+                                  ``enqN_valid`` high for 86.8% of the run
+                                  and each ``deqN_valid`` for 89.7%
+Slice power                       16.83 mW (``u_slice0``), of which 10.02 mW
+                                  in its four SRAMs
+Block power                       101.2 mW, of which 67.3 mW in the four
+                                  slices, 20.1 mW in the eight banks and
+                                  13.8 mW in the spine's cells
+SRAMs                             2.5 mW each at full rate, a fixed figure
+                                  of the sign-off configuration
+================================= ==========================================
+
+The kit's SRAM Liberty also charges energy on every clock edge, which would
+count a second time, so sign-off reads copies without it. Glitch power is not
+counted, because the activity comes from a run without cell delays.
+
+Averaging over the whole run understates the sustained phases, which fill
+5,000 ns of it. The SRAMs are counted at a fixed figure, so only the cells'
+41.0 mW (13.8 mW in the spine and 6.8 mW in each slice) can be higher there.
+If all of the cells' energy were spent in those phases, every drop would grow
+by at most 6,565 / 5,000 = 1.31. The top's VDD drop would then stay below
+1.59% against 1.9%, and both levels at 1.25 times the power below 2.31%
+against 3%.
+
+Drop maps
+~~~~~~~~~
+
+.. figure:: images/ir_map_vdd.png
+   :width: 480
+
+   Static drop on VDD at the top (run 15), from sign-off's pin voltages.
+
+.. figure:: images/ir_map_vss.png
+   :width: 480
+
+   Static drop on VSS at the top (run 15).
+
+The colour gives the worst drop among the top's cell pins in each 1 um bin,
+from no drop to the top's limit of 1.9%, and the tick on the bar marks the
+rail's worst. The top's run reports one voltage for each slice and each bank,
+which is drawn as a small square. Green squares are the 16 um pads of the
+rail's own core sites, grey squares those of the other rail, blue squares the
+keep-outs with a cross at each monitor site, and the magenta square is the
+worst 48 um bump cell. ``make ir-map`` draws both pictures with
+``scripts/ir_map.py`` from the sign-off run's voltage files, the bump map,
+the routed DEF and the bump-cell figures, and they are committed as
+generated files.
+
+Scan
+----
+
+The block has 22 mux-D scan chains of at most 1,000 flops, four in each slice
+and six at the top. ``scan_in[4s+c]`` and ``scan_out[4s+c]`` belong to chain
+c of slice s, and bits 16 to 21 to the top's chains.
+
+=============== ======= ========================================== ===
+Chains          Count   Flops a chain                              Run
+=============== ======= ========================================== ===
+each slice      4       1,000, 1,000, 1,000 and 998                15
+top             6       946 on chains 17 to 21, 942 on chain 16    15
+block           22      21,664 flops in all                        15
+=============== ======= ========================================== ===
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` at
+100 MHz. ``test_mode`` holds every clock gate open, and in functional
+operation both pins must be 0. The kit's scan flops have only an inverted
+output, so a bit that ends at position k of a chain has been inverted k + 1
+times. The chains are stitched by location after a first placement, and each
+level's chain file gives the order of its flops.
+
+Every flop on ``clk`` is on a chain except the two flops of the reset
+synchronizer, which need the asynchronous reset that the scan flops lack.
+The TAP's 66 flops run on ``tck`` and stay off the chains.
+
+The project's scan check shifts all 22 chains through the routed netlists,
+with the slice netlist in all four slices, and it passed (run 15). Capture is
+not simulated, and no test patterns have been generated.
+
+Memory BIST
+-----------
+
+A TAP instruction starts March C- on all 24 SRAMs at once: the eight flow
+banks under the sequencer at the top and the four bucket SRAMs of each slice
+under the slice's own engine. The TAP is IEEE 1149.1 with a 4-bit instruction
+register, and its instructions are given in Iller-PIFO interface, section Test
+access port.
+
+#. Load MBIST_RUN (``0010``) and shift a 1 into its data register. The run
+   bit crosses into ``clk``, every ``enq`` port closes and every ``deq`` port
+   goes idle.
+#. Load MBIST_STAT (``0011``) and read its 10 bits. Bit 0 is banks done and
+   bit 1 banks fail, and bits 2s + 2 and 2s + 3 are done and fail of slice s.
+   A fail bit is valid once its done bit is high. A pass reads ``0x155``.
+#. Load MBIST_RUN and shift a 0, or reset the TAP. The status clears and the
+   SRAMs return to functional use.
+#. Assert ``rst_n`` as in the start-up above. The block takes traffic again
+   only after this reset.
+
+================================== =============================================
+Item                               Value
+================================== =============================================
+Duration                           about 2,600 ``clk`` cycles (3.3 us)
+Every done bit high                within 2,800 ``clk`` cycles (3.5 us) of the
+                                   ports closing
+Status read                        at least three ``tck`` cycles after the last
+                                   done bit rose
+Passing status                     ``0x155``
+================================== =============================================
+
+BIST destroys the SRAM contents and the flow state, and every queued entry
+is lost. The run bit must be 0 before ``rst_n`` is asserted, because
+``rst_n`` does not reach the TAP and a run bit still at 1 would start BIST
+again.
+
+The testbench's ``test=mbist`` run follows these steps and reads ``0x155``.
+It passes on the routed netlist of each level, in sign-off's gate-level
+simulation (items ``final/test=mbist``, from three random starts and from all
+ones, run 15). The slice's sign-off runs it in the block's testbench with the
+slice's netlist in all four slices and the top as RTL. The top's sign-off runs
+the top's netlist with each slice simulated as its RTL, which is how sign-off
+always takes a hardened block at the level above. No run simulates BIST on
+both routed netlists together.
+
+Views
+-----
+
+``make handoff`` builds every view into ``build/handoff/`` and ends with a
+read-back check of the views.
+
+=============================== ================ ==================================================
+View                            Levels           Made from
+=============================== ================ ==================================================
+GDS                             block            the routed top merged with the kit's cells and the
+                                                 slice's GDS, with the SRAM and bank cells empty
+                                                 because the kit has no layout for them
+LEF abstract                    block, slice     each level's routed database
+Liberty, slow, typical and fast block, slice     a timing model of each routed level, one corner a
+                                                 session, from an SDC without the driving cell
+Netlist                         block, slice     each level's routed netlist, scan chains included
+SPEF, per corner                block, slice     extraction of each routed level
+SDC, per mode                   block, slice     the committed constraints of func, mbist and shift,
+                                                 written to read on their own
+Pin order                       block, slice     ``scripts/pin_order.tcl`` on the routed DEF
+Bump map                        block            ``scripts/bump_map.tcl`` at the top's floorplan
+Drop maps                       block            ``make ir-map``, committed in doc/images
+=============================== ================ ==================================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. The SRAM and bank Liberty of the kit is typical
+only, so the slow and fast views time those cells at their typical delays.
+
+What is not closed
+------------------
+
+The slice is signed off (SIGNOFF PASS). The block is not, because the top's
+run 15 is SIGNOFF OPEN with its DRC open as a fault of the sign-off command.
+
+* The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
+  but only at the level that places it. At the top the slices' SRAMs are not
+  drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
+  rule M4.W.3 marks their ends (464 markers). The row ``iller_pifo:drc`` in
+  signoff/pending records this as a fault of the tool. ``make drc-nested``
+  passed, with every marker on those pins, and the slice's own run, which
+  draws them, is clean. A DRC of the merged GDS that does not draw the SRAMs'
+  pins will see the same markers.
+* Design review S12. A smallest rank above the boundary of a bucket that
+  became the lowest with a front part in any order joins the bucket's tail,
+  and reaches ``deq`` up to 47 cycles after its transfer against the
+  specification's 10. ``make review-check`` fails on it, and signoff/pending
+  lists it. It is a known limitation of the frozen RTL.
+* Design review S5. A flow in a bank that the lanes read in every cycle is
+  not scrubbed while that lasts. The row is open.
+* The mutants that survive at either level in run 15 lie in the clock gates'
+  test enable, the slice's BIST flag, the reset of the restore flag of the
+  spill put-back, and four terms of the spill buffer and the refill. The
+  testbench holds at most four entries in the spill buffer.
+* The top's placer leaves the lanes and the crossbar where the pins and banks
+  draw them. A third of the top's cells are repair buffers (6,737 for hold
+  and 7,308 for slew in run 15), and about four in five of the pins that the
+  hold buffers feed are scan inputs, since the chains are stitched by
+  location before the clock tree is built.
+* Timing through the SRAMs and banks, power and IR drop rest on the kit's
+  typical-only SRAM views and are estimates.
