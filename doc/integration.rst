@@ -440,26 +440,33 @@ both routed netlists together.
 Views
 -----
 
-``make handoff`` builds every view into ``build/handoff/`` and ends with a
-read-back check of the views.
+``make handoff`` builds the views of both levels into ``build/handoff/`` and
+ends with a read-back check, which reads each SDC on the hand-off netlist at
+every corner and checks the views against each other (``check.txt``). In the
+names below, LEVEL is ``iller_pifo`` or ``pifo_slice``.
 
-=============================== ================ ==================================================
-View                            Levels           Made from
-=============================== ================ ==================================================
-GDS                             block            the routed top merged with the kit's cells and the
-                                                 slice's GDS, with the SRAM and bank cells empty
-                                                 because the kit has no layout for them
-LEF abstract                    block, slice     each level's routed database
-Liberty, slow, typical and fast block, slice     a timing model of each routed level, one corner a
-                                                 session, from an SDC without the driving cell
-Netlist                         block, slice     each level's routed netlist, scan chains included
-SPEF, per corner                block, slice     extraction of each routed level
-SDC, per mode                   block, slice     the committed constraints of func, mbist and shift,
-                                                 written to read on their own
-Pin order                       block, slice     ``scripts/pin_order.tcl`` on the routed DEF
-Bump map                        block            ``scripts/bump_map.tcl`` at the top's floorplan
-Drop maps                       block            ``make ir-map``, committed in doc/images
-=============================== ================ ==================================================
+============================= ====================== ===============================================
+View                          File                   Made from
+============================= ====================== ===============================================
+GDS                           LEVEL.gds              the routed layout merged with the kit's cells,
+                                                     and at the top with the slice's GDS. The SRAM
+                                                     and bank cells are empty, because the kit has
+                                                     no layout for them.
+LEF abstract                  LEVEL.lef              the top's routed database, with its M8 and M9
+                                                     straps as supply pins, and the slice's abstract
+                                                     that the top was built on
+Liberty, slow, typical, fast  LEVEL_CORNER.lib       a timing model of each routed level, one corner
+                                                     a session, from an SDC without the driving cell
+Netlist                       LEVEL.v                each level's routed netlist, scan chains
+                                                     included
+SPEF, each corner             LEVEL_CORNER.spef      the one extraction of each routed level
+SDC, each mode                LEVEL_MODE.sdc         the committed constraints of func, mbist and
+                                                     shift, resolved on the routed database so that
+                                                     they read on their own
+Pin order                     LEVEL_pins.csv         ``scripts/pin_order.tcl`` on the routed DEF
+Bump map                      iller_pifo_bumps.csv   ``scripts/bump_map.tcl`` at the top's floorplan
+Drop maps                     doc/images             ``make ir-map``, committed
+============================= ====================== ===============================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. The SRAM and bank Liberty of the kit is typical
