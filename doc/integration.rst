@@ -288,8 +288,8 @@ both       VDD  1.409%            2.4%   1.761%         3%        15
 both       VSS  1.302%            2.4%   1.627%         3%        15
 ========== ==== ================= ====== ============== ========= ===
 
-The sum takes the worst of each level, although the top's worst lies in the
-spine and not at a slice. The worst pin of the top is on the bank
+We add the worst of each level, although the top's worst lies in the spine
+and not at a slice. The worst pin of the top is on the bank
 ``g_bank[2]`` at (105.16, 156.24) on VDD and on ``g_bank[6]`` at
 (162.56, 155.86) on VSS. In the 48 um bump cells (``make ir-cells``) the
 worst are B2_3 for VDD and B3_3 for VSS. Both lie at the bank columns of the
@@ -333,9 +333,9 @@ counted, because the activity comes from a run without cell delays.
 Averaging over the whole run understates the sustained phases, which fill
 5,000 ns of it. The SRAMs are counted at a fixed figure, so only the cells'
 41.0 mW (13.8 mW in the spine and 6.8 mW in each slice) can be higher there.
-If all of the cells' energy were spent in those phases, every drop would grow
-by at most 6,565 / 5,000 = 1.31. The top's VDD drop would then stay below
-1.59% against 1.9%, and both levels at 1.25 times the power below 2.31%
+If we put all of the cells' energy into those phases, every drop grows by at
+most 6,565 / 5,000 = 1.31. The top's VDD drop then stays below 1.59%
+against 1.9%, and both levels at 1.25 times the power stay below 2.31%
 against 3%.
 
 Drop maps
