@@ -15,6 +15,8 @@ import zlib
 
 import numpy as np
 
+# Keep the import of the bump map reader from leaving a cache in scripts/
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ir_cells import read_sites
 
