@@ -14,6 +14,12 @@ package iller_pifo_model_pkg;
   localparam longint AHEAD_LIMIT = 64'd524288;
   localparam longint RANK_RANGE = 64'd1048576;
 
+  // Last tags and V carry the era's bits above the 32 bits of the slice's V,
+  // and every tag rule works modulo 2^TAG_BITS
+  localparam int ERA_BITS = 10;
+  localparam int TAG_BITS = 32 + ERA_BITS;
+  typedef bit [TAG_BITS-1:0] tag_t;
+
   // Pipeline margins seen from the ports, in clk cycles
   // The spine's V is a few cycles old and the bench never sees it, so a tag
   // may use any V that the slice held from VTIME_EARLY cycles before the
@@ -36,13 +42,13 @@ package iller_pifo_model_pkg;
   } event_kind_t;
 
   typedef struct packed {
-    bit [31:0] low;
-    longint    span;
+    tag_t   low;
+    longint span;
   } tag_range_t;
 
   typedef struct packed {
-    bit [31:0] tag;
-    bit        clamped;
+    tag_t tag;
+    bit   clamped;
   } tag_result_t;
 
   // Descriptors
@@ -88,44 +94,53 @@ package iller_pifo_model_pkg;
     return (longint'(length) * longint'(weight)) >> 8;
   endfunction
 
-  function automatic bit [31:0] clamp_limit(int width);
-    return 32'(15 * (longint'(1) << width) - 1);
+  function automatic tag_t clamp_limit(int width);
+    return tag_t'(15 * (longint'(1) << width) - 1);
+  endfunction
+
+  // Tag arithmetic modulo 2^TAG_BITS
+  function automatic tag_t tag_offset(tag_t base, tag_t tag);
+    return tag - base;
+  endfunction
+
+  function automatic longint tag_distance(tag_t base, tag_t tag);
+    return (longint'(tag_offset(base, tag)) <<< (64 - TAG_BITS)) >>> (64 - TAG_BITS);
   endfunction
 
   // Finish tag with one value of V
-  function automatic tag_result_t finish_tag(bit [31:0] last, bit [31:0] vtime, longint cost, int width);
+  function automatic tag_result_t finish_tag(tag_t last, tag_t vtime, longint cost, int width);
     tag_result_t result;
-    bit [31:0] start;
-    start = ((last - vtime) < 32'(AHEAD_LIMIT)) ? last : vtime;
-    result.tag = start + 32'(cost);
-    result.clamped = (result.tag - vtime) > clamp_limit(width);
+    tag_t start;
+    start = (tag_offset(vtime, last) < tag_t'(AHEAD_LIMIT)) ? last : vtime;
+    result.tag = start + tag_t'(cost);
+    result.clamped = tag_offset(vtime, result.tag) > clamp_limit(width);
     if (result.clamped)
       result.tag = vtime + clamp_limit(width);
     return result;
   endfunction
 
-  function automatic bit [31:0] rewound_tag(bit [31:0] last, bit [31:0] vtime, longint cost);
-    bit [31:0] tag;
-    tag = last - 32'(cost);
-    if ((tag - vtime) >= 32'(AHEAD_LIMIT))
+  function automatic tag_t rewound_tag(tag_t last, tag_t vtime, longint cost);
+    tag_t tag;
+    tag = last - tag_t'(cost);
+    if (tag_offset(vtime, tag) >= tag_t'(AHEAD_LIMIT))
       tag = vtime;
     return tag;
   endfunction
 
-  function automatic bit [31:0] range_high(tag_range_t range);
-    return range.low + 32'(range.span);
+  function automatic tag_t range_high(tag_range_t range);
+    return range.low + tag_t'(range.span);
   endfunction
 
   // Smallest range that holds four tags, measured from the first
-  function automatic tag_range_t tag_hull(bit [31:0] a, bit [31:0] b, bit [31:0] c, bit [31:0] d);
+  function automatic tag_range_t tag_hull(tag_t a, tag_t b, tag_t c, tag_t d);
     tag_range_t range;
     longint offsets[4];
     longint lowest;
     longint highest;
     offsets[0] = 0;
-    offsets[1] = longint'(int'(b - a));
-    offsets[2] = longint'(int'(c - a));
-    offsets[3] = longint'(int'(d - a));
+    offsets[1] = tag_distance(a, b);
+    offsets[2] = tag_distance(a, c);
+    offsets[3] = tag_distance(a, d);
     lowest = 0;
     highest = 0;
     foreach (offsets[i]) begin
@@ -134,7 +149,7 @@ package iller_pifo_model_pkg;
       if (offsets[i] > highest)
         highest = offsets[i];
     end
-    range.low = a + 32'(lowest);
+    range.low = a + tag_t'(lowest);
     range.span = highest - lowest;
     return range;
   endfunction
@@ -221,7 +236,7 @@ package iller_pifo_model_pkg;
     longint vtime_after[$];
     longint port_cycle[$];
     longint slice_bound[$];
-    bit [31:0] left_rank[$];
+    tag_t left_rank[$];
     int stack_index[$];
     longint stack_rank[$];
     int ready_run;
@@ -357,7 +372,7 @@ package iller_pifo_model_pkg;
     longint accepted;
     int handle_counter;
 
-    bit [31:0] last_low[FLOWS];
+    tag_t last_low[FLOWS];
     longint last_span[FLOWS];
     int weight[FLOWS];
     int slice_of[FLOWS];
@@ -369,7 +384,7 @@ package iller_pifo_model_pkg;
     longint rewind_cost[FLOWS];
     int epoch[FLOWS];
     bit scrubbed[FLOWS];
-    bit [31:0] unscrubbed_low[FLOWS];
+    tag_t unscrubbed_low[FLOWS];
     longint unscrubbed_span[FLOWS];
     longint flow_write_cycle[FLOWS];
     model_event recent_write[FLOWS];
@@ -644,7 +659,7 @@ package iller_pifo_model_pkg;
       last = (limit_index >= 0) ? limit_index : slices[s].port_cycle.size();
       if (last < first)
         first = last;
-      range.low = slices[s].vtime_after[first][31:0];
+      range.low = tag_t'(slices[s].vtime_after[first]);
       range.span = slices[s].vtime_after[last] - slices[s].vtime_after[first];
       return range;
     endfunction
@@ -729,7 +744,7 @@ package iller_pifo_model_pkg;
 
           // If the rewind in fact came after this packet, it lowers the tag it left
           if (close_rewind) begin
-            last.low -= 32'(rewind_cost[flow]);
+            last.low -= tag_t'(rewind_cost[flow]);
             last.span += rewind_cost[flow];
           end
           last_low[flow] = last.low;
@@ -796,8 +811,8 @@ package iller_pifo_model_pkg;
     // it while older tags are still queued.
     function bit lowered_possible(packet_record packet);
       slice_state state;
-      bit [31:0] lowest;
-      bit [31:0] high;
+      tag_t lowest;
+      tag_t high;
       tag_range_t vtimes;
       int first;
       int last_index;
@@ -811,14 +826,14 @@ package iller_pifo_model_pkg;
       if (last_index - first > 4096)
         last_index = first + 4096;
       for (int i = first; i < last_index; i++)
-        if (int'(state.left_rank[i] - lowest) < 0)
+        if (tag_distance(lowest, state.left_rank[i]) < 0)
           lowest = state.left_rank[i];
       foreach (outstanding[handle])
         if (outstanding[handle].slice == packet.slice && outstanding[handle].processed &&
-            int'(outstanding[handle].tag.low - lowest) < 0)
+            tag_distance(lowest, outstanding[handle].tag.low) < 0)
           lowest = outstanding[handle].tag.low;
       reach = 15 * (longint'(1) << state.width_at(packet.enqueue_cycle + 1, packet.lane + 1));
-      return longint'(high - lowest) >= reach && longint'(high - lowest) < AHEAD_LIMIT;
+      return longint'(tag_offset(lowest, high)) >= reach && longint'(tag_offset(lowest, high)) < AHEAD_LIMIT;
     endfunction
 
     // Scrubbing raises a tag that counts as behind its slice's V in whatever
@@ -844,7 +859,7 @@ package iller_pifo_model_pkg;
       old_vtimes = vtime_range(old_slice, entry.effective_cycle, granted);
       point.low = range_high(old_vtimes);
       point.span = 0;
-      if (!scrubbed[flow] && (last.low - point.low) < 32'(AHEAD_LIMIT))
+      if (!scrubbed[flow] && tag_offset(point.low, last.low) < tag_t'(AHEAD_LIMIT))
         return last;
       last = range_union(last, point);
       if (scrubbed[flow]) begin
@@ -917,14 +932,14 @@ package iller_pifo_model_pkg;
         other_packet = flow_recent[flow][i];
         if (other_packet != packet && other_packet.enqueue_cycle + 1 >= entry.effective_cycle) begin
           close_packet = 1;
-          other_packet.tag.low -= 32'(widest);
+          other_packet.tag.low -= tag_t'(widest);
           other_packet.tag.span += widest;
           other_packet.epoch_uncertain = 1;
         end
       end
       if (close_packet) begin
         tag_range_t lowered;
-        lowered.low = last.low - 32'(widest);
+        lowered.low = last.low - tag_t'(widest);
         lowered.span = last.span + widest;
         rewound = range_union(rewound, lowered);
       end
@@ -1034,17 +1049,17 @@ package iller_pifo_model_pkg;
     // Flow-word scrubbing keeps an idle tag from aliasing ahead of V. Scrubbed
     // tags take an old V, which every later tag counts as behind.
     function void scrub();
-      bit [31:0] slice_vtime[SLICES];
+      tag_t slice_vtime[SLICES];
       for (int s = 0; s < SLICES; s++)
-        slice_vtime[s] = slices[s].vtime_after[slices[s].count_by(cycle - 64)][31:0];
+        slice_vtime[s] = tag_t'(slices[s].vtime_after[slices[s].count_by(cycle - 64)]);
       for (int f = 0; f < FLOWS; f++) begin
-        bit [31:0] old_vtime;
-        bit [31:0] high;
+        tag_t old_vtime;
+        tag_t high;
         if (flow_pending[f].size() > 0)
           continue;
         old_vtime = slice_vtime[slice_of[f]];
-        high = last_low[f] + 32'(last_span[f]);
-        if ((last_low[f] - old_vtime) >= 32'(AHEAD_LIMIT) && (high - old_vtime) >= 32'(AHEAD_LIMIT) &&
+        high = last_low[f] + tag_t'(last_span[f]);
+        if (tag_offset(old_vtime, last_low[f]) >= tag_t'(AHEAD_LIMIT) && tag_offset(old_vtime, high) >= tag_t'(AHEAD_LIMIT) &&
             last_span[f] < AHEAD_LIMIT) begin
           if (!scrubbed[f]) begin
             unscrubbed_low[f] = last_low[f];
@@ -1095,7 +1110,7 @@ package iller_pifo_model_pkg;
       if (index > 0 && state.slice_bound[index - 1] > bound)
         bound = state.slice_bound[index - 1];
       state.slice_bound.push_back(bound);
-      state.left_rank.push_back(vtime_before[31:0] + 32'(signed'(20'(rank - vtime_before[19:0]))));
+      state.left_rank.push_back(tag_t'(unwrapped));
       state.vtime_after.push_back((delta < AHEAD_LIMIT) ? vtime_before + delta : vtime_before);
       dequeues++;
       width_now = state.width;
@@ -1159,7 +1174,7 @@ package iller_pifo_model_pkg;
     function bit rank_fits(tag_range_t tag, bit [19:0] rank, longint unwrapped, longint vtime_before, int width_now);
       bit [19:0] offset;
       bit [19:0] bucket_mask;
-      bit [31:0] high;
+      tag_t high;
       high = range_high(tag);
       if (tag.span >= RANK_RANGE)
         return 1;
@@ -1195,14 +1210,14 @@ package iller_pifo_model_pkg;
       if (swapped && rank_fits(packet.alternate_tag, rank, unwrapped, vtime_before, width_now))
         return;
       if (swapped && !usual)
-        error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag after the flow write's order allows 0x%08h to 0x%08h%s (V 0x%08h, G %0d)",
+        error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag after the flow write's order allows 0x%011h to 0x%011h%s (V 0x%011h, G %0d)",
                         packet.handle, packet.flow, packet.left_slice, rank, packet.alternate_tag.low,
                         range_high(packet.alternate_tag), packet.alternate_clamp_possible ? " clamped" : "",
-                        vtime_before[31:0], width_now));
+                        tag_t'(vtime_before), width_now));
       else
-        error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag allows 0x%08h to 0x%08h%s (V 0x%08h, G %0d)",
+        error($sformatf("handle %0d of flow %0d on slice %0d: rank 0x%05h, finish tag allows 0x%011h to 0x%011h%s (V 0x%011h, G %0d)",
                         packet.handle, packet.flow, packet.left_slice, rank, packet.tag.low, range_high(packet.tag),
-                        packet.clamp_possible ? " clamped" : "", vtime_before[31:0], width_now));
+                        packet.clamp_possible ? " clamped" : "", tag_t'(vtime_before), width_now));
     endfunction
 
     // Order bound: nothing dequeued while this entry sat in the slice lies in
