@@ -13,6 +13,7 @@ package iller_pifo_model_pkg;
   localparam int LATENCY_LIMIT = 10;
   localparam longint AHEAD_LIMIT = 64'd524288;
   localparam longint RANK_RANGE = 64'd1048576;
+  localparam int FORCED_SCRUB_PERIOD = 8192;
 
   // Last tags and V carry the era's bits above the 32 bits of the slice's V,
   // and every tag rule works modulo 2^TAG_BITS

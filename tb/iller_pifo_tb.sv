@@ -1159,6 +1159,98 @@ module iller_pifo_tb;
     drain();
   endtask
 
+  // Lane 0 reads one bank in every cycle. A cycle in which it offers a
+  // descriptor that is not taken is a lost transfer.
+  int busy_lost;
+  int busy_close_losses;
+  longint busy_last_loss;
+
+  task automatic keep_bank_busy(int flow, int length);
+    while (lane_queue[0].size() < 2)
+      void'(send_packet(0, flow, length));
+    wait_cycles(1);
+    if (enq_valid[0] === 1'b1 && enq_ready[0] !== 1'b1) begin
+      if (cycle - busy_last_loss < FORCED_SCRUB_PERIOD)
+        busy_close_losses++;
+      busy_lost++;
+      busy_last_loss = cycle;
+    end
+  endtask
+
+  // S5: flow 8 stays idle in bank 0 while lane 0 reads that bank in every
+  // cycle and flow 0 moves V of slice 0 past 2^32 - 2^19 beyond flow 8's
+  // tag, into the middle of the window where a 32-bit tag would alias. Flow 8
+  // is tagged above 2^19, so V also passes 2^32 on the way.
+  task automatic run_busy_bank_idle_flow();
+    longint idle_tag;
+    longint goal;
+    longint distance;
+    longint first_busy;
+    longint vtime_start;
+    longint vtime_tagged;
+    int settled;
+    int idle_handle;
+    int idle_rank;
+    core_reset();
+    write_slice(0, 0, 0, WIDTH_MAX);
+    set_ready(READY_HIGH);
+    send(0, flow_write_descriptor(0, 4095, 0, 1'b0));
+    send(0, flow_write_descriptor(16, DEFAULT_WEIGHT, 1, 1'b0));
+    repeat (5) begin
+      void'(send_packet(0, 0, 16383));
+      drain();
+    end
+    idle_tag = model.vtime(0) + packet_cost(100, DEFAULT_WEIGHT);
+    void'(send_packet(0, 8, 100));
+    drain();
+
+    // Bank 0 busy in every cycle from here on
+    goal = idle_tag + (64'd1 << 32) - AHEAD_LIMIT / 2;
+    vtime_start = model.vtime(0);
+    busy_lost = 0;
+    busy_close_losses = 0;
+    busy_last_loss = -longint'(FORCED_SCRUB_PERIOD);
+    keep_bank_busy(0, 16383);
+    first_busy = cycle;
+    while (model.vtime(0) < goal - 64'd2097152)
+      keep_bank_busy(0, 16383);
+
+    // The last 2 M of V at 4,095 a packet, so that V stops close to the goal
+    while (model.vtime(0) < goal - 64'd65536)
+      keep_bank_busy(0, 256);
+
+    // Flow 16 is in bank 0 but on slice 1. It keeps the bank busy while slice
+    // 0 empties and V settles, because a free cycle would let the scrub in.
+    settled = 0;
+    while (settled < 48) begin
+      keep_bank_busy(16, 64);
+      settled = (model.outstanding_in_slice(0) == 0) ? settled + 1 : 0;
+    end
+    vtime_tagged = model.vtime(0);
+    distance = vtime_tagged - idle_tag;
+    if (distance <= (64'd1 << 32) - AHEAD_LIMIT || distance > (64'd1 << 32))
+      error($sformatf("busy bank: V of slice 0 moved 0x%09h past flow 8's tag, outside the window where it aliases", distance));
+
+    // The idle flow's packet, with the bank still busy
+    idle_handle = send_packet(0, 8, 100);
+    idle_rank = -1;
+    repeat (32) begin
+      keep_bank_busy(16, 64);
+      if (deq_valid[0] === 1'b1 && deq_ready[0] === 1'b1 && deq_entry[0][15:0] == 16'(idle_handle))
+        idle_rank = int'(deq_entry[0][59:40]);
+    end
+    $display("FIGURE busy_bank_cycles %0d", cycle - first_busy);
+    $display("FIGURE busy_bank_lost_transfers %0d", busy_lost);
+    $display("FIGURE busy_bank_vtime_moved %0d", vtime_tagged - vtime_start);
+    if (idle_rank >= 0)
+      $display("busy bank: flow 8 tagged at V 0x%011h, 0x%09h past its last tag, left with rank 0x%05h (V + 100 is 0x%05h)",
+               vtime_tagged, distance, idle_rank, 20'(vtime_tagged + 100));
+    if (busy_close_losses > 0)
+      error($sformatf("busy bank: lane 0 lost %0d transfers within %0d cycles of another (%0d in all over %0d cycles)",
+                      busy_close_losses, FORCED_SCRUB_PERIOD, busy_lost, cycle - first_busy));
+    drain();
+  endtask
+
   // G = 12 and one flow of cost 64. The last packet of the fill spills, then
   // one enqueue and one dequeue a cycle, and the flow must leave in exactly
   // its own order.
@@ -3027,7 +3119,8 @@ module iller_pifo_tb;
 
   function automatic real watchdog_ns(string name);
     case (name)
-      "idle_flow": return 400000.0;
+      "idle_flow": return 800000.0;
+      "busy_bank_idle_flow": return 400000.0;
       "trst_crossing": return 200000.0;
       "flow_write": return 60000.0;
       "window": return 200000.0;
@@ -3107,7 +3200,11 @@ module iller_pifo_tb;
       end
       "flow_write": run_flow_write();
       "overload": run_overload();
-      "idle_flow": run_idle_flow();
+      "idle_flow": begin
+        run_idle_flow();
+        run_busy_bank_idle_flow();
+      end
+      "busy_bank_idle_flow": run_busy_bank_idle_flow();
       "window": run_window();
       "config": run_config();
       "resets": run_resets();
