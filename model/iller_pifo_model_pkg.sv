@@ -121,11 +121,11 @@ package iller_pifo_model_pkg;
   endfunction
 
   function automatic tag_t rewound_tag(tag_t last, tag_t vtime, longint cost);
-    tag_t tag;
-    tag = last - tag_t'(cost);
-    if (tag_offset(vtime, tag) >= tag_t'(AHEAD_LIMIT))
-      tag = vtime;
-    return tag;
+    tag_t ahead;
+    ahead = tag_offset(vtime, last);
+    if (ahead >= tag_t'(cost) && ahead < tag_t'(AHEAD_LIMIT))
+      return last - tag_t'(cost);
+    return vtime;
   endfunction
 
   function automatic tag_t range_high(tag_range_t range);
