@@ -1177,10 +1177,12 @@ module iller_pifo_tb;
     end
   endtask
 
-  // S5: flow 8 stays idle in bank 0 while lane 0 reads that bank in every
-  // cycle and flow 0 moves V of slice 0 past 2^32 - 2^19 beyond flow 8's
-  // tag, into the middle of the window where a 32-bit tag would alias. Flow 8
-  // is tagged above 2^19, so V also passes 2^32 on the way.
+  // S5: flow 24 stays idle in bank 0 while lane 0 reads that bank in every
+  // cycle and flow 0 moves V of slice 0 past 2^32 - 2^19 beyond flow 24's
+  // tag, into the middle of the window where a 32-bit tag would alias. Flow
+  // 24 is tagged above 2^19, so V also passes 2^32 on the way. The forced
+  // scrub visits reach flows 0 to 19 in the run's time but not flow 24, so
+  // only the extended tag keeps its tag behind V.
   task automatic run_busy_bank_idle_flow();
     longint idle_tag;
     longint goal;
@@ -1201,7 +1203,7 @@ module iller_pifo_tb;
       drain();
     end
     idle_tag = model.vtime(0) + packet_cost(100, DEFAULT_WEIGHT);
-    void'(send_packet(0, 8, 100));
+    void'(send_packet(0, 24, 100));
     drain();
 
     // Bank 0 busy in every cycle from here on
@@ -1229,10 +1231,10 @@ module iller_pifo_tb;
     vtime_tagged = model.vtime(0);
     distance = vtime_tagged - idle_tag;
     if (distance <= (64'd1 << 32) - AHEAD_LIMIT || distance > (64'd1 << 32))
-      error($sformatf("busy bank: V of slice 0 moved 0x%09h past flow 8's tag, outside the window where it aliases", distance));
+      error($sformatf("busy bank: V of slice 0 moved 0x%09h past flow 24's tag, outside the window where it aliases", distance));
 
     // The idle flow's packet, with the bank still busy
-    idle_handle = send_packet(0, 8, 100);
+    idle_handle = send_packet(0, 24, 100);
     idle_rank = -1;
     repeat (32) begin
       keep_bank_busy(16, 64);
@@ -1243,7 +1245,7 @@ module iller_pifo_tb;
     $display("FIGURE busy_bank_lost_transfers %0d", busy_lost);
     $display("FIGURE busy_bank_vtime_moved %0d", vtime_tagged - vtime_start);
     if (idle_rank >= 0)
-      $display("busy bank: flow 8 tagged at V 0x%011h, 0x%09h past its last tag, left with rank 0x%05h (V + 100 is 0x%05h)",
+      $display("busy bank: flow 24 tagged at V 0x%011h, 0x%09h past its last tag, left with rank 0x%05h (V + 100 is 0x%05h)",
                vtime_tagged, distance, idle_rank, 20'(vtime_tagged + 100));
     if (busy_close_losses > 0)
       error($sformatf("busy bank: lane 0 lost %0d transfers within %0d cycles of another (%0d in all over %0d cycles)",
