@@ -837,10 +837,10 @@ package iller_pifo_model_pkg;
       return longint'(tag_offset(lowest, high)) >= reach && longint'(tag_offset(lowest, high)) < AHEAD_LIMIT;
     endfunction
 
-    // Scrubbing raises a tag that counts as behind its slice's V in whatever
-    // free cycle the rewind lane reaches it, and never while drops keep that
-    // lane busy. A flow that moves to another slice brings whichever value
-    // it had, from its unscrubbed tag up to the newest V of the old slice.
+    // Scrubbing raises a tag that counts as behind its slice's V whenever a
+    // visit reaches it, which the ports do not show. A flow that moves to
+    // another slice brings whichever value it had, from its unscrubbed tag up
+    // to the newest V of the old slice.
     function tag_range_t moved_last(int flow, tag_range_t last, model_event entry, int limit_slice, int limit_index);
       tag_range_t old_vtimes;
       tag_range_t point;
