@@ -1181,7 +1181,7 @@ module iller_pifo_tb;
   // cycle and flow 0 moves V of slice 0 past 2^32 - 2^19 beyond flow 24's
   // tag, into the middle of the window where a 32-bit tag would alias. Flow
   // 24 is tagged above 2^19, so V also passes 2^32 on the way. The forced
-  // scrub visits reach flows 0 to 19 in the run's time but not flow 24, so
+  // scrub visits reach flows 0 to 18 in the case's time but not flow 24, so
   // only the extended tag keeps its tag behind V.
   task automatic run_busy_bank_idle_flow();
     longint idle_tag;
