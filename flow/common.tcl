@@ -235,6 +235,20 @@ proc buffer_remaining_inputs {buffer_cell} {
   }
 }
 
+# Slew and load repair with the test controls free. Under the modes' case
+# analysis the nets behind scan_en and test_mode are constant, and the repair
+# leaves their slew alone, which sign-off still checks.
+proc repair_design_with_test_controls {args} {
+  global test_control_ports
+  if {[info exists test_control_ports]} {
+    unset_case_analysis [get_ports $test_control_ports]
+  }
+  repair_design {*}$args
+  if {[info exists test_control_ports]} {
+    read_constraints_on_tree
+  }
+}
+
 # Extra options of the router's own for hold repair, which its settings file
 # may give
 proc hold_repair_options {} {

@@ -24,7 +24,7 @@ estimate_parasitics -placement
 write_corner_slack $dir/slack_before_repair.rpt
 
 # Slew and load after the tree, then setup and hold at both corners
-repair_design
+repair_design_with_test_controls
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_limit {*}[hold_repair_options]
 repair_timing -setup -setup_margin 0 -skip_size_down

@@ -18,7 +18,7 @@ write_corner_slack $dir/slack_global_route.rpt
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
+repair_design_with_test_controls -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 if {[info exists route_hold_sdc]} {
   read_sdc $route_hold_sdc

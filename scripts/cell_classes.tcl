@@ -19,7 +19,7 @@ set classes {
   slew_load    {load_slew* max_cap* max_fanout*}
   wire_length  {max_length*}
   setup        {rebuffer* split* clone* gate_clone* remap*}
-  ports        {input* output*}
+  ports        {input* output* port_input_*}
   scan_enable  {scan_enable_* gate_enable_*}
   tie          {tie_* *_tie*}
   antenna      {ANTENNA*}

@@ -92,6 +92,9 @@ set clock_skew_limit 25
 set clock_detached_masters {fakeregfile_128x64}
 
 # Repair after the tree
+# Ports held constant by every mode's case analysis, freed while slew and
+# load are repaired
+set test_control_ports {scan_en test_mode}
 set cts_setup_margin 15
 set cts_hold_margin 10
 # The tree leaves over 2,000 hold misses against the slices' views and the
