@@ -369,13 +369,13 @@ a run of its own.
        1,100 has left, a new rank 1,150 is the smallest in the slice but not
        below the boundary, so it joins the tail behind the 1,900s.
      - medium
-     - None. The slice follows the order of the lowest bucket only.
-       Following the order of all 16 buckets would take a tail rank and a
-       flag for each (336 flops), and the slice's four scan chains have 2
-       flops left at a window depth of 28. A front part written by several
-       flows is in any order anyway, and only the smallest rank still in the
-       bucket would serve it, which a queue in SRAM cannot give without
-       reading it. Known limitation, the one that S6 names.
+     - None. What limits it is the SRAM: the smallest rank left in a
+       front part in any order is not known without reading the bucket,
+       and a bucket is a queue that can only be read at its head. Keeping a
+       sorted run's tail and a flag for each of the 16 buckets (about 336
+       flops) would only cover buckets fed by one run, while a front part
+       written by several flows is in any order anyway. Known limitation,
+       the one that S6 names.
      - ``make review-check``: rank 1,150 is on ``deq`` up to 47 cycles after
        its transfer, late at 11 of the 12 timings at which it held the
        smallest rank, so the check fails.

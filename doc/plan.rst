@@ -315,8 +315,7 @@ and a smallest rank above the boundary then misses the latency limit (design
 review S12). The rules are given in Iller-PIFO interface, section Window and
 buckets. The run's tail and first rank, the count and the sorted flag take
 48 flops, and the write-back of a refill put back by a spill 7 more. The
-slice's four scan chains hold them at a window depth of 28 (3,998 flops
-after synthesis, 2 below the chains' 4,000).
+slice holds 3,998 flops after synthesis at a window depth of 28.
 
 Under overload a slice drops the entry being written to a full bucket. The
 spill buffer and the drop FIFO hold 8 entries each. The slice lowers its
@@ -384,22 +383,36 @@ need the asynchronous reset that the kit's scan flops lack. The TAP runs on
 ``tck`` and stays off the chains to keep test access working while they
 shift. There are 22 chains of at most 1,000 flops each, four in each slice
 and six at the top, with their pins on the west edge (``scan_in[21:0]``,
-``scan_out[21:0]``). The chains bound the flop count of each level. At a
-window depth of 32 the slice synthesized to 4,207 flops, which four chains of
-1,000 cannot hold, so the depth is 28. The slice then held 3,943 flops. With
-the boundary's run tracking of design review S6 and the refills put back by
-a spill (design review S7) it holds 3,977, 995 a chain. The top's first
-netlist held 6,322 flops. With the packet fields
-taken past the lanes and only the last tag written back, it holds 5,740, of
-which 5,670 are on chains (945 a chain) and the TAP and synchronizers are
-off them (runs 01 and 03).
+``scan_out[21:0]``). The slice holds 3,998 flops, four chains of at most
+1,000. The top holds 6,017 flops after the S5 change, of which 5,947 are on
+its chains (at most 992 a chain) and the TAP and synchronizers are off them.
+The chain count is a plan figure, and a level whose flops outgrow it gets
+another chain and another pair of pins.
+
+The slice's chains are stitched by location after global placement. The
+top's are stitched again once its clock tree stands, by a walk of the tree
+from the root that takes each driver's flops and subtrees nearest first, so
+that neighbours on a chain share a leaf buffer wherever one drives several
+of them. Stitched by location, most links of the top joined flops whose
+clock paths part near the root of a tree of 330 ps, and each then carried
+the derate of both branches and needed a hold buffer (run 17).
 
 The slice's clock tree is budgeted at 180 ps of mean insertion delay at SS
 with at most 25 ps of skew, on M5 wires with BUFx12-class buffers. The SRAM
 clock pins hang on the register tree, each behind a buffer of its own fed
 from the level above the leaf. The routed slice measures 165 ps mean and
-12.3 ps of skew at SS (run 04). The top's tree is balanced against the
-latency that the slice's timing views give.
+12.3 ps of skew at SS (run 04).
+
+The top's tree drives the four slice ``clk`` pins and the spine's registers
+and is balanced against the latency that the slice's timing views give, so a
+spine register sees the clock when the slice's own registers do. Its budget
+at SS is therefore the slice's 180 ps plus up to 170 ps from the ``clk`` pin
+across the spine to the slice pins, 350 ps of mean insertion delay at the
+spine's registers, with at most 25 ps of skew among them, the tree
+builder's own limit. The eight banks' clock pins hang on the register tree
+as in the slice. The measured figures of each corner and mode are in the
+clock report of the final layout (``make iller_pifo-final``, file
+clocks.rpt), and the last whole run's are in the README.
 
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper. Their
 test enable is driven by ``scan_en | test_mode``, which holds the gates open
