@@ -3,9 +3,11 @@
 // a ready that counts the round trip through the slice's registers. The
 // request register of the rewind lane takes the next notice in round-robin
 // order, or a free scrub of the next flow word when no notice waits. Once
-// every 8,192 cycles it takes a forced scrub of the next word of a second
-// pointer instead, ahead of the notices. The rewind lane's results leave on
-// the block's drop port.
+// every 8,192 cycles a forced scrub of the next word of a second pointer
+// falls due. For its first eight cycles it takes the place of the free scrub,
+// behind the notices and giving way to the enqueue lanes at its bank, and
+// after that it goes ahead of both. The rewind lane's results leave on the
+// block's drop port.
 module drop_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,7 +21,7 @@ module drop_merge (
   input  logic [3:0]       slice_drop_clamp,
   output logic             request_valid,
   output logic             request_scrub,
-  output logic             request_forced,
+  output logic             request_yield,
   output logic [9:0]       request_flow,
   output logic [29:0]      request_payload,
   output logic             request_clamp,
@@ -51,7 +53,10 @@ module drop_merge (
   logic                  pick_valid;
   logic                  hold;
   logic                  notice_load;
-  logic                  force_load;
+  logic                  force_select;
+  logic                  force_taken;
+  logic                  urgent;
+  logic                  request_forced;
   logic                  request_load;
   logic [9:0]            scrub_flow;
   logic [9:0]            scrub_next;
@@ -139,8 +144,12 @@ module drop_merge (
 
   // Forced scrubs
   // The period counter runs from the end of flow initialization. A forced
-  // scrub is pending from the counter's wrap until the request register takes
-  // it.
+  // scrub falls due at the counter's wrap and stays pending until its read is
+  // granted, which takes at most 17 cycles, so the counter's upper bits tell
+  // when it has waited eight cycles and become urgent.
+  assign force_taken = request_forced && request_taken;
+  assign urgent = force_count[FORCE_PERIOD_LOG2-1:3] != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       force_count <= '0;
@@ -152,25 +161,31 @@ module drop_merge (
       end
       if (scrub_enable && force_count == '1) begin
         force_pending <= 1'b1;
-      end else if (force_load) begin
+      end else if (force_taken) begin
         force_pending <= 1'b0;
       end
-      if (force_load) begin
+      if (force_taken) begin
         force_flow <= force_flow + 10'd1;
       end
     end
   end
 
   // Request register
-  // A notice or a forced scrub that has not won its bank is held. A pending
-  // forced scrub goes ahead of the notices. A free scrub stays for one cycle,
-  // granted or not, and is then replaced by a notice if one waits, and
-  // otherwise by the free scrub of the next flow.
-  assign hold = request_valid && (!request_scrub || request_forced) && !request_taken;
-  assign force_load = force_pending && !hold;
-  assign notice_load = pick_valid && !hold && !force_pending;
-  assign request_load = !hold && (force_pending || pick_valid || scrub_enable);
+  // A notice that has not won its bank is held. A free scrub stays for one
+  // cycle, granted or not, and is then replaced by a notice if one waits, and
+  // otherwise by the next scrub. A forced scrub that waits for its bank stays
+  // until a notice replaces it, and once urgent it is held like a notice. An
+  // urgent forced scrub is loaded ahead of the notices, and one that is not
+  // yet urgent only where no notice waits.
+  assign hold = request_valid && !request_taken &&
+                (!request_scrub || (request_forced && (urgent || !pick_valid)));
+  assign force_select = force_pending && !request_forced && (urgent || !pick_valid);
+  assign notice_load = pick_valid && !hold && !force_select;
+  assign request_load = !hold && (force_select || pick_valid || scrub_enable);
   assign scrub_next = request_valid && request_scrub && !request_forced ? scrub_flow + 10'd1 : scrub_flow;
+
+  // Every scrub but an urgent one gives way to the enqueue lanes at its bank.
+  assign request_yield = request_scrub && !(request_forced && urgent);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,9 +196,9 @@ module drop_merge (
       pointer <= '0;
     end else begin
       if (!hold) begin
-        request_valid <= force_pending || pick_valid || scrub_enable;
-        request_scrub <= force_pending || !pick_valid;
-        request_forced <= force_pending;
+        request_valid <= force_select || pick_valid || scrub_enable;
+        request_scrub <= force_select || !pick_valid;
+        request_forced <= force_select;
       end
       scrub_flow <= scrub_next;
       if (notice_load) begin
@@ -201,7 +216,7 @@ module drop_merge (
 
   always_ff @(posedge request_clock) begin
     request_clamp <= pick_valid && head[pick][40];
-    if (force_pending) begin
+    if (force_select) begin
       request_flow <= force_flow;
     end else if (pick_valid) begin
       request_flow <= head[pick][39:30];
@@ -252,6 +267,8 @@ module drop_merge (
 
   assert property (@(posedge clk) disable iff (!checking) request_taken |-> request_valid);
   assert property (@(posedge clk) disable iff (!checking) scrub_enable && force_count == '1 |-> !force_pending);
+  assert property (@(posedge clk) disable iff (!checking) request_forced |-> request_valid && force_pending);
+  assert property (@(posedge clk) disable iff (!checking) force_pending |-> force_count <= 13'd17);
 `endif
 
 endmodule

@@ -1,17 +1,17 @@
 // Bank arbiter and forwarding network between the five lanes and the eight
-// flow banks. Each bank grants one read a cycle: a drop notice of the rewind
-// lane first, then the enqueue lanes in round-robin order, and a free scrub
-// read only where no enqueue lane wants the bank. A forced scrub read goes
-// first like a drop notice. No read of a flow is granted while
-// a flow write to it is between read and write-back, and every lane stage that
-// has yet to see a younger write-back takes the tag from its tag register.
+// flow banks. Each bank grants one read a cycle: a drop notice or an urgent
+// forced scrub of the rewind lane first, then the enqueue lanes in
+// round-robin order, and any other scrub read only where no enqueue lane wants
+// the bank. No read of a flow is granted while a flow write to it is between
+// read and write-back, and every lane stage that has yet to see a younger
+// write-back takes the tag from its tag register.
 module flow_xbar (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  enable,
   input  logic [4:0]            request_valid,
   input  logic [4:0][9:0]       request_flow,
-  input  logic                  request_free_scrub,
+  input  logic                  request_yield,
   input  logic [3:0]            admit,
   output logic [4:0]            grant,
   input  logic [4:0][3:0]       stage_valid,
@@ -97,9 +97,10 @@ module flow_xbar (
           lane_winner[b] = candidate;
         end
       end
-      // A free scrub goes only to a bank that no enqueue lane wants, so the
-      // rewind lane's grant never waits for the enqueue lanes' admission.
-      if (eligible[b][REWIND_LANE] && (!request_free_scrub || wants[b][3:0] == 4'd0)) begin
+      // A scrub that gives way goes only to a bank that no enqueue lane
+      // wants, so the rewind lane's grant never waits for the enqueue lanes'
+      // admission.
+      if (eligible[b][REWIND_LANE] && (!request_yield || wants[b][3:0] == 4'd0)) begin
         bank_grant[b][REWIND_LANE] = 1'b1;
       end else if (lane_granted[b]) begin
         bank_grant[b][{1'b0, lane_winner[b]}] = 1'b1;

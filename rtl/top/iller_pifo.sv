@@ -164,7 +164,7 @@ module iller_pifo (
   // Rewind requests
   logic             rewind_valid;
   logic             rewind_scrub;
-  logic             rewind_forced;
+  logic             rewind_yield;
   logic [9:0]       rewind_flow;
   logic [29:0]      rewind_payload;
   logic             rewind_clamp;
@@ -396,7 +396,7 @@ module iller_pifo (
     .enable              (!init_busy),
     .request_valid       (request_valid),
     .request_flow        (request_flow),
-    .request_free_scrub  (rewind_scrub && !rewind_forced),
+    .request_yield       (rewind_yield),
     .admit               (admit),
     .grant               (grant),
     .stage_valid         (stage_valid),
@@ -475,7 +475,7 @@ module iller_pifo (
     .slice_drop_clamp  (slice_drop_clamp),
     .request_valid     (rewind_valid),
     .request_scrub     (rewind_scrub),
-    .request_forced    (rewind_forced),
+    .request_yield     (rewind_yield),
     .request_flow      (rewind_flow),
     .request_payload   (rewind_payload),
     .request_clamp     (rewind_clamp),
