@@ -309,6 +309,7 @@ module tag_lane #(
     assign result_notice = {s4_flow, s4_payload};
   end else begin : g_finish
     logic [13:0] span;
+    logic        moved;
     logic [13:0] s2_span;
     logic [39:0] bound;
     logic [31:0] s3_vtime_cost;
@@ -326,10 +327,15 @@ module tag_lane #(
     // 4 to 14, so the span is kept from bit 4 up.
     // A flow write has no cost and is never clamped, so its new inverse weight
     // and tag reset ride in the span register and then in the cost register.
+    // A flow write that moves the flow to another slice resets the tag too,
+    // since a tag of the old slice means nothing against the new slice's V.
+    // The word read holds the old slice, because no flow write to the flow
+    // is in flight.
     assign span = 14'd15 << (width[vtime_slice] - 4'd4);
+    assign moved = read_word[45:44] != s1_payload[17:16];
 
     always_ff @(posedge s2_clock) begin
-      s2_span <= s1_kind ? {1'b0, s1_payload[15], s1_payload[29:18]} : span;
+      s2_span <= s1_kind ? {1'b0, s1_payload[15] || moved, s1_payload[29:18]} : span;
     end
 
     // The bound is V + span - cost. Scaled by 256 with 255 added, the floor
@@ -359,6 +365,7 @@ module tag_lane #(
     end
 
     // Flow write
+    // Bit 12 of the cost marks a tag reset or a move.
     always_comb begin
       if (!s3_kind) begin
         new_last = finish;
