@@ -99,8 +99,9 @@ last tag, high  [55:46] 0
 (zero)          [63:56] 0
 =============== ======= ==================================================
 
-The flow state can only be changed by flow writes and by packets. It cannot
-be read back.
+Flow writes, packets, rewinds (section Tail drop) and scrub visits (section
+Scrubbing) change the flow state. Rewinds and visits change only the last
+tag. The flow state cannot be read back.
 
 Finish tag
 ----------
@@ -128,8 +129,11 @@ For a packet of flow f with length L, read at the tag stage of its lane:
 * The flow's last tag becomes F, and the entry's rank is F[19:0].
 
 A flow write with tag reset 1 sets the last tag to V of the flow's new slice.
-With tag reset 0 all 42 bits of the last tag are kept, including any change
-by an operation still in flight.
+So does a flow write that moves the flow to another slice, whatever its tag
+reset bit, because a tag of the old slice cannot be compared with the new
+slice's V. A flow write with tag reset 0 that keeps the flow's slice keeps
+all 42 bits of the last tag, including any change by an operation still in
+flight.
 
 For example, take a slice whose V has wrapped twice and now reads 1,000, so
 the extended V is ``2 * 2^32 + 1,000``. A flow of that slice whose last tag
@@ -395,16 +399,28 @@ Throughput and latency
 Each slice takes one enqueue and gives one dequeue per cycle, so the block
 schedules 3.2 G packets/s at 800 MHz. This holds when the four enqueues of a
 cycle use four different banks and four different slices, whether or not
-each lane keeps to one bank, except that a forced scrub visit (section
-Scrubbing) can take one read from a lane once in 8,192 cycles.
+each lane keeps to one bank, except for the reads that urgent forced scrub
+visits take (section Scrubbing).
+
+With each lane on a fixed bank, that bank is wanted in every cycle. A forced
+visit of a flow in it becomes urgent and takes one read, so the lane loses
+one transfer. Forced visits come once in 8,192 cycles, so the block then
+schedules at least 4 - 1/8,192 packets a cycle (3.1999 G packets/s). With
+four lanes on four banks only half of the visits fall in their banks, and
+one transfer is lost in 16,384 cycles. With rotating banks, where each
+lane's bank moves on by one every cycle, every bank goes unwanted for four
+cycles in every eight. Each forced visit then reads in one of those cycles
+before it becomes urgent, and no transfer is lost, as long as no drop notice
+waits.
 
 Where two lanes want the same bank in one cycle, the bank arbiter grants one
 read per bank per cycle in round-robin order over the lanes. A rewind read
-and a forced scrub visit come first. A free scrub visit takes a bank only in
-a cycle that no lane wants it. Where two lanes send to one slice, the slice
-crossbar grants one entry per slice per cycle in round-robin order, and the
-other waits in its lane FIFO (4 entries). A lane stops taking descriptors
-while its FIFO has no room for everything it has in flight.
+and an urgent forced scrub visit come first. Any other scrub visit takes a
+bank only in a cycle that no lane wants it. Where two lanes send to one
+slice, the slice crossbar grants one entry per slice per cycle in
+round-robin order, and the other waits in its lane FIFO (4 entries). A lane
+stops taking descriptors while its FIFO has no room for everything it has in
+flight.
 
 Latency, without contention:
 
@@ -433,31 +449,40 @@ fields of the word do not change. There are two kinds of visit.
 
 Free visits take the flows in the order 0, 1, ..., 1,023, 0, 1, ... from a
 pointer of their own. The rewind lane offers one in every cycle in which no
-drop notice and no forced visit waits. The visit reads the word only if no
-enqueue lane wants that bank in that cycle and no flow write to the flow is
-in flight. The pointer moves to the next flow in either case.
+drop notice waits and no forced visit is offered. The visit reads the word
+only if no enqueue lane wants that bank in that cycle and no flow write to
+the flow is in flight. The pointer moves to the next flow in either case.
 
 Forced visits take the flows in the same order from a second pointer, one
 every 8,192 cycles. With cycle 0 the first cycle after flow initialization,
-forced visit k (k = 0, 1, 2, ...) is of flow ``k mod 1,024`` and reads its
-word in a cycle from ``8,192 * (k + 1) + 1`` to ``8,192 * (k + 1) + 9``. A
-forced visit goes ahead of the drop notices that wait in the top, and its
-read is granted ahead of the enqueue lanes. It waits only while a notice
-that the rewind lane has already offered waits for a flow write to the
-notice's flow, and while a flow write to its own flow is in flight. Each of
-the two waits lasts at most four cycles.
+forced visit k (k = 0, 1, 2, ...) is of flow ``k mod 1,024`` and falls due
+in cycle ``D = 8,192 * (k + 1)``. It first waits for a cycle in which it can
+read without taking a read from the enqueue lanes.
 
-Consecutive forced visits of one flow word are therefore at most
-``1,024 * 8,192 + 8 = 8,388,616`` cycles apart, whatever the traffic. A tag
-written by a packet, a rewind, a flow write with tag reset or a visit lies
-less than 2^19 ahead of V, or at V. Once behind, it cannot count as ahead
-again before V has moved by ``2^42 - 2^19``, which takes at least 17,895,767
-cycles, more than twice that bound. The Iller-PIFO plan, section Tags and
-scrubbing, derives both figures.
+* In cycles D to D + 7 the visit is offered in place of a free visit, in
+  each cycle in which no drop notice waits, and it reads under the same
+  conditions as a free visit. Unlike a free visit it keeps its flow until it
+  has read.
+* From cycle D + 8 the visit is urgent. It goes ahead of the drop notices
+  that wait in the top, and its read is granted ahead of the enqueue lanes.
+  It waits only while a notice that the rewind lane has already offered
+  waits for a flow write to the notice's flow, and while a flow write to its
+  own flow is in flight. Each of the two waits lasts at most four cycles.
 
-A forced visit takes at most one read from the enqueue lanes and delays the
-waiting drop notices by one cycle. A lane whose bank is busy in every cycle
-thus loses at most one transfer in 8,192 cycles.
+Each forced visit therefore reads its word in a cycle from D + 1 to D + 17,
+whatever the traffic, and consecutive forced visits of one flow word are at
+most ``1,024 * 8,192 + 16 = 8,388,624`` cycles apart. A tag written by a
+packet, a rewind, a visit, or a flow write that resets the tag or moves the
+flow lies less than 2^19 ahead of V, or at V. Once behind, it cannot count
+as ahead again before V has moved by ``2^42 - 2^19``, which takes at least
+17,895,767 cycles, more than twice that bound. The Iller-PIFO plan, section
+Tags and scrubbing, derives both figures.
+
+Only an urgent visit holds up other traffic. It takes at most one read from
+the enqueue lanes, that of its bank in the cycle in which it is granted
+(section Throughput and latency). The drop notices that wait are delayed by
+at most five cycles, up to four while the visit waits for a flow write to
+its own flow and one for its read.
 
 Conflicts
 ---------
@@ -475,8 +500,9 @@ Flow write then packet of the same flow      No read of a flow is granted while 
                                              flow write uses the old ones, and its tag still counts.
 Rewind and enqueue of one flow               The rewind is granted first and its tag is forwarded, so an
                                              enqueue of the flow still in flight sees the rewound tag.
-Forced scrub visit and enqueue on one bank   The visit is granted first, and the lane's read waits one
-                                             cycle.
+Forced scrub visit and enqueue on one bank   For eight cycles the enqueue is granted, and the visit keeps
+                                             its flow. An urgent visit is granted first, and the lane's
+                                             read waits one cycle.
 Free scrub visit and enqueue on one bank     The enqueue is granted, and the free visit moves on to the
                                              next flow without reading.
 Two lanes to one slice                       One entry a cycle, round robin. The order of the two is free.
