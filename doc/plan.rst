@@ -121,28 +121,31 @@ We size E and F as follows.
   G at most 14. The slice raises a rank only to its base, which lies at or
   below V, and lowers a rank only below its own value, so neither puts it
   further ahead.
-* A packet, a rewind, a flow write with tag reset and a visit all leave a
-  tag less than 2^19 ahead of the V that they used, or at it. Once V has
-  passed the tag, the tag can only count as ahead again after V has moved
-  by 2^(32+E) - 2^19, which takes at least (2^(32+E) - 2^19) / 245,759
-  cycles. We call this the safe time.
-* A forced visit falls due every F cycles and is granted within 8 cycles of
-  its slot. It waits at most four cycles for a drop notice already offered
-  and held by a flow write in flight, and at most four for a flow write to
-  its own flow. Visits of one word are thus at most 1,024 x F + 8 cycles
-  apart, and we keep that within half the safe time.
-* A forced visit takes one read from a lane whose bank is busy, so a lane
+* A packet, a rewind, a visit, and a flow write that resets the tag or
+  moves the flow all leave a tag less than 2^19 ahead of the V that they
+  used, or at it. Once V has passed the tag, the tag can only count as ahead
+  again after V has moved by 2^(32+E) - 2^19, which takes at least
+  (2^(32+E) - 2^19) / 245,759 cycles. We call this the safe time.
+* A forced visit falls due every F cycles. For eight cycles it waits behind
+  the drop notices and reads only in a cycle in which no lane wants its
+  bank. It is then urgent and goes ahead of both. At worst a notice taken in
+  the last of the eight cycles waits four cycles for a flow write to its
+  flow, and the visit then waits four more for a flow write to its own
+  flow, so it reads at most 17 cycles after falling due. Visits of one word
+  are thus at most 1,024 x F + 16 cycles apart, and we keep that within half
+  the safe time.
+* An urgent visit takes one read from a lane whose bank is busy, so a lane
   loses at most one transfer in F cycles.
 
 === ====== ================= =============== ==================
 E   F      Safe time         Visit bound     Lane reads lost
 === ====== ================= =============== ==================
-8   2^11   4,473,940 cycles  2,097,160       1 in 2,048
-10  2^13   17,895,767 cycles 8,388,616       1 in 8,192
-12  2^15   71,583,077 cycles 33,554,440      1 in 32,768
+8   2^11   4,473,940 cycles  2,097,168       1 in 2,048
+10  2^13   17,895,767 cycles 8,388,624       1 in 8,192
+12  2^15   71,583,077 cycles 33,554,448      1 in 32,768
 === ====== ================= =============== ==================
 
-E = 10 and F = 2^13 keep the visit bound 559,267 cycles below half the safe
+E = 10 and F = 2^13 keep the visit bound 559,259 cycles below half the safe
 time (8,947,883 cycles, or 11.2 ms) and cost a busy lane one read in 8,192.
 The extra bits cost 277 flops: 40 in each of the five lanes (the forwarded
 tag of the read stage, the two collected tags and the tag register), 12 for
@@ -158,6 +161,26 @@ Free visits still take every cycle in which no lane wants a bank and no
 notice waits, and their pointer moves on when the bank is taken, so in
 light traffic a word is visited about every thousand cycles. Only forced
 visits count toward the bound.
+
+A forced visit first waits for an idle bank because the lanes' traffic can
+turn one lost read into many. Where a source picks a descriptor's bank in
+the cycle in which it first offers it, as the bench's rotating workload
+does, a lane whose read was taken keeps its old bank for a cycle and meets
+the next lane there. Round robin can make it lose again, and the lanes then
+settle into a phase in which two of them share a slice for good. With
+rotating banks every bank goes unwanted for four cycles in eight, so eight
+cycles of waiting find such a cycle, and they lengthen the visit bound by
+only eight cycles. The period counter's upper bits show how long the visit
+has waited, so the wait adds no flop.
+
+A flow write that moves a flow to another slice sets its tag to the new
+slice's V. A tag kept from the old slice would be compared with a V and an
+era that have nothing to do with it. Its outcome would then depend on
+whether a free visit had reached the flow before the move, and a tag from a
+slice three eras ahead would count as ahead again after about 52,429 cycles,
+long before a forced visit. The write reads the old slice from the flow
+word and marks the move in the tag reset bit that it already carries down
+the lane, so this adds a 2-bit compare and no flop.
 
 Pipeline and latency
 --------------------
@@ -235,10 +258,11 @@ Unit              Count Function
                         and status of the four slice engines
 ================= ===== ======================================================
 
-The bank arbiter grants one read a bank a cycle. A rewind read and a forced
-scrub read go first, and the enqueue lanes share the rest in round-robin
-order. A free scrub read takes a bank only in a cycle in which no lane wants
-it, so scrubbing takes at most one lane read in 8,192 cycles.
+The bank arbiter grants one read a bank a cycle. A rewind read and an urgent
+forced scrub read go first, and the enqueue lanes share the rest in
+round-robin order. Every other scrub read takes a bank only in a cycle in
+which no lane wants it, so scrubbing takes at most one lane read in 8,192
+cycles.
 
 The tag stage clamps a tag with the bucket width that the slice itself
 reports on ``cfg_width``, and it passes the clamp mark to the slice on
