@@ -10,8 +10,11 @@ S5 come from a second reading of the fixed plan, rows S6 and S7 were
 found by the testbench, rows S8 to S11 come from a review of the S6
 rules, worked from the requirements, the plan and the interface alone, row
 S12 was found while the S8 fix was worked out, and row S13 comes from a
-review of that fix, worked in the same way. A later change to the
-architecture is reviewed in the same way.
+review of that fix, worked in the same way. Row S5 was taken up again after
+RTL freeze, when its known limitation was found to be a functional fault,
+and rows S14 to S17 come from a review of its fix, worked from the
+requirements, the plan, the interface and the RTL in simulation. A later
+change to the architecture is reviewed in the same way.
 
 Each fix is now part of the Iller-PIFO plan or the Iller-PIFO interface,
 which give its figures and rules. Each case is covered by a directed test or
@@ -222,13 +225,26 @@ a run of its own.
    * - S5
      - Scrub reads had the first place at the bank arbiter and took one
        read in eight from each bank. With each lane held to one bank, the
-       block then scheduled 3.5 packets a cycle instead of 4.
+       block then scheduled 3.5 packets a cycle instead of 4. The first fix
+       gave scrub reads only the cycles in which no lane wants a bank, and
+       its single pointer waited on a busy bank. V moves up to 245,759 per
+       dequeue, so a 32-bit tag left unvisited for 17,476 cycles (21.8 us)
+       aliases as ahead of V. One lane that reads one bank in every cycle
+       for that long, a single heavy flow, stopped every scrub, and an idle
+       flow's next packet was tagged up to 15 * 2^G late.
      - medium
-     - Scrub reads take a bank only in a cycle in which no lane wants it.
-       Known limitation: a flow in a bank that the lanes read in every
-       cycle is not scrubbed while that lasts.
-     - bench run ``test=workload``: sustained-workload run with each lane on a fixed bank and with
-       rotating banks, both at 3.2 G packets/s
+     - Tags and V are 42 bits (a 10-bit era of each slice's V in the top),
+       so an unvisited word is safe for 17,895,767 cycles. Free visits move
+       on when their bank is busy, and a forced visit every 8,192 cycles
+       reaches every word within 8,388,624 cycles, half the safe time less
+       559,259. A forced visit costs a lane whose bank is read every cycle
+       at most one transfer. Fixed in the RTL after freeze (plan, section
+       Tags and scrubbing).
+     - bench run ``test=idle_flow`` (case ``busy_bank_idle_flow``): bank 0
+       held busy for 157,733 cycles while V moves by 4,294,687,252, then
+       the idle flow's rank is checked (fails on the RTL before the fix);
+       bench run ``test=workload``: fixed and rotating banks at 3.2 G
+       packets/s, and across two forced periods
    * - S6
      - Found by the bench. With G = 12, bucket 0 takes 20 small ranks and
        then larger ones. After the small ranks have been refilled and have
@@ -407,6 +423,53 @@ a run of its own.
        each of 600 and 2,100, all without an order error. Each part fails on
        a copy of the bucket controller changed to the old reading. The broad
        reading is S9's test.
+
+   * - S14
+     - From the review of the S5 fix. With rotating banks (the bench picks
+       each descriptor's bank in the cycle it is first offered), the first
+       forced visit took bank 0 from lane 3. Lane 2's next descriptor met
+       lane 3 on the same bank and won it, and the lanes fell into a phase
+       in which two of them shared a slice every 9 cycles: lanes 1 and 3
+       each lost 4,846 transfers in 29,700 cycles (3.55 packets a cycle) at
+       6 of 8 phase offsets.
+     - high
+     - A forced visit first waits up to 8 cycles for a cycle in which no
+       lane wants its bank, and only then goes ahead of the lanes. The bound
+       on a visit grows by 8 cycles.
+     - a scratch run of both patterns over 8 forced periods: rotating loses
+       nothing at all 8 offsets, fixed loses one transfer per visit to a
+       busy bank; bench run ``test=workload`` across two forced periods
+   * - S15
+     - From the review of the S5 fix. A flow moved to another slice by a
+       flow write with tag reset 0 kept its tag, which was then read
+       against the other slice's V and era. With slice 0 at V = 1,000,000,
+       slice 1 at V = 600,000 and G = 10, the next packet's rank was 600,100
+       or, if a free visit had raised the tag before the move, clamped at
+       615,359. A tag from a slice three eras ahead counted as ahead again
+       after about 52,429 cycles.
+     - medium
+     - A flow write that moves a flow to another slice sets its tag to V of
+       the new slice, whatever its tag reset bit.
+     - bench run ``test=flow_write`` and the random runs, against the
+       model's move rule
+   * - S16
+     - From the review of the S5 fix. A forced visit blocked by a flow write
+       to its own flow also held every waiting drop notice for up to 5
+       cycles, where the interface said one.
+     - low
+     - Notices load while a forced visit waits for its bank. An urgent
+       visit delays them by at most 5 cycles, which the interface now
+       states.
+     - scratch stress run (18,300 drops, 72 visits): visits read at most 13
+       cycles after falling due, notices held at most 5
+   * - S17
+     - From the review of the S5 fix. With fixed banks each forced visit of
+       a flow in a busy bank costs that lane one transfer, so the block
+       schedules at worst 4 - 1/8,192 packets a cycle, 3.1999 G packets/s.
+     - low
+     - Stated in the interface, section Throughput and latency. A lane that
+       reads one bank in every cycle leaves the visit no other cycle.
+     - bench run ``test=workload`` across two forced periods
 
 The same review found four rules of the interface that two readers could
 build differently: the cycle in which each boundary rule acts (decision or

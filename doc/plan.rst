@@ -152,10 +152,12 @@ tag of the read stage, the two collected tags and the tag register), 12 for
 each slice's era and its two copies of bit 31, 4 for the slice number of the
 rewind lane's last two stages, and 25 for the forced visits (a 13-bit period
 counter, a 10-bit pointer, the pending flag and the request's forced bit).
-The top's synthesized netlist grows from 5,740 to 6,017 registers. E = 12
-would need about 330 flops, more than the roughly 300 that the top's six
-scan chains leave free, and E = 8 would cost a busy lane four times as many
-reads.
+The top's synthesized netlist grows from 5,740 to 6,017 registers. E = 8
+would cost a busy lane four times as many reads, since its safe time is a
+quarter as long and forced visits must come four times as often. E = 12
+would add about 50 flops and a wider equality in the tag stage, only to
+make forced visits four times rarer than the one in 8,192 cycles that a busy
+lane already affords.
 
 Free visits still take every cycle in which no lane wants a bank and no
 notice waits, and their pointer moves on when the bank is taken, so in
