@@ -610,31 +610,46 @@ window region rather than the slice average.
 Cell budgets
 ------------
 
-============================== ======== ====== ===========
-Level                          Cells    Copies Total cells
-============================== ======== ====== ===========
-``pifo_slice``                 26,000   4      104,000
-``iller_pifo``, own logic      18,000   1      18,000
-Block, placed                                  122,000
-============================== ======== ====== ===========
+The customer's estimate was 26,000 cells a slice and 18,000 at the top,
+about 122,000 placed cells in all. The table gives what the layouts hold,
+counted by the step that put each cell in (``make cell-classes``), at
+placement and in the final layout of the release run.
 
-The block also holds 24 SRAMs, four ``fakeram_256x64`` in each slice and
-eight ``fakeregfile_128x64`` at the top.
+================================== ========== ========== ========== ==========
+Cells                              Slice,     Slice,     Top,       Top,
+                                   placed     final      placed     final
+================================== ========== ========== ========== ==========
+Synthesized logic and registers    19,260     18,804     26,295     25,977
+Clock tree and macro clock buffers \-         162        \-         474
+Hold buffers                       \-         1,390      \-         1,481
+Slew, load and wire length repair  1          1          58         35
+Setup repair                       1,187      1,579      2,934      3,188
+Port buffers                       227        227        516        516
+Scan enable and test enable trees  274        274        272        272
+Total                              20,949     22,437     30,075     31,943
+================================== ========== ========== ========== ==========
+
+The block holds 4 x 22,437 + 31,943 = 121,691 placed cells and 24 SRAMs,
+four ``fakeram_256x64`` in each slice and eight ``fakeregfile_128x64`` at the
+top. The top's own logic is larger than estimated (26,000 synthesized cells
+against 18,000), mostly in the five tag lanes' multipliers and 42-bit tag
+arithmetic, and the slice is smaller (19,318 against 26,000).
 
 The window depth is the size lever, and it does not change the throughput.
-A window entry is 61 scan flops, a three-way select in front of each flop, a
-20-bit comparator and its share of the broadcast buffers. We estimate about
-160 cells and 36 um2 an entry, of which the flops take 61 x 0.36 = 22 um2.
+The plan set 32 and accepted 24 to 36 after trial synthesis. The slice was
+synthesized at both 28 and 32 from the same RTL. With the ratio of placed
+to synthesized cells that the slice shows at 28 (1.16), the depths give:
 
-============= ============ ============= ============= ===========
-Window depth  Window flops Window cells  Slice cells   Block cells
-============= ============ ============= ============= ===========
-24            1,464        about 3,800   about 24,700  about 117,000
-32 (default)  1,952        about 5,100   26,000        122,000
-36            2,196        about 5,800   about 26,600  about 124,600
-============= ============ ============= ============= ===========
+============= ============== ============== ============= ==============
+Window depth  Synthesized    Registers      Slice, placed Block, placed
+============= ============== ============== ============= ==============
+28 (built)    19,318         3,998          22,437        121,691
+32            20,501         4,262          about 23,810  about 127,200
+============= ============== ============== ============= ==============
 
-The depth is set after the first synthesis, together with the outline.
+We keep 28, which puts the block at the planned 122,000 cells. Each four
+entries of the window cost about 1,400 placed cells a slice, 5,500 in the
+block.
 
 SLVT cells may make up at most 28% of the placed cells, to fit the switch's
 leakage budget. LVT is unrestricted. SLVT cells are used only on paths
@@ -651,8 +666,8 @@ in CI on the placed design and the flow's settings.
 ==================== ===================================== ====================
 Item                 Target                                Measured by
 ==================== ===================================== ====================
-Placed cells         26,000 a slice, 18,000 at the top,    placement report
-                     122,000 in all
+Placed cells         about 122,000 in all (22,437 a slice  placement report
+                     and 31,943 at the top, as built)
 SLVT share           at most 28% of cells at each level    placement report
 Slice outline        3:2 on its short edge, 54%            floorplan check
                      utilization
@@ -680,10 +695,11 @@ Refill latency       inserted within 5 cycles              testbench assertion
 ==================== ===================================== ====================
 
 RTL freeze is declared once every high-severity row of the design review is
-closed. None is open now. S8 is fixed in the RTL, and S9 to S11 and S13 are
-settled in the interface with the rules that the RTL already had. The RTL is
-frozen at commit a802cd1, whose layouts have the whole sign-off of run 15,
-and its last change is commit 6e11973. Rows S5 and S12, both of medium
-severity, stay open as known limitations, and S12 fails ``make
-review-check``. A later change to the RTL is made as an ECO, with its patch
-in eco/ and the frozen RTL left as it is.
+closed. It was first declared at commit a802cd1 (run 15). Design review S5,
+then a known limitation, was found to be a functional fault, and its fix and
+the rows S14 to S17 of that fix's review changed the spine's RTL (last RTL
+change 3ca87e3). The freeze moved with them to the release commit, whose
+layouts the release run signs off. S12, of medium severity, stays open as a
+known limitation and fails ``make review-check``. A later change to the RTL
+needs a reason from a report, a review or a failing test, and moves the
+freeze commit again.
