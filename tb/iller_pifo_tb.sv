@@ -13,6 +13,7 @@ module iller_pifo_tb;
   localparam int LANE_QUEUE_LIMIT = 3;
   localparam int HELD_ENTRIES = 3;
   localparam int BUCKET_SLOTS = 64;
+  localparam int BUFFER_SLOTS = 8;
   localparam int SLICE_FILL = HELD_ENTRIES + WINDOW_DEPTH + BUCKET_SLOTS;
   localparam int CASE_PRINT_LIMIT = 4;
   localparam real TCK_PERIOD_NS = 40.0;
@@ -130,6 +131,7 @@ module iller_pifo_tb;
   // Spill buffer reach, counted only where the order check binds its probe
   bit reach_counted = 0;
   int reach_deep_cycles = 0;
+  int reach_six_cycles = 0;
   int reach_deepest = 0;
   int reach_restores = 0;
 
@@ -1842,6 +1844,76 @@ module iller_pifo_tb;
     finish_order_case(name, flow_handles, "order of flow 0");
   endtask
 
+  // Slice 0 at the reset width and watermark 24, with deq0 held. The window
+  // holds 28 ranks of 50, and a spill of 100 and two tail writes after it
+  // make bucket 0 the lowest. Buckets 1 to 14 each hold one packet of a flow
+  // of their own in slot 0, and bucket 1 a second one in slot 1. Once deq0
+  // runs, the refills read slot 0 and slot 1 of one bucket after the other,
+  // so they take SRAMs 0 and 1 in turn. After a sweep of delays, the flows of
+  // buckets 2 to 14 send a second packet each, back to back on pipe 0, so
+  // that every write goes to slot 1 of its bucket in SRAM 1. The writes to
+  // buckets 2 to 7 land before those buckets are read, and the writes to
+  // buckets 8 to 14 go between them, upper first where upper_first is set.
+  // Every write that meets a read of SRAM 1 waits in the spill buffer, and
+  // the buffer cannot drain into SRAM 1 while the next write holds it, so at
+  // some delays it holds six entries before the ready falls and the writes
+  // stop. Its eight slots are never all filled: the ready falls once four
+  // are held, and at most three of the writes still on their way can meet a
+  // read of their SRAM. Every flow must leave in order. Like the flood, this
+  // takes the head of every bucket to be slot 0 after reset.
+  task automatic spill_buffer_six_deep(int delay, bit upper_first);
+    string name;
+    int sent_flow [$];
+    int sent_handle [$];
+    int lower;
+    int upper;
+    int checked;
+    name = $sformatf("spill buffer six deep, delay %0d, %s", delay, upper_first ? "upper buckets first" : "lower buckets first");
+    start_buffer_case();
+    repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // V is 3 until deq0 runs. Flow 640 + 4b keeps to bucket b.
+    for (int k = 0; k < WINDOW_DEPTH; k++)
+      void'(send_packet(0, 512 + 4 * k, 47));
+    for (int k = 0; k < 3; k++) begin
+      sent_flow.push_back(0);
+      sent_handle.push_back(send_packet(0, 640, (k == 0) ? 97 : 100));
+    end
+    for (int b = 1; b < 15; b++) begin
+      sent_flow.push_back(b);
+      sent_handle.push_back(send_packet(0, 640 + 4 * b, 1024 * b + 97));
+    end
+    sent_flow.push_back(1);
+    sent_handle.push_back(send_packet(0, 644, 100));
+    release_deq0();
+    wait_cycles(delay);
+    lower = 2;
+    upper = 8;
+    for (int k = 0; k < 13; k++) begin
+      int b;
+      if (((k % 2 == 0) == upper_first) || lower > 7)
+        b = upper++;
+      else
+        b = lower++;
+      sent_flow.push_back(b);
+      sent_handle.push_back(send_packet(0, 640 + 4 * b, 400));
+    end
+    drain();
+    logging = 0;
+    checked = model.errors;
+    for (int b = 0; b < 15; b++) begin
+      int flow_handles [$];
+      foreach (sent_flow[i])
+        if (sent_flow[i] == b)
+          flow_handles.push_back(sent_handle[i]);
+      expect_sequence(name, 0, flow_handles);
+    end
+    note_rule(checked, "order of each flow");
+    case_verdict(name);
+  endtask
+
   // The window holds 28 ranks of 50 and bucket 0 only rank 500 of flow 100.
   // deq0 runs for run_cycles, and 500 is read once the window is below the
   // watermark. The next packet of flow 100, rank 600, goes to the tail of
@@ -1918,9 +1990,14 @@ module iller_pifo_tb;
     for (int run = 6; run <= 14; run += 4)
       for (int arrival = -6; arrival < 6; arrival++)
         spill_behind_tail_write(arrival, run);
+    for (int delay = 0; delay < 10; delay++) begin
+      spill_buffer_six_deep(delay, 1);
+      spill_buffer_six_deep(delay, 0);
+    end
     report_sweep("spill buffer flood", "order of each flow", 20);
     report_sweep("spill behind refills taken from the spill buffer", "order of flow 0", 45);
     report_sweep("spill behind a refill taken from a tail write", "order of flow 100", 36);
+    report_sweep("spill buffer six deep", "order of each flow", 20);
     report_reach();
   endtask
 
@@ -1935,11 +2012,15 @@ module iller_pifo_tb;
         $display("ORDER REACH not counted in this build");
       return;
     end
-    $display("ORDER REACH spill buffer depth >= 4: %0d cycles (deepest %0d); put-back of a buffered refill: %0d times",
-             reach_deep_cycles, reach_deepest, reach_restores);
+    $display("ORDER REACH spill buffer depth >= 4: %0d cycles, >= 6: %0d cycles (deepest %0d of %0d); put-back of a buffered refill: %0d times",
+             reach_deep_cycles, reach_six_cycles, reach_deepest, BUFFER_SLOTS, reach_restores);
     if (reach_deep_cycles == 0) begin
       $display("ORDER FAIL reach: the spill buffer never held four entries");
       error("spill buffer depth of four never reached");
+    end
+    if (reach_six_cycles == 0) begin
+      $display("ORDER FAIL reach: the spill buffer never held six entries");
+      error("spill buffer depth of six never reached");
     end
     if (reach_restores == 0) begin
       $display("ORDER FAIL reach: no refill taken from the spill buffer was put back by a spill");

@@ -16,6 +16,8 @@ module spill_reach #(
   always @(posedge clk) begin
     if ($countones(pool_valid) >= 4)
       iller_pifo_tb.reach_deep_cycles++;
+    if ($countones(pool_valid) >= 6)
+      iller_pifo_tb.reach_six_cycles++;
     if ($countones(pool_valid) > iller_pifo_tb.reach_deepest)
       iller_pifo_tb.reach_deepest = $countones(pool_valid);
     if (restore_valid)
