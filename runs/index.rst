@@ -33,15 +33,17 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells  Cell 
 14  a5dc9a1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
 15  a802cd1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
 15  a802cd1 iller_pifo sign-off  +62.0  0      +8.6    0        464 42,137 5,700
+16  ca0602d both       bench     \-     \-     \-      \-       \-  \-     \-
 === ======= ========== ========= ====== ====== ======= ======== === ====== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
-placement), run 03 (top placement), run 04 (slice clock tree and routing), runs 05 and 06 (whole
-sign-off of the slice), run 07 (routing the top), run 08 (whole sign-off of both
-levels), run 09 (the top's IR drop, DRC, slew and flat timing), run 10 (the
-slice with the boundary of S6), run 11 (whole sign-off with S6 and S7), run
-12 (the bench's checks after two new tests), run 13 (the slice with the
-sorted front part of S8, and flat hold at the top's input ports), run 14
-(the sign-off bench's simulator and the spill buffer flood), run 15 (whole
-sign-off at RTL freeze). The DRC column of a sign-off run counts the deck's
-markers in the windows that it drew.
+placement), run 03 (top placement), run 04 (slice clock tree and routing),
+runs 05 and 06 (whole sign-off of the slice), run 07 (routing the top), run 08
+(whole sign-off of both levels), run 09 (the top's IR drop, DRC, slew and flat
+timing), run 10 (the slice with the boundary of S6), run 11 (whole sign-off
+with S6 and S7), run 12 (the bench's checks after two new tests), run 13 (the
+slice with the sorted front part of S8, and flat hold at the top's input
+ports), run 14 (the sign-off bench's simulator and the spill buffer flood),
+run 15 (whole sign-off at RTL freeze), run 16 (tests for the mutants that
+survived run 15, and the spill buffer six deep). The DRC column of a sign-off
+run counts the deck's markers in the windows that it drew.
