@@ -203,6 +203,7 @@ package iller_pifo_model_pkg;
     int weight;
     int new_slice;
     bit tag_reset;
+    bit resets_tag;
     bit done;
     int lane;
     longint transfer_cycle;
@@ -384,9 +385,6 @@ package iller_pifo_model_pkg;
     longint rewind_until[FLOWS];
     longint rewind_cost[FLOWS];
     int epoch[FLOWS];
-    bit scrubbed[FLOWS];
-    tag_t unscrubbed_low[FLOWS];
-    longint unscrubbed_span[FLOWS];
     longint flow_write_cycle[FLOWS];
     model_event recent_write[FLOWS];
 
@@ -437,7 +435,6 @@ package iller_pifo_model_pkg;
         rewind_until[f] = -1000;
         rewind_cost[f] = 0;
         epoch[f] = 0;
-        scrubbed[f] = 0;
         flow_write_cycle[f] = -1000;
         recent_write[f] = null;
         flow_pending[f].delete();
@@ -735,11 +732,11 @@ package iller_pifo_model_pkg;
           if (packet.rival != null && !packet.rival_after) begin
             model_event write;
             write = packet.rival;
-            tag_outcome(write.tag_reset ? write.last_before : packet.last_before, packet.alternate_slice,
+            tag_outcome(write.resets_tag ? write.last_before : packet.last_before, packet.alternate_slice,
                         write.weight_before, packet.length, entry.effective_cycle, entry.lane_order,
                         limit_slice, limit_index, packet.alternate_tag, packet.alternate_clamp_possible,
                         packet.alternate_clamp_certain);
-            last = range_union(last, write.tag_reset ? write.reset_range : packet.alternate_tag);
+            last = range_union(last, write.resets_tag ? write.reset_range : packet.alternate_tag);
             packet.epoch_uncertain = 1;
           end
 
@@ -749,7 +746,6 @@ package iller_pifo_model_pkg;
             last.span += rewind_cost[flow];
           end
           last_low[flow] = last.low;
-          scrubbed[flow] = 0;
           last_span[flow] = last.span;
           flow_recent[flow].push_back(packet);
           while (flow_recent[flow].size() > 0 &&
@@ -757,8 +753,6 @@ package iller_pifo_model_pkg;
             void'(flow_recent[flow].pop_front());
         end
         EVENT_FLOW_WRITE: begin
-          bit keeps_scrub;
-          keeps_scrub = scrubbed[flow] && !entry.tag_reset && entry.new_slice == slice_of[flow];
           entry.weight_before = weight[flow];
           entry.last_before = last;
           if (entry.weight != weight[flow] || entry.new_slice != slice_of[flow]) begin
@@ -768,15 +762,12 @@ package iller_pifo_model_pkg;
           end
           weight[flow] = entry.weight;
 
-          // A move to another slice starts the flow's tags afresh from that
-          // slice's V, so its order with packets queued before is lost.
-          if (entry.new_slice != slice_of[flow]) begin
-            epoch[flow]++;
-            if (!entry.tag_reset)
-              last = moved_last(flow, last, entry, limit_slice, limit_index);
-          end
+          // A tag reset sets the tag to V of the new slice, and so does a move
+          // away from the slice in the flow word when the write reads it. The
+          // flow's order with packets queued before is then lost.
+          entry.resets_tag = entry.tag_reset || entry.new_slice != slice_of[flow];
           slice_of[flow] = entry.new_slice;
-          if (entry.tag_reset) begin
+          if (entry.resets_tag) begin
             vtimes = vtime_range(entry.new_slice, entry.effective_cycle, (entry.new_slice == limit_slice) ? limit_index : -1);
             entry.reset_range = vtimes;
             last = vtimes;
@@ -789,14 +780,13 @@ package iller_pifo_model_pkg;
             packet = entry.rivals[i];
             if (!packet.processed)
               continue;
-            tag_outcome(entry.tag_reset ? entry.reset_range : packet.last_before, entry.new_slice, entry.weight,
+            tag_outcome(entry.resets_tag ? entry.reset_range : packet.last_before, entry.new_slice, entry.weight,
                         packet.length, entry.effective_cycle, packet.lane + 1, limit_slice, limit_index,
                         packet.alternate_tag, packet.alternate_clamp_possible, packet.alternate_clamp_certain);
             last = range_union(last, packet.alternate_tag);
             packet.epoch_uncertain = 1;
           end
           last_low[flow] = last.low;
-          scrubbed[flow] = keeps_scrub;
           last_span[flow] = last.span;
         end
         EVENT_REWIND: run_rewind(entry, limit_slice, limit_index);
@@ -835,40 +825,6 @@ package iller_pifo_model_pkg;
           lowest = outstanding[handle].tag.low;
       reach = 15 * (longint'(1) << state.width_at(packet.enqueue_cycle + 1, packet.lane + 1));
       return longint'(tag_offset(lowest, high)) >= reach && longint'(tag_offset(lowest, high)) < AHEAD_LIMIT;
-    endfunction
-
-    // Scrubbing raises a tag that counts as behind its slice's V whenever a
-    // visit reaches it, which the ports do not show. A flow that moves to
-    // another slice brings whichever value it had, from its unscrubbed tag up
-    // to the newest V of the old slice.
-    function tag_range_t moved_last(int flow, tag_range_t last, model_event entry, int limit_slice, int limit_index);
-      tag_range_t old_vtimes;
-      tag_range_t point;
-      int granted;
-      int old_slice;
-
-      // The old slice's V can count only up to the write's own read, which
-      // a stalled lane delays. Entries held in the deq port have moved V
-      // before the port shows them.
-      old_slice = slice_of[flow];
-      granted = slices[old_slice].count_by(entry.effective_cycle + VTIME_LATE +
-                                           2 * congestion_between(entry.effective_cycle - 8, entry.effective_cycle + CONGESTION_WINDOW)) + 3;
-      if (old_slice == limit_slice && limit_index >= 0 && granted > limit_index)
-        granted = limit_index;
-      if (granted > slices[old_slice].port_cycle.size())
-        granted = slices[old_slice].port_cycle.size();
-      old_vtimes = vtime_range(old_slice, entry.effective_cycle, granted);
-      point.low = range_high(old_vtimes);
-      point.span = 0;
-      if (!scrubbed[flow] && tag_offset(point.low, last.low) < tag_t'(AHEAD_LIMIT))
-        return last;
-      last = range_union(last, point);
-      if (scrubbed[flow]) begin
-        point.low = unscrubbed_low[flow];
-        point.span = unscrubbed_span[flow];
-        last = range_union(last, point);
-      end
-      return last;
     endfunction
 
     // The rewind's place among packets of its flow is known only to within a
@@ -945,7 +901,6 @@ package iller_pifo_model_pkg;
         rewound = range_union(rewound, lowered);
       end
       last_low[flow] = rewound.low;
-      scrubbed[flow] = 0;
       last_span[flow] = rewound.span;
       // Rewinds that follow one another closely can all land after one
       // packet, so their costs add up.
@@ -1062,12 +1017,7 @@ package iller_pifo_model_pkg;
         high = last_low[f] + tag_t'(last_span[f]);
         if (tag_offset(old_vtime, last_low[f]) >= tag_t'(AHEAD_LIMIT) && tag_offset(old_vtime, high) >= tag_t'(AHEAD_LIMIT) &&
             last_span[f] < AHEAD_LIMIT) begin
-          if (!scrubbed[f]) begin
-            unscrubbed_low[f] = last_low[f];
-            unscrubbed_span[f] = last_span[f];
-          end
           last_low[f] = old_vtime;
-          scrubbed[f] = 1;
           last_span[f] = 0;
         end
       end
