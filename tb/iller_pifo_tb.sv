@@ -1537,9 +1537,9 @@ module iller_pifo_tb;
 
   // The example of the boundary rule with G = 12: ranks 100, 300 and 200
   // are written in that order to the empty bucket 0, behind 31 ranks of 1 to
-  // 31, and a run of flow 48 follows 200 from 240 up. Flow 56 took last tag
-  // 150 on slice 1 and now has inverse weight 0 on slice 0, so its packet is
-  // ranked 150 while V stays below that. deq0 runs for run_cycles and stops,
+  // 31, and a run of flow 48 follows 200 from 240 up. Flow 56 has last tag
+  // 150 and inverse weight 0 on slice 0, so its packet is ranked 150 while V
+  // stays below that. deq0 runs for run_cycles and stops,
   // and the packet arrives once the window has been topped up to the
   // watermark.
   task automatic boundary_example(int run_cycles, int watermark);
@@ -1551,11 +1551,7 @@ module iller_pifo_tb;
     core_reset();
     write_slice(0, 0, 0, 12);
     write_slice(0, 0, 1, watermark);
-    send(2, flow_write_descriptor(56, DEFAULT_WEIGHT, 1, 1'b0));
-    void'(send_packet(2, 56, 150));
-    send(2, flow_write_descriptor(56, 0, 0, 1'b0));
-    wait_lanes_empty();
-    wait_cycles(20);
+    preset_tag(150);
 
     ready_mode[0] = READY_LOW;
     repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
@@ -2114,15 +2110,36 @@ module iller_pifo_tb;
     return next_flow;
   endfunction
 
-  // Flow 56 takes last tag `tag` on slice 1 and then moves to slice 0 with
-  // inverse weight 0, so each of its packets there is ranked max(tag, V). A
-  // case may do this once only, since slice 1 keeps the V that it leaves.
+  // Flow 56 takes last tag `tag` on slice 0 and inverse weight 0, so each of
+  // its packets there is ranked max(tag, V). A flow write that moved it from
+  // another slice would reset the tag, so the tag comes from a packet that is
+  // dropped at a full bucket 0. Its rewind comes after the flow write of
+  // weight 0 and takes nothing off. The fill is flow 52 with weight 0, ranked
+  // V, so V of slice 0 stays where it was, which is 0 right after a reset.
+  // Bucket 0 is widened for the packet while it lies above 2^G.
   task automatic preset_tag(int tag);
-    send(2, flow_write_descriptor(56, DEFAULT_WEIGHT, 1, 1'b0));
-    void'(send_packet(2, 56, tag));
-    send(2, flow_write_descriptor(56, 0, 0, 1'b0));
+    int width_before;
+    int dropped;
+    int waited;
+    width_before = model.width(0);
+    if ((tag >> width_before) != 0)
+      write_slice(0, 0, 0, WIDTH_MAX);
+    ready_mode[0] = READY_LOW;
+    send(0, flow_write_descriptor(52, 0, 0, 1'b0));
+    repeat (SLICE_FILL) void'(send_packet(0, 52, 1));
+    dropped = send_packet(0, 56, tag);
+    send(0, flow_write_descriptor(56, 0, 0, 1'b0));
     wait_lanes_empty();
-    wait_cycles(20);
+    waited = 0;
+    while (model.outstanding.exists(dropped) && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model.outstanding.exists(dropped))
+      error($sformatf("tag preset: handle %0d of flow 56 was not dropped at the full bucket 0", dropped));
+    drain();
+    if (model.width(0) != width_before)
+      write_slice(0, 0, 0, width_before);
   endtask
 
   // A handle held the smallest rank of slice 0 at its transfer when nothing
@@ -3128,7 +3145,7 @@ module iller_pifo_tb;
       "window": return 200000.0;
       "spill_order": return 400000.0;
       "review": return 440000.0;
-      "review_open": return 6000000.0;
+      "review_open": return 7000000.0;
       default: return 40000.0;
     endcase
   endfunction
