@@ -1027,6 +1027,12 @@ module iller_pifo_tb;
       error($sformatf("%s: %0d drops, expected %0d", name, drop_transfers - drops_before, expected_drops));
     if (expected_drops == 2)
       old_slice_followers.push_back(gap);
+
+    // The move sets flow 12's tag to V of slice 2, which is still 0, so a
+    // follower on slice 2 is ranked by its own cost alone
+    if (log_position(2, follower) >= 0 && rank_log[follower] != packet_cost(10, 512))
+      error($sformatf("%s: handle %0d left deq2 with rank %0d, expected %0d from V of slice 2", name, follower,
+                      rank_log[follower], packet_cost(10, 512)));
   endtask
 
   task automatic run_flow_write();
