@@ -703,6 +703,9 @@ module iller_pifo_tb;
     end
   endtask
 
+  // Bank offset of the rotating workload
+  int rotation_phase = 0;
+
   // The bank is picked in the cycle that the descriptor is first offered, so
   // the four lanes hold four banks and four slices in every cycle where all
   // of them move. Flow bits [4:3] keep every flow on one lane.
@@ -710,7 +713,7 @@ module iller_pifo_tb;
     int bank;
     int flow;
     int length;
-    bank = (lane + int'(cycle)) & 7;
+    bank = (lane + int'(cycle) + rotation_phase) & 7;
     flow = ((random.below(32) * 4 + lane) << 3) | bank;
     length = random.below(4001);
     return packet_descriptor(flow, length, model.next_handle());
@@ -747,12 +750,112 @@ module iller_pifo_tb;
                       name, enqueued, dequeued, dropped, cycles));
   endtask
 
+  // Forced scrub visits over two periods
+  // Visit k falls due 8,192 * (k + 1) cycles after flow initialization and
+  // reads a word of bank k mod 8 within 17 cycles, so a stretch of two
+  // periods that starts away from a due cycle meets two visits. Lane L of
+  // the fixed workload reads bank L in every cycle and may lose one transfer
+  // for each visit to bank L. With rotating banks no lane may lose one. A
+  // cycle in which a lane offers nothing, or is not taken, counts as lost.
+  task automatic measure_forced(string name, bit rotate, longint init_end);
+    longint enq_start;
+    longint deq_start;
+    longint drop_start;
+    longint enqueued;
+    longint dequeued;
+    longint dropped;
+    longint phase;
+    longint first_visit;
+    longint due;
+    int cycles;
+    int visits [8];
+    int allowed [4];
+    int lost [4];
+    int allowed_total;
+    int lost_total;
+    real gpps;
+    cycles = 2 * FORCED_SCRUB_PERIOD;
+    phase = (cycle - init_end) % FORCED_SCRUB_PERIOD;
+    if (phase < 64 || phase > FORCED_SCRUB_PERIOD - 64)
+      error($sformatf("%s lanes: the stretch starts %0d cycles into a forced period, too close to a visit to count visits",
+                      name, phase));
+
+    // A slice takes and gives one entry a cycle, so its backlog never grows.
+    // Below a window and a bucket's worth no bucket can fill.
+    for (int s = 0; s < 4; s++)
+      if (model.outstanding_in_slice(s) >= WINDOW_DEPTH + BUCKET_SLOTS)
+        error($sformatf("%s lanes: slice %0d holds %0d entries at the start of the stretch, enough to fill a bucket",
+                        name, s, model.outstanding_in_slice(s)));
+
+    // Visits inside the stretch
+    first_visit = (cycle - init_end) / FORCED_SCRUB_PERIOD;
+    due = init_end + FORCED_SCRUB_PERIOD * (first_visit + 1);
+    foreach (visits[bank])
+      visits[bank] = 0;
+    for (longint k = first_visit; k < first_visit + 2; k++)
+      visits[flow_bank(int'(k % FLOWS))]++;
+    allowed_total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      allowed[lane] = rotate ? 0 : visits[lane];
+      allowed_total += allowed[lane];
+      lost[lane] = 0;
+    end
+
+    // Lanes 0 to 3 offer the first visit's bank in the four cycles before
+    // its due cycle, as the bench counts it from the rise of enq_ready, so
+    // their reads of it fall on the due cycle and just after. A visit that
+    // did not wait for an idle cycle would take one of them there. The second
+    // visit's bank comes one cycle later in the same phase.
+    if (rotate)
+      rotation_phase = int'((flow_bank(int'(first_visit % FLOWS)) - due + 1) & 7);
+
+    enq_start = enq_transfers;
+    deq_start = deq_transfers;
+    drop_start = drop_transfers;
+    rotating = rotate;
+    for (int t = 0; t < cycles; t++) begin
+      if (rotate)
+        wait_cycles(1);
+      else
+        fixed_stretch(1);
+      for (int lane = 0; lane < 4; lane++)
+        if (enq_valid[lane] !== 1'b1 || enq_ready[lane] !== 1'b1)
+          lost[lane]++;
+    end
+    rotating = 0;
+    rotation_phase = 0;
+    enqueued = enq_transfers - enq_start;
+    dequeued = deq_transfers - deq_start;
+    dropped = drop_transfers - drop_start;
+    lost_total = 0;
+    foreach (lost[lane])
+      lost_total += lost[lane];
+
+    // The backlog hides a lost enqueue from the dequeues
+    gpps = real'((enqueued < dequeued) ? enqueued : dequeued) / (cycles * period_ns);
+    $display("workload %s lanes over forced visits %0d and %0d: %0d enqueues, %0d dequeues, %0d drops in %0d cycles",
+             name, first_visit, first_visit + 1, enqueued, dequeued, dropped, cycles);
+    $display("workload %s lanes: lost transfers %0d %0d %0d %0d, at most %0d %0d %0d %0d", name, lost[0], lost[1],
+             lost[2], lost[3], allowed[0], allowed[1], allowed[2], allowed[3]);
+    $display("FIGURE throughput_%s_forced_gpps %0.5f", name, gpps);
+    $display("FIGURE forced_%s_lost_transfers %0d", name, lost_total);
+    for (int lane = 0; lane < 4; lane++)
+      if (lost[lane] > allowed[lane])
+        error($sformatf("%s lanes: lane %0d lost %0d transfers over forced visits %0d and %0d, at most %0d allowed",
+                        name, lane, lost[lane], first_visit, first_visit + 1, allowed[lane]));
+    if (enqueued < 4 * cycles - allowed_total || dequeued < 4 * cycles - allowed_total || dropped != 0)
+      error($sformatf("%s lanes over forced visits: %0d enqueues, %0d dequeues, %0d drops in %0d cycles, at least %0d each and no drop expected",
+                      name, enqueued, dequeued, dropped, cycles, 4 * cycles - allowed_total));
+  endtask
+
   task automatic run_workload();
     real fixed_gpps;
     real rotating_gpps;
     int measured_cycles;
+    longint init_end;
     measured_cycles = 2000;
     core_reset();
+    init_end = cycle;
 
     // Warm-up: fill every slice past its window, so spill and refill both run
     set_ready(READY_LOW);
@@ -766,6 +869,14 @@ module iller_pifo_tb;
     measure_stretch("rotating", measured_cycles, 1, rotating_gpps);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     $display("FIGURE throughput_gpps %0.3f", (fixed_gpps < rotating_gpps) ? fixed_gpps : rotating_gpps);
+
+    // The lanes pause for 100 cycles, so that each slice holds about 60
+    // entries when the long stretches start
+    wait_cycles(100);
+    fixed_stretch(100);
+    measure_forced("fixed", 0, init_end);
+    rotating_stretch(100);
+    measure_forced("rotating", 1, init_end);
     drain();
   endtask
 
@@ -3148,6 +3259,7 @@ module iller_pifo_tb;
       "busy_bank_idle_flow": return 400000.0;
       "trst_crossing": return 200000.0;
       "flow_write": return 60000.0;
+      "workload": return 80000.0;
       "window": return 200000.0;
       "spill_order": return 400000.0;
       "review": return 440000.0;
