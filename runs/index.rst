@@ -34,6 +34,10 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells  Cell 
 15  a802cd1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
 15  a802cd1 iller_pifo sign-off  +62.0  0      +8.6    0        464 42,137 5,700
 16  ca0602d both       bench     \-     \-     \-      \-       \-  \-     \-
+17  dc50bb5 iller_pifo routed    +67.5  0      +8.5    2        0   29,270 4,653
+17  dc50bb5 iller_pifo timing    +79.7  0      +8.1    \-       \-  29,270 4,653
+18  3ca87e3 iller_pifo synthesis +5     0      \-      \-       \-  25,981 \-
+18  584e991 iller_pifo bench     \-     \-     \-      \-       \-  \-     \-
 === ======= ========== ========= ====== ====== ======= ======== === ====== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -45,5 +49,7 @@ with S6 and S7), run 12 (the bench's checks after two new tests), run 13 (the
 slice with the sorted front part of S8, and flat hold at the top's input
 ports), run 14 (the sign-off bench's simulator and the spill buffer flood),
 run 15 (whole sign-off at RTL freeze), run 16 (tests for the mutants that
-survived run 15, and the spill buffer six deep). The DRC column of a sign-off
+survived run 15, and the spill buffer six deep), run 17 (the top's hold and
+repair buffers at their causes, and placement regions), run 18 (flow words
+left unscrubbed behind a busy bank, design review S5 and its review). The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.

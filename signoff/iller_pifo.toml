@@ -14,6 +14,13 @@ synth = "build/iller_pifo/synth/synth.v"
 def = "build/iller_pifo/final/final.def"
 gds = "build/iller_pifo/final/final.gds"
 
+# Power and IR drop over the workload run's sustained phase, which the run
+# marks. Its warm-up and its long stretches across forced scrub visits,
+# with pauses between them, would dilute the peak workload's activity.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iller_pifo/func.sdc"]

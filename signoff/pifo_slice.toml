@@ -8,6 +8,13 @@ synth = "build/pifo_slice/synth/synth.v"
 def = "build/pifo_slice/final/final.def"
 gds = "build/pifo_slice/final/final.gds"
 
+# Power and IR drop over the workload run's sustained phase, which the run
+# marks. Its warm-up and its long stretches across forced scrub visits,
+# with pauses between them, would dilute the peak workload's activity.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pifo_slice/func.sdc"]
