@@ -1,26 +1,40 @@
 name,figure,value
-iller_pifo,bench_cycles,5252
+iller_pifo,bench_busy_bank_cycles,157733
+iller_pifo,bench_busy_bank_lost_transfers,3
+iller_pifo,bench_busy_bank_vtime_moved,4.29469e+09
+iller_pifo,bench_cycles,38220
+iller_pifo,bench_forced_fixed_lost_transfers,2
+iller_pifo,bench_forced_rotating_lost_transfers,0
+iller_pifo,bench_throughput_fixed_forced_gpps,3.1999
 iller_pifo,bench_throughput_fixed_gpps,3.2
 iller_pifo,bench_throughput_gpps,3.2
+iller_pifo,bench_throughput_rotating_forced_gpps,3.2
 iller_pifo,bench_throughput_rotating_gpps,3.2
 iller_pifo,bench_workload_end_ns,6338.8
 iller_pifo,bench_workload_start_ns,1213.8
-iller_pifo,cell_area_um2,5700.04
+iller_pifo,cell_area_um2,5025.93
 iller_pifo,core_area_um2,18188
 iller_pifo,die_area_um2,73977.8
 iller_pifo,excepted_endpoints,138
 iller_pifo,exceptions,31
-iller_pifo,hold_slack_ns,0.008642
+iller_pifo,hold_slack_ns,0.007256
 iller_pifo,max_delays_ns,1.25
 iller_pifo,period_ns,1.25
-iller_pifo,power_mw,101.181
-iller_pifo,setup_slack_ns,0.061976
-iller_pifo,synth_cells,23729
-iller_pifo,timed_endpoints,38554
-iller_pifo,wire_length_um,490074
-pifo_slice,bench_cycles,5252
+iller_pifo,power_mw,103.006
+iller_pifo,setup_slack_ns,0.065936
+iller_pifo,synth_cells,25969
+iller_pifo,timed_endpoints,40216
+iller_pifo,wire_length_um,453768
+pifo_slice,bench_busy_bank_cycles,157733
+pifo_slice,bench_busy_bank_lost_transfers,3
+pifo_slice,bench_busy_bank_vtime_moved,4.29469e+09
+pifo_slice,bench_cycles,38220
+pifo_slice,bench_forced_fixed_lost_transfers,2
+pifo_slice,bench_forced_rotating_lost_transfers,0
+pifo_slice,bench_throughput_fixed_forced_gpps,3.1999
 pifo_slice,bench_throughput_fixed_gpps,3.2
 pifo_slice,bench_throughput_gpps,3.2
+pifo_slice,bench_throughput_rotating_forced_gpps,3.2
 pifo_slice,bench_throughput_rotating_gpps,3.2
 pifo_slice,bench_workload_end_ns,6338.8
 pifo_slice,bench_workload_start_ns,1213.8
@@ -31,7 +45,7 @@ pifo_slice,excepted_endpoints,0
 pifo_slice,exceptions,7
 pifo_slice,hold_slack_ns,0.011373
 pifo_slice,period_ns,1.25
-pifo_slice,power_mw,16.8337
+pifo_slice,power_mw,17.225
 pifo_slice,setup_slack_ns,0.064629
 pifo_slice,synth_cells,19314
 pifo_slice,timed_endpoints,25190
