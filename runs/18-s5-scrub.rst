@@ -1,5 +1,5 @@
 Run 18: flow words left unscrubbed behind a busy bank (design review S5)
-=======================================================================
+========================================================================
 
 Commands: ``signoff run signoff/iller_pifo.toml --only design,bench`` (own
 output folders) on the RTL before the fix (commit 0283677), after the first

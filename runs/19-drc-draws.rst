@@ -11,16 +11,17 @@ The deck of the kit runs on a sample of 10 um windows: 36 of the slice's 140
 and 152 of the top's 756. The default draw of the whole sign-off (the release
 record) and these two draws see different windows.
 
-========== ====== ======= ================= ========================= ======================
-Level      Seed   Windows Markers judged    Stock markers (not judged) Project's check
-========== ====== ======= ================= ========================= ======================
-pifo_slice 1      36      0                 22,324                    \-
-pifo_slice 2      36      0                 25,173                    \-
-iller_pifo 1      152     610 M4.W.3        108,893                   every marker on an
-                                                                      SRAM pin in a slice
-iller_pifo 2      152     998 M4.W.3        109,675                   every marker on an
-                                                                      SRAM pin in a slice
-========== ====== ======= ================= ========================= ======================
+========== ==== ======= ============== ============= ==========================
+Level      Seed Windows Markers judged Stock markers Project's check
+                                       (not judged)
+========== ==== ======= ============== ============= ==========================
+pifo_slice 1    36      0              22,324        \-
+pifo_slice 2    36      0              25,173        \-
+iller_pifo 1    152     610 M4.W.3     108,893       every marker on an SRAM
+                                                     pin in a slice
+iller_pifo 2    152     998 M4.W.3     109,675       every marker on an SRAM
+                                                     pin in a slice
+========== ==== ======= ============== ============= ==========================
 
 Lines from the reports::
 

@@ -38,6 +38,10 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells  Cell 
 17  dc50bb5 iller_pifo timing    +79.7  0      +8.1    \-       \-  29,270 4,653
 18  3ca87e3 iller_pifo synthesis +5     0      \-      \-       \-  25,981 \-
 18  584e991 iller_pifo bench     \-     \-     \-      \-       \-  \-     \-
+19  c70a9e5 pifo_slice drc draws \-     \-     \-      \-       0   22,437 3,557
+19  c70a9e5 iller_pifo drc draws \-     \-     \-      \-       998 31,943 5,026
+20  c70a9e5 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
+20  c70a9e5 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943 5,026
 === ======= ========== ========= ====== ====== ======= ======== === ====== =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -51,5 +55,7 @@ ports), run 14 (the sign-off bench's simulator and the spill buffer flood),
 run 15 (whole sign-off at RTL freeze), run 16 (tests for the mutants that
 survived run 15, and the spill buffer six deep), run 17 (the top's hold and
 repair buffers at their causes, and placement regions), run 18 (flow words
-left unscrubbed behind a busy bank, design review S5 and its review). The DRC column of a sign-off
+left unscrubbed behind a busy bank, design review S5 and its review), run 19
+(two more draws of the DRC windows), run 20 (release 1.0, whole sign-off and
+hand-off from a clean checkout). The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.

@@ -1,0 +1,101 @@
+Iller-PIFO release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c70a9e5. It holds the block ``iller_pifo`` of 267.57 x
+276.48 um with four copies of the hardened slice ``pifo_slice`` (90.72 x
+136.08 um), 121,691 placed cells and 24 SRAMs, in ASAP7 at 800 MHz. The
+figures below come from the release run (run 20), one ``make -k signoff
+SIGNOFF_FLAGS=--record`` and one ``make handoff`` from a clean checkout of the
+release commit. Later commits add documents, run records and pictures only.
+
+Contents
+~~~~~~~~
+
+============================ ================================================
+Item                         Where
+============================ ================================================
+RTL of both levels           rtl/, frozen at the release commit
+Specification                Iller-PIFO interface, Iller-PIFO plan
+Reference model and bench    model/, tb/ (twelve sign-off runs)
+Constraints                  constraints/, one SDC per level and mode
+Layout flow                  flow/, driven by ``make``
+Sign-off configuration       signoff/, with the locked limits and the
+                             pending list
+Hand-off views               ``make handoff`` into build/handoff: block GDS,
+                             block LEF, Liberty of block and slice at three
+                             corners, netlists, SPEF, standalone SDC per mode,
+                             slice abstract, pin order files, bump map
+Integration notes            Iller-PIFO integration notes
+Run records                  runs/, run 20 for this release
+============================ ================================================
+
+Sign-off
+~~~~~~~~
+
+The slice is signed off (SIGNOFF PASS, 27 checks). The block is not: the
+top's run is SIGNOFF OPEN, with 27 checks passing and DRC open as a fault of
+the sign-off command, which draws the slices' SRAMs as their LEF pins only at
+the level that places them. Every DRC marker of the top, in three draws of
+the windows, lies on the M4 supply pins of those SRAMs, and the slice's own
+run, which draws them, is clean (runs 19 and 20). The release runs of the
+sign-off command (``--release``) are reported in the README.
+
+Setup is met with +64.6 ps in the slice and +65.9 ps at the top at SS, and
+hold with +11.4 ps and +7.3 ps at FF, in every mode. Flat timing of both
+levels linked passes (+50.0 ps setup, +7.5 ps hold). The static drop of both
+levels together is 1.78% on VDD and 1.63% on VSS at 1.25 times the peak
+workload's power, against 3%.
+
+Changes since RTL freeze at run 15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Design review S5 is fixed: last tags and each slice's virtual time are 42
+  bits in the spine, free scrub visits move on past a busy bank, and a
+  forced visit every 8,192 cycles reaches every flow word well within the
+  time in which a tag could alias (run 18). The review of that fix added rows
+  S14 to S17: a forced visit waits up to 8 cycles for an idle bank, and a
+  flow moved to another slice starts at that slice's V.
+* The top's scan chains are stitched again after the clock tree in the
+  tree's order, the router's crosstalk buffers are off, and the route stage's
+  hold repair keeps 8 ps without padding. The top's hold buffers fell from
+  6,737 to 1,481 and its slew repair buffers from 7,308 to 35 (run 17).
+* Sign-off takes power and drop over the workload run's sustained phase.
+* New tests: the spill buffer six deep (run 16), an idle flow behind a busy
+  bank, and the workload across forced visits (run 18).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Design review S12: a smallest rank above the boundary of a bucket that
+  became the lowest with a front part in any order reaches ``deq`` up to 47
+  cycles after its transfer, against the specification's 10. ``make
+  review-check`` fails on it.
+* With fixed banks a forced scrub visit costs a lane whose bank is read in
+  every cycle one transfer, 3.1999 G packets/s at worst.
+* The block holds 121,691 placed cells, 309 under the 122,000 that the
+  project's cell-count check takes as a floor for the specification's "about
+  122,000", and the check fails. No logic is added to reach a size.
+* The spill buffer's capacity of 8 cannot be reached at the ports, and the
+  bench reaches six.
+* Timing through the SRAMs and banks, power and IR drop rest on the kit's
+  typical-only SRAM views and are estimates. The kit has one set of
+  extraction rules, so the three SPEF files of a level are one extraction.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: the sign-off command on both levels (every check, three modes, three
+corners), with its testbench on the RTL and on both levels' synthesized and
+routed netlists, coverage, mutants, equivalence, DRC and LVS; the project's
+scan shift, four-state reset, flat timing and target checks; the review
+cases; the hand-off views and their read-back check; two more draws of the
+DRC windows.
+
+Not run: a DRC of the merged GDS with the SRAMs' pins drawn (the kit has no
+layout for the SRAMs), a gate-level simulation with both routed netlists
+together (each level's run takes the other as RTL), a capture run with
+``test_mode`` high on a netlist, and timing of the SRAMs beyond their typical
+views.
