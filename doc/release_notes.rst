@@ -41,7 +41,9 @@ the sign-off command, which draws the slices' SRAMs as their LEF pins only at
 the level that places them. Every DRC marker of the top, in three draws of
 the windows, lies on the M4 supply pins of those SRAMs, and the slice's own
 run, which draws them, is clean (runs 19 and 20). The release runs of the
-sign-off command (``--release``) are reported in the README.
+sign-off command (``--release``) gave SIGNOFF PASS for the slice (28 checks)
+and SIGNOFF FAIL for the top (28 checks pass, and DRC fails, since a release
+run fails on an open item).
 
 Setup is met with +64.6 ps in the slice and +65.9 ps at the top at SS, and
 hold with +11.4 ps and +7.3 ps at FF, in every mode. Flat timing of both

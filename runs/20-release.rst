@@ -121,9 +121,13 @@ free visits only shorten that time. The other top survivors are run 16's.
 Release runs
 ------------
 
-The ``--release`` runs are reported in the README with their verdicts. The
-top's cannot pass while its DRC row stands, since a release run fails on any
-open item.
+Lines from the ``--release`` runs::
+
+    SIGNOFF PASS pifo_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL iller_pifo (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run cannot pass while its DRC row stands, since a release
+run fails on any open item; the markers are the 464 of the run above.
 
 Not run here: a DRC of the merged GDS with the SRAMs' pins drawn (the kit
 has no layout for them), a gate-level BIST run with both routed netlists

@@ -12,51 +12,60 @@ block schedules 3.2 G packets/s. The top level is `iller_pifo`, and the slice
 
 <img src="doc/images/iller_pifo_final.png" width="320" alt="Routed top level: four slices around the spine">
 
-The routed top (run 15): slices R0 and MX west of the spine, MY and R180
-east, the monitor keep-outs in the die's corners, and the eight flow banks
-in two columns against the spine's edges. `make doc-images` makes the
-picture with flow/picture.tcl from the routed DEF, and doc/images also holds
-the routed slice.
+The routed top of the release run: slices R0 and MX west of the spine, MY
+and R180 east, the monitor keep-outs in the die's corners, and the eight flow
+banks in two columns against the spine's edges. `make doc-images` draws it
+with flow/picture.tcl, and doc/images also holds the routed slice and the
+drop maps of both rails.
+
+## Release 1.0
+
+Release 1.0 is commit c70a9e5. Its figures come from run 20, one `make -k
+signoff SIGNOFF_FLAGS=--record` and one `make handoff` from a clean checkout
+of that commit (runs/20-release.rst). Later commits add only documents, run
+records, pictures and the pending list. The RTL is frozen at the release
+commit, and doc/integration.rst is written for the chip team that takes the
+block.
+
+The slice is signed off: SIGNOFF PASS. The block is not. The top's run is
+SIGNOFF OPEN, with every check passing but DRC, which is open as a fault of
+the sign-off command (signoff/pending). Two of the project's own checks fail
+and are listed there too: one latency case of the specification (design
+review S12, a known limitation) and the cell count, 0.3% under the 122,000
+that the check takes as a floor. The release runs of the sign-off command
+(`--release`) gave SIGNOFF PASS for the slice (28 checks) and SIGNOFF FAIL for the top (28 checks pass, DRC fails),
+which cannot pass while its DRC row stands.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/index.rst has the commit of
-each run; `bench` is the sign-off testbench). The figures of both levels come
-from one `make signoff` (run 15) at commit a802cd1, in which both levels'
-whole sign-off ran in one folder. Later commits change documents, run
-records and the testbench, whose probe and order cases now share their
-setup and ending tasks. Those runs print the same lines as in run 15, and
-`make bench` passed on the final commit. The slice is signed off (SIGNOFF PASS). The block is not: the
-top's run is SIGNOFF OPEN, with its DRC open as a fault of the sign-off
-command (signoff/pending), and one latency case of the specification fails
-as a known limitation (`make review-check`, design review S12).
-
-The RTL is frozen at commit a802cd1 (its last change is commit 6e11973).
-doc/plan.rst gives the rule and what stays open.
+Each figure names the run that made it (runs/index.rst gives each run's
+commit; `bench` is the sign-off testbench). Run 20 is the release run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | at least 3.2 G packets/s | 3.200 (fixed and rotating banks) | bench `test=workload`, run 15 |
-| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12) | bench `test=review`, run 15; `make review-check` |
-| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run, run 15 |
-| Setup, SS, 1.25 ns, every mode | closed | slice +64.6 ps, top +62.0 ps | run 15 |
-| Hold, FF, every mode | closed | slice +11.4 ps, top +8.6 ps | run 15 |
-| Flat timing, both levels linked | closed | setup +50.0 ps, hold +9.7 ps, three modes | `make flat-timing`, run 15 |
-| Placed cells, all levels | about 122,000 | 131,885 (4 x 22,437 + 42,137) routed | `make targets-check`, run 15 |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 15 |
-| SLVT share | at most 28% of cells | slice 0.6%, top 4.9% | run 15 |
-| Slice outline | 3:2 at 54% | 90.72 x 136.08 um (1.500), 55.0% placed | run 15 |
-| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | run 15 |
-| Channels | at most 12 um | 10.04 um vertical, 4.32 um horizontal | run 15 |
-| Monitor bump site | within 5 um of keep-out centre | 4.46 um | run 15 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x at most 946; shift simulation passes | `make scan-check`, run 15 |
-| Static IR drop, slice share | 0.5% | 0.195% | run 15 |
-| Static IR drop, top share, fed at the bumps | 1.9% | 1.214% VDD, 1.119% VSS at the workload run's 101 mW; worst bump cell B2_3 | run 15 |
-| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.76% (1.25 x (1.214% + 0.195%)) | run 15 |
-| DRC | no class beyond a stock block's | slice clean; top 464 M4.W.3, all on the SRAM pins inside the slices (tool fault) | run 15 |
-| Slice clock tree | 180 ps mean at SS, skew at most 25 ps | 167.4 ps, 12.8 ps | run 15 |
-| Line and branch coverage | at least 90% | block 99.6% and 96.6%; slice 100% and 99.3% | run 15 |
-| Mutants | 85% of all, 70% of control | block 28 of 30, 19 of 20; slice 26 of 30, 19 of 20 | run 15 |
+| Throughput, peak workload | 3.2 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | bench `test=workload`, run 20 |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12) | bench `test=review`, `make review-check`, run 20 |
+| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | every bench run, run 20 |
+| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | bench `test=idle_flow`, run 20 |
+| Setup, SS, 1.25 ns, every mode | closed | slice +64.6 ps, top +65.9 ps | run 20 |
+| Hold, FF, every mode | closed | slice +11.4 ps, top +7.3 ps | run 20 |
+| Flat timing, both levels linked | closed | setup +50.0 ps, hold +7.5 ps, three modes | `make flat-timing`, run 20 |
+| Placed cells, all levels | about 122,000 | 121,691 (4 x 22,437 + 31,943); the project's check takes 122,000 as a floor and fails by 309 | `make targets-check`, run 20 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | run 20 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 3.9% | run 20 |
+| Slice outline | 3:2 at 54% | 90.72 x 136.08 um (1.500), 55.0% placed | run 20 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | run 20 |
+| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | run 20 |
+| Monitor bump site | within 5 um of keep-out centre | 4.46 um | run 20 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 989 to 992; shift simulation passes | `make scan-check`, run 20 |
+| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS | run 20 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.225% VDD, 1.122% VSS at the workload's 103.0 mW; worst bump cells B2_3 and B3_3 | run 20 |
+| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.63% VSS | run 20 |
+| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws), all on the SRAM pins inside the slices (tool fault) | runs 19 and 20 |
+| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps | run 20 |
+| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | run 20 |
+| Mutants | 85% of all, 70% of control | block 28 of 30, 18 of 20; slice 27 of 30, 19 of 20 | run 20 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back | `make handoff`, run 20 |
 
 ## Status
 
@@ -64,46 +73,56 @@ Closed: the interface specification, the plan and the design review table
 (doc/); the reference model and a self-checking testbench of twelve runs that
 all pass, with mutants and coverage within the bars; constraints for three
 modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
-placement, clock trees, routing and GDS of both levels, with the slice's LEF,
-timing views per corner and pin order file; the bump map and the top's IR
-drop fed at the bumps; the slice's whole sign-off (SIGNOFF PASS); the top's
-timing, IR drop, slew, LVS, levels, outline goals and every other check but
-DRC; the project's own checks (scan shift through all 22 chains, four-state
-reset outputs, flat timing on routed parasitics, cell and SLVT targets, the
-top's DRC markers on the slices' SRAM pins), all run by `make signoff`; RTL
-freeze. The RTL has the changes of design review S6 (boundary tracking), S7
-(spill put-back) and S8 (sorted front part), and the interface settles the
-rules of S9 to S11 and S13 as the RTL builds them, each with a directed test
-in `make review-check`.
+placement, clock trees, routing and GDS of both levels; the bump map and the
+top's IR drop fed at the bumps; the slice's whole sign-off (SIGNOFF PASS);
+the top's timing, IR drop, slew, LVS, levels, outline goals and every other
+check but DRC; the project's own checks (scan shift through all 22 chains,
+four-state reset outputs, flat timing on routed parasitics, SLVT shares, the
+top's DRC markers on the slices' SRAM pins); the hand-off views and their
+check (`make handoff`); the integration notes. Design review S5 is fixed in
+the RTL with 42-bit tags and forced scrub visits (run 18), and the review of
+that fix found S14 to S17, which are fixed or stated. The top's hold and
+slew repair buffers were traced to their causes and cut from 6,737 and
+7,308 to 1,481 and 35 (run 17).
+
+The memory BIST run of the testbench (`test=mbist`) passes on the routed
+netlist of each level in the gate-level check of each level's sign-off (item
+`final/test=mbist`, run 20). The slice's sign-off runs it in the block's
+testbench with the slice's netlist in all four slices and the top as RTL, and
+the top's sign-off runs the top's netlist with each slice as its RTL. No run
+simulates both routed netlists together.
 
 Open:
 
 - The top's DRC: sign-off draws an SRAM that has no layout as its LEF pins
   only at the level that places it, so at the top the slice's via pads on
-  the SRAMs' M4 supply pins stand alone (464 markers of M4.W.3, again in
-  run 15). This is a fault of the sign-off command, listed in
-  signoff/pending. The project's check `make drc-nested` stands in for it:
-  every marker lies on those pins, and the slice's own run, which draws
-  them, is clean.
+  the SRAMs' M4 supply pins stand alone (M4.W.3: 464 markers in run 20, 610
+  and 998 in the draws of run 19). This is a fault of the sign-off command,
+  listed in signoff/pending. The project's check `make drc-nested` stands in
+  for it: every marker lies on those pins, and the slice's own run, which
+  draws them, is clean.
 - Design review S12: a smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches `deq` up to 47 cycles after its transfer, against 10 (`make
-  review-check`, in signoff/pending). The slice follows the order of the
-  lowest bucket only, and following all 16 would take more flops than its
-  scan chains hold. It is a known limitation of the frozen RTL.
-- A flow in a bank that the lanes read in every cycle is not scrubbed while
-  that lasts (design review S5).
-- Mutants that survive (run 15, the same as run 12): the clock gates' test
-  enable, the slice's BIST flag, the reset of the spill put-back's restore
-  flag, and four spill-buffer and refill terms. Run 12's record says why no
-  port-level test sees each. The bench now holds four entries in the spill
-  buffer and puts back a refill taken from a write (`make order-check`), but
-  never fills the buffer beyond four.
-- The top's placement does not gather the lanes north or the crossbar south,
-  and its 6,737 hold buffers and 7,308 slew repair buffers make up a third of
-  its cells (run 15). About four in five of the pins that the hold buffers
-  feed are scan-in pins of its chains, which are stitched by location
-  before the clock tree is built.
+  review-check`, in signoff/pending). The smallest rank left in such a front
+  part is not known without reading the SRAM, whose bucket is a queue read
+  at its head. It is a known limitation.
+- The cell count: 121,691 placed cells against the 122,000 that the
+  project's check holds as a floor for the specification's "about 122,000"
+  (in signoff/pending). No logic is added to reach a size.
+- With fixed banks a forced scrub visit of a flow in a lane's busy bank
+  costs that lane one transfer, 3.1999 G packets/s at worst (design review
+  S17).
+- The spill buffer holds 8 entries, but its ready falls at four held and at
+  most three more can arrive, so 8 cannot be reached at the ports; the bench
+  reaches six.
+- Mutants that survive: those of run 16, each shown equal at the ports by a
+  proof or a reachable-state argument, and the free scrub pointer held at
+  flow 0, which forced visits make invisible at the ports (run 20).
+- Placement regions along the data flow lengthened the top's wire by up to
+  37% or failed global routing, so the top is placed without them (run 17).
+- Timing through the SRAMs and banks, power and IR drop rest on the kit's
+  typical-only SRAM views and are estimates.
 
 ## Building and testing
 
@@ -121,6 +140,9 @@ levels.
 | `make review-check` | the design-review cases S8 to S13 (fails on S12, see Status) |
 | `make own-checks` | scan shift, four-state reset, flat timing and cell targets |
 | `make -k signoff` | both levels to GDS, the sign-off command on each, the own checks and the review cases |
+| `make handoff` | the hand-off views of both levels into build/handoff, each read back (`make handoff-check-case` shows the check failing on bad views) |
+| `make ir-map`, `make ir-cells` | drop maps of the top's rails and the drop in each bump cell, from the last top run |
+| `make cell-classes` | each level's cells by the step that put them in, at placement and final |
 | `make bump-sources` | the top's sign-off feed points from the floorplan's bump map |
 | `make pifo_slice-place`, `make iller_pifo-place` | a level's floorplan and placement |
 
@@ -141,11 +163,11 @@ platform under `$FLOW_HOME`.
 | macros/ | simulation models of the two SRAMs, with their LEF pins |
 | model/, tb/ | reference model and testbench |
 | constraints/ | SDC per level and mode |
-| flow/ | floorplan, power grid, scan, placement and ECO scripts |
-| scripts/ | layout check, bump map and feed points, drop per bump cell, clock report, pin order, SRAM view copies |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
+| scripts/ | layout check, bump map and feed points, drop per bump cell and drop maps, clock report, pin order, cell classes, hand-off check, SRAM view copies |
 | checks/ | the project's own sign-off checks |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
 | tools/ | everything specific to the project's tools |
-| doc/ | interface, plan, design review |
+| doc/ | interface, plan, design review, integration notes, release notes |
 | runs/ | table of runs and a record of each |
 | tests/cases/ | inputs that the project's own checks use |
