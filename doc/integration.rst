@@ -12,8 +12,10 @@ corner has a keep-out for one of the chip's monitors.
 
 What is seen at the ports is specified in the Iller-PIFO interface, and the
 Iller-PIFO plan explains how the block is built. Every figure below names the
-run that made it, and all of them come from run 15, the whole sign-off of both
-levels at RTL freeze.
+run that made it. Most come from run 20, the release run of release 1.0,
+which ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
+from a clean checkout of the release commit c70a9e5. Runs 16, 17 and 19 worked
+on parts of the same design, and their figures name them.
 
 Outline and floorplan
 ---------------------
@@ -72,15 +74,16 @@ Pins
 
 All signal pins of the top are on three edges. The pin order view lists each
 pin with its direction, edge, layer and position, in order along its edge
-counterclockwise from the south-west corner.
+counterclockwise from the south-west corner. The spans below are those of
+run 20's pin order view.
 
 ========== ====== ============================== ============== ============
 Edge       Pins   Ports                          Span           Layers
 ========== ====== ============================== ============== ============
 north      266    ``enqN_*``, ``clk``, ``rst_n`` x = 100.81 to  M5, M7
                                                  166.80
-south      289    ``deqN_*``, ``drop_*``         x = 101.68 to  M5, M7
-                                                 166.76
+south      289    ``deqN_*``, ``drop_*``         x = 101.65 to  M5, M7
+                                                 166.80
 west       51     TAP and scan pins              y = 136.59 to  M4, M6
                                                  139.88
 ========== ====== ============================== ============== ============
@@ -93,7 +96,7 @@ east slices on the east half. The test pins lie in the horizontal channel
 between the two west slices.
 
 The slice abstract has its 230 signal pins on its east edge, on M4, between
-y = 16.38 and 98.17 um in its own coordinates, and its supply pins are its M6
+y = 16.38 and 99.32 um in its own coordinates, and its supply pins are its M6
 straps. It blocks M1 to M6 over its whole outline.
 
 Ports and timing budgets
@@ -145,18 +148,39 @@ Timing at sign-off
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, in the modes
 func, mbist and shift. The kit's SRAM and bank views are typical only
 (0.7 V, 25 C), so the constraints derate their delays by 10% each way, and a
-figure on a path through them is an estimate.
+figure on a path through them is an estimate. The table gives the worst slack
+of each mode from each level's sign-off report.
 
 ============================== =============== =============== ===
 Figure                         pifo_slice      iller_pifo      Run
 ============================== =============== =============== ===
-Worst setup, SS, every mode    +64.6 ps        +62.0 ps (a     15
-                                               bank's read
-                                               data, estimate)
-Worst hold, FF, every mode     +11.4 ps        +8.6 ps         15
-Flat setup and hold, both      \-              +50.0 ps,       15
-levels linked, three modes                     +9.7 ps
+Worst setup, SS, func          +64.6 ps        +65.9 ps        20
+Worst setup, SS, mbist         +69.0 ps        +65.9 ps        20
+Worst setup, SS, shift         +5,783.9 ps     +887.8 ps       20
+Worst hold, SS, every mode     +32.8 ps        +29.1 ps        20
+Worst hold, FF, every mode     +11.4 ps        +7.3 ps         20
 ============================== =============== =============== ===
+
+In func and mbist the slice's worst setup path runs between two registers of
+its bucket controller, and the top's from the product register of a tag
+lane's multiplier to its cost register (``g_lane[2]``). Neither passes through an SRAM or a bank, so
+neither worst figure is an estimate. In shift, with ``clk`` at 10 ns, the
+top's worst figure is the recovery of ``rst_n`` at the reset synchronizer.
+The top's worst hold at both corners lies in the rewind stages of a tag lane
+(``g_lane[4]``). Sign-off times each slice at the top through the slice's
+timing views.
+
+The project's flat timing check (``checks/flat_timing.tcl``) links both
+routed netlists with their parasitics and propagated clocks, and it passed
+in all three modes.
+
+============================== =============== =============== =============== ===
+Flat timing, both levels       func            mbist           shift           Run
+============================== =============== =============== =============== ===
+Worst setup, SS                +50.0 ps        +50.0 ps        +904.0 ps       20
+Worst hold, SS                 +14.2 ps        +14.2 ps        +14.2 ps        20
+Worst hold, FF                 +7.5 ps         +7.5 ps         +7.5 ps         20
+============================== =============== =============== =============== ===
 
 Clocks
 ------
@@ -166,8 +190,8 @@ Clock        Period                                       Pin
 ============ ============================================ ===================
 ``clk``      1.25 ns in func and mbist, 10 ns in shift     north edge, M5,
                                                            x = 132.83 um
-``tck``      40 ns in every mode, asynchronous to ``clk``  west edge, M4,
-                                                           y = 139.45 um
+``tck``      40 ns in every mode, asynchronous to ``clk``  west edge, M6,
+                                                           y = 137.04 um
 ============ ============================================ ===================
 
 The top's tree drives the spine's registers, the bank clock pins and the four
@@ -178,30 +202,45 @@ and ``clk`` cross through two-flop synchronizers and are bounded to one
 ``clk`` period.
 
 The table gives the insertion delay from each level's clock pin to its own
-registers at each corner in mode func, and mbist and shift read the same. It
-comes from the clock report (``scripts/clock_report.tcl``) on run 15's routed
-layouts, which reads the late arrival under the SDC's derates.
+registers at each corner in mode func. Mode shift reads the same. So does
+mbist, except that its constants hold the clock gates of 61 of the slice's
+registers shut, and the report counts those apart. The figures come from the
+clock report (``scripts/clock_report.tcl``, the file clocks.rpt that ``make
+pifo_slice-final`` and ``make iller_pifo-final`` build), which reads the late
+arrival under the SDC's derates. The release run does not build that file,
+so the same script was run afterwards on run 20's routed layouts and
+parasitics, in every mode and at every corner.
 
 =========== ====== ======= ======== ======= ======== ======= ===
 Clock       Corner Sinks   Earliest Mean    Latest   Skew    Run
                            (ps)     (ps)    (ps)     (ps)
 =========== ====== ======= ======== ======= ======== ======= ===
-top ``clk`` SS     5,674   342.1    350.8   365.1    22.9    15
-top ``clk`` TT     5,674   256.2    263.0   273.1    17.0    15
-top ``clk`` FF     5,674   205.5    213.3   220.9    15.4    15
-top ``tck`` SS     66      143.2    146.5   147.6    4.4     15
-top ``tck`` TT     66      106.3    108.7   109.6    3.3     15
-top ``tck`` FF     66      86.1     87.8    88.6     2.5     15
-slice clk   SS     3,998   175.6    181.4   188.4    12.7    15
-slice clk   TT     3,998   129.3    133.6   140.0    10.7    15
-slice clk   FF     3,998   102.7    106.7   112.7    9.9     15
+top ``clk`` SS     5,951   318.1    327.7   339.2    21.1    20
+top ``clk`` TT     5,951   237.2    244.6   254.8    17.6    20
+top ``clk`` FF     5,951   191.9    197.7   207.4    15.5    20
+top ``tck`` SS     66      174.6    180.3   181.6    7.0     20
+top ``tck`` TT     66      129.2    133.8   134.6    5.4     20
+top ``tck`` FF     66      103.7    107.9   108.6    4.9     20
+slice clk   SS     3,998   175.6    181.4   188.4    12.7    20
+slice clk   TT     3,998   129.3    133.6   140.0    10.7    20
+slice clk   FF     3,998   102.7    106.7   112.7    9.9     20
 =========== ====== ======= ======== ======= ======== ======= ===
 
-For the same layouts, sign-off reports a mean arrival of 333.6 ps at the top
-and 167.4 ps in the slice at SS, and a skew of 22.7 ps and 12.8 ps. The
-Iller-PIFO plan budgets the slice's tree at 180 ps of mean insertion delay at
-SS with at most 25 ps of skew. Sign-off's 167.4 ps meets it, and the clock
-report's 181.4 ps under the 5% late derate is 1.4 ps above it.
+The top's tree reaches the clock pins of the slices and banks between 141.6
+and 353.8 ps at SS in the same report. Sign-off's clock check reports, for
+the same layouts and in every mode, a mean arrival at the registers of
+310.4 ps at the top and 167.4 ps in the slice at SS (232.7 ps and 123.8 ps at
+TT, 189.1 ps and 99.4 ps at FF), with a skew of 21.3 ps and 12.8 ps. Its
+mean for ``tck`` is 176.4 ps at SS.
+
+The Iller-PIFO plan budgets the slice's tree at 180 ps of mean insertion
+delay at SS and the top's at 350 ps, the slice's 180 ps plus up to 170 ps
+from the ``clk`` pin to the slice pins, each with at most 25 ps of skew. The
+top meets its budget in both reports. Sign-off's 310.4 ps lies 39.6 ps under
+it and the clock report's 327.7 ps under the 5% late derate 22.3 ps under
+it, and the skews of 21.3 ps and 21.1 ps are within 25 ps. The slice meets
+its budget in sign-off (167.4 ps, 12.8 ps of skew), and the clock report's
+181.4 ps under the derate is 1.4 ps above it.
 
 Reset and start-up
 ------------------
@@ -233,7 +272,9 @@ Flow initialization              128 ``clk`` cycles
 
 The project's reset check holds ``rst_n`` for exactly four cycles from an
 all-x start and fails if a control output is unknown or ``enqN_ready`` is
-late. It passed on the RTL and on the routed netlists of both levels (run 15).
+late. It passed on the RTL and on the routed netlists of both levels
+together, and ``enqN_ready`` rose 131 cycles after ``rst_n`` in both
+(run 20).
 A reset also follows every BIST run (below).
 
 Supply and the bump array
