@@ -321,63 +321,72 @@ at a fixed figure, so they are estimates.
 Level      Rail Drop at the       Limit  At 1.25 times  Limit at  Run
                 workload's power         the power      1.25 x
 ========== ==== ================= ====== ============== ========= ===
-pifo_slice VDD  0.195% (1.36 mV)  0.5%   0.244%         0.625%    15
-pifo_slice VSS  0.183% (1.28 mV)  0.5%   0.228%         0.625%    15
-iller_pifo VDD  1.214% (8.50 mV)  1.9%   1.518%         2.375%    15
-iller_pifo VSS  1.119% (7.84 mV)  1.9%   1.399%         2.375%    15
-both       VDD  1.409%            2.4%   1.761%         3%        15
-both       VSS  1.302%            2.4%   1.627%         3%        15
+pifo_slice VDD  0.196% (1.37 mV)  0.5%   0.245%         0.625%    20
+pifo_slice VSS  0.184% (1.29 mV)  0.5%   0.230%         0.625%    20
+iller_pifo VDD  1.225% (8.58 mV)  1.9%   1.531%         2.375%    20
+iller_pifo VSS  1.122% (7.85 mV)  1.9%   1.402%         2.375%    20
+both       VDD  1.421%            2.4%   1.776%         3%        20
+both       VSS  1.306%            2.4%   1.633%         3%        20
 ========== ==== ================= ====== ============== ========= ===
 
 We add the worst of each level, although the top's worst lies in the spine
-and not at a slice. The worst pin of the top is on the bank
-``g_bank[2]`` at (105.16, 156.24) on VDD and on ``g_bank[6]`` at
-(162.56, 155.86) on VSS. In the 48 um bump cells (``make ir-cells``) the
-worst are B2_3 for VDD and B3_3 for VSS. Both lie at the bank columns of the
-spine, and each is the cell of a site of the other rail, as far as the cells
-get from the rail's own feeds.
+and not at a slice. Both levels together thus drop 1.25 x (1.225% + 0.196%)
+= 1.776% on VDD and 1.25 x (1.122% + 0.184%) = 1.633% on VSS at 1.25 times
+the power, against 3%. The worst pin of the top is on the bank ``g_bank[2]``
+at (105.16, 156.24) on VDD and on ``g_bank[6]`` at (162.56, 155.86) on VSS.
+The slice's worst pins lie at the north-east corner of its SRAM block, at
+(43.20, 85.59) on VDD and (43.23, 85.32) on VSS in its own coordinates.
+
+In the 48 um bump cells (``make ir-cells``, build/signoff/ir_cells.txt) the
+worst are B2_3 for VDD, at 1.225% on ``g_bank[2]``, and B3_3 for VSS, at
+1.122% on ``g_bank[6]``. The next are B3_2 (1.197%) on VDD and B2_2 (1.093%)
+on VSS. All four lie at the bank columns of the spine, and each is the cell
+of a site of the other rail, as far as the cells get from the rail's own
+feeds. At the slices' supply pins the top's run reports at most 0.796% on
+VDD (``u_slice2``) and 0.660% on VSS (``u_slice3``).
 
 Workload
 ~~~~~~~~
 
 Sign-off takes the activity for power and drop from the testbench run
 ``test=workload``, which it picks by name because the configuration names no
-run, and it averages over the whole run because the configuration sets no
-window. In its two sustained phases all four slices enqueue and dequeue in
-every cycle with random ranks, spill and refill running together, first with
-each lane on a fixed bank and then with rotating banks (2,000 cycles each,
-3.2 G packets/s). Power is taken at the typical corner (0.7 V) in mode func.
+run. It counts the activity over the run's sustained phase alone, which the
+run marks with its figures ``workload_start_ns`` and ``workload_end_ns``,
+and the configuration names those two figures as the window. In that phase
+all four slices enqueue and dequeue in every cycle with random ranks, spill
+and refill running together, first with each lane on a fixed bank and then
+with rotating banks (2,000 cycles each, 3.2 G packets/s). The rest of the
+run, its warm-up and its long stretches across forced scrub visits with
+pauses between them, would dilute the peak workload's activity. Power is
+taken at the typical corner (0.7 V) in mode func.
 
 ================================= ==========================================
-Item                              Value (run 15)
+Item                              Value (run 20)
 ================================= ==========================================
-Window                            the whole run, 0 to 6,565 ns (5,252 ``clk``
-                                  cycles), with the sustained phases from
-                                  1,213.8 to 6,338.8 ns
-Activity                          100% of the pins annotated (156,241 at the
-                                  top, 108,185 in the slice), each
-                                  ``enqN_valid`` high for 86.8% of the run
-                                  and each ``deqN_valid`` for 89.7%
-Slice power                       16.83 mW (``u_slice0``), of which 10.02 mW
-                                  in its four SRAMs
-Block power                       101.2 mW, of which 67.3 mW in the four
-                                  slices, 20.1 mW in the eight banks and
-                                  13.8 mW in the spine's cells
-SRAMs                             2.5 mW each at full rate, a fixed figure
+Window                            1,213.8 to 6,338.8 ns (5,125 ns, 4,100
+                                  ``clk`` cycles) of the run's 47,775 ns
+Activity                          100% of the pins annotated (142,859 at the
+                                  top, 108,185 in the slice), with every
+                                  ``enqN_valid`` and ``deqN_valid`` high
+                                  throughout the window
+Traffic in the window             8,000 enqueues and 8,000 dequeues in each
+                                  2,000-cycle phase, no drops
+Slice power                       17.22 mW (``u_slice0``), of which
+                                  10.03 mW in its four SRAMs and 7.20 mW in
+                                  its cells
+Block power                       103.0 mW, of which 68.9 mW in the four
+                                  slices (17.22 mW each), 20.1 mW in the
+                                  eight banks and 14.0 mW in the spine's
+                                  cells
+SRAMs and banks                   2.5 mW each at full rate, a fixed figure
                                   of the sign-off configuration
 ================================= ==========================================
 
 The kit's SRAM Liberty also charges energy on every clock edge, which would
 count a second time, so sign-off reads copies without it. Glitch power is not
-counted, because the activity comes from a run without cell delays.
-
-Averaging over the whole run understates the sustained phases, which fill
-5,000 ns of it. The SRAMs are counted at a fixed figure, so only the cells'
-41.0 mW (13.8 mW in the spine and 6.8 mW in each slice) can be higher there.
-If we put all of the cells' energy into those phases, every drop grows by at
-most 6,565 / 5,000 = 1.31. The top's VDD drop then stays below 1.59%
-against 1.9%, and both levels at 1.25 times the power stay below 2.31%
-against 3%.
+counted, because the activity comes from a run without cell delays. The
+power of the SRAMs and banks is the configuration's fixed figure, so the
+power and the drops above are estimates.
 
 Drop maps
 ~~~~~~~~~
@@ -385,12 +394,12 @@ Drop maps
 .. figure:: images/ir_map_vdd.png
    :width: 480
 
-   Static drop on VDD at the top (run 15), from sign-off's pin voltages.
+   Static drop on VDD at the top (run 20), from sign-off's pin voltages.
 
 .. figure:: images/ir_map_vss.png
    :width: 480
 
-   Static drop on VSS at the top (run 15).
+   Static drop on VSS at the top (run 20).
 
 The colour gives the worst drop among the top's cell pins in each 1 um bin,
 from no drop to the top's limit of 1.9%, and the tick on the bar marks the
