@@ -422,25 +422,31 @@ c of slice s, and bits 16 to 21 to the top's chains.
 =============== ======= ========================================== ===
 Chains          Count   Flops a chain                              Run
 =============== ======= ========================================== ===
-each slice      4       1,000, 1,000, 1,000 and 998                15
-top             6       946 on chains 17 to 21, 942 on chain 16    15
-block           22      21,664 flops in all                        15
+each slice      4       1,000, 1,000, 1,000 and 998 (3,998 flops)  20
+top             6       992 on chains 16 to 20, 989 on chain 21    20
+                        (5,949 flops)
+block           22      21,941 flops in all                        20
 =============== ======= ========================================== ===
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` at
 100 MHz. ``test_mode`` holds every clock gate open, and in functional
 operation both pins must be 0. The kit's scan flops have only an inverted
 output, so a bit that ends at position k of a chain has been inverted k + 1
-times. The chains are stitched by location after a first placement, and each
-level's chain file gives the order of its flops.
+times. The slice's chains are stitched by location after global placement
+(build/pifo_slice/place/scan_chains.txt). The top's are stitched again once
+its clock tree stands, in the order of the tree, so that neighbours on a
+chain share a leaf buffer wherever one drives several of them
+(build/iller_pifo/cts/scan_chains.txt). Each chain file gives the order of
+its level's flops.
 
 Every flop on ``clk`` is on a chain except the two flops of the reset
 synchronizer, which need the asynchronous reset that the scan flops lack.
 The TAP's 66 flops run on ``tck`` and stay off the chains.
 
 The project's scan check shifts all 22 chains through the routed netlists,
-with the slice netlist in all four slices, and it passed (run 15). Capture is
-not simulated, and no test patterns have been generated.
+with the slice netlist in all four slices, and it passed with no mismatch
+(run 20). Capture is not simulated, and no test patterns have been
+generated.
 
 Memory BIST
 -----------
@@ -479,13 +485,15 @@ is lost. The run bit must be 0 before ``rst_n`` is asserted, because
 again.
 
 The testbench's ``test=mbist`` run follows these steps and reads ``0x155``.
-It passes on the routed netlist of each level, in sign-off's gate-level
-simulation (items ``final/test=mbist``, from three random starts and from all
-ones, run 15). The slice's sign-off runs it in the block's testbench with the
-slice's netlist in all four slices and the top as RTL. The top's sign-off runs
-the top's netlist with each slice simulated as its RTL, which is how sign-off
-always takes a hardened block at the level above. No run simulates BIST on
-both routed netlists together.
+In run 20 it passes on the routed netlist of each level, in the gatesim check
+of each level's sign-off (item ``final/test=mbist``, from three random
+starts and from all ones, ``seed1``, ``seed2``, ``seed3`` and ``ones``), and
+likewise on the synthesized netlists (item ``synth/test=mbist``). The slice's
+gatesim check runs it in the block's testbench with the slice's netlist in
+all four slices and the top as RTL. The top's gatesim check runs the top's
+netlist with each slice simulated as its RTL, which is how sign-off always
+takes a hardened block at the level above. No run simulates BIST on both
+routed netlists together.
 
 Views
 -----
