@@ -510,9 +510,9 @@ GDS                           LEVEL.gds              the routed layout merged wi
                                                      and at the top with the slice's GDS. The SRAM
                                                      and bank cells are empty, because the kit has
                                                      no layout for them.
-LEF abstract                  LEVEL.lef              the top's routed database, with its M8 and M9
-                                                     straps as supply pins, and the slice's abstract
-                                                     that the top was built on
+LEF abstract                  LEVEL.lef              the top's routed database, with every M8 and M9
+                                                     strap as a shape of its supply pin, and the
+                                                     slice's abstract that the top was built on
 Liberty, slow, typical, fast  LEVEL_CORNER.lib       a timing model of each routed level, one corner
                                                      a session, from an SDC without the driving cell
 Netlist                       LEVEL.v                each level's routed netlist, scan chains
@@ -523,12 +523,47 @@ SDC, each mode                LEVEL_MODE.sdc         the committed constraints o
                                                      they read on their own
 Pin order                     LEVEL_pins.csv         ``scripts/pin_order.tcl`` on the routed DEF
 Bump map                      iller_pifo_bumps.csv   ``scripts/bump_map.tcl`` at the top's floorplan
-Drop maps                     doc/images             ``make ir-map``, committed
 ============================= ====================== ===============================================
+
+In run 20 the read-back check read all 27 views, thirteen of each level and
+the bump map, and ended with HANDOFF CHECK PASS. It found the following.
+
+=================== ================================ ================================
+View                ``pifo_slice``                   ``iller_pifo``
+=================== ================================ ================================
+LEF abstract        90.72 x 136.08 um, 230 signal    267.57 x 276.48 um, 606 signal
+                    pins, outline and pins as in     pins, outline and pins as in
+                    the DEF, supply pins on M6,      the DEF, supply pins on M7, M8
+                    obstructions on 10 layers        and M9, obstructions on 13
+                                                     layers
+Netlist             230 port bits in 11 buses as in  606 port bits in 13 buses as in
+                    the LEF                          the LEF, four ``pifo_slice`` on
+                                                     the pins of the slice's LEF
+Liberty, each       read by the timer, 230 pins and  read by the timer, 606 pins and
+corner              458 arcs, at 0.63 V and 100 C,   1,037 arcs, at the same three
+                    0.7 V and 25 C, 0.77 V and 0 C   corners
+GDS                 top cell as the LEF, the SRAMs   top cell as the LEF, four slices
+                    empty                            merged, the SRAMs and banks
+                                                     empty
+SPEF, each corner   22,939 nets, one extraction in   33,970 nets, one extraction in
+                    all three files                  all three files
+SDC, each mode      read back on the netlist at      the same, with clocks ``clk``
+                    slow, typical and fast with no   and ``tck``
+                    message, clock ``clk``
+Pin order           230 pins on their LEF and DEF    606 pins on their LEF and DEF
+                    shapes, all on the east edge     shapes, 266 north, 289 south
+                                                     and 51 west
+Bump map            \-                               36 sites, 16 VDD and 16 VSS on
+                                                     their M9 pins under a 16 um
+                                                     pad, 4 monitor sites over the
+                                                     DEF's M9 keep-outs
+=================== ================================ ================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. The SRAM and bank Liberty of the kit is typical
 only, so the slow and fast views time those cells at their typical delays.
+The drop maps in doc/images (``make ir-map``) are committed with the
+documents and are not among the hand-off views.
 
 What is not closed
 ------------------
