@@ -69,6 +69,35 @@ The specification allows 5 um between a monitor site and its keep-out's
 centre. The bump map gives a monitor site the net of its place in the
 checkerboard, but the block draws no current from it.
 
+Placed cells
+~~~~~~~~~~~~
+
+The table counts the standard cells of the final layouts, with the hold
+buffers and the slew and load repair buffers among them, by the step that
+put each cell in (``make cell-classes`` on run 20's layouts). The Iller-PIFO
+plan, section Cell budgets, gives every class.
+
+================== ============ ============ ================== ===
+Level              Placed cells Hold buffers Slew and load      Run
+                                             repair buffers
+================== ============ ============ ================== ===
+``pifo_slice``     22,437       1,390        1                  20
+``iller_pifo`` top 31,943       1,481        35                 20
+block              121,691      7,041        39                 20
+================== ============ ============ ================== ===
+
+The block also holds 24 SRAMs, four ``fakeram_256x64`` in each slice and
+eight ``fakeregfile_128x64`` at the top. Since run 15 the top's hold buffers
+fell from 6,737 to 1,481 and its slew and load repair buffers from 7,308 to
+35. Run 17 found their causes and changed the flow in three ways. The top's
+scan chains are now stitched again after the clock tree in the order of the
+tree, the router adds no buffers against crosstalk on the nets into and
+over the slices, which no limit asked for, and the route stage repairs hold
+to a margin of 8 ps without padding ends that meet it. The top is placed
+without regions. Its timing-driven placement puts the enqueue ports at the
+north edge, the dequeue ports and the drop merge at the south edge, and the
+lanes and the crossbar across the middle, beside the banks that they read.
+
 Pins
 ----
 
@@ -141,6 +170,34 @@ of the period.
 Inside the block, every slice port is registered on both sides of the slice
 boundary, and the slice's constraints give the spine 960 ps of each 1,250 ps
 period against the mean clock arrival, in both directions.
+
+Throughput and scrub visits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block schedules 3.2 G packets/s at 800 MHz when the four enqueues of a
+cycle use four different banks and four different slices (Iller-PIFO
+interface, section Throughput and latency). The spine keeps a 42-bit last
+tag for each flow, with a 10-bit era that counts the wraps of each slice's
+V, and it visits every flow word so that no tag left alone can count as
+ahead of V again (Iller-PIFO interface, section Scrubbing). Free visits read
+a bank only in a cycle in which no lane wants it, and they move on when the
+bank is busy. A forced visit falls due every 8,192 cycles, waits up to eight
+cycles for a bank that no lane wants, and is then granted ahead of the
+lanes. This is the fix of design review S5, and two of its effects reach the
+ports.
+
+* With each lane on a fixed bank, that bank is wanted in every cycle, so a
+  forced visit of a flow in a lane's busy bank costs that lane one transfer.
+  The workload run measures this over its long stretches of 16,384 cycles.
+  With fixed banks the lanes lost two transfers across forced visits 0 and
+  1, which gives 3.1999 G packets/s at worst, and with rotating banks they
+  lost none across visits 2 and 3, which gives 3.2 G packets/s (run 20). An
+  urgent visit also delays the drop notices that wait by at most five
+  cycles.
+* A flow write that moves a flow to another slice sets the flow's last tag
+  to V of its new slice, whatever its tag reset bit, because a tag of the
+  old slice cannot be compared with the new slice's V. The flow's next
+  packet then starts at that slice's V.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
