@@ -625,32 +625,51 @@ documents and are not among the hand-off views.
 What is not closed
 ------------------
 
-The slice is signed off (SIGNOFF PASS). The block is not, because the top's
-run 15 is SIGNOFF OPEN with its DRC open as a fault of the sign-off command.
+In run 20 the slice is signed off (SIGNOFF PASS, 27 checks). The block is
+not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
+its DRC is open on its row in signoff/pending, which records it as a fault of
+the sign-off command (a row marked ``tool:``).
 
 * The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
   but only at the level that places it. At the top the slices' SRAMs are not
   drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
-  rule M4.W.3 marks their ends (464 markers). The row ``iller_pifo:drc`` in
-  signoff/pending records this as a fault of the tool. ``make drc-nested``
+  rule M4.W.3 marks their ends (464 markers in run 20). ``make drc-nested``
   passed, with every marker on those pins, and the slice's own run, which
-  draws them, is clean. A DRC of the merged GDS that does not draw the SRAMs'
-  pins will see the same markers.
+  draws them, is clean. The deck runs on a sample of 10 um windows, 152 of
+  the top's 756 and 36 of the slice's 140. Two more draws of the windows
+  (run 19, ``--seed 1`` and ``--seed 2``) found no marker in the slice and
+  610 and 998 M4.W.3 markers at the top, all on those pins. A DRC of the
+  merged GDS that does not draw the SRAMs' pins will see the same markers.
 * Design review S12. A smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches ``deq`` up to 47 cycles after its transfer against the
-  specification's 10. ``make review-check`` fails on it, and signoff/pending
-  lists it. It is a known limitation of the frozen RTL.
-* Design review S5. A flow in a bank that the lanes read in every cycle is
-  not scrubbed while that lasts. The row is open.
-* The mutants that survive at either level in run 15 lie in the clock gates'
+  specification's 10. ``make review-check`` fails on it alone (S8 to S11 and
+  S13 pass), and signoff/pending lists it. It is a known limitation of the
+  frozen RTL.
+* The block's size. The project's cell-count check (``make targets-check``)
+  fails by 309 cells. The block holds 121,691 placed cells, 0.3% under the
+  122,000 that the check holds as a floor for the specification's "about
+  122,000", and signoff/pending lists the miss. The top holds 12,529 fewer
+  hold and slew buffers than in run 15, which no limit asked for (section
+  Placed cells), and no logic is added to reach a size.
+* The spill buffer's capacity of 8 cannot be reached at the ports. Its ready
+  falls once four entries are held, and at most three more can join it
+  after that (run 16). The testbench fills it to six entries.
+* Mutants. Sign-off catches 27 of the 30 drawn mutants in the slice (19 of
+  20 in the control logic) and 28 of 30 at the top (18 of 20), with one more
+  at each level proven equal (run 20). The survivors lie in the clock gates'
   test enable, the slice's BIST flag, the reset of the restore flag of the
-  spill put-back, and four terms of the spill buffer and the refill. The
-  testbench holds at most four entries in the spill buffer.
-* The top's placer leaves the lanes and the crossbar where the pins and banks
-  draw them. A third of the top's cells are repair buffers (6,737 for hold
-  and 7,308 for slew in run 15), and about four in five of the pins that the
-  hold buffers feed are scan inputs, since the chains are stitched by
-  location before the clock tree is built.
+  spill put-back, an SRAM write from the store, the select of the SRAM of the
+  bucket above, a term of the switch read, and the pointer of the free scrub
+  visits. Run 16 shows the first six kinds equal at the ports in functional
+  operation, by proof or by a reason with a simulation that reaches each
+  term. The scrub pointer's mutant is new in run 20, and the release record
+  (run 20) shows it equal at the ports too, since the forced visits reach
+  every flow word on their own.
 * Timing through the SRAMs and banks, power and IR drop rest on the kit's
-  typical-only SRAM views and are estimates.
+  typical-only SRAM and bank views and are estimates.
+
+Not run: a DRC of the merged GDS with the SRAMs' pins drawn (the kit has no
+layout for them), a gate-level simulation with both routed netlists
+together in BIST, a scan capture or any test patterns, and timing of the
+SRAMs and banks beyond their typical views.
