@@ -14,8 +14,8 @@ What is seen at the ports is specified in the Iller-PIFO interface, and the
 Iller-PIFO plan explains how the block is built. Every figure below names the
 run that made it. Most come from run 20, the release run of release 1.0,
 which ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
-from a clean checkout of the release commit c70a9e5. Runs 16, 17 and 19 worked
-on parts of the same design, and their figures name them.
+from a clean checkout of the release commit c70a9e5. A few figures come
+from runs 16, 17 and 19, and they name their run.
 
 Outline and floorplan
 ---------------------
@@ -93,8 +93,9 @@ fell from 6,737 to 1,481 and its slew and load repair buffers from 7,308 to
 scan chains are now stitched again after the clock tree in the order of the
 tree, the router adds no buffers against crosstalk on the nets into and
 over the slices, which no limit asked for, and the route stage repairs hold
-to a margin of 8 ps without padding ends that meet it. The top is placed
-without regions. Its timing-driven placement puts the enqueue ports at the
+to a margin of 8 ps without padding ends that meet it. Run 17 also tried
+placement regions, and the top is placed without them. Its timing-driven
+placement puts the enqueue ports at the
 north edge, the dequeue ports and the drop merge at the south edge, and the
 lanes and the crossbar across the middle, beside the banks that they read.
 
@@ -220,9 +221,10 @@ Worst hold, FF, every mode     +11.4 ps        +7.3 ps         20
 
 In func and mbist the slice's worst setup path runs between two registers of
 its bucket controller, and the top's from the product register of a tag
-lane's multiplier to its cost register (``g_lane[2]``). Neither passes through an SRAM or a bank, so
-neither worst figure is an estimate. In shift, with ``clk`` at 10 ns, the
-top's worst figure is the recovery of ``rst_n`` at the reset synchronizer.
+lane's multiplier to its cost register (``g_lane[2]``). Neither passes
+through an SRAM or a bank, so neither worst figure is an estimate. In shift,
+with ``clk`` at 10 ns, the top's worst figure is the recovery of ``rst_n`` at
+the reset synchronizer.
 The top's worst hold at both corners lies in the rewind stages of a tag lane
 (``g_lane[4]``). Sign-off times each slice at the top through the slice's
 timing views.
