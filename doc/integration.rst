@@ -671,7 +671,8 @@ the sign-off command (a row marked ``tool:``).
 * Timing through the SRAMs and banks, power and IR drop rest on the kit's
   typical-only SRAM and bank views and are estimates.
 
-Not run: a DRC of the merged GDS with the SRAMs' pins drawn (the kit has no
-layout for them), a gate-level simulation with both routed netlists
-together in BIST, a scan capture or any test patterns, and timing of the
-SRAMs and banks beyond their typical views.
+Some checks were not run. No DRC of the merged GDS has drawn the SRAMs'
+pins, since the kit has no layout for them, and no gate-level simulation has
+run BIST on both routed netlists together. Scan capture has not been
+simulated, no test patterns exist, and the SRAMs and banks have not been
+timed beyond their typical views.
