@@ -12,8 +12,10 @@ corner has a keep-out for one of the chip's monitors.
 
 What is seen at the ports is specified in the Iller-PIFO interface, and the
 Iller-PIFO plan explains how the block is built. Every figure below names the
-run that made it, and all of them come from run 15, the whole sign-off of both
-levels at RTL freeze.
+run that made it. Most come from run 20, the release run of release 1.0,
+which ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
+from a clean checkout of the release commit c70a9e5. A few figures come
+from runs 16, 17 and 19, and they name their run.
 
 Outline and floorplan
 ---------------------
@@ -67,20 +69,51 @@ The specification allows 5 um between a monitor site and its keep-out's
 centre. The bump map gives a monitor site the net of its place in the
 checkerboard, but the block draws no current from it.
 
+Placed cells
+~~~~~~~~~~~~
+
+The table counts the standard cells of the final layouts, with the hold
+buffers and the slew and load repair buffers among them, by the step that
+put each cell in (``make cell-classes`` on run 20's layouts). The Iller-PIFO
+plan, section Cell budgets, gives every class.
+
+================== ============ ============ ================== ===
+Level              Placed cells Hold buffers Slew and load      Run
+                                             repair buffers
+================== ============ ============ ================== ===
+``pifo_slice``     22,437       1,390        1                  20
+``iller_pifo`` top 31,943       1,481        35                 20
+block              121,691      7,041        39                 20
+================== ============ ============ ================== ===
+
+The block also holds 24 SRAMs, four ``fakeram_256x64`` in each slice and
+eight ``fakeregfile_128x64`` at the top. Since run 15 the top's hold buffers
+fell from 6,737 to 1,481 and its slew and load repair buffers from 7,308 to
+35. Run 17 found their causes and changed the flow in three ways. The top's
+scan chains are now stitched again after the clock tree in the order of the
+tree, the router adds no buffers against crosstalk on the nets into and
+over the slices, which no limit asked for, and the route stage repairs hold
+to a margin of 8 ps without padding ends that meet it. Run 17 also tried
+placement regions, and the top is placed without them. Its timing-driven
+placement puts the enqueue ports at the
+north edge, the dequeue ports and the drop merge at the south edge, and the
+lanes and the crossbar across the middle, beside the banks that they read.
+
 Pins
 ----
 
 All signal pins of the top are on three edges. The pin order view lists each
 pin with its direction, edge, layer and position, in order along its edge
-counterclockwise from the south-west corner.
+counterclockwise from the south-west corner. The spans below are those of
+run 20's pin order view.
 
 ========== ====== ============================== ============== ============
 Edge       Pins   Ports                          Span           Layers
 ========== ====== ============================== ============== ============
 north      266    ``enqN_*``, ``clk``, ``rst_n`` x = 100.81 to  M5, M7
                                                  166.80
-south      289    ``deqN_*``, ``drop_*``         x = 101.68 to  M5, M7
-                                                 166.76
+south      289    ``deqN_*``, ``drop_*``         x = 101.65 to  M5, M7
+                                                 166.80
 west       51     TAP and scan pins              y = 136.59 to  M4, M6
                                                  139.88
 ========== ====== ============================== ============== ============
@@ -93,7 +126,7 @@ east slices on the east half. The test pins lie in the horizontal channel
 between the two west slices.
 
 The slice abstract has its 230 signal pins on its east edge, on M4, between
-y = 16.38 and 98.17 um in its own coordinates, and its supply pins are its M6
+y = 16.38 and 99.32 um in its own coordinates, and its supply pins are its M6
 straps. It blocks M1 to M6 over its whole outline.
 
 Ports and timing budgets
@@ -139,24 +172,74 @@ Inside the block, every slice port is registered on both sides of the slice
 boundary, and the slice's constraints give the spine 960 ps of each 1,250 ps
 period against the mean clock arrival, in both directions.
 
+Throughput and scrub visits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block schedules 3.2 G packets/s at 800 MHz when the four enqueues of a
+cycle use four different banks and four different slices (Iller-PIFO
+interface, section Throughput and latency). The spine keeps a 42-bit last
+tag for each flow, with a 10-bit era that counts the wraps of each slice's
+V, and it visits every flow word so that no tag left alone can count as
+ahead of V again (Iller-PIFO interface, section Scrubbing). Free visits read
+a bank only in a cycle in which no lane wants it, and they move on when the
+bank is busy. A forced visit falls due every 8,192 cycles, waits up to eight
+cycles for a bank that no lane wants, and is then granted ahead of the
+lanes. This is the fix of design review S5, and two of its effects reach the
+ports.
+
+* With each lane on a fixed bank, that bank is wanted in every cycle, so a
+  forced visit of a flow in a lane's busy bank costs that lane one transfer.
+  The workload run measures this over its long stretches of 16,384 cycles.
+  With fixed banks the lanes lost two transfers across forced visits 0 and
+  1, which gives 3.1999 G packets/s at worst, and with rotating banks they
+  lost none across visits 2 and 3, which gives 3.2 G packets/s (run 20). An
+  urgent visit also delays the drop notices that wait by at most five
+  cycles.
+* A flow write that moves a flow to another slice sets the flow's last tag
+  to V of its new slice, whatever its tag reset bit, because a tag of the
+  old slice cannot be compared with the new slice's V. The flow's next
+  packet then starts at that slice's V.
+
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, in the modes
 func, mbist and shift. The kit's SRAM and bank views are typical only
 (0.7 V, 25 C), so the constraints derate their delays by 10% each way, and a
-figure on a path through them is an estimate.
+figure on a path through them is an estimate. The table gives the worst slack
+of each mode from each level's sign-off report.
 
 ============================== =============== =============== ===
 Figure                         pifo_slice      iller_pifo      Run
 ============================== =============== =============== ===
-Worst setup, SS, every mode    +64.6 ps        +62.0 ps (a     15
-                                               bank's read
-                                               data, estimate)
-Worst hold, FF, every mode     +11.4 ps        +8.6 ps         15
-Flat setup and hold, both      \-              +50.0 ps,       15
-levels linked, three modes                     +9.7 ps
+Worst setup, SS, func          +64.6 ps        +65.9 ps        20
+Worst setup, SS, mbist         +69.0 ps        +65.9 ps        20
+Worst setup, SS, shift         +5,783.9 ps     +887.8 ps       20
+Worst hold, SS, every mode     +32.8 ps        +29.1 ps        20
+Worst hold, FF, every mode     +11.4 ps        +7.3 ps         20
 ============================== =============== =============== ===
+
+In func and mbist the slice's worst setup path runs between two registers of
+its bucket controller, and the top's from the product register of a tag
+lane's multiplier to its cost register (``g_lane[2]``). Neither passes
+through an SRAM or a bank, so neither worst figure is an estimate. In shift,
+with ``clk`` at 10 ns, the top's worst figure is the recovery of ``rst_n`` at
+the reset synchronizer.
+The top's worst hold at both corners lies in the rewind stages of a tag lane
+(``g_lane[4]``). Sign-off times each slice at the top through the slice's
+timing views.
+
+The project's flat timing check (``checks/flat_timing.tcl``) links both
+routed netlists with their parasitics and propagated clocks, and it passed
+in all three modes.
+
+============================== =============== =============== =============== ===
+Flat timing, both levels       func            mbist           shift           Run
+============================== =============== =============== =============== ===
+Worst setup, SS                +50.0 ps        +50.0 ps        +904.0 ps       20
+Worst hold, SS                 +14.2 ps        +14.2 ps        +14.2 ps        20
+Worst hold, FF                 +7.5 ps         +7.5 ps         +7.5 ps         20
+============================== =============== =============== =============== ===
 
 Clocks
 ------
@@ -166,8 +249,8 @@ Clock        Period                                       Pin
 ============ ============================================ ===================
 ``clk``      1.25 ns in func and mbist, 10 ns in shift     north edge, M5,
                                                            x = 132.83 um
-``tck``      40 ns in every mode, asynchronous to ``clk``  west edge, M4,
-                                                           y = 139.45 um
+``tck``      40 ns in every mode, asynchronous to ``clk``  west edge, M6,
+                                                           y = 137.04 um
 ============ ============================================ ===================
 
 The top's tree drives the spine's registers, the bank clock pins and the four
@@ -178,30 +261,45 @@ and ``clk`` cross through two-flop synchronizers and are bounded to one
 ``clk`` period.
 
 The table gives the insertion delay from each level's clock pin to its own
-registers at each corner in mode func, and mbist and shift read the same. It
-comes from the clock report (``scripts/clock_report.tcl``) on run 15's routed
-layouts, which reads the late arrival under the SDC's derates.
+registers at each corner in mode func. Mode shift reads the same. So does
+mbist, except that its constants hold the clock gates of 61 of the slice's
+registers shut, and the report counts those apart. The figures come from the
+clock report (``scripts/clock_report.tcl``, the file clocks.rpt that ``make
+pifo_slice-final`` and ``make iller_pifo-final`` build), which reads the late
+arrival under the SDC's derates. The release run does not build that file,
+so the same script was run afterwards on run 20's routed layouts and
+parasitics, in every mode and at every corner.
 
 =========== ====== ======= ======== ======= ======== ======= ===
 Clock       Corner Sinks   Earliest Mean    Latest   Skew    Run
                            (ps)     (ps)    (ps)     (ps)
 =========== ====== ======= ======== ======= ======== ======= ===
-top ``clk`` SS     5,674   342.1    350.8   365.1    22.9    15
-top ``clk`` TT     5,674   256.2    263.0   273.1    17.0    15
-top ``clk`` FF     5,674   205.5    213.3   220.9    15.4    15
-top ``tck`` SS     66      143.2    146.5   147.6    4.4     15
-top ``tck`` TT     66      106.3    108.7   109.6    3.3     15
-top ``tck`` FF     66      86.1     87.8    88.6     2.5     15
-slice clk   SS     3,998   175.6    181.4   188.4    12.7    15
-slice clk   TT     3,998   129.3    133.6   140.0    10.7    15
-slice clk   FF     3,998   102.7    106.7   112.7    9.9     15
+top ``clk`` SS     5,951   318.1    327.7   339.2    21.1    20
+top ``clk`` TT     5,951   237.2    244.6   254.8    17.6    20
+top ``clk`` FF     5,951   191.9    197.7   207.4    15.5    20
+top ``tck`` SS     66      174.6    180.3   181.6    7.0     20
+top ``tck`` TT     66      129.2    133.8   134.6    5.4     20
+top ``tck`` FF     66      103.7    107.9   108.6    4.9     20
+slice clk   SS     3,998   175.6    181.4   188.4    12.7    20
+slice clk   TT     3,998   129.3    133.6   140.0    10.7    20
+slice clk   FF     3,998   102.7    106.7   112.7    9.9     20
 =========== ====== ======= ======== ======= ======== ======= ===
 
-For the same layouts, sign-off reports a mean arrival of 333.6 ps at the top
-and 167.4 ps in the slice at SS, and a skew of 22.7 ps and 12.8 ps. The
-Iller-PIFO plan budgets the slice's tree at 180 ps of mean insertion delay at
-SS with at most 25 ps of skew. Sign-off's 167.4 ps meets it, and the clock
-report's 181.4 ps under the 5% late derate is 1.4 ps above it.
+The top's tree reaches the clock pins of the slices and banks between 141.6
+and 353.8 ps at SS in the same report. Sign-off's clock check reports, for
+the same layouts and in every mode, a mean arrival at the registers of
+310.4 ps at the top and 167.4 ps in the slice at SS (232.7 ps and 123.8 ps at
+TT, 189.1 ps and 99.4 ps at FF), with a skew of 21.3 ps and 12.8 ps. Its
+mean for ``tck`` is 176.4 ps at SS.
+
+The Iller-PIFO plan budgets the slice's tree at 180 ps of mean insertion
+delay at SS and the top's at 350 ps, the slice's 180 ps plus up to 170 ps
+from the ``clk`` pin to the slice pins, each with at most 25 ps of skew. The
+top meets its budget in both reports. Sign-off's 310.4 ps lies 39.6 ps under
+it and the clock report's 327.7 ps under the 5% late derate 22.3 ps under
+it, and the skews of 21.3 ps and 21.1 ps are within 25 ps. The slice meets
+its budget in sign-off (167.4 ps, 12.8 ps of skew), and the clock report's
+181.4 ps under the derate is 1.4 ps above it.
 
 Reset and start-up
 ------------------
@@ -233,7 +331,9 @@ Flow initialization              128 ``clk`` cycles
 
 The project's reset check holds ``rst_n`` for exactly four cycles from an
 all-x start and fails if a control output is unknown or ``enqN_ready`` is
-late. It passed on the RTL and on the routed netlists of both levels (run 15).
+late. It passed on the RTL and on the routed netlists of both levels
+together, and ``enqN_ready`` rose 131 cycles after ``rst_n`` in both
+(run 20).
 A reset also follows every BIST run (below).
 
 Supply and the bump array
@@ -280,63 +380,72 @@ at a fixed figure, so they are estimates.
 Level      Rail Drop at the       Limit  At 1.25 times  Limit at  Run
                 workload's power         the power      1.25 x
 ========== ==== ================= ====== ============== ========= ===
-pifo_slice VDD  0.195% (1.36 mV)  0.5%   0.244%         0.625%    15
-pifo_slice VSS  0.183% (1.28 mV)  0.5%   0.228%         0.625%    15
-iller_pifo VDD  1.214% (8.50 mV)  1.9%   1.518%         2.375%    15
-iller_pifo VSS  1.119% (7.84 mV)  1.9%   1.399%         2.375%    15
-both       VDD  1.409%            2.4%   1.761%         3%        15
-both       VSS  1.302%            2.4%   1.627%         3%        15
+pifo_slice VDD  0.196% (1.37 mV)  0.5%   0.245%         0.625%    20
+pifo_slice VSS  0.184% (1.29 mV)  0.5%   0.230%         0.625%    20
+iller_pifo VDD  1.225% (8.58 mV)  1.9%   1.531%         2.375%    20
+iller_pifo VSS  1.122% (7.85 mV)  1.9%   1.402%         2.375%    20
+both       VDD  1.421%            2.4%   1.776%         3%        20
+both       VSS  1.306%            2.4%   1.633%         3%        20
 ========== ==== ================= ====== ============== ========= ===
 
 We add the worst of each level, although the top's worst lies in the spine
-and not at a slice. The worst pin of the top is on the bank
-``g_bank[2]`` at (105.16, 156.24) on VDD and on ``g_bank[6]`` at
-(162.56, 155.86) on VSS. In the 48 um bump cells (``make ir-cells``) the
-worst are B2_3 for VDD and B3_3 for VSS. Both lie at the bank columns of the
-spine, and each is the cell of a site of the other rail, as far as the cells
-get from the rail's own feeds.
+and not at a slice. Both levels together thus drop 1.25 x (1.225% + 0.196%)
+= 1.776% on VDD and 1.25 x (1.122% + 0.184%) = 1.633% on VSS at 1.25 times
+the power, against 3%. The worst pin of the top is on the bank ``g_bank[2]``
+at (105.16, 156.24) on VDD and on ``g_bank[6]`` at (162.56, 155.86) on VSS.
+The slice's worst pins lie at the north-east corner of its SRAM block, at
+(43.20, 85.59) on VDD and (43.23, 85.32) on VSS in its own coordinates.
+
+In the 48 um bump cells (``make ir-cells``, build/signoff/ir_cells.txt) the
+worst are B2_3 for VDD, at 1.225% on ``g_bank[2]``, and B3_3 for VSS, at
+1.122% on ``g_bank[6]``. The next are B3_2 (1.197%) on VDD and B2_2 (1.093%)
+on VSS. All four lie at the bank columns of the spine, and each is the cell
+of a site of the other rail, as far as the cells get from the rail's own
+feeds. At the slices' supply pins the top's run reports at most 0.796% on
+VDD (``u_slice2``) and 0.660% on VSS (``u_slice3``).
 
 Workload
 ~~~~~~~~
 
 Sign-off takes the activity for power and drop from the testbench run
 ``test=workload``, which it picks by name because the configuration names no
-run, and it averages over the whole run because the configuration sets no
-window. In its two sustained phases all four slices enqueue and dequeue in
-every cycle with random ranks, spill and refill running together, first with
-each lane on a fixed bank and then with rotating banks (2,000 cycles each,
-3.2 G packets/s). Power is taken at the typical corner (0.7 V) in mode func.
+run. It counts the activity over the run's sustained phase alone, which the
+run marks with its figures ``workload_start_ns`` and ``workload_end_ns``,
+and the configuration names those two figures as the window. In that phase
+all four slices enqueue and dequeue in every cycle with random ranks, spill
+and refill running together, first with each lane on a fixed bank and then
+with rotating banks (2,000 cycles each, 3.2 G packets/s). The rest of the
+run, its warm-up and its long stretches across forced scrub visits with
+pauses between them, would dilute the peak workload's activity. Power is
+taken at the typical corner (0.7 V) in mode func.
 
 ================================= ==========================================
-Item                              Value (run 15)
+Item                              Value (run 20)
 ================================= ==========================================
-Window                            the whole run, 0 to 6,565 ns (5,252 ``clk``
-                                  cycles), with the sustained phases from
-                                  1,213.8 to 6,338.8 ns
-Activity                          100% of the pins annotated (156,241 at the
-                                  top, 108,185 in the slice), each
-                                  ``enqN_valid`` high for 86.8% of the run
-                                  and each ``deqN_valid`` for 89.7%
-Slice power                       16.83 mW (``u_slice0``), of which 10.02 mW
-                                  in its four SRAMs
-Block power                       101.2 mW, of which 67.3 mW in the four
-                                  slices, 20.1 mW in the eight banks and
-                                  13.8 mW in the spine's cells
-SRAMs                             2.5 mW each at full rate, a fixed figure
+Window                            1,213.8 to 6,338.8 ns (5,125 ns, 4,100
+                                  ``clk`` cycles) of the run's 47,775 ns
+Activity                          100% of the pins annotated (142,859 at the
+                                  top, 108,185 in the slice), with every
+                                  ``enqN_valid`` and ``deqN_valid`` high
+                                  throughout the window
+Traffic in the window             8,000 enqueues and 8,000 dequeues in each
+                                  2,000-cycle phase, no drops
+Slice power                       17.22 mW (``u_slice0``), of which
+                                  10.03 mW in its four SRAMs and 7.20 mW in
+                                  its cells
+Block power                       103.0 mW, of which 68.9 mW in the four
+                                  slices (17.22 mW each), 20.1 mW in the
+                                  eight banks and 14.0 mW in the spine's
+                                  cells
+SRAMs and banks                   2.5 mW each at full rate, a fixed figure
                                   of the sign-off configuration
 ================================= ==========================================
 
 The kit's SRAM Liberty also charges energy on every clock edge, which would
 count a second time, so sign-off reads copies without it. Glitch power is not
-counted, because the activity comes from a run without cell delays.
-
-Averaging over the whole run understates the sustained phases, which fill
-5,000 ns of it. The SRAMs are counted at a fixed figure, so only the cells'
-41.0 mW (13.8 mW in the spine and 6.8 mW in each slice) can be higher there.
-If we put all of the cells' energy into those phases, every drop grows by at
-most 6,565 / 5,000 = 1.31. The top's VDD drop then stays below 1.59%
-against 1.9%, and both levels at 1.25 times the power stay below 2.31%
-against 3%.
+counted, because the activity comes from a run without cell delays. The
+power of the SRAMs and banks is the configuration's fixed figure, so the
+power and the drops above are estimates.
 
 Drop maps
 ~~~~~~~~~
@@ -344,12 +453,12 @@ Drop maps
 .. figure:: images/ir_map_vdd.png
    :width: 480
 
-   Static drop on VDD at the top (run 15), from sign-off's pin voltages.
+   Static drop on VDD at the top (run 20), from sign-off's pin voltages.
 
 .. figure:: images/ir_map_vss.png
    :width: 480
 
-   Static drop on VSS at the top (run 15).
+   Static drop on VSS at the top (run 20).
 
 The colour gives the worst drop among the top's cell pins in each 1 um bin,
 from no drop to the top's limit of 1.9%, and the tick on the bar marks the
@@ -372,25 +481,31 @@ c of slice s, and bits 16 to 21 to the top's chains.
 =============== ======= ========================================== ===
 Chains          Count   Flops a chain                              Run
 =============== ======= ========================================== ===
-each slice      4       1,000, 1,000, 1,000 and 998                15
-top             6       946 on chains 17 to 21, 942 on chain 16    15
-block           22      21,664 flops in all                        15
+each slice      4       1,000, 1,000, 1,000 and 998 (3,998 flops)  20
+top             6       992 on chains 16 to 20, 989 on chain 21    20
+                        (5,949 flops)
+block           22      21,941 flops in all                        20
 =============== ======= ========================================== ===
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` at
 100 MHz. ``test_mode`` holds every clock gate open, and in functional
 operation both pins must be 0. The kit's scan flops have only an inverted
 output, so a bit that ends at position k of a chain has been inverted k + 1
-times. The chains are stitched by location after a first placement, and each
-level's chain file gives the order of its flops.
+times. The slice's chains are stitched by location after global placement
+(build/pifo_slice/place/scan_chains.txt). The top's are stitched again once
+its clock tree stands, in the order of the tree, so that neighbours on a
+chain share a leaf buffer wherever one drives several of them
+(build/iller_pifo/cts/scan_chains.txt). Each chain file gives the order of
+its level's flops.
 
 Every flop on ``clk`` is on a chain except the two flops of the reset
 synchronizer, which need the asynchronous reset that the scan flops lack.
 The TAP's 66 flops run on ``tck`` and stay off the chains.
 
 The project's scan check shifts all 22 chains through the routed netlists,
-with the slice netlist in all four slices, and it passed (run 15). Capture is
-not simulated, and no test patterns have been generated.
+with the slice netlist in all four slices, and it passed with no mismatch
+(run 20). Capture is not simulated, and no test patterns have been
+generated.
 
 Memory BIST
 -----------
@@ -429,13 +544,15 @@ is lost. The run bit must be 0 before ``rst_n`` is asserted, because
 again.
 
 The testbench's ``test=mbist`` run follows these steps and reads ``0x155``.
-It passes on the routed netlist of each level, in sign-off's gate-level
-simulation (items ``final/test=mbist``, from three random starts and from all
-ones, run 15). The slice's sign-off runs it in the block's testbench with the
-slice's netlist in all four slices and the top as RTL. The top's sign-off runs
-the top's netlist with each slice simulated as its RTL, which is how sign-off
-always takes a hardened block at the level above. No run simulates BIST on
-both routed netlists together.
+In run 20 it passes on the routed netlist of each level, in the gatesim check
+of each level's sign-off (item ``final/test=mbist``, from three random
+starts and from all ones, ``seed1``, ``seed2``, ``seed3`` and ``ones``), and
+likewise on the synthesized netlists (item ``synth/test=mbist``). The slice's
+gatesim check runs it in the block's testbench with the slice's netlist in
+all four slices and the top as RTL. The top's gatesim check runs the top's
+netlist with each slice simulated as its RTL, which is how sign-off always
+takes a hardened block at the level above. No run simulates BIST on both
+routed netlists together.
 
 Views
 -----
@@ -452,9 +569,9 @@ GDS                           LEVEL.gds              the routed layout merged wi
                                                      and at the top with the slice's GDS. The SRAM
                                                      and bank cells are empty, because the kit has
                                                      no layout for them.
-LEF abstract                  LEVEL.lef              the top's routed database, with its M8 and M9
-                                                     straps as supply pins, and the slice's abstract
-                                                     that the top was built on
+LEF abstract                  LEVEL.lef              the top's routed database, with every M8 and M9
+                                                     strap as a shape of its supply pin, and the
+                                                     slice's abstract that the top was built on
 Liberty, slow, typical, fast  LEVEL_CORNER.lib       a timing model of each routed level, one corner
                                                      a session, from an SDC without the driving cell
 Netlist                       LEVEL.v                each level's routed netlist, scan chains
@@ -465,42 +582,97 @@ SDC, each mode                LEVEL_MODE.sdc         the committed constraints o
                                                      they read on their own
 Pin order                     LEVEL_pins.csv         ``scripts/pin_order.tcl`` on the routed DEF
 Bump map                      iller_pifo_bumps.csv   ``scripts/bump_map.tcl`` at the top's floorplan
-Drop maps                     doc/images             ``make ir-map``, committed
 ============================= ====================== ===============================================
+
+In run 20 the read-back check read all 27 views, thirteen of each level and
+the bump map, and ended with HANDOFF CHECK PASS. It found the following.
+
+=================== ================================ ================================
+View                ``pifo_slice``                   ``iller_pifo``
+=================== ================================ ================================
+LEF abstract        90.72 x 136.08 um, 230 signal    267.57 x 276.48 um, 606 signal
+                    pins, outline and pins as in     pins, outline and pins as in
+                    the DEF, supply pins on M6,      the DEF, supply pins on M7, M8
+                    obstructions on 10 layers        and M9, obstructions on 13
+                                                     layers
+Netlist             230 port bits in 11 buses as in  606 port bits in 13 buses as in
+                    the LEF                          the LEF, four ``pifo_slice`` on
+                                                     the pins of the slice's LEF
+Liberty, each       read by the timer, 230 pins and  read by the timer, 606 pins and
+corner              458 arcs, at 0.63 V and 100 C,   1,037 arcs, at the same three
+                    0.7 V and 25 C, 0.77 V and 0 C   corners
+GDS                 top cell as the LEF, the SRAMs   top cell as the LEF, four slices
+                    empty                            merged, the SRAMs and banks
+                                                     empty
+SPEF, each corner   22,939 nets, one extraction in   33,970 nets, one extraction in
+                    all three files                  all three files
+SDC, each mode      read back on the netlist at      the same, with clocks ``clk``
+                    slow, typical and fast with no   and ``tck``
+                    message, clock ``clk``
+Pin order           230 pins on their LEF and DEF    606 pins on their LEF and DEF
+                    shapes, all on the east edge     shapes, 266 north, 289 south
+                                                     and 51 west
+Bump map            \-                               36 sites, 16 VDD and 16 VSS on
+                                                     their M9 pins under a 16 um
+                                                     pad, 4 monitor sites over the
+                                                     DEF's M9 keep-outs
+=================== ================================ ================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. The SRAM and bank Liberty of the kit is typical
 only, so the slow and fast views time those cells at their typical delays.
+The drop maps in doc/images (``make ir-map``) are committed with the
+documents and are not among the hand-off views.
 
 What is not closed
 ------------------
 
-The slice is signed off (SIGNOFF PASS). The block is not, because the top's
-run 15 is SIGNOFF OPEN with its DRC open as a fault of the sign-off command.
+In run 20 the slice is signed off (SIGNOFF PASS, 27 checks). The block is
+not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
+its DRC is open on its row in signoff/pending, which records it as a fault of
+the sign-off command (a row marked ``tool:``).
 
 * The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
   but only at the level that places it. At the top the slices' SRAMs are not
   drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
-  rule M4.W.3 marks their ends (464 markers). The row ``iller_pifo:drc`` in
-  signoff/pending records this as a fault of the tool. ``make drc-nested``
+  rule M4.W.3 marks their ends (464 markers in run 20). ``make drc-nested``
   passed, with every marker on those pins, and the slice's own run, which
-  draws them, is clean. A DRC of the merged GDS that does not draw the SRAMs'
-  pins will see the same markers.
+  draws them, is clean. The deck runs on a sample of 10 um windows, 152 of
+  the top's 756 and 36 of the slice's 140. Two more draws of the windows
+  (run 19, ``--seed 1`` and ``--seed 2``) found no marker in the slice and
+  610 and 998 M4.W.3 markers at the top, all on those pins. A DRC of the
+  merged GDS that does not draw the SRAMs' pins will see the same markers.
 * Design review S12. A smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches ``deq`` up to 47 cycles after its transfer against the
-  specification's 10. ``make review-check`` fails on it, and signoff/pending
-  lists it. It is a known limitation of the frozen RTL.
-* Design review S5. A flow in a bank that the lanes read in every cycle is
-  not scrubbed while that lasts. The row is open.
-* The mutants that survive at either level in run 15 lie in the clock gates'
+  specification's 10. ``make review-check`` fails on it alone (S8 to S11 and
+  S13 pass), and signoff/pending lists it. It is a known limitation of the
+  frozen RTL.
+* The block's size. The project's cell-count check (``make targets-check``)
+  fails by 309 cells. The block holds 121,691 placed cells, 0.3% under the
+  122,000 that the check holds as a floor for the specification's "about
+  122,000", and signoff/pending lists the miss. The top holds 12,529 fewer
+  hold and slew buffers than in run 15, which no limit asked for (section
+  Placed cells), and no logic is added to reach a size.
+* The spill buffer's capacity of 8 cannot be reached at the ports. Its ready
+  falls once four entries are held, and at most three more can join it
+  after that (run 16). The testbench fills it to six entries.
+* Mutants. Sign-off catches 27 of the 30 drawn mutants in the slice (19 of
+  20 in the control logic) and 28 of 30 at the top (18 of 20), with one more
+  at each level proven equal (run 20). The survivors lie in the clock gates'
   test enable, the slice's BIST flag, the reset of the restore flag of the
-  spill put-back, and four terms of the spill buffer and the refill. The
-  testbench holds at most four entries in the spill buffer.
-* The top's placer leaves the lanes and the crossbar where the pins and banks
-  draw them. A third of the top's cells are repair buffers (6,737 for hold
-  and 7,308 for slew in run 15), and about four in five of the pins that the
-  hold buffers feed are scan inputs, since the chains are stitched by
-  location before the clock tree is built.
+  spill put-back, an SRAM write from the store, the select of the SRAM of the
+  bucket above, a term of the switch read, and the pointer of the free scrub
+  visits. Run 16 shows the first six kinds equal at the ports in functional
+  operation, by proof or by a reason with a simulation that reaches each
+  term. The scrub pointer's mutant is new in run 20, and the release record
+  (run 20) shows it equal at the ports too, since the forced visits reach
+  every flow word on their own.
 * Timing through the SRAMs and banks, power and IR drop rest on the kit's
-  typical-only SRAM views and are estimates.
+  typical-only SRAM and bank views and are estimates.
+
+Some checks were not run. No DRC of the merged GDS has drawn the SRAMs'
+pins, since the kit has no layout for them, and no gate-level simulation has
+run BIST on both routed netlists together. Scan capture has not been
+simulated, no test patterns exist, and the SRAMs and banks have not been
+timed beyond their typical views.
