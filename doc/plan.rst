@@ -410,7 +410,7 @@ need the asynchronous reset that the kit's scan flops lack. The TAP runs on
 shift. There are 22 chains of at most 1,000 flops each, four in each slice
 and six at the top, with their pins on the west edge (``scan_in[21:0]``,
 ``scan_out[21:0]``). The slice holds 3,998 flops, four chains of at most
-1,000. The top holds 6,017 flops after the S5 change, of which 5,947 are on
+1,000. The top holds 6,017 flops after the S5 change, of which 5,949 are on
 its chains (at most 992 a chain) and the TAP and synchronizers are off them.
 The chain count is a plan figure, and a level whose flops outgrow it gets
 another chain and another pair of pins.
