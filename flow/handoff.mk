@@ -71,14 +71,15 @@ $(HANDOFF)/iller_pifo.lef: $(HANDOFF_WORK)/iller_pifo/abstract/inputs.sha256
 
 # Liberty of the top at each corner, one session each, on the slice's view of
 # the same corner
-TOP_VIEW_SETTINGS = CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/iller_pifo/view_$*.sdc LIB_FILE=$@
+TOP_VIEW_SETTINGS = CORNER=$* STAGE=final VIEW_DIR=$(abspath $(HANDOFF_WORK)/iller_pifo)
 
 $(eval $(call handoff_stamp,iller_pifo/views,build/iller_pifo/final/final.odb build/iller_pifo/final/final.spef \
-  flow/handoff_views.tcl flow/common.tcl flow/iller_pifo/setup.tcl $(iller_pifo_SDC) $(SLICE_FINAL_VIEWS)))
+  flow/views.tcl flow/common.tcl flow/iller_pifo/setup.tcl $(iller_pifo_SDC) $(SLICE_FINAL_VIEWS)))
 
 $(HANDOFF)/iller_pifo_%.lib: $(HANDOFF_WORK)/iller_pifo/views/inputs.sha256
-	@mkdir -p $(@D)
-	$(call run_layout,iller_pifo,flow/handoff_views.tcl,$(HANDOFF_WORK)/iller_pifo/views_$*.log,$(TOP_VIEW_SETTINGS))
+	@mkdir -p $(@D) $(HANDOFF_WORK)/iller_pifo
+	$(call run_layout,iller_pifo,flow/views.tcl,$(HANDOFF_WORK)/iller_pifo/views_$*.log,$(TOP_VIEW_SETTINGS))
+	cp $(HANDOFF_WORK)/iller_pifo/iller_pifo_$*.lib $@
 
 # Standalone SDC of each mode, one session each
 define handoff_constraints

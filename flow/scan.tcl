@@ -167,6 +167,36 @@ proc serpentine {flops band_height start_east} {
   return $order
 }
 
+# No chain may end on the first stage of a synchronizer, so the last flop
+# that is not one moves to the chain's end
+proc end_off_synchronizers {flops no_end_patterns index} {
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    set blocked 0
+    foreach pattern $no_end_patterns {
+      if {[string match $pattern [[lindex $flops $i] getName]]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "chain $index holds only synchronizer first stages"
+  }
+  return [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+}
+
+# Chain from a net through the flops in order; returns the last output net
+proc connect_chain {in_net flops} {
+  set previous $in_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop QN]
+  }
+  return $previous
+}
+
 proc stitch_scan_chains {chain_indices chain_limit no_end_patterns band_height chain_file} {
   set block [ord::get_db_block]
   set die_centre [[$block getDieArea] xCenter]
@@ -213,29 +243,8 @@ proc stitch_scan_chains {chain_indices chain_limit no_end_patterns band_height c
     set first [expr {$last + 1}]
     set order [serpentine $members $band_height [expr {$pin_x > $die_centre}]]
 
-    # No chain may end on the first stage of a synchronizer
-    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-      set name [[lindex $order $i] getName]
-      set blocked 0
-      foreach pattern $no_end_patterns {
-        if {[string match $pattern $name]} {
-          set blocked 1
-        }
-      }
-      if {!$blocked} {
-        break
-      }
-    }
-    if {$i < 0} {
-      error "chain $index holds only synchronizer first stages"
-    }
-    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
-
-    set previous [port_net "scan_in\[$index\]"]
-    foreach flop $order {
-      [$flop findITerm SI] connect $previous
-      set previous [output_net $flop QN]
-    }
+    set order [end_off_synchronizers $order $no_end_patterns $index]
+    set previous [connect_chain [port_net "scan_in\[$index\]"] $order]
     connect_scan_output "scan_out\[$index\]" $previous
 
     puts $out "chain $index scan_in\[$index\] scan_out\[$index\] [llength $order]"
@@ -377,6 +386,28 @@ proc clock_input_of {inst} {
   error "no clock input on [$inst getName]"
 }
 
+# Centre of a driver's subtree, the mean place of the flops below it, kept
+# for every driver; returns the sums and the count
+proc subtree_centre {node children centres_name} {
+  upvar $centres_name centres
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach item [dict get $children $node] {
+    if {[dict exists $children $item]} {
+      lassign [subtree_centre $item $children centres] x y n
+    } else {
+      lassign [dict get $centres $item] x y
+      set n 1
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr count $n
+  }
+  dict set centres $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return [list $sum_x $sum_y $count]
+}
+
 proc tree_walk {node children centres position order_name} {
   upvar $order_name order
   set pending [dict get $children $node]
@@ -452,31 +483,13 @@ proc restitch_by_clock_tree {chain_indices no_end_patterns chain_file} {
       if {$known} {
         break
       }
-      dict set centres $driver {0 0}
       set node $driver
       set driver [clock_driver_of [clock_input_of $driver]]
     }
   }
 
   # Centre of each subtree, from its flops
-  set sums [dict create]
-  foreach flop $flops {
-    lassign [dict get $centres $flop] x y
-    set node $flop
-    while {$node ne "root"} {
-      set driver [clock_driver_of [expr {[dict exists $children $node] ? [clock_input_of $node] : [$node findITerm CLK]}]]
-      if {![dict exists $sums $driver]} {
-        dict set sums $driver {0 0 0}
-      }
-      lassign [dict get $sums $driver] sum_x sum_y count
-      dict set sums $driver [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
-      set node $driver
-    }
-  }
-  dict for {driver sum} $sums {
-    lassign $sum sum_x sum_y count
-    dict set centres $driver [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  }
+  subtree_centre root $children centres
 
   # Ports, their buffers and the order of their pins along the edge
   set keep [dict create]
@@ -559,29 +572,8 @@ proc restitch_by_clock_tree {chain_indices no_end_patterns chain_file} {
       set members [lreverse $members]
     }
 
-    # No chain may end on the first stage of a synchronizer
-    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
-      set blocked 0
-      foreach pattern $no_end_patterns {
-        if {[string match $pattern [[lindex $members $i] getName]]} {
-          set blocked 1
-        }
-      }
-      if {!$blocked} {
-        break
-      }
-    }
-    if {$i < 0} {
-      error "chain $index holds only synchronizer first stages"
-    }
-    set members [concat [lreplace $members $i $i] [list [lindex $members $i]]]
-
-    set previous $in_net
-    foreach flop $members {
-      [$flop findITerm SI] connect $previous
-      set previous [output_net $flop QN]
-    }
-    $out_feed connect $previous
+    set members [end_off_synchronizers $members $no_end_patterns $index]
+    $out_feed connect [connect_chain $in_net $members]
 
     puts $out "chain $index scan_in\[$index\] scan_out\[$index\] [llength $members]"
     foreach flop $members {

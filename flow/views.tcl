@@ -9,14 +9,17 @@ set corner $::env(CORNER)
 set stage $::env(STAGE)
 read_technology
 read_libraries $corner
+read_block_views $corner
 read_db $build_dir/$stage/$stage.odb
 
 # A driving cell on the clock port would count its delay into every arc of
 # the view, so the view is read from a copy of the SDC without
 # set_driving_cell, continuation lines included.
+# The views go beside the stage's results unless VIEW_DIR names a folder
 set dir [stage_dir $stage]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $dir}]
 set source [open $::env(SDC_FILE)]
-set copy [open $dir/view_$corner.sdc w]
+set copy [open $view_dir/view_$corner.sdc w]
 set dropping 0
 foreach line [split [read $source] \n] {
   if {[regexp {^\s*set_driving_cell\M} $line]} {
@@ -36,7 +39,7 @@ set clock_tree [expr {$stage ni {floorplan place}}]
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
-read_sdc $dir/view_$corner.sdc
+read_sdc $view_dir/view_$corner.sdc
 source $platform_dir/setRC.tcl
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
@@ -47,4 +50,4 @@ if {[file exists $dir/$stage.spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib

@@ -1859,6 +1859,23 @@ module iller_pifo_tb;
     case_verdict(name);
   endtask
 
+  // Packets of flows 0 to flows - 1, each sent from pipe 0, leave in order
+  task automatic finish_flow_order_case(string name, int sent_flow [$], int sent_handle [$], int flows);
+    int checked;
+    drain();
+    logging = 0;
+    checked = model.errors;
+    for (int b = 0; b < flows; b++) begin
+      int flow_handles [$];
+      foreach (sent_flow[i])
+        if (sent_flow[i] == b)
+          flow_handles.push_back(sent_handle[i]);
+      expect_sequence(name, 0, flow_handles);
+    end
+    note_rule(checked, "order of each flow");
+    case_verdict(name);
+  endtask
+
   // Slice 0 at G = 12 and watermark 4, with deq0 held
   task automatic start_spill_case();
     case_start();
@@ -1999,7 +2016,6 @@ module iller_pifo_tb;
     string name;
     int sent_flow [$];
     int sent_handle [$];
-    int checked;
     name = $sformatf("spill buffer flood, delay %0d", delay);
     start_buffer_case();
     repeat (HELD_ENTRIES + WINDOW_DEPTH + 60) begin
@@ -2013,18 +2029,7 @@ module iller_pifo_tb;
         sent_flow.push_back(b);
         sent_handle.push_back(send_packet(0, 4 * b, (pass == 0) ? 1024 * b + 300 : 1));
       end
-    drain();
-    logging = 0;
-    checked = model.errors;
-    for (int b = 0; b < 15; b++) begin
-      int flow_handles [$];
-      foreach (sent_flow[i])
-        if (sent_flow[i] == b)
-          flow_handles.push_back(sent_handle[i]);
-      expect_sequence(name, 0, flow_handles);
-    end
-    note_rule(checked, "order of each flow");
-    case_verdict(name);
+    finish_flow_order_case(name, sent_flow, sent_handle, 15);
   endtask
 
   // Bucket 0 holds six ranks of flow 0 when deq0 starts, and twelve more
@@ -2074,7 +2079,6 @@ module iller_pifo_tb;
     int sent_handle [$];
     int lower;
     int upper;
-    int checked;
     name = $sformatf("spill buffer six deep, delay %0d, %s", delay, upper_first ? "upper buckets first" : "lower buckets first");
     start_buffer_case();
     repeat (HELD_ENTRIES) void'(send_packet(0, 16, 1));
@@ -2107,18 +2111,7 @@ module iller_pifo_tb;
       sent_flow.push_back(b);
       sent_handle.push_back(send_packet(0, 640 + 4 * b, 400));
     end
-    drain();
-    logging = 0;
-    checked = model.errors;
-    for (int b = 0; b < 15; b++) begin
-      int flow_handles [$];
-      foreach (sent_flow[i])
-        if (sent_flow[i] == b)
-          flow_handles.push_back(sent_handle[i]);
-      expect_sequence(name, 0, flow_handles);
-    end
-    note_rule(checked, "order of each flow");
-    case_verdict(name);
+    finish_flow_order_case(name, sent_flow, sent_handle, 15);
   endtask
 
   // The window holds 28 ranks of 50 and bucket 0 only rank 500 of flow 100.
