@@ -9,7 +9,9 @@ Release 1.0 is commit c70a9e5. It holds the block ``iller_pifo`` of 267.57 x
 136.08 um), 121,691 placed cells and 24 SRAMs, in ASAP7 at 800 MHz. The
 figures below come from the release run (run 20), one ``make -k signoff
 SIGNOFF_FLAGS=--record`` and one ``make handoff`` from a clean checkout of the
-release commit. Later commits add documents, run records and pictures only.
+release commit. Later commits add documents, run records and pictures, and
+one commit that writes shared pieces of the flow and bench once, after which
+a rebuild gave the same layouts and views byte for byte.
 
 Contents
 ~~~~~~~~

@@ -8,8 +8,13 @@ review-check`` and ``make drc-nested``), then ``make handoff``, then
 ``signoff run signoff/LEVEL.toml --release`` for each level with its own
 output folder. The two extra draws of the DRC windows are run 19, on the
 same layouts (their DEFs are byte for byte those of this run). Commit
-c70a9e5 is the release commit: later commits change only documents, run
-records, pictures and the pending list.
+c70a9e5 is the release commit: later commits change documents, run records,
+pictures and the pending list, and commit ea3584d writes shared pieces of the
+flow and bench once. After that commit both levels were rebuilt in the
+project's own checkout: the DEFs, the top's chain file and netlist, the
+slice's views and the hand-off Liberty of the top were those of this run byte
+for byte, and ``make handoff``, ``make order-check`` and the sign-off bench
+passed.
 
 The RTL has the fix of design review S5 and of its review (rows S14 to S17),
 the flow the changes of run 17, and the bench the tests of runs 16 and 18.

@@ -22,8 +22,10 @@ drop maps of both rails.
 
 Release 1.0 is commit c70a9e5. Its figures come from run 20, one `make -k
 signoff SIGNOFF_FLAGS=--record` and one `make handoff` from a clean checkout
-of that commit (runs/20-release.rst). Later commits add only documents, run
-records, pictures and the pending list. The RTL is frozen at the release
+of that commit (runs/20-release.rst). Later commits add documents, run
+records, pictures and the pending list, and commit ea3584d writes shared
+pieces of the flow and bench once; a rebuild of both levels after it gave
+the release run's layouts and hand-off views byte for byte. The RTL is frozen at the release
 commit, and doc/integration.rst is written for the chip team that takes the
 block.
 
