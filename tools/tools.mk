@@ -107,3 +107,25 @@ define check_simulation
 	  status=$$?; grep -v 'names an instance and a net\|more like \[row' $(3) | tail -n 12; \
 	  test $$status -eq 0 && test "$$(grep -E '^$(4) (PASS|FAIL)' $(3) | tail -n 1)" = "$(4) PASS"
 endef
+
+# Cell count against synthesis settings
+# Each level is synthesized again with one setting of tools/synth.tcl changed
+# (another seed, effort or goal, LVT alone, registers free to merge), one
+# thread a run, three runs side by side. The summary gives the block's
+# synthesized count, four slices and the top, for each setting and its move
+# from the release setting.
+SPREAD_SETTINGS := release seed_1 seed_2 seed_3 effort_low effort_high goal_area lvt_only free_registers
+SPREAD_DIR := build/synth_spread
+
+.PHONY: synth-spread
+synth-spread:
+	rm -rf $(SPREAD_DIR)
+	for setting in $(SPREAD_SETTINGS); do \
+	  echo "pifo_slice fakeram_256x64 - $$setting $(SLICE_RTL)"; \
+	  echo "iller_pifo fakeregfile_128x64 pifo_slice $$setting $(TOP_RTL)"; \
+	done | xargs -P 3 -L 1 sh -c 'level=$$0 macro=$$1 box=$$2 setting=$$3; shift 3; \
+	  out=$(SPREAD_DIR)/$$level/$$setting; mkdir -p $$out && \
+	  $(SYNTH) tools/synth_spread.tcl $$level $$out constraints/$$level/func.sdc $$macro $$box $$setting "$$@" \
+	    > $$out/synth.log 2>&1 && python3 tools/cell_report.py $$out/synth.v $$level $$out/cells.rpt' \
+	  || { echo "a synthesis of the spread failed, see $(SPREAD_DIR)"; exit 1; }
+	python3 tools/spread_summary.py $(SPREAD_DIR) $(SPREAD_SETTINGS) | tee $(SPREAD_DIR)/summary.txt
