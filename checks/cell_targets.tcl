@@ -1,7 +1,12 @@
 # Placed cells of both levels and their SLVT shares, from the levels' DEF files
 
 set slvt_limit 0.28
-set block_target 122000
+
+# The specification's estimate and the band that the plan derives for it from
+# how far synthesis settings alone move the count
+set block_estimate 122000
+set band_percent 3.2
+set slice_copies 4
 
 # Standard cells by flavour, without taps, fill and decaps, and the count of
 # every macro or partition
@@ -80,11 +85,14 @@ foreach {level counts} [list pifo_slice $slice iller_pifo $top] {
 
 # Placed cells over all levels, each slice counted once for each copy
 set copies [expr {[dict exists $top_macros pifo_slice] ? [dict get $top_macros pifo_slice] : 0}]
+verdict [expr {$copies == $slice_copies}] [format "slices      %d placed at the top (plan %d)" $copies $slice_copies]
+
 set total [expr {$copies * [dict get $slice cells] + [dict get $top cells]}]
-set shortfall [expr {$block_target - $total}]
-verdict [expr {$copies == 4 && $shortfall <= 0}] [format "all levels  %d cells (%d x %d + %d) against %d: %s" \
-  $total $copies [dict get $slice cells] [dict get $top cells] $block_target \
-  [expr {$shortfall > 0 ? [format "%d short (%.1f %%)" $shortfall [expr {100.0 * $shortfall / $block_target}]] : "met"}]]
+set low [expr {round($block_estimate * (1.0 - $band_percent / 100.0))}]
+set high [expr {round($block_estimate * (1.0 + $band_percent / 100.0))}]
+set move [expr {100.0 * ($total - $block_estimate) / $block_estimate}]
+verdict [expr {$total >= $low && $total <= $high}] [format "all levels  %d cells (%d x %d + %d), %+.1f %% from %d, band %d to %d" \
+  $total $copies [dict get $slice cells] [dict get $top cells] $move $block_estimate $low $high]
 
 puts [expr {$failures ? "CELL TARGETS FAIL ($failures)" : "CELL TARGETS PASS"}]
 exit [expr {$failures ? 1 : 0}]

@@ -22,7 +22,8 @@ TOP_CHAINS ?= build/iller_pifo/cts/scan_chains.txt
 OWN_CHECKS := scan-check reset-check flat-timing targets-check
 
 .PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
-  scan-check-case reset-check-case flat-timing-case targets-check-case drc-nested drc-nested-case
+  scan-check-case reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
+  drc-nested drc-nested-case
 
 own-checks:
 	@failed=""; \
@@ -180,3 +181,11 @@ drc-nested-case:
 
 targets-check-case:
 	tclsh checks/cell_targets.tcl $(CASES)/targets_slvt_heavy/place.def $(TOP_CHECK_DEF)
+
+targets-band-case:
+	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(CASES)/targets_outside_band/top.def
+
+targets-copies-case:
+	mkdir -p $(CASES_OUT)/targets_three_slices
+	awk -f $(CASES)/targets_three_slices/drop_slice.awk $(TOP_CHECK_DEF) > $(CASES_OUT)/targets_three_slices/top.def
+	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(CASES_OUT)/targets_three_slices/top.def

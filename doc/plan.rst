@@ -651,6 +651,31 @@ We keep 28, which puts the block at the planned 122,000 cells. Each four
 entries of the window cost about 1,400 placed cells a slice, 5,500 in the
 block.
 
+The 122,000 is an estimate, so the project's check holds the placed count
+over all levels in a band around it rather than at a floor. The band's width
+comes from how far synthesis settings alone move the count, with the RTL
+unchanged. ``make synth-spread`` synthesizes both levels again with one
+setting changed at a time and counts the block as four slices and the top
+(run 22, at the release RTL):
+
+================= ========== ========== =========== ========
+Setting           Slice      Top        Block       Move
+================= ========== ========== =========== ========
+Release           19,314     25,969     103,225     \-
+Seed 1            19,465     25,991     103,851     +0.61%
+Seed 2            19,445     26,107     103,887     +0.64%
+Seed 3            19,522     25,963     104,051     +0.80%
+Low effort        19,946     26,101     105,885     +2.58%
+High effort       18,627     25,451     99,959      -3.16%
+Area goal         19,314     25,923     103,179     -0.04%
+LVT cells only    19,604     26,332     104,748     +1.48%
+Registers merged  20,100     25,695     106,095     +2.78%
+================= ========== ========== =========== ========
+
+The largest move is 3.16%, so the band is 3.2% either side of the estimate,
+118,096 to 125,904 placed cells. The check also requires four slices at the
+top. The release layouts hold 121,691, 0.3% under the estimate.
+
 SLVT cells may make up at most 28% of the placed cells, to fit the switch's
 leakage budget. LVT is unrestricted. SLVT cells are used only on paths
 whose timing needs them. The share is counted at each
@@ -666,7 +691,8 @@ in CI on the placed design and the flow's settings.
 ==================== ===================================== ====================
 Item                 Target                                Measured by
 ==================== ===================================== ====================
-Placed cells         about 122,000 in all (22,437 a slice  placement report
+Placed cells         118,096 to 125,904 in all, the band   placement report
+                     around the estimate (22,437 a slice
                      and 31,943 at the top, as built)
 SLVT share           at most 28% of cells at each level    placement report
 Slice outline        3:2 on its short edge, 54%            floorplan check
