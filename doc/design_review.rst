@@ -385,16 +385,21 @@ a run of its own.
        1,100 has left, a new rank 1,150 is the smallest in the slice but not
        below the boundary, so it joins the tail behind the 1,900s.
      - medium
-     - None. What limits it is the SRAM: the smallest rank left in a
-       front part in any order is not known without reading the bucket,
-       and a bucket is a queue that can only be read at its head. Keeping a
-       sorted run's tail and a flag for each of the 16 buckets (about 336
-       flops) would only cover buckets fed by one run, while a front part
-       written by several flows is in any order anyway. Known limitation,
-       the one that S6 names.
+     - None in the release. What limits it is the SRAM: the smallest rank
+       left in a front part in any order is not known without reading the
+       bucket, and a bucket is a queue that can only be read at its head.
+       Three rules that keep that rank from write time for the lowest and
+       the next bucket were tried (run 21): ascending-minima lists, counts
+       in sub-ranges, and the two smallest ranks with a floor. Each meets
+       10 cycles in this case, and each still misses where a bucket becomes
+       the lowest untracked (49 cycles) and in some random front parts. None
+       fits the released slice: each adds 120 to 153 flops where its scan
+       chains have room for two, and puts it at 56.0% to 56.6% utilization
+       against 54% within 1.5 points. Known limitation, the one that S6
+       names.
      - ``make review-check``: rank 1,150 is on ``deq`` up to 47 cycles after
        its transfer, late at 11 of the 12 timings at which it held the
-       smallest rank, so the check fails.
+       smallest rank, so the check fails. Run 21 for the three rules.
    * - S13
      - From the review of the S8 fix. The interface said that an enqueue is
        judged against the boundary as it stands in its decision cycle, and
