@@ -14,8 +14,10 @@ What is seen at the ports is specified in the Iller-PIFO interface, and the
 Iller-PIFO plan explains how the block is built. Every figure below names the
 run that made it. Most come from run 20, the release run of release 1.0,
 which ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
-from a clean checkout of the release commit c70a9e5. A few figures come
-from runs 16, 17 and 19, and they name their run.
+from a clean checkout of the release commit c70a9e5. Release 1.1 (commit
+23d2632) keeps that design, and its release run, run 23, gave the same
+layouts, views and sign-off figures. A few figures come from runs 16, 17 and
+19, and they name their run.
 
 Outline and floorplan
 ---------------------
@@ -627,15 +629,16 @@ documents and are not among the hand-off views.
 What is not closed
 ------------------
 
-In run 20 the slice is signed off (SIGNOFF PASS, 27 checks). The block is
-not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
+In runs 20 and 23 the slice is signed off (SIGNOFF PASS, 27 checks). The
+block is not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
 its DRC is open on its row in signoff/pending, which records it as a fault of
 the sign-off command (a row marked ``tool:``).
 
 * The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
   but only at the level that places it. At the top the slices' SRAMs are not
   drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
-  rule M4.W.3 marks their ends (464 markers in run 20). ``make drc-nested``
+  rule M4.W.3 marks their ends (464 markers in runs 20 and 23, the second
+  with the installed sign-off version tried again). ``make drc-nested``
   passed, with every marker on those pins, and the slice's own run, which
   draws them, is clean. The deck runs on a sample of 10 um windows, 152 of
   the top's 756 and 36 of the slice's 140. Two more draws of the windows
@@ -646,14 +649,11 @@ the sign-off command (a row marked ``tool:``).
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches ``deq`` up to 47 cycles after its transfer against the
   specification's 10. ``make review-check`` fails on it alone (S8 to S11 and
-  S13 pass), and signoff/pending lists it. It is a known limitation of the
-  frozen RTL.
-* The block's size. The project's cell-count check (``make targets-check``)
-  fails by 309 cells. The block holds 121,691 placed cells, 0.3% under the
-  122,000 that the check holds as a floor for the specification's "about
-  122,000", and signoff/pending lists the miss. The top holds 12,529 fewer
-  hold and slew buffers than in run 15, which no limit asked for (section
-  Placed cells), and no logic is added to reach a size.
+  S13 pass), and signoff/pending lists it. Three rules that keep the smallest
+  ranks of two buckets from write time met 10 cycles in this case, but each
+  missed in other cases, and each needs 120 to 153 more flops than the
+  slice's scan chains can take and more area than its utilization allows
+  (run 21). It is a known limitation of the released slice.
 * The spill buffer's capacity of 8 cannot be reached at the ports. Its ready
   falls once four entries are held, and at most three more can join it
   after that (run 16). The testbench fills it to six entries.

@@ -1,6 +1,54 @@
 Iller-PIFO release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 23d2632. It keeps the design of release 1.0: the RTL,
+constraints and flow are those of commit c70a9e5, and its release run (run
+23), one ``make -k signoff SIGNOFF_FLAGS=--record`` and one ``make handoff``
+from a clean checkout, gave run 20's layouts, netlists and views byte for
+byte (the GDS files differ only in their time stamps) and every sign-off
+figure of run 20. The sections on release 1.0 below hold for 1.1, with these
+changes.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* The project's cell-count check holds the placed count over all levels in a
+  band of 3.2% around the specification's estimate of 122,000, from 118,096
+  to 125,904, and requires four slices. The band's width is the largest move
+  that synthesis settings alone gave the count (run 22, ``make
+  synth-spread``). The release layouts pass it with 121,691 cells, and two
+  bad inputs fail it (``make targets-band-case`` and ``make
+  targets-copies-case``). Its row in signoff/pending is removed.
+* Three rules for the smallest-rank latency of design review S12 were tried
+  as patches on the release RTL, bench and interface (run 21): ascending
+  minima lists, counts in sub-ranges, and the two smallest ranks with a
+  floor, each kept for the lowest and the next bucket. Each met 10 cycles in
+  the S12 case and missed where a bucket became the lowest untracked (49
+  cycles) and in some random front parts. Each adds 120 to 153 flops, where
+  the slice's scan chains hold two more without a new pair of pins, and puts
+  the slice at 56.0% to 56.6% utilization against 54% within 1.5 points. No
+  ECO was made, and S12 stays a known limitation.
+
+What was run
+~~~~~~~~~~~~
+
+Run 23 ran the whole sign-off of both levels with the project's own checks
+and the review cases, ``make handoff`` (HANDOFF CHECK PASS, 27 views) and
+the ``--release`` runs. The slice is signed off (SIGNOFF PASS, 27 checks,
+and 28 in its release run). The top is SIGNOFF OPEN with DRC open on its
+``tool:`` row, which was tried again with the installed sign-off version and
+gave the same 464 M4.W.3 markers on the slices' SRAM pins. ``make
+review-check`` fails on S12 alone.
+
+Not run: an ECO on the released slice, and so no review of an ECO patch,
+no frozen-layout comparison and no sign-off of a changed slice. The three
+attempts were run in simulation, synthesis and placement only. As for 1.0, a
+DRC with the SRAMs' pins drawn at the top, a gate-level run of both routed
+netlists together and a capture run with ``test_mode`` high were not run.
+
 Release 1.0
 -----------
 

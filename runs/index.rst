@@ -5,44 +5,50 @@ One row for each run that reached a stage. Timing is at the slow corner with
 5% derates and 38 ps of setup uncertainty; hold before the clock tree is with
 ideal clocks. A dash means that the stage produces no such figure.
 
-=== ======= ========== ========= ====== ====== ======= ======== === ====== =============
-Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells  Cell area um2
-=== ======= ========== ========= ====== ====== ======= ======== === ====== =============
-01  570487e pifo_slice synthesis +13.1  0      \-      \-       \-  17,794 \-
-01  570487e iller_pifo synthesis -13.7  -39.8  \-      \-       \-  23,741 \-
-02  570487e pifo_slice placement +17.6  0      -7.8    \-       \-  19,062 3,176
-03  570487e iller_pifo placement -5.5   -5.5   +9.0    \-       \-  27,305 4,430
-04  28f7913 pifo_slice cts       +37.6  0      +11.7   \-       \-  20,175 3,315
-04  28f7913 pifo_slice global rt +42.7  0      +12.1   0        \-  \-     \-
-04  28f7913 pifo_slice routed    +59.7  0      +12.2   0        0   20,629 3,358
-05  eb1a525 pifo_slice sign-off  +73.2  0      +11.9   0        40  20,629 3,358
-06  c97f457 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
-07A 28f7913 iller_pifo global rt -344.5 -27200 -41.8   0        \-  \-     \-
-07H bb7202f iller_pifo global rt +15.9  0      -9.4    0        \-  31,146 \-
-07H bb7202f iller_pifo routed    +76.7  0      +8.6    0        0   41,904 5,664
-08  3b155e5 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
-08  e06fad3 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
-08  3b155e5 iller_pifo sign-off  +78.5  0      +7.6    0        512 41,904 5,628
-09  6dab02b iller_pifo routed    +63.5  0      +7.0    0        0   \-     \-
-09  9cd5648 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011 3,386
-10  b5857e0 pifo_slice sign-off  +57.1  0      +10.0   0        0   21,095 3,412
-11  61f1a22 pifo_slice sign-off  +57.1  0      +11.6   0        0   22,319 3,532
-11  61f1a22 iller_pifo sign-off  +76.3  0      +11.5   0        464 40,805 5,574
-12  7b8fe65 both       bench     \-     \-     \-      \-       \-  \-     \-
-13  2fda273 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
-14  a5dc9a1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
-15  a802cd1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
-15  a802cd1 iller_pifo sign-off  +62.0  0      +8.6    0        464 42,137 5,700
-16  ca0602d both       bench     \-     \-     \-      \-       \-  \-     \-
-17  dc50bb5 iller_pifo routed    +67.5  0      +8.5    2        0   29,270 4,653
-17  dc50bb5 iller_pifo timing    +79.7  0      +8.1    \-       \-  29,270 4,653
-18  3ca87e3 iller_pifo synthesis +5     0      \-      \-       \-  25,981 \-
-18  584e991 iller_pifo bench     \-     \-     \-      \-       \-  \-     \-
-19  c70a9e5 pifo_slice drc draws \-     \-     \-      \-       0   22,437 3,557
-19  c70a9e5 iller_pifo drc draws \-     \-     \-      \-       998 31,943 5,026
-20  c70a9e5 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437 3,557
-20  c70a9e5 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943 5,026
-=== ======= ========== ========= ====== ====== ======= ======== === ====== =============
+=== ======= ========== ========= ====== ====== ======= ======== === ======= =============
+Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell area um2
+=== ======= ========== ========= ====== ====== ======= ======== === ======= =============
+01  570487e pifo_slice synthesis +13.1  0      \-      \-       \-  17,794  \-
+01  570487e iller_pifo synthesis -13.7  -39.8  \-      \-       \-  23,741  \-
+02  570487e pifo_slice placement +17.6  0      -7.8    \-       \-  19,062  3,176
+03  570487e iller_pifo placement -5.5   -5.5   +9.0    \-       \-  27,305  4,430
+04  28f7913 pifo_slice cts       +37.6  0      +11.7   \-       \-  20,175  3,315
+04  28f7913 pifo_slice global rt +42.7  0      +12.1   0        \-  \-      \-
+04  28f7913 pifo_slice routed    +59.7  0      +12.2   0        0   20,629  3,358
+05  eb1a525 pifo_slice sign-off  +73.2  0      +11.9   0        40  20,629  3,358
+06  c97f457 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011  3,386
+07A 28f7913 iller_pifo global rt -344.5 -27200 -41.8   0        \-  \-      \-
+07H bb7202f iller_pifo global rt +15.9  0      -9.4    0        \-  31,146  \-
+07H bb7202f iller_pifo routed    +76.7  0      +8.6    0        0   41,904  5,664
+08  3b155e5 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011  3,386
+08  e06fad3 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011  3,386
+08  3b155e5 iller_pifo sign-off  +78.5  0      +7.6    0        512 41,904  5,628
+09  6dab02b iller_pifo routed    +63.5  0      +7.0    0        0   \-      \-
+09  9cd5648 pifo_slice sign-off  +60.6  0      +11.2   0        0   21,011  3,386
+10  b5857e0 pifo_slice sign-off  +57.1  0      +10.0   0        0   21,095  3,412
+11  61f1a22 pifo_slice sign-off  +57.1  0      +11.6   0        0   22,319  3,532
+11  61f1a22 iller_pifo sign-off  +76.3  0      +11.5   0        464 40,805  5,574
+12  7b8fe65 both       bench     \-     \-     \-      \-       \-  \-      \-
+13  2fda273 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+14  a5dc9a1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+15  a802cd1 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+15  a802cd1 iller_pifo sign-off  +62.0  0      +8.6    0        464 42,137  5,700
+16  ca0602d both       bench     \-     \-     \-      \-       \-  \-      \-
+17  dc50bb5 iller_pifo routed    +67.5  0      +8.5    2        0   29,270  4,653
+17  dc50bb5 iller_pifo timing    +79.7  0      +8.1    \-       \-  29,270  4,653
+18  3ca87e3 iller_pifo synthesis +5     0      \-      \-       \-  25,981  \-
+18  584e991 iller_pifo bench     \-     \-     \-      \-       \-  \-      \-
+19  c70a9e5 pifo_slice drc draws \-     \-     \-      \-       0   22,437  3,557
+19  c70a9e5 iller_pifo drc draws \-     \-     \-      \-       998 31,943  5,026
+20  c70a9e5 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+20  c70a9e5 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
+21  fa2e226 pifo_slice placement +42.2  0      +6.3    \-       \-  22,699  \-
+21  fa2e226 pifo_slice placement +52.6  0      \-      \-       \-  21,896  3,510
+21  fa2e226 pifo_slice placement +16.7  0      \-      \-       \-  22,297  \-
+22  feea687 both       synthesis \-     \-     \-      \-       \-  103,225 \-
+23  23d2632 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+23  23d2632 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
+=== ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
 placement), run 03 (top placement), run 04 (slice clock tree and routing),
@@ -57,5 +63,9 @@ survived run 15, and the spill buffer six deep), run 17 (the top's hold and
 repair buffers at their causes, and placement regions), run 18 (flow words
 left unscrubbed behind a busy bank, design review S5 and its review), run 19
 (two more draws of the DRC windows), run 20 (release 1.0, whole sign-off and
-hand-off from a clean checkout). The DRC column of a sign-off
+hand-off from a clean checkout), run 21 (three rules for design review S12,
+attempts 1 to 3 in that order, each placed in an outline of its own), run 22
+(the cell count against synthesis settings, the release setting's block
+count in the row) and run 23 (release 1.1, whole sign-off and hand-off from
+a clean checkout). The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.
