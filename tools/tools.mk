@@ -129,3 +129,24 @@ synth-spread:
 	    > $$out/synth.log 2>&1 && python3 tools/cell_report.py $$out/synth.v $$level $$out/cells.rpt' \
 	  || { echo "a synthesis of the spread failed, see $(SPREAD_DIR)"; exit 1; }
 	python3 tools/spread_summary.py $(SPREAD_DIR) $(SPREAD_SETTINGS) | tee $(SPREAD_DIR)/summary.txt
+
+# Every run of the block's bench on netlists
+# $(call bench_on_netlists,SOURCES,OUT_DIR) runs each plusargs entry of the
+# bench in designs/iller_pifo.json on SOURCES, cell models included, without
+# timing. It prints one line a run and passes only when every run exits 0 with
+# a last verdict of BENCH PASS. CHECK_RUN may bound the time and pin the cores.
+define bench_on_netlists
+	mkdir -p $(2)
+	python3 -c 'import json; print("\n".join(json.load(open("designs/iller_pifo.json"))["bench"]["plusargs"]))' > $(2)/runs.txt
+	@runs=0; failed=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); log=$(2)/run_$$runs.log; \
+	  $(CHECK_RUN) $(SIM) sim --threads $(TOOL_THREADS) -nospecify $(1) --top iller_pifo_tb +period_ns=1.25 $$args \
+	    > $$log 2>&1 < /dev/null; status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "PASS $$args"; \
+	  else echo "FAIL $$args: exit $$status, $${verdict:-no verdict}, see $$log"; failed=$$((failed + 1)); fi; \
+	done < $(2)/runs.txt; \
+	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then echo "NETLIST BENCH FAIL ($$failed of $$runs runs)"; exit 1; fi; \
+	echo "NETLIST BENCH PASS ($$runs runs)"
+endef
