@@ -19,11 +19,11 @@ TOP_CHECK_DEF ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).def
 SLICE_CHAINS ?= build/pifo_slice/place/scan_chains.txt
 TOP_CHAINS ?= build/iller_pifo/cts/scan_chains.txt
 
-OWN_CHECKS := scan-check reset-check flat-timing targets-check
+OWN_CHECKS := scan-check reset-check flat-timing targets-check netlist-bench
 
 .PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
   scan-check-case reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
-  drc-nested drc-nested-case
+  drc-nested drc-nested-case netlist-bench netlist-bench-case
 
 own-checks:
 	@failed=""; \
@@ -83,6 +83,17 @@ reset-check-rtl:
 reset-check-netlist: $(CELL_MODELS)
 	$(call check_simulation,reset_tb,$(CELL_MODELS) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
 	  $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) checks/reset_tb.sv,$(CHECKS_OUT)/reset/netlist.log,RESET CHECK,gates,,)
+
+# The bench on both netlists
+# Every run of the sign-off bench with the top's netlist and the slice's
+# netlist in all four slices. Sign-off's own gate-level runs take the other
+# level as RTL.
+NETLIST_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/iller_pifo.json"))["bench"]["files"]))')
+NETLIST_BENCH_SLICE ?= $(SLICE_CHECK_NETLIST)
+
+netlist-bench: $(CELL_MODELS)
+	$(call bench_on_netlists,$(CELL_MODELS) tb/cells/icg_model.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+	  $(NETLIST_BENCH_SLICE) $(TOP_CHECK_NETLIST) $(NETLIST_BENCH_FILES),$(CHECKS_OUT)/netlist_bench)
 
 # Flat timing
 # Placed levels are timed on wires estimated from their placement, routed
@@ -181,6 +192,15 @@ drc-nested-case:
 
 targets-check-case:
 	tclsh checks/cell_targets.tcl $(CASES)/targets_slvt_heavy/place.def $(TOP_CHECK_DEF)
+
+netlist-bench-case:
+	mkdir -p $(CASES_OUT)/netlist_inverted_rank_bit
+	sed -f $(CASES)/netlist_inverted_rank_bit/invert.sed $(SLICE_CHECK_NETLIST) \
+	  > $(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v
+	cmp -s $(SLICE_CHECK_NETLIST) $(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v \
+	  && { echo "the case's edit matched nothing in $(SLICE_CHECK_NETLIST)"; exit 1; } || true
+	$(CHECKS_MAKE) netlist-bench CHECKS_OUT=$(CASES_OUT)/netlist_inverted_rank_bit \
+	  NETLIST_BENCH_SLICE=$(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v
 
 targets-band-case:
 	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(CASES)/targets_outside_band/top.def

@@ -553,8 +553,11 @@ likewise on the synthesized netlists (item ``synth/test=mbist``). The slice's
 gatesim check runs it in the block's testbench with the slice's netlist in
 all four slices and the top as RTL. The top's gatesim check runs the top's
 netlist with each slice simulated as its RTL, which is how sign-off always
-takes a hardened block at the level above. No run simulates BIST on both
-routed netlists together.
+takes a hardened block at the level above. The project's own check ``make
+netlist-bench`` runs every run of the bench, BIST included, on the top's
+routed netlist with the slice's routed netlist in all four slices, from an
+all-x start without timing, and all twelve pass on the release netlists
+(run 24).
 
 Views
 -----
@@ -672,7 +675,7 @@ the sign-off command (a row marked ``tool:``).
   typical-only SRAM and bank views and are estimates.
 
 Some checks were not run. No DRC of the merged GDS has drawn the SRAMs'
-pins, since the kit has no layout for them, and no gate-level simulation has
-run BIST on both routed netlists together. Scan capture has not been
+pins, since the kit has no layout for them, and no gate-level simulation of
+both routed netlists together has had timing. Scan capture has not been
 simulated, no test patterns exist, and the SRAMs and banks have not been
 timed beyond their typical views.

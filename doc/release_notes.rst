@@ -46,8 +46,10 @@ review-check`` fails on S12 alone.
 Not run: an ECO on the released slice, and so no review of an ECO patch,
 no frozen-layout comparison and no sign-off of a changed slice. The three
 attempts were run in simulation, synthesis and placement only. As for 1.0, a
-DRC with the SRAMs' pins drawn at the top, a gate-level run of both routed
-netlists together and a capture run with ``test_mode`` high were not run.
+DRC with the SRAMs' pins drawn at the top and a capture run with
+``test_mode`` high were not run. After the release run, the project's new
+check ``make netlist-bench`` ran every bench run on both routed netlists of
+the release together, and all twelve passed (run 24).
 
 Release 1.0
 -----------

@@ -1,5 +1,5 @@
 Run 23: release 1.1, whole sign-off and hand-off from a clean checkout
-=====================================================================
+======================================================================
 
 Commands, in a fresh clone of commit 23d2632 with an empty build folder:
 ``make -k signoff SIGNOFF_FLAGS=--record`` (both levels from the RTL to GDS,
@@ -79,5 +79,6 @@ Lines from the ``--release`` runs::
 
 Not run here: a DRC of the merged GDS with the SRAMs' pins drawn (the kit
 has no layout for them), a gate-level BIST run with both routed netlists
-together, timing of the SRAMs and banks beyond their typical views
-(estimates), and a capture run with ``test_mode`` high.
+together (run 24 made it afterwards on this run's netlists), timing of the
+SRAMs and banks beyond their typical views (estimates), and a capture run
+with ``test_mode`` high.

@@ -48,6 +48,7 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 22  feea687 both       synthesis \-     \-     \-      \-       \-  103,225 \-
 23  23d2632 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
 23  23d2632 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
+24  23d2632 both       netlists  \-     \-     \-      \-       \-  \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -66,6 +67,7 @@ left unscrubbed behind a busy bank, design review S5 and its review), run 19
 hand-off from a clean checkout), run 21 (three rules for design review S12,
 attempts 1 to 3 in that order, each placed in an outline of its own), run 22
 (the cell count against synthesis settings, the release setting's block
-count in the row) and run 23 (release 1.1, whole sign-off and hand-off from
-a clean checkout). The DRC column of a sign-off
+count in the row), run 23 (release 1.1, whole sign-off and hand-off from
+a clean checkout) and run 24 (the sign-off bench on both routed netlists
+together). The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.

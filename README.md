@@ -95,8 +95,10 @@ The memory BIST run of the testbench (`test=mbist`) passes on the routed
 netlist of each level in the gate-level check of each level's sign-off (item
 `final/test=mbist`, runs 20 and 23). The slice's sign-off runs it in the block's
 testbench with the slice's netlist in all four slices and the top as RTL, and
-the top's sign-off runs the top's netlist with each slice as its RTL. No run
-simulates both routed netlists together.
+the top's sign-off runs the top's netlist with each slice as its RTL. The
+project's own check `make netlist-bench` runs all twelve bench runs, BIST
+included, on both routed netlists together, and they pass on run 23's
+netlists (run 24).
 
 Open:
 
@@ -147,7 +149,7 @@ levels.
 | `make bench` | the testbench, through the sign-off command |
 | `make latency-check`, `make order-check` | the S6 latency case, and the S7 spill-order sweeps with their spill buffer reach counts |
 | `make review-check` | the design-review cases S8 to S13 (fails on S12, see Status) |
-| `make own-checks` | scan shift, four-state reset, flat timing and cell targets |
+| `make own-checks` | scan shift, four-state reset, flat timing, cell targets and the bench on both netlists together |
 | `make -k signoff` | both levels to GDS, the sign-off command on each, the own checks and the review cases |
 | `make handoff` | the hand-off views of both levels into build/handoff, each read back (`make handoff-check-case` shows the check failing on bad views) |
 | `make ir-map`, `make ir-cells` | drop maps of the top's rails and the drop in each bump cell, from the last top run |
