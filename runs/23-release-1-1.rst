@@ -76,6 +76,10 @@ Release runs
 Lines from the ``--release`` runs::
 
     SIGNOFF PASS pifo_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL iller_pifo (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run cannot pass while its DRC row stands, since a release
+run fails on any open item. Its markers are the 464 of the run above.
 
 Not run here: a DRC of the merged GDS with the SRAMs' pins drawn (the kit
 has no layout for them), a gate-level BIST run with both routed netlists
