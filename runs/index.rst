@@ -43,8 +43,8 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 20  c70a9e5 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
 20  c70a9e5 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
 21  fa2e226 pifo_slice placement +42.2  0      +6.3    \-       \-  22,699  \-
-21  fa2e226 pifo_slice placement +52.6  0      \-      \-       \-  21,896  3,510
-21  fa2e226 pifo_slice placement +16.7  0      \-      \-       \-  22,297  \-
+21  fa2e226 pifo_slice placement +52.6  0      +5.1    \-       \-  21,896  3,510
+21  fa2e226 pifo_slice placement +16.7  0      +6.0    \-       \-  22,297  \-
 22  feea687 both       synthesis \-     \-     \-      \-       \-  103,225 \-
 23  23d2632 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
 23  23d2632 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
