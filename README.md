@@ -29,7 +29,8 @@ project's cell-count check, which now holds the count in a band around the
 specification's estimate (run 22). Three rules for the latency case of
 design review S12 were tried (run 21). Each met it in that case and missed
 elsewhere, and none fits the released slice, so no ECO was made. Later
-commits add documents and run records.
+commits add documents, run records and one own check, the bench on both
+routed netlists together, which passed on the release's netlists (run 24).
 
 The slice is signed off: SIGNOFF PASS. The block is not. The top's run is
 SIGNOFF OPEN, with every check passing but DRC, which is open as a fault of
