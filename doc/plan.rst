@@ -718,6 +718,9 @@ Enqueue latency      on ``deq`` within 10 cycles           testbench assertion
                                                            and ``make
                                                            review-check``
 Refill latency       inserted within 5 cycles              testbench assertion
+BIST on the final    every bench run, BIST included,       own check of both
+netlists             passes on both routed netlists        netlists
+                     together
 ==================== ===================================== ====================
 
 RTL freeze is declared once every high-severity row of the design review is
