@@ -1,60 +1,52 @@
-# gatesyn tools/synth_spread.tcl LEVEL OUT_DIR SDC MACRO BLACKBOX|- SETTING SOURCES..
-# The release synthesis of tools/synth.tcl with one setting changed, to see how
-# far the cell count moves with synthesis settings alone.
+# gatesyn tools/synth_spread.tcl SETTING LEVEL OUT_DIR SDC MACRO BLACKBOX|- SOURCES..
+# The release synthesis with one setting changed, to see how far the cell
+# count moves with synthesis settings alone. tools/synth.tcl runs as it stands,
+# and the commands that carry the setting are wrapped around it.
 
-lassign $argv design out_dir sdc macro blackbox setting
-set sources [lrange $argv 6 end]
+set setting [lindex $argv 0]
+set argv [lrange $argv 1 end]
 
-set_thread_count 1
-
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set flavours {LVT SLVT}
-if {$setting eq "lvt_only"} {
-  set flavours {LVT}
-}
-foreach vt $flavours {
-  read_liberty $kit/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $kit/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $kit/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $kit/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $kit/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
-read_liberty $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $kit/$macro.lib
-
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* *_ASAP7_75t_R}
-unset_dont_use ICGx1_ASAP7_75t_R
-set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
-
-# Registers as written, except in the setting that lets synthesis merge them
-if {$setting ne "free_registers"} {
-  set_register_policy keep
-  set_keep_registers
-}
-set_design_rules -same_polarity
-
-if {$blackbox ne "-"} {
-  read_rtl -blackbox $blackbox
-}
-read_rtl -top $design {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
-set_dont_touch [get_cells {*u_icg}]
-
-# Settings
-set options {}
-switch $setting {
+set setting_options {
   release        {}
+  seed_1         {-seed 1}
+  seed_2         {-seed 2}
+  seed_3         {-seed 3}
+  effort_low     {-effort low}
+  effort_high    {-effort high}
+  goal_area      {-goal area}
   lvt_only       {}
   free_registers {}
-  seed_1         {set options {-seed 1}}
-  seed_2         {set options {-seed 2}}
-  seed_3         {set options {-seed 3}}
-  effort_low     {set options {-effort low}}
-  effort_high    {set options {-effort high}}
-  goal_area      {set options {-goal area}}
-  default        {error "unknown setting $setting"}
 }
-synthesize {*}$options
+if {![dict exists $setting_options $setting]} {
+  error "unknown setting $setting"
+}
 
-report_results
-write_netlist $out_dir/synth.v
+# One thread a run, since three runs go side by side
+rename set_thread_count release_set_thread_count
+proc set_thread_count {count} {
+  release_set_thread_count 1
+}
+
+# LVT cells only: the SLVT libraries are not read
+rename read_liberty release_read_liberty
+proc read_liberty {args} {
+  global setting
+  if {$setting eq "lvt_only" && [string match *_SLVT_* [lindex $args end]]} {
+    return
+  }
+  release_read_liberty {*}$args
+}
+
+# Registers free to merge: the keep settings are left out
+if {$setting eq "free_registers"} {
+  proc set_register_policy {args} {}
+  proc set_keep_registers {args} {}
+}
+
+rename synthesize release_synthesize
+proc synthesize {args} {
+  global setting setting_options
+  release_synthesize {*}[dict get $setting_options $setting] {*}$args
+}
+
+source [file join [file dirname [info script]] synth.tcl]

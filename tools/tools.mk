@@ -109,7 +109,7 @@ define check_simulation
 endef
 
 # Cell count against synthesis settings
-# Each level is synthesized again with one setting of tools/synth.tcl changed
+# Each level is synthesized again by tools/synth.tcl with one setting changed
 # (another seed, effort or goal, LVT alone, registers free to merge), one
 # thread a run, three runs side by side. The summary gives the block's
 # synthesized count, four slices and the top, for each setting and its move
@@ -125,7 +125,7 @@ synth-spread:
 	  echo "iller_pifo fakeregfile_128x64 pifo_slice $$setting $(TOP_RTL)"; \
 	done | xargs -P 3 -L 1 sh -c 'level=$$0 macro=$$1 box=$$2 setting=$$3; shift 3; \
 	  out=$(SPREAD_DIR)/$$level/$$setting; mkdir -p $$out && \
-	  $(SYNTH) tools/synth_spread.tcl $$level $$out constraints/$$level/func.sdc $$macro $$box $$setting "$$@" \
+	  $(SYNTH) tools/synth_spread.tcl $$setting $$level $$out constraints/$$level/func.sdc $$macro $$box "$$@" \
 	    > $$out/synth.log 2>&1 && python3 tools/cell_report.py $$out/synth.v $$level $$out/cells.rpt' \
 	  || { echo "a synthesis of the spread failed, see $(SPREAD_DIR)"; exit 1; }
 	python3 tools/spread_summary.py $(SPREAD_DIR) $(SPREAD_SETTINGS) | tee $(SPREAD_DIR)/summary.txt
