@@ -130,7 +130,8 @@ build/pifo_slice/checks/result.txt: build/pifo_slice/checks/inputs.sha256
 # Latency of a smallest rank behind refilled ranks
 # The smallest rank's latency after a refill (design review S6) on its own.
 # The sign-off bench runs the same case inside its review run.
-BENCH_SOURCES = $(TOP_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/iller_pifo.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/iller_pifo.json"))["bench"]["files"]))')
+BENCH_SOURCES = $(TOP_RTL) $(BENCH_FILES)
 
 latency-check:
 	$(call simulate,+test=latency_after_refill,build/checks/latency_after_refill.log)

@@ -88,12 +88,11 @@ reset-check-netlist: $(CELL_MODELS)
 # Every run of the sign-off bench with the top's netlist and the slice's
 # netlist in all four slices. Sign-off's own gate-level runs take the other
 # level as RTL.
-NETLIST_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/iller_pifo.json"))["bench"]["files"]))')
 NETLIST_BENCH_SLICE ?= $(SLICE_CHECK_NETLIST)
 
 netlist-bench: $(CELL_MODELS)
 	$(call bench_on_netlists,$(CELL_MODELS) tb/cells/icg_model.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
-	  $(NETLIST_BENCH_SLICE) $(TOP_CHECK_NETLIST) $(NETLIST_BENCH_FILES),$(CHECKS_OUT)/netlist_bench)
+	  $(NETLIST_BENCH_SLICE) $(TOP_CHECK_NETLIST) $(BENCH_FILES),$(CHECKS_OUT)/netlist_bench)
 
 # Flat timing
 # Placed levels are timed on wires estimated from their placement, routed
@@ -197,8 +196,8 @@ netlist-bench-case:
 	mkdir -p $(CASES_OUT)/netlist_inverted_rank_bit
 	sed -f $(CASES)/netlist_inverted_rank_bit/invert.sed $(SLICE_CHECK_NETLIST) \
 	  > $(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v
-	cmp -s $(SLICE_CHECK_NETLIST) $(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v \
-	  && { echo "the case's edit matched nothing in $(SLICE_CHECK_NETLIST)"; exit 1; } || true
+	if cmp -s $(SLICE_CHECK_NETLIST) $(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v; then \
+	  echo "the case's edit matched nothing in $(SLICE_CHECK_NETLIST)"; exit 1; fi
 	$(CHECKS_MAKE) netlist-bench CHECKS_OUT=$(CASES_OUT)/netlist_inverted_rank_bit \
 	  NETLIST_BENCH_SLICE=$(CASES_OUT)/netlist_inverted_rank_bit/pifo_slice.v
 

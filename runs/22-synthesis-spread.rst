@@ -2,10 +2,11 @@ Run 22: the cell count against synthesis settings
 =================================================
 
 Command: ``make synth-spread`` on commit feea687, whose RTL is the release
-RTL. Each level is synthesized with tools/synth.tcl's settings and one
-setting changed, and the block is counted as four slices and the top. The
-counts are synthesized standard cells, without the flow's buffers, tree and
-repair.
+RTL, and again after tools/synth_spread.tcl was changed to run
+tools/synth.tcl itself with only the commands that carry a setting wrapped,
+which gave the same counts. Each level is synthesized with one setting
+changed, and the block is counted as four slices and the top. The counts are
+synthesized standard cells, without the flow's buffers, tree and repair.
 
 The cell check had held the placed count at 122,000 or more, and failed the
 release layouts by 309 cells (0.3%). The specification gives "about
@@ -26,8 +27,8 @@ LVT cells only    19,604     26,332     104,748     +1.48%
 Registers merged  20,100     25,695     106,095     +2.78%
 ================= ========== ========== =========== ========
 
-The release setting gives the release netlists' counts exactly (19,314 and
-25,969). A different draw of the mapper alone moves the block by up to 0.8%,
+The release setting gives the release netlists of run 23 byte for byte
+(19,314 and 25,969 cells). A different draw of the mapper alone moves the block by up to 0.8%,
 the effort by -3.2% to +2.6%. Letting synthesis merge equal registers makes
 the slice larger here, not smaller.
 
