@@ -4,6 +4,38 @@
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
+# Speed grades
+# Both grades build the same RTL into the same footprint. The 800 MHz grade's
+# levels are pifo_slice and iller_pifo, and another grade's carry its suffix
+# in their configurations, constraints, settings and build folders. GRADE
+# selects the grade of a stage target, and GRADES the grades that signoff,
+# handoff and ci cover.
+GRADES ?= 800mhz 1ghz
+GRADE ?= 800mhz
+grade_suffix_800mhz :=
+grade_suffix_1ghz := _1ghz
+SUFFIX := $(grade_suffix_$(GRADE))
+SLICE := pifo_slice$(SUFFIX)
+TOP := iller_pifo$(SUFFIX)
+ifeq ($(filter $(GRADE),$(GRADES) 800mhz 1ghz),)
+$(error GRADE=$(GRADE) is none of 800mhz and 1ghz)
+endif
+
+# Core clock period of the grade in ns, from its constraints, for the
+# testbench runs outside sign-off
+PERIOD_NS := $(shell awk '$$1 == "set" && $$2 == "clock_period" { print $$3 / 1000 }' constraints/grades/$(GRADE).sdc)
+ifeq ($(PERIOD_NS),)
+$(error constraints/grades/$(GRADE).sdc sets no clock_period)
+endif
+
+# Design behind a level's configuration
+design_of = $(if $(SUFFIX),$(patsubst %$(SUFFIX),%,$(1)),$(1))
+
+# Constraint files of a level, with the grade's figures and the modes that
+# its SDC files source: $(call sdc_sources,LEVEL[,MODE])
+sdc_sources = $(if $(2),constraints/$(1)/$(2).sdc,$(wildcard constraints/$(1)/*.sdc)) constraints/grades/$(GRADE).sdc \
+  $(wildcard constraints/modes/$(call design_of,$(1))_$(or $(2),*).sdc)
+
 include tools/tools.mk
 
 include checks/checks.mk
@@ -47,47 +79,47 @@ define content_stamp
 endef
 
 # Synthesis
-synth: build/pifo_slice/synth/synth.v build/iller_pifo/synth/synth.v
+synth: build/$(SLICE)/synth/synth.v build/$(TOP)/synth/synth.v
 
-build/pifo_slice/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(SLICE_RTL) constraints/pifo_slice/func.sdc tools/synth.tcl tools/cell_report.py tools/tools.mk,$(TOOL_VERSIONS))
+build/$(SLICE)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(call sdc_sources,$(SLICE),func) tools/synth.tcl tools/cell_report.py tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_SETTINGS))
 
-build/pifo_slice/synth/synth.v: build/pifo_slice/synth/inputs.sha256
-	$(call synthesize,pifo_slice,fakeram_256x64,-,$(SLICE_RTL))
+build/$(SLICE)/synth/synth.v: build/$(SLICE)/synth/inputs.sha256
+	$(call synthesize,$(SLICE),fakeram_256x64,-,$(SLICE_RTL))
 
-build/iller_pifo/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(TOP_RTL) constraints/iller_pifo/func.sdc tools/synth.tcl tools/cell_report.py tools/tools.mk,$(TOOL_VERSIONS))
+build/$(TOP)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(TOP_RTL) $(call sdc_sources,$(TOP),func) tools/synth.tcl tools/cell_report.py tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_SETTINGS))
 
-build/iller_pifo/synth/synth.v: build/iller_pifo/synth/inputs.sha256
-	$(call synthesize,iller_pifo,fakeregfile_128x64,pifo_slice,$(TOP_RTL))
+build/$(TOP)/synth/synth.v: build/$(TOP)/synth/inputs.sha256
+	$(call synthesize,$(TOP),fakeregfile_128x64,pifo_slice,$(TOP_RTL))
 
 # Last netlist and layout of each level
 # The slice is judged on its placed layout once the flow places it. The top
 # stays at its synthesized netlist in CI.
 ifneq ($(wildcard flow/flow.mk),)
-SLICE_NETLIST ?= build/pifo_slice/place/place.v
-SLICE_LAYOUT ?= build/pifo_slice/place/place.def
+SLICE_NETLIST ?= build/$(SLICE)/place/place.v
+SLICE_LAYOUT ?= build/$(SLICE)/place/place.def
 else
-SLICE_NETLIST ?= build/pifo_slice/synth/synth.v
-SLICE_LAYOUT ?= build/pifo_slice/synth/synth.v
+SLICE_NETLIST ?= build/$(SLICE)/synth/synth.v
+SLICE_LAYOUT ?= build/$(SLICE)/synth/synth.v
 endif
-TOP_NETLIST ?= build/iller_pifo/synth/synth.v
-TOP_LAYOUT ?= build/iller_pifo/synth/synth.v
+TOP_NETLIST ?= build/$(TOP)/synth/synth.v
+TOP_LAYOUT ?= build/$(TOP)/synth/synth.v
 
 # Equivalence
-eq: build/pifo_slice/eq/result.txt build/iller_pifo/eq/result.txt
+eq: build/$(SLICE)/eq/result.txt build/$(TOP)/eq/result.txt
 
-build/pifo_slice/eq/inputs.sha256: $(SLICE_NETLIST) FORCE
+build/$(SLICE)/eq/inputs.sha256: $(SLICE_NETLIST) FORCE
 	$(call content_stamp,$(SLICE_NETLIST) $(SLICE_RTL) tools/eq_pifo_slice.yaml tools/drop_port.py tools/tools.mk,$(TOOL_VERSIONS))
 
-build/pifo_slice/eq/result.txt: build/pifo_slice/eq/inputs.sha256
-	$(call prove_equal,pifo_slice,$(SLICE_NETLIST),fakeram_256x64,-,$(SLICE_RTL),build/pifo_slice/synth/stages)
+build/$(SLICE)/eq/result.txt: build/$(SLICE)/eq/inputs.sha256
+	$(call prove_equal,pifo_slice,$(SLICE_NETLIST),fakeram_256x64,-,$(SLICE_RTL),build/$(SLICE)/synth/stages)
 
-build/iller_pifo/eq/inputs.sha256: $(TOP_NETLIST) FORCE
+build/$(TOP)/eq/inputs.sha256: $(TOP_NETLIST) FORCE
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_RTL) tools/eq_iller_pifo.yaml tools/drop_port.py tools/tools.mk,$(TOOL_VERSIONS))
 
-build/iller_pifo/eq/result.txt: build/iller_pifo/eq/inputs.sha256
-	$(call prove_equal,iller_pifo,$(TOP_NETLIST),fakeregfile_128x64,pifo_slice,$(TOP_RTL),build/iller_pifo/synth/stages)
+build/$(TOP)/eq/result.txt: build/$(TOP)/eq/inputs.sha256
+	$(call prove_equal,iller_pifo,$(TOP_NETLIST),fakeregfile_128x64,pifo_slice,$(TOP_RTL),build/$(TOP)/synth/stages)
 
 # Macro views for sign-off
 # The kit's SRAM views charge energy on every clock edge, and sign-off adds
@@ -104,28 +136,28 @@ build/macros/%.lib: scripts/strip_power.py
 # Each level reports into its own folder, which the run empties first, so the
 # stamps stay beside the level's other results. The levels run one after the
 # other to keep to four cores.
-early: build/signoff/pifo_slice.early/report.json build/signoff/iller_pifo.early/report.json
+early: build/signoff/$(SLICE).early/report.json build/signoff/$(TOP).early/report.json
 
-build/pifo_slice/early/inputs.sha256: $(SLICE_LAYOUT) FORCE
-	$(call content_stamp,$(SLICE_LAYOUT) $(wildcard constraints/pifo_slice/*.sdc signoff/pifo_slice*.toml designs/pifo_slice.json),$(TOOL_VERSIONS))
+build/$(SLICE)/early/inputs.sha256: $(SLICE_LAYOUT) FORCE
+	$(call content_stamp,$(SLICE_LAYOUT) $(call sdc_sources,$(SLICE)) signoff/$(SLICE).toml $(wildcard signoff/$(SLICE).*.toml) designs/$(SLICE).json,$(TOOL_VERSIONS))
 
-build/signoff/pifo_slice.early/report.json: build/pifo_slice/early/inputs.sha256 $(MACRO_VIEWS)
-	$(SIGNOFF) run signoff/pifo_slice.toml -j $(TOOL_THREADS) --early $(SLICE_LAYOUT) --out $(@D)
+build/signoff/$(SLICE).early/report.json: build/$(SLICE)/early/inputs.sha256 $(MACRO_VIEWS)
+	$(SIGNOFF) run signoff/$(SLICE).toml -j $(TOOL_THREADS) --early $(SLICE_LAYOUT) --out $(@D)
 
-build/iller_pifo/early/inputs.sha256: $(TOP_LAYOUT) FORCE
-	$(call content_stamp,$(TOP_LAYOUT) $(wildcard constraints/iller_pifo/*.sdc signoff/iller_pifo*.toml designs/iller_pifo.json),$(TOOL_VERSIONS))
+build/$(TOP)/early/inputs.sha256: $(TOP_LAYOUT) FORCE
+	$(call content_stamp,$(TOP_LAYOUT) $(call sdc_sources,$(TOP)) signoff/$(TOP).toml $(wildcard signoff/$(TOP).*.toml signoff/iller_pifo.bumps.toml) designs/$(TOP).json,$(TOOL_VERSIONS))
 
-build/signoff/iller_pifo.early/report.json: build/iller_pifo/early/inputs.sha256 $(SLICE_VIEWS) $(MACRO_VIEWS) | build/signoff/pifo_slice.early/report.json
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) -D slice_views=build/pifo_slice/place --early $(TOP_LAYOUT) --out $(@D)
+build/signoff/$(TOP).early/report.json: build/$(TOP)/early/inputs.sha256 $(SLICE_VIEWS) $(MACRO_VIEWS) | build/signoff/$(SLICE).early/report.json
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOOL_THREADS) -D slice_views=build/$(SLICE)/place --early $(TOP_LAYOUT) --out $(@D)
 
 # Layout checks of the placed slice
-flow-checks: build/pifo_slice/checks/result.txt
+flow-checks: build/$(SLICE)/checks/result.txt
 
-build/pifo_slice/checks/inputs.sha256: $(SLICE_LAYOUT) FORCE
-	$(call content_stamp,$(SLICE_LAYOUT) constraints/pifo_slice/func.sdc flow/common.tcl tools/flow_checks.tcl tools/check_flow.py tools/tools.mk,$(TOOL_VERSIONS))
+build/$(SLICE)/checks/inputs.sha256: $(SLICE_LAYOUT) FORCE
+	$(call content_stamp,$(SLICE_LAYOUT) $(call sdc_sources,$(SLICE),func) flow/common.tcl tools/flow_checks.tcl tools/check_flow.py tools/tools.mk,$(TOOL_VERSIONS))
 
-build/pifo_slice/checks/result.txt: build/pifo_slice/checks/inputs.sha256
-	$(call check_layout,pifo_slice,$(SLICE_LAYOUT),constraints/pifo_slice/func.sdc)
+build/$(SLICE)/checks/result.txt: build/$(SLICE)/checks/inputs.sha256
+	$(call check_layout,$(SLICE),$(SLICE_LAYOUT),constraints/$(SLICE)/func.sdc)
 
 # Latency of a smallest rank behind refilled ranks
 # The smallest rank's latency after a refill (design review S6) on its own.
@@ -134,7 +166,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 BENCH_SOURCES = $(TOP_RTL) $(BENCH_FILES)
 
 latency-check:
-	$(call simulate,+test=latency_after_refill,build/checks/latency_after_refill.log)
+	$(call simulate,+test=latency_after_refill,$(CHECKS_OUT)/latency_after_refill.log)
 
 # Order of the spill path (design review S7) on its own
 # Sweeps of a spill against the refills in flight, checked against the order
@@ -145,8 +177,8 @@ latency-check:
 # design.
 order-check: BENCH_SOURCES += tb/spill_reach.sv
 order-check:
-	$(call simulate,+test=spill_order,build/checks/spill_order.log) \
-	  || { grep -E '^ORDER (FAIL|SUMMARY)' build/checks/spill_order.log; exit 1; }
+	$(call simulate,+test=spill_order,$(CHECKS_OUT)/spill_order.log) \
+	  || { grep -E '^ORDER (FAIL|SUMMARY)' $(CHECKS_OUT)/spill_order.log; exit 1; }
 
 # Cases of the design review from S8 on
 # Each case sweeps the timing of its stimulus and ends with one REVIEW line
@@ -156,10 +188,10 @@ order-check:
 # its coincidences, so only this run defines REVIEW_REACH. A netlist has no
 # such names.
 review-check:
-	$(call simulate,+test=review_open,build/checks/review_open.log,REVIEW_REACH); status=$$?; \
-	  grep -E '^REVIEW (PASS|FAIL) ' build/checks/review_open.log; \
+	$(call simulate,+test=review_open,$(CHECKS_OUT)/review_open.log,REVIEW_REACH); status=$$?; \
+	  grep -E '^REVIEW (PASS|FAIL) ' $(CHECKS_OUT)/review_open.log; \
 	  for case in S8 S9 S10 S11 S12 S13; do \
-	    grep -qE "^REVIEW (PASS|FAIL) $$case:" build/checks/review_open.log \
+	    grep -qE "^REVIEW (PASS|FAIL) $$case:" $(CHECKS_OUT)/review_open.log \
 	      || { echo "REVIEW FAIL $$case: no verdict, the run ended before it"; status=1; }; \
 	  done; exit $$status
 
@@ -177,40 +209,47 @@ mutants: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(MUTANT_THREADS) --only mutants --out build/signoff/iller_pifo.mutants
 
 # Whole sign-off
-# Every level from committed files to GDS, the sign-off command on each, then
-# the project's own checks. Run with -k to see every failure in one pass.
+# Every level of each grade in GRADES from committed files to GDS, the
+# sign-off command on each, then the project's own checks, one grade after the
+# other. Run with -k to see every failure in one pass.
 SIGNOFF_THREADS := 8
 # --record adds the figures of a whole run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-slice signoff-top own-checks latency-check review-check drc-nested
+.PHONY: signoff-grade $(addprefix signoff-grade-,$(GRADES))
+signoff: $(addprefix signoff-grade-,$(GRADES))
+
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-grade
+
+signoff-grade: signoff-slice signoff-top own-checks latency-check review-check drc-nested
 
 drc-nested: | signoff-top
 
-signoff-slice: $(MACRO_VIEWS) build/pifo_slice/final/final.gds $(SLICE_FINAL_VIEWS)
-	$(SIGNOFF) run signoff/pifo_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+signoff-slice: $(MACRO_VIEWS) build/$(SLICE)/final/final.gds $(SLICE_FINAL_VIEWS)
+	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top: $(MACRO_VIEWS) build/iller_pifo/final/final.gds bump-sources-check | signoff-slice
-	$(SIGNOFF) run signoff/iller_pifo.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory ir-cells || status=1; exit $$status
+signoff-top: $(MACRO_VIEWS) build/$(TOP)/final/final.gds bump-sources-check | signoff-slice
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) --no-print-directory GRADE=$(GRADE) ir-cells || status=1; exit $$status
 
 # Drop in each bump cell of the top, from the pin voltages of the last top run
 ir-cells:
-	python3 scripts/ir_cells.py --bump-map build/iller_pifo/floorplan/bump_map.csv --supply 0.7 \
-	  --voltages build/signoff/iller_pifo/ir/VDD.voltage.csv build/signoff/iller_pifo/ir/VSS.voltage.csv \
-	  --out build/signoff/ir_cells.txt
+	python3 scripts/ir_cells.py --bump-map build/$(TOP)/floorplan/bump_map.csv --supply 0.7 \
+	  --voltages build/signoff/$(TOP)/ir/VDD.voltage.csv build/signoff/$(TOP)/ir/VSS.voltage.csv \
+	  --out build/signoff/ir_cells$(SUFFIX).txt
 
 # Drop maps of the top's rails from the same pin voltages, with the bump
 # sites, the monitor keep-outs and the worst bump cell marked. The pictures
 # are committed for the integration notes.
 .PHONY: ir-map
 ir-map: ir-cells
-	python3 scripts/ir_map.py --supply 0.7 --limits signoff/iller_pifo.limits.toml \
-	  --bump-map build/iller_pifo/floorplan/bump_map.csv --cells build/signoff/ir_cells.txt \
-	  --def build/iller_pifo/final/final.def \
-	  --lef build/pifo_slice/final/pifo_slice.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	  --voltages build/signoff/iller_pifo/ir/VDD.voltage.csv build/signoff/iller_pifo/ir/VSS.voltage.csv \
-	  --out doc/images/ir_map_vdd.png doc/images/ir_map_vss.png
+	python3 scripts/ir_map.py --supply 0.7 --limits signoff/$(TOP).limits.toml \
+	  --bump-map build/$(TOP)/floorplan/bump_map.csv --cells build/signoff/ir_cells$(SUFFIX).txt \
+	  --def build/$(TOP)/final/final.def \
+	  --lef build/$(SLICE)/final/pifo_slice.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --voltages build/signoff/$(TOP)/ir/VDD.voltage.csv build/signoff/$(TOP)/ir/VSS.voltage.csv \
+	  --out doc/images/ir_map_vdd$(SUFFIX).png doc/images/ir_map_vss$(SUFFIX).png
 
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs
@@ -219,9 +258,20 @@ ifneq ($(wildcard flow/flow.mk),)
 CI_LAYOUT := flow-checks $(FLOORPLAN_CHECK)
 endif
 
-CI_STEPS := bench coverage mutants $(CI_LAYOUT) eq early
+# Every other grade gets its lock check and the early runs of both levels.
+CI_GRADES := $(filter-out 800mhz,$(GRADES))
+CI_STEPS := bench coverage mutants $(CI_LAYOUT) eq early $(foreach grade,$(CI_GRADES),lock-$(grade) early-$(grade))
 
 ci: $(CI_STEPS)
+
+$(foreach grade,$(GRADES),lock-$(grade) early-$(grade)): %:
+	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$*)) $(firstword $(subst -, ,$*))
+
+# Lock check of the grade's configurations
+.PHONY: lock
+lock:
+	$(SIGNOFF) run signoff/$(SLICE).toml -j $(TOOL_THREADS) --only lock --out build/signoff/$(SLICE).lock
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOOL_THREADS) --only lock --out build/signoff/$(TOP).lock
 
 ci-steps:
 	@echo $(CI_STEPS)

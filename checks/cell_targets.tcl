@@ -58,7 +58,15 @@ proc count_cells {def_file} {
   return [list $counts $macros]
 }
 
-lassign $argv slice_def top_def
+# A grade other than the one that the estimate was made for reports its count
+# beside the band and is not held to it
+lassign $argv slice_def top_def band
+if {$band eq ""} {
+  set band held
+}
+if {$band ni {held reported}} {
+  error "the band is either held or reported, not $band"
+}
 set failures 0
 
 proc verdict {passed text} {
@@ -91,8 +99,13 @@ set total [expr {$copies * [dict get $slice cells] + [dict get $top cells]}]
 set low [expr {round($block_estimate * (1.0 - $band_percent / 100.0))}]
 set high [expr {round($block_estimate * (1.0 + $band_percent / 100.0))}]
 set move [expr {100.0 * ($total - $block_estimate) / $block_estimate}]
-verdict [expr {$total >= $low && $total <= $high}] [format "all levels  %d cells (%d x %d + %d), %+.1f %% from %d, band %d to %d" \
+set count [format "all levels  %d cells (%d x %d + %d), %+.1f %% from %d, band %d to %d" \
   $total $copies [dict get $slice cells] [dict get $top cells] $move $block_estimate $low $high]
+if {$band eq "held"} {
+  verdict [expr {$total >= $low && $total <= $high}] $count
+} else {
+  puts "     $count, reported only"
+}
 
 puts [expr {$failures ? "CELL TARGETS FAIL ($failures)" : "CELL TARGETS PASS"}]
 exit [expr {$failures ? 1 : 0}]

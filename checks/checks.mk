@@ -1,7 +1,7 @@
 # Checks of both levels beside sign-off
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= build/checks$(SUFFIX)
 CHECK_CPUS ?=
 CHECK_TIMEOUT ?= 1800
 CHECK_RUN = timeout $(CHECK_TIMEOUT) $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
@@ -11,13 +11,13 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Stage under test
 # The routed netlists once both levels have them, else the placed ones. The
 # chains are stitched at placement, so their files always come from there.
-CHECK_STAGE ?= $(if $(and $(wildcard build/pifo_slice/final/final.spef),$(wildcard build/iller_pifo/final/final.spef)),final,place)
-SLICE_CHECK_NETLIST ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).v
-TOP_CHECK_NETLIST ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).v
-SLICE_CHECK_DEF ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).def
-TOP_CHECK_DEF ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).def
-SLICE_CHAINS ?= build/pifo_slice/place/scan_chains.txt
-TOP_CHAINS ?= build/iller_pifo/cts/scan_chains.txt
+CHECK_STAGE ?= $(if $(and $(wildcard build/$(SLICE)/final/final.spef),$(wildcard build/$(TOP)/final/final.spef)),final,place)
+SLICE_CHECK_NETLIST ?= build/$(SLICE)/$(CHECK_STAGE)/$(CHECK_STAGE).v
+TOP_CHECK_NETLIST ?= build/$(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).v
+SLICE_CHECK_DEF ?= build/$(SLICE)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+TOP_CHECK_DEF ?= build/$(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).def
+SLICE_CHAINS ?= build/$(SLICE)/place/scan_chains.txt
+TOP_CHAINS ?= build/$(TOP)/cts/scan_chains.txt
 
 OWN_CHECKS := scan-check reset-check flat-timing targets-check netlist-bench
 
@@ -99,7 +99,7 @@ netlist-bench: $(CELL_MODELS)
 # levels on their extracted parasitics.
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
-FLAT_SDC_DIR ?= constraints/iller_pifo
+FLAT_SDC_DIR ?= constraints/$(TOP)
 FLAT_OUT = $(CHECKS_OUT)/timing
 FLAT_RUNS = $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
 
@@ -107,18 +107,18 @@ ifeq ($(CHECK_STAGE),place)
 SLICE_CHECK_SPEF ?= $(FLAT_OUT)/pifo_slice_place.spef
 TOP_CHECK_SPEF ?= $(FLAT_OUT)/iller_pifo_place.spef
 else
-SLICE_CHECK_SPEF ?= build/pifo_slice/$(CHECK_STAGE)/$(CHECK_STAGE).spef
-TOP_CHECK_SPEF ?= build/iller_pifo/$(CHECK_STAGE)/$(CHECK_STAGE).spef
+SLICE_CHECK_SPEF ?= build/$(SLICE)/$(CHECK_STAGE)/$(CHECK_STAGE).spef
+TOP_CHECK_SPEF ?= build/$(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).spef
 endif
 
 flat-timing:
 	mkdir -p $(FLAT_OUT)
 	rm -f $(FLAT_OUT)/summary.txt
 ifeq ($(CHECK_STAGE),place)
-	LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SLICE_CHECK_DEF) SPEF_FILE=$(SLICE_CHECK_SPEF) \
+	LEVEL=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SLICE_CHECK_DEF) SPEF_FILE=$(SLICE_CHECK_SPEF) \
 	  $(CHECK_RUN) $(PNR_RUN) checks/wire_estimate.tcl > $(FLAT_OUT)/pifo_slice_wires.log 2>&1 \
 	  || { tail -n 5 $(FLAT_OUT)/pifo_slice_wires.log; exit 1; }
-	LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TOP_CHECK_DEF) SPEF_FILE=$(TOP_CHECK_SPEF) \
+	LEVEL=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(TOP_CHECK_DEF) SPEF_FILE=$(TOP_CHECK_SPEF) \
 	  SLICE_VIEWS=$(dir $(SLICE_CHECK_DEF)) $(CHECK_RUN) $(PNR_RUN) checks/wire_estimate.tcl > $(FLAT_OUT)/iller_pifo_wires.log 2>&1 \
 	  || { tail -n 5 $(FLAT_OUT)/iller_pifo_wires.log; exit 1; }
 	echo "Placed netlists ($(TOP_CHECK_NETLIST), $(SLICE_CHECK_NETLIST)) with wires estimated from placement and ideal clocks" \
@@ -129,7 +129,7 @@ else
 endif
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_OUT)/$${mode}_$$corner.log; \
-	  LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner STAGE=$(CHECK_STAGE) \
+	  LEVEL=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner STAGE=$(CHECK_STAGE) \
 	    TOP_NETLIST=$(TOP_CHECK_NETLIST) SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_SPEF=$(TOP_CHECK_SPEF) \
 	    SLICE_SPEF=$(SLICE_CHECK_SPEF) SDC_FILE=$(FLAT_SDC_DIR)/$$mode.sdc \
 	    $(CHECK_RUN) $(PNR_RUN) checks/flat_timing.tcl > $$log 2>&1; \
@@ -141,11 +141,13 @@ endif
 	! grep -q '^FLAT TIMING FAIL' $(FLAT_OUT)/summary.txt
 
 # Cell targets, and the floorplan targets of the placed slice
+# The cell band belongs to the 800 MHz grade. Another grade reports its count.
+CELL_BAND := $(if $(SUFFIX),reported,held)
 targets-check:
 	mkdir -p $(CHECKS_OUT)/targets
-	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(TOP_CHECK_DEF) > $(CHECKS_OUT)/targets/cells.txt 2>&1; \
+	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(TOP_CHECK_DEF) $(CELL_BAND) > $(CHECKS_OUT)/targets/cells.txt 2>&1; \
 	  cells=$$?; cat $(CHECKS_OUT)/targets/cells.txt; \
-	  LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/pifo_slice/place/place.def \
+	  LEVEL=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$(SLICE)/place/place.def \
 	    $(CHECK_RUN) $(CHECK_VIEWER) -no_splash -exit scripts/check_layout.tcl > $(CHECKS_OUT)/targets/layout.txt 2>&1; \
 	  layout=$$?; grep -E '^(PASS|FAIL) +(outline|utilization) |^LAYOUT CHECK' $(CHECKS_OUT)/targets/layout.txt; \
 	  test $$cells -eq 0 -a $$layout -eq 0
@@ -157,11 +159,11 @@ targets-check:
 # alone. This check passes only when every marker of each rule that fails the
 # top's DRC lies on a pin of an SRAM inside a slice.
 NESTED_MACRO_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-TOP_SIGNOFF ?= build/signoff/iller_pifo
+TOP_SIGNOFF ?= build/signoff/$(TOP)
 
 drc-nested:
 	python3 checks/nested_abstracts.py --report $(TOP_SIGNOFF)/report.json --violations $(TOP_SIGNOFF)/drc/violations.txt \
-	  --top-def build/iller_pifo/final/final.def --block pifo_slice --block-def build/pifo_slice/final/final.def \
+	  --top-def build/$(TOP)/final/final.def --block pifo_slice --block-def build/$(SLICE)/final/final.def \
 	  --macro fakeram_256x64 --macro-lef $(NESTED_MACRO_LEF)
 
 # Bad inputs

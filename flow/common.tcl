@@ -61,6 +61,24 @@ proc read_block_views {corner args} {
   }
 }
 
+# Text of an SDC file with the project's files that it sources written in
+# place, for the scripts that read the constraints as text. Sourced files
+# outside the project, such as sign-off's helpers, stay as source lines.
+proc sdc_text {file} {
+  global project_dir
+  set handle [open $file]
+  set lines {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && [file pathtype $sourced] eq "relative"} {
+      lappend lines [sdc_text [file join $project_dir $sourced]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $handle
+  return [join $lines \n]
+}
+
 proc stage_dir {stage} {
   global build_dir
   set dir [file join $build_dir $stage]

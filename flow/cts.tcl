@@ -10,7 +10,7 @@ read_db $build_dir/place/place.odb
 read_sdc $::env(SDC_FILE)
 apply_layout_settings
 
-source $flow_dir/$level/clock.tcl
+source $flow_dir/$design/clock.tcl
 global_connect
 detailed_placement
 

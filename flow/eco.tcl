@@ -26,7 +26,7 @@ if {$source_stage ni {floorplan place}} {
 apply_derates
 estimate_parasitics -placement
 
-source $flow_dir/$level/eco.tcl
+source $flow_dir/$design/eco.tcl
 
 # Legalize the new cells and tie them to the supplies
 detailed_placement

@@ -12,7 +12,7 @@ link_design $design
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
-source $flow_dir/$level/floorplan.tcl
+source $flow_dir/$design/floorplan.tcl
 
 # Scan swap
 # The swapped flops are new instances, so they come without supply pins.

@@ -5,18 +5,21 @@ LAYOUT_VIEWER ?= openroad
 LAYOUT_CPUS ?=
 ECO_SOURCE ?= place
 
-pifo_slice_NETLIST ?= build/pifo_slice/synth/synth.v
-iller_pifo_NETLIST ?= build/iller_pifo/synth/synth.v
-pifo_slice_SDC ?= constraints/pifo_slice/func.sdc
-iller_pifo_SDC ?= constraints/iller_pifo/func.sdc
+$(SLICE)_NETLIST ?= build/$(SLICE)/synth/synth.v
+$(TOP)_NETLIST ?= build/$(TOP)/synth/synth.v
+$(SLICE)_SDC ?= constraints/$(SLICE)/func.sdc
+$(TOP)_SDC ?= constraints/$(TOP)/func.sdc
 
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS)
+
+# Settings of a level: a grade's own file reads the 800 MHz grade's first
+level_settings = $(sort flow/$(1)/setup.tcl flow/$(call design_of,$(1))/setup.tcl)
 PYTHON_EXE ?= python3
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-slice_views = build/pifo_slice/$(1)/pifo_slice.lef $(foreach corner,slow typical fast,build/pifo_slice/$(1)/pifo_slice_$(corner).lib)
+slice_views = build/$(SLICE)/$(1)/pifo_slice.lef $(foreach corner,slow typical fast,build/$(SLICE)/$(1)/pifo_slice_$(corner).lib)
 SLICE_VIEWS := $(call slice_views,place)
 SLICE_FINAL_VIEWS := $(call slice_views,final)
 
@@ -47,98 +50,98 @@ define layout_picture
 	  IMAGE_FILE=$(abspath $(3)) $(LAYOUT_VIEWER) -no_splash -exit flow/picture.tcl > $(3:.png=_picture.log) 2>&1
 endef
 
-LEVELS := pifo_slice iller_pifo
+LEVELS := $(SLICE) $(TOP)
 STAGES := floorplan place cts route final eco check clocks
 .PHONY: $(STAGES) layout-check $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) layout-signoff))
 
-floorplan: pifo_slice-floorplan iller_pifo-floorplan
-place: pifo_slice-place iller_pifo-place
-cts: pifo_slice-cts iller_pifo-cts
-route: pifo_slice-route iller_pifo-route
-final: pifo_slice-final iller_pifo-final
-clocks: pifo_slice-clocks iller_pifo-clocks
-eco: pifo_slice-eco iller_pifo-eco
+floorplan: $(SLICE)-floorplan $(TOP)-floorplan
+place: $(SLICE)-place $(TOP)-place
+cts: $(SLICE)-cts $(TOP)-cts
+route: $(SLICE)-route $(TOP)-route
+final: $(SLICE)-final $(TOP)-final
+clocks: $(SLICE)-clocks $(TOP)-clocks
+eco: $(SLICE)-eco $(TOP)-eco
 
 # Slice
-pifo_slice-floorplan: build/pifo_slice/floorplan/floorplan.odb
-pifo_slice-place: build/pifo_slice/place/place.odb build/pifo_slice/place/place.png $(SLICE_VIEWS)
+$(SLICE)-floorplan: build/$(SLICE)/floorplan/floorplan.odb
+$(SLICE)-place: build/$(SLICE)/place/place.odb build/$(SLICE)/place/place.png $(SLICE_VIEWS)
 
-$(eval $(call stage_stamp,pifo_slice,floorplan,$(pifo_slice_NETLIST) $(pifo_slice_SDC) flow/floorplan.tcl \
-  $(FLOW_LIBRARY) flow/pifo_slice/setup.tcl flow/pifo_slice/floorplan.tcl))
-build/pifo_slice/floorplan/floorplan.odb: build/pifo_slice/floorplan/inputs.sha256
-	$(call run_layout,pifo_slice,flow/floorplan.tcl,$(@D)/floorplan.log)
+$(eval $(call stage_stamp,$(SLICE),floorplan,$($(SLICE)_NETLIST) $($(SLICE)_SDC) $(call sdc_sources,$(SLICE),func) flow/floorplan.tcl \
+  $(FLOW_LIBRARY) $(call level_settings,$(SLICE)) flow/pifo_slice/floorplan.tcl))
+build/$(SLICE)/floorplan/floorplan.odb: build/$(SLICE)/floorplan/inputs.sha256
+	$(call run_layout,$(SLICE),flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(eval $(call stage_stamp,pifo_slice,place,build/pifo_slice/floorplan/floorplan.odb flow/place.tcl \
-  $(FLOW_LIBRARY) flow/pifo_slice/setup.tcl))
-build/pifo_slice/place/place.odb: build/pifo_slice/place/inputs.sha256
-	$(call run_layout,pifo_slice,flow/place.tcl,$(@D)/place.log)
+$(eval $(call stage_stamp,$(SLICE),place,build/$(SLICE)/floorplan/floorplan.odb flow/place.tcl \
+  $(FLOW_LIBRARY) $(call level_settings,$(SLICE))))
+build/$(SLICE)/place/place.odb: build/$(SLICE)/place/inputs.sha256
+	$(call run_layout,$(SLICE),flow/place.tcl,$(@D)/place.log)
 
-build/pifo_slice/place/place.def build/pifo_slice/place/place.v: build/pifo_slice/place/place.odb ;
+build/$(SLICE)/place/place.def build/$(SLICE)/place/place.v: build/$(SLICE)/place/place.odb ;
 
 # Views of a slice stage, each written in a session of its own. The order-only
 # links keep the sessions apart, since they share the stage folder.
 define slice_view_rules
-$$(eval $$(call stage_stamp,pifo_slice,$(1)/views,build/pifo_slice/$(1)/$(1).odb flow/views.tcl \
-  flow/abstract.tcl $$(FLOW_LIBRARY) flow/pifo_slice/setup.tcl $$(pifo_slice_SDC)))
-build/pifo_slice/$(1)/pifo_slice_%.lib: build/pifo_slice/$(1)/views/inputs.sha256
-	$$(call run_layout,pifo_slice,flow/views.tcl,$$(@D)/views_$$*.log,CORNER=$$* STAGE=$(1))
+$$(eval $$(call stage_stamp,$(SLICE),$(1)/views,build/$(SLICE)/$(1)/$(1).odb flow/views.tcl \
+  flow/abstract.tcl $$(FLOW_LIBRARY) $(call level_settings,$(SLICE)) $$($(SLICE)_SDC) $(call sdc_sources,$(SLICE),func)))
+build/$(SLICE)/$(1)/pifo_slice_%.lib: build/$(SLICE)/$(1)/views/inputs.sha256
+	$$(call run_layout,$(SLICE),flow/views.tcl,$$(@D)/views_$$*.log,CORNER=$$* STAGE=$(1))
 
-build/pifo_slice/$(1)/pifo_slice.lef: build/pifo_slice/$(1)/views/inputs.sha256
-	$$(call run_layout,pifo_slice,flow/abstract.tcl,$$(@D)/abstract.log,STAGE=$(1))
+build/$(SLICE)/$(1)/pifo_slice.lef: build/$(SLICE)/$(1)/views/inputs.sha256
+	$$(call run_layout,$(SLICE),flow/abstract.tcl,$$(@D)/abstract.log,STAGE=$(1))
 
-build/pifo_slice/$(1)/pifo_slice_typical.lib: | build/pifo_slice/$(1)/pifo_slice_slow.lib
-build/pifo_slice/$(1)/pifo_slice_fast.lib: | build/pifo_slice/$(1)/pifo_slice_typical.lib
-build/pifo_slice/$(1)/pifo_slice.lef: | build/pifo_slice/$(1)/pifo_slice_fast.lib
-build/pifo_slice/$(1)/$(1).png: | build/pifo_slice/$(1)/pifo_slice.lef
+build/$(SLICE)/$(1)/pifo_slice_typical.lib: | build/$(SLICE)/$(1)/pifo_slice_slow.lib
+build/$(SLICE)/$(1)/pifo_slice_fast.lib: | build/$(SLICE)/$(1)/pifo_slice_typical.lib
+build/$(SLICE)/$(1)/pifo_slice.lef: | build/$(SLICE)/$(1)/pifo_slice_fast.lib
+build/$(SLICE)/$(1)/$(1).png: | build/$(SLICE)/$(1)/pifo_slice.lef
 endef
 $(eval $(call slice_view_rules,place))
 $(eval $(call slice_view_rules,final))
 
 # Top
-iller_pifo-floorplan: build/iller_pifo/floorplan/floorplan.odb
-iller_pifo-place: build/iller_pifo/place/place.odb build/iller_pifo/place/place.png
+$(TOP)-floorplan: build/$(TOP)/floorplan/floorplan.odb
+$(TOP)-place: build/$(TOP)/place/place.odb build/$(TOP)/place/place.png
 
 # The top is built on the routed slice's views, which sign-off also reads
-$(eval $(call stage_stamp,iller_pifo,floorplan,$(iller_pifo_NETLIST) $(iller_pifo_SDC) flow/floorplan.tcl \
-  $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl flow/iller_pifo/floorplan.tcl scripts/bump_map.tcl \
-  $(SLICE_FINAL_VIEWS) build/pifo_slice/floorplan/floorplan.odb))
-build/iller_pifo/floorplan/floorplan.odb: build/iller_pifo/floorplan/inputs.sha256
-	$(call run_layout,iller_pifo,flow/floorplan.tcl,$(@D)/floorplan.log)
+$(eval $(call stage_stamp,$(TOP),floorplan,$($(TOP)_NETLIST) $($(TOP)_SDC) $(call sdc_sources,$(TOP),func) flow/floorplan.tcl \
+  $(FLOW_LIBRARY) $(call level_settings,$(TOP)) flow/iller_pifo/floorplan.tcl scripts/bump_map.tcl \
+  $(SLICE_FINAL_VIEWS) build/$(SLICE)/floorplan/floorplan.odb))
+build/$(TOP)/floorplan/floorplan.odb: build/$(TOP)/floorplan/inputs.sha256
+	$(call run_layout,$(TOP),flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(eval $(call stage_stamp,iller_pifo,place,build/iller_pifo/floorplan/floorplan.odb flow/place.tcl \
-  $(FLOW_LIBRARY) flow/iller_pifo/setup.tcl))
-build/iller_pifo/place/place.odb: build/iller_pifo/place/inputs.sha256
-	$(call run_layout,iller_pifo,flow/place.tcl,$(@D)/place.log)
+$(eval $(call stage_stamp,$(TOP),place,build/$(TOP)/floorplan/floorplan.odb flow/place.tcl \
+  $(FLOW_LIBRARY) $(call level_settings,$(TOP))))
+build/$(TOP)/place/place.odb: build/$(TOP)/place/inputs.sha256
+	$(call run_layout,$(TOP),flow/place.tcl,$(@D)/place.log)
 
 # Clock tree, with setup and hold repaired at both corners
-pifo_slice-cts: build/pifo_slice/cts/cts.odb
-iller_pifo-cts: build/iller_pifo/cts/cts.odb
+$(SLICE)-cts: build/$(SLICE)/cts/cts.odb
+$(TOP)-cts: build/$(TOP)/cts/cts.odb
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),cts,build/$(level)/place/place.odb flow/cts.tcl \
-  flow/$(level)/clock.tcl $(FLOW_LIBRARY) flow/$(level)/setup.tcl)))
+  flow/$(call design_of,$(level))/clock.tcl $(FLOW_LIBRARY) $(call level_settings,$(level)))))
 build/%/cts/cts.odb: build/%/cts/inputs.sha256
 	$(call run_layout,$*,flow/cts.tcl,$(@D)/cts.log)
 
 build/%/cts/cts.def build/%/cts/cts.v: build/%/cts/cts.odb ;
 
 # Global route, repair on its wires, detailed route
-pifo_slice-route: build/pifo_slice/route/route.odb
-iller_pifo-route: build/iller_pifo/route/route.odb
+$(SLICE)-route: build/$(SLICE)/route/route.odb
+$(TOP)-route: build/$(TOP)/route/route.odb
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),route,build/$(level)/cts/cts.odb flow/route.tcl \
-  $(FLOW_LIBRARY) flow/$(level)/setup.tcl $(wildcard constraints/$(level)/route_hold.sdc))))
+  $(FLOW_LIBRARY) $(call level_settings,$(level)) $(wildcard constraints/$(call design_of,$(level))/route_hold.sdc))))
 build/%/route/route.odb: build/%/route/inputs.sha256
 	$(call run_layout,$*,flow/route.tcl,$(@D)/route.log)
 
 build/%/route/route.def build/%/route/route.v build/%/route/route.spef: build/%/route/route.odb ;
 
 # Fill, final database, DEF, netlist and parasitics
-pifo_slice-final: build/pifo_slice/final/final.gds build/pifo_slice/final/final.png $(SLICE_FINAL_VIEWS) \
-  build/pifo_slice/final/pifo_slice_pins.csv build/pifo_slice/final/clocks.rpt
-iller_pifo-final: build/iller_pifo/final/final.gds build/iller_pifo/final/final.png build/iller_pifo/final/clocks.rpt
+$(SLICE)-final: build/$(SLICE)/final/final.gds build/$(SLICE)/final/final.png $(SLICE_FINAL_VIEWS) \
+  build/$(SLICE)/final/pifo_slice_pins.csv build/$(SLICE)/final/clocks.rpt
+$(TOP)-final: build/$(TOP)/final/final.gds build/$(TOP)/final/final.png build/$(TOP)/final/clocks.rpt
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),final,build/$(level)/route/route.odb flow/final.tcl \
-  $(FLOW_LIBRARY) flow/$(level)/setup.tcl)))
+  $(FLOW_LIBRARY) $(call level_settings,$(level)))))
 build/%/final/final.odb: build/%/final/inputs.sha256
 	$(call run_layout,$*,flow/final.tcl,$(@D)/final.log)
 
@@ -146,20 +149,20 @@ build/%/final/final.def build/%/final/final.v build/%/final/final.spef: build/%/
 
 # GDS, the DEF streamed with the kit's cell layouts. The SRAMs and banks have
 # no layout in the kit and stay empty cells.
-$(eval $(call stage_stamp,pifo_slice,final/gds,build/pifo_slice/final/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) \
+$(eval $(call stage_stamp,$(SLICE),final/gds,build/$(SLICE)/final/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) \
   $(PLATFORM_DIR)/KLayout/asap7.lyt))
-build/pifo_slice/final/final.gds: build/pifo_slice/final/gds/inputs.sha256
-	$(PYTHON_EXE) flow/gds.py --def build/pifo_slice/final/final.def --top pifo_slice \
+build/$(SLICE)/final/final.gds: build/$(SLICE)/final/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/$(SLICE)/final/final.def --top pifo_slice \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
 	  --allow-empty 'fakeram_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-$(eval $(call stage_stamp,iller_pifo,final/gds,build/iller_pifo/final/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) \
-  $(PLATFORM_DIR)/KLayout/asap7.lyt build/pifo_slice/final/pifo_slice.lef build/pifo_slice/final/final.gds))
-build/iller_pifo/final/final.gds: build/iller_pifo/final/gds/inputs.sha256
-	$(PYTHON_EXE) flow/gds.py --def build/iller_pifo/final/final.def --top iller_pifo \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) build/pifo_slice/final/pifo_slice.lef \
-	  --gds $(KIT_GDS) build/pifo_slice/final/final.gds --blocks pifo_slice \
+$(eval $(call stage_stamp,$(TOP),final/gds,build/$(TOP)/final/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt build/$(SLICE)/final/pifo_slice.lef build/$(SLICE)/final/final.gds))
+build/$(TOP)/final/final.gds: build/$(TOP)/final/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/$(TOP)/final/final.def --top iller_pifo \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) build/$(SLICE)/final/pifo_slice.lef \
+	  --gds $(KIT_GDS) build/$(SLICE)/final/final.gds --blocks pifo_slice \
 	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
@@ -171,15 +174,15 @@ BUMP_POINT_STEP := 2
 BUMP_SOURCES := signoff/iller_pifo.bumps.toml
 .PHONY: bump-sources bump-sources-check
 
-build/iller_pifo/floorplan/bumps.toml: build/iller_pifo/floorplan/floorplan.odb scripts/bump_sources.tcl
+build/$(TOP)/floorplan/bumps.toml: build/$(TOP)/floorplan/floorplan.odb scripts/bump_sources.tcl
 	LAYOUT=$< BUMP_MAP=$(@D)/bump_map.csv PAD=$(BUMP_PAD) STEP=$(BUMP_POINT_STEP) OUT=$@ \
 	  $(PNR_RUN) scripts/bump_sources.tcl > $(@D)/bump_sources.log 2>&1 \
 	  || { tail -5 $(@D)/bump_sources.log; rm -f $@; exit 1; }
 
-bump-sources: build/iller_pifo/floorplan/bumps.toml
+bump-sources: build/$(TOP)/floorplan/bumps.toml
 	cp $< $(BUMP_SOURCES)
 
-bump-sources-check: build/iller_pifo/floorplan/bumps.toml
+bump-sources-check: build/$(TOP)/floorplan/bumps.toml
 	@cmp -s $< $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) differs from the floorplan's bumps: make bump-sources"; exit 1; }
 	@echo "$(BUMP_SOURCES) matches the floorplan's bump map and M9 straps"
 
@@ -198,8 +201,8 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,place final,$(eval $(call cell_class_rule,$(level),$(stage)))))
 
 # Pin order of the slice, a hand-off view
-build/pifo_slice/final/pifo_slice_pins.csv: build/pifo_slice/final/final.def scripts/pin_order.tcl
-	LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PIN_FILE=$@ \
+build/$(SLICE)/final/pifo_slice_pins.csv: build/$(SLICE)/final/final.def scripts/pin_order.tcl
+	LEVEL=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PIN_FILE=$@ \
 	  $(LAYOUT_VIEWER) -no_splash -exit scripts/pin_order.tcl > $(@D)/pin_order.log 2>&1 \
 	  || { tail -20 $(@D)/pin_order.log; rm -f $@; exit 1; }
 
@@ -230,21 +233,24 @@ build/%/final/clocks.rpt: build/%/final/final.odb scripts/clock_report.tcl const
     constraints/%/mbist.sdc constraints/%/shift.sdc
 	$(call clock_report,$*,$<,$(@D)/final.spef)
 
-pifo_slice-clocks: build/pifo_slice/cts/clocks.rpt build/pifo_slice/final/clocks.rpt
-iller_pifo-clocks: build/iller_pifo/cts/clocks.rpt build/iller_pifo/final/clocks.rpt
+$(SLICE)-clocks: build/$(SLICE)/cts/clocks.rpt build/$(SLICE)/final/clocks.rpt
+$(TOP)-clocks: build/$(TOP)/cts/clocks.rpt build/$(TOP)/final/clocks.rpt
 
 # Sign-off of the routed layout: timing, electrical, clocks, placement and routing
-pifo_slice-layout-signoff iller_pifo-layout-signoff: %-layout-signoff: build/%/final/final.gds
+$(SLICE)-layout-signoff $(TOP)-layout-signoff: %-layout-signoff: build/%/final/final.gds
 	$(SIGNOFF) run signoff/$*.toml --only slack,electrical,clocks,placement,routing -j $(TOOL_THREADS) \
 	  --out build/signoff/$*.layout
 
 # Timing ECO on the placed database, or on the clock tree stage's with ECO_SOURCE=cts
-pifo_slice-eco: build/pifo_slice/eco/eco.odb
-iller_pifo-eco: build/iller_pifo/eco/eco.odb
+$(SLICE)-eco: build/$(SLICE)/eco/eco.odb
+$(TOP)-eco: build/$(TOP)/eco/eco.odb
 
-build/%/eco/eco.odb: build/%/$(ECO_SOURCE)/$(ECO_SOURCE).odb flow/eco.tcl flow/%/eco.tcl \
-    $(FLOW_LIBRARY) flow/%/setup.tcl
-	$(call run_layout,$*,flow/eco.tcl,$(@D)/eco.log,ECO_SOURCE=$(ECO_SOURCE))
+define eco_rule
+build/$(1)/eco/eco.odb: build/$(1)/$(ECO_SOURCE)/$(ECO_SOURCE).odb flow/eco.tcl flow/$(call design_of,$(1))/eco.tcl \
+    $(FLOW_LIBRARY) $(call level_settings,$(1))
+	$$(call run_layout,$(1),flow/eco.tcl,$$(@D)/eco.log,ECO_SOURCE=$(ECO_SOURCE))
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
 
 build/%/eco/eco.def build/%/eco/eco.v: build/%/eco/eco.odb ;
 
@@ -257,19 +263,19 @@ build/%/final/final.png: build/%/final/final.odb flow/picture.tcl
 
 # Small pictures of the routed levels for the documents
 .PHONY: doc-images
-doc-images: build/iller_pifo/final/final.odb build/pifo_slice/final/final.odb
-	IMAGE_WIDTH=360 $(call layout_picture,iller_pifo,build/iller_pifo/final/final.def,doc/images/iller_pifo_final.png)
-	IMAGE_WIDTH=300 $(call layout_picture,pifo_slice,build/pifo_slice/final/final.def,doc/images/pifo_slice_final.png)
+doc-images: build/$(TOP)/final/final.odb build/$(SLICE)/final/final.odb
+	IMAGE_WIDTH=360 $(call layout_picture,$(TOP),build/$(TOP)/final/final.def,doc/images/$(TOP)_final.png)
+	IMAGE_WIDTH=300 $(call layout_picture,$(SLICE),build/$(SLICE)/final/final.def,doc/images/$(SLICE)_final.png)
 	rm -f doc/images/*_picture.log
 
 # Floorplan and scan targets of the placed levels
-FLOORPLAN_CHECK := pifo_slice-check
-layout-check: pifo_slice-check iller_pifo-check
+FLOORPLAN_CHECK := $(SLICE)-check
+layout-check: $(SLICE)-check $(TOP)-check
 
-pifo_slice-check: build/pifo_slice/place/place.odb
-	LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/pifo_slice/place/place.def \
+$(SLICE)-check: build/$(SLICE)/place/place.odb
+	LEVEL=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$(SLICE)/place/place.def \
 	  $(LAYOUT_VIEWER) -no_splash -exit scripts/check_layout.tcl
 
-iller_pifo-check: build/iller_pifo/place/place.odb
-	LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/iller_pifo/place/place.def \
+$(TOP)-check: build/$(TOP)/place/place.odb
+	LEVEL=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$(TOP)/place/place.def \
 	  $(LAYOUT_VIEWER) -no_splash -exit scripts/check_layout.tcl

@@ -1,7 +1,7 @@
 # Hand-off views of both levels for chip integration, included by the top Makefile
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF := build/handoff$(SUFFIX)
+HANDOFF_WORK := build/handoff_work$(SUFFIX)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func mbist shift
 HANDOFF_BLOCK := iller_pifo:pifo_slice:4
@@ -10,12 +10,14 @@ HANDOFF_BUMPS := $(HANDOFF)/iller_pifo_bumps.csv
 handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_pins.csv \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc)
-HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level))) $(HANDOFF_BUMPS)
+# Views are named by design, and each grade has a folder of its own
+HANDOFF_LEVELS := pifo_slice iller_pifo
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_BUMPS)
 
 .PHONY: handoff handoff-check handoff-check-case
 
 # The bump map is written by the top's floorplan
-build/iller_pifo/floorplan/bump_map.csv: build/iller_pifo/floorplan/floorplan.odb ;
+build/$(TOP)/floorplan/bump_map.csv: build/$(TOP)/floorplan/floorplan.odb ;
 
 # Content stamp of a view's inputs: $(call handoff_stamp,NAME,FILES)
 define handoff_stamp
@@ -27,79 +29,79 @@ endef
 # The slice's abstract, Liberty and pin order are those that the top was
 # built on. The kit's extraction rules hold one model (rcx_patterns.rules), so
 # the SPEF of every corner is a copy of the one extraction of the final stage.
-HANDOFF_COPIES_pifo_slice := $(addprefix build/pifo_slice/final/,final.gds final.v final.spef \
+HANDOFF_COPIES_pifo_slice := $(addprefix build/$(SLICE)/final/,final.gds final.v final.spef \
   pifo_slice.lef pifo_slice_pins.csv $(foreach corner,$(HANDOFF_CORNERS),pifo_slice_$(corner).lib))
-HANDOFF_COPIES_iller_pifo := $(addprefix build/iller_pifo/final/,final.gds final.v final.spef) \
-  build/iller_pifo/floorplan/bump_map.csv
+HANDOFF_COPIES_iller_pifo := $(addprefix build/$(TOP)/final/,final.gds final.v final.spef) \
+  build/$(TOP)/floorplan/bump_map.csv
 
 define handoff_copies
 $(call handoff_stamp,$(1)/copies,$(HANDOFF_COPIES_$(1)))
 
 $(HANDOFF)/$(1).gds: $(HANDOFF_WORK)/$(1)/copies/inputs.sha256
 	@mkdir -p $$(@D)
-	cp build/$(1)/final/final.gds $$@
+	cp build/$(1)$(SUFFIX)/final/final.gds $$@
 
 $(HANDOFF)/$(1).v: $(HANDOFF_WORK)/$(1)/copies/inputs.sha256
 	@mkdir -p $$(@D)
-	cp build/$(1)/final/final.v $$@
+	cp build/$(1)$(SUFFIX)/final/final.v $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef): $(HANDOFF_WORK)/$(1)/copies/inputs.sha256
 	@mkdir -p $$(@D)
-	cp build/$(1)/final/final.spef $$@
+	cp build/$(1)$(SUFFIX)/final/final.spef $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_copies,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
 $(HANDOFF)/pifo_slice.lef $(HANDOFF)/pifo_slice_pins.csv: $(HANDOFF_WORK)/pifo_slice/copies/inputs.sha256
 	@mkdir -p $(@D)
-	cp build/pifo_slice/final/$(@F) $@
+	cp build/$(SLICE)/final/$(@F) $@
 
 $(HANDOFF)/pifo_slice_%.lib: $(HANDOFF_WORK)/pifo_slice/copies/inputs.sha256
 	@mkdir -p $(@D)
-	cp build/pifo_slice/final/$(@F) $@
+	cp build/$(SLICE)/final/$(@F) $@
 
 $(HANDOFF_BUMPS): $(HANDOFF_WORK)/iller_pifo/copies/inputs.sha256
 	@mkdir -p $(@D)
-	cp build/iller_pifo/floorplan/bump_map.csv $@
+	cp build/$(TOP)/floorplan/bump_map.csv $@
 
 # Abstract of the top, with its M8 and M9 straps as supply pins
-$(eval $(call handoff_stamp,iller_pifo/abstract,build/iller_pifo/final/final.odb flow/block_abstract.tcl \
-  flow/common.tcl flow/iller_pifo/setup.tcl build/pifo_slice/final/pifo_slice.lef))
+$(eval $(call handoff_stamp,iller_pifo/abstract,build/$(TOP)/final/final.odb flow/block_abstract.tcl \
+  flow/common.tcl $(call level_settings,$(TOP)) build/$(SLICE)/final/pifo_slice.lef))
 
 $(HANDOFF)/iller_pifo.lef: $(HANDOFF_WORK)/iller_pifo/abstract/inputs.sha256
 	@mkdir -p $(@D)
-	$(call run_layout,iller_pifo,flow/block_abstract.tcl,$(HANDOFF_WORK)/iller_pifo/abstract.log,LEF_FILE=$@)
+	$(call run_layout,$(TOP),flow/block_abstract.tcl,$(HANDOFF_WORK)/iller_pifo/abstract.log,LEF_FILE=$@)
 
 # Liberty of the top at each corner, one session each, on the slice's view of
 # the same corner
 TOP_VIEW_SETTINGS = CORNER=$* STAGE=final VIEW_DIR=$(abspath $(HANDOFF_WORK)/iller_pifo)
 
-$(eval $(call handoff_stamp,iller_pifo/views,build/iller_pifo/final/final.odb build/iller_pifo/final/final.spef \
-  flow/views.tcl flow/common.tcl flow/iller_pifo/setup.tcl $(iller_pifo_SDC) $(SLICE_FINAL_VIEWS)))
+$(eval $(call handoff_stamp,iller_pifo/views,build/$(TOP)/final/final.odb build/$(TOP)/final/final.spef \
+  flow/views.tcl flow/common.tcl $(call level_settings,$(TOP)) $($(TOP)_SDC) $(call sdc_sources,$(TOP),func) $(SLICE_FINAL_VIEWS)))
 
 $(HANDOFF)/iller_pifo_%.lib: $(HANDOFF_WORK)/iller_pifo/views/inputs.sha256
 	@mkdir -p $(@D) $(HANDOFF_WORK)/iller_pifo
-	$(call run_layout,iller_pifo,flow/views.tcl,$(HANDOFF_WORK)/iller_pifo/views_$*.log,$(TOP_VIEW_SETTINGS))
+	$(call run_layout,$(TOP),flow/views.tcl,$(HANDOFF_WORK)/iller_pifo/views_$*.log,$(TOP_VIEW_SETTINGS))
 	cp $(HANDOFF_WORK)/iller_pifo/iller_pifo_$*.lib $@
 
 # Standalone SDC of each mode, one session each
 define handoff_constraints
-$(call handoff_stamp,$(1)/constraints,build/$(1)/final/final.odb build/$(1)/final/final.spef \
-  flow/handoff_sdc.tcl flow/common.tcl flow/$(1)/setup.tcl \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(if $(filter iller_pifo,$(1)),$(SLICE_FINAL_VIEWS)))
+$(call handoff_stamp,$(1)/constraints,build/$(1)$(SUFFIX)/final/final.odb build/$(1)$(SUFFIX)/final/final.spef \
+  flow/handoff_sdc.tcl flow/common.tcl $(call level_settings,$(1)$(SUFFIX)) \
+  $(call sdc_sources,$(1)$(SUFFIX)) $(if $(filter iller_pifo,$(1)),$(SLICE_FINAL_VIEWS)))
 
 $(HANDOFF)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/constraints/inputs.sha256
 	@mkdir -p $$(@D)
-	$$(call run_layout,$(1),flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/constraints_$$*.log,MODE=$$* SDC_FILE=constraints/$(1)/$$*.sdc SDC_OUT=$$@)
+	$$(call run_layout,$(1)$(SUFFIX),flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/constraints_$$*.log,MODE=$$* SDC_FILE=constraints/$(1)$(SUFFIX)/$$*.sdc SDC_OUT=$$@)
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_constraints,$(level))))
 
 # Pin order of the top, as the slice's
-$(eval $(call handoff_stamp,iller_pifo/pins,build/iller_pifo/final/final.def scripts/pin_order.tcl \
-  flow/common.tcl flow/iller_pifo/setup.tcl build/pifo_slice/final/pifo_slice.lef))
+$(eval $(call handoff_stamp,iller_pifo/pins,build/$(TOP)/final/final.def scripts/pin_order.tcl \
+  flow/common.tcl $(call level_settings,$(TOP)) build/$(SLICE)/final/pifo_slice.lef))
 
 $(HANDOFF)/iller_pifo_pins.csv: $(HANDOFF_WORK)/iller_pifo/pins/inputs.sha256
 	@mkdir -p $(@D)
-	LEVEL=iller_pifo PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/iller_pifo/final/final.def PIN_FILE=$@ \
+	LEVEL=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$(TOP)/final/final.def PIN_FILE=$@ \
 	  $(LAYOUT_VIEWER) -no_splash -exit scripts/pin_order.tcl > $(HANDOFF_WORK)/iller_pifo/pin_order.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/iller_pifo/pin_order.log; rm -f $@; exit 1; }
 
@@ -111,13 +113,13 @@ $(HANDOFF)/iller_pifo_pins.csv: $(HANDOFF_WORK)/iller_pifo/pins/inputs.sha256
 define check_handoff
 	rm -rf $(2)
 	mkdir -p $(2) $(dir $(3))
-	for level in $(LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  LEVEL=$$level PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(1) SDC_FILE=$(1)/$${level}_$$mode.sdc \
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=$$level$(SUFFIX) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(1) SDC_FILE=$(1)/$${level}_$$mode.sdc \
 	    $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR_RUN) scripts/sdc_readback.tcl \
 	    > $(2)/$${level}_$${mode}_$$corner.log 2>&1; \
 	done; done; done
 	$(PYTHON_EXE) scripts/check_views.py --views $(1) --logs $(2) \
-	  $(foreach level,$(LEVELS),--level $(level)=build/$(level)/final/final.def) --block $(HANDOFF_BLOCK) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=build/$(level)$(SUFFIX)/final/final.def) --block $(HANDOFF_BLOCK) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --bump-map iller_pifo:$(notdir $(HANDOFF_BUMPS)) \
 	  --pad $(BUMP_PAD) --quiet-line '$(PNR_READ_NOTE)' > $(3).new; \
 	  status=$$?; mv $(3).new $(3); cat $(3); exit $$status
@@ -127,7 +129,14 @@ HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_LOGS ?= $(HANDOFF_WORK)/readback
 HANDOFF_CHECK_OUT ?= $(HANDOFF)/check.txt
 
-handoff: $(HANDOFF_VIEWS)
+# The views of every grade in GRADES, each grade's in a folder of its own
+.PHONY: handoff-grade $(addprefix handoff-grade-,$(GRADES))
+handoff: $(addprefix handoff-grade-,$(GRADES))
+
+$(addprefix handoff-grade-,$(GRADES)): handoff-grade-%:
+	$(MAKE) --no-print-directory GRADE=$* handoff-grade
+
+handoff-grade: $(HANDOFF_VIEWS)
 	$(call check_handoff,$(HANDOFF),$(HANDOFF_WORK)/readback,$(HANDOFF)/check.txt)
 
 # The check alone, on the views at hand

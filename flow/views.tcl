@@ -18,10 +18,9 @@ read_db $build_dir/$stage/$stage.odb
 # The views go beside the stage's results unless VIEW_DIR names a folder
 set dir [stage_dir $stage]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $dir}]
-set source [open $::env(SDC_FILE)]
 set copy [open $view_dir/view_$corner.sdc w]
 set dropping 0
-foreach line [split [read $source] \n] {
+foreach line [split [sdc_text $::env(SDC_FILE)] \n] {
   if {[regexp {^\s*set_driving_cell\M} $line]} {
     set dropping 1
   }
@@ -32,7 +31,6 @@ foreach line [split [read $source] \n] {
     set dropping 0
   }
 }
-close $source
 close $copy
 
 set clock_tree [expr {$stage ni {floorplan place}}]

@@ -6,6 +6,11 @@ set targets [dict create \
               slvt_share 0.28} \
   iller_pifo {channel_limit 12.0 monitor_limit 5.0 top_layer M7 chains 6 chain_limit 1000 slvt_share 0.28}]
 
+# The 1 GHz grade keeps the 800 MHz outlines, and its slice's utilization is
+# reported rather than held to the target
+dict set targets pifo_slice_1ghz [dict merge [dict get $targets pifo_slice] {utilization {}}]
+dict set targets iller_pifo_1ghz [dict get $targets iller_pifo]
+
 # The slice is sized from its synthesized netlist with scan flops and taps.
 # Placement then adds the scan enable tree and repair buffers, and the outline
 # moves in steps of a site and two rows, so 1.5 points either way are accepted.
@@ -255,9 +260,14 @@ proc check_slice {target dir} {
   }
   set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - ($side - $core_margin) ** 2}]
   set utilization [expr {($cells + $macros) / $core}]
-  verdict utilization [near $utilization [dict get $target utilization] $utilization_tolerance] \
-    [format "%.1f %% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), target %.0f %% +- %.1f" \
-      [expr {100 * $utilization}] $cells $macros $core [expr {100 * [dict get $target utilization]}] [expr {100 * $utilization_tolerance}]]
+  set usage [format "%.1f %% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+    [expr {100 * $utilization}] $cells $macros $core]
+  if {[dict get $target utilization] eq ""} {
+    verdict utilization 1 "$usage, reported only"
+  } else {
+    verdict utilization [near $utilization [dict get $target utilization] $utilization_tolerance] \
+      [format "%s, target %.0f %% +- %.1f" $usage [expr {100 * [dict get $target utilization]}] [expr {100 * $utilization_tolerance}]]
+  }
 
   # Pins: signals on the east edge, supply on the top layer
   set wrong {}
@@ -395,7 +405,7 @@ proc check_top {target dir} {
     }
   }
   close $handle
-  set keepout [open [file join $::project_dir build pifo_slice floorplan keepout.txt]]
+  set keepout [open [file join $::project_dir build $::slice_level floorplan keepout.txt]]
   lassign [read $keepout] kx1 ky1 kx2 ky2
   close $keepout
   set half [expr {($kx2 - $kx1) / 2}]
@@ -429,7 +439,7 @@ if {[catch {
   }
   read_def $def_file
   puts "Checking $def_file"
-  if {$level eq "pifo_slice"} {
+  if {$design eq "pifo_slice"} {
     check_slice [dict get $targets $level] [file dirname $def_file]
   } else {
     check_top [dict get $targets $level] [file dirname $def_file]

@@ -28,8 +28,7 @@ if {[info exists ::env(SPEF_FILE)]} {
 
 # Clock-path slew limit of the SDC, if it sets one
 set slew_limit ""
-set sdc [open $::env(SDC_FILE)]
-foreach line [split [read $sdc] \n] {
+foreach line [split [sdc_text $::env(SDC_FILE)] \n] {
   if {![regexp {^\s*set_max_transition\M} $line] || ![string match *-clock_path* $line]} {
     continue
   }
@@ -40,7 +39,6 @@ foreach line [split [read $sdc] \n] {
     }
   }
 }
-close $sdc
 
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set slice_lef_master [[ord::get_db] findMaster $slice_master]
 set slice_width [microns [$slice_lef_master getWidth]]
 set slice_height [microns [$slice_lef_master getHeight]]
-set record [open [file join $project_dir build $slice_master floorplan keepout.txt]]
+set record [open [file join $project_dir build $slice_level floorplan keepout.txt]]
 lassign [read $record] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 close $record
 set keepout [expr {$keepout_x2 - $keepout_x1}]

@@ -3,7 +3,9 @@
 set design iller_pifo
 set slice_master pifo_slice
 set slice_stage final
-set slice_dir [file join $project_dir build pifo_slice $slice_stage]
+# The slice of the same speed grade as this level
+set slice_level [string map {iller_pifo pifo_slice} $level]
+set slice_dir [file join $project_dir build $slice_level $slice_stage]
 set block_views [list [list $slice_dir/$slice_master.lef [dict create \
   slow $slice_dir/${slice_master}_slow.lib \
   typical $slice_dir/${slice_master}_typical.lib \

@@ -48,19 +48,29 @@ proc bump_offset {height keepout} {
   return $best
 }
 
-# A slice that the array takes only at a much larger outline has outgrown the
-# floorplan, so the flow stops rather than miss the utilization target.
-set width [snap_up [expr {sqrt($needed / ($aspect_ratio - $keepout_share))}] 0.054]
-while {1} {
+# A speed grade that keeps another grade's footprint takes its outline as
+# given. Otherwise a slice that the array takes only at a much larger outline
+# has outgrown the floorplan, so the flow stops rather than miss the
+# utilization target.
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline width fixed_height
   lassign [slice_outline $width] width height keepout core
-  if {$core >= $needed && [bump_offset $height $keepout] <= $monitor_offset_limit - $monitor_offset_margin} {
-    break
+  if {abs($height - $fixed_height) > 1e-6} {
+    error "a width of $width um gives a slice $height um high, not $fixed_height"
   }
-  if {($cell_area + $macro_area) / $core < $utilization - $utilization_tolerance} {
-    error [format "no outline within %.1f points of %.0f %% utilization puts the monitor sites on the bump array (%.0f um2 of cells and macros): bring the slice back with the window depth" \
-      [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}] [expr {$cell_area + $macro_area}]]
+} else {
+  set width [snap_up [expr {sqrt($needed / ($aspect_ratio - $keepout_share))}] 0.054]
+  while {1} {
+    lassign [slice_outline $width] width height keepout core
+    if {$core >= $needed && [bump_offset $height $keepout] <= $monitor_offset_limit - $monitor_offset_margin} {
+      break
+    }
+    if {($cell_area + $macro_area) / $core < $utilization - $utilization_tolerance} {
+      error [format "no outline within %.1f points of %.0f %% utilization puts the monitor sites on the bump array (%.0f um2 of cells and macros): bring the slice back with the window depth" \
+        [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}] [expr {$cell_area + $macro_area}]]
+    }
+    set width [expr {$width + 0.054}]
   }
-  set width [expr {$width + 0.054}]
 }
 set width [format %.3f $width]
 set height [format %.3f $height]
