@@ -67,7 +67,7 @@ foreach type {POWER GROUND} {
 }
 
 # A partition's parent feeds every supply pin, so its grid counts as fed there.
-set feed [expr {$::env(LEVEL) eq "pifo_slice" ? "-fed_at_ports" : ""}]
+set feed [expr {[string match pifo_slice* $::env(LEVEL)] ? "-fed_at_ports" : ""}]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} && [catch {check_power_grid -net [$net getName] {*}$feed} message]} {
     puts "supply [$net getName] grid_error $message"

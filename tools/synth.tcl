@@ -40,12 +40,26 @@ if {$blackbox ne "-"} {
   read_rtl -blackbox $blackbox
 }
 read_rtl -top $design {*}$sources
+# A level's SDC sources its speed grade's figures and its mode's constraints
+# from the project's constraints folder.
+set ::env(DESIGN_HOME) [file normalize constraints]
 read_sdc -read_dir /opt/signoff $sdc
+
+# A speed grade may aim synthesis at a setup uncertainty beyond the SDC's,
+# which SYNTH_SETUP_UNCERTAINTY gives in ps
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)] && $::env(SYNTH_SETUP_UNCERTAINTY) ne ""} {
+  set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [get_clocks clk]
+}
 
 # An always-enabled clock gate would otherwise be removed.
 set_dont_touch [get_cells {*u_icg}]
 
-synthesize -stages $out_dir/stages
+# A speed grade may ask for more effort, which SYNTH_EFFORT carries
+set effort_options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort_options [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out_dir/stages {*}$effort_options
 
 report_results
 report_checks -path_count 20 -format end

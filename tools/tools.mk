@@ -32,13 +32,23 @@ KIT_LIBERTY := $(foreach vt,LVT SLVT RVT,\
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
 # Synthesis
+# Settings of a speed grade
+# At 1 GHz the placed slice missed by 26 ps on a ripple adder that synthesis
+# had estimated to meet the clock, so synthesis aims 50 ps past the 38 ps of
+# uncertainty, for the placed wires and the clock tree's skew that its
+# estimate leaves out, and builds at high effort (run 25).
+SYNTH_SETTINGS_800mhz :=
+SYNTH_SETTINGS_1ghz := SYNTH_EFFORT=high SYNTH_SETUP_UNCERTAINTY=88
+SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(GRADE))
+
 # $(call synthesize,LEVEL,MACRO,BLACKBOX or -,SOURCES) writes synth.v, the
 # cell report and the stages that guide equivalence into the target's folder.
+# LEVEL names the configuration, whose design_of is the top module.
 define synthesize
 	rm -rf $(@D)/stages
-	$(SYNTH) tools/synth.tcl $(1) $(@D) constraints/$(1)/func.sdc $(2) $(3) $(4) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_SETTINGS) $(SYNTH) tools/synth.tcl $(call design_of,$(1)) $(@D) constraints/$(1)/func.sdc $(2) $(3) $(4) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
-	python3 tools/cell_report.py $@ $(1) $(@D)/cells.rpt
+	python3 tools/cell_report.py $@ $(call design_of,$(1)) $(@D)/cells.rpt
 	grep -h "FLOW-040" $(@D)/synth.log
 	head -n 10 $(@D)/cells.rpt
 endef
@@ -89,7 +99,7 @@ endef
 define simulate
 	mkdir -p $(dir $(2))
 	$(SIM) sim --threads $(TOOL_THREADS) $(addprefix -D,$(3)) tb/cells/icg_model.sv macros/fakeram_256x64.v \
-	  macros/fakeregfile_128x64.v $(BENCH_SOURCES) --top iller_pifo_tb +period_ns=1.25 $(1) > $(2) 2>&1; \
+	  macros/fakeregfile_128x64.v $(BENCH_SOURCES) --top iller_pifo_tb +period_ns=$(PERIOD_NS) $(1) > $(2) 2>&1; \
 	  status=$$?; tail -n 3 $(2); \
 	  test $$status -eq 0 && test "$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -n 1)" = "BENCH PASS"
 endef
@@ -141,7 +151,7 @@ define bench_on_netlists
 	@runs=0; failed=0; \
 	while read -r args; do \
 	  runs=$$((runs + 1)); log=$(2)/run_$$runs.log; \
-	  $(CHECK_RUN) $(SIM) sim --threads $(TOOL_THREADS) -nospecify $(1) --top iller_pifo_tb +period_ns=1.25 $$args \
+	  $(CHECK_RUN) $(SIM) sim --threads $(TOOL_THREADS) -nospecify $(1) --top iller_pifo_tb +period_ns=$(PERIOD_NS) $$args \
 	    > $$log 2>&1 < /dev/null; status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "PASS $$args"; \
