@@ -7,6 +7,7 @@ import sys
 from collections import Counter
 from decimal import Decimal, InvalidOperation
 from fractions import Fraction
+from itertools import zip_longest
 
 READ_SECTIONS = ("COMPONENTS", "PINS", "BLOCKAGES")
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "SPECIALNETS", "NETS", "REGIONS", "GROUPS", "STYLES",
@@ -74,7 +75,7 @@ class Layout:
 
     def read(self):
         try:
-            handle = open(self.path)
+            handle = open(self.path, errors="replace")
         except OSError as error:
             raise CheckError(f"cannot read {self.path}: {error.strerror}")
         found = set()
@@ -102,7 +103,7 @@ class Layout:
                             found.add("DIEAREA")
                             tokens = []
                     elif words[0] == "UNITS":
-                        if len(words) != 5 or words[1:3] != ["DISTANCE", "MICRONS"] or not words[3].isdigit():
+                        if len(words) != 5 or words[1:3] != ["DISTANCE", "MICRONS"] or not words[3].isdigit() or int(words[3]) == 0:
                             raise CheckError(f"{self.where(number)}: bad UNITS line")
                         self.units = int(words[3])
                         found.add("UNITS")
@@ -148,10 +149,12 @@ class Layout:
         missing = [name for name in ("UNITS", "DIEAREA") + READ_SECTIONS if name not in found]
         if missing:
             raise CheckError(f"{self.path} has no {', '.join(missing)}")
+        if not ends_whole(self.path):
+            raise CheckError(f"{self.path} does not end with END DESIGN, so it was cut short")
         if not self.pins:
             raise CheckError(f"{self.path} has no pins")
         if not self.macros:
-            raise CheckError(f"{self.path} places none of {', '.join(self.masters)}")
+            raise CheckError(f"{self.path} places none of {', '.join(sorted(self.masters))}")
         return self
 
     def read_die(self, tokens, number):
@@ -269,6 +272,16 @@ class Layout:
         self.blockages.append((kind, layer or "", tuple(sorted(options)), tuple(sorted(shapes))))
 
 
+def ends_whole(path):
+    # Reading stops after BLOCKAGES, so the rest of the file is judged by its last line only.
+    with open(path, "rb") as handle:
+        handle.seek(0, 2)
+        handle.seek(max(0, handle.tell() - 256))
+        lines = handle.read().split(b"\n")
+    last = next((line.split() for line in reversed(lines) if line.strip()), [])
+    return last == [b"END", b"DESIGN"]
+
+
 def split_groups(tokens):
     """Tokens after a statement's names, split at each '+', or None if they do not start with one."""
     if tokens and tokens[0] != "+":
@@ -311,8 +324,8 @@ def pin_difference(name, reference, candidate):
                 return f"{name} {pin_place(reference)} against {pin_place(candidate)}"
             return f"{name} port {index + 1} {place_text(place)} against {place_text(other_place)}"
         if shapes != other_shapes:
-            first = next((a, b) for a, b in zip(shapes + ((),) * len(other_shapes), other_shapes + ((),) * len(shapes)) if a != b)
-            return f"{name} port {index + 1} shape {shape_text(first[0])} against {shape_text(first[1])}"
+            shape, other = next(pair for pair in zip_longest(shapes, other_shapes) if pair[0] != pair[1])
+            return f"{name} port {index + 1} shape {shape_text(shape)} against {shape_text(other)}"
     return f"{name} differs"
 
 
@@ -506,16 +519,20 @@ def main():
 
     def report(passed, item, level, text):
         results.append(passed)
-        print(f"{'PASS' if passed else 'FAIL'} {item} {level}: {text}", flush=True)
+        print(f"{'PASS' if passed else 'FAIL'} {item}{' ' + level if level else ''}: {text}", flush=True)
 
     # Levels
     for text in args.level:
         try:
             level, reference_path, candidate_path = pair(text, "--level", True)
+        except CheckError as error:
+            report(False, "arguments", "", str(error))
+            continue
+        try:
             reference = Layout(reference_path, set(args.macros)).read()
             candidate = Layout(candidate_path, set(args.macros)).read()
         except CheckError as error:
-            report(False, "read", text.partition("=")[0], str(error))
+            report(False, "read", level, str(error))
             continue
         for item, compare in (("outline", compare_outline), ("keepouts", compare_keepouts), ("pins", compare_pins),
                               ("pin-order", compare_pin_order), ("macros", compare_macros)):
@@ -526,11 +543,14 @@ def main():
     if args.bump_map:
         try:
             level, reference_path, candidate_path = pair(args.bump_map, "--bump-map", False)
-            passed, detail = compare_bumps(read_bumps(reference_path), read_bumps(candidate_path))
         except CheckError as error:
-            passed, detail = False, str(error)
-            level = args.bump_map.partition("=")[0] if "=" in args.bump_map else ""
-        report(passed, "bump-map", level or "top", detail)
+            report(False, "arguments", "", str(error))
+        else:
+            try:
+                passed, detail = compare_bumps(read_bumps(reference_path), read_bumps(candidate_path))
+            except CheckError as error:
+                passed, detail = False, str(error)
+            report(passed, "bump-map", level or "top", detail)
 
     passed = all(results) and bool(results)
     print(f"FOOTPRINT CHECK {'PASS' if passed else 'FAIL'}")
