@@ -4,6 +4,7 @@
 import argparse
 import csv
 import sys
+import traceback
 from collections import Counter
 from decimal import Decimal, InvalidOperation
 from fractions import Fraction
@@ -215,7 +216,8 @@ class Layout:
                 raise CheckError(f"{self.where(number)}: not understood in pin {name}: + {' '.join(group)}")
         if name in self.pins:
             raise CheckError(f"{self.where(number)}: second pin {name}")
-        pin["ports"] = tuple((tuple(sorted(port["shapes"])), port["place"]) for port in ports)
+        # A pin's status (PLACED or FIXED) is not part of the footprint, so it is left out.
+        pin["ports"] = tuple((tuple(sorted(port["shapes"])), port["place"] and port["place"][1:]) for port in ports)
         self.pins[name] = pin
 
     def pin_shape(self, group, number):
@@ -305,7 +307,7 @@ def pin_place(pin):
     layer = shapes[0][1] if shapes else "no shape"
     if not place:
         return f"{layer} unplaced"
-    return f"{layer} {point_text(place[1])} {place[2]}"
+    return f"{layer} {point_text(place[0])} {place[1]}"
 
 
 def pin_difference(name, reference, candidate):
@@ -322,17 +324,15 @@ def pin_difference(name, reference, candidate):
         if place != other_place:
             if index == 0:
                 return f"{name} {pin_place(reference)} against {pin_place(candidate)}"
-            return f"{name} port {index + 1} {place_text(place)} against {place_text(other_place)}"
+            return f"{name} port {index + 1} {pin_port_text(place)} against {pin_port_text(other_place)}"
         if shapes != other_shapes:
             shape, other = next(pair for pair in zip_longest(shapes, other_shapes) if pair[0] != pair[1])
             return f"{name} port {index + 1} shape {shape_text(shape)} against {shape_text(other)}"
     return f"{name} differs"
 
 
-def place_text(place):
-    if not place:
-        return "unplaced"
-    return f"{place[0]} {point_text(place[1])} {place[2]}"
+def pin_port_text(place):
+    return f"{point_text(place[0])} {place[1]}" if place else "unplaced"
 
 
 def shape_text(shape):
@@ -369,7 +369,7 @@ def edge_order(layout):
         if not place:
             edges["unplaced"].append((0, name))
             continue
-        x, y = place[1]
+        x, y = place[0]
         distances = (x - left, y - bottom, right - x, top - y)
         edge = EDGES[distances.index(min(distances))]
         edges[edge].append((y if edge in ("left", "right") else x, name))
@@ -558,4 +558,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        print("FOOTPRINT CHECK FAIL")
+        sys.exit(1)
