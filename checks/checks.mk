@@ -20,10 +20,14 @@ SLICE_CHAINS ?= build/$(SLICE)/place/scan_chains.txt
 TOP_CHAINS ?= build/$(TOP)/cts/scan_chains.txt
 
 OWN_CHECKS := scan-check reset-check flat-timing targets-check netlist-bench
+# A grade beside the 800 MHz one must keep its footprint
+ifneq ($(SUFFIX),)
+OWN_CHECKS += footprint-check
+endif
 
 .PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
   scan-check-case reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
-  drc-nested drc-nested-case netlist-bench netlist-bench-case
+  drc-nested drc-nested-case netlist-bench netlist-bench-case footprint-check footprint-check-case
 
 own-checks:
 	@failed=""; \
@@ -152,6 +156,25 @@ targets-check:
 	  layout=$$?; grep -E '^(PASS|FAIL) +(outline|utilization) |^LAYOUT CHECK' $(CHECKS_OUT)/targets/layout.txt; \
 	  test $$cells -eq 0 -a $$layout -eq 0
 
+# Footprint of a grade
+# Both levels and the bump map of the grade against those of the 800 MHz
+# grade's routed layouts, which the grade must drop in for.
+FOOTPRINT_MACROS ?= fakeram_256x64 fakeregfile_128x64 pifo_slice
+REFERENCE_SLICE_DEF ?= build/pifo_slice/final/final.def
+CANDIDATE_SLICE_DEF ?= $(SLICE_CHECK_DEF)
+REFERENCE_TOP_DEF ?= build/iller_pifo/final/final.def
+CANDIDATE_TOP_DEF ?= $(TOP_CHECK_DEF)
+REFERENCE_BUMP_MAP ?= build/iller_pifo/floorplan/bump_map.csv
+CANDIDATE_BUMP_MAP ?= build/$(TOP)/floorplan/bump_map.csv
+
+footprint-check:
+	mkdir -p $(CHECKS_OUT)/footprint
+	python3 checks/footprint_check.py --macros $(FOOTPRINT_MACROS) \
+	  --level pifo_slice=$(REFERENCE_SLICE_DEF):$(CANDIDATE_SLICE_DEF) \
+	  --level iller_pifo=$(REFERENCE_TOP_DEF):$(CANDIDATE_TOP_DEF) \
+	  --bump-map iller_pifo=$(REFERENCE_BUMP_MAP):$(CANDIDATE_BUMP_MAP) > $(CHECKS_OUT)/footprint/check.txt; \
+	  status=$$?; cat $(CHECKS_OUT)/footprint/check.txt; exit $$status
+
 # DRC of the SRAMs inside the slices
 # Sign-off draws an SRAM without layout as its LEF pins and leaves out the
 # markers among them, but only at the level that places the SRAM. At the top
@@ -210,3 +233,25 @@ targets-copies-case:
 	mkdir -p $(CASES_OUT)/targets_three_slices
 	awk -f $(CASES)/targets_three_slices/drop_slice.awk $(TOP_CHECK_DEF) > $(CASES_OUT)/targets_three_slices/top.def
 	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(CASES_OUT)/targets_three_slices/top.def
+
+# Moved pin and turned SRAM
+# Each edit is made to a copy of the slice's reference DEF, which is then
+# checked against the reference. The case passes only when the check fails on
+# each copy with the line of the edit's .expected file.
+FOOTPRINT_CASE := $(CASES)/footprint_moved_pin
+FOOTPRINT_CASE_OUT := $(CASES_OUT)/footprint_moved_pin
+
+footprint-check-case:
+	mkdir -p $(FOOTPRINT_CASE_OUT)
+	@unmet=""; \
+	for edit in move_pin turn_macro; do \
+	  awk -f $(FOOTPRINT_CASE)/$$edit.awk $(REFERENCE_SLICE_DEF) > $(FOOTPRINT_CASE_OUT)/$$edit.def || exit 1; \
+	  python3 checks/footprint_check.py --macros $(FOOTPRINT_MACROS) \
+	    --level pifo_slice=$(REFERENCE_SLICE_DEF):$(FOOTPRINT_CASE_OUT)/$$edit.def > $(FOOTPRINT_CASE_OUT)/$$edit.txt; \
+	  status=$$?; cat $(FOOTPRINT_CASE_OUT)/$$edit.txt; \
+	  if [ $$status -eq 0 ]; then echo "FOOTPRINT CASE: the check passed $$edit"; unmet="$$unmet $$edit"; \
+	  elif ! grep -qxF -f $(FOOTPRINT_CASE)/$$edit.expected $(FOOTPRINT_CASE_OUT)/$$edit.txt; then \
+	    echo "FOOTPRINT CASE: $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; fi; \
+	done; \
+	if [ -n "$$unmet" ]; then echo "FOOTPRINT CASE FAIL:$$unmet"; exit 1; fi; \
+	echo "FOOTPRINT CASE PASS: the check failed on the moved pin and on the turned SRAM"

@@ -115,16 +115,21 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Pins on the spine edge: outputs low, clock and test in the middle, inputs high
-set outputs {deq_* drop_* vtime*}
-set controls {clk rst_n bist_* scan_* test_mode}
-set inputs {enq_* cfg_*}
-set bands [list $outputs 0.12 0.45 $controls 0.45 0.55 $inputs 0.55 0.88]
-foreach {patterns low high} $bands {
-  set ports [get_ports $patterns]
-  set_io_pin_constraint -pin_names $ports \
-    -region $pin_edge:[expr {$low * $height}]-[expr {$high * $height}]
+# A grade that keeps another grade's pins places each where that one has it.
+if {[info exists pin_placement]} {
+  source $pin_placement
+} else {
+  set outputs {deq_* drop_* vtime*}
+  set controls {clk rst_n bist_* scan_* test_mode}
+  set inputs {enq_* cfg_*}
+  set bands [list $outputs 0.12 0.45 $controls 0.45 0.55 $inputs 0.55 0.88]
+  foreach {patterns low high} $bands {
+    set ports [get_ports $patterns]
+    set_io_pin_constraint -pin_names $ports \
+      -region $pin_edge:[expr {$low * $height}]-[expr {$high * $height}]
+  }
+  place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
