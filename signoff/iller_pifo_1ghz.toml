@@ -105,8 +105,8 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -68,11 +68,11 @@ set_max_delay $clock_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Scan pins, west edge
-# Scan pins carry data only while shifting. Here they take half a core period
-# each way, so that no port is left untimed.
-set_input_delay {*}$core_clock -max [expr {$clock_period / 2}] [get_ports scan_in*]
+# Scan pins carry data only while shifting. Here they take the dequeue ports'
+# 625 ps each way, so that no port is left untimed.
+set_input_delay {*}$core_clock -max 625 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max [expr {$clock_period / 2}] [get_ports scan_out*]
+set_output_delay {*}$core_clock -max 625 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # Crossings between tck and clk
