@@ -79,6 +79,38 @@ proc sdc_text {file} {
   return [join $lines \n]
 }
 
+# Pins at the exact shapes that a file of pin_placement.tcl gives, one line
+# a port. Every signal port must get one.
+proc place_pins_from {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set handle [open $file]
+  set placed [dict create]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$file places $name, which is no port"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+  close $handle
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "$file places no pin for [$bterm getName]"
+    }
+  }
+}
+
 proc stage_dir {stage} {
   global build_dir
   set dir [file join $build_dir $stage]

@@ -14,7 +14,7 @@ FLOW_LIBRARY := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS)
 
 # Settings of a level: a grade's own file reads the 800 MHz grade's first,
 # and may place the pins from a file beside it
-level_settings = $(sort flow/$(1)/setup.tcl flow/$(call design_of,$(1))/setup.tcl $(wildcard flow/$(1)/pins.tcl))
+level_settings = $(sort flow/$(1)/setup.tcl flow/$(call design_of,$(1))/setup.tcl $(wildcard flow/$(1)/pins.txt))
 PYTHON_EXE ?= python3
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -177,7 +177,7 @@ grade-pins:
 	$(MAKE) --no-print-directory GRADE=800mhz build/pifo_slice/floorplan/floorplan.odb build/iller_pifo/floorplan/floorplan.odb
 	for grade in $(PIN_GRADES); do for level in pifo_slice iller_pifo; do \
 	  LEVEL=$$level PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$$level/floorplan/floorplan.def \
-	    PIN_FILE=flow/$${level}_$$grade/pins.tcl $(PNR_RUN) scripts/pin_placement.tcl \
+	    PIN_FILE=flow/$${level}_$$grade/pins.txt $(PNR_RUN) scripts/pin_placement.tcl \
 	    > build/$$level/floorplan/pins_$$grade.log 2>&1 || { tail -5 build/$$level/floorplan/pins_$$grade.log; exit 1; }; \
 	done; done
 

@@ -1,4 +1,4 @@
-# Pin placement of a level's floorplan as place_pin commands, for a grade that keeps its pins
+# Pin shapes of a level's floorplan, for a grade that keeps its pins
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source $flow_dir/$level/setup.tcl
@@ -19,13 +19,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     error "[$bterm getName] has other than one pin shape"
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-  set width [microns [expr {[$box xMax] - [$box xMin]}]]
-  set height [microns [expr {[$box yMax] - [$box yMin]}]]
-  lappend lines [format "place_pin -pin_name {%s} -layer %s -location {%.4f %.4f} -pin_size {%.4f %.4f}" \
-    [$bterm getName] $layer $x $y $width $height]
+  lappend lines [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {[llength $lines] == 0} {
   error "no signal pins in $::env(DEF_FILE)"
@@ -33,6 +27,6 @@ if {[llength $lines] == 0} {
 
 set out [open $::env(PIN_FILE) w]
 puts $out "# Pins of the 800 MHz grade's $design floorplan, written by make grade-pins from its DEF"
-puts $out ""
+puts $out "# Port, layer and shape in database units (x1 y1 x2 y2)"
 puts $out [join [lsort -dictionary $lines] \n]
 close $out

@@ -199,7 +199,7 @@ set pin_high [expr {$die_height - $slice_height - $test_pin_clearance}]
 set_io_pin_constraint -pin_names [get_ports $test_pins] -region left:$pin_low-$pin_high
 # A grade that keeps another grade's pins places each where that one has it
 if {[info exists pin_placement]} {
-  source $pin_placement
+  place_pins_from $pin_placement
 } else {
   place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance $pin_track_step -min_distance_in_tracks
 }

@@ -117,7 +117,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Pins on the spine edge: outputs low, clock and test in the middle, inputs high
 # A grade that keeps another grade's pins places each where that one has it.
 if {[info exists pin_placement]} {
-  source $pin_placement
+  place_pins_from $pin_placement
 } else {
   set outputs {deq_* drop_* vtime*}
   set controls {clk rst_n bist_* scan_* test_mode}
