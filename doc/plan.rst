@@ -681,6 +681,94 @@ leakage budget. LVT is unrestricted. SLVT cells are used only on paths
 whose timing needs them. The share is counted at each
 level, which also bounds the block's share.
 
+The 1 GHz speed grade
+---------------------
+
+The block also comes in a faster grade, ``clk`` at 1.0 ns and 4.0 G
+packets/s, so that a chip can take either grade into the same place. Both
+grades build the same RTL into the same footprint: the slice and top
+outlines, the monitor keep-outs, every pin, the macro places and the bump map
+are the 800 MHz grade's. The grade's levels are ``pifo_slice_1ghz`` and
+``iller_pifo_1ghz``, with their own sign-off configurations, constraints,
+settings and build folders, and the cells inside them keep the names
+``pifo_slice`` and ``iller_pifo``. Each grade's period and spine budget stand
+once, in its file under constraints/grades/, which every SDC of the grade
+sources and the flow reads through those SDCs.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The neighbours' wires do not get faster, so the ports keep their outside
+shares in ps and the inside shrinks by the 250 ps of the period.
+
+============================ ============== ================ ================
+Ports                        Outside        Inside, 800 MHz  Inside, 1 GHz
+============================ ============== ================ ================
+``enq*``                     560 ps         652 ps           402 ps
+``deq*``, ``drop*``          625 ps         587 ps           337 ps
+============================ ============== ================ ================
+
+Every port is registered next to its pin, and these paths are a buffer and a
+register or a few gates. At placement they used at most 274 ps of the 402 ps
+and 265 ps of the 337 ps (run 25), and the rest is held for the tree's skew
+at the port registers, which the budgets count from the mean arrival.
+
+A path across the slice boundary has 962 ps after the uncertainty. The slice
+keeps 252 ps inside, as at 800 MHz: its view gave 175 ps from the clock pin
+to ``deq_valid`` and 57 ps of setup at ``cfg_value`` at placement (run 25).
+The top gets 710 ps. Its side of these paths had 355 ps (out of the slices)
+and 439 ps (into them) to spare, so we did not move the split. The spine
+budget is therefore 710 ps on every slice port at 1 GHz, against 960 ps at
+800 MHz.
+
+Synthesis and Vt
+~~~~~~~~~~~~~~~~
+
+At 1.0 ns the placed slice missed by 26 ps on the ripple adder of
+``base_next``, which synthesis had estimated to meet the clock by 1 ps. Its
+estimate leaves out the placed wires and the tree's skew, and it stops
+improving a path that meets. The grade's synthesis therefore aims at 88 ps of
+setup uncertainty, 50 ps past the specification's 38 ps, and builds at high
+effort. The slice then placed at +25 ps with fewer cells than before (run
+26). No RTL change was needed.
+
+Synthesis maps to LVT and SLVT and picks SLVT where a path needs it, and the
+flow's repair may swap cells to SLVT on failing paths. No path gets a Vt by
+hand. The share stays far under the 28% limit at both levels (5% in the
+slice and 18% at the top after routing, run 26).
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as at 800 MHz, with BUFx12-class buffers on M5 wires
+and at most 25 ps of skew at each level. The period does not change the
+tree, so the budgets stay: about 180 ps of mean insertion in the slice and
+350 ps at the spine's registers at SS. The routed 1 GHz layouts measure
+179 ps in the slice and 319 ps at the top, with 13 and 20 ps of skew (run
+26). We use no useful skew. Both levels closed without it, and a register
+clocked late at a slice boundary or a port would take its lead out of the
+budgets that count from the mean arrival.
+
+Footprint
+~~~~~~~~~
+
+The slice's floorplan takes the 800 MHz outline as given, and the top's
+outline, slice places, banks, keep-outs and bump map follow from it as at
+800 MHz. The pin placer follows the netlist, and from the 1 GHz netlist it
+put 210 of the slice's 232 pins elsewhere. ``make grade-pins`` therefore
+writes each 800 MHz floorplan's pin shapes into ``pins.txt`` beside the
+grade's settings, and the grade's floorplans place every pin at exactly that
+shape. ``make footprint-check`` holds both levels and the bump map to the 800
+MHz layouts. The slice's utilization is reported, not held to 54%.
+
+Power
+~~~~~
+
+Each SRAM is counted at 3.125 mW, the 2.5 mW at full rate at 800 MHz scaled
+with the access rate, and the workload runs at 1.0 ns. The grid, the bumps and
+the IR shares are the 800 MHz grade's (0.5% in the slice and 1.9% at the
+top).
+
 Targets measured by the project
 -------------------------------
 
