@@ -114,7 +114,7 @@ define check_handoff
 	rm -rf $(2)
 	mkdir -p $(2) $(dir $(3))
 	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  LEVEL=$$level$(SUFFIX) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(1) SDC_FILE=$(1)/$${level}_$$mode.sdc \
+	  LEVEL=$${level}$(SUFFIX) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner VIEWS=$(1) SDC_FILE=$(1)/$${level}_$$mode.sdc \
 	    $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(PNR_RUN) scripts/sdc_readback.tcl \
 	    > $(2)/$${level}_$${mode}_$$corner.log 2>&1; \
 	done; done; done
