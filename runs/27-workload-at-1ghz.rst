@@ -1,7 +1,7 @@
 Run 27: the workload run of the bench at 1.0 ns
 ================================================
 
-Command: the sign-off run of ``pifo_slice_1ghz`` on commit 74dbb7c, and then
+Command: the sign-off run of ``pifo_slice_1ghz`` on commit a02eeb2, and then
 the bench's ``+test=workload`` on the release RTL in the simulator alone, at
 several clock periods (``+period_ns``). The bench and the model are the
 locked ones.

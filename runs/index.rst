@@ -49,6 +49,17 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 23  23d2632 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
 23  23d2632 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
 24  23d2632 both       netlists  \-     \-     \-      \-       \-  \-      \-
+25  fd8dc9d slice 1GHz placement -26.5  -58.5  +4.2    \-       \-  21,564  3,440
+25  fd8dc9d top 1GHz   placement +4.8   0      +13.1   \-       \-  31,142  4,819
+26  4a08acd slice 1GHz placement +12.3  0      +6.2    \-       \-  21,205  3,413
+26  4a08acd slice 1GHz global rt -1.2   -1.2   +9.8    3        \-  \-      \-
+26  4a08acd slice 1GHz routed    +46.5  0      +9.5    3        0   22,772  3,625
+26  c3e14a6 slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
+26  4a08acd top 1GHz   placement -56.6  -1,422 +11.6   \-       \-  \-      \-
+26  4a08acd top 1GHz   global rt -7.3   -33.1  -0.4    1        \-  \-      \-
+26  4a08acd top 1GHz   routed    +12.4  0      +8.9    1        0   32,725  5,113
+26  c3e14a6 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
+27  a02eeb2 both 1GHz  bench     \-     \-     \-      \-       \-  \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -68,6 +79,11 @@ hand-off from a clean checkout), run 21 (three rules for design review S12,
 attempts 1 to 3 in that order, each placed in an outline of its own), run 22
 (the cell count against synthesis settings, the release setting's block
 count in the row), run 23 (release 1.1, whole sign-off and hand-off from
-a clean checkout) and run 24 (the sign-off bench on both routed netlists
-together). The DRC column of a sign-off
+a clean checkout), run 24 (the sign-off bench on both routed netlists
+together), run 25 (first look at 1.0 ns, synthesis and placement of the
+release RTL), run 26 (the 1 GHz grade built to GDS and signed off, attempt
+1), run 27 (the bench's workload run at 1.0 ns, and the clock period
+against its outcome) and run 28 (release 1.2, whole sign-off of both grades
+and hand-off from a clean checkout). Levels named 1GHz are the 1 GHz
+grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.
