@@ -25,6 +25,22 @@ iller_pifo,setup_slack_ns,0.065936
 iller_pifo,synth_cells,25969
 iller_pifo,timed_endpoints,40216
 iller_pifo,wire_length_um,453768
+iller_pifo_1ghz,bench_busy_bank_cycles,157733
+iller_pifo_1ghz,bench_busy_bank_lost_transfers,3
+iller_pifo_1ghz,bench_busy_bank_vtime_moved,4.29469e+09
+iller_pifo_1ghz,bench_cycles,9084
+iller_pifo_1ghz,cell_area_um2,5113.37
+iller_pifo_1ghz,core_area_um2,18188
+iller_pifo_1ghz,die_area_um2,73977.8
+iller_pifo_1ghz,excepted_endpoints,138
+iller_pifo_1ghz,exceptions,31
+iller_pifo_1ghz,hold_slack_ns,0.009007
+iller_pifo_1ghz,max_delays_ns,1
+iller_pifo_1ghz,period_ns,1
+iller_pifo_1ghz,setup_slack_ns,0.011188
+iller_pifo_1ghz,synth_cells,26354
+iller_pifo_1ghz,timed_endpoints,40216
+iller_pifo_1ghz,wire_length_um,448955
 pifo_slice,bench_busy_bank_cycles,157733
 pifo_slice,bench_busy_bank_lost_transfers,3
 pifo_slice,bench_busy_bank_vtime_moved,4.29469e+09
@@ -50,3 +66,18 @@ pifo_slice,setup_slack_ns,0.064629
 pifo_slice,synth_cells,19314
 pifo_slice,timed_endpoints,25190
 pifo_slice,wire_length_um,203309
+pifo_slice_1ghz,bench_busy_bank_cycles,157733
+pifo_slice_1ghz,bench_busy_bank_lost_transfers,3
+pifo_slice_1ghz,bench_busy_bank_vtime_moved,4.29469e+09
+pifo_slice_1ghz,bench_cycles,9084
+pifo_slice_1ghz,cell_area_um2,3624.66
+pifo_slice_1ghz,core_area_um2,12101.4
+pifo_slice_1ghz,die_area_um2,12345.2
+pifo_slice_1ghz,excepted_endpoints,0
+pifo_slice_1ghz,exceptions,7
+pifo_slice_1ghz,hold_slack_ns,0.009623
+pifo_slice_1ghz,period_ns,1
+pifo_slice_1ghz,setup_slack_ns,0.060626
+pifo_slice_1ghz,synth_cells,19465
+pifo_slice_1ghz,timed_endpoints,25190
+pifo_slice_1ghz,wire_length_um,202244
