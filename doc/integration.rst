@@ -4,8 +4,8 @@ Iller-PIFO integration notes
 Iller-PIFO is delivered as one hard block, ``iller_pifo``, of 267.57 x
 276.48 um in ASAP7. It holds four copies of the hardened slice
 ``pifo_slice`` in its corners and a spine of common logic down the middle,
-and it runs from one core clock ``clk`` at 800 MHz and a test clock ``tck``
-at 25 MHz. Descriptors enter on the north edge, entries and drop notices
+and it runs from one core clock ``clk`` at 800 MHz, or at 1 GHz in the
+faster speed grade, and a test clock ``tck`` at 25 MHz. Descriptors enter on the north edge, entries and drop notices
 leave on the south edge, and the test pins sit on the west edge. The block
 is fed from a 6 x 6 bump array at a 48 um pitch over its whole area, and each
 corner has a keep-out for one of the chip's monitors.
@@ -16,8 +16,11 @@ run that made it. Most come from run 20, the release run of release 1.0,
 which ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
 from a clean checkout of the release commit c70a9e5. Release 1.1 (commit
 23d2632) keeps that design, and its release run, run 23, gave the same
-layouts, views and sign-off figures. A few figures come from runs 16, 17 and
-19, and they name their run.
+layouts, views and sign-off figures, and so did run 28, the release run of
+release 1.2 (commit 5df484e). A few figures come from runs 16, 17 and 19,
+and they name their run. Everything outside the section on the 1 GHz speed
+grade describes the 800 MHz grade, and holds for the 1 GHz grade where that
+section does not say otherwise.
 
 Outline and floorplan
 ---------------------
@@ -629,11 +632,74 @@ only, so the slow and fast views time those cells at their typical delays.
 The drop maps in doc/images (``make ir-map``) are committed with the
 documents and are not among the hand-off views.
 
+The 1 GHz speed grade
+---------------------
+
+The 1 GHz grade is the same block built for ``clk`` at 1.0 ns: the same RTL,
+ports, pin shapes, outline, keep-outs, macro places and bump map, so it
+drops in where the 800 MHz grade sits. Its cells keep the names
+``iller_pifo`` and ``pifo_slice``. The views come from ``make handoff`` in
+``build/handoff_1ghz/`` under the same file names as the 800 MHz grade's in
+``build/handoff/``, and a chip takes one grade or the other, never both.
+``make footprint-check GRADE=1ghz`` compares the two grades' layouts and
+bump maps and found them equal (run 28).
+
+Timing
+~~~~~~
+
+``tck`` stays at 40 ns and the shift clock at 10 ns. The ports keep their
+outside budgets in ps, so less is left inside.
+
+=========================== ============== ============== ==============
+Ports                       Outside        Inside, 1 GHz  Inside, 800 MHz
+=========================== ============== ============== ==============
+``enq*``                    560 ps         402 ps         652 ps
+``deq*``, ``drop*``         625 ps         337 ps         587 ps
+``scan_*`` (func, mbist)    625 ps         337 ps         587 ps
+=========================== ============== ============== ==============
+
+The slice's ports have a budget of 710 ps against the mean arrival, where the
+800 MHz slice has 960 ps, and the slice keeps 252 ps inside at both grades.
+A chip that puts its own logic on a slice boundary must hold to those
+figures, but the block's own spine is the only neighbour of the slices.
+
+============================== =============== =============== ===
+Figure                         pifo_slice      iller_pifo      Run
+============================== =============== =============== ===
+Worst setup, SS, func          +60.6 ps        +11.2 ps        28
+Worst setup, SS, mbist         +60.8 ps        +11.2 ps        28
+Worst setup, SS, shift         +5,778.7 ps     +563.3 ps       28
+Worst hold, SS, every mode     +27.1 ps        +25.0 ps        28
+Worst hold, FF, every mode     +9.6 ps         +9.0 ps         28
+============================== =============== =============== ===
+
+The project's flat timing of both routed levels together gave +20.0 ps of
+setup in func and mbist and +589.0 ps in shift at SS, and +9.7 ps and
++7.5 ps of hold at SS and FF in every mode (run 28).
+
+The clock trees measure a mean insertion of 164.4 ps in the slice and
+324.5 ps at the top at SS in sign-off's clock check, with 13.9 ps and 19.3 ps
+of skew, against the same budgets of 180 ps and 350 ps as at 800 MHz.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off did not measure the 1 GHz grade's power or IR drop, because it
+takes both from the testbench's workload run on the final netlist, and that
+run fails at 1.0 ns for a reason of the bench (run 27). We estimate them by
+scaling the 800 MHz figures by 1.25, the ratio of the clock frequencies and
+of the SRAMs' counted power (3.125 mW against 2.5 mW at full rate), with the
+same activity a cycle and the same grid and bumps. That gives about 129 mW
+at the workload, and drops of about 0.25% in the slice and 1.53% (VDD) and
+1.40% (VSS) at the top, 2.22% and 2.04% for both levels at 1.25 times the
+power, against the same shares of 0.5%, 1.9% and 3%. These figures are
+estimates and are not signed off.
+
 What is not closed
 ------------------
 
-In runs 20 and 23 the slice is signed off (SIGNOFF PASS, 27 checks). The
-block is not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
+In runs 20, 23 and 28 the 800 MHz slice is signed off (SIGNOFF PASS, 27
+checks). The block is not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
 its DRC is open on its row in signoff/pending, which records it as a fault of
 the sign-off command (a row marked ``tool:``).
 

@@ -1,6 +1,60 @@
 Iller-PIFO release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 5df484e. It adds a 1 GHz speed grade of the
+block beside the 800 MHz grade, from the same RTL and into the same
+footprint, so that a chip can take either grade. Its release run (run 28)
+was one ``make -k signoff SIGNOFF_FLAGS=--record`` of both grades, one
+``make handoff`` and the ``--release`` runs of all four configurations,
+from a clean checkout.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* The 1 GHz grade's levels build as ``pifo_slice_1ghz`` and
+  ``iller_pifo_1ghz``, with their own sign-off configurations, constraints,
+  settings and build folders, and their cells keep the names ``pifo_slice``
+  and ``iller_pifo``. Each grade's clock period and spine budget stand once,
+  under constraints/grades/, and every SDC of the grade sources them.
+  ``make signoff`` and ``make handoff`` cover both grades, and ``GRADE``
+  selects the grade of any other target. CI adds the 1 GHz grade's lock
+  check and the early runs of both its levels.
+* The grade's synthesis aims 50 ps past the 38 ps of uncertainty and builds
+  at high effort, which took the slice from -26.5 ps to +25.2 ps at
+  placement (runs 25 and 26). The RTL is unchanged, and the 800 MHz grade's
+  rebuild in run 28 gave run 23's layouts and figures.
+* The grade keeps the 800 MHz grade's outlines, keep-outs, macro places,
+  bump map and pins. ``make grade-pins`` writes the 800 MHz floorplans' pin
+  shapes for the grade's floorplans, and ``make footprint-check``, one of
+  the grade's own checks, holds both levels and the bump map to the 800 MHz
+  layouts.
+* The top's scan pins keep 625 ps each way in the functional and BIST modes
+  at both grades.
+
+What was run
+~~~~~~~~~~~~
+
+Both 1 GHz levels meet timing in every mode at both corners (slice +60.6 ps
+of setup and +9.6 ps of hold, top +11.2 ps and +9.0 ps), and pass the
+electrical, clock, SDC, crossing, equivalence, LVS, routing, placement and
+grid checks. The locked testbench's workload run fails at 1.0 ns on its
+rotating lanes, for a reason of the bench's own (run 27), so the bench,
+gate-level simulation, coverage, mutants, power, IR drop and the throughput
+goal of the 1 GHz levels stay open in signoff/pending. Sign-off gives
+both 1 GHz levels SIGNOFF OPEN, and their release runs SIGNOFF FAIL on
+those items. The 800 MHz grade stands as in 1.1: the slice SIGNOFF PASS,
+the top SIGNOFF OPEN on its DRC row. The top's DRC is
+open on its ``tool:`` row at both grades. The 1 GHz grade's own checks pass
+but the bench on both netlists, which fails the same workload run. Its power
+and IR drop are estimates scaled from the 800 MHz figures.
+
+Not run: an ECO, since both 1 GHz levels met timing on the first attempt,
+and so no second or third attempt; a power or IR run of the 1 GHz grade;
+any change to the bench, which is locked.
+
 Release 1.1
 -----------
 

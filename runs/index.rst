@@ -60,6 +60,10 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 26  4a08acd top 1GHz   routed    +12.4  0      +8.9    1        0   32,725  5,113
 26  c3e14a6 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
 27  a02eeb2 both 1GHz  bench     \-     \-     \-      \-       \-  \-      \-
+28  5df484e pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+28  5df484e iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
+28  5df484e slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
+28  5df484e top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
