@@ -746,7 +746,7 @@ tree, so the budgets stay: about 180 ps of mean insertion in the slice and
 350 ps at the spine's registers at SS. The routed 1 GHz layouts measure
 179 ps in the slice and 319 ps at the top, with 13 and 20 ps of skew (run
 26). We use no useful skew. Both levels closed without it, and a register
-clocked late at a slice boundary or a port would take its lead out of the
+clocked late at a slice boundary or a port would take its delay out of the
 budgets that count from the mean arrival.
 
 Footprint

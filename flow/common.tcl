@@ -63,7 +63,8 @@ proc read_block_views {corner args} {
 
 # Text of an SDC file with the project's files that it sources written in
 # place, for the scripts that read the constraints as text. Sourced files
-# outside the project, such as sign-off's helpers, stay as source lines.
+# outside the project, such as the sign-off command's SDC procedures, stay as
+# source lines.
 proc sdc_text {file} {
   global project_dir
   set handle [open $file]
