@@ -50,7 +50,18 @@ and ``make latency-check`` passed. The top's recipe also ran ``make
 ir-cells``, which failed because sign-off's IR run of the 1 GHz top did not
 run, and with it ``make drc-nested``, which waits for that recipe, was not
 made. The release runs gave SIGNOFF FAIL for both 1 GHz levels on the same
-items.
+items::
+
+    SIGNOFF FAIL pifo_slice_1ghz (not signed off): 22 passed; failed: bench, coverage, mutants,
+            gatesim, power, ir
+    SIGNOFF FAIL iller_pifo_1ghz (not signed off): 20 passed; failed: bench, coverage, mutants,
+            gatesim, power, ir, drc, levels, goals
+
+``make drc-nested GRADE=1ghz`` was then run on the DRC output of the 1 GHz
+top's release run, and it passed::
+
+    M4.W.3: 464 markers, 464 on fakeram_256x64 pins inside pifo_slice
+    NESTED ABSTRACTS PASS: every marker of M4.W.3 lies on a pin of fakeram_256x64 inside pifo_slice
 
 The report folder of the 1 GHz top's whole run (build/signoff/iller_pifo_1ghz)
 was emptied afterwards by a stray start of the sign-off command in the

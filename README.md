@@ -166,7 +166,8 @@ Open:
   listed in signoff/pending. The grade's power and IR drop are estimates
   (see the table).
 - The 1 GHz top's DRC, the same tool fault as at 800 MHz (464 M4.W.3
-  markers on the SRAM pins, run 26).
+  markers on the SRAM pins, runs 26 and 28). `make drc-nested GRADE=1ghz`
+  passed on the release run's markers (run 28).
 - The top's DRC: sign-off draws an SRAM that has no layout as its LEF pins
   only at the level that places it, so at the top the slice's via pads on
   the SRAMs' M4 supply pins stand alone (M4.W.3: 464 markers in runs 20 and
