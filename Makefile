@@ -222,16 +222,16 @@ signoff: $(addprefix signoff-grade-,$(GRADES))
 $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-grade
 
-signoff-grade: signoff-slice signoff-top own-checks latency-check review-check drc-nested
-
-drc-nested: | signoff-top
+# The checks after signoff-top read its last run, and make takes them in the
+# order listed. Each is a target of its own, so that a failure of one leaves
+# the next to run under -k, and none of them starts a sign-off run itself.
+signoff-grade: signoff-slice signoff-top ir-cells own-checks latency-check review-check drc-nested
 
 signoff-slice: $(MACRO_VIEWS) build/$(SLICE)/final/final.gds $(SLICE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(MACRO_VIEWS) build/$(TOP)/final/final.gds bump-sources-check | signoff-slice
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory GRADE=$(GRADE) ir-cells || status=1; exit $$status
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Drop in each bump cell of the top, from the pin voltages of the last top run
 ir-cells:

@@ -32,7 +32,10 @@ the 800 MHz grade, which keeps release 1.1's design. Its figures come from
 run 28, one `make -k signoff SIGNOFF_FLAGS=--record` of both grades, one
 `make handoff` and the `--release` runs of all four configurations, from a
 clean checkout of that commit (runs/28-release-1-2.rst). Later commits add
-records and documents and reword one comment in flow/common.tcl. The 1 GHz grade was
+records and documents, reword one comment in flow/common.tcl, and make the
+drop per bump cell a target of its own in `make signoff`, after the top's
+run, so that the nested DRC check still runs when that target fails, as it
+does at 1 GHz (run 28). The 1 GHz grade was
 built in run 26 from the release RTL, with synthesis settings of its own and
 the 800 MHz grade's pins, and no RTL change was needed to meet its timing.
 
