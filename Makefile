@@ -46,7 +46,7 @@ include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run workload-offsets-case forced-visit-case ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -195,6 +195,68 @@ review-check:
 	      || { echo "REVIEW FAIL $$case: no verdict, the run ended before it"; status=1; }; \
 	  done; exit $$status
 
+# Workload at every start offset
+# The workload run with its start delayed by 0 to 7 cycles, so that the
+# switches between fixed and rotating lanes meet every phase of the cycle
+# count modulo 8 and of the scrub schedule, at each period of
+# WORKLOAD_PERIODS, the grade's own unless set.
+WORKLOAD_PERIODS ?= $(PERIOD_NS)
+WORKLOAD_OFFSETS := 0 1 2 3 4 5 6 7
+
+workload-offsets:
+	@failed=""; \
+	for period in $(WORKLOAD_PERIODS); do \
+	  for offset in $(WORKLOAD_OFFSETS); do \
+	    log=$(CHECKS_OUT)/workload/$${period}ns_offset$$offset.log; \
+	    if $(MAKE) --no-print-directory -s workload-run PERIOD_NS=$$period WORKLOAD_OFFSET=$$offset WORKLOAD_LOG=$$log \
+	      > /dev/null 2>&1; then \
+	      echo "workload at $$period ns, offset $$offset: $$(grep -m 1 '^FIGURE throughput_gpps' $$log), BENCH PASS"; \
+	    else \
+	      echo "workload at $$period ns, offset $$offset: $$(grep -m 1 '^ERROR' $$log || echo 'no verdict')"; \
+	      failed="$$failed $${period}ns/$$offset"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "WORKLOAD OFFSETS FAIL:$$failed"; exit 1; fi; \
+	echo "WORKLOAD OFFSETS PASS: $(words $(WORKLOAD_PERIODS)) periods, $(words $(WORKLOAD_OFFSETS)) offsets each"
+
+WORKLOAD_OFFSET ?= 0
+WORKLOAD_LOG ?= $(CHECKS_OUT)/workload/$(PERIOD_NS)ns_offset$(WORKLOAD_OFFSET).log
+
+workload-run:
+	$(call simulate,+test=workload +workload_offset=$(WORKLOAD_OFFSET),$(WORKLOAD_LOG))
+
+# Bench cases
+# Each patches a copy of the bench or of the RTL from tests/cases, and the
+# runs must fail. With rotating lanes that take their banks from the cycle
+# count, as before, the workload fails at some offsets. A forced scrub visit
+# that never waits for an idle bank cycle must cost the rotating lanes a
+# transfer.
+LANES_CASE_OUT := $(CASES_OUT)/workload_lanes_by_cycle
+FORCED_CASE_OUT := $(CASES_OUT)/forced_visit_takes_busy_bank
+
+workload-offsets-case:
+	rm -rf $(LANES_CASE_OUT)
+	mkdir -p $(LANES_CASE_OUT)/tb
+	cp tb/iller_pifo_tb.sv $(LANES_CASE_OUT)/tb/
+	patch -s -p1 -d $(LANES_CASE_OUT) < $(CASES)/workload_lanes_by_cycle/lanes_by_cycle.patch
+	if $(MAKE) --no-print-directory workload-offsets CHECKS_OUT=$(LANES_CASE_OUT) \
+	  BENCH_SOURCES="$(TOP_RTL) $(patsubst tb/iller_pifo_tb.sv,$(LANES_CASE_OUT)/tb/iller_pifo_tb.sv,$(BENCH_FILES))"; then \
+	  echo "WORKLOAD CASE FAIL: every offset passed with banks picked by the cycle count"; exit 1; fi
+	@echo "WORKLOAD CASE PASS: banks picked by the cycle count fail at some offsets"
+
+forced-visit-case:
+	rm -rf $(FORCED_CASE_OUT)
+	mkdir -p $(FORCED_CASE_OUT)/rtl/top
+	cp rtl/top/drop_merge.sv $(FORCED_CASE_OUT)/rtl/top/
+	patch -s -p1 -d $(FORCED_CASE_OUT) < $(CASES)/forced_visit_takes_busy_bank/drop_merge.patch
+	if $(MAKE) --no-print-directory workload-run WORKLOAD_LOG=$(FORCED_CASE_OUT)/workload.log \
+	  BENCH_SOURCES="$(patsubst rtl/top/drop_merge.sv,$(FORCED_CASE_OUT)/rtl/top/drop_merge.sv,$(TOP_RTL)) $(BENCH_FILES)"; then \
+	  echo "FORCED VISIT CASE FAIL: the workload passed with the patched scrub"; exit 1; fi
+	grep -E -f $(CASES)/forced_visit_takes_busy_bank/expected.txt $(FORCED_CASE_OUT)/workload.log \
+	  || { echo "FORCED VISIT CASE FAIL: the workload failed without the line of expected.txt"; exit 1; }
+	@echo "FORCED VISIT CASE PASS: a forced visit that takes a busy bank cycle costs the rotating lanes transfers"
+
 # Testbench and mutants
 bench: $(MACRO_VIEWS)
 	$(SIGNOFF) run signoff/iller_pifo.toml -j $(TOOL_THREADS) --only lock,design,bench --out build/signoff/iller_pifo.bench
@@ -225,7 +287,7 @@ $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
 # The checks after signoff-top read its last run, and make takes them in the
 # order listed. Each is a target of its own, so that a failure of one leaves
 # the next to run under -k, and none of them starts a sign-off run itself.
-signoff-grade: signoff-slice signoff-top ir-cells own-checks latency-check review-check drc-nested
+signoff-grade: signoff-slice signoff-top ir-cells own-checks latency-check review-check workload-offsets drc-nested
 
 signoff-slice: $(MACRO_VIEWS) build/$(SLICE)/final/final.gds $(SLICE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -260,12 +322,13 @@ endif
 
 # Every other grade gets its lock check and the early runs of both levels.
 CI_GRADES := $(filter-out 800mhz,$(GRADES))
-CI_STEPS := bench coverage mutants $(CI_LAYOUT) eq early $(foreach grade,$(CI_GRADES),lock-$(grade) early-$(grade))
+CI_STEPS := bench workload-offsets coverage mutants $(CI_LAYOUT) eq early \
+  $(foreach grade,$(CI_GRADES),lock-$(grade) workload-offsets-$(grade) early-$(grade))
 
 ci: $(CI_STEPS)
 
-$(foreach grade,$(GRADES),lock-$(grade) early-$(grade)): %:
-	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$*)) $(firstword $(subst -, ,$*))
+$(foreach grade,$(GRADES),lock-$(grade) workload-offsets-$(grade) early-$(grade)): %:
+	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$*)) $(patsubst %-$(lastword $(subst -, ,$*)),%,$*)
 
 # Lock check of the grade's configurations
 .PHONY: lock

@@ -705,26 +705,71 @@ module iller_pifo_tb;
     end
   endtask
 
-  // Bank offset of the rotating workload
-  int rotation_phase = 0;
+  function automatic int largest_backlog();
+    int largest;
+    largest = 0;
+    for (int s = 0; s < 4; s++)
+      if (model.outstanding_in_slice(s) > largest)
+        largest = model.outstanding_in_slice(s);
+    return largest;
+  endfunction
 
-  // The bank is picked in the cycle that the descriptor is first offered, so
-  // the four lanes hold four banks and four slices in every cycle where all
-  // of them move. Flow bits [4:3] keep every flow on one lane.
+  // Rotating lanes
+  // Each lane takes its next bank from its own count of rotating descriptors,
+  // and a switch lets every queued fixed descriptor go before all four lanes
+  // start at count 0. A fixed lane may have lost a transfer at a forced
+  // visit, and a bank picked from the cycle count would then meet the
+  // leftover descriptor and follow the lane that lost from then on.
+  int rotation_count [4];
+  int rotation_base = 0;
+  longint rotation_first_cycle = 0;
+
+  // Lanes in step hold four banks and four slices in every cycle where all of
+  // them move. Flow bits [4:3] keep every flow on one lane.
   function automatic bit [63:0] rotating_descriptor(int lane);
     int bank;
     int flow;
     int length;
-    bank = (lane + int'(cycle) + rotation_phase) & 7;
+    bank = (lane + rotation_count[lane] + rotation_base) & 7;
+    rotation_count[lane]++;
     flow = ((random.below(32) * 4 + lane) << 3) | bank;
     length = random.below(4001);
     return packet_descriptor(flow, length, model.next_handle());
   endfunction
 
-  task automatic rotating_stretch(int cycles);
+  // With about 160 entries a slice, the ranks of the rotating lanes can fill
+  // the bucket just above the window, and a full bucket drops. The lanes
+  // therefore also wait until every slice holds less than a window and a
+  // bucket's worth, below which no bucket can fill, and since a slice takes
+  // and gives one entry a cycle its backlog then stays there. These cycles
+  // stay outside every measured stretch.
+  task automatic start_rotating();
+    int waited;
+    wait_lanes_empty();
+    waited = 0;
+    while (largest_backlog() >= WINDOW_DEPTH + BUCKET_SLOTS && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (largest_backlog() >= WINDOW_DEPTH + BUCKET_SLOTS)
+      error($sformatf("a slice still holds %0d entries after %0d cycles without enqueues", largest_backlog(), waited));
+    $display("workload: rotating lanes start in cycle %0d, after %0d cycles of realignment", cycle + 1, waited);
+    foreach (rotation_count[lane])
+      rotation_count[lane] = 0;
+    rotation_base = 0;
+    rotation_first_cycle = cycle + 1;
     rotating = 1;
-    wait_cycles(cycles);
+  endtask
+
+  task automatic stop_rotating();
     rotating = 0;
+    rotation_base = 0;
+  endtask
+
+  task automatic rotating_stretch(int cycles);
+    if (!rotating)
+      start_rotating();
+    wait_cycles(cycles);
   endtask
 
   task automatic measure_stretch(string name, int cycles, bit rotate, output real gpps);
@@ -734,6 +779,8 @@ module iller_pifo_tb;
     longint enqueued;
     longint dequeued;
     longint dropped;
+    if (rotate && !rotating)
+      start_rotating();
     enq_start = enq_transfers;
     deq_start = deq_transfers;
     drop_start = drop_transfers;
@@ -776,6 +823,8 @@ module iller_pifo_tb;
     int allowed_total;
     int lost_total;
     real gpps;
+    if (rotate && !rotating)
+      start_rotating();
     cycles = 2 * FORCED_SCRUB_PERIOD;
     phase = (cycle - init_end) % FORCED_SCRUB_PERIOD;
     if (phase < 64 || phase > FORCED_SCRUB_PERIOD - 64)
@@ -807,14 +856,15 @@ module iller_pifo_tb;
     // its due cycle, as the bench counts it from the rise of enq_ready, so
     // their reads of it fall on the due cycle and just after. A visit that
     // did not wait for an idle cycle would take one of them there. The second
-    // visit's bank comes one cycle later in the same phase.
+    // visit's bank comes one cycle later in the same phase. Lanes in step
+    // offer descriptor n in cycle rotation_first_cycle + n, and the base
+    // moves all four lanes together.
     if (rotate)
-      rotation_phase = int'((flow_bank(int'(first_visit % FLOWS)) - due + 1) & 7);
+      rotation_base = int'((flow_bank(int'(first_visit % FLOWS)) - (due - 1 - rotation_first_cycle)) & 7);
 
     enq_start = enq_transfers;
     deq_start = deq_transfers;
     drop_start = drop_transfers;
-    rotating = rotate;
     for (int t = 0; t < cycles; t++) begin
       if (rotate)
         wait_cycles(1);
@@ -824,8 +874,7 @@ module iller_pifo_tb;
         if (enq_valid[lane] !== 1'b1 || enq_ready[lane] !== 1'b1)
           lost[lane]++;
     end
-    rotating = 0;
-    rotation_phase = 0;
+    stop_rotating();
     enqueued = enq_transfers - enq_start;
     dequeued = deq_transfers - deq_start;
     dropped = drop_transfers - drop_start;
@@ -855,9 +904,18 @@ module iller_pifo_tb;
     real rotating_gpps;
     int measured_cycles;
     longint init_end;
+    int start_offset;
     measured_cycles = 2000;
+    start_offset = 0;
+    void'($value$plusargs("workload_offset=%d", start_offset));
+    if (start_offset < 0 || start_offset > 7)
+      error($sformatf("workload_offset %0d is outside 0 to 7", start_offset));
     core_reset();
     init_end = cycle;
+
+    // Start offset, to run the workload at every phase of the cycle count
+    // modulo 8 and of the scrub schedule
+    wait_cycles(start_offset);
 
     // Warm-up: fill every slice past its window, so spill and refill both run
     set_ready(READY_LOW);
@@ -869,6 +927,7 @@ module iller_pifo_tb;
     measure_stretch("fixed", measured_cycles, 0, fixed_gpps);
     rotating_stretch(100);
     measure_stretch("rotating", measured_cycles, 1, rotating_gpps);
+    stop_rotating();
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     $display("FIGURE throughput_gpps %0.3f", (fixed_gpps < rotating_gpps) ? fixed_gpps : rotating_gpps);
 
