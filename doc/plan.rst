@@ -165,10 +165,9 @@ light traffic a word is visited about every thousand cycles. Only forced
 visits count toward the bound.
 
 A forced visit first waits for an idle bank because the lanes' traffic can
-turn one lost read into many. Where a source picks a descriptor's bank in
-the cycle in which it first offers it, as the bench's rotating workload
-does, a lane whose read was taken keeps its old bank for a cycle and meets
-the next lane there. Round robin can make it lose again, and the lanes then
+turn one lost read into many. Where a source picks a descriptor's bank from
+its cycle count in the cycle in which it first offers it, a lane whose read
+was taken keeps its old bank for a cycle and meets the next lane there. Round robin can make it lose again, and the lanes then
 settle into a phase in which two of them share a slice for good. With
 rotating banks every bank goes unwanted for four cycles in eight, so eight
 cycles of waiting find such a cycle, and they lengthen the visit bound by
