@@ -230,8 +230,8 @@ workload-run:
 # Each patches a copy of the bench or of the RTL from tests/cases, and the
 # runs must fail. With rotating lanes that take their banks from the cycle
 # count, as before, the workload fails at some offsets. A forced scrub visit
-# that never waits for an idle bank cycle must cost the rotating lanes a
-# transfer.
+# that never waits for an idle bank cycle, or waits only four cycles, must
+# cost the rotating lanes a transfer.
 LANES_CASE_OUT := $(CASES_OUT)/workload_lanes_by_cycle
 FORCED_CASE_OUT := $(CASES_OUT)/forced_visit_takes_busy_bank
 
@@ -246,16 +246,23 @@ workload-offsets-case:
 	@echo "WORKLOAD CASE PASS: banks picked by the cycle count fail at some offsets"
 
 forced-visit-case:
-	rm -rf $(FORCED_CASE_OUT)
-	mkdir -p $(FORCED_CASE_OUT)/rtl/top
-	cp rtl/top/drop_merge.sv $(FORCED_CASE_OUT)/rtl/top/
-	patch -s -p1 -d $(FORCED_CASE_OUT) < $(CASES)/forced_visit_takes_busy_bank/drop_merge.patch
-	if $(MAKE) --no-print-directory workload-run WORKLOAD_LOG=$(FORCED_CASE_OUT)/workload.log \
-	  BENCH_SOURCES="$(patsubst rtl/top/drop_merge.sv,$(FORCED_CASE_OUT)/rtl/top/drop_merge.sv,$(TOP_RTL)) $(BENCH_FILES)"; then \
-	  echo "FORCED VISIT CASE FAIL: the workload passed with the patched scrub"; exit 1; fi
-	grep -E -f $(CASES)/forced_visit_takes_busy_bank/expected.txt $(FORCED_CASE_OUT)/workload.log \
-	  || { echo "FORCED VISIT CASE FAIL: the workload failed without the line of expected.txt"; exit 1; }
-	@echo "FORCED VISIT CASE PASS: a forced visit that takes a busy bank cycle costs the rotating lanes transfers"
+	@unmet=""; \
+	for change in never_waits waits_four_cycles; do \
+	  out=$(FORCED_CASE_OUT)/$$change; \
+	  rm -rf $$out; mkdir -p $$out/rtl/top; \
+	  cp rtl/top/drop_merge.sv $$out/rtl/top/; \
+	  patch -s -p1 -d $$out < $(CASES)/forced_visit_takes_busy_bank/$$change.patch || exit 1; \
+	  if $(MAKE) --no-print-directory -s workload-run WORKLOAD_LOG=$$out/workload.log \
+	    BENCH_SOURCES="$(patsubst rtl/top/drop_merge.sv,$$out/rtl/top/drop_merge.sv,$(TOP_RTL)) $(BENCH_FILES)" > /dev/null 2>&1; then \
+	    echo "FORCED VISIT CASE: the workload passed with $$change"; unmet="$$unmet $$change"; \
+	  elif grep -E -f $(CASES)/forced_visit_takes_busy_bank/expected.txt $$out/workload.log; then \
+	    echo "FORCED VISIT CASE: $$change failed as expected"; \
+	  else \
+	    echo "FORCED VISIT CASE: $$change failed without the line of expected.txt"; unmet="$$unmet $$change"; \
+	  fi; \
+	done; \
+	if [ -n "$$unmet" ]; then echo "FORCED VISIT CASE FAIL:$$unmet"; exit 1; fi; \
+	echo "FORCED VISIT CASE PASS: a forced visit that takes a busy bank cycle, at once or after four, costs the rotating lanes transfers"
 
 # Testbench and mutants
 bench: $(MACRO_VIEWS)

@@ -740,9 +740,9 @@ module iller_pifo_tb;
   // With about 160 entries a slice, the ranks of the rotating lanes can fill
   // the bucket just above the window, and a full bucket drops. The lanes
   // therefore also wait until every slice holds less than a window and a
-  // bucket's worth, below which no bucket can fill, and since a slice takes
-  // and gives one entry a cycle its backlog then stays there. These cycles
-  // stay outside every measured stretch.
+  // bucket's worth, as at the start of the stretches across forced visits,
+  // and since a slice takes and gives one entry a cycle its backlog then
+  // stays there. These cycles stay outside every measured stretch.
   task automatic start_rotating();
     int waited;
     wait_lanes_empty();
@@ -765,6 +765,10 @@ module iller_pifo_tb;
     rotating = 0;
     rotation_base = 0;
   endtask
+
+  function automatic int visit_base(int bank, longint due);
+    return int'((bank - (due + 1 - rotation_first_cycle)) & 7);
+  endfunction
 
   task automatic rotating_stretch(int cycles);
     if (!rotating)
@@ -852,20 +856,22 @@ module iller_pifo_tb;
       lost[lane] = 0;
     end
 
-    // Lanes 0 to 3 offer the first visit's bank in the four cycles before
-    // its due cycle, as the bench counts it from the rise of enq_ready, so
-    // their reads of it fall on the due cycle and just after. A visit that
-    // did not wait for an idle cycle would take one of them there. The second
-    // visit's bank comes one cycle later in the same phase. Lanes in step
-    // offer descriptor n in cycle rotation_first_cycle + n, and the base
-    // moves all four lanes together.
+    // Lanes 0 to 3 offer each visit's bank in the cycles from two before to
+    // one after its due cycle, as the bench counts it from the rise of
+    // enq_ready, so their reads of it fill the first four cycles in which
+    // the visit waits for an idle bank. A visit that did not wait, or that
+    // stopped waiting before its eighth cycle, takes one of them. Lanes in
+    // step offer descriptor n in cycle rotation_first_cycle + n, and the base
+    // moves all four lanes together, once for each visit.
     if (rotate)
-      rotation_base = int'((flow_bank(int'(first_visit % FLOWS)) - (due - 1 - rotation_first_cycle)) & 7);
+      rotation_base = visit_base(flow_bank(int'(first_visit % FLOWS)), due);
 
     enq_start = enq_transfers;
     deq_start = deq_transfers;
     drop_start = drop_transfers;
     for (int t = 0; t < cycles; t++) begin
+      if (rotate && cycle == due + FORCED_SCRUB_PERIOD / 2)
+        rotation_base = visit_base(flow_bank(int'((first_visit + 1) % FLOWS)), due + FORCED_SCRUB_PERIOD);
       if (rotate)
         wait_cycles(1);
       else
