@@ -2,7 +2,7 @@ name,figure,value
 iller_pifo,bench_busy_bank_cycles,157733
 iller_pifo,bench_busy_bank_lost_transfers,3
 iller_pifo,bench_busy_bank_vtime_moved,4.29469e+09
-iller_pifo,bench_cycles,38220
+iller_pifo,bench_cycles,38242
 iller_pifo,bench_forced_fixed_lost_transfers,2
 iller_pifo,bench_forced_rotating_lost_transfers,0
 iller_pifo,bench_throughput_fixed_forced_gpps,3.1999
@@ -10,7 +10,7 @@ iller_pifo,bench_throughput_fixed_gpps,3.2
 iller_pifo,bench_throughput_gpps,3.2
 iller_pifo,bench_throughput_rotating_forced_gpps,3.2
 iller_pifo,bench_throughput_rotating_gpps,3.2
-iller_pifo,bench_workload_end_ns,6338.8
+iller_pifo,bench_workload_end_ns,6426.2
 iller_pifo,bench_workload_start_ns,1213.8
 iller_pifo,cell_area_um2,5025.93
 iller_pifo,core_area_um2,18188
@@ -20,7 +20,7 @@ iller_pifo,exceptions,31
 iller_pifo,hold_slack_ns,0.007256
 iller_pifo,max_delays_ns,1.25
 iller_pifo,period_ns,1.25
-iller_pifo,power_mw,103.006
+iller_pifo,power_mw,103.59
 iller_pifo,setup_slack_ns,0.065936
 iller_pifo,synth_cells,25969
 iller_pifo,timed_endpoints,40216
@@ -28,7 +28,16 @@ iller_pifo,wire_length_um,453768
 iller_pifo_1ghz,bench_busy_bank_cycles,157733
 iller_pifo_1ghz,bench_busy_bank_lost_transfers,3
 iller_pifo_1ghz,bench_busy_bank_vtime_moved,4.29469e+09
-iller_pifo_1ghz,bench_cycles,9084
+iller_pifo_1ghz,bench_cycles,38295
+iller_pifo_1ghz,bench_forced_fixed_lost_transfers,2
+iller_pifo_1ghz,bench_forced_rotating_lost_transfers,0
+iller_pifo_1ghz,bench_throughput_fixed_forced_gpps,3.99988
+iller_pifo_1ghz,bench_throughput_fixed_gpps,4
+iller_pifo_1ghz,bench_throughput_gpps,4
+iller_pifo_1ghz,bench_throughput_rotating_forced_gpps,4
+iller_pifo_1ghz,bench_throughput_rotating_gpps,4
+iller_pifo_1ghz,bench_workload_end_ns,5194
+iller_pifo_1ghz,bench_workload_start_ns,1024
 iller_pifo_1ghz,cell_area_um2,5113.37
 iller_pifo_1ghz,core_area_um2,18188
 iller_pifo_1ghz,die_area_um2,73977.8
@@ -37,6 +46,7 @@ iller_pifo_1ghz,exceptions,31
 iller_pifo_1ghz,hold_slack_ns,0.009007
 iller_pifo_1ghz,max_delays_ns,1
 iller_pifo_1ghz,period_ns,1
+iller_pifo_1ghz,power_mw,131.03
 iller_pifo_1ghz,setup_slack_ns,0.011188
 iller_pifo_1ghz,synth_cells,26354
 iller_pifo_1ghz,timed_endpoints,40216
@@ -44,7 +54,7 @@ iller_pifo_1ghz,wire_length_um,448955
 pifo_slice,bench_busy_bank_cycles,157733
 pifo_slice,bench_busy_bank_lost_transfers,3
 pifo_slice,bench_busy_bank_vtime_moved,4.29469e+09
-pifo_slice,bench_cycles,38220
+pifo_slice,bench_cycles,38242
 pifo_slice,bench_forced_fixed_lost_transfers,2
 pifo_slice,bench_forced_rotating_lost_transfers,0
 pifo_slice,bench_throughput_fixed_forced_gpps,3.1999
@@ -52,7 +62,7 @@ pifo_slice,bench_throughput_fixed_gpps,3.2
 pifo_slice,bench_throughput_gpps,3.2
 pifo_slice,bench_throughput_rotating_forced_gpps,3.2
 pifo_slice,bench_throughput_rotating_gpps,3.2
-pifo_slice,bench_workload_end_ns,6338.8
+pifo_slice,bench_workload_end_ns,6426.2
 pifo_slice,bench_workload_start_ns,1213.8
 pifo_slice,cell_area_um2,3556.69
 pifo_slice,core_area_um2,12101.4
@@ -61,7 +71,7 @@ pifo_slice,excepted_endpoints,0
 pifo_slice,exceptions,7
 pifo_slice,hold_slack_ns,0.011373
 pifo_slice,period_ns,1.25
-pifo_slice,power_mw,17.225
+pifo_slice,power_mw,17.2377
 pifo_slice,setup_slack_ns,0.064629
 pifo_slice,synth_cells,19314
 pifo_slice,timed_endpoints,25190
@@ -69,7 +79,16 @@ pifo_slice,wire_length_um,203309
 pifo_slice_1ghz,bench_busy_bank_cycles,157733
 pifo_slice_1ghz,bench_busy_bank_lost_transfers,3
 pifo_slice_1ghz,bench_busy_bank_vtime_moved,4.29469e+09
-pifo_slice_1ghz,bench_cycles,9084
+pifo_slice_1ghz,bench_cycles,38295
+pifo_slice_1ghz,bench_forced_fixed_lost_transfers,2
+pifo_slice_1ghz,bench_forced_rotating_lost_transfers,0
+pifo_slice_1ghz,bench_throughput_fixed_forced_gpps,3.99988
+pifo_slice_1ghz,bench_throughput_fixed_gpps,4
+pifo_slice_1ghz,bench_throughput_gpps,4
+pifo_slice_1ghz,bench_throughput_rotating_forced_gpps,4
+pifo_slice_1ghz,bench_throughput_rotating_gpps,4
+pifo_slice_1ghz,bench_workload_end_ns,5194
+pifo_slice_1ghz,bench_workload_start_ns,1024
 pifo_slice_1ghz,cell_area_um2,3624.66
 pifo_slice_1ghz,core_area_um2,12101.4
 pifo_slice_1ghz,die_area_um2,12345.2
@@ -77,6 +96,7 @@ pifo_slice_1ghz,excepted_endpoints,0
 pifo_slice_1ghz,exceptions,7
 pifo_slice_1ghz,hold_slack_ns,0.009623
 pifo_slice_1ghz,period_ns,1
+pifo_slice_1ghz,power_mw,21.7682
 pifo_slice_1ghz,setup_slack_ns,0.060626
 pifo_slice_1ghz,synth_cells,19465
 pifo_slice_1ghz,timed_endpoints,25190
