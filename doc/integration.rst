@@ -196,8 +196,9 @@ ports.
   forced visit of a flow in a lane's busy bank costs that lane one transfer.
   The workload run measures this over its long stretches of 16,384 cycles.
   With fixed banks the lanes lost two transfers across forced visits 0 and
-  1, which gives 3.1999 G packets/s at worst, and with rotating banks they
-  lost none across visits 2 and 3, which gives 3.2 G packets/s (run 20). An
+  1, which gives 3.1999 G packets/s at worst (3.99988 at 1 GHz), and with
+  rotating banks they lost none across visits 2 and 3, which gives 3.2 G
+  packets/s (4.0 at 1 GHz, run 30). An
   urgent visit also delays the drop notices that wait by at most five
   cycles.
 * A flow write that moves a flow to another slice sets the flow's last tag
@@ -385,29 +386,29 @@ at a fixed figure, so they are estimates.
 Level      Rail Drop at the       Limit  At 1.25 times  Limit at  Run
                 workload's power         the power      1.25 x
 ========== ==== ================= ====== ============== ========= ===
-pifo_slice VDD  0.196% (1.37 mV)  0.5%   0.245%         0.625%    20
-pifo_slice VSS  0.184% (1.29 mV)  0.5%   0.230%         0.625%    20
-iller_pifo VDD  1.225% (8.58 mV)  1.9%   1.531%         2.375%    20
-iller_pifo VSS  1.122% (7.85 mV)  1.9%   1.402%         2.375%    20
-both       VDD  1.421%            2.4%   1.776%         3%        20
-both       VSS  1.306%            2.4%   1.633%         3%        20
+pifo_slice VDD  0.196% (1.37 mV)  0.5%   0.244%         0.625%    30
+pifo_slice VSS  0.184% (1.29 mV)  0.5%   0.230%         0.625%    30
+iller_pifo VDD  1.231% (8.62 mV)  1.9%   1.539%         2.375%    30
+iller_pifo VSS  1.126% (7.88 mV)  1.9%   1.408%         2.375%    30
+both       VDD  1.427%            2.4%   1.783%         3%        30
+both       VSS  1.310%            2.4%   1.637%         3%        30
 ========== ==== ================= ====== ============== ========= ===
 
 We add the worst of each level, although the top's worst lies in the spine
-and not at a slice. Both levels together thus drop 1.25 x (1.225% + 0.196%)
-= 1.776% on VDD and 1.25 x (1.122% + 0.184%) = 1.633% on VSS at 1.25 times
+and not at a slice. Both levels together thus drop 1.25 x (1.231% + 0.196%)
+= 1.783% on VDD and 1.25 x (1.126% + 0.184%) = 1.637% on VSS at 1.25 times
 the power, against 3%. The worst pin of the top is on the bank ``g_bank[2]``
 at (105.16, 156.24) on VDD and on ``g_bank[6]`` at (162.56, 155.86) on VSS.
 The slice's worst pins lie at the north-east corner of its SRAM block, at
 (43.20, 85.59) on VDD and (43.23, 85.32) on VSS in its own coordinates.
 
 In the 48 um bump cells (``make ir-cells``, build/signoff/ir_cells.txt) the
-worst are B2_3 for VDD, at 1.225% on ``g_bank[2]``, and B3_3 for VSS, at
-1.122% on ``g_bank[6]``. The next are B3_2 (1.197%) on VDD and B2_2 (1.093%)
-on VSS. All four lie at the bank columns of the spine, and each is the cell
-of a site of the other rail, as far as the cells get from the rail's own
-feeds. At the slices' supply pins the top's run reports at most 0.796% on
-VDD (``u_slice2``) and 0.660% on VSS (``u_slice3``).
+worst are B2_3 for VDD, at 1.231% on ``g_bank[2]``, and B3_3 for VSS, at
+1.126% on ``g_bank[6]``, and the next on VDD is B3_2 (1.206%). They lie at
+the bank columns of the spine, and each is the cell of a site of the other
+rail, as far as the cells get from the rail's own feeds. At the slices'
+supply pins the top's run reports at most 0.798% on VDD (``u_slice2``) and
+0.662% on VSS (``u_slice3``) (run 30).
 
 Workload
 ~~~~~~~~
@@ -419,28 +420,30 @@ run marks with its figures ``workload_start_ns`` and ``workload_end_ns``,
 and the configuration names those two figures as the window. In that phase
 all four slices enqueue and dequeue in every cycle with random ranks, spill
 and refill running together, first with each lane on a fixed bank and then
-with rotating banks (2,000 cycles each, 3.2 G packets/s). The rest of the
+with rotating banks (2,000 cycles each, 3.2 G packets/s). Between the two
+the lanes stop for about 70 cycles, until each slice holds fewer than 96
+entries, and run 100 cycles before the rotating stretch is measured. The rest of the
 run, its warm-up and its long stretches across forced scrub visits with
 pauses between them, would dilute the peak workload's activity. Power is
 taken at the typical corner (0.7 V) in mode func.
 
 ================================= ==========================================
-Item                              Value (run 20)
+Item                              Value (run 30)
 ================================= ==========================================
-Window                            1,213.8 to 6,338.8 ns (5,125 ns, 4,100
-                                  ``clk`` cycles) of the run's 47,775 ns
+Window                            1,213.8 to 6,426.2 ns (5,212.4 ns, 4,170
+                                  ``clk`` cycles) of the run's 47,802.5 ns
 Activity                          100% of the pins annotated (142,859 at the
                                   top, 108,185 in the slice), with every
-                                  ``enqN_valid`` and ``deqN_valid`` high
-                                  throughout the window
+                                  ``enqN_valid`` and ``deqN_valid`` high in
+                                  both measured stretches
 Traffic in the window             8,000 enqueues and 8,000 dequeues in each
-                                  2,000-cycle phase, no drops
-Slice power                       17.22 mW (``u_slice0``), of which
-                                  10.03 mW in its four SRAMs and 7.20 mW in
+                                  2,000-cycle stretch, no drops
+Slice power                       17.24 mW (``u_slice0``), of which
+                                  10.03 mW in its four SRAMs and 7.21 mW in
                                   its cells
-Block power                       103.0 mW, of which 68.9 mW in the four
-                                  slices (17.22 mW each), 20.1 mW in the
-                                  eight banks and 14.0 mW in the spine's
+Block power                       103.6 mW, of which 69.0 mW in the four
+                                  slices (17.24 mW each), 20.1 mW in the
+                                  eight banks and 14.5 mW in the spine's
                                   cells
 SRAMs and banks                   2.5 mW each at full rate, a fixed figure
                                   of the sign-off configuration
@@ -458,12 +461,12 @@ Drop maps
 .. figure:: images/ir_map_vdd.png
    :width: 480
 
-   Static drop on VDD at the top (run 20), from sign-off's pin voltages.
+   Static drop on VDD at the top (run 30), from sign-off's pin voltages.
 
 .. figure:: images/ir_map_vss.png
    :width: 480
 
-   Static drop on VSS at the top (run 20).
+   Static drop on VSS at the top (run 30).
 
 The colour gives the worst drop among the top's cell pins in each 1 um bin,
 from no drop to the top's limit of 1.9%, and the tick on the bar marks the
@@ -642,7 +645,7 @@ drops in where the 800 MHz grade sits. Its cells keep the names
 ``build/handoff_1ghz/`` under the same file names as the 800 MHz grade's in
 ``build/handoff/``, and a chip takes one grade or the other, never both.
 ``make footprint-check GRADE=1ghz`` compares the two grades' layouts and
-bump maps and found them equal (run 28).
+bump maps and found them equal (runs 28 and 30).
 
 Timing
 ~~~~~~
@@ -666,16 +669,16 @@ figures, but the block's own spine is the only neighbour of the slices.
 ============================== =============== =============== ===
 Figure                         pifo_slice      iller_pifo      Run
 ============================== =============== =============== ===
-Worst setup, SS, func          +60.6 ps        +11.2 ps        28
-Worst setup, SS, mbist         +60.8 ps        +11.2 ps        28
-Worst setup, SS, shift         +5,778.7 ps     +563.3 ps       28
-Worst hold, SS, every mode     +27.1 ps        +25.0 ps        28
-Worst hold, FF, every mode     +9.6 ps         +9.0 ps         28
+Worst setup, SS, func          +60.6 ps        +11.2 ps        30
+Worst setup, SS, mbist         +60.8 ps        +11.2 ps        30
+Worst setup, SS, shift         +5,778.7 ps     +563.3 ps       30
+Worst hold, SS, every mode     +27.1 ps        +25.0 ps        30
+Worst hold, FF, every mode     +9.6 ps         +9.0 ps         30
 ============================== =============== =============== ===
 
 The project's flat timing of both routed levels together gave +20.0 ps of
 setup in func and mbist and +589.0 ps in shift at SS, and +9.7 ps and
-+7.5 ps of hold at SS and FF in every mode (run 28).
++7.5 ps of hold at SS and FF in every mode (runs 28 and 30).
 
 The clock trees measure a mean insertion of 164.4 ps in the slice and
 324.5 ps at the top at SS in sign-off's clock check, with 13.9 ps and 19.3 ps
@@ -684,30 +687,45 @@ of skew, against the same budgets of 180 ps and 350 ps as at 800 MHz.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off did not measure the 1 GHz grade's power or IR drop, because it
-takes both from the testbench's workload run on the final netlist, and that
-run fails at 1.0 ns for a reason of the bench (run 27). We estimate them by
-scaling the 800 MHz figures by 1.25, the ratio of the clock frequencies and
-of the SRAMs' counted power (3.125 mW against 2.5 mW at full rate), with the
-same activity a cycle and the same grid and bumps. That gives about 129 mW
-at the workload, and drops of about 0.25% in the slice and 1.53% (VDD) and
-1.40% (VSS) at the top, 2.22% and 2.04% for both levels at 1.25 times the
-power, against the same shares of 0.5%, 1.9% and 3%. These figures are
-estimates and are not signed off.
+Sign-off takes both from the workload run at 1.0 ns, over the same phase as
+at 800 MHz (1,024 to 5,194 ns, 4,170 cycles), with each SRAM and bank
+counted at 3.125 mW at full rate. The grid and bumps are the 800 MHz
+grade's.
+
+================================= ================ ================ ===
+Figure                            1 GHz            800 MHz          Run
+================================= ================ ================ ===
+Slice power                       21.77 mW         17.24 mW         30
+Block power                       131.0 mW         103.6 mW         30
+Slice drop, VDD and VSS           0.241%, 0.225%   0.196%, 0.184%   30
+Top drop, VDD and VSS             1.538%, 1.413%   1.231%, 1.126%   30
+Both levels at 1.25 x the power   2.22%, 2.05%     1.78%, 1.64%     30
+================================= ================ ================ ===
+
+The shares of 0.5% in the slice, 1.9% at the top and 3% over both levels
+at 1.25 times the power hold, so the grid needed no change for the grade.
+The top's worst pins are on the same banks as at 800 MHz, ``g_bank[2]`` on
+VDD and ``g_bank[6]`` on VSS, in bump cells B2_3 and B3_3, and the slices'
+supply pins see at most 1.007% on VDD and 0.836% on VSS. The drop maps are
+doc/images/ir_map_vdd_1ghz.png and ir_map_vss_1ghz.png. These figures rest
+on the same typical-only SRAM views and fixed SRAM power as at 800 MHz, so
+they are estimates.
 
 What is not closed
 ------------------
 
-In runs 20, 23 and 28 the 800 MHz slice is signed off (SIGNOFF PASS, 27
-checks). The block is not, because the top's run is SIGNOFF OPEN. Its 27 other checks pass, and
-its DRC is open on its row in signoff/pending, which records it as a fault of
-the sign-off command (a row marked ``tool:``).
+In run 30 the slice is signed off at both grades (SIGNOFF PASS, 27
+checks), as the 800 MHz slice was in runs 20, 23 and 28. The block is not,
+because the top's run is SIGNOFF OPEN at both grades. Its 27 other checks
+pass, and its DRC is open on its row in signoff/pending, which records it as
+a fault of the sign-off command (a row marked ``tool:``).
 
 * The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
   but only at the level that places it. At the top the slices' SRAMs are not
   drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
-  rule M4.W.3 marks their ends (464 markers in runs 20 and 23, the second
-  with the installed sign-off version tried again). ``make drc-nested``
+  rule M4.W.3 marks their ends (464 markers in runs 20, 23, 28 and 30 at
+  800 MHz and in runs 26, 28 and 30 at 1 GHz, the installed sign-off
+  version tried again in run 30). ``make drc-nested``
   passed, with every marker on those pins, and the slice's own run, which
   draws them, is clean. The deck runs on a sample of 10 um windows, 152 of
   the top's 756 and 36 of the slice's 140. Two more draws of the windows
@@ -727,16 +745,21 @@ the sign-off command (a row marked ``tool:``).
   falls once four entries are held, and at most three more can join it
   after that (run 16). The testbench fills it to six entries.
 * Mutants. Sign-off catches 27 of the 30 drawn mutants in the slice (19 of
-  20 in the control logic) and 28 of 30 at the top (18 of 20), with one more
-  at each level proven equal (run 20). The survivors lie in the clock gates'
-  test enable, the slice's BIST flag, the reset of the restore flag of the
-  spill put-back, an SRAM write from the store, the select of the SRAM of the
-  bucket above, a term of the switch read, and the pointer of the free scrub
-  visits. Run 16 shows the first six kinds equal at the ports in functional
-  operation, by proof or by a reason with a simulation that reaches each
-  term. The scrub pointer's mutant is new in run 20, and the release record
-  (run 20) shows it equal at the ports too, since the forced visits reach
-  every flow word on their own.
+  20 in the control logic) and 27 of 30 at the top (18 of 20), with one more
+  at each level proven equal, at both grades (run 30). The survivors lie in
+  the clock gates' test enable, the slice's BIST flag, the reset of the
+  restore flag of the spill put-back, an SRAM write from the store, the
+  select of the SRAM of the bucket above, a term of the switch read, the
+  pointer of the free scrub visits, and the pass of a direct write from an
+  empty lowest bucket to the window. Run 16 shows the first six kinds equal
+  at the ports in functional operation, by proof or by a reason with a
+  simulation that reaches each term. The scrub pointer's mutant is new in
+  run 20, and the release record (run 20) shows it equal at the ports too,
+  since the forced visits reach every flow word on their own. The pass
+  mutant survives since run 29: it delays such an entry within the refill
+  bound and changes only an order that the specification leaves free, and
+  the bench of release 1.2 had caught it only through a drop that its phase
+  gave.
 * Timing through the SRAMs and banks, power and IR drop rest on the kit's
   typical-only SRAM and bank views and are estimates.
 

@@ -1,6 +1,60 @@
 Iller-PIFO release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit c7d3905. It signs off the 1 GHz grade's slice and
+brings its top to the 800 MHz top's state, after a fix of the testbench's
+workload run. The RTL and the layouts of both grades are those of release
+1.2, byte for byte. Its release run (run 30) was one ``make -k signoff
+SIGNOFF_FLAGS=--record`` of both grades, one ``make handoff`` and the
+``--release`` runs of all four configurations, from a clean checkout.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* The workload run's rotating lanes take their banks from their own counts
+  of descriptors, and each switch from fixed lanes lets the queued
+  descriptors go and every slice's backlog fall below 96 entries before all
+  four lanes start together. Whether two lanes meet on a bank no longer
+  follows the bench's cycle count, and the run passes at every period from
+  0.8 to 1.5 ns at all eight start offsets (``+workload_offset``), where the
+  bench of release 1.2 passes at one in eight (run 29). The measured
+  stretches, their bars and ``throughput_gpps`` are unchanged.
+* The rotating lanes want each forced visit's bank in the first four cycles
+  in which the visit waits, so a visit that stops waiting after four cycles
+  now fails the run as well as one that never waits.
+* ``make workload-offsets`` runs the eight offsets at a grade's period, in
+  CI for both grades and in ``make signoff``. ``make workload-offsets-case``
+  and ``make forced-visit-case`` show the run failing with the old lanes and
+  with two faulty forced visits.
+* The comments of the grades' spine budgets give the values set (960 and
+  710 ps, the slice keeping 252 ps).
+
+What was run
+~~~~~~~~~~~~
+
+Both slices are SIGNOFF PASS (27 checks, 28 in their release runs). Both
+tops are SIGNOFF OPEN with every check passing but DRC, the tool fault of
+the SRAM pins (464 M4.W.3 markers), and their release runs SIGNOFF FAIL on
+that row alone. ``make drc-nested`` passes at both grades. The project's own
+checks pass at both grades, and ``make review-check`` fails on S12 alone. At
+1 GHz sign-off measured 4.000 G packets/s, 21.77 mW a slice and 131.0 mW for
+the block, and drops of 0.241% in the slice, 1.538% at the top and 2.22%
+over both levels at 1.25 times the power, within their shares. At 800 MHz
+the mended workload gives 17.24 mW and 103.6 mW, and drops of 0.196%,
+1.231% and 1.78%.
+
+Block mutant 30, the pass of a direct write from an empty lowest bucket to
+the window, survives the mended bench (27 of 30 at the top). It delays an
+entry within the refill bound and changes only an order that the
+specification leaves free, and the old bench caught it through a drop that
+its phase gave (run 29).
+
+Not run: an ECO or a change of the grid, since neither grade needed one;
+the workload with seeds other than the bench's own.
+
 Release 1.2
 -----------
 

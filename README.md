@@ -23,41 +23,42 @@ spine, MY and R180 east, the monitor keep-outs in the die's corners, and the
 eight flow banks in two columns against the spine's edges. The 1 GHz grade's
 picture is doc/images/iller_pifo_1ghz_final.png. `make doc-images` draws
 them with flow/picture.tcl, and doc/images also holds the routed slices and
-the drop maps of both rails.
+the drop maps of both rails at both grades (`make ir-map`).
+
+## Release 1.3
+
+Release 1.3 is commit c7d3905. Its figures come from run 30, one `make -k
+signoff SIGNOFF_FLAGS=--record` of both grades, one `make handoff` and the
+`--release` runs of all four configurations, from a clean checkout of that
+commit (runs/30-release-1-3.rst). Later commits add records and documents.
+
+The release mends the testbench's workload run. Its rotating lanes took
+their banks from the bench's cycle count, so whether two lanes asked for
+one bank at the switch from fixed lanes followed that count modulo 8, and
+the run failed at 1.0 ns for that reason alone (run 27). Each lane now takes
+its next bank from its own count, and a switch lets the queued fixed
+descriptors go and the slices' backlog fall before all four lanes start
+together. The workload passes at all eight start offsets at every period
+from 0.8 to 1.5 ns, where the release 1.2 bench passes at one offset in
+eight, and the bench's forced-visit check now also catches a visit that
+stops waiting after four cycles (run 29). The RTL and the layouts of both
+grades are those of release 1.2, byte for byte.
+
+Both grades now stand alike. Each slice is signed off (SIGNOFF PASS). Each
+top is SIGNOFF OPEN, with every check passing but DRC, which is open as a
+fault of the sign-off command (signoff/pending) and gave the same 464
+markers when it was tried again in run 30. One of the project's own checks
+fails at both grades, the latency case of design review S12, a known
+limitation. The block is therefore not signed off. The 1 GHz grade's bench,
+gate-level simulation, coverage, mutants, power, IR drop and throughput goal
+are now measured by sign-off and pass.
 
 ## Release 1.2
 
-Release 1.2 is commit 5df484e. It adds the 1 GHz speed grade beside
-the 800 MHz grade, which keeps release 1.1's design. Its figures come from
-run 28, one `make -k signoff SIGNOFF_FLAGS=--record` of both grades, one
-`make handoff` and the `--release` runs of all four configurations, from a
-clean checkout of that commit (runs/28-release-1-2.rst). Later commits add
-records and documents, reword one comment in flow/common.tcl, and make the
-drop per bump cell a target of its own in `make signoff`, after the top's
-run, so that the nested DRC check still runs when that target fails, as it
-does at 1 GHz (run 28). The 1 GHz grade was
-built in run 26 from the release RTL, with synthesis settings of its own and
-the 800 MHz grade's pins, and no RTL change was needed to meet its timing.
-
-The 800 MHz grade stands as in release 1.1: the slice is signed off (SIGNOFF
-PASS) and the top is SIGNOFF OPEN, with every check passing but DRC, a
-fault of the sign-off command (signoff/pending), and one of the project's
-own checks fails, the latency case of design review S12, a known
-limitation. Its layouts and sign-off figures equal run 23's.
-
-The 1 GHz grade is not signed off. Both of its levels meet timing in every
-mode at both corners, and pass the electrical, clock, layout, LVS and
-equivalence checks and the project's footprint, scan, reset and flat timing
-checks. The locked testbench's workload run fails at 1.0 ns, though, for a
-reason of the bench's own: whether its switch from fixed to rotating lanes
-lets two lanes ask for one bank follows its cycle count modulo 8, which its
-start-up timed in ns sets, and the same RTL passes at 0.9 and 1.25 ns and
-fails at 1.0 ns (run 27). Every check that needs that run to pass stays
-open in signoff/pending: the bench, gate-level simulation, coverage,
-mutants, power, IR drop and the throughput goal. The grade's power and IR
-drop are therefore not measured by sign-off, and the table gives an
-estimate scaled from the 800 MHz figures. Releases 1.0 and 1.1 stay
-buildable from their commits (c70a9e5 and 23d2632).
+Release 1.2 is commit 5df484e (figures from run 28). It added the 1 GHz
+speed grade beside the 800 MHz grade, built from the release RTL with
+synthesis settings of its own and the 800 MHz grade's pins, and left it
+open on the workload run of the bench of that time (run 27).
 
 ## Release 1.1 and earlier
 
@@ -85,100 +86,86 @@ stands. Release 1.0 stays buildable from its commit.
 ## Targets and results
 
 Each figure names the run that made it (runs/index.rst gives each run's
-commit; `bench` is the sign-off testbench). Run 28 is the release run of
-release 1.2. Its 800 MHz figures equal run 23's, the release run of 1.1,
-and its 1 GHz figures run 26's.
+commit; `bench` is the sign-off testbench). Run 30 is the release run of
+release 1.3. Its layouts, timing and cell figures equal run 28's at both
+grades. The figures that come from the testbench are new.
 
 | Target | Required | 800 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
-| Throughput, peak workload | 3.2 and 4.0 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | 4.000 with fixed and with rotating banks over 2,000 cycles each, 3.99988 fixed across forced visits; the run then fails on its rotating lanes, a fault of the bench at this period (run 27), so sign-off takes no figure | bench `test=workload`, run 28 |
-| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12); three rules tried, none fits the released slice (run 21) | the same cycles (S12 at 47) | bench `test=review`, `make review-check`, run 28 |
-| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | the same | every bench run, run 28 |
-| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | the same | bench `test=idle_flow`, run 28 |
-| Setup, SS, every mode | closed at 1.25 and 1.0 ns | slice +64.6 ps, top +65.9 ps | slice +60.6 ps, top +11.2 ps | run 28 |
-| Hold, FF, every mode | closed | slice +11.4 ps, top +7.3 ps | slice +9.6 ps, top +9.0 ps | run 28 |
-| Flat timing, both levels linked | closed | setup +50.0 ps, hold +7.5 ps, three modes | setup +20.0 ps, hold +7.5 ps, three modes | `make flat-timing`, run 28 |
-| Placed cells, all levels | about 122,000 | 121,691 (4 x 22,437 + 31,943), 0.3% under the estimate, within the check's band of 118,096 to 125,904 (run 22) | 123,813 (4 x 22,772 + 32,725), reported beside the band; under the ceilings of 52,000 a slice and 36,000 at the top | `make targets-check`, run 28 |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | 24 | run 28 |
-| SLVT share | at most 28% of cells | slice 0.6%, top 3.9% | slice 5.1%, top 15.1% | run 28 |
-| Slice outline | 3:2 at 54%; at 1 GHz the 800 MHz outline | 90.72 x 136.08 um (1.500), 55.0% placed | the same outline, 55.2% placed (reported) | run 28 |
-| Footprint | the 1 GHz grade drops in for the 800 MHz one | \- | outlines, keep-outs, all pins and their order, SRAMs, banks, slices and bump map equal | `make footprint-check`, run 28 |
-| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | the same | run 28 |
-| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | the same | run 28 |
-| Monitor bump site | within 5 um of keep-out centre | 4.46 um | the same | run 28 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 989 to 992; shift simulation passes | the same chains; shift simulation passes | `make scan-check`, run 28 |
-| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS | not measured (the workload run fails); estimate 0.25% | run 28 |
-| Static IR drop, top share, fed at the bumps | 1.9% | 1.225% VDD, 1.122% VSS at the workload's 103.0 mW; worst bump cells B2_3 and B3_3 | not measured; estimate 1.53% VDD, 1.40% VSS at about 129 mW | run 28 |
-| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.63% VSS | estimate 2.22% VDD, 2.04% VSS | run 28 |
-| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23 and 28), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23 and 28 |
-| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps | run 28 |
-| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | not judged at 1.0 ns (the workload run fails); same RTL | run 28 |
-| Mutants | 85% of all, 70% of control | block 28 of 30, 18 of 20; slice 27 of 30, 19 of 20 | not judged at 1.0 ns (the workload run fails); same RTL | run 28 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back | 27 views, each read back | `make handoff`, run 28 |
+| Throughput, peak workload | 3.2 and 4.0 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | 4.000 with fixed and with rotating banks over 2,000 cycles each; across forced visits 3.99988 fixed (2 lost) and 4.000 rotating; all eight start offsets pass | bench `test=workload`, `make workload-offsets`, run 30 |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12); three rules tried, none fits the released slice (run 21) | the same cycles (S12 at 47) | bench `test=review`, `make review-check`, run 30 |
+| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | the same | every bench run, run 30 |
+| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | the same | bench `test=idle_flow`, run 30 |
+| Setup, SS, every mode | closed at 1.25 and 1.0 ns | slice +64.6 ps, top +65.9 ps | slice +60.6 ps, top +11.2 ps | run 30 |
+| Hold, FF, every mode | closed | slice +11.4 ps, top +7.3 ps | slice +9.6 ps, top +9.0 ps | run 30 |
+| Flat timing, both levels linked | closed | setup +50.0 ps, hold +7.5 ps, three modes | setup +20.0 ps, hold +7.5 ps, three modes | `make flat-timing`, run 30 |
+| Placed cells, all levels | about 122,000 | 121,691 (4 x 22,437 + 31,943), 0.3% under the estimate, within the check's band of 118,096 to 125,904 (run 22) | 123,813 (4 x 22,772 + 32,725), reported beside the band; under the ceilings of 52,000 a slice and 36,000 at the top | `make targets-check`, run 30 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | 24 | run 30 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 3.9% | slice 5.1%, top 15.1% | run 30 |
+| Slice outline | 3:2 at 54%; at 1 GHz the 800 MHz outline | 90.72 x 136.08 um (1.500), 55.0% placed | the same outline, 55.2% placed (reported) | run 30 |
+| Footprint | the 1 GHz grade drops in for the 800 MHz one | \- | outlines, keep-outs, all pins and their order, SRAMs, banks, slices and bump map equal | `make footprint-check`, run 30 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | the same | run 30 |
+| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | the same | run 30 |
+| Monitor bump site | within 5 um of keep-out centre | 4.46 um | the same | run 30 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 989 to 992; shift simulation passes | the same chains; shift simulation passes | `make scan-check`, run 30 |
+| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 30 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.231% VDD, 1.126% VSS at the workload's 103.6 mW; worst bump cell B2_3 | 1.538% VDD, 1.413% VSS at 131.0 mW; worst bump cell B2_3 | run 30 |
+| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.22% VDD, 2.05% VSS | run 30 |
+| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28 and 30), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28 and 30 |
+| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps | run 30 |
+| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 30 |
+| Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 30 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back | 27 views, each read back | `make handoff`, run 30 |
 
-The 1 GHz IR figures are estimates: the 800 MHz drops scaled by 1.25, the
-ratio of the clock frequencies and of the SRAMs' counted power (3.125
-against 2.5 mW), with the same activity a cycle, the same grid and bumps,
-and leakage, which is small at the typical corner, left out.
+Power and IR drop rest on the kit's typical-only SRAM views and on SRAM
+power counted at a fixed figure (2.5 mW at 800 MHz, 3.125 mW at 1 GHz), so
+they are estimates.
 
 ## Status
 
 Closed: the interface specification, the plan and the design review table
 (doc/); the reference model and a self-checking testbench of twelve runs that
-all pass at 800 MHz, with mutants and coverage within the bars; constraints for three
+all pass at both grades, with mutants and coverage within the bars, and whose
+workload run passes at every start offset (run 29); constraints for three
 modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
 placement, clock trees, routing and GDS of both levels; the bump map and the
-top's IR drop fed at the bumps; the 800 MHz slice's whole sign-off (SIGNOFF
-PASS); the 800 MHz top's timing, IR drop, slew, LVS, levels, outline goals and every other
-check but DRC; the project's own checks (scan shift through all 22 chains,
+top's IR drop fed at the bumps; the whole sign-off of both slices (SIGNOFF
+PASS at 800 MHz and at 1 GHz); both tops' timing, IR drop, power, slew, LVS,
+levels, throughput and outline goals and every other check but DRC; the
+project's own checks at both grades (scan shift through all 22 chains,
 four-state reset outputs, flat timing on routed parasitics, SLVT shares, the
-placed cell count within its band, the top's DRC markers on the slices' SRAM
-pins); the hand-off views and their
-check (`make handoff`); the integration notes; and the 1 GHz speed grade of
-both levels (runs 25 to 28), with its period in one constraint file, its own
-configurations and settings, the 800 MHz grade's footprint and pins, timing
-met in every mode, and its own checks (footprint, scan shift, reset outputs,
-flat timing, SLVT shares) passing. Design review S5 is fixed in
-the RTL with 42-bit tags and forced scrub visits (run 18), and the review of
-that fix found S14 to S17, which are fixed or stated. The top's hold and
-slew repair buffers were traced to their causes and cut from 6,737 and
-7,308 to 1,481 and 35 (run 17).
+placed cell count, the bench on both routed netlists together, the drop in
+each bump cell, the top's DRC markers on the slices' SRAM pins, and at 1 GHz
+the footprint); the hand-off views and their check (`make handoff`); the
+integration notes; and the 1 GHz speed grade of both levels (runs 25 to 30),
+with its period in one constraint file, its own configurations and
+settings, and the 800 MHz grade's footprint and pins. Design review S5 is
+fixed in the RTL with 42-bit tags and forced scrub visits (run 18), and the
+review of that fix found S14 to S17, which are fixed or stated. The top's
+hold and slew repair buffers were traced to their causes and cut from 6,737
+and 7,308 to 1,481 and 35 (run 17).
 
 The memory BIST run of the testbench (`test=mbist`) passes on the routed
 netlist of each level in the gate-level check of each level's sign-off (item
-`final/test=mbist`, runs 20 and 23). The slice's sign-off runs it in the block's
-testbench with the slice's netlist in all four slices and the top as RTL, and
-the top's sign-off runs the top's netlist with each slice as its RTL. The
-project's own check `make netlist-bench` runs all twelve bench runs, BIST
-included, on both routed netlists together, and they pass on run 23's
-netlists (run 24).
+`final/test=mbist`, run 30 at both grades). The slice's sign-off runs it in
+the block's testbench with the slice's netlist in all four slices and the
+top as RTL, and the top's sign-off runs the top's netlist with each slice as
+its RTL. The project's own check `make netlist-bench` runs all twelve bench
+runs, BIST included, on both routed netlists together, and they pass at both
+grades (run 30).
 
 Open:
 
-- The 1 GHz grade's workload run. The locked testbench's `test=workload`
-  fails at 1.0 ns on its rotating lanes (3,645 transfers lost on lane 0
-  against 0), because the switch from fixed to rotating lanes lets two
-  lanes ask for one bank in some phases of the bench's cycle count modulo
-  8, and that phase follows its start-up timed in ns. The same RTL passes
-  at 0.9 and 1.25 ns and fails at 0.8, 1.0, 1.05, 1.1, 1.2 and 1.3 ns (run
-  27). The bench is locked, and the RTL may not change the cycles at the
-  ports, so the run stays failing, and so do the checks that need it:
-  the bench, gate-level simulation, coverage, mutants, power, IR drop, the
-  throughput goal and the project's `make netlist-bench GRADE=1ghz` (11 of
-  12 runs pass) and its drop in each bump cell (`make ir-cells`). All are
-  listed in signoff/pending. The grade's power and IR drop are estimates
-  (see the table).
-- The 1 GHz top's DRC, the same tool fault as at 800 MHz (464 M4.W.3
-  markers on the SRAM pins, runs 26 and 28). `make drc-nested GRADE=1ghz`
-  passed on the release run's markers (run 28).
-- The top's DRC: sign-off draws an SRAM that has no layout as its LEF pins
-  only at the level that places it, so at the top the slice's via pads on
-  the SRAMs' M4 supply pins stand alone (M4.W.3: 464 markers in runs 20 and
-  23, 610 and 998 in the draws of run 19). This is a fault of the sign-off
-  command, listed in signoff/pending, and the installed version gave the
-  same markers when it was tried again (run 23). The project's check `make drc-nested` stands in
-  for it: every marker lies on those pins, and the slice's own run, which
-  draws them, is clean.
+- The top's DRC at both grades: sign-off draws an SRAM that has no layout
+  as its LEF pins only at the level that places it, so at the top the
+  slice's via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464
+  markers in runs 20, 23, 28 and 30 at 800 MHz and in runs 26, 28 and 30 at
+  1 GHz, 610 and 998 in the draws of run 19). This is a fault of the
+  sign-off command, listed in 'tool:' rows of signoff/pending, and the
+  installed version gave the same markers when it was tried again in run 30.
+  The project's check `make drc-nested` stands in for it at both grades:
+  every marker lies on those pins, and the slice's own run, which draws
+  them, is clean.
 - Design review S12: a smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches `deq` up to 47 cycles after its transfer, against 10 (`make
@@ -197,8 +184,21 @@ Open:
   most three more can arrive, so 8 cannot be reached at the ports; the bench
   reaches six.
 - Mutants that survive: those of run 16, each shown equal at the ports by a
-  proof or a reachable-state argument, and the free scrub pointer held at
-  flow 0, which forced visits make invisible at the ports (run 20).
+  proof or a reachable-state argument, the free scrub pointer held at flow
+  0, which forced visits make invisible at the ports (run 20), and block
+  mutant 30, a direct write that no longer passes straight from an empty
+  lowest bucket to the window. That entry then reaches the window a little
+  later, within the specification's refill bound, and only the order of
+  entries that the specification leaves free changes. The release 1.2 bench
+  caught it through a drop that its phase gave, and no test of the
+  specification tells it from the design (run 29).
+- Limits of the workload run found by its review (run 29): a forced visit
+  that stops waiting after five to seven cycles, rather than eight, still
+  finds its bank free and passes; the rotating lanes never contend, so a
+  round-robin pointer that stops moving passes the workload run (the other
+  runs were not tried on it); and the rotating stretch no longer fills a
+  bucket past 41 entries, so the bucket-full threshold is checked by the
+  overload, flow_write and window runs alone.
 - Placement regions along the data flow lengthened the top's wire by up to
   37% or failed global routing, so the top is placed without them (run 17).
 - Timing through the SRAMs and banks, power and IR drop rest on the kit's
@@ -207,12 +207,13 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-testbench and mutants, takes the slice through synthesis and placement with
-the flow's checks and the floorplan and scan check, proves the placed slice
-and the synthesized top equal to the RTL, and runs the early sign-off of both
-levels. For the 1 GHz grade it runs the lock check of both configurations and
-the early sign-off of both levels, on the placed slice and the synthesized
-top.
+testbench and mutants, the workload run at all eight start offsets, takes
+the slice through synthesis and placement with the flow's checks and the
+floorplan and scan check, proves the placed slice and the synthesized top
+equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
+grade it runs the lock check of both configurations, the workload run at
+all eight offsets at 1.0 ns and the early sign-off of both levels, on the
+placed slice and the synthesized top.
 
 | Command | What it does |
 |---|---|
@@ -220,8 +221,10 @@ top.
 | `make bench` | the testbench, through the sign-off command |
 | `make latency-check`, `make order-check` | the S6 latency case, and the S7 spill-order sweeps with their spill buffer reach counts |
 | `make review-check` | the design-review cases S8 to S13 (fails on S12, see Status) |
+| `make workload-offsets` | the workload run with its start delayed by 0 to 7 cycles, at the grade's period (`WORKLOAD_PERIODS` for others) |
+| `make workload-offsets-case`, `make forced-visit-case` | the workload run failing with the earlier bench's lanes, and with two faulty copies of the forced scrub visit |
 | `make own-checks` | scan shift, four-state reset, flat timing, cell targets and the bench on both netlists together |
-| `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks and the review cases (`GRADES=1ghz` for one grade) |
+| `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks, the review cases and the workload offsets (`GRADES=1ghz` for one grade) |
 | `make handoff` | the hand-off views of both levels of each grade into build/handoff and build/handoff_1ghz, each read back (`make handoff-check-case` shows the check failing on bad views) |
 | `make footprint-check GRADE=1ghz` | the 1 GHz layouts against the 800 MHz grade's outlines, keep-outs, pins, macros and bump map |
 | `make grade-pins` | the 800 MHz floorplans' pins into the 1 GHz grade's pin files |
