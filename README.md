@@ -51,7 +51,10 @@ markers when it was tried again in run 30. One of the project's own checks
 fails at both grades, the latency case of design review S12, a known
 limitation. The block is therefore not signed off. The 1 GHz grade's bench,
 gate-level simulation, coverage, mutants, power, IR drop and throughput goal
-are now measured by sign-off and pass.
+are now measured by sign-off and pass. The release runs (`--release`) gave
+SIGNOFF PASS for both slices (28 checks) and SIGNOFF FAIL for both tops, on
+their DRC rows alone. Releases 1.0, 1.1 and 1.2 stay buildable from their
+commits (c70a9e5, 23d2632 and 5df484e).
 
 ## Release 1.2
 
