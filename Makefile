@@ -243,6 +243,11 @@ workload-offsets-case:
 	if $(MAKE) --no-print-directory workload-offsets CHECKS_OUT=$(LANES_CASE_OUT) \
 	  BENCH_SOURCES="$(TOP_RTL) $(patsubst tb/iller_pifo_tb.sv,$(LANES_CASE_OUT)/tb/iller_pifo_tb.sv,$(BENCH_FILES))"; then \
 	  echo "WORKLOAD CASE FAIL: every offset passed with banks picked by the cycle count"; exit 1; fi
+	@for log in $(LANES_CASE_OUT)/workload/*.log; do \
+	  grep -qE '^BENCH (PASS|FAIL)' $$log || { echo "WORKLOAD CASE FAIL: $$log has no verdict, the run did not finish"; exit 1; }; \
+	done
+	@grep -lq '^BENCH FAIL' $(LANES_CASE_OUT)/workload/*.log \
+	  || { echo "WORKLOAD CASE FAIL: no run ended with BENCH FAIL"; exit 1; }
 	@echo "WORKLOAD CASE PASS: banks picked by the cycle count fail at some offsets"
 
 forced-visit-case:
