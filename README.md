@@ -30,7 +30,10 @@ the drop maps of both rails at both grades (`make ir-map`).
 Release 1.3 is commit c7d3905. Its figures come from run 30, one `make -k
 signoff SIGNOFF_FLAGS=--record` of both grades, one `make handoff` and the
 `--release` runs of all four configurations, from a clean checkout of that
-commit (runs/30-release-1-3.rst). Later commits add records and documents.
+commit (runs/30-release-1-3.rst). Later commits add records and documents,
+make `make workload-offsets-case` require a verdict from every run, so that a
+copy of the bench that does not run can no longer count as failing, and name
+run 30 in the DRC rows of signoff/pending.
 
 The release mends the testbench's workload run. Its rotating lanes took
 their banks from the bench's cycle count, so whether two lanes asked for
