@@ -19,14 +19,14 @@ TOP_CHECK_DEF ?= build/$(TOP)/$(CHECK_STAGE)/$(CHECK_STAGE).def
 SLICE_CHAINS ?= build/$(SLICE)/place/scan_chains.txt
 TOP_CHAINS ?= build/$(TOP)/cts/scan_chains.txt
 
-OWN_CHECKS := scan-check reset-check flat-timing targets-check netlist-bench
+OWN_CHECKS := scan-check scan-capture reset-check flat-timing targets-check netlist-bench
 # A grade beside the 800 MHz one must keep its footprint
 ifneq ($(SUFFIX),)
 OWN_CHECKS += footprint-check
 endif
 
 .PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
-  scan-check-case reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
+  scan-check-case scan-capture scan-capture-case reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
   drc-nested drc-nested-case netlist-bench netlist-bench-case footprint-check footprint-check-case
 
 own-checks:
@@ -71,6 +71,40 @@ scan-check-top: $(CELL_MODELS)
 	tclsh checks/scan_chains.tcl $(CHECKS_OUT)/scan/iller_pifo/scan_chains.svh $(TOP_CHAINS) $(SLICE_CHAINS)
 	$(call check_simulation,scan_shift_tb,$(CELL_MODELS) macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
 	  $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) checks/scan_shift_tb.sv,$(CHECKS_OUT)/scan/iller_pifo/shift.log,SCAN SHIFT,gates,$(CHECKS_OUT)/scan/iller_pifo,SCAN_TOP)
+
+# Scan capture
+# Random loads into all 22 chains, one capture with test_mode high, and the
+# unload compared with the RTL clocked once from the same register values.
+# The RTL's register list comes from an elaboration of it, and
+# checks/scan_capture_masks.txt lists the flops that may unload x, with the
+# cause that the check must see.
+SCAN_CAPTURE_SEED ?= 1
+SCAN_CAPTURE_PATTERNS ?= 128
+SCAN_CAPTURE_MASKS ?= checks/scan_capture_masks.txt
+SCAN_CAPTURE_OUT = $(CHECKS_OUT)/capture
+CAPTURE_SLICE_NETLIST ?= $(SLICE_CHECK_NETLIST)
+CAPTURE_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
+CAPTURE_MODELS := macros/fakeram_256x64.v macros/fakeregfile_128x64.v
+
+scan-capture: $(CELL_MODELS)
+	rm -rf $(SCAN_CAPTURE_OUT)
+	mkdir -p $(SCAN_CAPTURE_OUT)
+	$(CHECK_RUN) yosys -q -l $(SCAN_CAPTURE_OUT)/elaborate.log -p "read_slang -D SYNTHESIS $(TOP_RTL) $(CAPTURE_MODELS) \
+	  tb/cells/icg_model.sv --top iller_pifo; proc; memory_collect; write_json $(SCAN_CAPTURE_OUT)/rtl.json" \
+	  > /dev/null 2>&1 || { tail -n 5 $(SCAN_CAPTURE_OUT)/elaborate.log; echo "SCAN CAPTURE FAIL: the RTL did not elaborate"; exit 1; }
+	python3 checks/scan_capture.py prepare --rtl-json $(SCAN_CAPTURE_OUT)/rtl.json --top-chains $(TOP_CHAINS) \
+	  --slice-chains $(SLICE_CHAINS) --top-netlist $(CAPTURE_TOP_NETLIST) --slice-netlist $(CAPTURE_SLICE_NETLIST) \
+	  --seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --out $(SCAN_CAPTURE_OUT)
+	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(TOP_RTL) checks/scan_capture_tb.sv \
+	  +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/reference.log,SCAN CAPTURE RUN,,$(SCAN_CAPTURE_OUT),REFERENCE SYNTHESIS)
+	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(TOP_RTL) checks/scan_capture_tb.sv \
+	  +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/known_sram.log,SCAN CAPTURE RUN,,$(SCAN_CAPTURE_OUT),REFERENCE KNOWN_SRAM SYNTHESIS)
+	$(call check_simulation,scan_capture_tb,$(CELL_MODELS) $(CAPTURE_MODELS) $(CAPTURE_SLICE_NETLIST) $(CAPTURE_TOP_NETLIST) \
+	  checks/scan_capture_tb.sv +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/netlist.log,SCAN CAPTURE RUN,gates,$(SCAN_CAPTURE_OUT),)
+	python3 checks/scan_capture.py judge --map $(SCAN_CAPTURE_OUT)/map.json --masks $(SCAN_CAPTURE_MASKS) \
+	  --expected $(SCAN_CAPTURE_OUT)/expected.txt --expected-known-sram $(SCAN_CAPTURE_OUT)/expected_known_sram.txt --unloaded $(SCAN_CAPTURE_OUT)/unloaded.txt \
+	  --load $(SCAN_CAPTURE_OUT)/load.txt --loaded $(SCAN_CAPTURE_OUT)/loaded.txt > $(SCAN_CAPTURE_OUT)/summary.txt; \
+	  status=$$?; cat $(SCAN_CAPTURE_OUT)/summary.txt; exit $$status
 
 # Four-state reset
 RESET_RTL ?= $(TOP_RTL)
