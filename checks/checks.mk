@@ -268,6 +268,37 @@ targets-copies-case:
 	awk -f $(CASES)/targets_three_slices/drop_slice.awk $(TOP_CHECK_DEF) > $(CASES_OUT)/targets_three_slices/top.def
 	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(CASES_OUT)/targets_three_slices/top.def
 
+# Scan capture on bad inputs
+# A slice netlist with one clock gate's test enable tied low, one with an
+# inverter in front of one flop's D pin, both made by the awk scripts of the
+# case, and a mask list with one false entry. The check must fail on each
+# with the line of the case's .expected file.
+SCAN_CAPTURE_CASE := $(CASES)/scan_capture_faults
+SCAN_CAPTURE_CASE_OUT := $(CASES_OUT)/scan_capture_faults
+
+scan-capture-case:
+	@unmet=""; \
+	for edit in tie_gate_enable invert_flop_input false_mask; do \
+	  out=$(SCAN_CAPTURE_CASE_OUT)/$$edit; rm -rf $$out; mkdir -p $$out; \
+	  netlist=$(CAPTURE_SLICE_NETLIST); masks=$(SCAN_CAPTURE_MASKS); \
+	  if [ -f $(SCAN_CAPTURE_CASE)/$$edit.awk ]; then \
+	    netlist=$$out/pifo_slice.v; \
+	    awk -f $(SCAN_CAPTURE_CASE)/$$edit.awk $(CAPTURE_SLICE_NETLIST) > $$netlist || exit 1; \
+	  else \
+	    masks=$$out/masks.txt; cat $(SCAN_CAPTURE_MASKS) $(SCAN_CAPTURE_CASE)/$$edit.txt > $$masks; \
+	  fi; \
+	  if $(CHECKS_MAKE) scan-capture CHECKS_OUT=$$out CAPTURE_SLICE_NETLIST=$$netlist SCAN_CAPTURE_MASKS=$$masks \
+	    > $$out/check.log 2>&1; then \
+	    echo "SCAN CAPTURE CASE: the check passed $$edit"; unmet="$$unmet $$edit"; \
+	  elif grep -E -f $(SCAN_CAPTURE_CASE)/$$edit.expected $$out/capture/summary.txt; then \
+	    echo "SCAN CAPTURE CASE: $$edit failed as expected"; \
+	  else \
+	    echo "SCAN CAPTURE CASE: $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; \
+	  fi; \
+	done; \
+	if [ -n "$$unmet" ]; then echo "SCAN CAPTURE CASE FAIL:$$unmet"; exit 1; fi; \
+	echo "SCAN CAPTURE CASE PASS: the check failed on the tied clock gate, the inverted flop input and the false mask"
+
 # Moved pin and turned SRAM
 # Each edit is made to a copy of the slice's reference DEF, which is then
 # checked against the reference. The case passes only when the check fails on
