@@ -46,7 +46,7 @@ include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run workload-offsets-case forced-visit-case ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -225,6 +225,40 @@ WORKLOAD_LOG ?= $(CHECKS_OUT)/workload/$(PERIOD_NS)ns_offset$(WORKLOAD_OFFSET).l
 
 workload-run:
 	$(call simulate,+test=workload +workload_offset=$(WORKLOAD_OFFSET),$(WORKLOAD_LOG))
+
+# Bench at more seeds
+# The workload at every start offset and each other run of the bench with
+# +seed set to every seed of BENCH_SEEDS, at every period of
+# BENCH_SEED_PERIODS. The runs go side by side, BENCH_SEED_JOBS at a time with
+# one simulator thread each, pinned to CHECK_CPUS where that is set.
+BENCH_SEEDS ?= 3 7 31 1009 65537 271828 8675309 2147483647
+BENCH_SEED_PERIODS ?= 1.25 1.0
+BENCH_SEED_JOBS ?= 6
+SEEDS_OUT := $(CHECKS_OUT)/seeds
+
+bench-seeds:
+	@rm -rf $(SEEDS_OUT); mkdir -p $(SEEDS_OUT)
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/iller_pifo.json"))["bench"]["plusargs"]))' \
+	  | sed -e 's/ *+seed=[0-9]*//' | grep -vx '+test=workload' > $(SEEDS_OUT)/runs.txt
+	@for period in $(BENCH_SEED_PERIODS); do for seed in $(BENCH_SEEDS); do \
+	  for offset in $(WORKLOAD_OFFSETS); do echo "$$period $$seed +test=workload +workload_offset=$$offset"; done; \
+	  sed -e "s/^/$$period $$seed /" $(SEEDS_OUT)/runs.txt; \
+	done; done > $(SEEDS_OUT)/all.txt
+	@xargs -P $(BENCH_SEED_JOBS) -L 1 sh -c 'period=$$0 seed=$$1; shift; \
+	  log=$(SEEDS_OUT)/$${period}ns/seed$$seed/$$(echo "$$*" | sed -e "s/+test=//; s/ +workload_offset=/_offset/").log; \
+	  if $(CHECK_RUN) $(MAKE) --no-print-directory -s bench-seed-run PERIOD_NS=$$period TOOL_THREADS=1 \
+	    BENCH_SEED_ARGS="$$* +seed=$$seed" BENCH_SEED_LOG=$$log > /dev/null 2>&1; then verdict=PASS; \
+	  else verdict=$$(grep -m 1 "^ERROR" $$log || { grep -qE "^BENCH (PASS|FAIL)" $$log && echo "simulator failed after its verdict"; } \
+	    || echo "no verdict"); fi; \
+	  echo "$$period ns, seed $$seed, $$*: $$verdict"' < $(SEEDS_OUT)/all.txt | tee $(SEEDS_OUT)/results.txt
+	@runs=$$(wc -l < $(SEEDS_OUT)/all.txt); passed=$$(grep -c ': PASS$$' $(SEEDS_OUT)/results.txt); \
+	if [ $$passed -ne $$runs ]; then \
+	  echo "BENCH SEEDS FAIL: $$((runs - passed)) of $$runs runs:$$(grep -v ': PASS$$' $(SEEDS_OUT)/results.txt | sed -e 's/: .*//; s/^/ [/; s/$$/]/' | tr -d '\n')"; \
+	  exit 1; fi; \
+	echo "BENCH SEEDS PASS: $$runs runs, $(words $(BENCH_SEED_PERIODS)) periods, $(words $(BENCH_SEEDS)) seeds"
+
+bench-seed-run:
+	$(call simulate,$(BENCH_SEED_ARGS),$(BENCH_SEED_LOG))
 
 # Bench cases
 # Each patches a copy of the bench or of the RTL from tests/cases, and the
