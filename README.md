@@ -32,8 +32,10 @@ signoff SIGNOFF_FLAGS=--record` of both grades, one `make handoff` and the
 `--release` runs of all four configurations, from a clean checkout of that
 commit (runs/30-release-1-3.rst). Later commits add records and documents,
 make `make workload-offsets-case` require a verdict from every run, so that a
-copy of the bench that does not run can no longer count as failing, and name
-run 30 in the DRC rows of signoff/pending.
+copy of the bench that does not run can no longer count as failing, name
+run 30 in the DRC rows of signoff/pending, and add `make bench-seeds`, the
+bench's runs at eight more seeds at both periods, all 304 of which pass
+(run 32).
 
 The release mends the testbench's workload run. Its rotating lanes took
 their banks from the bench's cycle count, so whether two lanes asked for
@@ -228,6 +230,7 @@ placed slice and the synthesized top.
 | `make latency-check`, `make order-check` | the S6 latency case, and the S7 spill-order sweeps with their spill buffer reach counts |
 | `make review-check` | the design-review cases S8 to S13 (fails on S12, see Status) |
 | `make workload-offsets` | the workload run with its start delayed by 0 to 7 cycles, at the grade's period (`WORKLOAD_PERIODS` for others) |
+| `make bench-seeds` | the workload at every start offset and the bench's other runs at eight more seeds, at 1.25 and 1.0 ns (`BENCH_SEEDS`, `BENCH_SEED_PERIODS`) |
 | `make workload-offsets-case`, `make forced-visit-case` | the workload run failing with the earlier bench's lanes, and with two faulty copies of the forced scrub visit |
 | `make own-checks` | scan shift, four-state reset, flat timing, cell targets and the bench on both netlists together |
 | `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks, the review cases and the workload offsets (`GRADES=1ghz` for one grade) |
