@@ -26,7 +26,7 @@ OWN_CHECKS += footprint-check
 endif
 
 .PHONY: own-checks $(OWN_CHECKS) scan-check-slice scan-check-top reset-check-rtl reset-check-netlist \
-  scan-check-case scan-capture scan-capture-case reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
+  scan-check-case scan-capture scan-capture-case sram-read-logic reset-check-case flat-timing-case targets-check-case targets-band-case targets-copies-case\
   drc-nested drc-nested-case netlist-bench netlist-bench-case footprint-check footprint-check-case
 
 own-checks:
@@ -105,6 +105,19 @@ scan-capture: $(CELL_MODELS)
 	  --expected $(SCAN_CAPTURE_OUT)/expected.txt --expected-known-sram $(SCAN_CAPTURE_OUT)/expected_known_sram.txt --unloaded $(SCAN_CAPTURE_OUT)/unloaded.txt \
 	  --load $(SCAN_CAPTURE_OUT)/load.txt --loaded $(SCAN_CAPTURE_OUT)/loaded.txt > $(SCAN_CAPTURE_OUT)/summary.txt; \
 	  status=$$?; cat $(SCAN_CAPTURE_OUT)/summary.txt; exit $$status
+
+# Logic behind the SRAMs' read data
+# The cells between every SRAM read-data pin and the flops that capture it,
+# traced in each level's netlist, and how many of them also reach a BIST flop.
+# Scan cannot test them while the arrays hold unknown data.
+SRAM_READ_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+sram-read-logic:
+	mkdir -p $(CHECKS_OUT)
+	python3 scripts/sram_read_logic.py --level pifo_slice=$(SLICE_CHECK_NETLIST) --level iller_pifo=$(TOP_CHECK_NETLIST) \
+	  --lef $(SRAM_READ_LEFS) --bist u_slice_bist. u_mbist. > $(CHECKS_OUT)/sram_read_logic.txt; \
+	  status=$$?; cat $(CHECKS_OUT)/sram_read_logic.txt; exit $$status
 
 # Four-state reset
 RESET_RTL ?= $(TOP_RTL)
