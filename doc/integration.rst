@@ -512,8 +512,80 @@ The TAP's 66 flops run on ``tck`` and stay off the chains.
 
 The project's scan check shifts all 22 chains through the routed netlists,
 with the slice netlist in all four slices, and it passed with no mismatch
-(run 20). Capture is not simulated, and no test patterns have been
-generated.
+(run 20).
+
+Capture
+~~~~~~~
+
+For a capture, load the chains, hold ``test_mode`` at 1, drop ``scan_en`` for
+one ``clk`` edge with ``tck`` low, and unload. With ``test_mode`` high every
+clock gate passes the clock, so every scan flop captures, and the top's
+registers see ``rst_n`` through the synchronizer as in functional operation,
+so a tester can hold it high or pulse it. The project's capture check does
+this on both routed netlists with 128 random loads and random data inputs,
+and compares each unloaded bit and each output of the capture cycle with the
+RTL clocked once from the same register values. Every chain flop maps to one
+register bit of the RTL. It passed at both grades with no mismatch (run 31).
+
+============================ ========================= =========================
+Scan flops                   Slices (4 x 3,998)        Top
+============================ ========================= =========================
+On chains                    15,992                    5,949
+Never masked                 15,744 (98.4%)            5,262 (88.5%)
+Masked, SRAM read data       248 (62 a slice)          687
+============================ ========================= =========================
+
+A masked flop captures the SRAMs' read data, whose array content is unknown
+at a capture, so a tester must ignore it in every pattern. The slices'
+masked flops are the insert register (61 bits), which takes a refill from
+the bucket SRAMs, and the BIST fail flag. The top's are the stage-2
+registers of the five tag lanes, which take the flow banks' read word
+through the crossbar (last tag, virtual time, slice, the digit products of
+the inverse weight and the span), and the sequencer's fail flag. The check
+compares them too in every pattern where their SRAM data is not selected.
+
+No test patterns for a tester exist. The capture check's patterns are
+random, and their fault coverage has not been measured.
+
+Flops on no chain
+~~~~~~~~~~~~~~~~~
+
+Every flop of the slice is on a chain. At the top 68 flops are on none: the
+reset synchronizer's two flops, which need the asynchronous clear that the
+scan flops lack, and the TAP's 66 flops on ``tck`` (state 4, instruction 4,
+instruction shift 4, data shift 32, run bit 1, ``tdo`` 1 and the status
+synchronizers 20). Scan does not test them. They are exercised by the
+testbench's ``resets``, ``trst_crossing`` and ``mbist`` runs on the routed
+netlists, which read IDCODE and the BIST status through ``tdo``.
+
+Logic behind the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Scan cannot test the logic between an SRAM's read data and the flops that
+capture it while the array's content is unknown. The traced netlists
+(``make sram-read-logic``, run 31) give these cells.
+
+============================ =============== =============== ===============
+Cells after the read data    Each slice      Top             Block
+============================ =============== =============== ===============
+All                          422             3,424           5,112
+Also reaching a BIST flop    235             480             1,420
+Functional flops only        187             2,944           3,692
+============================ =============== =============== ===============
+
+BIST reads every word of every SRAM with both values of every bit through
+its compare (March C-, the ``mbist`` run on both routed netlists in every
+release run). A read-data bit held at either value therefore fails the run,
+and BIST reaches the cells that lead to its compare. A fault that holds the
+compare's mismatch low would let BIST pass, and no fault has been injected
+there to measure what it catches. The other 3,692 cells
+(about 3% of the block's 122,000) are the refill multiplexer into each
+slice's insert register, and the top's crossbar select of the read word and
+the lanes' first stage of the finish-tag arithmetic. Neither scan nor BIST
+tests them. They are verified in simulation only, by the testbench and on
+the routed netlists. A test-mode path from each SRAM's write data to its
+read data would let scan reach them, at about 1,500 two-input multiplexers
+(61 a bucket SRAM and 64 a flow bank) and no flops. This release adds none.
 
 Memory BIST
 -----------
@@ -765,6 +837,8 @@ a fault of the sign-off command (a row marked ``tool:``).
 
 Some checks were not run. No DRC of the merged GDS has drawn the SRAMs'
 pins, since the kit has no layout for them, and no gate-level simulation of
-both routed netlists together has had timing. Scan capture has not been
-simulated, no test patterns exist, and the SRAMs and banks have not been
-timed beyond their typical views.
+both routed netlists together has had timing. No test patterns for a tester
+exist, the fault coverage of the capture check's random patterns has not
+been measured, and the 3,692 cells behind the SRAMs' read data that reach
+only functional flops are tested by neither scan nor BIST. The SRAMs and
+banks have not been timed beyond their typical views.

@@ -69,6 +69,7 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 30  c7d3905 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
 30  c7d3905 slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
 30  c7d3905 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
+31  da2410c both       capture   \-     \-     \-      \-       \-  \-      \-
 32  2ad6764 both       bench     \-     \-     \-      \-       \-  \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
@@ -97,7 +98,8 @@ against its outcome), run 28 (release 1.2, whole sign-off of both grades
 and hand-off from a clean checkout), run 29 (the workload run's rotating
 lanes made independent of the bench's cycle count, with sweeps of start
 offset and period, the old bench beside the new), run 30 (release 1.3,
-whole sign-off of both grades and hand-off from a clean checkout) and run 32
-(the bench's runs at eight more seeds, at 1.25 and 1.0 ns). Levels named 1GHz are the 1 GHz
+whole sign-off of both grades and hand-off from a clean checkout), run 31
+(scan capture of both routed netlists at both grades, against the RTL) and
+run 32 (the bench's runs at eight more seeds, at 1.25 and 1.0 ns). Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.
