@@ -160,3 +160,12 @@ define bench_on_netlists
 	if [ $$runs -eq 0 ] || [ $$failed -ne 0 ]; then echo "NETLIST BENCH FAIL ($$failed of $$runs runs)"; exit 1; fi; \
 	echo "NETLIST BENCH PASS ($$runs runs)"
 endef
+
+# One run of the block's bench on netlists from a kept model
+# $(call netlist_bench_command,SOURCES,MODEL_DIR) is the command line of one
+# run of the bench on SOURCES, cell models included, without timing, to be
+# followed by the run's plusargs. The compiled model is kept in MODEL_DIR and
+# reused by every later run of the same SOURCES. Let the first run end before
+# others start, so that they do not build the model side by side.
+netlist_bench_command = $(SIM) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify --cache $(2) \
+  $(1) --top iller_pifo_tb +period_ns=$(PERIOD_NS)
