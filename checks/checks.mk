@@ -333,3 +333,38 @@ footprint-check-case:
 	done; \
 	if [ -n "$$unmet" ]; then echo "FOOTPRINT CASE FAIL:$$unmet"; exit 1; fi; \
 	echo "FOOTPRINT CASE PASS: the check failed on the moved pin and on the turned SRAM"
+
+# Stuck-at faults off the scan chains
+# Each flop of the top's netlist that no chain file lists gets a stuck-at-0
+# and a stuck-at-1 on its output, one fault a run. checks/off_chain_faults.py
+# writes a module, bound into the netlist, that forces the fault named by
+# +fault=N, so one compiled model serves every run. The first run without a
+# fault builds it alone. Each fault runs the bench's reset and TAP runs on
+# both netlists and is detected where a run ends in BENCH FAIL or exits
+# non-zero. An undetected fault is listed, not failed. The check fails where
+# a run without a fault does not pass, a run ends without a verdict, a fault
+# is not applied or the control fault goes undetected.
+OFF_CHAIN_TESTS ?= resets trst_crossing mbist
+OFF_CHAIN_CONTROL ?= u_tap.mbist_run/1
+OFF_CHAIN_JOBS ?= 6
+OFF_CHAIN_OUT = $(CHECKS_OUT)/off_chain
+OFF_CHAIN_SOURCES = $(CELL_MODELS) tb/cells/icg_model.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+  $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(BENCH_FILES) $(OFF_CHAIN_OUT)/off_chain_faults.sv
+OFF_CHAIN_RUN = log=$(OFF_CHAIN_OUT)/logs/$$0_$$1.log; shift; \
+  $(CHECK_RUN) $(call netlist_bench_command,$(OFF_CHAIN_SOURCES),$(OFF_CHAIN_OUT)/model) "$$@" > $$log 2>&1 < /dev/null; \
+  echo "EXIT $$?" >> $$log
+
+.PHONY: off-chain-faults
+off-chain-faults: TOOL_THREADS := 1
+off-chain-faults: $(CELL_MODELS)
+	rm -rf $(OFF_CHAIN_OUT)
+	mkdir -p $(OFF_CHAIN_OUT)/logs
+	python3 checks/off_chain_faults.py prepare --top-netlist $(TOP_CHECK_NETLIST) --top-chains $(TOP_CHAINS) \
+	  --slice-netlist $(SLICE_CHECK_NETLIST) --slice-chains $(SLICE_CHAINS) --design designs/iller_pifo.json \
+	  --tests $(OFF_CHAIN_TESTS) --out $(OFF_CHAIN_OUT)
+	@head -n 1 $(OFF_CHAIN_OUT)/clean.txt | xargs -L 1 sh -c '$(OFF_CHAIN_RUN)'
+	@tail -n +2 $(OFF_CHAIN_OUT)/clean.txt | xargs -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)'
+	python3 checks/off_chain_faults.py judge --out $(OFF_CHAIN_OUT) --clean
+	@xargs -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)' < $(OFF_CHAIN_OUT)/runs.txt
+	python3 checks/off_chain_faults.py judge --out $(OFF_CHAIN_OUT) --control $(OFF_CHAIN_CONTROL) \
+	  > $(OFF_CHAIN_OUT)/summary.txt; status=$$?; cat $(OFF_CHAIN_OUT)/summary.txt; exit $$status
