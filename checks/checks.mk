@@ -362,9 +362,9 @@ off-chain-faults: $(CELL_MODELS)
 	python3 checks/off_chain_faults.py prepare --top-netlist $(TOP_CHECK_NETLIST) --top-chains $(TOP_CHAINS) \
 	  --slice-netlist $(SLICE_CHECK_NETLIST) --slice-chains $(SLICE_CHAINS) --design designs/iller_pifo.json \
 	  --tests $(OFF_CHAIN_TESTS) --out $(OFF_CHAIN_OUT)
-	@head -n 1 $(OFF_CHAIN_OUT)/clean.txt | xargs -L 1 sh -c '$(OFF_CHAIN_RUN)'
-	@tail -n +2 $(OFF_CHAIN_OUT)/clean.txt | xargs -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)'
+	@head -n 1 $(OFF_CHAIN_OUT)/clean.txt | xargs -r -L 1 sh -c '$(OFF_CHAIN_RUN)'
+	@tail -n +2 $(OFF_CHAIN_OUT)/clean.txt | xargs -r -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)'
 	python3 checks/off_chain_faults.py judge --out $(OFF_CHAIN_OUT) --clean
-	@xargs -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)' < $(OFF_CHAIN_OUT)/runs.txt
+	@xargs -r -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)' < $(OFF_CHAIN_OUT)/runs.txt
 	python3 checks/off_chain_faults.py judge --out $(OFF_CHAIN_OUT) --control $(OFF_CHAIN_CONTROL) \
 	  > $(OFF_CHAIN_OUT)/summary.txt; status=$$?; cat $(OFF_CHAIN_OUT)/summary.txt; exit $$status
