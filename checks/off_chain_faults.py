@@ -204,7 +204,7 @@ def judge(arguments):
         print(f"ERROR {problem}")
     counts = f"{len(faults)} faults on {flops} flops off the chains, {detected} detected, {len(faults) - detected} undetected"
     if problems:
-        print(f"OFF-CHAIN FAULTS FAIL: {len(problems)} errors; {counts}")
+        print(f"OFF-CHAIN FAULTS FAIL: {len(problems)} error{'s' if len(problems) > 1 else ''}; {counts}")
         return 1
     print(f"OFF-CHAIN FAULTS PASS: {counts}; runs without a fault pass; control {control[0]} detected")
     return 0
