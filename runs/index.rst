@@ -71,6 +71,8 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 30  c7d3905 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
 31  da2410c both       capture   \-     \-     \-      \-       \-  \-      \-
 32  2ad6764 both       bench     \-     \-     \-      \-       \-  \-      \-
+33  e885373 both       faults    \-     \-     \-      \-       \-  \-      \-
+33  e885373 both 1GHz  faults    \-     \-     \-      \-       \-  \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -99,7 +101,9 @@ and hand-off from a clean checkout), run 29 (the workload run's rotating
 lanes made independent of the bench's cycle count, with sweeps of start
 offset and period, the old bench beside the new), run 30 (release 1.3,
 whole sign-off of both grades and hand-off from a clean checkout), run 31
-(scan capture of both routed netlists at both grades, against the RTL) and
-run 32 (the bench's runs at eight more seeds, at 1.25 and 1.0 ns). Levels named 1GHz are the 1 GHz
+(scan capture of both routed netlists at both grades, against the RTL), run
+32 (the bench's runs at eight more seeds, at 1.25 and 1.0 ns) and run 33
+(stuck-at faults on the top's 68 flops off the scan chains, both grades'
+netlists with the bench's reset and TAP runs). Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.
