@@ -71,8 +71,8 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 30  c7d3905 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
 31  da2410c both       capture   \-     \-     \-      \-       \-  \-      \-
 32  2ad6764 both       bench     \-     \-     \-      \-       \-  \-      \-
-33  e885373 both       faults    \-     \-     \-      \-       \-  \-      \-
-33  e885373 both 1GHz  faults    \-     \-     \-      \-       \-  \-      \-
+33  c509a75 both       faults    \-     \-     \-      \-       \-  \-      \-
+33  c509a75 both 1GHz  faults    \-     \-     \-      \-       \-  \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
