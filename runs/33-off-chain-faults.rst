@@ -2,7 +2,7 @@ Run 33: stuck-at faults on the flops off the scan chains
 ========================================================
 
 Command: ``make off-chain-faults CHECK_CPUS=9-14`` and ``make
-off-chain-faults GRADE=1ghz CHECK_CPUS=9-14`` on commit c509a75, with
+off-chain-faults GRADE=1ghz CHECK_CPUS=9-14`` with the code of commit c509a75, with
 ``CHECKS_OUT`` and ``CELL_COPIES`` set to a folder outside the build tree, one
 simulator thread a run and six runs side by side. Both read the routed
 netlists of their grade under ``build/`` (SHA-256 beginning 720906f4 for
@@ -135,10 +135,10 @@ With ``OFF_CHAIN_TESTS=resets`` and a false control fault,
     ERROR control fault u_tap.data_shift[31] stuck-at-0 (QN at 1) undetected
     OFF-CHAIN FAULTS FAIL: 1 error; 136 faults on 68 flops off the chains, 56 detected, 80 undetected
 
-The first try of that case, on commit 82a5912, found an error in the
+The first try of that case, with the code of commit 82a5912, found an error in the
 target itself. With a single bench run the list of further runs without a fault is
 empty, xargs still started the run command once without arguments, and the
-target stopped on it. Commit 3599704 mended that, and the case above ran on
+target stopped on it. Commit 3599704 mended that, and the case above ran with the code of
 c509a75.
 
 Not seen and not run
