@@ -554,9 +554,25 @@ Every flop of the slice is on a chain. At the top 68 flops are on none: the
 reset synchronizer's two flops, which need the asynchronous clear that the
 scan flops lack, and the TAP's 66 flops on ``tck`` (state 4, instruction 4,
 instruction shift 4, data shift 32, run bit 1, ``tdo`` 1 and the status
-synchronizers 20). Scan does not test them. They are exercised by the
-testbench's ``resets``, ``trst_crossing`` and ``mbist`` runs on the routed
-netlists, which read IDCODE and the BIST status through ``tdo``.
+synchronizers 20). Scan does not test them. The testbench's ``resets``,
+``trst_crossing`` and ``mbist`` runs drive them, reading IDCODE and the
+BIST status through ``tdo``. Run 33 forced a stuck-at-0 and a stuck-at-1 on
+the output of each of the 68 in the routed netlists (``make
+off-chain-faults``) and ran those three runs for each fault. At both grades
+90 of the 136 faults fail a run. The 46 that pass are listed below with the
+reason, and a test program that reads the TAP must cover them itself.
+
+================================== ====== ============================================
+Faults that the runs do not see    Count  Reason
+================================== ====== ============================================
+Data shift bits 9 to 31 at 0       23     the runs shift only zeros in, and IDCODE
+                                          and the status hold 0 there
+Instruction bits 2 and 3 at 0      2      the runs' code 1111 still selects BYPASS
+Status done bits at 1, both stages 10     the status is read only after a run
+Status fail bits at 0, both stages 10     the SRAM models never fail March C-
+Reset synchronizer stage 1 at 1    1      the reset releases one ``clk`` cycle early,
+                                          within the runs' window
+================================== ====== ============================================
 
 Logic behind the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~
