@@ -282,8 +282,9 @@ targets-copies-case:
 	tclsh checks/cell_targets.tcl $(SLICE_CHECK_DEF) $(CASES_OUT)/targets_three_slices/top.def
 
 # Scan capture on bad inputs
-# A slice netlist with one clock gate's test enable tied low, one with an
-# inverter in front of one flop's D pin, both made by the awk scripts of the
+# A slice netlist with one clock gate's test enable tied low, one with the
+# test_mode input tied low where the gates' test enable is formed, one with an
+# inverter in front of one flop's D pin, each made by an awk script of the
 # case, and a mask list with one false entry. The check must fail on each
 # with the line of the case's .expected file.
 SCAN_CAPTURE_CASE := $(CASES)/scan_capture_faults
@@ -291,7 +292,7 @@ SCAN_CAPTURE_CASE_OUT := $(CASES_OUT)/scan_capture_faults
 
 scan-capture-case:
 	@unmet=""; \
-	for edit in tie_gate_enable invert_flop_input false_mask; do \
+	for edit in tie_gate_enable test_mode_stuck_low invert_flop_input false_mask; do \
 	  out=$(SCAN_CAPTURE_CASE_OUT)/$$edit; rm -rf $$out; mkdir -p $$out; \
 	  netlist=$(CAPTURE_SLICE_NETLIST); masks=$(SCAN_CAPTURE_MASKS); \
 	  if [ -f $(SCAN_CAPTURE_CASE)/$$edit.awk ]; then \
@@ -310,7 +311,7 @@ scan-capture-case:
 	  fi; \
 	done; \
 	if [ -n "$$unmet" ]; then echo "SCAN CAPTURE CASE FAIL:$$unmet"; exit 1; fi; \
-	echo "SCAN CAPTURE CASE PASS: the check failed on the tied clock gate, the inverted flop input and the false mask"
+	echo "SCAN CAPTURE CASE PASS: the check failed on the tied clock gate, test_mode held low, the inverted flop input and the false mask"
 
 # Moved pin and turned SRAM
 # Each edit is made to a copy of the slice's reference DEF, which is then
