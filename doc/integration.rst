@@ -17,8 +17,10 @@ which ran ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``
 from a clean checkout of the release commit c70a9e5. Release 1.1 (commit
 23d2632) keeps that design, and its release run, run 23, gave the same
 layouts, views and sign-off figures, and so did run 28, the release run of
-release 1.2 (commit 5df484e). A few figures come from runs 16, 17 and 19,
-and they name their run. Everything outside the section on the 1 GHz speed
+release 1.2 (commit 5df484e). Runs 30 and 34, the release runs of
+releases 1.3 (c7d3905) and 1.4 (da2410c), rebuilt those layouts once more,
+and every figure that sign-off records was equal in both. A few figures come
+from runs 16, 17 and 19, and they name their run. Everything outside the section on the 1 GHz speed
 grade describes the 800 MHz grade, and holds for the 1 GHz grade where that
 section does not say otherwise.
 
@@ -802,7 +804,7 @@ they are estimates.
 What is not closed
 ------------------
 
-In run 30 the slice is signed off at both grades (SIGNOFF PASS, 27
+In runs 30 and 34 the slice is signed off at both grades (SIGNOFF PASS, 27
 checks), as the 800 MHz slice was in runs 20, 23 and 28. The block is not,
 because the top's run is SIGNOFF OPEN at both grades. Its 27 other checks
 pass, and its DRC is open on its row in signoff/pending, which records it as
@@ -811,9 +813,9 @@ a fault of the sign-off command (a row marked ``tool:``).
 * The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
   but only at the level that places it. At the top the slices' SRAMs are not
   drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
-  rule M4.W.3 marks their ends (464 markers in runs 20, 23, 28 and 30 at
-  800 MHz and in runs 26, 28 and 30 at 1 GHz, the installed sign-off
-  version tried again in run 30). ``make drc-nested``
+  rule M4.W.3 marks their ends (464 markers in runs 20, 23, 28, 30 and 34
+  at 800 MHz and in runs 26, 28, 30 and 34 at 1 GHz, the installed
+  sign-off version tried again in runs 30 and 34). ``make drc-nested``
   passed, with every marker on those pins, and the slice's own run, which
   draws them, is clean. The deck runs on a sample of 10 um windows, 152 of
   the top's 756 and 36 of the slice's 140. Two more draws of the windows
@@ -841,7 +843,10 @@ a fault of the sign-off command (a row marked ``tool:``).
   pointer of the free scrub visits, and the pass of a direct write from an
   empty lowest bucket to the window. Run 16 shows the first six kinds equal
   at the ports in functional operation, by proof or by a reason with a
-  simulation that reaches each term. The scrub pointer's mutant is new in
+  simulation that reaches each term. In test mode the clock gates' test
+  enable does matter, and the scan capture check fails on ``test_mode`` held
+  low where the slice forms it, which is the slice's surviving mutant of that
+  kind (run 31). The scrub pointer's mutant is new in
   run 20, and the release record (run 20) shows it equal at the ports too,
   since the forced visits reach every flow word on their own. The pass
   mutant survives since run 29: it delays such an entry within the refill

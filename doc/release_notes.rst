@@ -1,6 +1,60 @@
 Iller-PIFO release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit da2410c. It adds a simulation of scan capture on the
+routed netlists and runs the testbench at more seeds. The RTL and the
+layouts of both grades are those of release 1.3 (DEF, netlists, parasitics
+and hand-off views byte for byte, the GDS equal but for their date stamps),
+since capture found no fault and no ECO was needed. Its release run (run 34) was
+one ``make -k signoff SIGNOFF_FLAGS=--record`` of both grades, one ``make
+handoff`` and the ``--release`` runs of all four configurations, from a
+clean checkout.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* ``make scan-capture``, one of the own checks, loads 128 random patterns
+  into all 22 chains of both routed netlists at the shift clock, captures
+  once with ``test_mode`` high and random data inputs, and compares every
+  unloaded bit and every output of the capture cycle with the RTL clocked
+  once from the same register values. Each chain flop maps by name to one
+  register bit of the elaborated RTL. Flops that may unload x are listed in
+  checks/scan_capture_masks.txt with their cause, and the check confirms the
+  cause in its own runs (run 31).
+* ``make scan-capture-case`` shows the check failing on a slice netlist with
+  one clock gate's test enable tied low, on one with an inverter in front of
+  a flop's D pin, and on a false mask. A fourth case after the release holds
+  ``test_mode`` low where the slice forms its clock gates' test enable, the
+  fault of the slice's surviving mutant of that kind, and the check fails on
+  it too.
+* ``make sram-read-logic`` counts the cells between the SRAMs' read data and
+  the flops that capture it, and ``make bench-seeds`` runs the bench at eight
+  more seeds at both periods.
+
+What was run
+~~~~~~~~~~~~
+
+Both slices are SIGNOFF PASS (27 checks, 28 in their release runs). Both
+tops are SIGNOFF OPEN with every check passing but DRC, the tool fault of
+the SRAM pins (the same 464 M4.W.3 markers), and their release runs SIGNOFF
+FAIL on that row alone. The project's own checks pass at both grades, scan
+capture included, and ``make review-check`` fails on S12 alone. Capture
+compared every unloaded value of the 15,744 slice flops and 5,262 top flops
+that no mask lists, and the 248 slice and 687 top flops that capture SRAM
+read data wherever the RTL knew their value, with no mismatch at either
+grade. All 304 runs of the bench at the eight new seeds pass (run 32). After
+the release, ``make off-chain-faults`` forced stuck-at faults on the 68 flops
+that no chain holds, and the bench's reset and TAP runs saw 90 of the 136
+(run 33).
+
+Not run: an ECO, since capture found no fault; test patterns for a tester
+and their fault coverage; a scan path to the 3,692 cells behind the SRAMs'
+read data that reach only functional flops, which neither scan nor BIST
+tests; the seeds on the netlists.
+
 Release 1.3
 -----------
 

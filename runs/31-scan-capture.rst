@@ -3,8 +3,10 @@ Run 31: scan capture of both routed netlists
 
 Commands: ``make scan-capture`` and ``make sram-read-logic`` at both grades,
 and ``make scan-capture-case`` at 800 MHz, on the code of commits fd1c770,
-c2fb119 and da2410c, with the routed netlists and chain files of release 1.3
-(byte for byte those of run 30). The simulator ran without timing, four
+c2fb119 and da2410c, with the routed netlists and chain files of release
+1.3 (byte for byte those of run 30). The case of ``test_mode`` held low came
+after the release, and ``make scan-capture-case`` ran all four cases again
+with the code of commit 7f42bf5. The simulator ran without timing, four
 threads a run. Release 1.4's run (run 34) repeats the check on its own
 netlists.
 
@@ -73,19 +75,29 @@ Bad inputs
 
 Each case edits a copy of the routed slice netlist or of the mask list, and
 the check must fail with the line of the case's .expected file. The awk
-scripts find their instance by name. ``tie_gate_enable.awk`` replaces the
-``SE`` connection of ``u_bucket_ctrl.u_config_gate.u_icg`` with ``1'b0``,
-and ``invert_flop_input.awk`` moves the D pin of ``u_bucket_ctrl.base[3]``
-onto the output of a new inverter whose input is the old D net::
+scripts find their instance or pin by name. ``tie_gate_enable.awk``
+replaces the ``SE`` connection of ``u_bucket_ctrl.u_config_gate.u_icg``
+with ``1'b0``. ``test_mode_stuck_low.awk`` replaces the one pin connection
+of the slice's ``test_mode`` input, at the OR with ``scan_en`` that gives
+every clock gate its test enable, with ``1'b0``. ``invert_flop_input.awk``
+moves the D pin of ``u_bucket_ctrl.base[3]`` onto the output of a new
+inverter whose input is the old D net::
 
     LOAD FAIL u_slice0 chain 3: first wrong flop at position 83 (u_slice0.u_bucket_ctrl.span[4]$_DFFE_PP_), 116763 wrong values after the loads
+    MISMATCH u_slice0.u_drop_out.gen_queued[6].notice_q[31]$_DFF_P_: 58 of 128 patterns, first pattern 3 (unloaded 0, expected 1)
     MISMATCH u_slice0.u_bucket_ctrl.base[3]$_DFFE_PP_: 128 of 128 patterns, first pattern 0 (unloaded 0, expected 1)
     MASK FAIL u_slice0.u_bucket_ctrl.base[5]$_DFFE_PP_: cause sram_read_data not shown, the RTL never captured x from the SRAMs' read data in 128 patterns (mask line 20)
 
 The tied clock gate holds its 30 flops (span, watermark, width) whenever its
 functional enable is low, so chain 3 of each slice stops shifting at the
-first of them, and every flop after it loads the wrong value. The inverter
-leaves shift alone and fails only the capture of its flop.
+first of them, and every flop after it loads the wrong value. With
+``test_mode`` held low the gates still open for shift, since ``scan_en`` is
+high, so every load is right, but at the capture each gate follows its
+functional enable, and 5,108 flops of the four slices miss a capture. This
+is the fault of the slice's mutant 7 (``test_mode`` stuck at 0 in the test
+enable), which the functional testbench cannot see and sign-off's mutant
+check lists as a survivor. The inverter leaves shift alone and fails only
+the capture of its flop.
 
 Not run
 -------

@@ -73,6 +73,10 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 32  2ad6764 both       bench     \-     \-     \-      \-       \-  \-      \-
 33  c509a75 both       faults    \-     \-     \-      \-       \-  \-      \-
 33  c509a75 both 1GHz  faults    \-     \-     \-      \-       \-  \-      \-
+34  da2410c pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+34  da2410c iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
+34  da2410c slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
+34  da2410c top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -102,8 +106,9 @@ lanes made independent of the bench's cycle count, with sweeps of start
 offset and period, the old bench beside the new), run 30 (release 1.3,
 whole sign-off of both grades and hand-off from a clean checkout), run 31
 (scan capture of both routed netlists at both grades, against the RTL), run
-32 (the bench's runs at eight more seeds, at 1.25 and 1.0 ns) and run 33
+32 (the bench's runs at eight more seeds, at 1.25 and 1.0 ns), run 33
 (stuck-at faults on the top's 68 flops off the scan chains, both grades'
-netlists with the bench's reset and TAP runs). Levels named 1GHz are the 1 GHz
+netlists with the bench's reset and TAP runs) and run 34 (release 1.4,
+whole sign-off of both grades and hand-off from a clean checkout). Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.

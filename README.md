@@ -25,41 +25,53 @@ picture is doc/images/iller_pifo_1ghz_final.png. `make doc-images` draws
 them with flow/picture.tcl, and doc/images also holds the routed slices and
 the drop maps of both rails at both grades (`make ir-map`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit c7d3905. Its figures come from run 30, one `make -k
+Release 1.4 is commit da2410c. Its figures come from run 34, one `make -k
 signoff SIGNOFF_FLAGS=--record` of both grades, one `make handoff` and the
 `--release` runs of all four configurations, from a clean checkout of that
-commit (runs/30-release-1-3.rst). Later commits add records and documents,
-make `make workload-offsets-case` require a verdict from every run, so that a
-copy of the bench that does not run can no longer count as failing, name
-run 30 in the DRC rows of signoff/pending, and add `make bench-seeds`, the
-bench's runs at eight more seeds at both periods, all 304 of which pass
-(run 32).
+commit (runs/34-release-1-4.rst). Later commits add records and documents,
+`make off-chain-faults` (run 33), and a fourth bad input of the capture
+check, `test_mode` held low where the slice forms its clock gates' test
+enable.
 
-The release mends the testbench's workload run. Its rotating lanes took
-their banks from the bench's cycle count, so whether two lanes asked for
-one bank at the switch from fixed lanes followed that count modulo 8, and
-the run failed at 1.0 ns for that reason alone (run 27). Each lane now takes
-its next bank from its own count, and a switch lets the queued fixed
-descriptors go and the slices' backlog fall before all four lanes start
-together. The workload passes at all eight start offsets at every period
-from 0.8 to 1.5 ns, where the release 1.2 bench passes at one offset in
-eight, and the bench's forced-visit check now also catches a visit that
-stops waiting after four cycles (run 29). The RTL and the layouts of both
-grades are those of release 1.2, byte for byte.
+The release simulates scan capture. `make scan-capture`, one of the own
+checks, loads 128 random patterns into all 22 chains of both routed
+netlists, captures once with `test_mode` high and random data inputs, and
+compares every unloaded bit and every output of the capture cycle with the
+RTL clocked once from the same register values. Every chain flop maps to one
+register bit of the RTL. It passes at both grades with no mismatch. The
+flops that capture SRAM read data, 62 in each slice and 687 at the top, may
+unload x and are listed with that cause, which the check confirms (run 31).
+The check fails on a netlist with one clock gate's test enable tied low, on
+one with `test_mode` held low in the slice, on one with an inverter in front
+of a flop, and on a false mask. The 3,692
+cells between the SRAMs' read data and functional flops are tested by
+neither scan nor BIST (integration notes, section Scan). Scan does not
+reach the TAP's 66 flops and the reset synchronizer's two, and the bench's
+reset and TAP runs see 90 of the 136 stuck-at faults on them (run 33). The
+bench's runs pass at eight more seeds at both periods, 304 runs (run 32).
+The RTL is that of release 1.3, and so are the layouts of both grades: the
+DEF, netlists, parasitics and hand-off views byte for byte, and the GDS
+equal but for their date stamps.
 
-Both grades now stand alike. Each slice is signed off (SIGNOFF PASS). Each
-top is SIGNOFF OPEN, with every check passing but DRC, which is open as a
-fault of the sign-off command (signoff/pending) and gave the same 464
-markers when it was tried again in run 30. One of the project's own checks
-fails at both grades, the latency case of design review S12, a known
-limitation. The block is therefore not signed off. The 1 GHz grade's bench,
-gate-level simulation, coverage, mutants, power, IR drop and throughput goal
-are now measured by sign-off and pass. The release runs (`--release`) gave
-SIGNOFF PASS for both slices (28 checks) and SIGNOFF FAIL for both tops, on
-their DRC rows alone. Releases 1.0, 1.1 and 1.2 stay buildable from their
-commits (c70a9e5, 23d2632 and 5df484e).
+Each slice is signed off (SIGNOFF PASS). Each top is SIGNOFF OPEN, with
+every check passing but DRC, which is open as a fault of the sign-off
+command (signoff/pending) and gave the same 464 markers when it was tried
+again in run 34. One of the project's own checks fails at both grades, the
+latency case of design review S12, a known limitation. The block is
+therefore not signed off. The release runs (`--release`) gave SIGNOFF PASS
+for both slices (28 checks) and SIGNOFF FAIL for both tops, on their DRC
+rows alone.
+
+## Release 1.3
+
+Release 1.3 is commit c7d3905 (figures from run 30). It mended the
+testbench's workload run, whose rotating lanes had taken their banks from
+the bench's cycle count, so that the run passes at all eight start offsets
+at every period from 0.8 to 1.5 ns (run 29), and it measured the 1 GHz
+grade's bench, gate-level simulation, coverage, mutants, power, IR drop and
+throughput goal in sign-off.
 
 ## Release 1.2
 
@@ -94,36 +106,37 @@ stands. Release 1.0 stays buildable from its commit.
 ## Targets and results
 
 Each figure names the run that made it (runs/index.rst gives each run's
-commit; `bench` is the sign-off testbench). Run 30 is the release run of
-release 1.3. Its layouts, timing and cell figures equal run 28's at both
-grades. The figures that come from the testbench are new.
+commit; `bench` is the sign-off testbench). Run 34 is the release run of
+release 1.4. It rebuilt run 30's layouts at both grades, and every figure
+that sign-off records came out equal to run 30's.
 
 | Target | Required | 800 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
-| Throughput, peak workload | 3.2 and 4.0 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | 4.000 with fixed and with rotating banks over 2,000 cycles each; across forced visits 3.99988 fixed (2 lost) and 4.000 rotating; all eight start offsets pass | bench `test=workload`, `make workload-offsets`, run 30 |
-| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12); three rules tried, none fits the released slice (run 21) | the same cycles (S12 at 47) | bench `test=review`, `make review-check`, run 30 |
-| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | the same | every bench run, run 30 |
-| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | the same | bench `test=idle_flow`, run 30 |
-| Setup, SS, every mode | closed at 1.25 and 1.0 ns | slice +64.6 ps, top +65.9 ps | slice +60.6 ps, top +11.2 ps | run 30 |
-| Hold, FF, every mode | closed | slice +11.4 ps, top +7.3 ps | slice +9.6 ps, top +9.0 ps | run 30 |
-| Flat timing, both levels linked | closed | setup +50.0 ps, hold +7.5 ps, three modes | setup +20.0 ps, hold +7.5 ps, three modes | `make flat-timing`, run 30 |
-| Placed cells, all levels | about 122,000 | 121,691 (4 x 22,437 + 31,943), 0.3% under the estimate, within the check's band of 118,096 to 125,904 (run 22) | 123,813 (4 x 22,772 + 32,725), reported beside the band; under the ceilings of 52,000 a slice and 36,000 at the top | `make targets-check`, run 30 |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | 24 | run 30 |
-| SLVT share | at most 28% of cells | slice 0.6%, top 3.9% | slice 5.1%, top 15.1% | run 30 |
-| Slice outline | 3:2 at 54%; at 1 GHz the 800 MHz outline | 90.72 x 136.08 um (1.500), 55.0% placed | the same outline, 55.2% placed (reported) | run 30 |
-| Footprint | the 1 GHz grade drops in for the 800 MHz one | \- | outlines, keep-outs, all pins and their order, SRAMs, banks, slices and bump map equal | `make footprint-check`, run 30 |
-| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | the same | run 30 |
-| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | the same | run 30 |
-| Monitor bump site | within 5 um of keep-out centre | 4.46 um | the same | run 30 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 989 to 992; shift simulation passes | the same chains; shift simulation passes | `make scan-check`, run 30 |
-| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 30 |
-| Static IR drop, top share, fed at the bumps | 1.9% | 1.231% VDD, 1.126% VSS at the workload's 103.6 mW; worst bump cell B2_3 | 1.538% VDD, 1.413% VSS at 131.0 mW; worst bump cell B2_3 | run 30 |
-| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.22% VDD, 2.05% VSS | run 30 |
-| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28 and 30), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28 and 30 |
-| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps | run 30 |
-| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 30 |
-| Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 30 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back | 27 views, each read back | `make handoff`, run 30 |
+| Throughput, peak workload | 3.2 and 4.0 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | 4.000 with fixed and with rotating banks over 2,000 cycles each; across forced visits 3.99988 fixed (2 lost) and 4.000 rotating; all eight start offsets pass | bench `test=workload`, `make workload-offsets`, run 34 |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12); three rules tried, none fits the released slice (run 21) | the same cycles (S12 at 47) | bench `test=review`, `make review-check`, run 34 |
+| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | the same | every bench run, run 34 |
+| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | the same | bench `test=idle_flow`, run 34 |
+| Setup, SS, every mode | closed at 1.25 and 1.0 ns | slice +64.6 ps, top +65.9 ps | slice +60.6 ps, top +11.2 ps | run 34 |
+| Hold, FF, every mode | closed | slice +11.4 ps, top +7.3 ps | slice +9.6 ps, top +9.0 ps | run 34 |
+| Flat timing, both levels linked | closed | setup +50.0 ps, hold +7.5 ps, three modes | setup +20.0 ps, hold +7.5 ps, three modes | `make flat-timing`, run 34 |
+| Placed cells, all levels | about 122,000 | 121,691 (4 x 22,437 + 31,943), 0.3% under the estimate, within the check's band of 118,096 to 125,904 (run 22) | 123,813 (4 x 22,772 + 32,725), reported beside the band; under the ceilings of 52,000 a slice and 36,000 at the top | `make targets-check`, run 34 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | 24 | run 34 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 3.9% | slice 5.1%, top 15.1% | run 34 |
+| Slice outline | 3:2 at 54%; at 1 GHz the 800 MHz outline | 90.72 x 136.08 um (1.500), 55.0% placed | the same outline, 55.2% placed (reported) | run 34 |
+| Footprint | the 1 GHz grade drops in for the 800 MHz one | \- | outlines, keep-outs, all pins and their order, SRAMs, banks, slices and bump map equal | `make footprint-check`, run 34 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | the same | run 34 |
+| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | the same | run 34 |
+| Monitor bump site | within 5 um of keep-out centre | 4.46 um | the same | run 34 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 989 to 992; shift simulation passes | the same chains; shift simulation passes | `make scan-check`, run 34 |
+| Scan capture | full scan, test mode through every chain | 128 random patterns through all 22 chains, no mismatch with the RTL; 98.4% of the slices' and 88.5% of the top's scan flops never masked, the rest capture SRAM read data | the same figures, no mismatch | `make scan-capture`, run 31 |
+| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 34 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.231% VDD, 1.126% VSS at the workload's 103.6 mW; worst bump cell B2_3 | 1.538% VDD, 1.413% VSS at 131.0 mW; worst bump cell B2_3 | run 34 |
+| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.22% VDD, 2.05% VSS | run 34 |
+| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30 and 34), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30 and 34 |
+| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps | run 34 |
+| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 34 |
+| Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 34 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back | 27 views, each read back | `make handoff`, run 34 |
 
 Power and IR drop rest on the kit's typical-only SRAM views and on SRAM
 power counted at a fixed figure (2.5 mW at 800 MHz, 3.125 mW at 1 GHz), so
@@ -133,16 +146,17 @@ they are estimates.
 
 Closed: the interface specification, the plan and the design review table
 (doc/); the reference model and a self-checking testbench of twelve runs that
-all pass at both grades, with mutants and coverage within the bars, and whose
-workload run passes at every start offset (run 29); constraints for three
+all pass at both grades, with mutants and coverage within the bars, whose
+workload run passes at every start offset (run 29), and whose runs pass at
+eight more seeds at both periods (run 32); constraints for three
 modes at both levels; synthesis, floorplan, power grid, scan swap and stitch,
 placement, clock trees, routing and GDS of both levels; the bump map and the
 top's IR drop fed at the bumps; the whole sign-off of both slices (SIGNOFF
 PASS at 800 MHz and at 1 GHz); both tops' timing, IR drop, power, slew, LVS,
 levels, throughput and outline goals and every other check but DRC; the
 project's own checks at both grades (scan shift through all 22 chains,
-four-state reset outputs, flat timing on routed parasitics, SLVT shares, the
-placed cell count, the bench on both routed netlists together, the drop in
+scan capture against the RTL, four-state reset outputs, flat timing on
+routed parasitics, SLVT shares, the placed cell count, the bench on both routed netlists together, the drop in
 each bump cell, the top's DRC markers on the slices' SRAM pins, and at 1 GHz
 the footprint); the hand-off views and their check (`make handoff`); the
 integration notes; and the 1 GHz speed grade of both levels (runs 25 to 30),
@@ -155,22 +169,23 @@ and 7,308 to 1,481 and 35 (run 17).
 
 The memory BIST run of the testbench (`test=mbist`) passes on the routed
 netlist of each level in the gate-level check of each level's sign-off (item
-`final/test=mbist`, run 30 at both grades). The slice's sign-off runs it in
+`final/test=mbist`, run 34 at both grades). The slice's sign-off runs it in
 the block's testbench with the slice's netlist in all four slices and the
 top as RTL, and the top's sign-off runs the top's netlist with each slice as
 its RTL. The project's own check `make netlist-bench` runs all twelve bench
 runs, BIST included, on both routed netlists together, and they pass at both
-grades (run 30).
+grades (run 34).
 
 Open:
 
 - The top's DRC at both grades: sign-off draws an SRAM that has no layout
   as its LEF pins only at the level that places it, so at the top the
   slice's via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464
-  markers in runs 20, 23, 28 and 30 at 800 MHz and in runs 26, 28 and 30 at
-  1 GHz, 610 and 998 in the draws of run 19). This is a fault of the
-  sign-off command, listed in 'tool:' rows of signoff/pending, and the
-  installed version gave the same markers when it was tried again in run 30.
+  markers in runs 20, 23, 28, 30 and 34 at 800 MHz and in runs 26, 28, 30
+  and 34 at 1 GHz, 610 and 998 in the draws of run 19). This is a fault of
+  the sign-off command, listed in 'tool:' rows of signoff/pending, and the
+  installed version gave the same markers when it was tried again in runs
+  30 and 34.
   The project's check `make drc-nested` stands in for it at both grades:
   every marker lies on those pins, and the slice's own run, which draws
   them, is clean.
@@ -192,7 +207,9 @@ Open:
   most three more can arrive, so 8 cannot be reached at the ports; the bench
   reaches six.
 - Mutants that survive: those of run 16, each shown equal at the ports by a
-  proof or a reachable-state argument, the free scrub pointer held at flow
+  proof or a reachable-state argument (the clock gates' test enable among
+  them, whose slice mutant the scan capture check now catches in test mode,
+  run 31), the free scrub pointer held at flow
   0, which forced visits make invisible at the ports (run 20), and block
   mutant 30, a direct write that no longer passes straight from an empty
   lowest bucket to the window. That entry then reaches the window a little
@@ -207,6 +224,18 @@ Open:
   runs were not tried on it); and the rotating stretch no longer fills a
   bucket past 41 entries, so the bucket-full threshold is checked by the
   overload, flow_write and window runs alone.
+- Test. No patterns for a tester exist, and the fault coverage of the
+  capture check's random patterns is not measured. The 3,692 cells between
+  the SRAMs' read data and functional flops (the refill multiplexer of each
+  slice, and the top's crossbar select and first finish-tag stage) are
+  tested by neither scan nor BIST. A test-mode path from each SRAM's write
+  data to its read data, about 1,500 two-input multiplexers and no flops,
+  would let scan reach them, and none is built (run 31). Of the 136
+  stuck-at faults on the 68 flops that no chain holds, the bench's reset and
+  TAP runs see 90, and the other 46 need a test program of their own (run 33).
+- The seeds: `flow_write` and `idle_flow` draw nothing from the bench's
+  seed, and the workload's seed changes its ranks and flows but not its
+  timing, so new seeds add no new lane timing (run 32).
 - Placement regions along the data flow lengthened the top's wire by up to
   37% or failed global routing, so the top is placed without them (run 17).
 - Timing through the SRAMs and banks, power and IR drop rest on the kit's
@@ -232,7 +261,10 @@ placed slice and the synthesized top.
 | `make workload-offsets` | the workload run with its start delayed by 0 to 7 cycles, at the grade's period (`WORKLOAD_PERIODS` for others) |
 | `make bench-seeds` | the workload at every start offset and the bench's other runs at eight more seeds, at 1.25 and 1.0 ns (`BENCH_SEEDS`, `BENCH_SEED_PERIODS`) |
 | `make workload-offsets-case`, `make forced-visit-case` | the workload run failing with the earlier bench's lanes, and with two faulty copies of the forced scrub visit |
-| `make own-checks` | scan shift, four-state reset, flat timing, cell targets and the bench on both netlists together |
+| `make own-checks` | scan shift, scan capture, four-state reset, flat timing, cell targets and the bench on both netlists together |
+| `make scan-capture`, `make scan-capture-case` | random loads into all 22 chains, one capture with `test_mode` high and the unload compared with the RTL; the check failing on a tied clock gate, an inverted flop input and a false mask |
+| `make sram-read-logic` | the cells between the SRAMs' read data and the flops that capture it, and those that reach a BIST flop |
+| `make off-chain-faults` | stuck-at faults on the top's flops that no chain holds, one at a time, against the bench's reset and TAP runs on both netlists |
 | `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks, the review cases and the workload offsets (`GRADES=1ghz` for one grade) |
 | `make handoff` | the hand-off views of both levels of each grade into build/handoff and build/handoff_1ghz, each read back (`make handoff-check-case` shows the check failing on bad views) |
 | `make footprint-check GRADE=1ghz` | the 1 GHz layouts against the 800 MHz grade's outlines, keep-outs, pins, macros and bump map |
@@ -252,8 +284,9 @@ and build/iller_pifo_1ghz.
 The project needs the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS counts), the synthesis, place-and-route,
 simulation and equivalence tools listed with their versions in
-tools/README.rst, OpenROAD, Verilator, KLayout, Python 3 and the ASAP7
-platform under `$FLOW_HOME`.
+tools/README.rst, OpenROAD, Yosys with its SystemVerilog front end (for the
+capture check's list of RTL registers), Verilator, KLayout, Python 3 and the
+ASAP7 platform under `$FLOW_HOME`.
 
 ## Layout of the repository
 
