@@ -250,7 +250,10 @@ floorplan and scan check, proves the placed slice and the synthesized top
 equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
 grade it runs the lock check of both configurations, the workload run at
 all eight offsets at 1.0 ns and the early sign-off of both levels, on the
-placed slice and the synthesized top.
+placed slice and the synthesized top. The scan capture check stays out of
+CI, which takes about 18 minutes of its 20: it needs both routed netlists,
+and a run on the placed slice alone would need a bench with the slice's
+ports.
 
 | Command | What it does |
 |---|---|
