@@ -6,7 +6,7 @@ and ``make scan-capture-case`` at 800 MHz, on the code of commits fd1c770,
 c2fb119 and da2410c, with the routed netlists and chain files of release
 1.3 (byte for byte those of run 30). The case of ``test_mode`` held low came
 after the release, and ``make scan-capture-case`` ran all four cases again
-with the code of commit 7f42bf5. The simulator ran without timing, four
+at both grades with the code of commit 7f42bf5. The simulator ran without timing, four
 threads a run. Release 1.4's run (run 34) repeats the check on its own
 netlists.
 
@@ -88,6 +88,10 @@ inverter whose input is the old D net::
     MISMATCH u_slice0.u_bucket_ctrl.base[3]$_DFFE_PP_: 128 of 128 patterns, first pattern 0 (unloaded 0, expected 1)
     MASK FAIL u_slice0.u_bucket_ctrl.base[5]$_DFFE_PP_: cause sram_read_data not shown, the RTL never captured x from the SRAMs' read data in 128 patterns (mask line 20)
 
+At 1 GHz the same cases fail the same way: chain 3 stops at position 57
+(``span[1]``), 5,108 flops miss their capture with ``test_mode`` held low,
+``base[3]`` fails in all 128 patterns, and the false mask fails.
+
 The tied clock gate holds its 30 flops (span, watermark, width) whenever its
 functional enable is low, so chain 3 of each slice stops shifting at the
 first of them, and every flop after it loads the wrong value. With
@@ -105,7 +109,6 @@ Not run
 No test patterns for a tester were generated, and the fault coverage of the
 random patterns was not measured. The capture ran without timing, so it
 shows the logic and the test-mode controls only, and no capture mode is
-timed apart from the functional and shift modes. The cases were run at
-800 MHz only. The check is not in CI: a slice of its own would need a second
+timed apart from the functional and shift modes. The check is not in CI: a slice of its own would need a second
 bench with the slice's ports, and the top's run takes about three minutes
 beside CI's 18.
