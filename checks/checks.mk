@@ -115,7 +115,7 @@ SRAM_READ_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 
 sram-read-logic:
 	mkdir -p $(CHECKS_OUT)
-	python3 scripts/sram_read_logic.py --level pifo_slice=$(SLICE_CHECK_NETLIST) --level iller_pifo=$(TOP_CHECK_NETLIST) \
+	python3 checks/sram_read_logic.py --level pifo_slice=$(SLICE_CHECK_NETLIST) --level iller_pifo=$(TOP_CHECK_NETLIST) \
 	  --lef $(SRAM_READ_LEFS) --bist u_slice_bist. u_mbist. > $(CHECKS_OUT)/sram_read_logic.txt; \
 	  status=$$?; cat $(CHECKS_OUT)/sram_read_logic.txt; exit $$status
 

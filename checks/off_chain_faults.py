@@ -6,65 +6,21 @@ import json
 import re
 import sys
 
-SLICES = 4
-SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC)")
-INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+from netlist_files import FLOP_CELL, ReadError, read_chain_file, read_netlist, register_name
 
 
 class CheckError(Exception):
     pass
 
 
-def register_name(flop):
-    return re.sub(r"\$_[A-Z0-9_]+_$", "", flop)
-
-
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def chain_flops(path):
-    flops = []
-    declared = 0
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.rstrip("\n")
-            header = re.fullmatch(r"chain \d+ scan_in\[\d+\] scan_out\[\d+\] (\d+)", line)
-            flop = re.fullmatch(r"  (\S+)", line)
-            if header:
-                declared += int(header.group(1))
-            elif flop:
-                flops.append(flop.group(1).replace("\\[", "[").replace("\\]", "]"))
-            else:
-                raise CheckError(f"{path}:{number}: unreadable line: {line}")
-    if not flops or len(flops) != declared:
-        raise CheckError(f"{path} lists {len(flops)} flops, its headers {declared}")
-    return flops
-
-
-def sequential_cells(path):
-    """Flops and latches of a flat netlist as {instance: (cell, {pin: net})}"""
-    cells = {}
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            if current is None:
-                match = INSTANCE.match(line)
-                if not match or not SEQUENTIAL.match(match.group(1)):
-                    continue
-                current = (match.group(2).lstrip("\\"), match.group(1), [])
-            current[2].append(line)
-            if ");" in line:
-                name, cell, text = current
-                cells[name] = (cell, dict(PIN.findall("".join(text))))
-                current = None
-    return cells
-
-
 def off_chain(netlist, chain_file):
-    cells = sequential_cells(netlist)
-    chained = set(chain_flops(chain_file))
+    cells = {name: (cell, {pin: " ".join(nets) for pin, nets in pins.items()})
+             for cell, name, pins in read_netlist(netlist) if FLOP_CELL.match(cell)}
+    chained = {flop for flops in read_chain_file(chain_file).values() for flop in flops}
     missing = sorted(chained - set(cells))
     if missing:
         raise CheckError(f"{chain_file} names {len(missing)} flops that {netlist} lacks, first {missing[0]}")
@@ -231,7 +187,7 @@ def main():
             prepare(arguments)
             return 0
         return judge(arguments)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, ReadError, OSError, ValueError, KeyError) as error:
         print(f"OFF-CHAIN FAULTS FAIL: {error}")
         return 1
 

@@ -13,6 +13,8 @@ import random
 import re
 import sys
 
+from netlist_files import FLOP_CELL, ReadError, read_chain_file, read_netlist, register_name
+
 FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe", "$dffsr",
               "$dffsre"}
 SLICES = 4
@@ -36,44 +38,6 @@ class CheckError(Exception):
     pass
 
 
-def unescape(name):
-    return name.replace("\\[", "[").replace("\\]", "]")
-
-
-def register_name(flop):
-    # Synthesis names a register's flop after the bit and appends its cell type
-    return re.sub(r"\$_[A-Z0-9_]+_$", "", flop)
-
-
-# Chains
-
-def read_chain_file(path):
-    chains = {}
-    current = None
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.rstrip("\n")
-            header = re.fullmatch(r"chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)", line)
-            flop = re.fullmatch(r"  (\S+)", line)
-            if header:
-                index, pin, out_pin, count = (int(group) for group in header.groups())
-                if pin != index or out_pin != index:
-                    raise CheckError(f"{path}:{number}: chain {index} uses pins {pin} and {out_pin}")
-                current = index
-                chains[index] = {"declared": count, "flops": []}
-            elif flop and current is not None:
-                chains[current]["flops"].append(unescape(flop.group(1)))
-            else:
-                raise CheckError(f"{path}:{number}: unreadable line: {line}")
-    if not chains:
-        raise CheckError(f"{path} holds no chain")
-    for index, chain in chains.items():
-        if not chain["flops"] or len(chain["flops"]) != chain["declared"]:
-            raise CheckError(f"{path}: chain {index} lists {len(chain['flops'])} flops, its header "
-                             f"{chain['declared']}")
-    return chains
-
-
 def top_chains(top_file, slice_file):
     """Chains of the top as (name, pin, level, flop names), slice s on pins 4s to 4s+3"""
     chains = []
@@ -82,10 +46,10 @@ def top_chains(top_file, slice_file):
         for index in sorted(slice_chains):
             scope = f"u_slice{slice_index}."
             chains.append((f"u_slice{slice_index} chain {index}", SLICE_PINS * slice_index + index, "slice",
-                           [scope + flop for flop in slice_chains[index]["flops"]]))
+                           [scope + flop for flop in slice_chains[index]]))
     own = read_chain_file(top_file)
     for index in sorted(own):
-        chains.append((f"chain {index}", index, "top", own[index]["flops"]))
+        chains.append((f"chain {index}", index, "top", own[index]))
     pins = [chain[1] for chain in chains]
     if len(set(pins)) != len(pins):
         raise CheckError(f"two chains share a scan pin: {pins}")
@@ -94,19 +58,9 @@ def top_chains(top_file, slice_file):
 
 # Netlists
 
-def netlist_instances(path, scope):
-    """Flops and SRAMs of a flat netlist as {full instance name: cell}"""
-    instances = {}
-    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line)
-            if not match:
-                continue
-            cell, name = match.groups()
-            if cell in MACROS or re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", cell):
-                instances[scope + name.lstrip("\\")] = cell
-    return instances
+def netlist_instances(path):
+    """Flops and SRAMs of a flat netlist as {instance name: cell}"""
+    return {name: cell for cell, name, _ in read_netlist(path) if cell in MACROS or FLOP_CELL.match(cell)}
 
 
 # RTL registers
@@ -201,8 +155,8 @@ def read_masks(path):
 def prepare(arguments):
     chains = top_chains(arguments.top_chains, arguments.slice_chains)
 
-    instances = netlist_instances(arguments.top_netlist, "")
-    slice_instances = netlist_instances(arguments.slice_netlist, "")
+    instances = netlist_instances(arguments.top_netlist)
+    slice_instances = netlist_instances(arguments.slice_netlist)
     for slice_index in range(SLICES):
         for name, cell in slice_instances.items():
             instances[f"u_slice{slice_index}.{name}"] = cell
@@ -544,7 +498,7 @@ def main():
             prepare(arguments)
             return 0
         return judge(arguments)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, ReadError, OSError, ValueError, KeyError) as error:
         print(f"SCAN CAPTURE FAIL: {error}")
         return 1
 

@@ -11,6 +11,8 @@ import argparse
 import re
 import sys
 
+from netlist_files import ReadError, read_netlist
+
 READ_PINS = {"fakeram_256x64": "rd_out", "fakeregfile_128x64": "rdata_out"}
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC|ICG)")
 
@@ -33,31 +35,6 @@ def read_directions(lef_files):
                 elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
                     outputs.setdefault(macro, set()).add(pin)
     return outputs
-
-
-def read_netlist(path):
-    """Instances of a flat netlist as (cell, name, {pin: [nets]})"""
-    with open(path) as handle:
-        text = handle.read()
-    body = text[text.index(");", text.index("module ")) + 2:text.rindex("endmodule")]
-    instances = []
-    statement = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-    connection = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
-    for text_statement in body.split(";"):
-        match = statement.match(text_statement)
-        if not match or match.group(1) in ("input", "output", "wire", "assign", "inout"):
-            continue
-        cell, name, ports = match.groups()
-        pins = {}
-        for pin, expression in connection.findall(ports):
-            expression = expression.strip()
-            if expression.startswith("{"):
-                nets = [net.strip() for net in expression[1:-1].split(",")]
-            else:
-                nets = [expression] if expression else []
-            pins[pin] = nets
-        instances.append((cell, name.lstrip("\\"), pins))
-    return instances
 
 
 def trace(instances, outputs, bist_prefixes):
@@ -129,7 +106,11 @@ def main():
         return 1
     for level in arguments.level:
         name, _, path = level.partition("=")
-        instances = read_netlist(path)
+        try:
+            instances = read_netlist(path)
+        except (ReadError, OSError) as error:
+            print(f"SRAM READ LOGIC FAIL: {name}: {error}")
+            return 1
         unknown = sorted({cell for cell, _, _ in instances if cell not in outputs and cell != "pifo_slice"})
         if unknown:
             print(f"SRAM READ LOGIC FAIL: {name}: cells without LEF pins: {', '.join(unknown[:5])}")
