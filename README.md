@@ -47,7 +47,7 @@ The check fails on a netlist with one clock gate's test enable tied low, on
 one with `test_mode` held low in the slice, on one with an inverter in front
 of a flop, and on a false mask. The 3,692
 cells between the SRAMs' read data and functional flops are tested by
-neither scan nor BIST (integration notes, section Scan). Scan does not
+neither scan nor BIST (run 31, and the integration notes, section Scan). Scan does not
 reach the TAP's 66 flops and the reset synchronizer's two, and the bench's
 reset and TAP runs see 90 of the 136 stuck-at faults on them (run 33). The
 bench's runs pass at eight more seeds at both periods, 304 runs (run 32).
