@@ -359,6 +359,30 @@ ir-map: ir-cells
 	  --voltages build/signoff/$(TOP)/ir/VDD.voltage.csv build/signoff/$(TOP)/ir/VSS.voltage.csv \
 	  --out doc/images/ir_map_vdd$(SUFFIX).png doc/images/ir_map_vss$(SUFFIX).png
 
+# SRAM test bypass of release 1.5
+# The change stands as a patch in eco/, which make applies to a copy of the
+# RTL. The released RTL stays as it is, so the release 1.4 databases still
+# rebuild from it.
+SRAM_BYPASS_PATCH := eco/sram_bypass.patch
+SRAM_BYPASS_RTL_DIR := build/sram_bypass/rtl
+SLICE_RTL_SRAM_BYPASS := $(patsubst rtl/%,$(SRAM_BYPASS_RTL_DIR)/%,$(SLICE_RTL))
+TOP_RTL_SRAM_BYPASS := $(patsubst rtl/%,$(SRAM_BYPASS_RTL_DIR)/%,$(TOP_RTL))
+
+.PHONY: sram-bypass-rtl
+sram-bypass-rtl: $(SRAM_BYPASS_RTL_DIR)/applied.sha256
+
+build/sram_bypass/rtl.sha256: FORCE
+	$(call content_stamp,$(sort $(SLICE_RTL) $(TOP_RTL)) $(SRAM_BYPASS_PATCH),)
+
+$(SRAM_BYPASS_RTL_DIR)/applied.sha256: build/sram_bypass/rtl.sha256
+	rm -rf $(SRAM_BYPASS_RTL_DIR)
+	mkdir -p $(SRAM_BYPASS_RTL_DIR)
+	cp -r rtl/. $(SRAM_BYPASS_RTL_DIR)/
+	patch -s -p2 -d $(SRAM_BYPASS_RTL_DIR) < $(SRAM_BYPASS_PATCH)
+	cp $< $@
+
+$(sort $(SLICE_RTL_SRAM_BYPASS) $(TOP_RTL_SRAM_BYPASS)): $(SRAM_BYPASS_RTL_DIR)/applied.sha256 ;
+
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs
 # the floorplan and scan check. The top is judged on its synthesized netlist.
