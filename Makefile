@@ -383,6 +383,10 @@ $(SRAM_BYPASS_RTL_DIR)/applied.sha256: build/sram_bypass/rtl.sha256
 
 $(sort $(SLICE_RTL_SRAM_BYPASS) $(TOP_RTL_SRAM_BYPASS)): $(SRAM_BYPASS_RTL_DIR)/applied.sha256 ;
 
+ifneq ($(wildcard flow/flow.mk),)
+include flow/sram_bypass.mk
+endif
+
 # Continuous integration
 # With the flow in place, CI also places the slice, checks that layout and runs
 # the floorplan and scan check. The top is judged on its synthesized netlist.

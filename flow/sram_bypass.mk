@@ -1,0 +1,102 @@
+# SRAM test bypass of release 1.5, an ECO on the routed databases of both
+# levels, included by the top Makefile
+#
+# Each level's ECO starts from its released final database and writes the
+# stage sram_bypass beside it. The slice's views of that stage feed the top's
+# ECO and sign-off.
+
+SRAM_BYPASS_SLICE_VIEWS := $(call slice_views,sram_bypass)
+SRAM_BYPASS_RESULTS := $(foreach level,$(LEVELS),build/$(level)/sram_bypass/sram_bypass.gds) $(SRAM_BYPASS_SLICE_VIEWS)
+
+.PHONY: sram-bypass sram-bypass-synth sram-bypass-paths
+sram-bypass: $(SRAM_BYPASS_RESULTS)
+
+# Slice
+$(eval $(call stage_stamp,$(SLICE),sram_bypass,build/$(SLICE)/final/final.odb build/$(SLICE)/final/final.spef \
+  flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(SLICE))))
+build/$(SLICE)/sram_bypass/sram_bypass.odb: build/$(SLICE)/sram_bypass/inputs.sha256
+	$(call run_layout,$(SLICE),flow/sram_bypass.tcl,$(@D)/sram_bypass.log)
+
+$(eval $(call slice_view_rules,sram_bypass))
+
+# Top, timed against the slice's views after the slice's ECO
+$(eval $(call stage_stamp,$(TOP),sram_bypass,build/$(TOP)/final/final.odb build/$(TOP)/final/final.spef \
+  flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(TOP)) $(SRAM_BYPASS_SLICE_VIEWS)))
+build/$(TOP)/sram_bypass/sram_bypass.odb: build/$(TOP)/sram_bypass/inputs.sha256
+	$(call run_layout,$(TOP),flow/sram_bypass.tcl,$(@D)/sram_bypass.log)
+
+build/%/sram_bypass/sram_bypass.def build/%/sram_bypass/sram_bypass.v build/%/sram_bypass/sram_bypass.spef: \
+  build/%/sram_bypass/sram_bypass.odb ;
+
+# GDS of both levels, as for the released layouts
+$(eval $(call stage_stamp,$(SLICE),sram_bypass/gds,build/$(SLICE)/sram_bypass/sram_bypass.def flow/gds.py $(KIT_LEF) \
+  $(KIT_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt))
+build/$(SLICE)/sram_bypass/sram_bypass.gds: build/$(SLICE)/sram_bypass/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/$(SLICE)/sram_bypass/sram_bypass.def --top pifo_slice \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+$(eval $(call stage_stamp,$(TOP),sram_bypass/gds,build/$(TOP)/sram_bypass/sram_bypass.def flow/gds.py $(KIT_LEF) \
+  $(KIT_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt build/$(SLICE)/sram_bypass/pifo_slice.lef \
+  build/$(SLICE)/sram_bypass/sram_bypass.gds))
+build/$(TOP)/sram_bypass/sram_bypass.gds: build/$(TOP)/sram_bypass/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/$(TOP)/sram_bypass/sram_bypass.def --top iller_pifo \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) build/$(SLICE)/sram_bypass/pifo_slice.lef \
+	  --gds $(KIT_GDS) build/$(SLICE)/sram_bypass/sram_bypass.gds --blocks pifo_slice \
+	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Picture of the ECO'd slice with the added cells drawn over it
+build/$(SLICE)/sram_bypass/sram_bypass.png: build/$(SLICE)/sram_bypass/sram_bypass.odb flow/picture.tcl
+	HIGHLIGHT=bypass $(call layout_picture,$(SLICE),$(@D)/sram_bypass.def,$@)
+
+# Slack through every SRAM pin of a level at both corners, on sign-off's
+# parasitics, before the ECO (released database) and after it
+SRAM_PATH_DIR := build/sram_bypass/paths$(SUFFIX)
+define sram_path_table
+	mkdir -p $(SRAM_PATH_DIR)
+	for corner in slow fast; do \
+	  spef=build/signoff/$(2)/parasitics/$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/').spef; \
+	  test -f $$spef || { echo "no sign-off parasitics $$spef: run sign-off of $(2) first"; exit 1; }; \
+	  LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner LAYOUT=$(3) SDC_FILE=constraints/$(1)/func.sdc \
+	    SPEF_FILE=$$spef SLICE_VIEW_STAGE=$(4) REPORT=$(SRAM_PATH_DIR)/$(2)_$$corner.tsv \
+	    $(PNR_RUN) scripts/sram_paths.tcl > $(SRAM_PATH_DIR)/$(2)_$$corner.log 2>&1 \
+	    || { tail -5 $(SRAM_PATH_DIR)/$(2)_$$corner.log; exit 1; }; \
+	done
+endef
+
+sram-bypass-paths:
+	$(call sram_path_table,$(SLICE),$(SLICE),build/$(SLICE)/final/final.odb,final)
+	$(call sram_path_table,$(TOP),$(TOP),build/$(TOP)/final/final.odb,final)
+	$(call sram_path_table,$(SLICE),$(SLICE)_sram_bypass,build/$(SLICE)/sram_bypass/sram_bypass.odb,sram_bypass)
+	$(call sram_path_table,$(TOP),$(TOP)_sram_bypass,build/$(TOP)/sram_bypass/sram_bypass.odb,sram_bypass)
+	python3 scripts/sram_path_table.py --grade $(GRADE) --out $(SRAM_PATH_DIR)/table.txt \
+	  $(foreach level,$(SLICE) $(TOP),--level $(level)=$(SRAM_PATH_DIR)/$(level):$(SRAM_PATH_DIR)/$(level)_sram_bypass)
+	cat $(SRAM_PATH_DIR)/table.txt
+
+# The patched RTL, synthesized again, is what sign-off's equivalence compares
+# the ECO'd netlists with
+sram-bypass-synth: build/$(SLICE)/sram_bypass_synth/synth.v build/$(TOP)/sram_bypass_synth/synth.v
+
+build/$(SLICE)/sram_bypass_synth/inputs.sha256: $(SRAM_BYPASS_RTL_DIR)/applied.sha256 FORCE
+	$(call content_stamp,$(SLICE_RTL_SRAM_BYPASS) $(call sdc_sources,$(SLICE),func) tools/synth.tcl tools/cell_report.py \
+	  tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_SETTINGS))
+
+build/$(SLICE)/sram_bypass_synth/synth.v: build/$(SLICE)/sram_bypass_synth/inputs.sha256
+	$(call synthesize,$(SLICE),fakeram_256x64,-,$(SLICE_RTL_SRAM_BYPASS))
+
+build/$(TOP)/sram_bypass_synth/inputs.sha256: $(SRAM_BYPASS_RTL_DIR)/applied.sha256 FORCE
+	$(call content_stamp,$(TOP_RTL_SRAM_BYPASS) $(call sdc_sources,$(TOP),func) tools/synth.tcl tools/cell_report.py \
+	  tools/tools.mk,$(TOOL_VERSIONS) $(SYNTH_SETTINGS))
+
+build/$(TOP)/sram_bypass_synth/synth.v: build/$(TOP)/sram_bypass_synth/inputs.sha256
+	$(call synthesize,$(TOP),fakeregfile_128x64,pifo_slice,$(TOP_RTL_SRAM_BYPASS))
+
+# Design files of the ECO's configurations: the released ones with the
+# patched RTL in place of rtl/
+SRAM_BYPASS_DESIGNS := $(foreach level,$(LEVELS),build/sram_bypass/designs/$(level).json)
+
+build/sram_bypass/designs/%.json: designs/%.json $(SRAM_BYPASS_RTL_DIR)/applied.sha256
+	mkdir -p $(@D)
+	sed -e 's|"rtl/|"$(SRAM_BYPASS_RTL_DIR)/|' $< > $@
