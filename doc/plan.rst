@@ -768,6 +768,199 @@ with the access rate, and the workload runs at 1.0 ns. The grid, the bumps and
 the IR shares are the 800 MHz grade's (0.5% in the slice and 1.9% at the
 top).
 
+SRAM test bypass
+----------------
+
+Release 1.5 adds a test-mode path around every SRAM and bank. In release
+1.4 the logic between an SRAM's read data and the flops behind it only ever
+sees the array's output, which is unknown at a capture, so scan cannot
+control it. BIST reaches the part of it that leads to its compare, and the
+rest, 3,692 cells in the block, is tested by neither (Iller-PIFO integration
+notes, section Logic behind the SRAMs, run 31). On the other side of the
+macro, the logic that drives the address, enable and data pins ends at the
+array, and no flop observes it. The bypass lets one capture reach both
+sides.
+
+The RTL in rtl/ stays at release 1.4. The change is a patch on the two
+SRAM wrappers (eco/sram_bypass.patch), and the layouts get it as an ECO on
+the released routed databases of both grades (below).
+
+Function
+~~~~~~~~
+
+The bypass sits inside the wrappers, ``bucket_ram`` in the slice and
+``flow_bank`` at the top, behind their BIST multiplexers. While
+``test_mode`` is high, the wrapper's read data is the write data at its
+macro's pins, on all 64 bits. The pins that carry no data (enables,
+addresses and the bank's mask select) are folded into the low read bits by
+XOR, so every input pin of the macro reaches a flop. While ``test_mode`` is
+low the wrapper behaves exactly as in release 1.4. The bypass is
+combinational, so in test mode the read word follows the pins within the
+cycle, whereas the array returns its data a cycle after the address.
+
+The select is ``test_mode`` alone, the block's and the slice's existing
+input, which is constant in every mode (0 in func and mbist, 1 in shift
+and capture). It does not look at ``bist_active``. A select that also
+dropped while ``bist_active`` was set let the arrays' unknown output back
+into every capture that loaded a BIST engine's active flop with 1 (design
+review B1). With ``test_mode`` alone, such a capture reads back the BIST
+engine's own write data and address, which the chains control like any
+other value.
+
+Fold map
+~~~~~~~~
+
+A pin is folded only into a read bit that reaches a functional flop. Bits
+63 to 61 of a bucket SRAM and 63 to 56 of a bank are written as zero in
+function and feed only the BIST compare, so a pin folded there would be
+seen only through the compare's OR tree, and only in patterns that load
+``bist_active`` with 1 (design review B2). Those bits get no XOR, but they
+keep their multiplexer, so the compare is controlled by scan as well.
+
+Bucket SRAM (``fakeram_256x64`` in ``bucket_ram``), 10 XOR gates:
+
+================= =============== =========================================
+Pin               Read bits       Read bit while ``test_mode`` is high
+================= =============== =========================================
+``ce_in``         0               ``wd_in[0] ^ ce_in``
+``we_in``         1               ``wd_in[1] ^ we_in``
+``addr_in[7:0]``  9:2             ``wd_in[2+i] ^ addr_in[i]``
+\-                63:10           ``wd_in`` of the same bit
+================= =============== =========================================
+
+Flow bank (``fakeregfile_128x64`` in ``flow_bank``), 17 XOR gates:
+
+================= =============== =========================================
+Pin               Read bits       Read bit while ``test_mode`` is high
+================= =============== =========================================
+``wen_in``        0               ``wdata_in[0] ^ wen_in``
+``waddr_in[6:0]`` 7:1             ``wdata_in[1+i] ^ waddr_in[i]``
+``ren_in``        8               ``wdata_in[8] ^ ren_in``
+``raddr_in[6:0]`` 15:9            ``wdata_in[9+i] ^ raddr_in[i]``
+mask select       16              ``wdata_in[16] ^ wmask_in[32]``
+\-                63:17           ``wdata_in`` of the same bit
+================= =============== =========================================
+
+The bank's write mask carries one signal, ``bist_active || !write_tag_only``,
+on ``wmask_in[45:32]`` and ties the other bits high, so folding one bit of
+it covers the mask. The clock pins are not folded.
+
+Capture and BIST
+~~~~~~~~~~~~~~~~
+
+In a capture, the read-side logic and the BIST compares are controlled
+through the write data, which the chains' flops drive whatever they load
+into ``bist_active``. The write-side logic, that is the BIST multiplexer
+and the drivers of the address, enable and data pins, is observed in the
+same capture through the read bits. No captured value depends on the
+arrays, which are not read in test mode, so the capture check needs no SRAM
+mask. The interface, section Scan test, gives the read word as the
+testbench sees it.
+
+BIST must run with ``test_mode`` low. With it high, each compare reads the
+engine's own write data and address folded as above, in place of the
+arrays. The March C- engines drive the complement of the expected value as
+write data in every element that reads, and the address lands in bits 9:2
+or 15:1, so the compare sees a mismatch from the first read on, and the run
+reports a failure whatever the arrays hold. This follows from the RTL and
+has not been simulated.
+
+Size
+~~~~
+
+Every read bit gets a two-input multiplexer. The kit has no multiplexer
+cell, so each is an AO22 driven by ``test_mode`` and its inverse. A bucket
+SRAM adds 64 AO22 and 10 XOR2 cells, and a bank 64 AO22 and 17 XOR2. The
+select and its inverse then drive 512 AO22 pins in a slice and 1,024 at the
+top, and we estimate one buffer or inverter for about 30 of them.
+
+=========================== ============ ============ ============
+Added cells                 Slice        Top          Block
+=========================== ============ ============ ============
+AO22 multiplexers           256          512          1,536
+XOR2 folds                  40           136          296
+Select buffers (estimate)   about 18     about 36     about 108
+Total                       about 310    about 680    about 1,950
+=========================== ============ ============ ============
+
+No flop is added, so the chains keep their flops and order, and the clock
+trees keep their sinks. At 800 MHz the block grows from 121,691 placed cells
+to about 123,650, inside the band of 118,096 to 125,904 (section Cell
+budgets). The figures are estimates until the ECO'd layouts are counted.
+
+Timing
+~~~~~~
+
+In func and mbist ``test_mode`` is a case-analysis constant 0, as the
+clock gates already need, so only the read path through the multiplexer's
+array input is timed. That path is what needs care. The kit's SRAM views
+give read data at a flat 218 ps for any load, so each macro drives its read
+net, wire and loads included, at no cell cost today. The AO22 becomes the
+driver of those loads. A bank's read bit has six loads spread across the
+spine, about 9 fF, and an AO22 would take 44 to 65 ps at SS to drive them
+from the pin edge (estimate from the kit's tables), where the 1 GHz top's
+worst setup slack is +11.2 ps (run 30). We therefore place each multiplexer
+beside its read net's loads, so that the macro keeps the long wire and the
+AO22 drives a short one. The XOR gates load the address and enable nets,
+which end some of the tightest paths of both levels (a lane's admission to
+a bank's read address at 1 GHz, the slice's count to ``ce_in``). Each XOR is
+placed beside its macro pin, so that it adds no wire to those nets.
+
+Before the ECO is settled, the slack of every read path and every
+SRAM-input path of both grades is read from the released sign-off reports
+and tabled. The same paths are tabled again from the ECO'd databases. Each
+must close under the same limits at both corners, by placement and by the
+sizing or Vt of the path's own cells. No limit is eased and no lane logic
+is rebuilt. SLVT is the reserve at the 1 GHz top, which uses 15.1% of the
+28% allowed (run 34).
+
+In shift ``test_mode`` is 1, and the bypass paths, from the chain flops
+through the write-side logic, the XOR, the multiplexer and the read-side
+logic to the capturing flops, are timed at the 10 ns shift clock. They are
+live only in shift and capture. Paths through the macros remain estimates,
+since their views are typical only.
+
+Making the ECO
+~~~~~~~~~~~~~~
+
+The released RTL and scripts stay as they are, and make still rebuilds
+release 1.4. ``make sram-bypass-rtl`` applies the patch to a copy of the RTL
+under build/sram_bypass/rtl. It adds ``test_mode`` to both wrappers and
+connects it in ``pifo_slice`` and ``iller_pifo``.
+
+An ECO script runs on each grade's routed slice, and then on its routed top
+with the ECO'd slice in place. It finds each macro, its read nets and its
+input pins by query on instance and pin names, inserts the multiplexers and
+XOR gates, places them as described under Timing, and buffers
+``test_mode`` and its inverse. It then legalizes without moving clock-tree
+cells, routes incrementally and extracts again.
+
+Each changed level gets a sign-off configuration of its own,
+signoff/pifo_slice_sram_bypass.toml and signoff/iller_pifo_sram_bypass.toml,
+with their ``_1ghz`` twins. Each includes its level's locked limits
+unchanged, holds a ``[frozen]`` table against the released database, and
+sets goals of its own on the size of the ECO. Its design is the patched
+RTL. The top's configurations read the ECO'd slice.
+
+Tests
+~~~~~
+
+* The scan capture check runs on the ECO'd netlists of both levels against
+  the patched RTL, with no SRAM mask left. The flops that release 1.4
+  masked (248 in the slices and 687 at the top) are compared in every
+  pattern.
+* Two bad inputs on an ECO'd netlist must fail that check: one wrapper's
+  bypass select tied low, which brings the array's unknown output back,
+  and one folded pin's XOR removed, which loses that pin's value.
+* The SRAM read-logic trace counts both sides of each SRAM, the cells after
+  its read data and those that drive its pins. It counts a flop as an
+  observer only where the bypass can be on at the same time.
+* The bench's runs, BIST included, pass on the ECO'd netlists with
+  ``test_mode`` low.
+* Sign-off timing of the four configurations at both corners, flat timing
+  of each grade's ECO'd levels, and the before-and-after table of the read
+  and SRAM-input paths.
+
 Targets measured by the project
 -------------------------------
 
