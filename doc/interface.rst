@@ -45,7 +45,8 @@ Port                       Dir   Width  Function
 
 ``scan_in`` bits 4s to 4s+3 feed the four chains of slice s, and bits 16 to 21
 feed the six chains of the top. ``scan_en`` and ``test_mode`` must be low in
-functional operation.
+functional operation and during BIST. In release 1.5 ``test_mode`` also
+selects the SRAM test bypass (section Scan test).
 
 Formats
 -------
@@ -569,6 +570,108 @@ to ``tck`` through synchronizers, so a read is taken at least three ``tck``
 cycles after the last done bit rose. A full run takes about 2,600 ``clk``
 cycles, and every done bit is high at most 2,800 cycles after the ports
 close. A reset must follow BIST before traffic.
+
+Scan test
+---------
+
+The 22 scan chains shift while ``scan_en`` and ``test_mode`` are high, on
+``clk`` at 10 ns. For a capture, ``test_mode`` stays high and ``scan_en``
+falls for one ``clk`` edge. ``test_mode`` holds every clock gate open, so
+every chain flop captures. A reset must follow scan test before traffic.
+
+In release 1.4 the flops that take an SRAM's or a bank's read data capture
+the array's output, whose content is unknown at a capture. These are the
+slice's insert register and BIST fail flag, and at the top the tag lanes'
+stage-2 registers (last tag, virtual time, slice, span and the inverse
+weight's digit products) and the bank sequencer's fail flag.
+
+SRAM test bypass (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section applies to release 1.5, the ECO'd design. Release 1.4 has no
+bypass, and its SRAM wrappers return the array's read data in every mode.
+
+While ``test_mode`` is high, every bucket SRAM and flow bank returns a
+bypass word in place of its array's read data. The block's ``test_mode``
+selects it for the eight banks, and the slice's ``test_mode`` port for the
+slice's four SRAMs. The word is formed from the values at the macro's input
+pins in the same cycle, after the BIST multiplexer, so it carries the
+functional request while ``bist_active`` is 0 and the BIST engine's request
+while it is 1. Every bit is the write data bit at the same position, and the
+pins that carry no data are folded into the low bits by XOR (``^`` below).
+While ``test_mode`` is low the read data is the array's, as in release 1.4.
+
+Bucket SRAM (``fakeram_256x64``):
+
+============ ============================ ====================================
+Read bits    Value while ``test_mode``    Reaches
+             is high
+============ ============================ ====================================
+0            ``wd_in[0] ^ ce_in``         insert register, BIST compare
+1            ``wd_in[1] ^ we_in``         insert register, BIST compare
+2 + i,       ``wd_in[2+i] ^ addr_in[i]``  insert register, BIST compare
+i = 0 to 7
+10 to 60     ``wd_in`` of the same bit    insert register, BIST compare
+61 to 63     ``wd_in`` of the same bit    BIST compare only
+============ ============================ ====================================
+
+Flow bank (``fakeregfile_128x64``):
+
+============ ================================= ===============================
+Read bits    Value while ``test_mode`` is high Reaches
+============ ================================= ===============================
+0            ``wdata_in[0] ^ wen_in``          tag lanes, BIST compare
+1 + i,       ``wdata_in[1+i] ^ waddr_in[i]``   tag lanes, BIST compare
+i = 0 to 6
+8            ``wdata_in[8] ^ ren_in``          tag lanes, BIST compare
+9 + i,       ``wdata_in[9+i] ^ raddr_in[i]``   tag lanes, BIST compare
+i = 0 to 6
+16           ``wdata_in[16] ^ mask``           tag lanes, BIST compare
+17 to 55     ``wdata_in`` of the same bit      tag lanes, BIST compare
+56 to 63     ``wdata_in`` of the same bit      BIST compare only
+============ ================================= ===============================
+
+The mask is the bank's write mask of bits 45:32 (inverse weight and slice),
+the one signal that ``wmask_in[45:32]`` carries. It is
+``bist_active || !write_tag_only``, so it is 0 for a write-back of the last
+tag alone and 1 otherwise. The other mask bits are always 1. The word
+reaches the slice's insert register through the refill multiplexer, and the
+tag lanes' stage-2 registers through the bank crossbar, in the same cycle
+as the pins that form it. The bits that reach only the BIST compare hold no
+fold.
+
+For example, take bank 3 in a capture where the loaded flops, with
+``bist_active`` at 0, make a functional read of word 5 and no write
+(``wen_in`` 0, ``ren_in`` 1, ``raddr_in`` 5, mask 1) while ``wdata_in`` and
+``waddr_in`` are 0. Its read word is then ``0x0000_0000_0001_0b00``, with
+bit 8 from ``ren_in``, bits 9 and 11 from ``raddr_in`` and bit 16 from the
+mask.
+
+A capture then sees the following.
+
+* Every flop that captures read data takes a value that follows from the
+  chains' load and the inputs. None depends on the arrays, which are not
+  read while ``test_mode`` is high.
+* The logic behind the read data, the BIST compares included, is
+  controlled through the write data, which the chains' flops drive, whatever
+  they load into ``bist_active``.
+* The logic in front of the pins (the BIST multiplexer and the drivers of
+  the address, enable, data and mask pins) is observed in the same capture
+  through the read bits.
+
+The arrays still take every write that their pins make while
+``test_mode`` is high, so scan test can change their content.
+
+BIST must run with ``test_mode`` low. With ``test_mode`` high, each compare
+reads the bypass word in place of the array, which in the compare's cycle
+is the engine's own write data and address at the pins, folded as above.
+The engines drive the complement of the expected value as write data in
+every element that reads, and the address lands in bits 9:2 of a bucket
+SRAM and 15:1 of a bank, so the compare sees a mismatch from the first read
+on. Every fail bit then rises whatever the arrays hold, and MBIST_STAT reads
+``0x3FF`` where a passing run reads ``0x155``. A failing run with
+``test_mode`` high therefore says nothing about the SRAMs. This follows
+from the RTL and has not been simulated.
 
 Slice ports
 -----------
