@@ -487,3 +487,79 @@ of the cycle of the bucket write or the refill insert, and an enqueue is
 judged against them in its decision cycle. A spill counts as a write.
 ``front_count`` is exact except for 3 added when a bucket above becomes the
 lowest, and stays below 72. Only the bucket just above is read early (S9).
+
+SRAM test bypass
+----------------
+
+The Iller-PIFO plan's section SRAM test bypass, for release 1.5, was
+reviewed once before design work, and its fixes below are now part of that
+section and of the Iller-PIFO interface, section Scan test. The checks in
+the last column run on the ECO'd netlists, which do not exist yet, so none
+of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The select first also dropped the bypass while ``bist_active`` was
+       set. The capture patterns load the BIST engines' active flops at
+       random, so in about half of the top's patterns every bank returned
+       its array's unknown output. The crossbar passed the x into the
+       lanes' stage-2 registers, and the BIST fail flags of the slices and
+       the top still unloaded x, so the capture masks could not be removed.
+     - high
+     - The select is ``test_mode`` alone. A pattern that loads
+       ``bist_active`` with 1 reads back the BIST engine's own write data
+       and address, which are known. BIST must run with ``test_mode`` low,
+       which the interface states. The integration notes of release 1.5
+       must state it too.
+     - scan capture on the ECO'd netlists with no SRAM mask entry, and the
+       bench's ``mbist`` run on the ECO'd netlists with ``test_mode`` low
+   * - B2
+     - Read bits 63 to 61 of a bucket SRAM and 63 to 56 of a bank feed only
+       the BIST compare and carry zero write data in function, which makes
+       them look free for the folded pins. A pin folded there is seen only
+       through the compare's OR tree, and only in patterns that load
+       ``bist_active`` with 1, yet a structural trace counts it as
+       observed.
+     - medium
+     - Control pins fold only into read bits that reach a functional flop.
+       Every read bit keeps its multiplexer, so the compare is tested by
+       scan as well. The SRAM read-logic trace counts an observer only where
+       the bypass can be on at the same time.
+     - the SRAM read-logic trace on the ECO'd netlists, counting both sides
+       of each SRAM, and a capture bad input with one folded pin's XOR
+       removed
+   * - B3
+     - The kit's SRAM views give read data at a flat 218 ps for any load,
+       so each macro drives its read nets at no cell cost today. A
+       multiplexer at the pin edge becomes the driver of a bank's read net
+       with six loads across the spine (about 9 fF). An AO22 takes 44 to
+       65 ps for that at SS (estimate from the kit's tables), where the
+       1 GHz top's worst setup slack is +11.2 ps (run 30). The XOR gates
+       also load address and enable nets that end some of the tightest
+       paths, a lane's admission to a bank's read address at 1 GHz and the
+       slice's count to ``ce_in``.
+     - high at the 1 GHz top
+     - Each multiplexer is placed beside its read net's loads and each XOR
+       beside its macro pin. The slack of every read and SRAM-input path of
+       both grades is read from the released reports before the ECO is
+       settled. It is closed by placement and by sizing or Vt of the path's
+       own cells, with SLVT at 15.1% of the 28% allowed at the 1 GHz top
+       (run 34), and never by an eased limit or rebuilt lane logic.
+     - sign-off timing of the four ECO configurations at both corners,
+       flat timing, and a before-and-after table of the read and SRAM-input
+       paths
+
+The review also checked four points and found that they hold. The read data
+reaches only registers, so the bypass closes no combinational loop. No flop
+is added, so the scan chains and the clock trees' sinks stay as they are.
+The bypass paths are live only in shift and capture, at 10 ns. About 1,950
+added cells keep the 800 MHz block inside the cell-count band of 118,096 to
+125,904 placed cells.
