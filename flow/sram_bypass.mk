@@ -47,9 +47,12 @@ build/$(TOP)/sram_bypass/sram_bypass.gds: build/$(TOP)/sram_bypass/gds/inputs.sh
 	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Picture of the ECO'd slice with the added cells drawn over it
-build/$(SLICE)/sram_bypass/sram_bypass.png: build/$(SLICE)/sram_bypass/sram_bypass.odb flow/picture.tcl
-	HIGHLIGHT=bypass $(call layout_picture,$(SLICE),$(@D)/sram_bypass.def,$@)
+# Picture of the ECO'd slice with the added cells highlighted
+build/$(SLICE)/sram_bypass/sram_bypass.png: build/$(SLICE)/sram_bypass/sram_bypass.odb flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(abspath $(@D)/sram_bypass.def) \
+	  IMAGE_FILE=$(abspath $@) HIGHLIGHT='*bypass_*' $(if $(IMAGE_WIDTH),IMAGE_WIDTH=$(IMAGE_WIDTH)) \
+	  $(LAYOUT_VIEWER) -no_splash -exit flow/picture_eco.tcl > $(@:.png=_picture.log) 2>&1 \
+	  || { tail -5 $(@:.png=_picture.log); exit 1; }
 
 # Slack through every SRAM pin of a level at both corners, on sign-off's
 # parasitics, before the ECO (released database) and after it
@@ -71,7 +74,7 @@ sram-bypass-paths:
 	$(call sram_path_table,$(TOP),$(TOP),build/$(TOP)/final/final.odb,final)
 	$(call sram_path_table,$(SLICE),$(SLICE)_sram_bypass,build/$(SLICE)/sram_bypass/sram_bypass.odb,sram_bypass)
 	$(call sram_path_table,$(TOP),$(TOP)_sram_bypass,build/$(TOP)/sram_bypass/sram_bypass.odb,sram_bypass)
-	python3 scripts/sram_path_table.py --grade $(GRADE) --out $(SRAM_PATH_DIR)/table.txt \
+	python3 scripts/sram_path_table.py --grade $(GRADE) --out $(SRAM_PATH_DIR)/table.txt --pins $(SRAM_PATH_DIR)/pins.tsv \
 	  $(foreach level,$(SLICE) $(TOP),--level $(level)=$(SRAM_PATH_DIR)/$(level):$(SRAM_PATH_DIR)/$(level)_sram_bypass)
 	cat $(SRAM_PATH_DIR)/table.txt
 
@@ -100,3 +103,14 @@ SRAM_BYPASS_DESIGNS := $(foreach level,$(LEVELS),build/sram_bypass/designs/$(lev
 build/sram_bypass/designs/%.json: designs/%.json $(SRAM_BYPASS_RTL_DIR)/applied.sha256
 	mkdir -p $(@D)
 	sed -e 's|"rtl/|"$(SRAM_BYPASS_RTL_DIR)/|' $< > $@
+
+# Sign-off of the ECO'd levels, after the released ones
+.PHONY: signoff-slice-sram-bypass signoff-top-sram-bypass
+
+signoff-slice-sram-bypass: $(MACRO_VIEWS) build/$(SLICE)/sram_bypass/sram_bypass.gds $(SRAM_BYPASS_SLICE_VIEWS) \
+    build/$(SLICE)/sram_bypass_synth/synth.v $(SRAM_BYPASS_DESIGNS)
+	$(SIGNOFF) run signoff/$(SLICE)_sram_bypass.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-sram-bypass: $(MACRO_VIEWS) build/$(TOP)/sram_bypass/sram_bypass.gds build/$(TOP)/sram_bypass_synth/synth.v \
+    $(SRAM_BYPASS_DESIGNS) bump-sources-check | signoff-slice-sram-bypass
+	$(SIGNOFF) run signoff/$(TOP)_sram_bypass.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -182,14 +182,17 @@ proc split_groups {members size} {
 # SRAM's edge beside the write pin, so that the write net gains no wire, and
 # drives the read net's wire itself, which costs up to about 125 ps at the
 # slow corner where a read net crosses the spine.
+# A remote multiplexer takes its bypass data through a buffer at the write
+# pin, so that the write net gains no wire either.
 set remote_slack 150.0
 set cluster_reach [dbu 5.0]
 set select_group_size 16
 
 set edge_mux_master [$db findMaster AO22x2_ASAP7_75t_L]
 set remote_mux_master [$db findMaster AO22x1_ASAP7_75t_SL]
-set fold_master [$db findMaster XOR2x1_ASAP7_75t_L]
+set strong_remote_mux_master [$db findMaster AO22x2_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx2_ASAP7_75t_L]
+set fold_master [$db findMaster XOR2x1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set inverter_master [$db findMaster INVx4_ASAP7_75t_L]
 
@@ -197,7 +200,8 @@ foreach master [dict keys $read_pin] {
   foreach sram [find_instances_of $master] {
     set prefix [regsub {\.u_(ram|regfile)$} [$sram getName] ""]
     set folds [dict get $folded_pins $master]
-    set muxes {}
+    # Cells that take the select or its inverse: {cell x y select_pin inverse_pin}
+    set selected {}
 
     for {set bit 0} {$bit < $data_bits} {incr bit} {
       set read_iterm [$sram findITerm "[dict get $read_pin $master]\[$bit\]"]
@@ -253,12 +257,6 @@ foreach master [dict keys $read_pin] {
           set name $prefix.bypass_mux_${bit}_$index
           set out_net [odb::dbNet_create $block $prefix.bypass_read_${bit}_$index]
         }
-        if {$remote} {
-          lassign [centroid [lmap member $members {lrange $member 1 2}]] x y
-          set mux [add_cell $remote_mux_master $name $x $y]
-        } else {
-          set mux [add_cell $edge_mux_master $name $x $y]
-        }
         if {$index > 0} {
           foreach member $members {
             set load [lindex $member 0]
@@ -266,19 +264,25 @@ foreach master [dict keys $read_pin] {
             $load connect $out_net
           }
         }
+        if {$remote} {
+          lassign [centroid [lmap member $members {lrange $member 1 2}]] x y
+          set mux [add_cell [expr {[llength $members] > 2 ? $strong_remote_mux_master : $remote_mux_master}] $name $x $y]
+        } else {
+          set mux [add_cell $edge_mux_master $name $x $y]
+        }
         connect_pin $mux A1 $array_net
         connect_pin $mux B1 $bypass_net
         connect_pin $mux Y $out_net
-        lappend muxes [list $mux $x $y]
+        lappend selected [list $mux $x $y B2 A2]
       }
     }
 
     # Select and its inverse, one buffer and one inverter for each group of
-    # multiplexers, fed from a root buffer beside them
+    # the cells that take them, fed from a root buffer beside them
     set root_net [odb::dbNet_create $block $prefix.bypass_select_root_net]
     set drivers {}
     set group 0
-    foreach members [split_groups $muxes $select_group_size] {
+    foreach members [split_groups $selected $select_group_size] {
       lassign [centroid [lmap member $members {lrange $member 1 2}]] x y
       set buffer [add_cell $buffer_master $prefix.bypass_select_$group $x $y]
       set inverter [add_cell $inverter_master $prefix.bypass_select_n_$group $x $y]
@@ -289,9 +293,13 @@ foreach master [dict keys $read_pin] {
       connect_pin $inverter A $root_net
       connect_pin $inverter Y $select_n_net
       foreach member $members {
-        set mux [lindex $member 0]
-        connect_pin $mux A2 $select_n_net
-        connect_pin $mux B2 $select_net
+        lassign $member cell - - select_pin inverse_pin
+        if {$select_pin ne ""} {
+          connect_pin $cell $select_pin $select_net
+        }
+        if {$inverse_pin ne ""} {
+          connect_pin $cell $inverse_pin $select_n_net
+        }
       }
       lappend drivers [list $x $y]
       incr group
@@ -338,17 +346,33 @@ write_corner_slack $dir/slack_routed.rpt
 # Setup misses that the bypass leaves
 # Each cell on a path under swap_margin at the slow corner that is not yet
 # SLVT is swapped to its SLVT twin. The twin has the same footprint and pins,
-# so the routes and parasitics stay. Registers and macros keep their cells.
+# so the routes and parasitics stay. The path's scan flops may be swapped
+# too. Macros, the clock tree and the flops off the chains keep their cells.
 set swap_margin 10.0
+
+proc on_clock_net {name} {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set swapped [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set candidates [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
                       -endpoint_path_count 1 -slack_max $swap_margin] {
+    set start [$path_end startpoint]
     foreach pin [[$path_end path] pins] {
+      if {$pin eq $start} {
+        break
+      }
       set inst [$pin instance]
       set cell [get_property $inst ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC|fake|pifo)} $cell] || ![string match *_ASAP7_75t_L $cell]} {
+      if {[regexp {^(DFF|ICG|DHL|DLL|ASYNC|fake|pifo)} $cell] || ![string match *_ASAP7_75t_L $cell]
+          || [on_clock_net [get_full_name $inst]]} {
         continue
       }
       dict set candidates [get_full_name $inst] [string map {_ASAP7_75t_L _ASAP7_75t_SL} $cell]
