@@ -84,20 +84,21 @@ SCAN_CAPTURE_MASKS ?= checks/scan_capture_masks.txt
 SCAN_CAPTURE_OUT = $(CHECKS_OUT)/capture
 CAPTURE_SLICE_NETLIST ?= $(SLICE_CHECK_NETLIST)
 CAPTURE_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
+CAPTURE_RTL ?= $(TOP_RTL)
 CAPTURE_MODELS := macros/fakeram_256x64.v macros/fakeregfile_128x64.v
 
 scan-capture: $(CELL_MODELS)
 	rm -rf $(SCAN_CAPTURE_OUT)
 	mkdir -p $(SCAN_CAPTURE_OUT)
-	$(CHECK_RUN) yosys -q -l $(SCAN_CAPTURE_OUT)/elaborate.log -p "read_slang -D SYNTHESIS $(TOP_RTL) $(CAPTURE_MODELS) \
+	$(CHECK_RUN) yosys -q -l $(SCAN_CAPTURE_OUT)/elaborate.log -p "read_slang -D SYNTHESIS $(CAPTURE_RTL) $(CAPTURE_MODELS) \
 	  tb/cells/icg_model.sv --top iller_pifo; proc; memory_collect; write_json $(SCAN_CAPTURE_OUT)/rtl.json" \
 	  > /dev/null 2>&1 || { tail -n 5 $(SCAN_CAPTURE_OUT)/elaborate.log; echo "SCAN CAPTURE FAIL: the RTL did not elaborate"; exit 1; }
 	python3 checks/scan_capture.py prepare --rtl-json $(SCAN_CAPTURE_OUT)/rtl.json --top-chains $(TOP_CHAINS) \
 	  --slice-chains $(SLICE_CHAINS) --top-netlist $(CAPTURE_TOP_NETLIST) --slice-netlist $(CAPTURE_SLICE_NETLIST) \
 	  --seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --out $(SCAN_CAPTURE_OUT)
-	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(TOP_RTL) checks/scan_capture_tb.sv \
+	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(CAPTURE_RTL) checks/scan_capture_tb.sv \
 	  +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/reference.log,SCAN CAPTURE RUN,,$(SCAN_CAPTURE_OUT),REFERENCE SYNTHESIS)
-	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(TOP_RTL) checks/scan_capture_tb.sv \
+	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(CAPTURE_RTL) checks/scan_capture_tb.sv \
 	  +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/known_sram.log,SCAN CAPTURE RUN,,$(SCAN_CAPTURE_OUT),REFERENCE KNOWN_SRAM SYNTHESIS)
 	$(call check_simulation,scan_capture_tb,$(CELL_MODELS) $(CAPTURE_MODELS) $(CAPTURE_SLICE_NETLIST) $(CAPTURE_TOP_NETLIST) \
 	  checks/scan_capture_tb.sv +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/netlist.log,SCAN CAPTURE RUN,gates,$(SCAN_CAPTURE_OUT),)
@@ -369,3 +370,18 @@ off-chain-faults: $(CELL_MODELS)
 	@xargs -r -P $(OFF_CHAIN_JOBS) -L 1 sh -c '$(OFF_CHAIN_RUN)' < $(OFF_CHAIN_OUT)/runs.txt
 	python3 checks/off_chain_faults.py judge --out $(OFF_CHAIN_OUT) --control $(OFF_CHAIN_CONTROL) \
 	  > $(OFF_CHAIN_OUT)/summary.txt; status=$$?; cat $(OFF_CHAIN_OUT)/summary.txt; exit $$status
+
+# SRAM test bypass of release 1.5
+# The ECO'd netlists of both levels against the patched RTL. The capture runs
+# with a mask list without entries, so every scan flop must unload a known
+# value equal to the RTL's.
+SRAM_BYPASS_STAGE := sram_bypass
+SRAM_BYPASS_OUT := build/checks_sram_bypass$(SUFFIX)
+SRAM_BYPASS_MASKS := checks/scan_capture_masks_sram_bypass.txt
+SRAM_BYPASS_SETTINGS = CHECK_STAGE=$(SRAM_BYPASS_STAGE) CHECKS_OUT=$(SRAM_BYPASS_OUT) \
+  CAPTURE_RTL="$(TOP_RTL_SRAM_BYPASS)" SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS)
+
+.PHONY: scan-capture-sram-bypass
+
+scan-capture-sram-bypass: sram-bypass-rtl
+	$(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS)
