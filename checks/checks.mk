@@ -107,16 +107,22 @@ scan-capture: $(CELL_MODELS)
 	  --load $(SCAN_CAPTURE_OUT)/load.txt --loaded $(SCAN_CAPTURE_OUT)/loaded.txt > $(SCAN_CAPTURE_OUT)/summary.txt; \
 	  status=$$?; cat $(SCAN_CAPTURE_OUT)/summary.txt; exit $$status
 
-# Logic behind the SRAMs' read data
+# Logic on both sides of the SRAMs
 # The cells between every SRAM read-data pin and the flops that capture it,
-# traced in each level's netlist, and how many of them also reach a BIST flop.
-# Scan cannot test them while the arrays hold unknown data.
+# traced in each level's netlist, and how many of them also reach a BIST
+# flop. Scan cannot test them while the arrays hold unknown data. The cells
+# in front of the SRAMs' other pins are traced back to flops and ports, and
+# counted as observed where they reach a scan flop with test_mode held at 1.
+# SRAM_READ_BYPASS can name netlists with the test bypass, which are then
+# counted beside the others.
 SRAM_READ_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_READ_BYPASS ?=
 
 sram-read-logic:
 	mkdir -p $(CHECKS_OUT)
-	python3 checks/sram_read_logic.py --level pifo_slice=$(SLICE_CHECK_NETLIST) --level iller_pifo=$(TOP_CHECK_NETLIST) \
+	$(CHECK_RUN) python3 checks/sram_read_logic.py --level pifo_slice=$(SLICE_CHECK_NETLIST) --level iller_pifo=$(TOP_CHECK_NETLIST) \
+	  $(SRAM_READ_BYPASS) --chains pifo_slice=$(SLICE_CHAINS) --chains iller_pifo=$(TOP_CHAINS) \
 	  --lef $(SRAM_READ_LEFS) --bist u_slice_bist. u_mbist. > $(CHECKS_OUT)/sram_read_logic.txt; \
 	  status=$$?; cat $(CHECKS_OUT)/sram_read_logic.txt; exit $$status
 
@@ -377,11 +383,40 @@ off-chain-faults: $(CELL_MODELS)
 # value equal to the RTL's.
 SRAM_BYPASS_STAGE := sram_bypass
 SRAM_BYPASS_OUT := build/checks_sram_bypass$(SUFFIX)
+SRAM_BYPASS_SLICE_NETLIST := build/$(SLICE)/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).v
 SRAM_BYPASS_MASKS := checks/scan_capture_masks_sram_bypass.txt
-SRAM_BYPASS_SETTINGS = CHECK_STAGE=$(SRAM_BYPASS_STAGE) CHECKS_OUT=$(SRAM_BYPASS_OUT) \
-  CAPTURE_RTL="$(TOP_RTL_SRAM_BYPASS)" SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS)
+SRAM_BYPASS_SETTINGS = CHECK_STAGE=$(SRAM_BYPASS_STAGE) CAPTURE_RTL="$(TOP_RTL_SRAM_BYPASS)" \
+  SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS)
 
-.PHONY: scan-capture-sram-bypass
+.PHONY: scan-capture-sram-bypass sram-read-logic-sram-bypass sram-read-logic-case
 
 scan-capture-sram-bypass: sram-bypass-rtl
-	$(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS)
+	$(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS) CHECKS_OUT=$(SRAM_BYPASS_OUT)
+
+# The released netlists of the grade beside the ECO'd ones
+sram-read-logic-sram-bypass:
+	$(CHECKS_MAKE) sram-read-logic CHECKS_OUT=$(SRAM_BYPASS_OUT) SRAM_READ_BYPASS="--bypass pifo_slice=$(SRAM_BYPASS_SLICE_NETLIST) \
+	  --bypass iller_pifo=build/$(TOP)/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).v"
+
+# The count on unreadable netlists
+# An assign statement, and a cell that no LEF holds, each in a copy of the
+# ECO'd slice netlist. The count must stop with the line of the edit's
+# .expected file.
+SRAM_READ_CASE := $(CASES)/sram_read_logic_unreadable
+SRAM_READ_CASE_OUT := $(SRAM_BYPASS_OUT)/cases/sram_read_logic_unreadable
+
+sram-read-logic-case:
+	@unmet=""; \
+	for edit in add_assign unknown_cell; do \
+	  out=$(SRAM_READ_CASE_OUT)/$$edit; rm -rf $$out; mkdir -p $$out; \
+	  awk -f $(SRAM_READ_CASE)/$$edit.awk $(SRAM_BYPASS_SLICE_NETLIST) > $$out/pifo_slice.v || exit 1; \
+	  if $(CHECKS_MAKE) sram-read-logic CHECKS_OUT=$$out SLICE_CHECK_NETLIST=$$out/pifo_slice.v > $$out/check.log 2>&1; then \
+	    echo "SRAM READ LOGIC CASE: the count read $$edit"; unmet="$$unmet $$edit"; \
+	  elif grep -E -f $(SRAM_READ_CASE)/$$edit.expected $$out/sram_read_logic.txt; then \
+	    echo "SRAM READ LOGIC CASE: $$edit failed as expected"; \
+	  else \
+	    echo "SRAM READ LOGIC CASE: $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; \
+	  fi; \
+	done; \
+	if [ -n "$$unmet" ]; then echo "SRAM READ LOGIC CASE FAIL:$$unmet"; exit 1; fi; \
+	echo "SRAM READ LOGIC CASE PASS: the count stopped on the assign statement and on the cell without LEF pins"
