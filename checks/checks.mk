@@ -81,6 +81,7 @@ scan-check-top: $(CELL_MODELS)
 SCAN_CAPTURE_SEED ?= 1
 SCAN_CAPTURE_PATTERNS ?= 128
 SCAN_CAPTURE_MASKS ?= checks/scan_capture_masks.txt
+SCAN_CAPTURE_WEIGHTS ?=
 SCAN_CAPTURE_OUT = $(CHECKS_OUT)/capture
 CAPTURE_SLICE_NETLIST ?= $(SLICE_CHECK_NETLIST)
 CAPTURE_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
@@ -95,7 +96,8 @@ scan-capture: $(CELL_MODELS)
 	  > /dev/null 2>&1 || { tail -n 5 $(SCAN_CAPTURE_OUT)/elaborate.log; echo "SCAN CAPTURE FAIL: the RTL did not elaborate"; exit 1; }
 	python3 checks/scan_capture.py prepare --rtl-json $(SCAN_CAPTURE_OUT)/rtl.json --top-chains $(TOP_CHAINS) \
 	  --slice-chains $(SLICE_CHAINS) --top-netlist $(CAPTURE_TOP_NETLIST) --slice-netlist $(CAPTURE_SLICE_NETLIST) \
-	  --seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) --out $(SCAN_CAPTURE_OUT)
+	  --seed $(SCAN_CAPTURE_SEED) --patterns $(SCAN_CAPTURE_PATTERNS) \
+	  $(foreach weight,$(SCAN_CAPTURE_WEIGHTS),--weight '$(weight)') --out $(SCAN_CAPTURE_OUT)
 	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(CAPTURE_RTL) checks/scan_capture_tb.sv \
 	  +capture_dir=$(SCAN_CAPTURE_OUT),$(SCAN_CAPTURE_OUT)/reference.log,SCAN CAPTURE RUN,,$(SCAN_CAPTURE_OUT),REFERENCE SYNTHESIS)
 	$(call check_simulation,scan_capture_tb,tb/cells/icg_model.sv $(CAPTURE_MODELS) $(CAPTURE_RTL) checks/scan_capture_tb.sv \
@@ -385,10 +387,18 @@ SRAM_BYPASS_STAGE := sram_bypass
 SRAM_BYPASS_OUT := build/checks_sram_bypass$(SUFFIX)
 SRAM_BYPASS_SLICE_NETLIST := build/$(SLICE)/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).v
 SRAM_BYPASS_MASKS := checks/scan_capture_masks_sram_bypass.txt
+# Each flop of SRAM_BYPASS_WEIGHTS at 1 halts a slice's functional logic,
+# which with even loads happens in seven captures of eight. A bucket SRAM's
+# read data then reached the insert register in under 1% of the slices'
+# captures, and the removed fold of the case below went unseen in 128
+# patterns. Loaded with a 1 at a chance of 1/16 each, they leave about four
+# captures in five running.
+SRAM_BYPASS_WEIGHTS := u_slice?.u_slice_in.bist_run_q=0.0625 u_slice?.bist_seen=0.0625 \
+  u_slice?.u_slice_bist.bist_active=0.0625
 SRAM_BYPASS_SETTINGS = CHECK_STAGE=$(SRAM_BYPASS_STAGE) CAPTURE_RTL="$(TOP_RTL_SRAM_BYPASS)" \
-  SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS)
+  SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS) SCAN_CAPTURE_WEIGHTS="$(SRAM_BYPASS_WEIGHTS)"
 
-.PHONY: scan-capture-sram-bypass sram-read-logic-sram-bypass sram-read-logic-case
+.PHONY: scan-capture-sram-bypass scan-capture-sram-bypass-case sram-read-logic-sram-bypass sram-read-logic-case
 
 scan-capture-sram-bypass: sram-bypass-rtl
 	$(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS) CHECKS_OUT=$(SRAM_BYPASS_OUT)
@@ -420,3 +430,28 @@ sram-read-logic-case:
 	done; \
 	if [ -n "$$unmet" ]; then echo "SRAM READ LOGIC CASE FAIL:$$unmet"; exit 1; fi; \
 	echo "SRAM READ LOGIC CASE PASS: the count stopped on the assign statement and on the cell without LEF pins"
+
+# Scan capture on bad ECO'd slices
+# One bucket SRAM's bypass select tied low, so that its read data stays the
+# array's, and the XOR that folds address bit 3 into read bit 5 of another
+# bucket SRAM removed. The check must fail on each with the line of the
+# case's .expected file.
+SRAM_BYPASS_CASE := $(CASES)/scan_capture_sram_bypass
+SRAM_BYPASS_CASE_OUT := $(SRAM_BYPASS_OUT)/cases/scan_capture_sram_bypass
+
+scan-capture-sram-bypass-case: sram-bypass-rtl
+	@unmet=""; \
+	for edit in tie_bypass_select remove_fold; do \
+	  out=$(SRAM_BYPASS_CASE_OUT)/$$edit; rm -rf $$out; mkdir -p $$out; \
+	  awk -f $(SRAM_BYPASS_CASE)/$$edit.awk $(SRAM_BYPASS_SLICE_NETLIST) > $$out/pifo_slice.v || exit 1; \
+	  if $(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS) CHECKS_OUT=$$out CAPTURE_SLICE_NETLIST=$$out/pifo_slice.v \
+	    > $$out/check.log 2>&1; then \
+	    echo "SCAN CAPTURE CASE: the check passed $$edit"; unmet="$$unmet $$edit"; \
+	  elif grep -m 1 -E -f $(SRAM_BYPASS_CASE)/$$edit.expected $$out/capture/summary.txt; then \
+	    echo "SCAN CAPTURE CASE: $$edit failed as expected"; \
+	  else \
+	    echo "SCAN CAPTURE CASE: $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; \
+	  fi; \
+	done; \
+	if [ -n "$$unmet" ]; then echo "SCAN CAPTURE CASE FAIL:$$unmet"; exit 1; fi; \
+	echo "SCAN CAPTURE CASE PASS: the check failed on the bypass select tied low and on the removed fold"

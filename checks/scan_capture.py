@@ -150,6 +150,22 @@ def read_masks(path):
     return masks
 
 
+def parse_weights(items):
+    """Chances of a 1 other than a half, from PATTERN=CHANCE items"""
+    weights = []
+    for number, item in enumerate(items, 1):
+        pattern, _, chance = item.rpartition("=")
+        try:
+            chance = float(chance)
+        except ValueError:
+            raise CheckError(f"weight {item}: needs PATTERN=CHANCE")
+        if not pattern or not 0.0 < chance < 1.0:
+            raise CheckError(f"weight {item}: needs a pattern and a chance between 0 and 1")
+        expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+        weights.append({"pattern": pattern, "regex": re.compile(expression), "chance": chance, "matches": 0})
+    return weights
+
+
 # Prepare
 
 def prepare(arguments):
@@ -196,12 +212,27 @@ def prepare(arguments):
             off_chain_registers[key] = name
     off_chain_registers = sorted(off_chain_registers.values())
 
+    # Chances of a 1 other than a half
+    chance = {}
+    weights = parse_weights(arguments.weight)
+    for entry in entries:
+        for weight in weights:
+            if weight["regex"].fullmatch(entry["register"]):
+                chance[(entry["chain"], entry["position"])] = weight["chance"]
+                weight["matches"] += 1
+                break
+    for weight in weights:
+        if weight["matches"] == 0:
+            raise CheckError(f"weight {weight['pattern']} matches no scan flop")
+
     rng = random.Random(arguments.seed)
     max_length = max(len(chain[3]) for chain in chains)
     with open(f"{arguments.out}/load.txt", "w") as handle:
         for _ in range(arguments.patterns):
-            for chain in chains:
-                bits = [rng.randrange(2) for _ in chain[3]] + [0] * (max_length - len(chain[3]))
+            for number, chain in enumerate(chains):
+                bits = [int(rng.random() < chance[(number, position)]) if (number, position) in chance
+                        else rng.randrange(2) for position in range(len(chain[3]))]
+                bits += [0] * (max_length - len(chain[3]))
                 # position 0 is the lowest bit, and the line is written highest bit first
                 handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
     with open(f"{arguments.out}/inputs.txt", "w") as handle:
@@ -270,7 +301,8 @@ def prepare(arguments):
             handle.write(f"assign flop_qn[{entry['chain']}][{entry['position']}] = dut.{escaped_path(entry['flop'])}.QN;\n")
 
     with open(f"{arguments.out}/map.json", "w") as handle:
-        json.dump({"seed": arguments.seed, "patterns": arguments.patterns, "max_length": max_length,
+        json.dump({"seed": arguments.seed, "patterns": arguments.patterns, "weighted": len(chance),
+                   "max_length": max_length,
                    "chains": [{"name": chain[0], "pin": chain[1], "level": chain[2], "length": len(chain[3])}
                               for chain in chains],
                    "entries": entries, "off_chain_flops": off_chain_flops,
@@ -282,7 +314,8 @@ def prepare(arguments):
         levels[entry["level"]] = levels.get(entry["level"], 0) + 1
     print(f"{len(chains)} chains, {len(entries)} scan flops mapped to register bits of the RTL "
           f"({', '.join(f'{level} {count}' for level, count in levels.items())}), {len(macros)} SRAMs, "
-          f"seed {arguments.seed}, {arguments.patterns} patterns")
+          f"seed {arguments.seed}, {arguments.patterns} patterns"
+          f"{f', {len(chance)} flops loaded with weights' if chance else ''}")
 
 
 # Judge
@@ -352,7 +385,9 @@ def judge(arguments):
         raise CheckError(f"{arguments.load}: {len(load)} lines for {patterns} patterns of {len(chains)} chains")
 
     failures = Failures()
-    print(f"SCAN CAPTURE seed {mapping['seed']}, {patterns} patterns, expected values from the RTL")
+    weighted = mapping.get("weighted", 0)
+    print(f"SCAN CAPTURE seed {mapping['seed']}, {patterns} patterns"
+          f"{f', {weighted} flops loaded with weights' if weighted else ''}, expected values from the RTL")
 
     # Masks
     flop_mask = {}
@@ -480,6 +515,7 @@ def main():
     setup.add_argument("--slice-netlist", required=True)
     setup.add_argument("--seed", type=int, required=True)
     setup.add_argument("--patterns", type=int, required=True)
+    setup.add_argument("--weight", action="append", default=[], help="PATTERN=CHANCE of a 1 in the loads")
     setup.add_argument("--out", required=True)
     verdict = commands.add_parser("judge")
     verdict.add_argument("--map", required=True)
