@@ -455,3 +455,67 @@ scan-capture-sram-bypass-case: sram-bypass-rtl
 	done; \
 	if [ -n "$$unmet" ]; then echo "SCAN CAPTURE CASE FAIL:$$unmet"; exit 1; fi; \
 	echo "SCAN CAPTURE CASE PASS: the check failed on the bypass select tied low and on the removed fold"
+
+# BIST with test_mode held high
+# The bench's mbist run with checks/test_mode_high.sv bound into the block,
+# which holds test_mode at 1 while the run bit is set. On the patched RTL
+# the bypass returns the write data in place of the array's, so the run
+# must end in BENCH FAIL, and the bench's first error must be its BIST
+# failure. The same run on the released RTL is reported, and there
+# test_mode only opens the clock gates.
+BIST_TEST_MODE_OUT = $(SRAM_BYPASS_OUT)/bist_test_mode
+BIST_TEST_MODE_RTL ?= patched
+bist_test_mode_rtl_patched = $(TOP_RTL_SRAM_BYPASS)
+bist_test_mode_rtl_released = $(TOP_RTL)
+BIST_FAILURE := ^ERROR cycle [0-9]+: BIST reports a failure: MBIST_STAT
+
+.PHONY: bist-test-mode bist-test-mode-run bist-test-mode-case
+
+bist-test-mode: sram-bypass-rtl
+	@rm -rf $(BIST_TEST_MODE_OUT); mkdir -p $(BIST_TEST_MODE_OUT); \
+	failed=""; \
+	for rtl in patched released; do \
+	  log=$(BIST_TEST_MODE_OUT)/$$rtl.log; \
+	  $(CHECK_RUN) $(CHECKS_MAKE) -s bist-test-mode-run BIST_TEST_MODE_RTL=$$rtl > $(BIST_TEST_MODE_OUT)/$$rtl.make.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	  status_line=$$(grep -m 1 '^MBIST_STAT ' $$log | cut -d ' ' -f 2); \
+	  first_error=$$(grep -m 1 '^ERROR cycle ' $$log | sed -e 's/^ERROR cycle [0-9]*: //'); \
+	  echo "BIST TEST MODE $$rtl RTL: exit $$status, $${verdict:-no verdict}, MBIST_STAT $${status_line:-not read}$${first_error:+, first error: $$first_error}"; \
+	  held=yes; grep -q '^TEST MODE HIGH applied' $$log || { held=no; echo "BIST TEST MODE $$rtl RTL: test_mode was not held high"; }; \
+	  if [ $$held = no ] || [ -z "$$verdict" ]; then failed="$$failed $$rtl"; \
+	  elif [ $$rtl = patched ] && ! { [ $$status -ne 0 ] && [ "$$verdict" = "BENCH FAIL" ] \
+	    && grep -m 1 '^ERROR cycle ' $$log | grep -qE '$(BIST_FAILURE)'; }; then failed="$$failed $$rtl"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BIST TEST MODE FAIL:$$failed"; exit 1; fi; \
+	echo "BIST TEST MODE PASS: with test_mode high the patched RTL fails its BIST"
+
+bist-test-mode-run: BENCH_SOURCES = $(bist_test_mode_rtl_$(BIST_TEST_MODE_RTL)) $(BENCH_FILES) checks/test_mode_high.sv
+bist-test-mode-run:
+	$(call simulate,+test=mbist,$(BIST_TEST_MODE_OUT)/$(BIST_TEST_MODE_RTL).log)
+
+# The same with every wrapper's test_mode tied low in the patched RTL, so
+# that the bypass never opens and BIST passes. The check must fail with the
+# line of the case's .expected file.
+BIST_TEST_MODE_CASE := $(CASES)/bist_test_mode_bypass_off
+BIST_TEST_MODE_CASE_OUT := $(SRAM_BYPASS_OUT)/cases/bist_test_mode_bypass_off
+BIST_TEST_MODE_CASE_FILES := slice/pifo_slice.sv top/iller_pifo.sv
+BIST_TEST_MODE_CASE_RTL = $(patsubst $(SRAM_BYPASS_RTL_DIR)/top/iller_pifo.sv,$(BIST_TEST_MODE_CASE_OUT)/top/iller_pifo.sv,\
+  $(patsubst $(SRAM_BYPASS_RTL_DIR)/slice/pifo_slice.sv,$(BIST_TEST_MODE_CASE_OUT)/slice/pifo_slice.sv,$(TOP_RTL_SRAM_BYPASS)))
+
+bist-test-mode-case: sram-bypass-rtl
+	@rm -rf $(BIST_TEST_MODE_CASE_OUT); mkdir -p $(BIST_TEST_MODE_CASE_OUT)/slice $(BIST_TEST_MODE_CASE_OUT)/top; \
+	for file in $(BIST_TEST_MODE_CASE_FILES); do \
+	  sed -f $(BIST_TEST_MODE_CASE)/bypass_off.sed $(SRAM_BYPASS_RTL_DIR)/$$file > $(BIST_TEST_MODE_CASE_OUT)/$$file; \
+	  if cmp -s $(SRAM_BYPASS_RTL_DIR)/$$file $(BIST_TEST_MODE_CASE_OUT)/$$file; then \
+	    echo "BIST TEST MODE CASE: the edit matched nothing in $$file"; exit 1; fi; \
+	done; \
+	if $(CHECKS_MAKE) bist-test-mode BIST_TEST_MODE_OUT=$(BIST_TEST_MODE_CASE_OUT)/run \
+	  bist_test_mode_rtl_patched="$(strip $(BIST_TEST_MODE_CASE_RTL))" \
+	  > $(BIST_TEST_MODE_CASE_OUT)/check.log 2>&1; then \
+	  echo "BIST TEST MODE CASE FAIL: the check passed with every bypass held off"; exit 1; \
+	elif grep -E -f $(BIST_TEST_MODE_CASE)/bist_test_mode.expected $(BIST_TEST_MODE_CASE_OUT)/check.log; then \
+	  echo "BIST TEST MODE CASE PASS: the check failed with every bypass held off"; \
+	else \
+	  echo "BIST TEST MODE CASE FAIL: the check failed without the line of bist_test_mode.expected"; exit 1; \
+	fi
