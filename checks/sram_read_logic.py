@@ -402,19 +402,21 @@ def print_untested(name, label, result):
         print(f"  {cells(len(result['uncontrolled']))} behind the read pins with a path from a read pin that "
               f"passes no bypass multiplexer: unknown in scan")
     if result["folds"] and len(result["folds_observed"]) < len(result["folds"]):
-        print(f"  {cells(len(result['folds']) - len(result['folds_observed']))} on the multiplexers' B inputs "
-              f"that reach no functional scan flop")
+        unseen = len(result["folds"]) - len(result["folds_observed"])
+        print(f"  {cells(unseen)} on the multiplexers' B inputs that {'reaches' if unseen == 1 else 'reach'} no "
+              f"functional scan flop")
     for (reason, pins), (count, bits) in sorted(result["unobserved"].items(), key=lambda item: -item[1][0]):
         by_pin = {}
         for pin, bit in bits:
             by_pin.setdefault(pin, set()).add(bit)
         detail = ", ".join(f"{pin}[{bit_ranges(pin_bits)}]" for pin, pin_bits in sorted(by_pin.items()))
+        verb = "reaches" if count == 1 else "reach"
         if reason == "tie":
-            print(f"  {count} tie cells on {detail}, which no scan flop observes: BIST only")
+            print(f"  {count} tie cell{'' if count == 1 else 's'} on {detail}, which no scan flop observes: BIST only")
         elif reason == "bist":
-            print(f"  {cells(count)} in front of {detail} that reach only BIST flops through the bypass")
+            print(f"  {cells(count)} in front of {detail} that {verb} only BIST flops through the bypass")
         else:
-            print(f"  {cells(count)} in front of {detail} that reach no scan flop")
+            print(f"  {cells(count)} in front of {detail} that {verb} no scan flop")
 
 
 def main():
