@@ -380,9 +380,9 @@ off-chain-faults: $(CELL_MODELS)
 	  > $(OFF_CHAIN_OUT)/summary.txt; status=$$?; cat $(OFF_CHAIN_OUT)/summary.txt; exit $$status
 
 # SRAM test bypass of release 1.5
-# The ECO'd netlists of both levels against the patched RTL. The capture runs
-# with a mask list without entries, so every scan flop must unload a known
-# value equal to the RTL's.
+# The ECO'd netlists, DEFs and parasitics of both levels, with the patched
+# RTL where a check reads RTL. The capture runs with a mask list without
+# entries, so every scan flop must unload a known value equal to the RTL's.
 SRAM_BYPASS_STAGE := sram_bypass
 SRAM_BYPASS_OUT := build/checks_sram_bypass$(SUFFIX)
 SRAM_BYPASS_SLICE_NETLIST := build/$(SLICE)/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).v
@@ -396,9 +396,18 @@ SRAM_BYPASS_MASKS := checks/scan_capture_masks_sram_bypass.txt
 SRAM_BYPASS_WEIGHTS := u_slice?.u_slice_in.bist_run_q=0.0625 u_slice?.bist_seen=0.0625 \
   u_slice?.u_slice_bist.bist_active=0.0625
 SRAM_BYPASS_SETTINGS = CHECK_STAGE=$(SRAM_BYPASS_STAGE) CAPTURE_RTL="$(TOP_RTL_SRAM_BYPASS)" \
-  SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS) SCAN_CAPTURE_WEIGHTS="$(SRAM_BYPASS_WEIGHTS)"
+  RESET_RTL="$(TOP_RTL_SRAM_BYPASS)" SCAN_CAPTURE_MASKS=$(SRAM_BYPASS_MASKS) \
+  SCAN_CAPTURE_WEIGHTS="$(SRAM_BYPASS_WEIGHTS)" \
+  REFERENCE_SLICE_DEF=build/pifo_slice/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).def \
+  REFERENCE_TOP_DEF=build/iller_pifo/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).def
 
-.PHONY: scan-capture-sram-bypass scan-capture-sram-bypass-case sram-read-logic-sram-bypass sram-read-logic-case
+.PHONY: own-checks-sram-bypass scan-capture-sram-bypass scan-capture-sram-bypass-case sram-read-logic-sram-bypass \
+  sram-read-logic-case
+
+# The own checks on the ECO'd stage, the 1 GHz footprint against the
+# 800 MHz grade's ECO
+own-checks-sram-bypass: sram-bypass-rtl
+	$(CHECKS_MAKE) own-checks $(SRAM_BYPASS_SETTINGS) CHECKS_OUT=$(SRAM_BYPASS_OUT)
 
 scan-capture-sram-bypass: sram-bypass-rtl
 	$(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS) CHECKS_OUT=$(SRAM_BYPASS_OUT)
