@@ -153,7 +153,7 @@ def read_masks(path):
 def parse_weights(items):
     """Chances of a 1 other than a half, from PATTERN=CHANCE items"""
     weights = []
-    for number, item in enumerate(items, 1):
+    for item in items:
         pattern, _, chance = item.rpartition("=")
         try:
             chance = float(chance)
