@@ -4,8 +4,9 @@
 module test_mode_high;
 
   // From the run bit's arrival in clk until the bench clears it. Traffic
-  // before and after the BIST keeps test_mode low, because with the bypass
-  // on it fails the bench long before the BIST's own verdict.
+  // before and after the BIST keeps test_mode low, because test_mode high
+  // opens every clock gate, and the bypass in the patched RTL, and either
+  // fails the bench's traffic long before the BIST's own verdict.
   bit held;
 
   always @(iller_pifo.mbist_run_sync) begin
