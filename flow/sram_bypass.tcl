@@ -116,6 +116,33 @@ foreach master [dict keys $read_pin] {
 set touched_nets [dict create [$select_source getName] $select_source]
 set added [dict create]
 
+# One buffer beside the select source's driver feeds every root buffer, so
+# that test_mode's own net, and a slice's test_mode pin at the top, gain one
+# load and no wire. Hung on it directly, the slice's four roots raised the
+# pin's load from 2.8 to 28 fF and broke the slew limit on the top's
+# test_mode net.
+set source_master [$db findMaster BUFx8_ASAP7_75t_L]
+set source_location {}
+foreach bterm [$select_source getBTerms] {
+  lassign [$bterm getFirstPinLocation] found x y
+  if {$found} {
+    set source_location [list $x $y]
+  }
+}
+foreach iterm [$select_source getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set source_location [pin_center $iterm]
+  }
+}
+if {$source_location eq ""} {
+  error "no driver found on [$select_source getName]"
+}
+dict incr added [$source_master getName]
+set source_buffer [new_cell $source_master bypass_select_source {*}$source_location]
+set source_net [odb::dbNet_create $block bypass_select_source_net]
+connect_pin $source_buffer A $select_source
+connect_pin $source_buffer Y $source_net
+
 proc add_cell {master name x y} {
   global added
   dict incr added [$master getName]
@@ -306,7 +333,7 @@ foreach master [dict keys $read_pin] {
     }
     lassign [centroid $drivers] x y
     set root [add_cell $buffer_master $prefix.bypass_select_root $x $y]
-    connect_pin $root A $select_source
+    connect_pin $root A $source_net
     connect_pin $root Y $root_net
   }
 }
