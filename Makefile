@@ -330,10 +330,16 @@ signoff: $(addprefix signoff-grade-,$(GRADES))
 $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-grade
 
+# Release 1.5 adds the SRAM test bypass ECO of both levels, its sign-off and
+# its own checks, after those of the released levels
+SRAM_BYPASS_SIGNOFF := signoff-slice-sram-bypass signoff-top-sram-bypass own-checks-sram-bypass bist-test-mode \
+  drc-nested-sram-bypass
+
 # The checks after signoff-top read its last run, and make takes them in the
 # order listed. Each is a target of its own, so that a failure of one leaves
 # the next to run under -k, and none of them starts a sign-off run itself.
-signoff-grade: signoff-slice signoff-top ir-cells own-checks latency-check review-check workload-offsets drc-nested
+signoff-grade: signoff-slice signoff-top ir-cells own-checks latency-check review-check workload-offsets drc-nested \
+  $(SRAM_BYPASS_SIGNOFF)
 
 signoff-slice: $(MACRO_VIEWS) build/$(SLICE)/final/final.gds $(SLICE_FINAL_VIEWS)
 	$(SIGNOFF) run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

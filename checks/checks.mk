@@ -240,10 +240,18 @@ footprint-check:
 NESTED_MACRO_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 TOP_SIGNOFF ?= build/signoff/$(TOP)
 
+NESTED_STAGE ?= final
+
 drc-nested:
 	python3 checks/nested_abstracts.py --report $(TOP_SIGNOFF)/report.json --violations $(TOP_SIGNOFF)/drc/violations.txt \
-	  --top-def build/$(TOP)/final/final.def --block pifo_slice --block-def build/$(SLICE)/final/final.def \
+	  --top-def build/$(TOP)/$(NESTED_STAGE)/$(NESTED_STAGE).def --block pifo_slice \
+	  --block-def build/$(SLICE)/$(NESTED_STAGE)/$(NESTED_STAGE).def \
 	  --macro fakeram_256x64 --macro-lef $(NESTED_MACRO_LEF)
+
+# The same on the ECO'd top's last sign-off run
+.PHONY: drc-nested-sram-bypass
+drc-nested-sram-bypass:
+	$(CHECKS_MAKE) drc-nested TOP_SIGNOFF=build/signoff/$(TOP)_sram_bypass NESTED_STAGE=sram_bypass
 
 # Bad inputs
 # Each of these runs a check on an input of tests/cases and must fail.
