@@ -47,12 +47,13 @@ build/$(TOP)/sram_bypass/sram_bypass.gds: build/$(TOP)/sram_bypass/gds/inputs.sh
 	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Picture of the ECO'd slice with the added cells highlighted
-build/$(SLICE)/sram_bypass/sram_bypass.png: build/$(SLICE)/sram_bypass/sram_bypass.odb flow/picture_eco.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(abspath $(@D)/sram_bypass.def) \
-	  IMAGE_FILE=$(abspath $@) HIGHLIGHT='*bypass_*' $(if $(IMAGE_WIDTH),IMAGE_WIDTH=$(IMAGE_WIDTH)) \
-	  $(LAYOUT_VIEWER) -no_splash -exit flow/picture_eco.tcl > $(@:.png=_picture.log) 2>&1 \
-	  || { tail -5 $(@:.png=_picture.log); exit 1; }
+# Picture of the ECO'd slice with the added cells drawn in red
+SRAM_BYPASS_CELLS := '*u_bucket_ram.bypass_*' '*u_bank.bypass_*' bypass_select_source
+
+build/$(SLICE)/sram_bypass/sram_bypass.png: build/$(SLICE)/sram_bypass/sram_bypass.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $< --def $(@D)/sram_bypass.def \
+	  --lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --cells $(SRAM_BYPASS_CELLS) \
+	  --width $(or $(IMAGE_WIDTH),600) --out $@
 
 # Slack through every SRAM pin of a level at both corners, on sign-off's
 # parasitics, before the ECO (released database) and after it
