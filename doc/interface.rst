@@ -670,8 +670,9 @@ every element that reads, and the address lands in bits 9:2 of a bucket
 SRAM and 15:1 of a bank, so the compare sees a mismatch from the first read
 on. Every fail bit then rises whatever the arrays hold, and MBIST_STAT reads
 ``0x3FF`` where a passing run reads ``0x155``. A failing run with
-``test_mode`` high therefore says nothing about the SRAMs. This follows
-from the RTL and has not been simulated.
+``test_mode`` high therefore says nothing about the SRAMs. The bench's
+``mbist`` run on the patched RTL with ``test_mode`` forced high while BIST
+runs reads ``0x3FF`` (``make bist-test-mode``, run 36).
 
 Slice ports
 -----------

@@ -862,31 +862,40 @@ engine's own write data and address folded as above, in place of the
 arrays. The March C- engines drive the complement of the expected value as
 write data in every element that reads, and the address lands in bits 9:2
 or 15:1, so the compare sees a mismatch from the first read on, and the run
-reports a failure whatever the arrays hold. This follows from the RTL and
-has not been simulated.
+reports a failure whatever the arrays hold. ``make bist-test-mode`` shows
+it on the patched RTL, with ``test_mode`` forced high while BIST runs
+(run 36).
 
 Size
 ~~~~
 
 Every read bit gets a two-input multiplexer. The kit has no multiplexer
 cell, so each is an AO22 driven by ``test_mode`` and its inverse. A bucket
-SRAM adds 64 AO22 and 10 XOR2 cells, and a bank 64 AO22 and 17 XOR2. The
-select and its inverse then drive 512 AO22 pins in a slice and 1,024 at the
-top, and we estimate one buffer or inverter for about 30 of them.
+SRAM adds 64 AO22 and 10 XOR2 cells, and a bank 64 AO22 and 17 XOR2 cells.
+At the top, a read bit whose path has little slack gets a copy of its
+multiplexer beside each group of its loads instead of one at the bank
+(see Timing), with a tap buffer at the write pin that feeds the copies.
+The select and its inverse come from one buffer and one inverter for every
+16 multiplexers, under a root buffer for each SRAM, and one buffer beside
+the driver of ``test_mode``'s net feeds the roots. The counts below are
+those of the ECO'd layouts (run 36).
 
-=========================== ============ ============ ============
-Added cells                 Slice        Top          Block
-=========================== ============ ============ ============
-AO22 multiplexers           256          512          1,536
-XOR2 folds                  40           136          296
-Select buffers (estimate)   about 18     about 36     about 108
-Total                       about 310    about 680    about 1,950
-=========================== ============ ============ ============
+============================= ========= ============ ============
+Added cells                   Slice     Top, 800 MHz Top, 1 GHz
+============================= ========= ============ ============
+AO22 at the SRAM's edge       256       433          398
+AO22 copies beside the loads  \-        245          361
+Tap buffers                   \-        79           110
+XOR2 folds                    40        136          136
+Select buffers and inverters  37        137          137
+Total                         333       1,030        1,142
+============================= ========= ============ ============
 
 No flop is added, so the chains keep their flops and order, and the clock
 trees keep their sinks. At 800 MHz the block grows from 121,691 placed cells
-to about 123,650, inside the band of 118,096 to 125,904 (section Cell
-budgets). The figures are estimates until the ECO'd layouts are counted.
+to 124,053, inside the band of 118,096 to 125,904 (section Cell budgets).
+The 1 GHz block, whose count is reported and not held to the band, grows to
+126,287.
 
 Timing
 ~~~~~~
@@ -895,24 +904,37 @@ In func and mbist ``test_mode`` is a case-analysis constant 0, as the
 clock gates already need, so only the read path through the multiplexer's
 array input is timed. That path is what needs care. The kit's SRAM views
 give read data at a flat 218 ps for any load, so each macro drives its read
-net, wire and loads included, at no cell cost today. The AO22 becomes the
-driver of those loads. A bank's read bit has six loads spread across the
-spine, about 9 fF, and an AO22 would take 44 to 65 ps at SS to drive them
-from the pin edge (estimate from the kit's tables), where the 1 GHz top's
-worst setup slack is +11.2 ps (run 30). We therefore place each multiplexer
-beside its read net's loads, so that the macro keeps the long wire and the
-AO22 drives a short one. The XOR gates load the address and enable nets,
-which end some of the tightest paths of both levels (a lane's admission to
-a bank's read address at 1 GHz, the slice's count to ``ce_in``). Each XOR is
-placed beside its macro pin, so that it adds no wire to those nets.
+net, wire and loads included, at no cell cost in release 1.4. A multiplexer
+at the macro becomes the driver of that wire. A bank's read bit has up to
+seven loads spread across the spine, and an AO22 there takes up to about
+90 ps at the slow corner, with a slow edge into the next gate (run 35).
+The XOR gates load the address and enable nets, which end some of the
+tightest paths of both levels (a lane's admission to a bank's read address
+at 1 GHz, the slice's count to ``ce_in``), so each XOR is placed beside the
+pin that it folds.
 
-Before the ECO is settled, the slack of every read path and every
-SRAM-input path of both grades is read from the released sign-off reports
-and tabled. The same paths are tabled again from the ECO'd databases. Each
-must close under the same limits at both corners, by placement and by the
-sizing or Vt of the path's own cells. No limit is eased and no lane logic
-is rebuilt. SLVT is the reserve at the 1 GHz top, which uses 15.1% of the
-28% allowed (run 34).
+The ECO places each multiplexer by the slack that its read bit had in
+release 1.4, which the ECO script reads from the released database before
+it edits anything:
+
+* A bit with 150 ps or more gets its AO22 at the macro's edge, beside the
+  write pin, so that the write net gains no wire. The AO22 then drives the
+  read wire, which costs the bit up to about 125 ps.
+* A bit with less gets an AO22 beside each group of its loads within 5 um,
+  in SLVT, and the macro keeps the long wire at no cost. The copies take
+  their bypass data from a tap buffer at the write pin, again so that the
+  write net gains no wire. This costs about 35 ps, the AO22's own delay.
+
+Only the tops have bits under 150 ps (69 at 800 MHz and 114 at 1 GHz), and
+at 1 GHz the banks' inverse-weight bits into the lanes' multipliers had
+about 30 ps, less than an AO22's delay. The ECO script closes what is left
+after routing by swapping the cells of each path under 10 ps to SLVT, the
+path's scan flops included. The SLVT twin has the same footprint and pins,
+so no route changes. Cells that drive a clock net are never swapped, to
+keep the clock tree as released. No limit is eased and no lane logic is
+rebuilt. The slack of every read path and every SRAM-input path of both
+grades is tabled before and after the ECO from sign-off's parasitics
+(``make sram-bypass-paths``, run 36).
 
 In shift ``test_mode`` is 1, and the bypass paths, from the chain flops
 through the write-side logic, the XOR, the multiplexer and the read-side
@@ -928,12 +950,15 @@ release 1.4. ``make sram-bypass-rtl`` applies the patch to a copy of the RTL
 under build/sram_bypass/rtl. It adds ``test_mode`` to both wrappers and
 connects it in ``pifo_slice`` and ``iller_pifo``.
 
-An ECO script runs on each grade's routed slice, and then on its routed top
-with the ECO'd slice in place. It finds each macro, its read nets and its
-input pins by query on instance and pin names, inserts the multiplexers and
-XOR gates, places them as described under Timing, and buffers
-``test_mode`` and its inverse. It then legalizes without moving clock-tree
-cells, routes incrementally and extracts again.
+An ECO script (flow/sram_bypass.tcl, ``make sram-bypass``) runs on each
+grade's routed slice, and then on its routed top with the ECO'd slice's
+views in place. It finds each macro, its read nets and its input pins by
+query on instance and pin names, inserts the multiplexers and XOR gates,
+places them as described under Timing, and buffers ``test_mode`` and its
+inverse. Every released cell is locked while the new cells are legalized,
+so none moves. The script then reroutes the nets whose pins changed,
+extracts again, makes the SLVT swaps and writes the database, DEF, netlist,
+parasitics, and the slice's views. The router runs on four threads.
 
 Each changed level gets a sign-off configuration of its own,
 signoff/pifo_slice_sram_bypass.toml and signoff/iller_pifo_sram_bypass.toml,

@@ -115,3 +115,11 @@ signoff-slice-sram-bypass: $(MACRO_VIEWS) build/$(SLICE)/sram_bypass/sram_bypass
 signoff-top-sram-bypass: $(MACRO_VIEWS) build/$(TOP)/sram_bypass/sram_bypass.gds build/$(TOP)/sram_bypass_synth/synth.v \
     $(SRAM_BYPASS_DESIGNS) bump-sources-check | signoff-slice-sram-bypass
 	$(SIGNOFF) run signoff/$(TOP)_sram_bypass.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# The sign-off bench on the patched RTL alone. It stays out of CI, which
+# takes about 19 of its 20 minutes, and it runs again inside the ECO'd
+# levels' sign-off.
+.PHONY: bench-sram-bypass
+bench-sram-bypass: $(MACRO_VIEWS) $(SRAM_BYPASS_DESIGNS)
+	$(SIGNOFF) run signoff/$(TOP)_sram_bypass.toml -j $(TOOL_THREADS) --only lock,design,bench \
+	  --out build/signoff/$(TOP)_sram_bypass.bench
