@@ -216,8 +216,8 @@ set cluster_reach [dbu 5.0]
 set select_group_size 16
 
 set edge_mux_master [$db findMaster AO22x2_ASAP7_75t_L]
-set remote_mux_master [$db findMaster AO22x1_ASAP7_75t_SL]
-set strong_remote_mux_master [$db findMaster AO22x2_ASAP7_75t_SL]
+set remote_mux_master [$db findMaster AO22x1_ASAP7_75t_L]
+set strong_remote_mux_master [$db findMaster AO22x2_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx2_ASAP7_75t_L]
 set fold_master [$db findMaster XOR2x1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]

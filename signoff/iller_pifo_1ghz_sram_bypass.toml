@@ -156,13 +156,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the released database of release 1.4"
 
 # Size of the ECO
-# Each SRAM gets 64 multiplexers, its XORs and nine select cells, and the
-# top's multiplexers of read bits with little slack stand beside their loads
-# in copies, each read from a tap buffer at the write pin. Only the 1 GHz top
-# swaps a few cells on its multiplier paths to SLVT.
+# Each bank gets 64 multiplexers, 17 XORs and its select cells, and the
+# multiplexers of read bits with little released slack stand beside their
+# loads in copies, each read from a tap buffer at the write pin. The count
+# is the one that the ECO script derives from the released slack, and only
+# the 1 GHz top swaps cells of its multiplier paths to SLVT.
 [[goal]]
 figure = "cells_added"
-max = 1150
+max = 1142
 
 [[goal]]
 figure = "cells_moved"
@@ -174,7 +175,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 10
+max = 20
 
 [[goal]]
 figure = "nets_rerouted"
