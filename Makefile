@@ -391,6 +391,7 @@ $(sort $(SLICE_RTL_SRAM_BYPASS) $(TOP_RTL_SRAM_BYPASS)): $(SRAM_BYPASS_RTL_DIR)/
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/sram_bypass.mk
+include flow/handoff_sram_bypass.mk
 endif
 
 # Continuous integration
