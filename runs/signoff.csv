@@ -51,6 +51,58 @@ iller_pifo_1ghz,setup_slack_ns,0.011188
 iller_pifo_1ghz,synth_cells,26354
 iller_pifo_1ghz,timed_endpoints,40216
 iller_pifo_1ghz,wire_length_um,448955
+iller_pifo_1ghz_sram_bypass,bench_busy_bank_cycles,157733
+iller_pifo_1ghz_sram_bypass,bench_busy_bank_lost_transfers,3
+iller_pifo_1ghz_sram_bypass,bench_busy_bank_vtime_moved,4.29469e+09
+iller_pifo_1ghz_sram_bypass,bench_cycles,38295
+iller_pifo_1ghz_sram_bypass,bench_forced_fixed_lost_transfers,2
+iller_pifo_1ghz_sram_bypass,bench_forced_rotating_lost_transfers,0
+iller_pifo_1ghz_sram_bypass,bench_throughput_fixed_forced_gpps,3.99988
+iller_pifo_1ghz_sram_bypass,bench_throughput_fixed_gpps,4
+iller_pifo_1ghz_sram_bypass,bench_throughput_gpps,4
+iller_pifo_1ghz_sram_bypass,bench_throughput_rotating_forced_gpps,4
+iller_pifo_1ghz_sram_bypass,bench_throughput_rotating_gpps,4
+iller_pifo_1ghz_sram_bypass,bench_workload_end_ns,5194
+iller_pifo_1ghz_sram_bypass,bench_workload_start_ns,1024
+iller_pifo_1ghz_sram_bypass,cell_area_um2,5265.22
+iller_pifo_1ghz_sram_bypass,core_area_um2,18188
+iller_pifo_1ghz_sram_bypass,die_area_um2,73977.8
+iller_pifo_1ghz_sram_bypass,excepted_endpoints,138
+iller_pifo_1ghz_sram_bypass,exceptions,31
+iller_pifo_1ghz_sram_bypass,hold_slack_ns,0.009099
+iller_pifo_1ghz_sram_bypass,max_delays_ns,1
+iller_pifo_1ghz_sram_bypass,period_ns,1
+iller_pifo_1ghz_sram_bypass,power_mw,131.888
+iller_pifo_1ghz_sram_bypass,setup_slack_ns,0.001199
+iller_pifo_1ghz_sram_bypass,synth_cells,27669
+iller_pifo_1ghz_sram_bypass,timed_endpoints,40216
+iller_pifo_1ghz_sram_bypass,wire_length_um,476112
+iller_pifo_sram_bypass,bench_busy_bank_cycles,157733
+iller_pifo_sram_bypass,bench_busy_bank_lost_transfers,3
+iller_pifo_sram_bypass,bench_busy_bank_vtime_moved,4.29469e+09
+iller_pifo_sram_bypass,bench_cycles,38242
+iller_pifo_sram_bypass,bench_forced_fixed_lost_transfers,2
+iller_pifo_sram_bypass,bench_forced_rotating_lost_transfers,0
+iller_pifo_sram_bypass,bench_throughput_fixed_forced_gpps,3.1999
+iller_pifo_sram_bypass,bench_throughput_fixed_gpps,3.2
+iller_pifo_sram_bypass,bench_throughput_gpps,3.2
+iller_pifo_sram_bypass,bench_throughput_rotating_forced_gpps,3.2
+iller_pifo_sram_bypass,bench_throughput_rotating_gpps,3.2
+iller_pifo_sram_bypass,bench_workload_end_ns,6426.2
+iller_pifo_sram_bypass,bench_workload_start_ns,1213.8
+iller_pifo_sram_bypass,cell_area_um2,5164.57
+iller_pifo_sram_bypass,core_area_um2,18188
+iller_pifo_sram_bypass,die_area_um2,73977.8
+iller_pifo_sram_bypass,excepted_endpoints,138
+iller_pifo_sram_bypass,exceptions,31
+iller_pifo_sram_bypass,hold_slack_ns,0.007391
+iller_pifo_sram_bypass,max_delays_ns,1.25
+iller_pifo_sram_bypass,period_ns,1.25
+iller_pifo_sram_bypass,power_mw,104.224
+iller_pifo_sram_bypass,setup_slack_ns,0.062924
+iller_pifo_sram_bypass,synth_cells,27558
+iller_pifo_sram_bypass,timed_endpoints,40216
+iller_pifo_sram_bypass,wire_length_um,477391
 pifo_slice,bench_busy_bank_cycles,157733
 pifo_slice,bench_busy_bank_lost_transfers,3
 pifo_slice,bench_busy_bank_vtime_moved,4.29469e+09
@@ -101,3 +153,53 @@ pifo_slice_1ghz,setup_slack_ns,0.060626
 pifo_slice_1ghz,synth_cells,19465
 pifo_slice_1ghz,timed_endpoints,25190
 pifo_slice_1ghz,wire_length_um,202244
+pifo_slice_1ghz_sram_bypass,bench_busy_bank_cycles,157733
+pifo_slice_1ghz_sram_bypass,bench_busy_bank_lost_transfers,3
+pifo_slice_1ghz_sram_bypass,bench_busy_bank_vtime_moved,4.29469e+09
+pifo_slice_1ghz_sram_bypass,bench_cycles,38295
+pifo_slice_1ghz_sram_bypass,bench_forced_fixed_lost_transfers,2
+pifo_slice_1ghz_sram_bypass,bench_forced_rotating_lost_transfers,0
+pifo_slice_1ghz_sram_bypass,bench_throughput_fixed_forced_gpps,3.99988
+pifo_slice_1ghz_sram_bypass,bench_throughput_fixed_gpps,4
+pifo_slice_1ghz_sram_bypass,bench_throughput_gpps,4
+pifo_slice_1ghz_sram_bypass,bench_throughput_rotating_forced_gpps,4
+pifo_slice_1ghz_sram_bypass,bench_throughput_rotating_gpps,4
+pifo_slice_1ghz_sram_bypass,bench_workload_end_ns,5194
+pifo_slice_1ghz_sram_bypass,bench_workload_start_ns,1024
+pifo_slice_1ghz_sram_bypass,cell_area_um2,3672.6
+pifo_slice_1ghz_sram_bypass,core_area_um2,12101.4
+pifo_slice_1ghz_sram_bypass,die_area_um2,12345.2
+pifo_slice_1ghz_sram_bypass,excepted_endpoints,0
+pifo_slice_1ghz_sram_bypass,exceptions,7
+pifo_slice_1ghz_sram_bypass,hold_slack_ns,0.009576
+pifo_slice_1ghz_sram_bypass,period_ns,1
+pifo_slice_1ghz_sram_bypass,power_mw,21.8709
+pifo_slice_1ghz_sram_bypass,setup_slack_ns,0.060683
+pifo_slice_1ghz_sram_bypass,synth_cells,19866
+pifo_slice_1ghz_sram_bypass,timed_endpoints,25190
+pifo_slice_1ghz_sram_bypass,wire_length_um,212636
+pifo_slice_sram_bypass,bench_busy_bank_cycles,157733
+pifo_slice_sram_bypass,bench_busy_bank_lost_transfers,3
+pifo_slice_sram_bypass,bench_busy_bank_vtime_moved,4.29469e+09
+pifo_slice_sram_bypass,bench_cycles,38242
+pifo_slice_sram_bypass,bench_forced_fixed_lost_transfers,2
+pifo_slice_sram_bypass,bench_forced_rotating_lost_transfers,0
+pifo_slice_sram_bypass,bench_throughput_fixed_forced_gpps,3.1999
+pifo_slice_sram_bypass,bench_throughput_fixed_gpps,3.2
+pifo_slice_sram_bypass,bench_throughput_gpps,3.2
+pifo_slice_sram_bypass,bench_throughput_rotating_forced_gpps,3.2
+pifo_slice_sram_bypass,bench_throughput_rotating_gpps,3.2
+pifo_slice_sram_bypass,bench_workload_end_ns,6426.2
+pifo_slice_sram_bypass,bench_workload_start_ns,1213.8
+pifo_slice_sram_bypass,cell_area_um2,3604.63
+pifo_slice_sram_bypass,core_area_um2,12101.4
+pifo_slice_sram_bypass,die_area_um2,12345.2
+pifo_slice_sram_bypass,excepted_endpoints,0
+pifo_slice_sram_bypass,exceptions,7
+pifo_slice_sram_bypass,hold_slack_ns,0.011373
+pifo_slice_sram_bypass,period_ns,1.25
+pifo_slice_sram_bypass,power_mw,17.3201
+pifo_slice_sram_bypass,setup_slack_ns,0.064803
+pifo_slice_sram_bypass,synth_cells,20689
+pifo_slice_sram_bypass,timed_endpoints,25190
+pifo_slice_sram_bypass,wire_length_um,213503
