@@ -494,8 +494,7 @@ SRAM test bypass
 The Iller-PIFO plan's section SRAM test bypass, for release 1.5, was
 reviewed once before design work, and its fixes below are now part of that
 section and of the Iller-PIFO interface, section Scan test. The checks in
-the last column run on the ECO'd netlists, which do not exist yet, so none
-of them has run.
+the last column ran on the ECO'd netlists in runs 35 and 36.
 
 .. list-table::
    :header-rows: 1
@@ -547,12 +546,13 @@ of them has run.
        paths, a lane's admission to a bank's read address at 1 GHz and the
        slice's count to ``ce_in``.
      - high at the 1 GHz top
-     - Each multiplexer is placed beside its read net's loads and each XOR
-       beside its macro pin. The slack of every read and SRAM-input path of
-       both grades is read from the released reports before the ECO is
-       settled. It is closed by placement and by sizing or Vt of the path's
-       own cells, with SLVT at 15.1% of the 28% allowed at the 1 GHz top
-       (run 34), and never by an eased limit or rebuilt lane logic.
+     - Each XOR is placed beside its macro pin. A read bit with 150 ps or
+       more of released slack keeps one multiplexer at the macro's edge,
+       and a bit with less gets a copy beside each group of its loads, fed
+       from a tap buffer at the write pin (placing every multiplexer beside
+       its loads had pulled the write nets out to them, run 35). What is
+       left after routing is closed by swapping the path's own cells to
+       SLVT, never by an eased limit or rebuilt lane logic.
      - sign-off timing of the four ECO configurations at both corners,
        flat timing, and a before-and-after table of the read and SRAM-input
        paths
@@ -563,3 +563,88 @@ is added, so the scan chains and the clock trees' sinks stay as they are.
 The bypass paths are live only in shift and capture, at 10 ns. About 1,950
 added cells keep the 800 MHz block inside the cell-count band of 118,096 to
 125,904 placed cells.
+
+Review of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO'd netlists, layouts and sign-off reports of both grades were then
+reviewed against the plan's section and the patch, without the project's
+run records or scripts. The review proved the bypass's function at every
+original load of every read bit of all four levels over the inputs of its
+cone, and found no change outside the bypass but the SLVT swaps. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The slice's write-data nets were rerouted when the multiplexers'
+       inputs joined them. Net ``_08947_`` to ``wd_in[31]`` of
+       ``gen_ram[3]`` grew from 44.7 to 67.5 um, and its slew at the macro
+       pin from 138 ps to 219.6 ps on sign-off's extraction (232.5 ps on
+       the router's), against the macro's limit of 227 ps. The slice's
+       write-data nets grew 30% in all, and their setup slack fell by 21 to
+       31 ps.
+     - medium
+     - Listed, not fixed. The pin passes sign-off by 7.4 ps, and the write
+       paths keep more than 160 ps. The fix would route only the new stubs
+       and keep the released wires, which the router's incremental mode
+       does not offer.
+     - sign-off ``electrical`` of the ECO'd slices (run 36)
+   * - E2
+     - The address nets that gained an XOR were rerouted from scratch. Net
+       ``_10748_`` to ``raddr_in[5]`` of bank 0 at 1 GHz lost its M7 run
+       and grew from 23.8 to 30.9 fF, and the lane-admission path to it
+       fell from 91.5 to 49.7 ps. Other address and enable pins lost 20 to
+       26 ps, and the router moved 565 nets that gained no pin.
+     - medium
+     - Listed, not fixed, for the reason of E1. Every SRAM-input path keeps
+       positive slack at both corners.
+     - the SRAM pin table of run 36
+   * - E3
+     - The top's copies beside the loads were SLVT at both grades, though
+       at 800 MHz the worst path through any copy had 80 ps.
+     - low
+     - Fixed: the copies are LVT, and the ECO swaps to SLVT only the cells
+       of paths under 10 ps after routing.
+     - the SLVT shares and swap lists of run 36
+   * - E4
+     - The plan's size (about 680 cells at the top, 1,950 in the block)
+       and the ECO's goals no longer described the copies and tap buffers.
+     - low
+     - Fixed: the plan gives the built counts, and the tops' goals hold
+       them to the count that the ECO derives (1,030 and 1,142). The
+       slices' goal of 340 stands over their 333.
+     - sign-off ``goals`` (run 36)
+   * - E5
+     - The 1 GHz top's margin is small: +5.5 ps where release 1.4 had
+       +11.5 ps on the router's extraction, after SLVT swaps that include
+       capture flops, which are clock-tree sinks. After E3's fix the ECO'd
+       top reads +4.6 ps there and +1.2 ps in sign-off.
+     - low
+     - None needed beyond sign-off, whose ``[frozen]`` clock tree check
+       compares the tree's cells and sinks.
+     - sign-off ``slack`` and ``frozen`` of the ECO'd 1 GHz top (run 36)
+   * - E6
+     - Read bits 63 to 61 of a bucket SRAM and 63 to 56 of a bank reach
+       only the BIST compare, which observes them only when
+       ``bist_active``, the compare's enable and its expected value line
+       up. No random capture of 512 to 4,096 patterns observed them.
+     - low
+     - None. A tester's pattern set must target these bits on their own.
+     - listed in the integration notes
+   * - E7
+     - With ``test_mode`` high while shifting, the read-side logic now
+       follows the chains through the bypass on every shift cycle, where
+       release 1.4 held it still behind the arrays. Shift power is not
+       measured.
+     - low
+     - Listed: shift power and its IR drop are to be estimated before
+       tape-out.
+     - not run

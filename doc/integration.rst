@@ -601,9 +601,70 @@ there to measure what it catches. The other 3,692 cells
 slice's insert register, and the top's crossbar select of the read word and
 the lanes' first stage of the finish-tag arithmetic. Neither scan nor BIST
 tests them. They are verified in simulation only, by the testbench and on
-the routed netlists. A test-mode path from each SRAM's write data to its
-read data would let scan reach them, at about 1,500 two-input multiplexers
-(61 a bucket SRAM and 64 a flow bank) and no flops. This release adds none.
+the routed netlists. Release 1.5 adds a test-mode path from each SRAM's
+write data to its read data, which lets scan reach them (below).
+
+SRAM test bypass (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 puts a test-mode path around every SRAM and bank, made as an ECO
+on release 1.4's routed layouts (Iller-PIFO plan, section SRAM test bypass).
+While ``test_mode`` is high each SRAM's read data is its write data at the
+macro pins, with the enables, addresses and the bank's mask select folded in
+by XOR (Iller-PIFO interface, section Scan test). A capture then controls
+the logic behind the read data from the chains and observes the logic in
+front of the pins, and no captured flop depends on the arrays. With
+``test_mode`` low the block is release 1.4 in function.
+
+BIST must run with ``test_mode`` low. With it high the compares read the
+bypass, and every fail bit rises whatever the arrays hold (MBIST_STAT
+``0x3FF`` for ``0x155``, ``make bist-test-mode``, run 36).
+
+The capture check runs on the ECO'd netlists against the patched RTL with no
+mask: every one of the 21,941 chain flops is compared in all 128 patterns, at
+both grades (run 36). The traced netlists (``make
+sram-read-logic-sram-bypass``, run 36) give both sides of the SRAMs.
+
+=============================================== ========== ========== ========== ==========
+Cells                                           Slice,     Slice,     Top,       Top,
+                                                1.4        1.5        1.4        1.5
+=============================================== ========== ========== ========== ==========
+Behind the read pins                            422        678        3,424      4,102
+  controlled from scan in test mode             0          678        0          4,102
+In front of the SRAM input pins                 5,040      5,040      5,286      5,286
+  observed by a scan flop in test mode          2,815      5,039      2,676      4,880
+=============================================== ========== ========== ========== ==========
+
+The figures are the 800 MHz grade's. At 1 GHz the slice has 653 cells
+behind its read pins and 5,077 of 5,078 in front of its pins observed, and
+the top 4,189 and 4,955 of 5,363. Release 1.4's count of the write side was
+made for this table: about 2,200 cells in front of each slice's SRAMs and
+2,600 at the top reached no scan flop there, which the notes of release 1.4
+did not say. The counts are structural (a path exists with ``test_mode`` at
+1), so they bound what a pattern set can reach from above.
+
+What scan still does not test is tested by BIST alone: the arrays, the read
+pins' wires into the multiplexers and the multiplexers' array inputs, one
+stuck-at value of each ``test_mode`` buffer and inverter (138 cells at the
+top and 37 in each slice are held at one value), the 400 tie cells on the
+banks' constant mask bits, and the one cell in each slice (six at the
+800 MHz top, eight at 1 GHz) whose only observer through the bypass is a
+BIST compare, which reads read bits 63 to 61 of a bucket SRAM and 63 to 56
+of a bank. The compare sees those bits in a capture only when the BIST
+engine's state lines up with them, and no random capture of the check
+observed them, so a tester's pattern set must target them on their own.
+
+The capture check loads three flops that halt a slice (the run bit into it,
+BIST seen and the BIST engine running) with a 1 in one pattern of 16
+instead of one in two, since with them set a bucket SRAM's read data
+reaches the insert register in under 1% of the captures. The removed fold
+of the check's bad input is still caught in only a few patterns of each
+slice, so other single faults of the bypass can escape 128 random patterns.
+No pattern set for a tester exists, and no fault coverage is measured.
+
+With ``test_mode`` high during shift, the read-side logic now follows the
+chains on every shift cycle. Shift power and its IR drop have not been
+estimated.
 
 Memory BIST
 -----------

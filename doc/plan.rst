@@ -920,12 +920,13 @@ it edits anything:
 * A bit with 150 ps or more gets its AO22 at the macro's edge, beside the
   write pin, so that the write net gains no wire. The AO22 then drives the
   read wire, which costs the bit up to about 125 ps.
-* A bit with less gets an AO22 beside each group of its loads within 5 um,
-  in SLVT, and the macro keeps the long wire at no cost. The copies take
-  their bypass data from a tap buffer at the write pin, again so that the
-  write net gains no wire. This costs about 35 ps, the AO22's own delay.
+* A bit with less gets an AO22 beside each group of its loads within 5 um
+  (AO22x2 where a group has three loads or more), and the macro keeps the
+  long wire at no cost. The copies take their bypass data from a tap
+  buffer at the write pin, again so that the write net gains no wire. This
+  costs about 35 ps, the AO22's own delay.
 
-Only the tops have bits under 150 ps (69 at 800 MHz and 114 at 1 GHz), and
+Only the tops have bits under 150 ps (79 at 800 MHz and 114 at 1 GHz), and
 at 1 GHz the banks' inverse-weight bits into the lanes' multipliers had
 about 30 ps, less than an AO22's delay. The ECO script closes what is left
 after routing by swapping the cells of each path under 10 ps to SLVT, the

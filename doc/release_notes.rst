@@ -1,6 +1,62 @@
 Iller-PIFO release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds a test-mode bypass to every SRAM and bank, made as a
+functional ECO on release 1.4's routed layouts at both grades (Iller-PIFO
+plan, section SRAM test bypass). While ``test_mode`` is high each wrapper
+reads back its SRAM's write data, with the enable, address and mask-select
+pins folded in by XOR, so that scan reaches the logic on both sides of the
+SRAMs. With ``test_mode`` low the block is release 1.4 in function and at
+its ports. Release 1.4 stays buildable from the same make, and its RTL,
+scripts, configurations and layouts are unchanged.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* eco/sram_bypass.patch adds the bypass to ``bucket_ram`` and ``flow_bank``
+  and connects ``test_mode`` to them. ``make sram-bypass-rtl`` applies it to
+  a copy of the RTL, and ``make sram-bypass-synth`` synthesizes that copy
+  for the equivalence check.
+* ``make sram-bypass`` runs the ECO (flow/sram_bypass.tcl) on each level's
+  routed database: 333 cells a slice, 1,030 at the 800 MHz top and 1,142 at
+  the 1 GHz top, none of the released cells moved or removed. Only the
+  1 GHz top swaps cells to SLVT (16, on its multiplier paths from the
+  banks).
+* Four sign-off configurations, signoff/pifo_slice_sram_bypass.toml,
+  signoff/iller_pifo_sram_bypass.toml and their ``_1ghz`` twins, with the
+  locked limits, ``test_mode`` free in the equivalence hold, a ``[frozen]``
+  table against the released DEF and goals on the ECO's size.
+* Own checks on the ECO'd netlists (``make own-checks-sram-bypass``), scan
+  capture with no SRAM mask and its two new bad inputs, the count of both
+  sides of the SRAMs, BIST with ``test_mode`` high (``make
+  bist-test-mode``), the slack table of every SRAM pin (``make
+  sram-bypass-paths``) and ``make signoff`` running all of these after
+  release 1.4's sign-off.
+
+What was run
+~~~~~~~~~~~~
+
+Runs 35 and 36. Both ECO'd slices are SIGNOFF PASS (29 checks). Both
+ECO'd tops are SIGNOFF OPEN (29 checks) on DRC alone, the same 464 M4.W.3
+markers on the slices' SRAM pins as release 1.4, which ``make
+drc-nested-sram-bypass`` finds all on those pins. The ECO's own checks pass at both
+grades: scan capture compares all 21,941 chain flops in all 128 patterns
+with no mask and no mismatch, and fails on the tied bypass select and on
+the removed fold; the bench's twelve runs, BIST included, pass on both
+ECO'd netlists together; BIST with ``test_mode`` high reads ``0x3FF``.
+The slack of every read path and SRAM-input path stays positive at both
+corners of both grades. The least is the 1 GHz top's, whose worst path, a
+bank read into a lane's multiplier, has +1.2 ps in sign-off (release 1.4:
++11.2 ps).
+
+Not run: ``make -k signoff`` and ``make handoff`` from a clean checkout
+(the ECO and its sign-off ran on run 34's release 1.4 databases in the
+project's build folder), the ``--release`` runs of the four release 1.4
+configurations (run 34 gave them on the same databases), RELEASE_NOT_RUN.
+
 Release 1.4
 -----------
 

@@ -123,3 +123,8 @@ signoff-top-sram-bypass: $(MACRO_VIEWS) build/$(TOP)/sram_bypass/sram_bypass.gds
 bench-sram-bypass: $(MACRO_VIEWS) $(SRAM_BYPASS_DESIGNS)
 	$(SIGNOFF) run signoff/$(TOP)_sram_bypass.toml -j $(TOOL_THREADS) --only lock,design,bench \
 	  --out build/signoff/$(TOP)_sram_bypass.bench
+
+# The ECO'd slice's picture for the documents
+.PHONY: doc-images-sram-bypass
+doc-images-sram-bypass: build/$(SLICE)/sram_bypass/sram_bypass.png
+	cp $< doc/images/$(SLICE)_sram_bypass.png

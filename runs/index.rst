@@ -77,6 +77,18 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 34  da2410c iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
 34  da2410c slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
 34  da2410c top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
+35  3bac62f top 1GHz   ECO       -55.6  -1,174 +9.3    \-       0   33,866  \-
+35  426df37 top 1GHz   ECO       +9.4   0      +7.1    \-       0   33,866  \-
+35  c511f9a top 1GHz   ECO       +5.8   0      +9.3    \-       0   33,866  \-
+35  c511f9a iller_pifo sign-off  \-     \-     \-      \-       \-  32,972  \-
+36  5f08615 pifo_slice ECO       +50.1  0      +11.7   0        0   22,770  \-
+36  5f08615 slice 1GHz ECO       +46.4  0      +9.4    1        0   23,105  \-
+36  fece249 iller_pifo ECO       +57.0  0      +7.6    1        0   32,973  \-
+36  fece249 top 1GHz   ECO       +4.6   0      +9.1    1        0   33,867  \-
+36  59f8724 pifo_slice sign-off  +64.8  0      +11.4   0        0   22,770  3,605
+36  59f8724 slice 1GHz sign-off  +60.7  0      +9.6    1        0   23,105  3,673
+36  fece249 iller_pifo sign-off  +62.9  0      +7.4    1        464 32,973  5,165
+36  fece249 top 1GHz   sign-off  +1.2   0      +9.1    1        464 33,867  5,265
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -108,7 +120,12 @@ whole sign-off of both grades and hand-off from a clean checkout), run 31
 (scan capture of both routed netlists at both grades, against the RTL), run
 32 (the bench's runs at eight more seeds, at 1.25 and 1.0 ns), run 33
 (stuck-at faults on the top's 68 flops off the scan chains, both grades'
-netlists with the bench's reset and TAP runs) and run 34 (release 1.4,
-whole sign-off of both grades and hand-off from a clean checkout). Levels named 1GHz are the 1 GHz
+netlists with the bench's reset and TAP runs), run 34 (release 1.4,
+whole sign-off of both grades and hand-off from a clean checkout), run 35
+(the SRAM test bypass ECO: where its multiplexers go, the SLVT swaps, and
+its first sign-off) and run 36 (release 1.5, sign-off of the ECO'd levels
+of both grades, their own checks and hand-off, on run 34's databases). An
+ECO row gives the router's figures of the ECO stage on its own extraction,
+and the ECO's cell count. Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew.

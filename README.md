@@ -25,6 +25,61 @@ picture is doc/images/iller_pifo_1ghz_final.png. `make doc-images` draws
 them with flow/picture.tcl, and doc/images also holds the routed slices and
 the drop maps of both rails at both grades (`make ir-map`).
 
+## Release 1.5
+
+Release 1.5 is commit RELEASE_COMMIT. It adds a test-mode bypass to every
+SRAM and flow bank, made as a functional ECO on release 1.4's routed
+layouts at both grades (doc/plan.rst, section SRAM test bypass). While
+`test_mode` is high each wrapper reads back its SRAM's write data with the
+enable, address and mask-select pins folded in by XOR, so that one capture
+controls the logic behind the read data and observes the logic in front of
+the pins. With `test_mode` low the block is release 1.4 in function and at
+its ports, and its footprint, pins, LEF and bump map are release 1.4's.
+BIST must run with `test_mode` low.
+
+The RTL change is a patch (eco/sram_bypass.patch) that make applies to a
+copy. The ECO script (`make sram-bypass`) inserts 333 cells in each slice,
+1,030 at the 800 MHz top and 1,142 at the 1 GHz top, moves and removes no
+released cell, and reroutes the nets that it touched. A read bit keeps one
+multiplexer at its SRAM's edge where its released slack allowed, and gets a
+copy beside each group of its loads where it did not. Only the 1 GHz top
+swaps cells to SLVT, 16 on its multiplier paths from the banks. Each ECO'd
+level has its own sign-off configuration (signoff/*_sram_bypass.toml) with
+the locked limits, a `[frozen]` table against the released DEF and goals on
+the ECO's size. Its figures come from runs 35 and 36 (runs/), and
+doc/images/pifo_slice_sram_bypass.png shows the ECO'd slice with the added
+cells in red.
+
+Both ECO'd slices are SIGNOFF PASS. Both ECO'd tops are SIGNOFF OPEN with 29 checks passing and DRC open on the same 464 M4.W.3 markers on the slices' SRAM pins as release 1.4 (the sign-off command's fault, signoff/pending), and `make drc-nested-sram-bypass` finds every marker on those pins. Design review S12 stays open, so the block is not signed off. The
+scan capture check passes on the ECO'd netlists with no SRAM mask: every
+one of the 21,941 chain flops is compared in all 128 patterns, and the
+check fails on a tied bypass select and on a removed fold. The bench's
+twelve runs, BIST included, pass on both ECO'd netlists together at both
+grades. Every read path and SRAM-input path keeps positive slack at both
+corners of both grades. The least is on the 1 GHz top's read paths from the
+banks into the lanes' multipliers: +1.2 ps in sign-off, whose worst path
+in release 1.4 had +11.2 ps, and +1.8 ps through the worst bank read pin in
+`make sram-bypass-paths` (release 1.4: +28.6 ps). Release 1.5 ran on run 34's release 1.4 databases in the
+project's build folder, not from a clean checkout, and `make -k signoff`
+and `make handoff` have not been run from one for this release.
+
+| Figure | 800 MHz, 1.4 | 800 MHz, 1.5 | 1 GHz, 1.4 | 1 GHz, 1.5 | Run |
+|---|---|---|---|---|---|
+| Sign-off, slice | PASS | PASS | PASS | PASS | 34, 36 |
+| Sign-off, top | OPEN on DRC | OPEN on DRC | OPEN on DRC | OPEN on DRC | 34, 36 |
+| Setup, SS, slice and top | +64.6, +65.9 ps | +64.8, +62.9 ps | +60.6, +11.2 ps | +60.7, +1.2 ps | 34, 36 |
+| Hold, FF, slice and top | +11.4, +7.3 ps | +11.4, +7.4 ps | +9.6, +9.0 ps | +9.6, +9.1 ps | 34, 36 |
+| Flat timing, setup and hold | +50.0, +7.5 ps | +50.1, +7.6 ps | +20.0, +7.5 ps | +4.6, +5.6 ps | 34, 36 |
+| Cells added by the ECO, slice and top | \- | 333, 1,030 | \- | 333, 1,142 | 36 |
+| Placed cells, all levels | 121,691 | 124,053, inside the band | 123,813 | 126,287, reported | 34, 36 |
+| SLVT share, slice and top | 0.6%, 3.9% | 0.6%, 3.7% | 5.1%, 15.1% | 5.0%, 14.6% | 34, 36 |
+| Scan flops never masked in capture | 98.4%, 88.5% | 100%, 100% | the same as 800 MHz | 100%, 100% | 31, 36 |
+| Cells behind the read pins controlled from scan, slice and top | 0 of 422, 0 of 3,424 | 678 of 678, 4,102 of 4,102 | 0 of 397, 0 of 3,430 | 653 of 653, 4,189 of 4,189 | 36 |
+| Cells in front of the SRAM pins observed in capture, slice and top | 2,815 of 5,040, 2,676 of 5,286 | 5,039, 4,880 | 2,747 of 5,078, 2,793 of 5,363 | 5,077, 4,955 | 36 |
+| Power, slice and top | 17.24, 103.6 mW | 17.32, 104.2 mW | 21.77, 131.0 mW | 21.87, 131.9 mW | 34, 36 |
+| Static IR drop, top share (VDD) | 1.231% | 1.237% | 1.538% | 1.547% | 34, 36 |
+| Hand-off views, read back | 27 | 27, footprint equal to 1.4 | 27 | 27, footprint equal to 1.4 | 34, 36 |
+
 ## Release 1.4
 
 Release 1.4 is commit da2410c. Its figures come from run 34, one `make -k
@@ -108,7 +163,8 @@ stands. Release 1.0 stays buildable from its commit.
 Each figure names the run that made it (runs/index.rst gives each run's
 commit; `bench` is the sign-off testbench). Run 34 is the release run of
 release 1.4. It rebuilt run 30's layouts at both grades, and every figure
-that sign-off records came out equal to run 30's.
+that sign-off records came out equal to run 30's. Release 1.5's figures
+stand beside release 1.4's in its own section above.
 
 | Target | Required | 800 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
@@ -176,6 +232,17 @@ its RTL. The project's own check `make netlist-bench` runs all twelve bench
 runs, BIST included, on both routed netlists together, and they pass at both
 grades (run 34).
 
+Release 1.5 closed: the SRAM test bypass in the specification and the
+design review (rows B1 to B3, and E1 to E7 from the review of the ECO); the
+RTL patch; the ECO of both levels at both grades with its own sign-off
+configurations, which pass `[frozen]` and their goals; both ECO'd slices
+SIGNOFF PASS and both ECO'd tops open on the DRC tool row alone; the own
+checks on the ECO'd netlists (scan shift, scan capture with no SRAM mask
+and its two bad inputs, four-state reset, flat timing, cell targets,
+footprint, the bench on both netlists); BIST with `test_mode` high; the count of both sides of the
+SRAMs; the slack table of every SRAM pin; and the hand-off views of both
+grades with their footprint held to release 1.4's (runs 35 and 36).
+
 Open:
 
 - The top's DRC at both grades: sign-off draws an SRAM that has no layout
@@ -225,12 +292,16 @@ Open:
   bucket past 41 entries, so the bucket-full threshold is checked by the
   overload, flow_write and window runs alone.
 - Test. No patterns for a tester exist, and the fault coverage of the
-  capture check's random patterns is not measured. The 3,692 cells between
-  the SRAMs' read data and functional flops (the refill multiplexer of each
-  slice, and the top's crossbar select and first finish-tag stage) are
-  tested by neither scan nor BIST. A test-mode path from each SRAM's write
-  data to its read data, about 1,500 two-input multiplexers and no flops,
-  would let scan reach them, and none is built (run 31). Of the 136
+  capture check's random patterns is not measured. In release 1.4 the
+  3,692 cells between the SRAMs' read data and functional flops are tested
+  by neither scan nor BIST (run 31). Release 1.5's bypass lets scan control
+  them, and what it leaves to BIST alone is listed in the integration
+  notes: the arrays, the multiplexers' array inputs, one stuck-at value of
+  each `test_mode` buffer, the banks' 400 constant mask ties, and the read
+  bits that reach only a BIST compare, which no random capture observed
+  (design review E6). The capture check catches a removed fold in only a
+  few of its 128 patterns, so other single faults of the bypass can escape
+  them (run 36). Of the 136
   stuck-at faults on the 68 flops that no chain holds, the bench's reset and
   TAP runs see 90, and the other 46 need a test program of their own (run 33).
 - The seeds: `flow_write` and `idle_flow` draw nothing from the bench's
@@ -240,6 +311,17 @@ Open:
   37% or failed global routing, so the top is placed without them (run 17).
 - Timing through the SRAMs and banks, power and IR drop rest on the kit's
   typical-only SRAM views and are estimates.
+- Release 1.5: the ECO rerouted the SRAM write-data and address nets that
+  gained the bypass's inputs, which cost the slices' write-data paths 21 to
+  31 ps and brought one slice SRAM pin's slew to 219.6 ps against 227
+  (design review E1), and the 1 GHz top's bank read addresses up to 42 ps
+  (E2). The 1 GHz top's worst path, a bank read into a lane's multiplier,
+  keeps +1.2 ps where release 1.4 had +11.2 ps (E5). All pass sign-off.
+  Shift power with the bypass active has not been estimated (E7).
+- Release 1.5 ran on run 34's release 1.4 databases in the project's build
+  folder: `make -k signoff` and `make handoff` of both releases from a
+  clean checkout have not been run for it, so that release 1.4 still
+  rebuilds as in run 34 rests on its inputs being unchanged.
 
 ## Building and testing
 
@@ -253,7 +335,9 @@ all eight offsets at 1.0 ns and the early sign-off of both levels, on the
 placed slice and the synthesized top. The scan capture check stays out of
 CI, which takes about 18 minutes of its 20: it needs both routed netlists,
 and a run on the placed slice alone would need a bench with the slice's
-ports.
+ports. The sign-off bench on release 1.5's patched RTL (`make
+bench-sram-bypass`, about three minutes on one thread) stays out of CI for
+the same reason; it runs inside the ECO'd levels' sign-off.
 
 | Command | What it does |
 |---|---|
@@ -267,8 +351,12 @@ ports.
 | `make own-checks` | scan shift, scan capture, four-state reset, flat timing, cell targets and the bench on both netlists together |
 | `make scan-capture`, `make scan-capture-case` | random loads into all 22 chains, one capture with `test_mode` high and the unload compared with the RTL; the check failing on a tied clock gate, an inverted flop input and a false mask |
 | `make sram-read-logic` | the cells between the SRAMs' read data and the flops that capture it, and those that reach a BIST flop |
+| `make sram-bypass-rtl`, `make sram-bypass` | release 1.5's RTL patch applied to a copy, and the SRAM test bypass ECO of both levels of a grade on their routed databases |
+| `make sram-bypass-paths`, `make sram-read-logic-sram-bypass` | the slack through every SRAM pin before and after the ECO, and the count of both sides of the SRAMs on both releases' netlists |
+| `make own-checks-sram-bypass`, `make bist-test-mode`, `make scan-capture-sram-bypass-case` | the own checks on the ECO'd netlists, BIST with `test_mode` forced high, and the capture check failing on a tied bypass select and a removed fold |
+| `make handoff-sram-bypass` | release 1.5's hand-off views of both grades into build/handoff_sram_bypass, read back and held to release 1.4's footprint (`make handoff` builds both releases) |
 | `make off-chain-faults` | stuck-at faults on the top's flops that no chain holds, one at a time, against the bench's reset and TAP runs on both netlists |
-| `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks, the review cases and the workload offsets (`GRADES=1ghz` for one grade) |
+| `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks, the review cases and the workload offsets, then release 1.5's ECO of both levels, its sign-off and own checks (`GRADES=1ghz` for one grade) |
 | `make handoff` | the hand-off views of both levels of each grade into build/handoff and build/handoff_1ghz, each read back (`make handoff-check-case` shows the check failing on bad views) |
 | `make footprint-check GRADE=1ghz` | the 1 GHz layouts against the 800 MHz grade's outlines, keep-outs, pins, macros and bump map |
 | `make grade-pins` | the 800 MHz floorplans' pins into the 1 GHz grade's pin files |
@@ -296,6 +384,7 @@ ASAP7 platform under `$FLOW_HOME`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
+| eco/ | release 1.5's RTL patch, which make applies to a copy of rtl/ |
 | macros/ | simulation models of the two SRAMs, with their LEF pins |
 | model/, tb/ | reference model and testbench |
 | constraints/ | SDC per configuration and mode, the modes of each level, and each grade's period and spine budget |
