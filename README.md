@@ -27,7 +27,7 @@ the drop maps of both rails at both grades (`make ir-map`).
 
 ## Release 1.5
 
-Release 1.5 is commit RELEASE_COMMIT. It adds a test-mode bypass to every
+Release 1.5 is commit d2147be. It adds a test-mode bypass to every
 SRAM and flow bank, made as a functional ECO on release 1.4's routed
 layouts at both grades (doc/plan.rst, section SRAM test bypass). While
 `test_mode` is high each wrapper reads back its SRAM's write data with the
