@@ -55,7 +55,11 @@ bank read into a lane's multiplier, has +1.2 ps in sign-off (release 1.4:
 Not run: ``make -k signoff`` and ``make handoff`` from a clean checkout
 (the ECO and its sign-off ran on run 34's release 1.4 databases in the
 project's build folder), the ``--release`` runs of the four release 1.4
-configurations (run 34 gave them on the same databases), RELEASE_NOT_RUN.
+configurations (run 34 gave them on the same databases), shift power, the
+off-chain faults and the bench at more seeds on the ECO'd netlists, and
+test patterns for a tester. The ``--release`` runs of the four ECO
+configurations gave SIGNOFF PASS for both slices (30 checks) and SIGNOFF
+FAIL for both tops on their DRC rows alone.
 
 Release 1.4
 -----------

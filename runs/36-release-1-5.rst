@@ -31,7 +31,16 @@ Verdicts
     HANDOFF CHECK PASS: 27 views read back                     (both grades)
     FOOTPRINT CHECK PASS                                       (both grades, against release 1.4)
 
-RELEASE_VERDICTS
+The ``--release`` runs, each with its own ``--out``::
+
+    SIGNOFF PASS pifo_slice_sram_bypass: 30 passed
+    SIGNOFF PASS pifo_slice_1ghz_sram_bypass: 30 passed
+    SIGNOFF FAIL iller_pifo_sram_bypass (not signed off): 30 passed; failed: drc
+    SIGNOFF FAIL iller_pifo_1ghz_sram_bypass (not signed off): 30 passed; failed: drc
+
+A release run allows nothing open, so each ECO'd top fails on its DRC row
+alone, as release 1.4's did. Their record checks compared the figures with
+runs/signoff.csv and passed.
 
 The tops' DRC gave the same 464 M4.W.3 markers as release 1.4, all on the
 slices' SRAM pins::

@@ -50,18 +50,25 @@ the ECO's size. Its figures come from runs 35 and 36 (runs/), and
 doc/images/pifo_slice_sram_bypass.png shows the ECO'd slice with the added
 cells in red.
 
-Both ECO'd slices are SIGNOFF PASS. Both ECO'd tops are SIGNOFF OPEN with 29 checks passing and DRC open on the same 464 M4.W.3 markers on the slices' SRAM pins as release 1.4 (the sign-off command's fault, signoff/pending), and `make drc-nested-sram-bypass` finds every marker on those pins. Design review S12 stays open, so the block is not signed off. The
-scan capture check passes on the ECO'd netlists with no SRAM mask: every
-one of the 21,941 chain flops is compared in all 128 patterns, and the
-check fails on a tied bypass select and on a removed fold. The bench's
-twelve runs, BIST included, pass on both ECO'd netlists together at both
-grades. Every read path and SRAM-input path keeps positive slack at both
-corners of both grades. The least is on the 1 GHz top's read paths from the
-banks into the lanes' multipliers: +1.2 ps in sign-off, whose worst path
-in release 1.4 had +11.2 ps, and +1.8 ps through the worst bank read pin in
-`make sram-bypass-paths` (release 1.4: +28.6 ps). Release 1.5 ran on run 34's release 1.4 databases in the
-project's build folder, not from a clean checkout, and `make -k signoff`
-and `make handoff` have not been run from one for this release.
+Both ECO'd slices are SIGNOFF PASS. Both ECO'd tops are SIGNOFF OPEN with 29
+checks passing and DRC open on the same 464 M4.W.3 markers on the slices'
+SRAM pins as release 1.4 (the sign-off command's fault, signoff/pending),
+and `make drc-nested-sram-bypass` finds every marker on those pins. Design
+review S12 stays open, so the block is not signed off. The scan capture
+check passes on the ECO'd netlists with no SRAM mask: every one of the
+21,941 chain flops is compared in all 128 patterns, and the check fails on a
+tied bypass select and on a removed fold. The bench's twelve runs, BIST
+included, pass on both ECO'd netlists together at both grades. Every read
+path and SRAM-input path keeps positive slack at both corners of both
+grades. The least is on the 1 GHz top's read paths from the banks into the
+lanes' multipliers: +1.2 ps in sign-off, whose worst path in release 1.4 had
++11.2 ps, and +1.8 ps through the worst bank read pin in `make
+sram-bypass-paths` (release 1.4: +28.6 ps). Release 1.5 ran on run 34's
+release 1.4 databases in the project's build folder, not from a clean
+checkout, and `make -k signoff` and `make handoff` have not been run from
+one for this release. The `--release` runs of the four ECO configurations
+gave SIGNOFF PASS for both slices (30 checks) and SIGNOFF FAIL for both tops
+on their DRC rows alone.
 
 | Figure | 800 MHz, 1.4 | 800 MHz, 1.5 | 1 GHz, 1.4 | 1 GHz, 1.5 | Run |
 |---|---|---|---|---|---|
