@@ -425,6 +425,29 @@ sram-read-logic-sram-bypass:
 	$(CHECKS_MAKE) sram-read-logic CHECKS_OUT=$(SRAM_BYPASS_OUT) SRAM_READ_BYPASS="--bypass pifo_slice=$(SRAM_BYPASS_SLICE_NETLIST) \
 	  --bypass iller_pifo=build/$(TOP)/$(SRAM_BYPASS_STAGE)/$(SRAM_BYPASS_STAGE).v"
 
+# Bad ECO'd slices
+# $(call slice_netlist_cases,LABEL,CASE_DIR,OUT_DIR,EDITS,CHECK,RESULT,WHAT)
+# makes a copy of the ECO'd slice netlist for each edit by the edit's awk
+# script, runs the CHECK target and its settings on it ($$out is the edit's
+# folder) and passes only when the check fails with a line of the edit's
+# .expected file in RESULT, a file of the edit's folder.
+define slice_netlist_cases
+	@unmet=""; \
+	for edit in $(4); do \
+	  out=$(3)/$$edit; rm -rf $$out; mkdir -p $$out; \
+	  awk -f $(2)/$$edit.awk $(SRAM_BYPASS_SLICE_NETLIST) > $$out/pifo_slice.v || exit 1; \
+	  if $(CHECKS_MAKE) $(strip $(5)) CHECKS_OUT=$$out > $$out/check.log 2>&1; then \
+	    echo "$(1): the check passed $$edit"; unmet="$$unmet $$edit"; \
+	  elif grep -m 1 -E -f $(2)/$$edit.expected $$out/$(6); then \
+	    echo "$(1): $$edit failed as expected"; \
+	  else \
+	    echo "$(1): $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; \
+	  fi; \
+	done; \
+	if [ -n "$$unmet" ]; then echo "$(1) FAIL:$$unmet"; exit 1; fi; \
+	echo "$(1) PASS: $(strip $(7))"
+endef
+
 # The count on unreadable netlists
 # An assign statement, and a cell that no LEF holds, each in a copy of the
 # ECO'd slice netlist. The count must stop with the line of the edit's
@@ -433,20 +456,9 @@ SRAM_READ_CASE := $(CASES)/sram_read_logic_unreadable
 SRAM_READ_CASE_OUT := $(SRAM_BYPASS_OUT)/cases/sram_read_logic_unreadable
 
 sram-read-logic-case:
-	@unmet=""; \
-	for edit in add_assign unknown_cell; do \
-	  out=$(SRAM_READ_CASE_OUT)/$$edit; rm -rf $$out; mkdir -p $$out; \
-	  awk -f $(SRAM_READ_CASE)/$$edit.awk $(SRAM_BYPASS_SLICE_NETLIST) > $$out/pifo_slice.v || exit 1; \
-	  if $(CHECKS_MAKE) sram-read-logic CHECKS_OUT=$$out SLICE_CHECK_NETLIST=$$out/pifo_slice.v > $$out/check.log 2>&1; then \
-	    echo "SRAM READ LOGIC CASE: the count read $$edit"; unmet="$$unmet $$edit"; \
-	  elif grep -E -f $(SRAM_READ_CASE)/$$edit.expected $$out/sram_read_logic.txt; then \
-	    echo "SRAM READ LOGIC CASE: $$edit failed as expected"; \
-	  else \
-	    echo "SRAM READ LOGIC CASE: $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; \
-	  fi; \
-	done; \
-	if [ -n "$$unmet" ]; then echo "SRAM READ LOGIC CASE FAIL:$$unmet"; exit 1; fi; \
-	echo "SRAM READ LOGIC CASE PASS: the count stopped on the assign statement and on the cell without LEF pins"
+	$(call slice_netlist_cases,SRAM READ LOGIC CASE,$(SRAM_READ_CASE),$(SRAM_READ_CASE_OUT),add_assign unknown_cell,\
+	  sram-read-logic SLICE_CHECK_NETLIST=$$out/pifo_slice.v,sram_read_logic.txt,\
+	  the count stopped on the assign statement and on the cell without LEF pins)
 
 # Scan capture on bad ECO'd slices
 # One bucket SRAM's bypass select tied low, so that its read data stays the
@@ -457,21 +469,9 @@ SRAM_BYPASS_CASE := $(CASES)/scan_capture_sram_bypass
 SRAM_BYPASS_CASE_OUT := $(SRAM_BYPASS_OUT)/cases/scan_capture_sram_bypass
 
 scan-capture-sram-bypass-case: sram-bypass-rtl
-	@unmet=""; \
-	for edit in tie_bypass_select remove_fold; do \
-	  out=$(SRAM_BYPASS_CASE_OUT)/$$edit; rm -rf $$out; mkdir -p $$out; \
-	  awk -f $(SRAM_BYPASS_CASE)/$$edit.awk $(SRAM_BYPASS_SLICE_NETLIST) > $$out/pifo_slice.v || exit 1; \
-	  if $(CHECKS_MAKE) scan-capture $(SRAM_BYPASS_SETTINGS) CHECKS_OUT=$$out CAPTURE_SLICE_NETLIST=$$out/pifo_slice.v \
-	    > $$out/check.log 2>&1; then \
-	    echo "SCAN CAPTURE CASE: the check passed $$edit"; unmet="$$unmet $$edit"; \
-	  elif grep -m 1 -E -f $(SRAM_BYPASS_CASE)/$$edit.expected $$out/capture/summary.txt; then \
-	    echo "SCAN CAPTURE CASE: $$edit failed as expected"; \
-	  else \
-	    echo "SCAN CAPTURE CASE: $$edit failed without the line of $$edit.expected"; unmet="$$unmet $$edit"; \
-	  fi; \
-	done; \
-	if [ -n "$$unmet" ]; then echo "SCAN CAPTURE CASE FAIL:$$unmet"; exit 1; fi; \
-	echo "SCAN CAPTURE CASE PASS: the check failed on the bypass select tied low and on the removed fold"
+	$(call slice_netlist_cases,SCAN CAPTURE CASE,$(SRAM_BYPASS_CASE),$(SRAM_BYPASS_CASE_OUT),tie_bypass_select remove_fold,\
+	  scan-capture $(SRAM_BYPASS_SETTINGS) CAPTURE_SLICE_NETLIST=$$out/pifo_slice.v,capture/summary.txt,\
+	  the check failed on the bypass select tied low and on the removed fold)
 
 # BIST with test_mode held high
 # The bench's mbist run with checks/test_mode_high.sv bound into the block,

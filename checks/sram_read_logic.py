@@ -228,19 +228,8 @@ class Level:
                 for position, net in enumerate(nets):
                     pin_count += 1
                     label = (pin, len(nets) - 1 - position)
-                    stack = [net]
-                    seen = set()
-                    while stack:
-                        current = stack.pop()
-                        if current in seen:
-                            continue
-                        seen.add(current)
-                        source = self.driver.get(current)
-                        if source is None or self.kind(source[0]) != "logic":
-                            continue
-                        reaches.setdefault(source[0], set()).add(label)
-                        for _, input_nets in self.inputs(source[0]):
-                            stack.extend(input_nets)
+                    for index in self.reaching([net]):
+                        reaches.setdefault(index, set()).add(label)
         return reaches, pin_count
 
     def observers(self, bist):
@@ -248,8 +237,11 @@ class Level:
         return [net for index in self.scan_flops if self.is_bist(index) == bist
                 for net in self.instances[index][2].get("D", [])]
 
-    def reaching(self, start, multiplexers, through_bypass):
-        """Cells that reach the nets of start through logic, where a bypass multiplexer passes B1 alone or nothing"""
+    def reaching(self, start, multiplexers=frozenset(), through_bypass=False, stop=frozenset()):
+        """Cells that reach the nets of start through logic, where a bypass multiplexer passes B1 alone or nothing
+
+        The walk ends at the cells of stop, which it leaves out.
+        """
         cells = set()
         stack = list(start)
         seen = set()
@@ -259,7 +251,7 @@ class Level:
                 continue
             seen.add(net)
             source = self.driver.get(net)
-            if source is None or self.kind(source[0]) != "logic":
+            if source is None or self.kind(source[0]) != "logic" or source[0] in stop:
                 continue
             index = source[0]
             cells.add(index)
@@ -294,20 +286,7 @@ def count(level):
     observed = {index for index in writes if index in direct or index in bypass}
 
     # Cells between the SRAMs' pins and the multiplexers' B1 inputs, such as the folds
-    folds = set()
-    stack = [net for index in multiplexers for net in instances[index][2].get("B1", [])]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        source = level.driver.get(net)
-        if source is None or level.kind(source[0]) != "logic" or source[0] in writes:
-            continue
-        folds.add(source[0])
-        for _, input_nets in level.inputs(source[0]):
-            stack.extend(input_nets)
+    folds = level.reaching([net for index in multiplexers for net in instances[index][2].get("B1", [])], stop=writes)
     select_tree = set()
     stack = [net for index in multiplexers for pin in ("A2", "B2") for net in instances[index][2].get(pin, [])]
     while stack:
