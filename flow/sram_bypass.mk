@@ -47,10 +47,10 @@ build/$(TOP)/sram_bypass/sram_bypass.gds: build/$(TOP)/sram_bypass/gds/inputs.sh
 	  --allow-empty 'fake(ram|regfile)_.*' --out $@ > $(@D)/gds.log 2>&1 \
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
-# Picture of the ECO'd slice with the added cells drawn in red
+# Pictures of the ECO'd levels with the added cells drawn in red
 SRAM_BYPASS_CELLS := '*u_bucket_ram.bypass_*' '*u_bank.bypass_*' bypass_select_source
 
-build/$(SLICE)/sram_bypass/sram_bypass.png: build/$(SLICE)/sram_bypass/sram_bypass.gds scripts/eco_picture.py
+build/%/sram_bypass/sram_bypass.png: build/%/sram_bypass/sram_bypass.gds scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --gds $< --def $(@D)/sram_bypass.def \
 	  --lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --cells $(SRAM_BYPASS_CELLS) \
 	  --width $(or $(IMAGE_WIDTH),600) --out $@
@@ -124,7 +124,8 @@ bench-sram-bypass: $(MACRO_VIEWS) $(SRAM_BYPASS_DESIGNS)
 	$(SIGNOFF) run signoff/$(TOP)_sram_bypass.toml -j $(TOOL_THREADS) --only lock,design,bench \
 	  --out build/signoff/$(TOP)_sram_bypass.bench
 
-# The ECO'd slice's picture for the documents
+# The ECO'd levels' pictures for the documents
 .PHONY: doc-images-sram-bypass
-doc-images-sram-bypass: build/$(SLICE)/sram_bypass/sram_bypass.png
-	cp $< doc/images/$(SLICE)_sram_bypass.png
+doc-images-sram-bypass: build/$(SLICE)/sram_bypass/sram_bypass.png build/$(TOP)/sram_bypass/sram_bypass.png
+	cp build/$(SLICE)/sram_bypass/sram_bypass.png doc/images/$(SLICE)_sram_bypass.png
+	cp build/$(TOP)/sram_bypass/sram_bypass.png doc/images/$(TOP)_sram_bypass.png

@@ -160,6 +160,15 @@ routing layers in grey and the 333 added cells in red, in columns beside
 the four SRAMs' pin edges, and the select's source buffer at the
 ``test_mode`` pin on the east edge.
 
+.. image:: ../doc/images/iller_pifo_sram_bypass.png
+   :width: 300
+
+The ECO'd 800 MHz top with its own 1,030 added cells in red: the
+multiplexers and XORs in columns at the eight banks' pin edges along the
+spine, and the copies of the tight read bits in clusters beside the tag
+lanes' loads in the spine's middle. The slices' added cells are inside
+their GDS and are not marked here.
+
 Not run
 -------
 

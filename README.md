@@ -47,8 +47,8 @@ swaps cells to SLVT, 16 on its multiplier paths from the banks. Each ECO'd
 level has its own sign-off configuration (signoff/*_sram_bypass.toml) with
 the locked limits, a `[frozen]` table against the released DEF and goals on
 the ECO's size. Its figures come from runs 35 and 36 (runs/), and
-doc/images/pifo_slice_sram_bypass.png shows the ECO'd slice with the added
-cells in red.
+doc/images/pifo_slice_sram_bypass.png and iller_pifo_sram_bypass.png show the
+ECO'd slice and top with their added cells in red (run 36).
 
 Both ECO'd slices are SIGNOFF PASS. Both ECO'd tops are SIGNOFF OPEN with 29
 checks passing and DRC open on the same 464 M4.W.3 markers on the slices'
