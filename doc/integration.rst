@@ -19,7 +19,10 @@ from a clean checkout of the release commit c70a9e5. Release 1.1 (commit
 layouts, views and sign-off figures, and so did run 28, the release run of
 release 1.2 (commit 5df484e). Runs 30 and 34, the release runs of
 releases 1.3 (c7d3905) and 1.4 (da2410c), rebuilt those layouts once more,
-and every figure that sign-off records was equal in both. A few figures come
+and every figure that sign-off records was equal in both. Run 37, the
+release run of release 1.5 (code d2147be, run from c430733), rebuilt them
+again from a clean checkout with the same figures, and made the ECO of the
+section SRAM test bypass on them as run 36 had. A few figures come
 from runs 16, 17 and 19, and they name their run. Everything outside the section on the 1 GHz speed
 grade describes the 800 MHz grade, and holds for the 1 GHz grade where that
 section does not say otherwise.
@@ -618,12 +621,12 @@ front of the pins, and no captured flop depends on the arrays. With
 
 BIST must run with ``test_mode`` low. With it high the compares read the
 bypass, and every fail bit rises whatever the arrays hold (MBIST_STAT
-``0x3FF`` for ``0x155``, ``make bist-test-mode``, run 36).
+``0x3FF`` for ``0x155``, ``make bist-test-mode``, runs 36 and 37).
 
 The capture check runs on the ECO'd netlists against the patched RTL with no
 mask: every one of the 21,941 chain flops is compared in all 128 patterns, at
-both grades (run 36). The traced netlists (``make
-sram-read-logic-sram-bypass``, run 36) give both sides of the SRAMs.
+both grades (runs 36 and 37). The traced netlists (``make
+sram-read-logic-sram-bypass``, runs 36 and 37) give both sides of the SRAMs.
 
 =============================================== ========== ========== ========== ==========
 Cells                                           Slice,     Slice,     Top,       Top,

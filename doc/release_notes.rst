@@ -52,14 +52,23 @@ corners of both grades. The least is the 1 GHz top's, whose worst path, a
 bank read into a lane's multiplier, has +1.2 ps in sign-off (release 1.4:
 +11.2 ps).
 
-Not run: ``make -k signoff`` and ``make handoff`` from a clean checkout
-(the ECO and its sign-off ran on run 34's release 1.4 databases in the
-project's build folder), the ``--release`` runs of the four release 1.4
-configurations (run 34 gave them on the same databases), shift power, the
-off-chain faults and the bench at more seeds on the ECO'd netlists, and
-test patterns for a tester. The ``--release`` runs of the four ECO
-configurations gave SIGNOFF PASS for both slices (30 checks) and SIGNOFF
-FAIL for both tops on their DRC rows alone.
+Release run (run 37), from a clean checkout of commit c430733, which adds
+to commit d2147be records, documents, one check's refactoring and one
+picture rule, and changes no result: one ``make
+-k signoff SIGNOFF_FLAGS=--record`` of both grades (its two grade targets
+side by side), which rebuilt release 1.4 from committed files, signed it
+off with its own checks, made the ECO and signed that off with its own
+checks; one ``make handoff`` of both releases; and the ``--release`` runs
+of all eight configurations, each with its own ``--out``. Both releases
+rebuilt as in runs 34 and 36 at both grades: netlists, DEF and SPEF byte
+for byte, the GDS equal by KLayout's ``strmcmp``, the hand-off views too,
+and every figure that sign-off records unchanged. The release runs gave
+SIGNOFF PASS for all four slices and SIGNOFF FAIL for all four tops on
+their DRC rows alone, with every record check passing. ``make -k`` ended on
+``review-check`` (design review S12) alone at each grade.
+
+Not run: shift power, the off-chain faults and the bench at more seeds on
+the ECO'd netlists, and test patterns for a tester.
 
 Release 1.4
 -----------

@@ -172,7 +172,8 @@ their GDS and are not marked here.
 Not run
 -------
 
-``make -k signoff`` and ``make handoff`` from a clean checkout: this run
+``make -k signoff`` and ``make handoff`` from a clean checkout (run 37
+ran them later, with the same results): this run
 used the project's build folder with run 34's release 1.4 databases, whose
 inputs are unchanged, and did not rebuild them. The ``--release`` runs of
 the four release 1.4 configurations were not repeated (run 34 gave them on

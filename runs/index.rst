@@ -89,6 +89,14 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 36  59f8724 slice 1GHz sign-off  +60.7  0      +9.6    1        0   23,105  3,673
 36  fece249 iller_pifo sign-off  +62.9  0      +7.4    1        464 32,973  5,165
 36  fece249 top 1GHz   sign-off  +1.2   0      +9.1    1        464 33,867  5,265
+37  c430733 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
+37  c430733 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
+37  c430733 slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
+37  c430733 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
+37  c430733 pifo_slice ECO s-o   +64.8  0      +11.4   0        0   22,770  3,605
+37  c430733 iller_pifo ECO s-o   +62.9  0      +7.4    1        464 32,973  5,165
+37  c430733 slice 1GHz ECO s-o   +60.7  0      +9.6    1        0   23,105  3,673
+37  c430733 top 1GHz   ECO s-o   +1.2   0      +9.1    1        464 33,867  5,265
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -123,8 +131,11 @@ whole sign-off of both grades and hand-off from a clean checkout), run 31
 netlists with the bench's reset and TAP runs), run 34 (release 1.4,
 whole sign-off of both grades and hand-off from a clean checkout), run 35
 (the SRAM test bypass ECO: where its multiplexers go, the SLVT swaps, and
-its first sign-off) and run 36 (release 1.5, sign-off of the ECO'd levels
-of both grades, their own checks and hand-off, on run 34's databases). An
+its first sign-off), run 36 (release 1.5, sign-off of the ECO'd levels
+of both grades, their own checks and hand-off, on run 34's databases) and
+run 37 (release 1.5 from a clean checkout: ``make -k signoff`` of both
+releases at both grades, ``make handoff`` and the eight release runs; an
+"ECO s-o" row is the sign-off of an ECO'd level). An
 ECO row gives the router's figures of the ECO stage on its own extraction,
 and the ECO's cell count. Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off

@@ -27,8 +27,10 @@ the drop maps of both rails at both grades (`make ir-map`).
 
 ## Release 1.5
 
-Release 1.5 is commit d2147be. It adds a test-mode bypass to every
-SRAM and flow bank, made as a functional ECO on release 1.4's routed
+Release 1.5 is commit d2147be, and its release run (run 37) is from a
+clean checkout of commit c430733, which adds records, documents, one
+check's refactoring and one picture rule, and changes no result. Release
+1.5 adds a test-mode bypass to every SRAM and flow bank, made as a functional ECO on release 1.4's routed
 layouts at both grades (doc/plan.rst, section SRAM test bypass). While
 `test_mode` is high each wrapper reads back its SRAM's write data with the
 enable, address and mask-select pins folded in by XOR, so that one capture
@@ -46,7 +48,8 @@ copy beside each group of its loads where it did not. Only the 1 GHz top
 swaps cells to SLVT, 16 on its multiplier paths from the banks. Each ECO'd
 level has its own sign-off configuration (signoff/*_sram_bypass.toml) with
 the locked limits, a `[frozen]` table against the released DEF and goals on
-the ECO's size. Its figures come from runs 35 and 36 (runs/), and
+the ECO's size. Its figures come from runs 35 and 36 (runs/), and run 37
+gave them again from a clean checkout.
 doc/images/pifo_slice_sram_bypass.png and iller_pifo_sram_bypass.png show the
 ECO'd slice and top with their added cells in red (run 36).
 
@@ -63,29 +66,39 @@ path and SRAM-input path keeps positive slack at both corners of both
 grades. The least is on the 1 GHz top's read paths from the banks into the
 lanes' multipliers: +1.2 ps in sign-off, whose worst path in release 1.4 had
 +11.2 ps, and +1.8 ps through the worst bank read pin in `make
-sram-bypass-paths` (release 1.4: +28.6 ps). Release 1.5 ran on run 34's
-release 1.4 databases in the project's build folder, not from a clean
-checkout, and `make -k signoff` and `make handoff` have not been run from
-one for this release. The `--release` runs of the four ECO configurations
-gave SIGNOFF PASS for both slices (30 checks) and SIGNOFF FAIL for both tops
-on their DRC rows alone.
+sram-bypass-paths` (release 1.4: +28.6 ps).
+
+Run 37 is the release run: from a clean checkout, `make -k signoff
+SIGNOFF_FLAGS=--record` of both grades (its two grade targets side by
+side), which built release 1.4 from committed files, signed it off with its
+own checks, made the ECO and signed that off with its own checks; one `make
+handoff` of both releases; and the `--release` runs of all eight
+configurations, each with its own `--out`. Release 1.4 rebuilt as in run
+34 and release 1.5 as in run 36: every synthesized netlist and every final
+and ECO'd DEF, netlist and SPEF byte for byte, every GDS equal by KLayout's
+`strmcmp`, and the hand-off views of both releases too, and every figure
+that sign-off records came out unchanged. The release runs gave SIGNOFF
+PASS for all four slices (29 checks for release 1.4's, 30 for the ECO'd)
+and SIGNOFF FAIL for all four tops on their DRC rows alone, with every
+record check passing; `make -k` ended on `review-check` (S12) alone at each
+grade.
 
 | Figure | 800 MHz, 1.4 | 800 MHz, 1.5 | 1 GHz, 1.4 | 1 GHz, 1.5 | Run |
 |---|---|---|---|---|---|
-| Sign-off, slice | PASS | PASS | PASS | PASS | 34, 36 |
-| Sign-off, top | OPEN on DRC | OPEN on DRC | OPEN on DRC | OPEN on DRC | 34, 36 |
-| Setup, SS, slice and top | +64.6, +65.9 ps | +64.8, +62.9 ps | +60.6, +11.2 ps | +60.7, +1.2 ps | 34, 36 |
-| Hold, FF, slice and top | +11.4, +7.3 ps | +11.4, +7.4 ps | +9.6, +9.0 ps | +9.6, +9.1 ps | 34, 36 |
-| Flat timing, setup and hold | +50.0, +7.5 ps | +50.1, +7.6 ps | +20.0, +7.5 ps | +4.6, +5.6 ps | 34, 36 |
-| Cells added by the ECO, slice and top | \- | 333, 1,030 | \- | 333, 1,142 | 36 |
-| Placed cells, all levels | 121,691 | 124,053, inside the band | 123,813 | 126,287, reported | 34, 36 |
-| SLVT share, slice and top | 0.6%, 3.9% | 0.6%, 3.7% | 5.1%, 15.1% | 5.0%, 14.6% | 34, 36 |
-| Scan flops never masked in capture | 98.4%, 88.5% | 100%, 100% | the same as 800 MHz | 100%, 100% | 31, 36 |
-| Cells behind the read pins controlled from scan, slice and top | 0 of 422, 0 of 3,424 | 678 of 678, 4,102 of 4,102 | 0 of 397, 0 of 3,430 | 653 of 653, 4,189 of 4,189 | 36 |
-| Cells in front of the SRAM pins observed in capture, slice and top | 2,815 of 5,040, 2,676 of 5,286 | 5,039, 4,880 | 2,747 of 5,078, 2,793 of 5,363 | 5,077, 4,955 | 36 |
-| Power, slice and top | 17.24, 103.6 mW | 17.32, 104.2 mW | 21.77, 131.0 mW | 21.87, 131.9 mW | 34, 36 |
-| Static IR drop, top share (VDD) | 1.231% | 1.237% | 1.538% | 1.547% | 34, 36 |
-| Hand-off views, read back | 27 | 27, footprint equal to 1.4 | 27 | 27, footprint equal to 1.4 | 34, 36 |
+| Sign-off, slice | PASS | PASS | PASS | PASS | 34, 36, 37 |
+| Sign-off, top | OPEN on DRC | OPEN on DRC | OPEN on DRC | OPEN on DRC | 34, 36, 37 |
+| Setup, SS, slice and top | +64.6, +65.9 ps | +64.8, +62.9 ps | +60.6, +11.2 ps | +60.7, +1.2 ps | 34, 36, 37 |
+| Hold, FF, slice and top | +11.4, +7.3 ps | +11.4, +7.4 ps | +9.6, +9.0 ps | +9.6, +9.1 ps | 34, 36, 37 |
+| Flat timing, setup and hold | +50.0, +7.5 ps | +50.1, +7.6 ps | +20.0, +7.5 ps | +4.6, +5.6 ps | 34, 36, 37 |
+| Cells added by the ECO, slice and top | \- | 333, 1,030 | \- | 333, 1,142 | 36, 37 |
+| Placed cells, all levels | 121,691 | 124,053, inside the band | 123,813 | 126,287, reported | 34, 36, 37 |
+| SLVT share, slice and top | 0.6%, 3.9% | 0.6%, 3.7% | 5.1%, 15.1% | 5.0%, 14.6% | 34, 36, 37 |
+| Scan flops never masked in capture | 98.4%, 88.5% | 100%, 100% | the same as 800 MHz | 100%, 100% | 31, 36, 37 |
+| Cells behind the read pins controlled from scan, slice and top | 0 of 422, 0 of 3,424 | 678 of 678, 4,102 of 4,102 | 0 of 397, 0 of 3,430 | 653 of 653, 4,189 of 4,189 | 36, 37 |
+| Cells in front of the SRAM pins observed in capture, slice and top | 2,815 of 5,040, 2,676 of 5,286 | 5,039, 4,880 | 2,747 of 5,078, 2,793 of 5,363 | 5,077, 4,955 | 36, 37 |
+| Power, slice and top | 17.24, 103.6 mW | 17.32, 104.2 mW | 21.77, 131.0 mW | 21.87, 131.9 mW | 34, 36, 37 |
+| Static IR drop, top share (VDD) | 1.231% | 1.237% | 1.538% | 1.547% | 34, 36, 37 |
+| Hand-off views, read back | 27 | 27, footprint equal to 1.4 | 27 | 27, footprint equal to 1.4 | 34, 36, 37 |
 
 ## Release 1.4
 
@@ -170,8 +183,10 @@ stands. Release 1.0 stays buildable from its commit.
 Each figure names the run that made it (runs/index.rst gives each run's
 commit; `bench` is the sign-off testbench). Run 34 is the release run of
 release 1.4. It rebuilt run 30's layouts at both grades, and every figure
-that sign-off records came out equal to run 30's. Release 1.5's figures
-stand beside release 1.4's in its own section above.
+that sign-off records came out equal to run 30's. Run 37, the release run
+of release 1.5 from a clean checkout, rebuilt release 1.4 again and gave
+every figure below unchanged. Release 1.5's figures stand beside release
+1.4's in its own section above.
 
 | Target | Required | 800 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
@@ -247,19 +262,22 @@ SIGNOFF PASS and both ECO'd tops open on the DRC tool row alone; the own
 checks on the ECO'd netlists (scan shift, scan capture with no SRAM mask
 and its two bad inputs, four-state reset, flat timing, cell targets,
 footprint, the bench on both netlists); BIST with `test_mode` high; the count of both sides of the
-SRAMs; the slack table of every SRAM pin; and the hand-off views of both
-grades with their footprint held to release 1.4's (runs 35 and 36).
+SRAMs; the slack table of every SRAM pin; the hand-off views of both
+grades with their footprint held to release 1.4's (runs 35 and 36); and the
+release run from a clean checkout, in which both releases rebuilt at both
+grades as before and signed off as before (run 37).
 
 Open:
 
 - The top's DRC at both grades: sign-off draws an SRAM that has no layout
   as its LEF pins only at the level that places it, so at the top the
   slice's via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464
-  markers in runs 20, 23, 28, 30 and 34 at 800 MHz and in runs 26, 28, 30
-  and 34 at 1 GHz, 610 and 998 in the draws of run 19). This is a fault of
-  the sign-off command, listed in 'tool:' rows of signoff/pending, and the
+  markers in runs 20, 23, 28, 30, 34 and 37 at 800 MHz and in runs 26, 28,
+  30, 34 and 37 at 1 GHz, 610 and 998 in the draws of run 19, and at the
+  ECO'd tops of both grades in runs 36 and 37). This is a fault of the
+  sign-off command, listed in 'tool:' rows of signoff/pending, and the
   installed version gave the same markers when it was tried again in runs
-  30 and 34.
+  30, 34 and 37.
   The project's check `make drc-nested` stands in for it at both grades:
   every marker lies on those pins, and the slice's own run, which draws
   them, is clean.
@@ -325,10 +343,6 @@ Open:
   (E2). The 1 GHz top's worst path, a bank read into a lane's multiplier,
   keeps +1.2 ps where release 1.4 had +11.2 ps (E5). All pass sign-off.
   Shift power with the bypass active has not been estimated (E7).
-- Release 1.5 ran on run 34's release 1.4 databases in the project's build
-  folder: `make -k signoff` and `make handoff` of both releases from a
-  clean checkout have not been run for it, so that release 1.4 still
-  rebuilds as in run 34 rests on its inputs being unchanged.
 
 ## Building and testing
 
