@@ -354,7 +354,8 @@ equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
 grade it runs the lock check of both configurations, the workload run at
 all eight offsets at 1.0 ns and the early sign-off of both levels, on the
 placed slice and the synthesized top. The scan capture check stays out of
-CI, which takes about 18 minutes of its 20: it needs both routed netlists,
+CI, which takes 17 to 19 minutes of its 20 (19 min 21 s at commit c0993dd,
+from a clean clone with an empty HOME on 15 cores): it needs both routed netlists,
 and a run on the placed slice alone would need a bench with the slice's
 ports. The sign-off bench on release 1.5's patched RTL (`make
 bench-sram-bypass`, about three minutes on one thread) stays out of CI for
