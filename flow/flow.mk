@@ -131,7 +131,10 @@ $(TOP)-route: build/$(TOP)/route/route.odb
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),route,build/$(level)/cts/cts.odb flow/route.tcl \
   $(FLOW_LIBRARY) $(call level_settings,$(level)) $(wildcard constraints/$(call design_of,$(level))/route_hold.sdc))))
+# The router writes a congestion report only where it finds congestion, so
+# an earlier run's report is removed first
 build/%/route/route.odb: build/%/route/inputs.sha256
+	rm -f $(@D)/congestion.rpt $(@D)/congestion_repaired.rpt
 	$(call run_layout,$*,flow/route.tcl,$(@D)/route.log)
 
 build/%/route/route.def build/%/route/route.v build/%/route/route.spef: build/%/route/route.odb ;

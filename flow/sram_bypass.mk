@@ -11,10 +11,12 @@ SRAM_BYPASS_RESULTS := $(foreach level,$(LEVELS),build/$(level)/sram_bypass/sram
 .PHONY: sram-bypass sram-bypass-synth sram-bypass-paths
 sram-bypass: $(SRAM_BYPASS_RESULTS)
 
-# Slice
+# Slice. As in the route stage, an earlier run's congestion report is
+# removed first, since the router writes one only where it finds congestion.
 $(eval $(call stage_stamp,$(SLICE),sram_bypass,build/$(SLICE)/final/final.odb build/$(SLICE)/final/final.spef \
   flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(SLICE))))
 build/$(SLICE)/sram_bypass/sram_bypass.odb: build/$(SLICE)/sram_bypass/inputs.sha256
+	rm -f $(@D)/congestion.rpt
 	$(call run_layout,$(SLICE),flow/sram_bypass.tcl,$(@D)/sram_bypass.log)
 
 $(eval $(call slice_view_rules,sram_bypass))
@@ -23,6 +25,7 @@ $(eval $(call slice_view_rules,sram_bypass))
 $(eval $(call stage_stamp,$(TOP),sram_bypass,build/$(TOP)/final/final.odb build/$(TOP)/final/final.spef \
   flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(TOP)) $(SRAM_BYPASS_SLICE_VIEWS)))
 build/$(TOP)/sram_bypass/sram_bypass.odb: build/$(TOP)/sram_bypass/inputs.sha256
+	rm -f $(@D)/congestion.rpt
 	$(call run_layout,$(TOP),flow/sram_bypass.tcl,$(@D)/sram_bypass.log)
 
 build/%/sram_bypass/sram_bypass.def build/%/sram_bypass/sram_bypass.v build/%/sram_bypass/sram_bypass.spef: \

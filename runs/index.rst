@@ -91,12 +91,12 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 36  fece249 top 1GHz   sign-off  +1.2   0      +9.1    1        464 33,867  5,265
 37  c430733 pifo_slice sign-off  +64.6  0      +11.4   0        0   22,437  3,557
 37  c430733 iller_pifo sign-off  +65.9  0      +7.3    0        464 31,943  5,026
-37  c430733 slice 1GHz sign-off  +60.6  0      +9.6    3        0   22,772  3,625
-37  c430733 top 1GHz   sign-off  +11.2  0      +9.0    1        464 32,725  5,113
+37  c430733 slice 1GHz sign-off  +60.6  0      +9.6    0        0   22,772  3,625
+37  c430733 top 1GHz   sign-off  +11.2  0      +9.0    0        464 32,725  5,113
 37  c430733 pifo_slice ECO s-o   +64.8  0      +11.4   0        0   22,770  3,605
-37  c430733 iller_pifo ECO s-o   +62.9  0      +7.4    1        464 32,973  5,165
+37  c430733 iller_pifo ECO s-o   +62.9  0      +7.4    0        464 32,973  5,165
 37  c430733 slice 1GHz ECO s-o   +60.7  0      +9.6    1        0   23,105  3,673
-37  c430733 top 1GHz   ECO s-o   +1.2   0      +9.1    1        464 33,867  5,265
+37  c430733 top 1GHz   ECO s-o   +1.2   0      +9.1    0        464 33,867  5,265
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -139,4 +139,14 @@ releases at both grades, ``make handoff`` and the eight release runs; an
 ECO row gives the router's figures of the ECO stage on its own extraction,
 and the ECO's cell count. Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
-run counts the deck's markers in the windows that it drew.
+run counts the deck's markers in the windows that it drew. The Overflow
+column of run 37's rows is the final global route's: the total of the
+route stage's final congestion report for a released level, and the
+entries of the ECO stage's congestion report (none written means 0) for an
+ECO'd level. The layouts of runs 34 and 36 are the same, but three of their
+sign-off rows give other figures there: run 34's 3 and 1 at 1 GHz equal the
+last overflow that the router printed between its iterations, before its
+final report of 0, and run 36's 1 at both ECO'd tops is a congestion report
+left in the project's build folder by an earlier try of the ECO stage. The
+route and ECO stages now remove an earlier report before they run, since
+the router writes one only where it finds congestion.

@@ -30,8 +30,9 @@ the drop maps of both rails at both grades (`make ir-map`).
 Release 1.5 is commit d2147be, and its release run (run 37) is from a
 clean checkout of commit c430733, which adds records, documents, one
 check's refactoring and one picture rule, and changes no result. Release
-1.5 adds a test-mode bypass to every SRAM and flow bank, made as a functional ECO on release 1.4's routed
-layouts at both grades (doc/plan.rst, section SRAM test bypass). While
+1.5 adds a test-mode bypass to every SRAM and flow bank, made as a
+functional ECO on release 1.4's routed layouts at both grades (doc/plan.rst,
+section SRAM test bypass). While
 `test_mode` is high each wrapper reads back its SRAM's write data with the
 enable, address and mask-select pins folded in by XOR, so that one capture
 controls the logic behind the read data and observes the logic in front of
@@ -354,9 +355,9 @@ equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
 grade it runs the lock check of both configurations, the workload run at
 all eight offsets at 1.0 ns and the early sign-off of both levels, on the
 placed slice and the synthesized top. The scan capture check stays out of
-CI, which takes 17 to 19 minutes of its 20 (19 min 21 s at commit c0993dd,
-from a clean clone with an empty HOME on 15 cores): it needs both routed netlists,
-and a run on the placed slice alone would need a bench with the slice's
+CI, which takes 17 to 19 minutes of its 20 (19 min 21 s at commit
+c0993dd, from a clean clone with an empty HOME on 15 cores): it needs both
+routed netlists, and a run on the placed slice alone would need a bench with the slice's
 ports. The sign-off bench on release 1.5's patched RTL (`make
 bench-sram-bypass`, about three minutes on one thread) stays out of CI for
 the same reason; it runs inside the ECO'd levels' sign-off.
