@@ -1,8 +1,10 @@
 // Slice writes and the spine's copy of each slice's bucket width. While any
 // port holds a slice write, every enq port stays closed. Once no other
 // descriptor waits at a port head and nothing tagged is left between the tag
-// stage and the slices, the write of the lowest port is sent, and its head is
-// released when the slice's answer has been captured here.
+// stage and the slices, the oldest write is sent (the lowest port among
+// writes of one cycle), and its head is released when the slice's answer has
+// been captured here. The enqueue lanes take no request while a write waits
+// for its answer.
 module cfg_decode (
   input  logic            clk,
   input  logic            rst_n,
@@ -12,9 +14,11 @@ module cfg_decode (
   input  logic [3:0][1:0] head_kind,
   input  logic [3:0][9:0] head_flow,
   input  logic [3:0]      holds_slice_write,
+  input  logic [3:0]      transfer_late,
   input  logic            lanes_empty,
   input  logic            crossbar_empty,
   output logic            ports_open,
+  output logic            lanes_hold,
   output logic [3:0]      slice_write_pop,
   output logic [3:0]      slice_cfg_valid,
   output logic [1:0]      slice_cfg_reg,
@@ -31,18 +35,25 @@ module cfg_decode (
   logic [1:0] target;
   logic [3:0] ack;
   logic [3:0] pending;
+  logic [3:0] early;
   logic       other_waiting;
   logic       send;
   logic [1:0] first;
   logic       write_clock;
 
   // Port heads
+  // A write taken in the cycle after another one's transfer is late. It
+  // waits for every earlier write, also one still behind a packet, since
+  // that packet keeps other_waiting set until it has left its port.
   always_comb begin
     first = 2'd0;
     other_waiting = 1'b0;
-    for (int p = 3; p >= 0; p--) begin
+    for (int p = 0; p < 4; p++) begin
       pending[p] = head_valid[p] && head_kind[p] == KIND_SLICE_WRITE;
-      if (pending[p]) begin
+      early[p] = pending[p] && !transfer_late[p];
+    end
+    for (int p = 3; p >= 0; p--) begin
+      if (early == 4'd0 ? pending[p] : early[p]) begin
         first = 2'(p);
       end
       if (head_valid[p] && head_kind[p] != KIND_SLICE_WRITE) begin
@@ -53,6 +64,10 @@ module cfg_decode (
 
   assign send = !waiting && pending != 4'd0 && !other_waiting && lanes_empty && crossbar_empty;
   assign ports_open = !init_busy && !waiting && holds_slice_write == 4'd0;
+
+  // A descriptor taken in the cycle after the write's transfer reaches its
+  // port head after the send, so it is held here and tagged with the new width
+  assign lanes_hold = waiting;
 
   // Write sequence
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module enq_port (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        open,
+  input  logic        writes_held,
   input  logic        enq_valid,
   output logic        enq_ready,
   input  logic [63:0] enq_desc,
@@ -15,7 +16,8 @@ module enq_port (
   output logic [1:0]  head_kind,
   output logic [9:0]  head_flow,
   output logic [29:0] head_payload,
-  output logic        holds_slice_write
+  output logic        holds_slice_write,
+  output logic        head_late
 );
 
   localparam logic [1:0] KIND_SLICE_WRITE = 2'd2;
@@ -23,6 +25,7 @@ module enq_port (
 
   logic [41:0] head;
   logic [41:0] skid;
+  logic        skid_late;
   logic        skid_valid;
   logic        store;
   logic        head_free;
@@ -70,12 +73,16 @@ module enq_port (
     .gated_clk   (skid_clock)
   );
 
+  // A slice write that arrives while another is held anywhere is marked
+  // late, so that cfg_decode sends the writes in the order of their transfers
   always_ff @(posedge head_clock) begin
     head <= skid_valid ? skid : enq_desc[63:22];
+    head_late <= skid_valid ? skid_late : writes_held;
   end
 
   always_ff @(posedge skid_clock) begin
     skid <= enq_desc[63:22];
+    skid_late <= writes_held;
   end
 
   // Head fields

@@ -90,6 +90,9 @@ module iller_pifo (
   logic [3:0]       head_pop;
   logic [3:0]       head_packet;
   logic [3:0]       holds_slice_write;
+  logic [3:0]       transfer_late;
+  logic             writes_held;
+  logic             lanes_hold;
   logic [3:0]       slice_write_pop;
 
   // Lanes
@@ -260,6 +263,7 @@ module iller_pifo (
       .rst_n             (traffic_rst_n),
       .test_enable       (test_enable),
       .open              (ports_open),
+      .writes_held       (writes_held),
       .enq_valid         (enq_valid[p]),
       .enq_ready         (enq_ready[p]),
       .enq_desc          (enq_desc[p]),
@@ -268,11 +272,12 @@ module iller_pifo (
       .head_kind         (head_kind[p]),
       .head_flow         (head_flow[p]),
       .head_payload      (head_payload[p]),
-      .holds_slice_write (holds_slice_write[p])
+      .holds_slice_write (holds_slice_write[p]),
+      .head_late         (transfer_late[p])
     );
 
     // Slice writes stay at the port head until cfg_decode has sent them.
-    assign op_valid[p] = head_valid[p] && !head_kind[p][1];
+    assign op_valid[p] = head_valid[p] && !head_kind[p][1] && !lanes_hold;
     assign op_kind[p] = head_kind[p][0];
     assign op_flow[p] = head_flow[p];
     assign op_payload[p] = head_payload[p];
@@ -283,6 +288,7 @@ module iller_pifo (
 
   // Slice writes and bucket widths
   assign lanes_empty = stage_valid[3:0] == '0;
+  assign writes_held = holds_slice_write != 4'd0;
 
   cfg_decode u_cfg_decode (
     .clk               (clk),
@@ -293,9 +299,11 @@ module iller_pifo (
     .head_kind         (head_kind),
     .head_flow         (head_flow),
     .holds_slice_write (holds_slice_write),
+    .transfer_late     (transfer_late),
     .lanes_empty       (lanes_empty),
     .crossbar_empty    (crossbar_empty),
     .ports_open        (ports_open),
+    .lanes_hold        (lanes_hold),
     .slice_write_pop   (slice_write_pop),
     .slice_cfg_valid   (slice_cfg_valid),
     .slice_cfg_reg     (slice_cfg_reg),
