@@ -31,10 +31,13 @@ endif
 # Design behind a level's configuration
 design_of = $(if $(SUFFIX),$(patsubst %$(SUFFIX),%,$(1)),$(1))
 
-# Constraint files of a level, with the grade's figures and the modes that
-# its SDC files source: $(call sdc_sources,LEVEL[,MODE])
-sdc_sources = $(if $(2),constraints/$(1)/$(2).sdc,$(wildcard constraints/$(1)/*.sdc)) constraints/grades/$(GRADE).sdc \
-  $(wildcard constraints/modes/$(call design_of,$(1))_$(or $(2),*).sdc)
+# Constraint files of a level, with the grade's figures, the modes that its
+# SDC files source and every file that those source in turn:
+# $(call sdc_sources,LEVEL[,MODE])
+sdc_sourced = $(shell files="$(1)"; all=""; while [ -n "$$files" ]; do all="$$all $$files"; \
+  files=$$(awk '$$1 == "source" { print $$2 }' $$files | sort -u); done; echo $$all)
+sdc_sources = $(sort $(call sdc_sourced,$(if $(2),constraints/$(1)/$(2).sdc,$(wildcard constraints/$(1)/*.sdc)) \
+  constraints/grades/$(GRADE).sdc $(wildcard constraints/modes/$(call design_of,$(1))_$(or $(2),*).sdc)))
 
 include tools/tools.mk
 

@@ -12,6 +12,9 @@ $(TOP)_SDC ?= constraints/$(TOP)/func.sdc
 
 FLOW_LIBRARY := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS)
 
+# Constraints that a level's stages read, with every file that they source
+level_constraints = $(sort $($(1)_SDC) $(call sdc_sources,$(1),func))
+
 # Settings of a level: a grade's own file reads the 800 MHz grade's first,
 # and may place the pins from a file beside it
 level_settings = $(sort flow/$(1)/setup.tcl flow/$(call design_of,$(1))/setup.tcl $(wildcard flow/$(1)/pins.txt))
@@ -73,7 +76,7 @@ build/$(SLICE)/floorplan/floorplan.odb: build/$(SLICE)/floorplan/inputs.sha256
 	$(call run_layout,$(SLICE),flow/floorplan.tcl,$(@D)/floorplan.log)
 
 $(eval $(call stage_stamp,$(SLICE),place,build/$(SLICE)/floorplan/floorplan.odb flow/place.tcl \
-  $(FLOW_LIBRARY) $(call level_settings,$(SLICE))))
+  $(FLOW_LIBRARY) $(call level_settings,$(SLICE)) $(call level_constraints,$(SLICE))))
 build/$(SLICE)/place/place.odb: build/$(SLICE)/place/inputs.sha256
 	$(call run_layout,$(SLICE),flow/place.tcl,$(@D)/place.log)
 
@@ -110,7 +113,7 @@ build/$(TOP)/floorplan/floorplan.odb: build/$(TOP)/floorplan/inputs.sha256
 	$(call run_layout,$(TOP),flow/floorplan.tcl,$(@D)/floorplan.log)
 
 $(eval $(call stage_stamp,$(TOP),place,build/$(TOP)/floorplan/floorplan.odb flow/place.tcl \
-  $(FLOW_LIBRARY) $(call level_settings,$(TOP))))
+  $(FLOW_LIBRARY) $(call level_settings,$(TOP)) $(call level_constraints,$(TOP))))
 build/$(TOP)/place/place.odb: build/$(TOP)/place/inputs.sha256
 	$(call run_layout,$(TOP),flow/place.tcl,$(@D)/place.log)
 
@@ -119,7 +122,7 @@ $(SLICE)-cts: build/$(SLICE)/cts/cts.odb
 $(TOP)-cts: build/$(TOP)/cts/cts.odb
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),cts,build/$(level)/place/place.odb flow/cts.tcl \
-  flow/$(call design_of,$(level))/clock.tcl $(FLOW_LIBRARY) $(call level_settings,$(level)))))
+  flow/$(call design_of,$(level))/clock.tcl $(FLOW_LIBRARY) $(call level_settings,$(level)) $(call level_constraints,$(level)))))
 build/%/cts/cts.odb: build/%/cts/inputs.sha256
 	$(call run_layout,$*,flow/cts.tcl,$(@D)/cts.log)
 
@@ -130,7 +133,8 @@ $(SLICE)-route: build/$(SLICE)/route/route.odb
 $(TOP)-route: build/$(TOP)/route/route.odb
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),route,build/$(level)/cts/cts.odb flow/route.tcl \
-  $(FLOW_LIBRARY) $(call level_settings,$(level)) $(wildcard constraints/$(call design_of,$(level))/route_hold.sdc))))
+  $(FLOW_LIBRARY) $(call level_settings,$(level)) $(call level_constraints,$(level)) \
+  $(wildcard constraints/$(call design_of,$(level))/route_hold.sdc))))
 # The router writes a congestion report only where it finds congestion, so
 # an earlier run's report is removed first
 build/%/route/route.odb: build/%/route/inputs.sha256
@@ -145,7 +149,7 @@ $(SLICE)-final: build/$(SLICE)/final/final.gds build/$(SLICE)/final/final.png $(
 $(TOP)-final: build/$(TOP)/final/final.gds build/$(TOP)/final/final.png build/$(TOP)/final/clocks.rpt
 
 $(foreach level,$(LEVELS),$(eval $(call stage_stamp,$(level),final,build/$(level)/route/route.odb flow/final.tcl \
-  $(FLOW_LIBRARY) $(call level_settings,$(level)))))
+  $(FLOW_LIBRARY) $(call level_settings,$(level)) $(call level_constraints,$(level)))))
 build/%/final/final.odb: build/%/final/inputs.sha256
 	$(call run_layout,$*,flow/final.tcl,$(@D)/final.log)
 
@@ -243,13 +247,13 @@ define clock_report
 	cat $@
 endef
 
-build/%/cts/clocks.rpt: build/%/cts/cts.odb scripts/clock_report.tcl constraints/%/func.sdc \
-    constraints/%/mbist.sdc constraints/%/shift.sdc
+build/%/cts/clocks.rpt: build/%/cts/cts.odb scripts/clock_report.tcl
 	$(call clock_report,$*,$<)
 
-build/%/final/clocks.rpt: build/%/final/final.odb scripts/clock_report.tcl constraints/%/func.sdc \
-    constraints/%/mbist.sdc constraints/%/shift.sdc
+build/%/final/clocks.rpt: build/%/final/final.odb scripts/clock_report.tcl
 	$(call clock_report,$*,$<,$(@D)/final.spef)
+
+$(foreach level,$(LEVELS),$(foreach stage,cts final,$(eval build/$(level)/$(stage)/clocks.rpt: $(call sdc_sources,$(level)))))
 
 $(SLICE)-clocks: build/$(SLICE)/cts/clocks.rpt build/$(SLICE)/final/clocks.rpt
 $(TOP)-clocks: build/$(TOP)/cts/clocks.rpt build/$(TOP)/final/clocks.rpt
@@ -265,7 +269,7 @@ $(TOP)-eco: build/$(TOP)/eco/eco.odb
 
 define eco_rule
 build/$(1)/eco/eco.odb: build/$(1)/$(ECO_SOURCE)/$(ECO_SOURCE).odb flow/eco.tcl flow/$(call design_of,$(1))/eco.tcl \
-    $(FLOW_LIBRARY) $(call level_settings,$(1))
+    $(FLOW_LIBRARY) $(call level_settings,$(1)) $(call level_constraints,$(1))
 	$$(call run_layout,$(1),flow/eco.tcl,$$(@D)/eco.log,ECO_SOURCE=$(ECO_SOURCE))
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))

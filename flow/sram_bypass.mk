@@ -14,7 +14,7 @@ sram-bypass: $(SRAM_BYPASS_RESULTS)
 # Slice. As in the route stage, an earlier run's congestion report is
 # removed first, since the router writes one only where it finds congestion.
 $(eval $(call stage_stamp,$(SLICE),sram_bypass,build/$(SLICE)/final/final.odb build/$(SLICE)/final/final.spef \
-  flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(SLICE))))
+  flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(SLICE)) $(call level_constraints,$(SLICE))))
 build/$(SLICE)/sram_bypass/sram_bypass.odb: build/$(SLICE)/sram_bypass/inputs.sha256
 	rm -f $(@D)/congestion.rpt
 	$(call run_layout,$(SLICE),flow/sram_bypass.tcl,$(@D)/sram_bypass.log)
@@ -23,7 +23,8 @@ $(eval $(call slice_view_rules,sram_bypass))
 
 # Top, timed against the slice's views after the slice's ECO
 $(eval $(call stage_stamp,$(TOP),sram_bypass,build/$(TOP)/final/final.odb build/$(TOP)/final/final.spef \
-  flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(TOP)) $(SRAM_BYPASS_SLICE_VIEWS)))
+  flow/sram_bypass.tcl $(FLOW_LIBRARY) $(call level_settings,$(TOP)) $(call level_constraints,$(TOP)) \
+  $(SRAM_BYPASS_SLICE_VIEWS)))
 build/$(TOP)/sram_bypass/sram_bypass.odb: build/$(TOP)/sram_bypass/inputs.sha256
 	rm -f $(@D)/congestion.rpt
 	$(call run_layout,$(TOP),flow/sram_bypass.tcl,$(@D)/sram_bypass.log)
