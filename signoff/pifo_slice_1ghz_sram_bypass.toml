@@ -40,7 +40,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
-# Slice ports: registered on both sides, 250 ps kept inside of each 962 ps port path
+# Slice ports: registered on both sides, 252 ps kept inside of each 962 ps port path
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.71]

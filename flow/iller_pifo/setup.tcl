@@ -24,7 +24,7 @@ set spine_minimum 40.0
 set core_margin 0.54
 set bank_master fakeregfile_128x64
 set bank_halo 1.08
-# Strip inside each bank's pin edge kept free of M5, one M5 pitch
+# Strip inside each bank's pin edge kept free of M5, one and a half M5 pitches (0.048 um each)
 set bank_edge_keepout 0.072
 set tap_master TAPCELL_ASAP7_75t_L
 # Least room between the bank columns, which holds the lanes and the read and
