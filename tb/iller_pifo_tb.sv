@@ -3088,6 +3088,12 @@ module iller_pifo_tb;
     wait_cycles(20);
     drain();
     write_beside_packet();
+
+    // Width writes against a packet of another pipe, and against each other
+    width_write_race(1, 0);
+    width_write_race(1, 1);
+    width_write_pair(2, 0, 3, 5, 8);
+    width_write_pair(2, 3, 0, 8, 5);
   endtask
 
   // A width write and a packet for the same empty slice reach two ports in
@@ -3148,6 +3154,158 @@ module iller_pifo_tb;
         error($sformatf("width write beside a packet on port %0d: next rank %0d after %0d does not match the width that the first showed",
                         port, probe_rank, first_rank));
     end
+  endtask
+
+  // Transfer cycles of the last descriptors queued on two pipes
+  task automatic transfer_cycles(int first_pipe, int second_pipe, output longint first_cycle, output longint second_cycle);
+    first_cycle = -1;
+    second_cycle = -1;
+    for (int waited = 0; waited < 40 && (first_cycle < 0 || second_cycle < 0); waited++) begin
+      wait_cycles(1);
+      if (first_cycle < 0 && lane_queue[first_pipe].size() == 0)
+        first_cycle = cycle;
+      if (second_cycle < 0 && lane_queue[second_pipe].size() == 0)
+        second_cycle = cycle;
+    end
+  endtask
+
+  // A width write of G = 6 on pipe 3 and a packet Y on pipe 2 for one empty
+  // slice, Y in the write's cycle or `delay` cycles later. Three entries of
+  // rank 100 wait in the held deq port, so V is 100 and they do not stop the
+  // write. Either Y is tagged after the write and clamped at the top to
+  // V + 959, or it is tagged with G = 10 as V + 4,027 and reaches the slice
+  // first, which then rejects the write. A probe Z sent once the ports reopen
+  // is clamped under either width, so its rank shows the width that stayed.
+  task automatic width_write_race(int slice, int delay);
+    string name;
+    int held [3];
+    int packet;
+    int probe;
+    int vtime;
+    int cost;
+    int new_width;
+    int new_limit;
+    int old_limit;
+    longint write_cycle;
+    longint packet_cycle;
+    bit tagged_after;
+    bit taken_first;
+    name = $sformatf("width write beside a packet %0d cycle%s later on slice %0d", delay, (delay == 1) ? "" : "s", slice);
+    vtime = 100;
+    cost = 4027;
+    new_width = 6;
+    new_limit = int'(clamp_limit(new_width));
+    old_limit = int'(clamp_limit(DEFAULT_WIDTH));
+    core_reset();
+    set_ready(READY_LOW);
+
+    // V moves to 100 as the held entries leave the slice
+    foreach (held[i])
+      held[i] = send_packet(0, slice + 4 * (10 + i), vtime);
+    wait_lanes_empty();
+    wait_cycles(40);
+
+    // Write and packet
+    send(3, slice_write_descriptor(slice, 0, new_width));
+    send_idle(2, delay);
+    packet = send_packet(2, slice + 4 * 20, cost);
+    transfer_cycles(3, 2, write_cycle, packet_cycle);
+    if (write_cycle < 0 || packet_cycle != write_cycle + delay)
+      error($sformatf("%s: the write transferred in cycle %0d and Y in cycle %0d, so the case missed its timing",
+                      name, write_cycle, packet_cycle));
+
+    // The model counts the held entries against the write and rejects it.
+    // The slice takes it unless Y got there first, so the model gets G = 6
+    // here, with both widths open to Y, and is settled again from the ranks.
+    model.settle_width(slice, new_width);
+
+    // Probe once the ports have reopened
+    wait_cycles(40);
+    if (enq_ready !== 4'b1111)
+      error($sformatf("%s: enq_ready %b 40 cycles after the write", name, enq_ready));
+    probe = send_packet(2, slice + 4 * 21, 16000);
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // The first of Y and Z to leave shows the width that stayed
+    clear_logs();
+    logging = 1;
+    set_ready(READY_HIGH);
+    for (int waited = 0; waited < 100 && !rank_log.exists(packet) && !rank_log.exists(probe); waited++)
+      wait_cycles(1);
+    if (rank_log.exists(packet))
+      model.settle_width(slice, (rank_log[packet] == vtime + cost) ? DEFAULT_WIDTH : new_width);
+    else if (rank_log.exists(probe))
+      model.settle_width(slice, (rank_log[probe] == vtime + old_limit) ? DEFAULT_WIDTH : new_width);
+    drain();
+    logging = 0;
+
+    // Outcome check. The clamp mark does not reach the block's ports, so
+    // the ranks alone tell the two outcomes apart.
+    foreach (held[i])
+      if (!rank_log.exists(held[i]) || rank_log[held[i]] != vtime)
+        error($sformatf("%s: held handle %0d left with rank %0d, expected %0d, so V was not %0d", name, held[i],
+                        rank_log.exists(held[i]) ? rank_log[held[i]] : -1, vtime, vtime));
+    if (!rank_log.exists(packet) || !rank_log.exists(probe)) begin
+      error($sformatf("%s: Y (handle %0d) or Z (handle %0d) never left deq%0d", name, packet, probe, slice));
+      return;
+    end
+    tagged_after = rank_log[packet] == vtime + new_limit && rank_log[probe] == vtime + new_limit;
+    taken_first = rank_log[packet] == vtime + cost && rank_log[probe] == vtime + old_limit;
+    $display("%s: Y rank %0d, Z rank %0d (V %0d)", name, rank_log[packet], rank_log[probe], vtime);
+    if (!tagged_after && !taken_first) begin
+      string shown;
+      if (rank_log[probe] == vtime + new_limit)
+        shown = $sformatf("Z shows G = %0d taken by the slice", new_width);
+      else if (rank_log[probe] == vtime + old_limit)
+        shown = $sformatf("Z shows G = %0d kept by the slice", DEFAULT_WIDTH);
+      else
+        shown = "Z shows neither width";
+      error($sformatf("%s: Y left with rank %0d and Z with %0d, %s. Expected Y and Z at %0d (Y tagged after the write, G = %0d) or Y at %0d and Z at %0d (Y taken first, write rejected)",
+                      name, rank_log[packet], rank_log[probe], shown, vtime + new_limit, new_width, vtime + cost,
+                      vtime + old_limit));
+    end
+  endtask
+
+  // Two width writes to one empty slice in consecutive cycles from two pipes.
+  // The later transfer must win, whichever pipe it came from. V is 0 after
+  // the reset, so a probe above both clamp limits is ranked 15 * 2^G - 1.
+  task automatic width_write_pair(int slice, int first_pipe, int second_pipe, int first_width, int second_width);
+    string name;
+    int probe;
+    int shown;
+    longint first_cycle;
+    longint second_cycle;
+    name = $sformatf("width writes %0d on pipe %0d then %0d on pipe %0d to slice %0d", first_width, first_pipe,
+                     second_width, second_pipe, slice);
+    core_reset();
+    send(first_pipe, slice_write_descriptor(slice, 0, first_width));
+    send_idle(second_pipe, 1);
+    send(second_pipe, slice_write_descriptor(slice, 0, second_width));
+    transfer_cycles(first_pipe, second_pipe, first_cycle, second_cycle);
+    if (first_cycle < 0 || second_cycle != first_cycle + 1)
+      error($sformatf("%s: the writes transferred in cycles %0d and %0d, so the case missed its timing", name,
+                      first_cycle, second_cycle));
+    wait_lanes_empty();
+    wait_cycles(40);
+
+    clear_logs();
+    logging = 1;
+    probe = send_packet(1, slice + 4 * 20, 16000);
+    drain();
+    logging = 0;
+    if (!rank_log.exists(probe)) begin
+      error($sformatf("%s: probe handle %0d never left deq%0d", name, probe, slice));
+      return;
+    end
+    shown = -1;
+    for (int width = WIDTH_MIN; width <= WIDTH_MAX; width++)
+      if (rank_log[probe] == int'(clamp_limit(width)))
+        shown = width;
+    $display("%s: probe rank %0d, G = %0d", name, rank_log[probe], shown);
+    if (shown != second_width)
+      error($sformatf("%s: probe left with rank %0d, which shows G = %0d, expected %0d from G = %0d of the later write",
+                      name, rank_log[probe], shown, int'(clamp_limit(second_width)), second_width));
   endtask
 
   // Traffic that keeps running across a reset
