@@ -186,16 +186,16 @@ Throughput and scrub visits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block schedules 3.2 G packets/s at 800 MHz when the four enqueues of a
-cycle use four different banks and four different slices (Iller-PIFO
-interface, section Throughput and latency). The spine keeps a 42-bit last
-tag for each flow, with a 10-bit era that counts the wraps of each slice's
-V, and it visits every flow word so that no tag left alone can count as
-ahead of V again (Iller-PIFO interface, section Scrubbing). Free visits read
-a bank only in a cycle in which no lane wants it, and they move on when the
-bank is busy. A forced visit falls due every 8,192 cycles, waits up to eight
-cycles for a bank that no lane wants, and is then granted ahead of the
-lanes. This is the fix of design review S5, and two of its effects reach the
-ports.
+cycle use four different banks and four different slices, less the bank reads
+that rewinds and urgent scrub visits take ahead of the lanes (Iller-PIFO
+interface, section Throughput and latency). The spine keeps a 42-bit last tag
+for each flow, with a 10-bit era that counts the wraps of each slice's V, and
+it visits every flow word so that no tag left alone can count as ahead of V
+again (Iller-PIFO interface, section Scrubbing). Free visits read a bank only
+in a cycle in which no lane wants it, and they move on when the bank is busy.
+A forced visit falls due every 8,192 cycles, waits up to eight cycles for a
+bank that no lane wants, and is then granted ahead of the lanes. This is the
+fix of design review S5, and two of its effects reach the ports.
 
 * With each lane on a fixed bank, that bank is wanted in every cycle, so a
   forced visit of a flow in a lane's busy bank costs that lane one transfer.
@@ -325,7 +325,8 @@ touched by ``rst_n``.
    same.
 #. Assert ``rst_n`` for at least four ``clk`` cycles. ``enqN_ready``,
    ``deqN_valid`` and ``drop_valid`` are 0 from the first clock edge of the
-   reset.
+   reset. A transfer at that edge still happens: a descriptor taken then is
+   lost with the queued entries, and an entry taken then has left.
 #. Release ``rst_n``. The core leaves reset two or three ``clk`` cycles later
    and the slices one cycle after that. The top then writes every flow word
    (128 cycles), and only then raises ``enqN_ready``, at most 136 cycles after
@@ -679,8 +680,9 @@ register, and its instructions are given in Iller-PIFO interface, section Test
 access port.
 
 #. Load MBIST_RUN (``0010``) and shift a 1 into its data register. The run
-   bit crosses into ``clk``, every ``enq`` port closes and every ``deq`` port
-   goes idle.
+   bit crosses into ``clk``, every ``enq`` port closes, and every ``deq``
+   port and the drop port go idle. An entry offered on a ``deq`` port is
+   withdrawn.
 #. Load MBIST_STAT (``0011``) and read its 10 bits. Bit 0 is banks done and
    bit 1 banks fail, and bits 2s + 2 and 2s + 3 are done and fail of slice s.
    A fail bit is valid once its done bit is high. A pass reads ``0x155``.
@@ -701,9 +703,9 @@ Passing status                     ``0x155``
 ================================== =============================================
 
 BIST destroys the SRAM contents and the flow state, and every queued entry
-is lost. The run bit must be 0 before ``rst_n`` is asserted, because
-``rst_n`` does not reach the TAP and a run bit still at 1 would start BIST
-again.
+and drop notice in flight is lost. The run bit must be 0 before ``rst_n`` is
+asserted, because ``rst_n`` does not reach the TAP and a run bit still at 1
+would start BIST again.
 
 The testbench's ``test=mbist`` run follows these steps and reads ``0x155``.
 In run 20 it passes on the routed netlist of each level, in the gatesim check

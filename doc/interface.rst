@@ -13,7 +13,7 @@ All ports are synchronous to ``clk`` unless the table says otherwise. Every
 input is captured in a register next to its pin, and every output comes from a
 register. A transfer on a valid/ready port happens in a cycle where both are
 high at the rising edge of ``clk``. A valid output holds its data until the
-transfer.
+transfer, a reset or the start of BIST.
 
 Block ports
 -----------
@@ -118,8 +118,11 @@ For a packet of flow f with length L, read at the tag stage of its lane:
 
 * ``cost = (L * W) >> 8``, where W is the flow's inverse weight. The largest
   cost is 262,080.
-* V is the top's copy of the extended V of the flow's slice. The copy is a
-  few cycles old, because it crosses the spine.
+* V is the top's copy of the extended V of the flow's slice. The copy holds V
+  after every entry that left the slice up to the cycle before the read of
+  the flow word, which is the packet's transfer cycle when its read is
+  granted at once. An entry leaves the slice in the cycle before it can
+  first be on ``deqN``.
 * ``d = (last - V) mod 2^42``, with the flow's 42-bit last tag. If
   ``d < 2^19`` the last tag counts as ahead of V, and ``start = last``.
   Otherwise it counts as behind, and ``start = V``.
@@ -182,13 +185,16 @@ slice's own.
 
 Before a slice write is sent, the top stops taking descriptors on all four
 ``enq`` ports and waits until no tagged entry is in flight between the tag
-stage and any slice. A descriptor that another pipe transferred in the same
-cycle as the slice write, or that still waits at its port, can be tagged
-before or after the write takes effect. The write then goes to the slice, and the ports reopen
-once its answer has reached the top. Every packet tagged after an accepted
-width write is therefore clamped with the new width, and one tagged before it
-reached the slice first. Writes from several lanes in one cycle are taken in
-lane order.
+stage and any slice. Each ``enq`` port still takes one descriptor in the
+cycle after the slice write's transfer, and it is tagged before or after the
+write takes effect, like one transferred in the write's cycle. A descriptor
+that another pipe transferred in the same cycle as the slice write, or that
+still waits at its port, can be tagged before or after the write takes
+effect. The write then goes to the slice, and the ports reopen once its
+answer has reached the top. Every packet tagged after an accepted width
+write is therefore clamped with the new width, and one tagged before it
+reached the slice first. Writes are taken in the order of their transfers,
+and writes from several lanes in one cycle in lane order.
 
 Virtual time and base
 ~~~~~~~~~~~~~~~~~~~~~
@@ -351,11 +357,11 @@ Let an entry x be queued in a slice when entry d is dequeued from it. Then
 ``rank(d) <= rank(x)`` if d and x are in different buckets. Entries of equal
 rank leave in the order in which they reached the slice. Packets of one flow
 that entered on one pipe leave in order, unless a drop of that flow rewound
-its last tag while a later packet of it was queued, or a flow write moved the
-flow to another slice and back (its tags then start again from that slice's
-V). Packets of one flow that
-entered on different pipes can reach the slice in either order, because the
-lane FIFOs in between are served in round robin.
+its last tag while a later packet of it was queued, a flow write reset its
+tag, or a flow write moved the flow to another slice and back (its tags then
+start again from that slice's V). Packets of one flow that entered on
+different pipes can reach the slice in either order, because the lane FIFOs
+in between are served in round robin.
 
 The limits on G keep the rank classes apart. V is a dequeued rank, so it
 lies less than ``16 * 2^G`` above the base, and a new tag lies at most
@@ -391,8 +397,10 @@ The slice lowers its ``enq_ready`` while its spill buffer or its drop FIFO
 (8 entries each) has four or fewer free entries. The drop FIFO's count
 includes the entries in the slice's own input and insert stages, since each
 of them can still cause a drop. The ready is registered on both sides of the
-slice boundary, so up to four entries still arrive after it falls. Under overload the block drops one entry a cycle and loses no entry
-and no notice.
+slice boundary, so up to four entries still arrive after it falls. Under
+overload the drop port carries one notice a cycle, and the block loses no
+entry and no notice. A rewind read comes ahead of the lanes, so a lane whose
+flows share banks with the rewinds takes fewer than one descriptor a cycle.
 
 Throughput and latency
 ----------------------
@@ -400,8 +408,12 @@ Throughput and latency
 Each slice takes one enqueue and gives one dequeue per cycle, so the block
 schedules 3.2 G packets/s at 800 MHz. This holds when the four enqueues of a
 cycle use four different banks and four different slices, whether or not
-each lane keeps to one bank, except for the reads that urgent forced scrub
-visits take (section Scrubbing).
+each lane keeps to one bank, except for the reads that rewinds (section Flow
+control) and urgent forced scrub visits (section Scrubbing) take. One
+dequeue a cycle holds while the window holds an entry. While the lowest
+buckets hold one entry each, the window can run empty with entries still
+queued, because the reads of the next bucket then wait for the lower
+bucket's last insert (section Window and buckets).
 
 With each lane on a fixed bank, that bank is wanted in every cycle. A forced
 visit of a flow in it becomes urgent and takes one read, so the lane loses
@@ -517,8 +529,10 @@ Refill and write on one SRAM                 The refill read wins. The write wai
                                              a refill of a slot still in the buffer takes it from there.
 Bucket full                                  The entry being written is dropped and a notice sent.
 Slice write during traffic                   Ports close until the lanes drain; see Registers.
-BIST against traffic                         While BIST runs, every ``enq`` port is closed and every
-                                             ``deq`` port is idle. Flow state and queued entries are lost.
+BIST against traffic                         While BIST runs, every ``enq`` port is closed, and every
+                                             ``deq`` port and the drop port are idle. An entry offered on
+                                             a ``deq`` port when BIST starts is withdrawn. Flow state,
+                                             queued entries and drop notices in flight are lost.
 ============================================ ==============================================================
 
 Resets
@@ -541,7 +555,8 @@ bit falls, and traffic is not affected otherwise.
 No port accepts a transfer while the logic behind it is in reset, during flow
 initialization, during BIST, or while a slice write drains the lanes.
 ``enqN_ready``, ``deqN_valid`` and ``drop_valid`` are 0 from the first clock
-edge of reset.
+edge of reset. A transfer at that edge still happens: a descriptor taken then
+is lost with the queued entries, and an entry taken then has left.
 
 Test access port
 ----------------

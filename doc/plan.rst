@@ -40,7 +40,9 @@ sends one entry a cycle to each slice in round-robin order over the lanes. An
 empty FIFO is bypassed. A lane admits a new descriptor only when its FIFO has
 room for everything that the lane already has in flight. The block reaches
 3.2 G packets/s when the four enqueues of a cycle use different banks and
-different slices. We measure it in the sustained-workload run twice, once with
+different slices, less the bank reads that rewinds and urgent scrub visits
+take ahead of the lanes (Iller-PIFO interface, section Throughput and
+latency). We measure it in the sustained-workload run twice, once with
 each lane held to one bank and once with the banks rotating.
 
 In the slice, an entry whose rank is below the boundary is inserted into the
@@ -218,9 +220,10 @@ the boundary as it will be after the operation in the insert stage, so
 back-to-back operations still see each other.
 
 The virtual time of each slice is registered once in the spine on its way to
-the tag stage, and a tag is therefore computed with a V that is a few cycles
-old. The
-slice absorbs this by raising any rank that arrives behind its bucket base.
+the tag stage, so a tag is computed with a V that misses the entries that
+left the slice from the cycle of the flow word's read on (Iller-PIFO
+interface, section Finish tag, gives the exact cycle). The slice absorbs this
+by raising any rank that arrives behind its bucket base.
 
 A refill takes three cycles from the cycle in which the window, counted with
 its reads in flight, falls below the watermark (cycle 0). The limit is five.
@@ -346,7 +349,8 @@ Under overload a slice drops the entry being written to a full bucket. The
 spill buffer and the drop FIFO hold 8 entries each. The slice lowers its
 ready at four free entries (Iller-PIFO interface, section Flow control), and
 the four entries that can still arrive then leave at least one entry free.
-The block settles at one drop a cycle, which is what the rewind lane takes.
+The drop port then carries one notice a cycle, which is what the rewind lane
+takes, and the rewind reads slow the lanes that share their banks.
 The limits on arriving ranks and the width change are given in Iller-PIFO
 interface, sections Virtual time and base, and Registers.
 

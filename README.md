@@ -6,7 +6,8 @@ computer per pipe gives each packet a weighted fair-queuing finish tag from
 its flow's state (1,024 flows in eight two-port banks), and a crossbar passes
 the tagged entry to one of four scheduler slices. Each slice keeps its
 smallest ranks in a sorted window of flip-flops, backs it with 16 rank
-buckets in four SRAMs, and offers one entry per cycle on its dequeue port.
+buckets in four SRAMs, and offers up to one entry per cycle on its dequeue
+port.
 The top level is `iller_pifo`, and the slice `pifo_slice` is a hardened
 partition placed four times.
 
