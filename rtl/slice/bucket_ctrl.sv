@@ -5,10 +5,11 @@
 // rises with the refills of the sorted run at the tail of the lowest bucket, and with those of a
 // front part that was a whole run before it. Below the
 // watermark the head of the lowest nonempty bucket is read, one read a cycle. The read that
-// follows the last one of a bucket goes to the next bucket in the same cycle, and a direct
-// write into a drained bucket passes straight to the insert register, so the window gets a
-// refill in every cycle that no enqueue takes its insert port. A spill puts the refills still
-// waiting back at the head of their bucket, so they leave behind the spilled entry.
+// follows the last one of a bucket goes to the next bucket in the same cycle when that one
+// holds two entries or more, and otherwise waits for the lower bucket's last insert, so the
+// window can run empty while buckets of one entry drain. A direct write into a drained bucket
+// passes straight to the insert register. A spill puts the refills still waiting back at the
+// head of their bucket, so they leave behind the spilled entry.
 module bucket_ctrl
   import slice_pkg::*;
 #(

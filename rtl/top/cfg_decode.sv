@@ -1,10 +1,10 @@
-// Slice writes and the spine's copy of each slice's bucket width. While any
-// port holds a slice write, every enq port stays closed. Once no other
-// descriptor waits at a port head and nothing tagged is left between the tag
-// stage and the slices, the oldest write is sent (the lowest port among
-// writes of one cycle), and its head is released when the slice's answer has
-// been captured here. The enqueue lanes take no request while a write waits
-// for its answer.
+// Slice writes and the spine's copy of each slice's bucket width. From the
+// cycle after a slice write's transfer, and while any port holds one, every
+// enq port is closed. Once no other descriptor waits at a port head and
+// nothing tagged is left between the tag stage and the slices, the oldest
+// write is sent (the lowest port among writes of one cycle), and its head is
+// released when the slice's answer has been captured here. The enqueue lanes
+// take no request while a write waits for its answer.
 module cfg_decode (
   input  logic            clk,
   input  logic            rst_n,
