@@ -3094,6 +3094,11 @@ module iller_pifo_tb;
     width_write_race(1, 1);
     width_write_pair(2, 0, 3, 5, 8);
     width_write_pair(2, 3, 0, 8, 5);
+
+    // The same pair while a packet still keeps the lanes busy
+    width_write_pair(2, 3, 0, 8, 5, 1, 1);
+    width_write_pair(2, 3, 0, 8, 5, 2, 0);
+    width_write_pair(2, 0, 3, 5, 8, 1, 1);
   endtask
 
   // A width write and a packet for the same empty slice reach two ports in
@@ -3270,15 +3275,32 @@ module iller_pifo_tb;
   // Two width writes to one empty slice in consecutive cycles from two pipes.
   // The later transfer must win, whichever pipe it came from. V is 0 after
   // the reset, so a probe above both clamp limits is ranked 15 * 2^G - 1.
-  task automatic width_write_pair(int slice, int first_pipe, int second_pipe, int first_width, int second_width);
+  // With a packet_pipe, a packet for slice 0 is transferred there `lead`
+  // cycles before the first write. It keeps the lanes busy, so the first write
+  // cannot be sent at once and both writes wait at their port heads together.
+  task automatic width_write_pair(int slice, int first_pipe, int second_pipe, int first_width, int second_width,
+                                  int packet_pipe = -1, int lead = 0);
     string name;
+    int packet;
     int probe;
     int shown;
     longint first_cycle;
     longint second_cycle;
     name = $sformatf("width writes %0d on pipe %0d then %0d on pipe %0d to slice %0d", first_width, first_pipe,
                      second_width, second_pipe, slice);
+    if (packet_pipe >= 0)
+      name = {name, $sformatf(" behind a packet on pipe %0d %0d cycle%s earlier", packet_pipe, lead,
+                              (lead == 1) ? "" : "s")};
     core_reset();
+
+    // Packet ahead of the writes
+    if (packet_pipe >= 0) begin
+      packet = send_packet(packet_pipe, 4 * 21, 100);
+      send_idle(first_pipe, lead);
+      send_idle(second_pipe, lead);
+    end
+
+    // Writes
     send(first_pipe, slice_write_descriptor(slice, 0, first_width));
     send_idle(second_pipe, 1);
     send(second_pipe, slice_write_descriptor(slice, 0, second_width));
@@ -3286,6 +3308,9 @@ module iller_pifo_tb;
     if (first_cycle < 0 || second_cycle != first_cycle + 1)
       error($sformatf("%s: the writes transferred in cycles %0d and %0d, so the case missed its timing", name,
                       first_cycle, second_cycle));
+    if (packet_pipe >= 0 && (!enq_cycle_of.exists(packet) || enq_cycle_of[packet] != first_cycle - lead))
+      error($sformatf("%s: the packet transferred in cycle %0d and the first write in cycle %0d, so the case missed its timing",
+                      name, enq_cycle_of.exists(packet) ? enq_cycle_of[packet] : -1, first_cycle));
     wait_lanes_empty();
     wait_cycles(40);
 
