@@ -190,7 +190,7 @@ order-check:
 review-check:
 	$(call simulate,+test=review_open,$(CHECKS_OUT)/review_open.log,REVIEW_REACH); status=$$?; \
 	  grep -E '^REVIEW (PASS|FAIL) ' $(CHECKS_OUT)/review_open.log; \
-	  for case in S8 S9 S10 S11 S12 S13; do \
+	  for case in S8 S9 S10 S11 S12 S12A S12B S12C S13; do \
 	    grep -qE "^REVIEW (PASS|FAIL) $$case:" $(CHECKS_OUT)/review_open.log \
 	      || { echo "REVIEW FAIL $$case: no verdict, the run ended before it"; status=1; }; \
 	  done; exit $$status

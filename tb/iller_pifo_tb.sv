@@ -2304,6 +2304,13 @@ module iller_pifo_tb;
   int probe_checked;
   int probe_late;
   int probe_worst;
+  string probe_worst_timing;
+  int probe_worst_rank;
+  int probe_worst_ahead;
+  int probe_worst_queued;
+  int probe_skipped;
+  int probe_watched = -1;
+  int probe_queued;
   int probe_hits;
   int probe_misses;
 
@@ -2334,6 +2341,11 @@ module iller_pifo_tb;
     probe_checked = 0;
     probe_late = 0;
     probe_worst = 0;
+    probe_worst_timing = "";
+    probe_worst_rank = -1;
+    probe_worst_ahead = 0;
+    probe_worst_queued = -1;
+    probe_skipped = 0;
     probe_hits = 0;
     probe_misses = 0;
     reach_hits = 0;
@@ -2414,17 +2426,42 @@ module iller_pifo_tb;
     return 1;
   endfunction
 
-  // Latency limit of a probe that held the smallest rank, from enq to deq
-  function automatic void check_probe_latency(string name, int probe);
+  // Entries of its bucket ahead of a probe written to the tail, counted only
+  // where REVIEW_REACH lets the bench read slice 0's bucket control
+`ifdef REVIEW_REACH
+  localparam bit QUEUED_COUNTED = 1;
+
+  always @(negedge clk)
+    if (probe_watched >= 0 && dut.u_slice0.u_bucket_ctrl.direct_valid && dut.u_slice0.u_bucket_ctrl.write_done &&
+        int'(dut.u_slice0.u_bucket_ctrl.direct_entry[15:0]) == probe_watched)
+      probe_queued = int'(dut.u_slice0.u_bucket_ctrl.count[dut.u_slice0.u_bucket_ctrl.direct_bucket]);
+`else
+  localparam bit QUEUED_COUNTED = 0;
+`endif
+
+  // Latency limit of a probe that held the smallest rank, from enq to deq.
+  // The worst timing keeps its rank and the entries that left deq0 between
+  // the probe's transfer and the probe.
+  function automatic void check_probe_latency(string name, int probe, string timing = "");
     int place;
     int latency;
+    int ahead;
     place = log_position(0, probe);
     if (place < 0 || !smallest_at_transfer(probe))
       return;
     latency = int'(deq_log_cycle[0][place] - enq_cycle_of[probe]);
     probe_checked++;
-    if (latency > probe_worst)
+    if (latency > probe_worst) begin
+      ahead = 0;
+      for (int i = 0; i < place; i++)
+        if (deq_log_cycle[0][i] >= enq_cycle_of[probe])
+          ahead++;
       probe_worst = latency;
+      probe_worst_timing = timing;
+      probe_worst_rank = rank_log[probe];
+      probe_worst_ahead = ahead;
+      probe_worst_queued = probe_queued;
+    end
     if (latency > LATENCY_LIMIT) begin
       probe_late++;
       error($sformatf("%s: rank %0d held the smallest rank of slice 0 and took %0d cycles from enq to deq",
@@ -2684,6 +2721,125 @@ module iller_pifo_tb;
                1150, send_cycle);
   endtask
 
+  // Packet of a flow of its own on pipe 0, ranked V + cost. The flow write
+  // ahead of it resets the tag to V and sets the inverse weight to the cost,
+  // which a length of 256 then gives exactly.
+  function automatic int send_costed(int cost);
+    int flow;
+    flow = fresh_flow();
+    send(0, flow_write_descriptor(flow, cost, 0, 1'b1));
+    return send_packet(0, flow, 256);
+  endfunction
+
+  // Slice 0 for S12A to S12C, with G = 10 and V at 0 until deq0 runs. Three
+  // ranks of 0, eight cycles apart, wait in the top's deq port, and ranks
+  // 1,124 to 1,151 fill the window. Bucket 1 takes low_ranks[0] by a spill, which
+  // makes it the lowest, and low_ranks[1] at its tail. Bucket 2 takes a1 =
+  // 2,098 and behind it `behind` ranks from 2,548 up, a sorted run that the
+  // slice does not follow while bucket 1 is the lowest. With bucket2_first,
+  // bucket 2 takes its ranks before bucket 1 does, so it is the lowest and
+  // follows its run until the spill into bucket 1 takes that from it.
+  task automatic start_new_lowest(int watermark, int behind, bit bucket2_first, int low_ranks [2]);
+    case_start();
+    open_case(watermark);
+    ready_mode[0] = READY_LOW;
+    for (int k = 0; k < HELD_ENTRIES; k++) begin
+      void'(send_costed(0));
+      send_idle(0, 6);
+    end
+    for (int rank = 1124; rank <= 1151; rank++)
+      void'(send_costed(rank));
+    if (!bucket2_first)
+      foreach (low_ranks[i])
+        void'(send_costed(low_ranks[i]));
+    void'(send_costed(2098));
+    for (int k = 0; k < behind; k++)
+      void'(send_costed(2548 + k));
+    if (bucket2_first)
+      foreach (low_ranks[i])
+        void'(send_costed(low_ranks[i]));
+  endtask
+
+  // S12A and S12B: bucket 1 holds 1,974 and 1,984. Once it has emptied,
+  // bucket 2 is the lowest with every entry in its front part and the
+  // boundary at a1. send_cycle cycles after deq0 starts, a new flow sends
+  // 150 bytes on pipe 3, ranked V + 150. Once a1 has left, that is the
+  // smallest rank of the slice, at or above the boundary, and it must still
+  // be on deq0 within 10 cycles.
+  task automatic new_lowest_port_probe(string label, int behind, bit bucket2_first, int send_cycle);
+    string timing;
+    string name;
+    int probe;
+    timing = $sformatf("sent %0d cycles after deq0 starts", send_cycle);
+    name = $sformatf("%s %0d behind a1, %s", label, behind, timing);
+    start_new_lowest(DEFAULT_WATERMARK, behind, bucket2_first, '{1974, 1984});
+    release_deq0();
+    wait_cycles(send_cycle);
+    probe = send_packet(3, fresh_flow(), 150);
+    probe_watched = probe;
+    probe_queued = -1;
+    drain();
+    logging = 0;
+    probe_watched = -1;
+
+    check_probe_latency(name, probe, timing);
+    timing_verdict(name);
+  endtask
+
+  // S12C, a whole bucket ahead of the probe. As above with 63 ranks behind
+  // a1, but bucket 1 holds 1,152 and 1,153, so V stays below 1,154 until a1
+  // leaves. The probe's flow has inverse weight 0, so it is ranked V and
+  // holds the smallest rank at every timing after a1 has left. send_cycle
+  // cycles after deq0 starts, `added` new flows of 1,500 bytes follow on
+  // pipe 0, one a cycle. Ranked V + 1,500, they go to bucket 2 above the
+  // probe while V is below 1,572 and take the slots that bucket 2 frees as
+  // it is refilled. The probe follows on pipe 3 in the cycle after the last
+  // of them. A timing with a drop is left unjudged, since its rewind
+  // contends for the banks.
+  task automatic full_bucket_probe(int watermark, int added, int send_cycle);
+    string timing;
+    string name;
+    int probe_flow;
+    int probe;
+    timing = $sformatf("%0d added, sent %0d cycles after deq0 starts", added, send_cycle);
+    name = $sformatf("S12C watermark %0d, %s", watermark, timing);
+    start_new_lowest(watermark, 63, 0, '{1152, 1153});
+    probe_flow = fresh_flow();
+    send(0, flow_write_descriptor(probe_flow, 0, 0, 1'b1));
+    release_deq0();
+    wait_cycles(send_cycle);
+    repeat (added) void'(send_packet(0, fresh_flow(), 1500));
+    send_idle(3, added);
+    probe = send_packet(3, probe_flow, 64);
+    probe_watched = probe;
+    probe_queued = -1;
+    drain();
+    logging = 0;
+    probe_watched = -1;
+
+    if (drop_log.size() == 0)
+      check_probe_latency(name, probe, timing);
+    else
+      probe_skipped++;
+    timing_verdict(name);
+  endtask
+
+  // Figures of one probe sweep
+  function automatic string probe_figure(string label);
+    string queued;
+    if (probe_checked == 0)
+      return $sformatf("%s: the probe never held the smallest rank", label);
+    if (!QUEUED_COUNTED)
+      queued = "bucket not read in this build";
+    else if (probe_worst_queued < 0)
+      queued = "not written to a bucket";
+    else
+      queued = $sformatf("written behind %0d entries of its bucket", probe_worst_queued);
+    return $sformatf("%s: worst %0d cycles (rank %0d, %s, %s, %0d left deq0 ahead of it), late at %0d of %0d", label,
+                     probe_worst, probe_worst_rank, probe_worst_timing, queued, probe_worst_ahead, probe_late,
+                     probe_checked);
+  endfunction
+
   function automatic void reach_watch(int kind, int first, int second, int last);
     reach_kind = kind;
     reach_first = first;
@@ -2923,6 +3079,8 @@ module iller_pifo_tb;
     string figure;
     bit failed;
     int front_ranks [3] = '{120, 150, 190};
+    int behind_counts [3] = '{8, 30, 63};
+    int watermarks [5] = '{2, 3, 4, 16, 24};
 
     sweep_start();
     foreach (front_ranks[i])
@@ -2989,6 +3147,44 @@ module iller_pifo_tb;
     $display("REVIEW %s S12: rank 1,150 behind a front part in any order: worst %0d cycles (limit %0d), late at %0d of %0d %s",
              (sweep_failed != 0 || probe_checked == 0) ? "FAIL" : "PASS", probe_worst, LATENCY_LIMIT, probe_late,
              probe_checked, "timings at which it held the smallest rank");
+
+    figure = "";
+    failed = 0;
+    foreach (behind_counts[i]) begin
+      sweep_start();
+      for (int send = 0; send < 140; send++)
+        new_lowest_port_probe("S12A", behind_counts[i], 0, send);
+      figure = {figure, (i == 0) ? "" : "; ", probe_figure($sformatf("%0d behind a1", behind_counts[i]))};
+      failed = failed || sweep_failed != 0 || probe_checked == 0;
+    end
+    $display("REVIEW %s S12A: rank V + 150 once a1 has left the bucket that became the lowest (limit %0d cycles): %s; %s",
+             failed ? "FAIL" : "PASS", LATENCY_LIMIT, figure, "timings counted where the probe held the smallest rank");
+
+    figure = "";
+    failed = 0;
+    foreach (behind_counts[i]) begin
+      sweep_start();
+      for (int send = 0; send < 140; send++)
+        new_lowest_port_probe("S12B", behind_counts[i], 1, send);
+      figure = {figure, (i == 0) ? "" : "; ", probe_figure($sformatf("%0d behind a1", behind_counts[i]))};
+      failed = failed || sweep_failed != 0 || probe_checked == 0;
+    end
+    $display("REVIEW %s S12B: as S12A, with bucket 2 the lowest before bucket 1 took that from it (limit %0d cycles): %s; %s",
+             failed ? "FAIL" : "PASS", LATENCY_LIMIT, figure, "timings counted where the probe held the smallest rank");
+
+    figure = "";
+    failed = 0;
+    foreach (watermarks[i]) begin
+      sweep_start();
+      for (int added = 0; added <= 32; added++)
+        for (int send = 0; send < 40; send++)
+          full_bucket_probe(watermarks[i], added, send);
+      figure = {figure, (i == 0) ? "" : "; ", probe_figure($sformatf("watermark %0d", watermarks[i])),
+                $sformatf(" (%0d timings with drops left out)", probe_skipped)};
+      failed = failed || sweep_failed != 0 || probe_checked == 0;
+    end
+    $display("REVIEW %s S12C: rank V behind a whole bucket that became the lowest (limit %0d cycles): %s; %s",
+             failed ? "FAIL" : "PASS", LATENCY_LIMIT, figure, "timings counted where the probe held the smallest rank");
 
     review_decision_cycles();
   endtask
@@ -3402,7 +3598,7 @@ module iller_pifo_tb;
       "window": return 200000.0;
       "spill_order": return 400000.0;
       "review": return 440000.0;
-      "review_open": return 7000000.0;
+      "review_open": return 20000000.0;
       default: return 40000.0;
     endcase
   endfunction
