@@ -204,10 +204,18 @@ a run of its own.
      - The top closes the ``enq`` ports and drains the lanes before a slice
        write. The slice answers accept or reject, and the tag stage clamps
        with the width that the slice reports. The slice also lowers any
-       arriving rank beyond its last bucket and marks it clamped.
+       arriving rank beyond its last bucket and marks it clamped. Since the
+       ready is registered, each port still takes a descriptor in the cycle
+       after the write's transfer. It reached its port head after the write
+       was sent and was tagged with the old width, then queued clamped by
+       the slice with its whole cost in the flow's last tag (run 38). The
+       lanes now take no request while a write waits for its answer, and
+       writes are sent in the order of their transfers.
      - bench run ``test=config``: directed test: a rejected width write while the slice holds
        entries, then traffic at the clamp, and an accepted width write in
-       mid-traffic
+       mid-traffic; a width write beside a packet of another pipe in the
+       write's cycle and in the next, and two width writes of consecutive
+       cycles on two pipes, alone and behind a packet in flight
    * - S4
      - With watermark 4, the controller read the last entry of bucket 1
        and in the next cycle started reading bucket 2. An enqueue then
