@@ -16,8 +16,9 @@ FLOW_LIBRARY := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS)
 level_constraints = $(sort $($(1)_SDC) $(call sdc_sources,$(1),func))
 
 # Settings of a level: a grade's own file reads the 800 MHz grade's first,
-# and may place the pins from a file beside it
-level_settings = $(sort flow/$(1)/setup.tcl flow/$(call design_of,$(1))/setup.tcl $(wildcard flow/$(1)/pins.txt))
+# and either may place the pins from a file beside it
+level_settings = $(sort flow/$(1)/setup.tcl flow/$(call design_of,$(1))/setup.tcl \
+  $(wildcard flow/$(1)/pins.txt flow/$(call design_of,$(1))/pins.txt))
 PYTHON_EXE ?= python3
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -175,14 +176,15 @@ build/$(TOP)/final/final.gds: build/$(TOP)/final/gds/inputs.sha256
 	  || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Pins of the other grades
-# Every grade places its pins where the 800 MHz grade's floorplans have them,
-# from files that this target writes beside the grades' settings. The
+# Every grade places the slice's pins where the 800 MHz grade's floorplan has
+# them, from files that this target writes beside the grades' settings. The
+# top's pins stand in flow/iller_pifo/pins.txt, which both grades read. The
 # footprint check holds the layouts to the same pins.
 PIN_GRADES := $(filter-out 800mhz,$(GRADES))
 .PHONY: grade-pins
 grade-pins:
-	$(MAKE) --no-print-directory GRADE=800mhz build/pifo_slice/floorplan/floorplan.odb build/iller_pifo/floorplan/floorplan.odb
-	for grade in $(PIN_GRADES); do for level in pifo_slice iller_pifo; do \
+	$(MAKE) --no-print-directory GRADE=800mhz build/pifo_slice/floorplan/floorplan.odb
+	for grade in $(PIN_GRADES); do for level in pifo_slice; do \
 	  LEVEL=$$level PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$$level/floorplan/floorplan.def \
 	    PIN_FILE=flow/$${level}_$$grade/pins.txt $(PNR_RUN) scripts/pin_placement.tcl \
 	    > build/$$level/floorplan/pins_$$grade.log 2>&1 || { tail -5 build/$$level/floorplan/pins_$$grade.log; exit 1; }; \

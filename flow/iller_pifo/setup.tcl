@@ -45,6 +45,10 @@ set test_pin_clearance 0.5
 # Pins may take every track, because the 51 test pins share a channel of
 # about 3 um between the west slices.
 set pin_track_step 1
+# Both grades place every pin at the shape that the pin placer gave it in
+# release 1.4, so that the footprint stays. The placer follows the netlist,
+# and the RTL repair of release 1.6 moved 455 of the 608 pins (run 38).
+set pin_placement $flow_dir/iller_pifo/pins.txt
 
 # Power grid
 set rail_width 0.018

@@ -6,4 +6,3 @@ source $flow_dir/iller_pifo/setup.tcl
 # The top's outline, slices, banks and bump map follow from the slice's
 # outline and the banks as at 800 MHz. The pins are placed where the 800 MHz
 # grade has them.
-set pin_placement $flow_dir/iller_pifo_1ghz/pins.txt
