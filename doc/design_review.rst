@@ -407,7 +407,12 @@ a run of its own.
        names.
      - ``make review-check``: rank 1,150 is on ``deq`` up to 47 cycles after
        its transfer, late at 11 of the 12 timings at which it held the
-       smallest rank, so the check fails. Run 21 for the three rules.
+       smallest rank, so the check fails. Cases S12A to S12C (run 38) sweep
+       the send cycle of a new smallest rank behind a bucket that became the
+       lowest: 21 and 54 cycles with 30 and 63 entries behind its smallest
+       rank, tracked or not, and with a whole bucket of 63 entries ahead 74
+       cycles at a watermark of 4 or more and 138 at watermark 2. Run 21 for
+       the three rules.
    * - S13
      - From the review of the S8 fix. The interface said that an enqueue is
        judged against the boundary as it stands in its decision cycle, and

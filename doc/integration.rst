@@ -22,7 +22,11 @@ releases 1.3 (c7d3905) and 1.4 (da2410c), rebuilt those layouts once more,
 and every figure that sign-off records was equal in both. Run 37, the
 release run of release 1.5 (code d2147be, run from c430733), rebuilt them
 again from a clean checkout with the same figures, and made the ECO of the
-section SRAM test bypass on them as run 36 had. A few figures come
+section SRAM test bypass on them as run 36 had. Run 38, the release run of
+release 1.6 (commit 2236c36), laid out both levels of both grades again
+from the repaired RTL and made the ECO on them. The slices came out with
+every figure as before. The tops changed, and their figures below name run
+38 where they are that run's. A few figures come
 from runs 16, 17 and 19, and they name their run. Everything outside the section on the 1 GHz speed
 grade describes the 800 MHz grade, and holds for the 1 GHz grade where that
 section does not say otherwise.
@@ -223,11 +227,11 @@ of each mode from each level's sign-off report.
 ============================== =============== =============== ===
 Figure                         pifo_slice      iller_pifo      Run
 ============================== =============== =============== ===
-Worst setup, SS, func          +64.6 ps        +65.9 ps        20
-Worst setup, SS, mbist         +69.0 ps        +65.9 ps        20
-Worst setup, SS, shift         +5,783.9 ps     +887.8 ps       20
-Worst hold, SS, every mode     +32.8 ps        +29.1 ps        20
-Worst hold, FF, every mode     +11.4 ps        +7.3 ps         20
+Worst setup, SS, func          +64.6 ps        +63.8 ps        38
+Worst setup, SS, mbist         +69.0 ps        +63.8 ps        38
+Worst setup, SS, shift         +5,783.9 ps     +876.9 ps       38
+Worst hold, SS, every mode     +32.8 ps        +29.1 ps        38
+Worst hold, FF, every mode     +11.4 ps        +8.7 ps         38
 ============================== =============== =============== ===
 
 In func and mbist the slice's worst setup path runs between two registers of
@@ -247,9 +251,9 @@ in all three modes.
 ============================== =============== =============== =============== ===
 Flat timing, both levels       func            mbist           shift           Run
 ============================== =============== =============== =============== ===
-Worst setup, SS                +50.0 ps        +50.0 ps        +904.0 ps       20
-Worst hold, SS                 +14.2 ps        +14.2 ps        +14.2 ps        20
-Worst hold, FF                 +7.5 ps         +7.5 ps         +7.5 ps         20
+Worst setup, SS                +50.0 ps        +50.0 ps        +893.6 ps       38
+Worst hold, SS                 +25.9 ps        +25.9 ps        +25.9 ps        38
+Worst hold, FF                 +8.9 ps         +8.9 ps         +8.9 ps         38
 ============================== =============== =============== =============== ===
 
 Clocks
@@ -394,23 +398,23 @@ Level      Rail Drop at the       Limit  At 1.25 times  Limit at  Run
 ========== ==== ================= ====== ============== ========= ===
 pifo_slice VDD  0.196% (1.37 mV)  0.5%   0.244%         0.625%    30
 pifo_slice VSS  0.184% (1.29 mV)  0.5%   0.230%         0.625%    30
-iller_pifo VDD  1.231% (8.62 mV)  1.9%   1.539%         2.375%    30
-iller_pifo VSS  1.126% (7.88 mV)  1.9%   1.408%         2.375%    30
-both       VDD  1.427%            2.4%   1.783%         3%        30
-both       VSS  1.310%            2.4%   1.637%         3%        30
+iller_pifo VDD  1.230% (8.61 mV)  1.9%   1.538%         2.375%    38
+iller_pifo VSS  1.131% (7.92 mV)  1.9%   1.414%         2.375%    38
+both       VDD  1.426%            2.4%   1.782%         3%        38
+both       VSS  1.315%            2.4%   1.644%         3%        38
 ========== ==== ================= ====== ============== ========= ===
 
 We add the worst of each level, although the top's worst lies in the spine
-and not at a slice. Both levels together thus drop 1.25 x (1.231% + 0.196%)
-= 1.783% on VDD and 1.25 x (1.126% + 0.184%) = 1.637% on VSS at 1.25 times
-the power, against 3%. The worst pin of the top is on the bank ``g_bank[2]``
+and not at a slice. Both levels together thus drop 1.25 x (1.230% + 0.196%)
+= 1.782% on VDD and 1.25 x (1.131% + 0.184%) = 1.644% on VSS at 1.25 times
+the power, against 3% (run 38). The worst pin of the top is on the bank ``g_bank[2]``
 at (105.16, 156.24) on VDD and on ``g_bank[6]`` at (162.56, 155.86) on VSS.
 The slice's worst pins lie at the north-east corner of its SRAM block, at
 (43.20, 85.59) on VDD and (43.23, 85.32) on VSS in its own coordinates.
 
 In the 48 um bump cells (``make ir-cells``, build/signoff/ir_cells.txt) the
-worst are B2_3 for VDD, at 1.231% on ``g_bank[2]``, and B3_3 for VSS, at
-1.126% on ``g_bank[6]``, and the next on VDD is B3_2 (1.206%). They lie at
+worst are B2_3 for VDD, at 1.230% on ``g_bank[2]``, and B3_3 for VSS, at
+1.131% on ``g_bank[6]``, and the next on VDD is B3_2 (1.206%) (run 38). They lie at
 the bank columns of the spine, and each is the cell of a site of the other
 rail, as far as the cells get from the rail's own feeds. At the slices'
 supply pins the top's run reports at most 0.798% on VDD (``u_slice2``) and
@@ -447,7 +451,7 @@ Traffic in the window             8,000 enqueues and 8,000 dequeues in each
 Slice power                       17.24 mW (``u_slice0``), of which
                                   10.03 mW in its four SRAMs and 7.21 mW in
                                   its cells
-Block power                       103.6 mW, of which 69.0 mW in the four
+Block power                       103.9 mW (run 38), of which 69.0 mW in the four
                                   slices (17.24 mW each), 20.1 mW in the
                                   eight banks and 14.5 mW in the spine's
                                   cells
@@ -825,16 +829,18 @@ figures, but the block's own spine is the only neighbour of the slices.
 ============================== =============== =============== ===
 Figure                         pifo_slice      iller_pifo      Run
 ============================== =============== =============== ===
-Worst setup, SS, func          +60.6 ps        +11.2 ps        30
-Worst setup, SS, mbist         +60.8 ps        +11.2 ps        30
-Worst setup, SS, shift         +5,778.7 ps     +563.3 ps       30
-Worst hold, SS, every mode     +27.1 ps        +25.0 ps        30
-Worst hold, FF, every mode     +9.6 ps         +9.0 ps         30
+Worst setup, SS, func          +60.6 ps        +25.3 ps        38
+Worst setup, SS, mbist         +60.8 ps        +25.3 ps        38
+Worst setup, SS, shift         +5,778.7 ps     +630.3 ps       38
+Worst hold, SS, every mode     +27.1 ps        +26.7 ps        38
+Worst hold, FF, every mode     +9.6 ps         +8.0 ps         38
 ============================== =============== =============== ===
 
-The project's flat timing of both routed levels together gave +20.0 ps of
-setup in func and mbist and +589.0 ps in shift at SS, and +9.7 ps and
-+7.5 ps of hold at SS and FF in every mode (runs 28 and 30).
+The project's flat timing of both routed levels together gave +0.4 ps of
+setup in func and mbist and +653.9 ps in shift at SS, and +22.3 ps and
++9.5 ps of hold at SS and FF in every mode (run 38). The func path runs from
+slice 1's last chain flop to ``scan_out[7]``, which carries data only in
+shift.
 
 The clock trees measure a mean insertion of 164.4 ps in the slice and
 324.5 ps at the top at SS in sign-off's clock check, with 13.9 ps and 19.3 ps
@@ -852,10 +858,10 @@ grade's.
 Figure                            1 GHz            800 MHz          Run
 ================================= ================ ================ ===
 Slice power                       21.77 mW         17.24 mW         30
-Block power                       131.0 mW         103.6 mW         30
-Slice drop, VDD and VSS           0.241%, 0.225%   0.196%, 0.184%   30
-Top drop, VDD and VSS             1.538%, 1.413%   1.231%, 1.126%   30
-Both levels at 1.25 x the power   2.22%, 2.05%     1.78%, 1.64%     30
+Block power                       130.9 mW         103.9 mW         38
+Slice drop, VDD and VSS           0.241%, 0.225%   0.196%, 0.184%   38
+Top drop, VDD and VSS             1.539%, 1.412%   1.230%, 1.131%   38
+Both levels at 1.25 x the power   2.23%, 2.05%     1.78%, 1.64%     38
 ================================= ================ ================ ===
 
 The shares of 0.5% in the slice, 1.9% at the top and 3% over both levels
@@ -890,9 +896,13 @@ a fault of the sign-off command (a row marked ``tool:``).
   merged GDS that does not draw the SRAMs' pins will see the same markers.
 * Design review S12. A smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
-  and reaches ``deq`` up to 47 cycles after its transfer against the
-  specification's 10. ``make review-check`` fails on it alone (S8 to S11 and
-  S13 pass), and signoff/pending lists it. Three rules that keep the smallest
+  and reaches ``deq`` only once every entry ahead of it has been refilled,
+  against the specification's 10 cycles. With a whole bucket of 63 entries
+  ahead that takes 74 cycles at a watermark of 4 or more, and 138 at
+  watermark 2, where a refill comes about every other cycle. The review
+  cases S12 and S12A to S12C find these figures by sweeping the send cycle
+  (run 38), ``make review-check`` fails on them (S8 to S11 and S13 pass),
+  and signoff/pending lists them. Three rules that keep the smallest
   ranks of two buckets from write time met 10 cycles in this case, but each
   missed in other cases, and each needs 120 to 153 more flops than the
   slice's scan chains can take and more area than its utilization allows

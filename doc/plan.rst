@@ -759,9 +759,11 @@ The slice's floorplan takes the 800 MHz outline as given, and the top's
 outline, slice places, banks, keep-outs and bump map follow from it as at
 800 MHz. The pin placer follows the netlist, and from the 1 GHz netlist it
 put 210 of the slice's 232 pins elsewhere. ``make grade-pins`` therefore
-writes each 800 MHz floorplan's pin shapes into ``pins.txt`` beside the
-grade's settings, and the grade's floorplans place every pin at exactly that
-shape. ``make footprint-check`` holds both levels and the bump map to the 800
+writes the 800 MHz slice floorplan's pin shapes into ``pins.txt`` beside the
+grade's settings, and the grade's floorplan places every pin at exactly that
+shape. The top's pins moved in the same way when its RTL changed in release
+1.6 (455 of 608, run 38), so both grades place them from
+flow/iller_pifo/pins.txt, the shapes of release 1.4. ``make footprint-check`` holds both levels and the bump map to the 800
 MHz layouts. The slice's utilization is reported, not held to 54%.
 
 Power
