@@ -12,19 +12,19 @@ iller_pifo,bench_throughput_rotating_forced_gpps,3.2
 iller_pifo,bench_throughput_rotating_gpps,3.2
 iller_pifo,bench_workload_end_ns,6426.2
 iller_pifo,bench_workload_start_ns,1213.8
-iller_pifo,cell_area_um2,5025.93
+iller_pifo,cell_area_um2,5050.21
 iller_pifo,core_area_um2,18188
 iller_pifo,die_area_um2,73977.8
 iller_pifo,excepted_endpoints,138
 iller_pifo,exceptions,31
-iller_pifo,hold_slack_ns,0.007256
+iller_pifo,hold_slack_ns,0.00871
 iller_pifo,max_delays_ns,1.25
 iller_pifo,period_ns,1.25
-iller_pifo,power_mw,103.59
-iller_pifo,setup_slack_ns,0.065936
-iller_pifo,synth_cells,25969
-iller_pifo,timed_endpoints,40216
-iller_pifo,wire_length_um,453768
+iller_pifo,power_mw,103.92
+iller_pifo,setup_slack_ns,0.063816
+iller_pifo,synth_cells,26081
+iller_pifo,timed_endpoints,40264
+iller_pifo,wire_length_um,452638
 iller_pifo_1ghz,bench_busy_bank_cycles,157733
 iller_pifo_1ghz,bench_busy_bank_lost_transfers,3
 iller_pifo_1ghz,bench_busy_bank_vtime_moved,4.29469e+09
@@ -38,19 +38,19 @@ iller_pifo_1ghz,bench_throughput_rotating_forced_gpps,4
 iller_pifo_1ghz,bench_throughput_rotating_gpps,4
 iller_pifo_1ghz,bench_workload_end_ns,5194
 iller_pifo_1ghz,bench_workload_start_ns,1024
-iller_pifo_1ghz,cell_area_um2,5113.37
+iller_pifo_1ghz,cell_area_um2,5120.83
 iller_pifo_1ghz,core_area_um2,18188
 iller_pifo_1ghz,die_area_um2,73977.8
 iller_pifo_1ghz,excepted_endpoints,138
 iller_pifo_1ghz,exceptions,31
-iller_pifo_1ghz,hold_slack_ns,0.009007
+iller_pifo_1ghz,hold_slack_ns,0.007958
 iller_pifo_1ghz,max_delays_ns,1
 iller_pifo_1ghz,period_ns,1
-iller_pifo_1ghz,power_mw,131.03
-iller_pifo_1ghz,setup_slack_ns,0.011188
-iller_pifo_1ghz,synth_cells,26354
-iller_pifo_1ghz,timed_endpoints,40216
-iller_pifo_1ghz,wire_length_um,448955
+iller_pifo_1ghz,power_mw,130.868
+iller_pifo_1ghz,setup_slack_ns,0.025328
+iller_pifo_1ghz,synth_cells,26550
+iller_pifo_1ghz,timed_endpoints,40264
+iller_pifo_1ghz,wire_length_um,454686
 iller_pifo_1ghz_sram_bypass,bench_busy_bank_cycles,157733
 iller_pifo_1ghz_sram_bypass,bench_busy_bank_lost_transfers,3
 iller_pifo_1ghz_sram_bypass,bench_busy_bank_vtime_moved,4.29469e+09
@@ -64,19 +64,19 @@ iller_pifo_1ghz_sram_bypass,bench_throughput_rotating_forced_gpps,4
 iller_pifo_1ghz_sram_bypass,bench_throughput_rotating_gpps,4
 iller_pifo_1ghz_sram_bypass,bench_workload_end_ns,5194
 iller_pifo_1ghz_sram_bypass,bench_workload_start_ns,1024
-iller_pifo_1ghz_sram_bypass,cell_area_um2,5265.22
+iller_pifo_1ghz_sram_bypass,cell_area_um2,5270.71
 iller_pifo_1ghz_sram_bypass,core_area_um2,18188
 iller_pifo_1ghz_sram_bypass,die_area_um2,73977.8
 iller_pifo_1ghz_sram_bypass,excepted_endpoints,138
 iller_pifo_1ghz_sram_bypass,exceptions,31
-iller_pifo_1ghz_sram_bypass,hold_slack_ns,0.009099
+iller_pifo_1ghz_sram_bypass,hold_slack_ns,0.007925
 iller_pifo_1ghz_sram_bypass,max_delays_ns,1
 iller_pifo_1ghz_sram_bypass,period_ns,1
-iller_pifo_1ghz_sram_bypass,power_mw,131.888
-iller_pifo_1ghz_sram_bypass,setup_slack_ns,0.001199
-iller_pifo_1ghz_sram_bypass,synth_cells,27669
-iller_pifo_1ghz_sram_bypass,timed_endpoints,40216
-iller_pifo_1ghz_sram_bypass,wire_length_um,476112
+iller_pifo_1ghz_sram_bypass,power_mw,131.719
+iller_pifo_1ghz_sram_bypass,setup_slack_ns,0.014715
+iller_pifo_1ghz_sram_bypass,synth_cells,27787
+iller_pifo_1ghz_sram_bypass,timed_endpoints,40264
+iller_pifo_1ghz_sram_bypass,wire_length_um,483056
 iller_pifo_sram_bypass,bench_busy_bank_cycles,157733
 iller_pifo_sram_bypass,bench_busy_bank_lost_transfers,3
 iller_pifo_sram_bypass,bench_busy_bank_vtime_moved,4.29469e+09
@@ -90,19 +90,19 @@ iller_pifo_sram_bypass,bench_throughput_rotating_forced_gpps,3.2
 iller_pifo_sram_bypass,bench_throughput_rotating_gpps,3.2
 iller_pifo_sram_bypass,bench_workload_end_ns,6426.2
 iller_pifo_sram_bypass,bench_workload_start_ns,1213.8
-iller_pifo_sram_bypass,cell_area_um2,5164.57
+iller_pifo_sram_bypass,cell_area_um2,5192.32
 iller_pifo_sram_bypass,core_area_um2,18188
 iller_pifo_sram_bypass,die_area_um2,73977.8
 iller_pifo_sram_bypass,excepted_endpoints,138
 iller_pifo_sram_bypass,exceptions,31
-iller_pifo_sram_bypass,hold_slack_ns,0.007391
+iller_pifo_sram_bypass,hold_slack_ns,0.008678
 iller_pifo_sram_bypass,max_delays_ns,1.25
 iller_pifo_sram_bypass,period_ns,1.25
-iller_pifo_sram_bypass,power_mw,104.224
-iller_pifo_sram_bypass,setup_slack_ns,0.062924
-iller_pifo_sram_bypass,synth_cells,27558
-iller_pifo_sram_bypass,timed_endpoints,40216
-iller_pifo_sram_bypass,wire_length_um,477391
+iller_pifo_sram_bypass,power_mw,104.573
+iller_pifo_sram_bypass,setup_slack_ns,0.030766
+iller_pifo_sram_bypass,synth_cells,27516
+iller_pifo_sram_bypass,timed_endpoints,40264
+iller_pifo_sram_bypass,wire_length_um,477816
 pifo_slice,bench_busy_bank_cycles,157733
 pifo_slice,bench_busy_bank_lost_transfers,3
 pifo_slice,bench_busy_bank_vtime_moved,4.29469e+09
