@@ -1,6 +1,65 @@
 Iller-PIFO release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 2236c36. It repairs the block and lays out both
+levels of both grades once more from its RTL, then makes the SRAM test
+bypass of release 1.5 as the same ECO on those layouts. Its footprint,
+pins, bump map and ports are release 1.5's.
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+* The enqueue lanes take no request while a slice write waits for its
+  answer, and slice writes are sent in the order of their transfers
+  (``cfg_decode``, ``enq_port``, ``iller_pifo``; 8 flops at the top). A
+  descriptor taken in the cycle after a width write's transfer was tagged
+  with the old width yet reached the slice after the write.
+* The bench's config run checks a width write against a packet of another
+  pipe in the write's cycle and in the next, and two width writes of
+  consecutive cycles on two pipes, alone and behind a packet in flight.
+* The review run measures design review S12 from the ports in cases S12A
+  to S12C, and ``make review-check`` requires their lines.
+* The place, clock tree, route and final stages, the timing ECO and the
+  SRAM bypass ECO are redone when a constraint file that they read changes,
+  or any file that it sources.
+* Both grades place the top's pins from flow/iller_pifo/pins.txt, the
+  shapes of release 1.4, since the pin placer moved 455 of 608 pins with
+  the repaired netlist.
+* Two comments give the right figures: the slices keep 252 ps of each port
+  path, and the banks' M5 edge strip of 0.072 um is one and a half M5
+  pitches.
+
+What was run
+~~~~~~~~~~~~
+
+Run 38, from a clean checkout: one ``make -k signoff SIGNOFF_FLAGS=--record``
+of both grades, with each grade's ECO targets in a second make beside the
+first, and ``make bench-seeds``. Both slices are SIGNOFF PASS (28 checks),
+and so are both ECO'd slices (29), with every figure of run 37. Both tops
+are SIGNOFF OPEN (28 checks) on DRC alone, the same 464 M4.W.3 markers on
+the slices' SRAM pins, which ``make drc-nested`` finds all on those pins.
+Both ECO'd tops are SIGNOFF FAIL on one goal each of the ECO's size, with
+DRC open as at the tops: 1,063 cells added at 800 MHz against 1,030, and
+3,068 nets rerouted at 1 GHz against 2,900. The goals were set from release
+1.5's ECO on release 1.4's layouts and stand as they are (signoff/pending).
+The own checks pass at both grades on the tops and on the ECO'd levels, the
+1 GHz footprint included, and the bench passes at eight more seeds at both
+periods (304 runs). ``make -k`` ended on ``review-check`` (design review
+S12 and its cases S12A to S12C) and on the ECO'd tops' sign-off. The 800 MHz top has +63.8 ps of setup and
++8.7 ps of hold in sign-off, the 1 GHz top +25.3 ps and +8.0 ps, and the
+least margin is the 1 GHz grade's flat timing, +0.4 ps on a path to
+``scan_out[7]`` that carries data only in shift.
+
+A layout with the bypass in the RTL placed the slice at 55.5%, over the
+plan's 54% within 1.5 points, so the bypass stays the ECO of release 1.5.
+
+Not run: the ``--release`` runs, the hand-off views of release 1.6 (``make
+handoff``), the SRAM pin slack table, the off-chain faults and the own
+checks' bad-input cases.
+
 Release 1.5
 -----------
 
@@ -355,9 +414,11 @@ Known limitations
 ~~~~~~~~~~~~~~~~~
 
 * Design review S12: a smallest rank above the boundary of a bucket that
-  became the lowest with a front part in any order reaches ``deq`` up to 47
-  cycles after its transfer, against the specification's 10. ``make
-  review-check`` fails on it.
+  became the lowest with a front part in any order reaches ``deq`` only
+  once every entry ahead of it has been refilled, against the
+  specification's 10 cycles: up to 74 cycles with a whole bucket ahead at a
+  watermark of 4 or more, and 138 at watermark 2 (review case S12C, run 38).
+  ``make review-check`` fails on it.
 * With fixed banks a forced scrub visit costs a lane whose bank is read in
   every cycle one transfer, 3.1999 G packets/s at worst.
 * The block holds 121,691 placed cells, 309 under the 122,000 that the

@@ -26,6 +26,63 @@ picture is doc/images/iller_pifo_1ghz_final.png. `make doc-images` draws
 them with flow/picture.tcl, and doc/images also holds the routed slices and
 the drop maps of both rails at both grades (`make ir-map`).
 
+## Release 1.6
+
+Release 1.6 is commit 2236c36, and its figures come from run 38, a `make
+-k signoff SIGNOFF_FLAGS=--record` of both grades from a clean checkout
+(runs/38-block-repair.rst). It repairs the block and lays out both levels
+of both grades once more:
+
+- The enqueue lanes take no request while a slice write waits for its
+  answer, and slice writes are sent in the order of their transfers. A
+  descriptor taken in the cycle after a width write's transfer had been
+  tagged with the old width yet reached the slice after the write (design
+  review S3). The config run of the bench now holds such a packet, and two
+  writes of consecutive cycles, to the interface's outcomes.
+- Every layout stage that reads a level's constraints now has them, and
+  every file that they source, among its stamped inputs, so a change to a
+  mode or grade file alone redoes placement, the clock tree and routing.
+- Both grades place the top's pins from flow/iller_pifo/pins.txt, the
+  shapes of release 1.4, because the pin placer moved 455 of the 608 pins
+  with the repaired netlist. The block keeps release 1.5's footprint.
+- The review run measures design review S12 from the ports (cases S12A to
+  S12C). A smallest rank behind a whole bucket that became the lowest
+  reaches `deq` after up to 74 cycles, and 138 at watermark 2, against 10.
+  S12 stays a known limitation (Status).
+
+The SRAM test bypass of release 1.5 is made again as the ECO on these
+layouts. A layout with the bypass in the RTL placed the slice at 55.5%,
+over the plan's 54% within 1.5 points, so the bypass stays an ECO.
+
+In run 38 each grade's ECO targets ran in a second make beside the first.
+The slices' RTL is unchanged, and every figure that their sign-off records,
+and their ECO's, came out as in run 37. Both slices and both ECO'd slices
+are SIGNOFF PASS. Both tops are SIGNOFF OPEN with DRC open alone, the
+same 464 M4.W.3 markers on the slices' SRAM pins as before, which `make
+drc-nested` finds all on those pins. Both ECO'd tops are SIGNOFF FAIL, each
+on one goal of the ECO's size, with DRC open as at the tops: at 800 MHz the
+ECO added 1,063 cells against a goal of 1,030, and at 1 GHz it rerouted
+3,068 nets against 2,900. Those goals were set from release 1.5's ECO on
+release 1.4's layouts, and the same script gave these counts on release
+1.6's. The goals stand as they are, and signoff/pending lists both misses. The own checks pass at both grades, on
+the tops and on the ECO'd levels, the 1 GHz footprint included, and `make
+-k` ended on `review-check` (S12) and the ECO'd tops' sign-off. The bench's
+runs pass at eight more seeds at both periods (304 runs).
+
+| Figure | 800 MHz | 800 MHz, ECO'd | 1 GHz | 1 GHz, ECO'd | Run |
+|---|---|---|---|---|---|
+| Sign-off, slice | PASS | PASS | PASS | PASS | 38 |
+| Sign-off, top | OPEN on DRC | FAIL on the ECO's cell goal, OPEN on DRC | OPEN on DRC | FAIL on the ECO's rerouted-net goal, OPEN on DRC | 38 |
+| Setup, SS, slice and top | +64.6, +63.8 ps | +64.8, +30.8 ps | +60.6, +25.3 ps | +60.7, +14.7 ps | 38 |
+| Hold, FF, slice and top | +11.4, +8.7 ps | +11.4, +8.7 ps | +9.6, +8.0 ps | +9.6, +7.9 ps | 38 |
+| Flat timing, setup and hold | +50.0, +8.9 ps | +26.1, +9.0 ps | +0.4, +9.5 ps | +11.2, +9.2 ps | 38 |
+| Cells added by the ECO, slice and top | \- | 333, 1,063 | \- | 333, 1,128 | 38 |
+| Placed cells, all levels | 122,035 (4 x 22,437 + 32,287) | 124,430 (4 x 22,770 + 33,350) | 123,874 (4 x 22,772 + 32,786) | 126,334 (4 x 23,105 + 33,914) | 38 |
+| SLVT share, slice and top | 0.6%, 5.2% | 0.6%, 5.0% | 5.1%, 10.4% | 5.0%, 10.0% | 38 |
+| Power, slice and top | 17.24, 103.9 mW | 17.32, 104.6 mW | 21.77, 130.9 mW | 21.87, 131.7 mW | 38 |
+| Static IR drop, top share (VDD) | 1.230% | 1.237% | 1.539% | 1.548% | 38 |
+| Smallest rank to `deq`, S12 cases | 74 cycles behind a whole bucket, 138 at watermark 2 | the same | the same | the same | 38 |
+
 ## Release 1.5
 
 Release 1.5 is commit d2147be, and its release run (run 37) is from a
@@ -53,7 +110,8 @@ the locked limits, a `[frozen]` table against the released DEF and goals on
 the ECO's size. Its figures come from runs 35 and 36 (runs/), and run 37
 gave them again from a clean checkout.
 doc/images/pifo_slice_sram_bypass.png and iller_pifo_sram_bypass.png show the
-ECO'd slice and top with their added cells in red (run 36).
+ECO'd slice and top with their added cells in red, the top as release 1.6
+made it (run 38).
 
 Both ECO'd slices are SIGNOFF PASS. Both ECO'd tops are SIGNOFF OPEN with 29
 checks passing and DRC open on the same 464 M4.W.3 markers on the slices'
@@ -183,40 +241,39 @@ stands. Release 1.0 stays buildable from its commit.
 ## Targets and results
 
 Each figure names the run that made it (runs/index.rst gives each run's
-commit; `bench` is the sign-off testbench). Run 34 is the release run of
-release 1.4. It rebuilt run 30's layouts at both grades, and every figure
-that sign-off records came out equal to run 30's. Run 37, the release run
-of release 1.5 from a clean checkout, rebuilt release 1.4 again and gave
-every figure below unchanged. Release 1.5's figures stand beside release
-1.4's in its own section above.
+commit; `bench` is the sign-off testbench). Run 38 is the release run of
+release 1.6 from a clean checkout. It laid out both levels of both grades
+from the repaired RTL, and its figures below are those of the layouts
+before the SRAM test bypass ECO, whose figures stand in the section on
+release 1.6 above. A figure from an earlier run names it.
 
 | Target | Required | 800 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
-| Throughput, peak workload | 3.2 and 4.0 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | 4.000 with fixed and with rotating banks over 2,000 cycles each; across forced visits 3.99988 fixed (2 lost) and 4.000 rotating; all eight start offsets pass | bench `test=workload`, `make workload-offsets`, run 34 |
-| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; 47 behind a front part in any order of a bucket that became the lowest (S12); three rules tried, none fits the released slice (run 21) | the same cycles (S12 at 47) | bench `test=review`, `make review-check`, run 34 |
-| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | the same | every bench run, run 34 |
-| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | the same | bench `test=idle_flow`, run 34 |
-| Setup, SS, every mode | closed at 1.25 and 1.0 ns | slice +64.6 ps, top +65.9 ps | slice +60.6 ps, top +11.2 ps | run 34 |
-| Hold, FF, every mode | closed | slice +11.4 ps, top +7.3 ps | slice +9.6 ps, top +9.0 ps | run 34 |
-| Flat timing, both levels linked | closed | setup +50.0 ps, hold +7.5 ps, three modes | setup +20.0 ps, hold +7.5 ps, three modes | `make flat-timing`, run 34 |
-| Placed cells, all levels | about 122,000 | 121,691 (4 x 22,437 + 31,943), 0.3% under the estimate, within the check's band of 118,096 to 125,904 (run 22) | 123,813 (4 x 22,772 + 32,725), reported beside the band; under the ceilings of 52,000 a slice and 36,000 at the top | `make targets-check`, run 34 |
-| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | 24 | run 34 |
-| SLVT share | at most 28% of cells | slice 0.6%, top 3.9% | slice 5.1%, top 15.1% | run 34 |
-| Slice outline | 3:2 at 54%; at 1 GHz the 800 MHz outline | 90.72 x 136.08 um (1.500), 55.0% placed | the same outline, 55.2% placed (reported) | run 34 |
-| Footprint | the 1 GHz grade drops in for the 800 MHz one | \- | outlines, keep-outs, all pins and their order, SRAMs, banks, slices and bump map equal | `make footprint-check`, run 34 |
-| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | the same | run 34 |
-| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | the same | run 34 |
-| Monitor bump site | within 5 um of keep-out centre | 4.46 um | the same | run 34 |
-| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 989 to 992; shift simulation passes | the same chains; shift simulation passes | `make scan-check`, run 34 |
-| Scan capture | full scan, test mode through every chain | 128 random patterns through all 22 chains, no mismatch with the RTL; 98.4% of the slices' and 88.5% of the top's scan flops never masked, the rest capture SRAM read data | the same figures, no mismatch | `make scan-capture`, run 31 |
-| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 34 |
-| Static IR drop, top share, fed at the bumps | 1.9% | 1.231% VDD, 1.126% VSS at the workload's 103.6 mW; worst bump cell B2_3 | 1.538% VDD, 1.413% VSS at 131.0 mW; worst bump cell B2_3 | run 34 |
-| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.22% VDD, 2.05% VSS | run 34 |
-| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30 and 34), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30 and 34 |
-| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps | run 34 |
-| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 34 |
-| Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 34 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back | 27 views, each read back | `make handoff`, run 34 |
+| Throughput, peak workload | 3.2 and 4.0 G packets/s | 3.200 with fixed and with rotating banks over 2,000 cycles each; over 16,384 cycles across forced scrub visits 3.1999 fixed (2 transfers lost) and 3.200 rotating | 4.000 with fixed and with rotating banks over 2,000 cycles each; across forced visits 3.99988 fixed (2 lost) and 4.000 rotating; all eight start offsets pass | bench `test=workload`, `make workload-offsets`, run 38 |
+| Smallest rank to `deq` | within 10 cycles | 10 in the bench's cases, S8 included; behind a front part in any order of a bucket that became the lowest (S12) 74 cycles with a whole bucket ahead, 138 at watermark 2, and 54 with 63 entries behind its smallest rank; three rules tried, none fits the released slice (run 21) | the same cycles | bench `test=review`, `make review-check`, run 38 |
+| Refill to window | within 5 cycles | 3 cycles, asserted in the RTL at 5 | the same | every bench run, run 38 |
+| Idle flow behind a busy bank | tag from V | bank 0 busy for 157,733 cycles while V moves 4.29 x 10^9, tag correct | the same | bench `test=idle_flow`, run 38 |
+| Setup, SS, every mode | closed at 1.25 and 1.0 ns | slice +64.6 ps, top +63.8 ps | slice +60.6 ps, top +25.3 ps | run 38 |
+| Hold, FF, every mode | closed | slice +11.4 ps, top +8.7 ps | slice +9.6 ps, top +8.0 ps | run 38 |
+| Flat timing, both levels linked | closed | setup +50.0 ps, hold +8.9 ps, three modes | setup +0.4 ps, hold +9.5 ps, three modes | `make flat-timing`, run 38 |
+| Placed cells, all levels | about 122,000 | 122,035 (4 x 22,437 + 32,287), on the estimate, within the check's band of 118,096 to 125,904 (run 22) | 123,874 (4 x 22,772 + 32,786), reported beside the band; under the ceilings of 52,000 a slice and 36,000 at the top | `make targets-check`, run 38 |
+| SRAMs | 24 | 24 (16 x 256x64, 8 x 128x64) | 24 | run 38 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 5.2% | slice 5.1%, top 10.4% | run 38 |
+| Slice outline | 3:2 at 54%; at 1 GHz the 800 MHz outline | 90.72 x 136.08 um (1.500), 55.0% placed | the same outline, 55.2% placed (reported) | runs 34 and 38 |
+| Footprint | the 1 GHz grade drops in for the 800 MHz one | \- | outlines, keep-outs, all pins and their order, SRAMs, banks, slices and bump map equal | `make footprint-check`, run 38 |
+| Monitor keep-out | 6% of the outline, NW corner, to M6 | 27.54 um square, 6.14% | the same | run 38 |
+| Channels | at most 12 um | 10.04 um vertical, 4.30 um horizontal | the same | run 38 |
+| Monitor bump site | within 5 um of keep-out centre | 4.46 um | the same | run 38 |
+| Scan chains | 22, at most 1,000 flops | slice 4 x at most 1,000, top 6 x 992 to 993; shift simulation passes | the same chains; shift simulation passes | `make scan-check`, run 38 |
+| Scan capture | full scan, test mode through every chain | 128 random patterns through all 22 chains, no mismatch with the RTL; 98.4% of the slices' and 88.5% of the top's scan flops never masked, the rest capture SRAM read data | the same figures, no mismatch | `make scan-capture`, run 38 |
+| Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 38 |
+| Static IR drop, top share, fed at the bumps | 1.9% | 1.230% VDD, 1.131% VSS at the workload's 103.9 mW; worst bump cell B2_3 | 1.539% VDD, 1.412% VSS at 130.9 mW; worst bump cell B2_3 | run 38 |
+| Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.23% VDD, 2.05% VSS | run 38 |
+| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30, 34 and 38), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30, 34 and 38 |
+| Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps on release 1.4's layout; run 38's tops pass sign-off's clock checks | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps on release 1.4's layout | runs 34 and 38 |
+| Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 38 |
+| Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 38 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back, of release 1.4's layouts | 27 views, each read back, of release 1.4's layouts | `make handoff`, run 34; not run on release 1.6 |
 
 Power and IR drop rest on the kit's typical-only SRAM views and on SRAM
 power counted at a fixed figure (2.5 mW at 800 MHz, 3.125 mW at 1 GHz), so
@@ -249,12 +306,12 @@ and 7,308 to 1,481 and 35 (run 17).
 
 The memory BIST run of the testbench (`test=mbist`) passes on the routed
 netlist of each level in the gate-level check of each level's sign-off (item
-`final/test=mbist`, run 34 at both grades). The slice's sign-off runs it in
+`final/test=mbist`, runs 34 and 38 at both grades). The slice's sign-off runs it in
 the block's testbench with the slice's netlist in all four slices and the
 top as RTL, and the top's sign-off runs the top's netlist with each slice as
 its RTL. The project's own check `make netlist-bench` runs all twelve bench
 runs, BIST included, on both routed netlists together, and they pass at both
-grades (run 34).
+grades (runs 34 and 38).
 
 Release 1.5 closed: the SRAM test bypass in the specification and the
 design review (rows B1 to B3, and E1 to E7 from the review of the ECO); the
@@ -269,24 +326,38 @@ grades with their footprint held to release 1.4's (runs 35 and 36); and the
 release run from a clean checkout, in which both releases rebuilt at both
 grades as before and signed off as before (run 37).
 
+Release 1.6 closed: the slice-write repair in the RTL, with the config
+run's new cases, which fail on the earlier RTL and pass; the review cases
+S12A to S12C, which give S12's true worst case; the layout stages' stamps
+of the constraints; the top's pins from one file at both grades; the two
+comments; and run 38, in which both levels of both grades were laid out,
+signed off and checked again, the ECO of release 1.5 made on them, signed
+off and checked (the ECO'd tops miss one size goal each, below), and the
+bench passed at eight more seeds.
+
 Open:
 
 - The top's DRC at both grades: sign-off draws an SRAM that has no layout
   as its LEF pins only at the level that places it, so at the top the
   slice's via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464
-  markers in runs 20, 23, 28, 30, 34 and 37 at 800 MHz and in runs 26, 28,
-  30, 34 and 37 at 1 GHz, 610 and 998 in the draws of run 19, and at the
-  ECO'd tops of both grades in runs 36 and 37). This is a fault of the
+  markers in runs 20, 23, 28, 30, 34, 37 and 38 at 800 MHz and in runs 26,
+  28, 30, 34, 37 and 38 at 1 GHz, 610 and 998 in the draws of run 19, and at
+  the ECO'd tops of both grades in runs 36 to 38). This is a fault of the
   sign-off command, listed in 'tool:' rows of signoff/pending, and the
   installed version gave the same markers when it was tried again in runs
-  30, 34 and 37.
+  30, 34, 37 and 38.
   The project's check `make drc-nested` stands in for it at both grades:
   every marker lies on those pins, and the slice's own run, which draws
   them, is clean.
 - Design review S12: a smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
-  and reaches `deq` up to 47 cycles after its transfer, against 10 (`make
-  review-check`, in signoff/pending). The smallest rank left in such a front
+  and reaches `deq` only once every entry ahead of it has been refilled,
+  against 10 cycles (`make review-check`, in signoff/pending). Review case
+  S12C puts a whole bucket of 63 entries ahead of it and sweeps its send
+  cycle: 74 cycles at a watermark of 4 or more, where a refill comes every
+  cycle, and 138 at watermark 2. Cases S12A and S12B give 54 cycles with 63
+  entries behind the bucket's smallest rank, whether the bucket was tracked
+  or not (run 38). The smallest rank left in such a front
   part is not known without reading the SRAM, whose bucket is a queue read
   at its head. Three rules that keep it from write time for two buckets met
   10 cycles in this case, and each missed where a bucket became the lowest
@@ -294,6 +365,15 @@ Open:
   flops where the slice's scan chains have room for two, and 1.0 to 1.6
   points of utilization where the slice has 0.5 left, so none was built
   into the released slice (run 21). It is a known limitation.
+- The ECO'd tops of release 1.6 are SIGNOFF FAIL on one goal each of the
+  ECO's size, which was set from release 1.5's ECO on release 1.4's
+  layouts: 1,063 cells added at 800 MHz against 1,030, and 3,068 nets
+  rerouted at 1 GHz against 2,900 (run 38, signoff/pending). The goals
+  stand as they are.
+- In one trace of review case S12C at watermark 2, a bucket that held 63
+  entries and a refill in flight took one more write, where the interface's
+  tail-drop rule reads 64. Which count is right has not been worked out
+  (run 38).
 - With fixed banks a forced scrub visit of a flow in a lane's busy bank
   costs that lane one transfer, 3.1999 G packets/s at worst (design review
   S17).
@@ -357,7 +437,9 @@ grade it runs the lock check of both configurations, the workload run at
 all eight offsets at 1.0 ns and the early sign-off of both levels, on the
 placed slice and the synthesized top. The scan capture check stays out of
 CI, which takes 17 to 19 minutes of its 20 (19 min 21 s at commit
-c0993dd, from a clean clone with an empty HOME on 15 cores): it needs both
+c0993dd, from a clean clone with an empty HOME on 15 cores; at commit
+450b431 it passed in 25 min 26 s with two sign-off runs sharing the
+machine, so that time is not comparable): it needs both
 routed netlists, and a run on the placed slice alone would need a bench with the slice's
 ports. The sign-off bench on release 1.5's patched RTL (`make
 bench-sram-bypass`, about three minutes on one thread) stays out of CI for
@@ -368,7 +450,7 @@ the same reason; it runs inside the ECO'd levels' sign-off.
 | `make` | synthesis, placement, checks, equivalence and early runs of both levels |
 | `make bench` | the testbench, through the sign-off command |
 | `make latency-check`, `make order-check` | the S6 latency case, and the S7 spill-order sweeps with their spill buffer reach counts |
-| `make review-check` | the design-review cases S8 to S13 (fails on S12, see Status) |
+| `make review-check` | the design-review cases S8 to S13 (fails on S12 and S12A to S12C, see Status) |
 | `make workload-offsets` | the workload run with its start delayed by 0 to 7 cycles, at the grade's period (`WORKLOAD_PERIODS` for others) |
 | `make bench-seeds` | the workload at every start offset and the bench's other runs at eight more seeds, at 1.25 and 1.0 ns (`BENCH_SEEDS`, `BENCH_SEED_PERIODS`) |
 | `make workload-offsets-case`, `make forced-visit-case` | the workload run failing with the earlier bench's lanes, and with two faulty copies of the forced scrub visit |
@@ -383,7 +465,7 @@ the same reason; it runs inside the ECO'd levels' sign-off.
 | `make -k signoff` | both levels of both grades to GDS, the sign-off command on each, the own checks, the review cases and the workload offsets, then release 1.5's ECO of both levels, its sign-off and own checks (`GRADES=1ghz` for one grade) |
 | `make handoff` | the hand-off views of both levels of each grade into build/handoff and build/handoff_1ghz, each read back (`make handoff-check-case` shows the check failing on bad views) |
 | `make footprint-check GRADE=1ghz` | the 1 GHz layouts against the 800 MHz grade's outlines, keep-outs, pins, macros and bump map |
-| `make grade-pins` | the 800 MHz floorplans' pins into the 1 GHz grade's pin files |
+| `make grade-pins` | the 800 MHz slice floorplan's pins into the 1 GHz grade's pin file (the top's pins stand in flow/iller_pifo/pins.txt for both grades) |
 | `make ir-map`, `make ir-cells` | drop maps of the top's rails and the drop in each bump cell, from the last top run |
 | `make cell-classes` | each level's cells by the step that put them in, at placement and final |
 | `make synth-spread` | both levels synthesized again with one setting changed at a time, the counts behind the cell band |
