@@ -235,8 +235,8 @@ Worst hold, FF, every mode     +11.4 ps        +8.7 ps         38
 ============================== =============== =============== ===
 
 In func and mbist the slice's worst setup path runs between two registers of
-its bucket controller, and the top's from the product register of a tag
-lane's multiplier to its cost register (``g_lane[2]``). Neither passes
+its bucket controller, and in run 20 the top's ran from the product register
+of a tag lane's multiplier to its cost register (``g_lane[2]``). Neither passes
 through an SRAM or a bank, so neither worst figure is an estimate. In shift,
 with ``clk`` at 10 ns, the top's worst figure is the recovery of ``rst_n`` at
 the reset synchronizer.
