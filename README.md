@@ -436,10 +436,9 @@ equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
 grade it runs the lock check of both configurations, the workload run at
 all eight offsets at 1.0 ns and the early sign-off of both levels, on the
 placed slice and the synthesized top. The scan capture check stays out of
-CI, which takes 17 to 19 minutes of its 20 (19 min 21 s at commit
-c0993dd, from a clean clone with an empty HOME on 15 cores; at commit
-450b431 it passed in 25 min 26 s with two sign-off runs sharing the
-machine, so that time is not comparable): it needs both
+CI, whose aim is 20 minutes and which now takes more (11 of 11 steps in
+23 min 31 s at commit d509997, from a clean clone with an empty HOME on 15
+cores, against 19 min 21 s at commit c0993dd): it needs both
 routed netlists, and a run on the placed slice alone would need a bench with the slice's
 ports. The sign-off bench on release 1.5's patched RTL (`make
 bench-sram-bypass`, about three minutes on one thread) stays out of CI for
