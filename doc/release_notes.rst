@@ -56,9 +56,11 @@ least margin is the 1 GHz grade's flat timing, +0.4 ps on a path to
 A layout with the bypass in the RTL placed the slice at 55.5%, over the
 plan's 54% within 1.5 points, so the bypass stays the ECO of release 1.5.
 
-Not run: the ``--release`` runs, the hand-off views of release 1.6 (``make
-handoff``), the SRAM pin slack table, the off-chain faults and the own
-checks' bad-input cases.
+``make handoff`` wrote and read back 27 views of each grade before and
+after the ECO, with the ECO'd footprint equal to the released one.
+
+Not run: the ``--release`` runs, the SRAM pin slack table, the off-chain
+faults and the own checks' bad-input cases.
 
 Release 1.5
 -----------

@@ -67,7 +67,9 @@ release 1.4's layouts, and the same script gave these counts on release
 1.6's. The goals stand as they are, and signoff/pending lists both misses. The own checks pass at both grades, on
 the tops and on the ECO'd levels, the 1 GHz footprint included, and `make
 -k` ended on `review-check` (S12) and the ECO'd tops' sign-off. The bench's
-runs pass at eight more seeds at both periods (304 runs).
+runs pass at eight more seeds at both periods (304 runs), and `make handoff`
+wrote and read back 27 views of each grade before and after the ECO, the
+ECO'd footprint equal to the released one.
 
 | Figure | 800 MHz | 800 MHz, ECO'd | 1 GHz | 1 GHz, ECO'd | Run |
 |---|---|---|---|---|---|
@@ -273,7 +275,7 @@ release 1.6 above. A figure from an earlier run names it.
 | Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps on release 1.4's layout; run 38's tops pass sign-off's clock checks | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps on release 1.4's layout | runs 34 and 38 |
 | Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 38 |
 | Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 38 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back, of release 1.4's layouts | 27 views, each read back, of release 1.4's layouts | `make handoff`, run 34; not run on release 1.6 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map | 27 views, each read back, before and after the ECO, the ECO'd footprint equal | the same | `make handoff`, run 38 |
 
 Power and IR drop rest on the kit's typical-only SRAM views and on SRAM
 power counted at a fixed figure (2.5 mW at 800 MHz, 3.125 mW at 1 GHz), so
@@ -332,8 +334,9 @@ S12A to S12C, which give S12's true worst case; the layout stages' stamps
 of the constraints; the top's pins from one file at both grades; the two
 comments; and run 38, in which both levels of both grades were laid out,
 signed off and checked again, the ECO of release 1.5 made on them, signed
-off and checked (the ECO'd tops miss one size goal each, below), and the
-bench passed at eight more seeds.
+off and checked (the ECO'd tops miss one size goal each, below), the
+bench passed at eight more seeds, and the hand-off views were written and
+read back.
 
 Open:
 
