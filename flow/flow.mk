@@ -178,17 +178,18 @@ build/$(TOP)/final/final.gds: build/$(TOP)/final/gds/inputs.sha256
 # Pins of the other grades
 # Every grade places the slice's pins where the 800 MHz grade's floorplan has
 # them, from files that this target writes beside the grades' settings. The
-# top's pins stand in flow/iller_pifo/pins.txt, which both grades read. The
-# footprint check holds the layouts to the same pins.
+# top's pins stand in flow/iller_pifo/pins.txt, which both grades read, and
+# which this target wrote from release 1.4's 800 MHz floorplan. The footprint
+# check holds the layouts to the same pins.
 PIN_GRADES := $(filter-out 800mhz,$(GRADES))
 .PHONY: grade-pins
 grade-pins:
 	$(MAKE) --no-print-directory GRADE=800mhz build/pifo_slice/floorplan/floorplan.odb
-	for grade in $(PIN_GRADES); do for level in pifo_slice; do \
-	  LEVEL=$$level PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/$$level/floorplan/floorplan.def \
-	    PIN_FILE=flow/$${level}_$$grade/pins.txt $(PNR_RUN) scripts/pin_placement.tcl \
-	    > build/$$level/floorplan/pins_$$grade.log 2>&1 || { tail -5 build/$$level/floorplan/pins_$$grade.log; exit 1; }; \
-	done; done
+	for grade in $(PIN_GRADES); do \
+	  LEVEL=pifo_slice PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=build/pifo_slice/floorplan/floorplan.def \
+	    PIN_FILE=flow/pifo_slice_$$grade/pins.txt $(PNR_RUN) scripts/pin_placement.tcl \
+	    > build/pifo_slice/floorplan/pins_$$grade.log 2>&1 || { tail -5 build/pifo_slice/floorplan/pins_$$grade.log; exit 1; }; \
+	done
 
 # Sign-off feed points of the core rails from the bump map, a 16 um pad on M9
 # at each bump site. The file that sign-off reads is committed, and the
