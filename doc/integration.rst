@@ -453,7 +453,7 @@ Slice power                       17.24 mW (``u_slice0``), of which
                                   its cells
 Block power                       103.9 mW (run 38), of which 69.0 mW in the four
                                   slices (17.24 mW each), 20.1 mW in the
-                                  eight banks and 14.5 mW in the spine's
+                                  eight banks and 14.9 mW in the spine's
                                   cells
 SRAMs and banks                   2.5 mW each at full rate, a fixed figure
                                   of the sign-off configuration

@@ -763,7 +763,8 @@ writes the 800 MHz slice floorplan's pin shapes into ``pins.txt`` beside the
 grade's settings, and the grade's floorplan places every pin at exactly that
 shape. The top's pins moved in the same way when its RTL changed in release
 1.6 (455 of 608, run 38), so both grades place them from
-flow/iller_pifo/pins.txt, the shapes of release 1.4. ``make footprint-check`` holds both levels and the bump map to the 800
+flow/iller_pifo/pins.txt, the shapes of release 1.4. ``make
+footprint-check`` holds both levels and the bump map to the 800
 MHz layouts. The slice's utilization is reported, not held to 54%.
 
 Power
