@@ -250,10 +250,13 @@ the window below it, so the window holds the smallest ranks of the slice.
 * A spill puts every refill that is read and not yet inserted back at the
   head of its bucket, in read order and behind the spilled entry, so that
   none of them reaches the window first. They are read again once the window
-  falls below the watermark. A bucket keeps the slots of its refills in flight
-  for this, and a write to it is dropped while its entries and its refills in
-  flight add up to 64. A refill put back that had taken its entry from a
-  write is written again through the spill buffer in the next cycle.
+  falls below the watermark. A bucket keeps the slot of each refill read
+  from it for this until the refill is taken into the insert register, and a
+  write to it is dropped while its entries and those refills add up to 64. A
+  refill in the insert register keeps no slot, because it is inserted in the
+  next cycle, and at a spill the insert register holds the arriving entry. A
+  refill put back that had taken its entry from a write is written again
+  through the spill buffer in the next cycle.
 * When the window plus its refills in flight hold fewer entries than the
   watermark, the head of the lowest nonempty bucket is read, one read a
   cycle and at most four in flight. Reads of the bucket just above can start
@@ -375,9 +378,10 @@ Tail drop
 ~~~~~~~~~
 
 A write to a bucket that holds 64 entries (counting writes still waiting in
-the spill buffer and refills read from it that are not yet inserted) drops
-the entry being written, which is the arriving one or
-the spilled one. The slice sends a drop notice (flow, length, handle and the
+the spill buffer and refills read from it that have not yet been taken into
+the insert register) drops the entry being written, which is the arriving one
+or the spilled one. A bucket that holds 63 entries while a refill read from
+it sits in the insert register therefore takes one more write. The slice sends a drop notice (flow, length, handle and the
 clamp mark) to the top. The top's rewind lane then sets the flow's last tag
 to ``last - cost``, with the flow's current inverse weight, but never below V
 of the flow's current slice (the one in its flow word when the rewind reads
