@@ -49,7 +49,7 @@ include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci ci-steps ci-steps-sim ci-steps-layout FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -405,9 +405,14 @@ CI_LAYOUT := flow-checks $(FLOORPLAN_CHECK)
 endif
 
 # Every other grade gets its lock check and the early runs of both levels.
+# The simulation steps and the layout steps share no result but the macro
+# views, so .ci/run builds those first and then runs the two lanes side by
+# side.
 CI_GRADES := $(filter-out 800mhz,$(GRADES))
-CI_STEPS := bench workload-offsets coverage mutants $(CI_LAYOUT) eq early \
-  $(foreach grade,$(CI_GRADES),lock-$(grade) workload-offsets-$(grade) early-$(grade))
+CI_SIM_STEPS := bench workload-offsets coverage mutants \
+  $(foreach grade,$(CI_GRADES),lock-$(grade) workload-offsets-$(grade))
+CI_LAYOUT_STEPS := $(CI_LAYOUT) eq early $(foreach grade,$(CI_GRADES),early-$(grade))
+CI_STEPS := $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS)
 
 ci: $(CI_STEPS)
 
@@ -422,3 +427,9 @@ lock:
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-steps-sim:
+	@echo $(CI_SIM_STEPS)
+
+ci-steps-layout:
+	@echo $(CI_LAYOUT_STEPS)
