@@ -49,7 +49,7 @@ include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci ci-steps ci-steps-sim ci-steps-layout FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci ci-steps FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -405,16 +405,35 @@ CI_LAYOUT := flow-checks $(FLOORPLAN_CHECK)
 endif
 
 # Every other grade gets its lock check and the early runs of both levels.
-# The simulation steps and the layout steps share no result but the macro
-# views, so .ci/run builds those first and then runs the two lanes side by
-# side.
 CI_GRADES := $(filter-out 800mhz,$(GRADES))
 CI_SIM_STEPS := bench workload-offsets coverage mutants \
   $(foreach grade,$(CI_GRADES),lock-$(grade) workload-offsets-$(grade))
 CI_LAYOUT_STEPS := $(CI_LAYOUT) eq early $(foreach grade,$(CI_GRADES),early-$(grade))
 CI_STEPS := $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS)
+CI_LOGS := build/ci
 
-ci: $(CI_STEPS)
+# The simulation steps and the layout steps share no result but the macro
+# views, so they run as two lanes side by side once those stand. Each step
+# runs on its own, so that one failure does not hide the rest, and the
+# mutant runs leave the layout lane its four threads on 15 cores.
+# $(call ci_lane,LANE,STEPS,SETTINGS)
+define ci_lane
+( for step in $(2); do \
+    echo "=== $$step"; \
+    if $(MAKE) --no-print-directory $(3) $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; fi; \
+  done > $(CI_LOGS)/$(1).log 2>&1 )
+endef
+
+ci: $(MACRO_VIEWS)
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@$(call ci_lane,sim,$(CI_SIM_STEPS),MUTANT_THREADS=11) & \
+	$(call ci_lane,layout,$(CI_LAYOUT_STEPS)) & \
+	wait; \
+	cat $(CI_LOGS)/sim.log $(CI_LOGS)/layout.log; \
+	passed=$$(cat $(CI_LOGS)/*.log | grep -c '^=== .* passed$$'); \
+	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^=== .* FAILED$$'); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 $(foreach grade,$(GRADES),lock-$(grade) workload-offsets-$(grade) early-$(grade)): %:
 	$(MAKE) --no-print-directory GRADE=$(lastword $(subst -, ,$*)) $(patsubst %-$(lastword $(subst -, ,$*)),%,$*)
@@ -427,9 +446,3 @@ lock:
 
 ci-steps:
 	@echo $(CI_STEPS)
-
-ci-steps-sim:
-	@echo $(CI_SIM_STEPS)
-
-ci-steps-layout:
-	@echo $(CI_LAYOUT_STEPS)
