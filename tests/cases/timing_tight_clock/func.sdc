@@ -1,5 +1,5 @@
-# Functional constraints of the top with the core clock 150 ps shorter
+# Functional constraints of the grade's top with the core clock 150 ps shorter
 
-source constraints/iller_pifo/func.sdc
+source constraints/$::env(LEVEL)/func.sdc
 
-create_clock -name clk -period 1100 [get_ports clk]
+create_clock -name clk -period [expr {$clock_period - 150}] [get_ports clk]
