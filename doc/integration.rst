@@ -631,36 +631,39 @@ bypass, and every fail bit rises whatever the arrays hold (MBIST_STAT
 The capture check runs on the ECO'd netlists against the patched RTL with no
 mask: every one of the 21,941 chain flops is compared in all 128 patterns, at
 both grades (runs 36 and 37). The traced netlists (``make
-sram-read-logic-sram-bypass``, runs 36 and 37) give both sides of the SRAMs.
+sram-read-logic-sram-bypass``) give both sides of the SRAMs in release 1.6,
+before and after the ECO (run 39).
 
 =============================================== ========== ========== ========== ==========
-Cells                                           Slice,     Slice,     Top,       Top,
-                                                1.4        1.5        1.4        1.5
+Cells                                           Slice      Slice,     Top        Top,
+                                                           ECO'd                 ECO'd
 =============================================== ========== ========== ========== ==========
-Behind the read pins                            422        678        3,424      4,102
-  controlled from scan in test mode             0          678        0          4,102
-In front of the SRAM input pins                 5,040      5,040      5,286      5,286
-  observed by a scan flop in test mode          2,815      5,039      2,676      4,880
+Behind the read pins                            422        678        3,540      4,235
+  controlled from scan in test mode             0          678        0          4,235
+In front of the SRAM input pins                 5,040      5,040      5,258      5,258
+  observed by a scan flop in test mode          2,815      5,039      2,672      4,853
 =============================================== ========== ========== ========== ==========
 
 The figures are the 800 MHz grade's. At 1 GHz the slice has 653 cells
 behind its read pins and 5,077 of 5,078 in front of its pins observed, and
-the top 4,189 and 4,955 of 5,363. Release 1.4's count of the write side was
-made for this table: about 2,200 cells in front of each slice's SRAMs and
-2,600 at the top reached no scan flop there, which the notes of release 1.4
-did not say. The counts are structural (a path exists with ``test_mode`` at
+the top 4,260 and 5,001 of 5,407. Without the bypass about 2,200 to 2,300
+cells in front of each slice's SRAMs and 2,600 at the top reach no scan
+flop.
+The counts are structural (a path exists with ``test_mode`` at
 1), so they bound what a pattern set can reach from above.
 
 What scan still does not test is tested by BIST alone: the arrays, the read
 pins' wires into the multiplexers and the multiplexers' array inputs, one
 stuck-at value of each ``test_mode`` buffer and inverter (138 cells at the
 top and 37 in each slice are held at one value), the 400 tie cells on the
-banks' constant mask bits, and the one cell in each slice (six at the
-800 MHz top, eight at 1 GHz) whose only observer through the bypass is a
+banks' constant mask bits, and the one cell in each slice (four at the
+800 MHz top, six at 1 GHz) whose only observer through the bypass is a
 BIST compare, which reads read bits 63 to 61 of a bucket SRAM and 63 to 56
 of a bank. The compare sees those bits in a capture only when the BIST
 engine's state lines up with them, and no random capture of the check
 observed them, so a tester's pattern set must target them on their own.
+At the 800 MHz top one more cell, in front of a bank's mask bit 45, reaches
+no scan flop even through the bypass (run 39).
 
 The capture check loads three flops that halt a slice (the run bit into it,
 BIST seen and the BIST engine running) with a 1 in one pattern of 16
