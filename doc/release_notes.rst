@@ -59,8 +59,17 @@ plan's 54% within 1.5 points, so the bypass stays the ECO of release 1.5.
 ``make handoff`` wrote and read back 27 views of each grade before and
 after the ECO, with the ECO'd footprint equal to the released one.
 
-Not run: the ``--release`` runs, the SRAM pin slack table, the off-chain
-faults and the own checks' bad-input cases.
+After the release, run 39 ran on its layouts what run 38 left out. The
+``--release`` runs pass all four slices and fail both tops on the DRC tool
+row alone, which a release run does not allow open, and the ECO'd tops fail
+on DRC and on the one size goal that each misses. The SRAM pin slack table
+passes at both grades (least +10.0 ps, through the 1 GHz top's bank read
+pins after the ECO), the off-chain faults are as in run 33, and every
+bad-input case of the own checks fails its check at both grades once the
+flat timing check's tight-clock case took 150 ps off each grade's own clock
+(commit 2f12089). The interface's tail-drop rule now counts a bucket's
+entries as the slice does. A refill in the insert register keeps no slot,
+so a bucket of 63 entries with such a refill takes one more write.
 
 Release 1.5
 -----------

@@ -105,6 +105,14 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 38  2236c36 iller_pifo ECO s-o   +30.8  0      +8.7    2        464 33,350  5,192
 38  2236c36 slice 1GHz ECO s-o   +60.7  0      +9.6    1        0   23,105  3,673
 38  2236c36 top 1GHz   ECO s-o   +14.7  0      +7.9    1        464 33,914  5,271
+39  2236c36 pifo_slice release   +64.6  0      +11.4   0        0   22,437  3,557
+39  2236c36 iller_pifo release   +63.8  0      +8.7    0        464 32,287  5,050
+39  2236c36 slice 1GHz release   +60.6  0      +9.6    0        0   22,772  3,625
+39  2236c36 top 1GHz   release   +25.3  0      +8.0    0        464 32,786  5,121
+39  2236c36 pifo_slice ECO rel   +64.8  0      +11.4   0        0   22,770  3,605
+39  2236c36 iller_pifo ECO rel   +30.8  0      +8.7    2        464 33,350  5,192
+39  2236c36 slice 1GHz ECO rel   +60.7  0      +9.6    1        0   23,105  3,673
+39  2236c36 top 1GHz   ECO rel   +14.7  0      +7.9    1        464 33,914  5,271
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -146,12 +154,16 @@ releases at both grades, ``make handoff`` and the eight release runs; an
 "ECO s-o" row is the sign-off of an ECO'd level) and run 38 (release 1.6:
 the slice-write repair, the review cases of S12, the layout stages' stamps
 of the constraints, and both levels of both grades laid out, signed off and
-ECO'd again from a clean checkout). An
+ECO'd again from a clean checkout) and run 39 (release 1.6's remaining
+checks: the release runs of run 38's layouts, in rows "release" and "ECO
+rel", whose figures equal run 38's, the SRAM pin and read logic checks, the
+off-chain faults, the bad-input cases, the tail-drop count and CI in two
+lanes). An
 ECO row gives the router's figures of the ECO stage on its own extraction,
 and the ECO's cell count. Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off
 run counts the deck's markers in the windows that it drew. The Overflow
-column of the rows of runs 37 and 38 is the final global route's: the total of the
+column of the rows of runs 37 to 39 is the final global route's: the total of the
 route stage's final congestion report for a released level, and the
 entries of the ECO stage's congestion report (none written means 0) for an
 ECO'd level. The layouts of runs 34 and 36 are the same, but three of their

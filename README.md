@@ -30,8 +30,11 @@ the drop maps of both rails at both grades (`make ir-map`).
 
 Release 1.6 is commit 2236c36, and its figures come from run 38, a `make
 -k signoff SIGNOFF_FLAGS=--record` of both grades from a clean checkout
-(runs/38-block-repair.rst). It repairs the block and lays out both levels
-of both grades once more:
+(runs/38-block-repair.rst), and from run 39 on the same build. Later
+commits change no RTL, constraint or layout script: they correct the
+interface's tail-drop count and the flat timing check's tight-clock case,
+run CI in two lanes and add records. Release 1.6 repairs the block and lays
+out both levels of both grades once more:
 
 - The enqueue lanes take no request while a slice write waits for its
   answer, and slice writes are sent in the order of their transfers. A
@@ -71,10 +74,22 @@ runs pass at eight more seeds at both periods (304 runs), and `make handoff`
 wrote and read back 27 views of each grade before and after the ECO, the
 ECO'd footprint equal to the released one.
 
+Run 39 ran on the same layouts what run 38 had left out
+(runs/39-release-1-6-checks.rst). The release runs of the sign-off command
+(`--release`) pass both slices and both ECO'd slices, and fail both tops on
+the DRC tool row alone, since a release run allows nothing open. The ECO'd
+tops fail on DRC and on the one size goal that each misses. The SRAM pin
+slack table passes at both grades, its least figure +10.0 ps through the 1
+GHz top's bank read pins after the ECO. The off-chain faults are as before
+(90 of 136 seen). Every bad-input case of the own checks fails its check at
+both grades, after commit 2f12089 made the flat timing check's tight-clock
+case shorten each grade's own clock, where at 1 GHz it had lengthened it.
+
 | Figure | 800 MHz | 800 MHz, ECO'd | 1 GHz | 1 GHz, ECO'd | Run |
 |---|---|---|---|---|---|
 | Sign-off, slice | PASS | PASS | PASS | PASS | 38 |
 | Sign-off, top | OPEN on DRC | FAIL on the ECO's cell goal, OPEN on DRC | OPEN on DRC | FAIL on the ECO's rerouted-net goal, OPEN on DRC | 38 |
+| Release runs (`--release`), slice and top | PASS, FAIL on DRC | PASS, FAIL on DRC and the cell goal | PASS, FAIL on DRC | PASS, FAIL on DRC and the rerouted-net goal | 39 |
 | Setup, SS, slice and top | +64.6, +63.8 ps | +64.8, +30.8 ps | +60.6, +25.3 ps | +60.7, +14.7 ps | 38 |
 | Hold, FF, slice and top | +11.4, +8.7 ps | +11.4, +8.7 ps | +9.6, +8.0 ps | +9.6, +7.9 ps | 38 |
 | Flat timing, setup and hold | +50.0, +8.9 ps | +26.1, +9.0 ps | +0.4, +9.5 ps | +11.2, +9.2 ps | 38 |
@@ -84,6 +99,9 @@ ECO'd footprint equal to the released one.
 | Power, slice and top | 17.24, 103.9 mW | 17.32, 104.6 mW | 21.77, 130.9 mW | 21.87, 131.7 mW | 38 |
 | Static IR drop, top share (VDD) | 1.230% | 1.237% | 1.539% | 1.548% | 38 |
 | Smallest rank to `deq`, S12 cases | 74 cycles behind a whole bucket, 138 at watermark 2 | the same | the same | the same | 38 |
+| Least slack through an SRAM or bank pin, setup and hold | +70.4, +10.2 ps | +30.6, +14.0 ps | +44.4, +11.5 ps | +10.0, +14.3 ps | 39 |
+| Cells behind the read pins controlled from scan, slice and top | 0 of 422, 0 of 3,540 | 678 of 678, 4,235 of 4,235 | 0 of 397, 0 of 3,518 | 653 of 653, 4,260 of 4,260 | 39 |
+| Cells in front of the SRAM pins observed in capture, slice and top | 2,815 of 5,040, 2,672 of 5,258 | 5,039, 4,853 | 2,747 of 5,078, 2,851 of 5,407 | 5,077, 5,001 | 39 |
 
 ## Release 1.5
 
@@ -271,7 +289,7 @@ release 1.6 above. A figure from an earlier run names it.
 | Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 38 |
 | Static IR drop, top share, fed at the bumps | 1.9% | 1.230% VDD, 1.131% VSS at the workload's 103.9 mW; worst bump cell B2_3 | 1.539% VDD, 1.412% VSS at 130.9 mW; worst bump cell B2_3 | run 38 |
 | Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.23% VDD, 2.05% VSS | run 38 |
-| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30, 34 and 38), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30, 34 and 38 |
+| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30, 34, 38 and 39), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30, 34, 38 and 39 |
 | Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps on release 1.4's layout; run 38's tops pass sign-off's clock checks | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps on release 1.4's layout | runs 34 and 38 |
 | Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 38 |
 | Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 38 |
@@ -336,19 +354,24 @@ comments; and run 38, in which both levels of both grades were laid out,
 signed off and checked again, the ECO of release 1.5 made on them, signed
 off and checked (the ECO'd tops miss one size goal each, below), the
 bench passed at eight more seeds, and the hand-off views were written and
-read back.
+read back. On the same layouts, run 39 ran what run 38 left out: the
+release runs of all eight configurations, the SRAM pin slack table, the
+count of both sides of the SRAMs, the off-chain faults and every bad-input
+case of the own checks. The interface's tail-drop rule now counts a
+bucket's entries as the slice does, without the refill in the insert
+register, and CI runs in two lanes within its aim of 20 minutes (run 39).
 
 Open:
 
 - The top's DRC at both grades: sign-off draws an SRAM that has no layout
   as its LEF pins only at the level that places it, so at the top the
   slice's via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464
-  markers in runs 20, 23, 28, 30, 34, 37 and 38 at 800 MHz and in runs 26,
-  28, 30, 34, 37 and 38 at 1 GHz, 610 and 998 in the draws of run 19, and at
-  the ECO'd tops of both grades in runs 36 to 38). This is a fault of the
+  markers in runs 20, 23, 28, 30, 34, 37, 38 and 39 at 800 MHz and in runs
+  26, 28, 30, 34, 37, 38 and 39 at 1 GHz, 610 and 998 in the draws of run
+  19, and at the ECO'd tops of both grades in runs 36 to 39). This is a fault of the
   sign-off command, listed in 'tool:' rows of signoff/pending, and the
   installed version gave the same markers when it was tried again in runs
-  30, 34, 37 and 38.
+  30, 34, 37, 38 and 39.
   The project's check `make drc-nested` stands in for it at both grades:
   every marker lies on those pins, and the slice's own run, which draws
   them, is clean.
@@ -373,10 +396,6 @@ Open:
   layouts: 1,063 cells added at 800 MHz against 1,030, and 3,068 nets
   rerouted at 1 GHz against 2,900 (run 38, signoff/pending). The goals
   stand as they are.
-- In one trace of review case S12C at watermark 2, a bucket that held 63
-  entries and a refill in flight took one more write, where the interface's
-  tail-drop rule reads 64. Which count is right has not been worked out
-  (run 38).
 - With fixed banks a forced scrub visit of a flow in a lane's busy bank
   costs that lane one transfer, 3.1999 G packets/s at worst (design review
   S17).
@@ -411,7 +430,8 @@ Open:
   bits that reach only a BIST compare, which no random capture observed
   (design review E6). The capture check catches a removed fold in only a
   few of its 128 patterns, so other single faults of the bypass can escape
-  them (run 36). Of the 136
+  them (run 36). On release 1.6's 800 MHz top one cell in front of a bank's
+  mask bit 45 reaches no scan flop even through the bypass (run 39). Of the 136
   stuck-at faults on the 68 flops that no chain holds, the bench's reset and
   TAP runs see 90, and the other 46 need a test program of their own (run 33).
 - The seeds: `flow_write` and `idle_flow` draw nothing from the bench's
@@ -438,12 +458,15 @@ floorplan and scan check, proves the placed slice and the synthesized top
 equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
 grade it runs the lock check of both configurations, the workload run at
 all eight offsets at 1.0 ns and the early sign-off of both levels, on the
-placed slice and the synthesized top. The scan capture check stays out of
-CI, whose aim is 20 minutes and which now takes more (11 of 11 steps in
-23 min 31 s at commit d509997, from a clean clone with an empty HOME on 15
-cores, against 19 min 21 s at commit c0993dd): it needs both
-routed netlists, and a run on the placed slice alone would need a bench with the slice's
-ports. The sign-off bench on release 1.5's patched RTL (`make
+placed slice and the synthesized top. The simulation steps and the layout
+steps share only the macro views, so `make ci` runs them as two lanes side
+by side, each step on its own so that one failure does not hide the rest,
+and prints both lanes' logs. CI's aim is 20 minutes. From a clean clone of
+commit 640cb75 with an empty HOME on 15 cores, all 11 steps passed in 12
+min 34 s (run 39), where the steps one after the other took 23 min 31 s at
+commit d509997. The scan
+capture check stays out of CI: it needs both routed netlists, and a run on
+the placed slice alone would need a bench with the slice's ports. The sign-off bench on release 1.5's patched RTL (`make
 bench-sram-bypass`, about three minutes on one thread) stays out of CI for
 the same reason; it runs inside the ECO'd levels' sign-off.
 
