@@ -386,8 +386,8 @@ slice sends a drop notice (flow, length, handle and the clamp mark) to the
 top. The top's rewind lane then sets the flow's last tag to ``last - cost``,
 with the flow's current inverse weight, but never below V of the flow's
 current slice (the one in its flow word when the rewind reads it). With d as
-in section Finish tag, the last tag becomes ``last - cost`` if ``cost <= d <
-2^19``, and V otherwise. A packet marked clamped is not rewound, because its
+in section Finish tag, the last tag becomes ``last - cost`` if
+``cost <= d < 2^19``, and V otherwise. A packet marked clamped is not rewound, because its
 clamped tag added less than its cost. Every notice leaves on the block's
 ``drop`` port after its rewind, one a cycle, in the order in which the
 rewind lane took them.
