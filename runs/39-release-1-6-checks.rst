@@ -1,5 +1,5 @@
 Run 39: release 1.6's remaining checks, the tail-drop count and CI in two lanes
-==============================================================================
+===============================================================================
 
 Run 38 left the release runs of the sign-off command, the SRAM pin slack
 table, the count of the logic beside the SRAMs, the off-chain faults and
