@@ -49,7 +49,7 @@ include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci ci-steps FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -443,6 +443,3 @@ $(foreach grade,$(GRADES),lock-$(grade) workload-offsets-$(grade) early-$(grade)
 lock:
 	$(SIGNOFF) run signoff/$(SLICE).toml -j $(TOOL_THREADS) --only lock --out build/signoff/$(SLICE).lock
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(TOOL_THREADS) --only lock --out build/signoff/$(TOP).lock
-
-ci-steps:
-	@echo $(CI_STEPS)
