@@ -31,7 +31,7 @@ the drop maps of both rails at both grades (`make ir-map`).
 Release 1.6 is commit 2236c36, and its figures come from run 38, a `make
 -k signoff SIGNOFF_FLAGS=--record` of both grades from a clean checkout
 (runs/38-block-repair.rst), and from run 39 on the same build. Later
-commits change no RTL, constraint or layout script: they correct the
+commits change no RTL, design constraint or layout script: they correct the
 interface's tail-drop count and the flat timing check's tight-clock case,
 run CI in two lanes and add records. Release 1.6 repairs the block and lays
 out both levels of both grades once more:
