@@ -888,15 +888,16 @@ a fault of the sign-off command (a row marked ``tool:``).
 * The top's DRC. Sign-off draws an SRAM that has no layout as its LEF pins,
   but only at the level that places it. At the top the slices' SRAMs are not
   drawn, so the slice's via pads on the SRAMs' M4 supply pins stand alone and
-  rule M4.W.3 marks their ends (464 markers in runs 20, 23, 28, 30 and 34
-  at 800 MHz and in runs 26, 28, 30 and 34 at 1 GHz, the installed
-  sign-off version tried again in runs 30 and 34). ``make drc-nested``
-  passed, with every marker on those pins, and the slice's own run, which
-  draws them, is clean. The deck runs on a sample of 10 um windows, 152 of
-  the top's 756 and 36 of the slice's 140. Two more draws of the windows
-  (run 19, ``--seed 1`` and ``--seed 2``) found no marker in the slice and
-  610 and 998 M4.W.3 markers at the top, all on those pins. A DRC of the
-  merged GDS that does not draw the SRAMs' pins will see the same markers.
+  rule M4.W.3 marks their ends (464 markers in runs 20, 23, 28, 30, 34, 37,
+  38, 39 and 40 at 800 MHz and in runs 26, 28, 30, 34, 37, 38, 39 and 40 at
+  1 GHz, the installed sign-off version tried again in runs 30, 34, 37, 38, 39
+  and 40). ``make drc-nested`` passed, with every marker on those pins, and
+  the slice's own run, which draws them, is clean. The deck runs on a sample
+  of 10 um windows, 152 of the top's 756 and 36 of the slice's 140. Two more
+  draws of the windows (run 19, ``--seed 1`` and ``--seed 2``) found no marker
+  in the slice and 610 and 998 M4.W.3 markers at the top, all on those pins. A
+  DRC of the merged GDS that does not draw the SRAMs' pins will see the same
+  markers.
 * Design review S12. A smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches ``deq`` only once every entry ahead of it has been refilled,

@@ -70,6 +70,8 @@ flat timing check's tight-clock case took 150 ps off each grade's own clock
 (commit 2f12089). The interface's tail-drop rule now counts a bucket's
 entries as the slice does. A refill in the insert register keeps no slot,
 so a bucket of 63 entries with such a refill takes one more write.
+Run 40 tried the DRC of all four tops again with the same sign-off
+version and found the same 464 M4.W.3 markers on the SRAM pins.
 
 Release 1.5
 -----------

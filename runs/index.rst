@@ -113,6 +113,10 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 39  2236c36 iller_pifo ECO rel   +30.8  0      +8.7    2        464 33,350  5,192
 39  2236c36 slice 1GHz ECO rel   +60.7  0      +9.6    1        0   23,105  3,673
 39  2236c36 top 1GHz   ECO rel   +14.7  0      +7.9    1        464 33,914  5,271
+40  2236c36 iller_pifo DRC       \-     \-     \-      \-       464 \-      \-
+40  2236c36 top 1GHz   DRC       \-     \-     \-      \-       464 \-      \-
+40  2236c36 iller_pifo ECO DRC   \-     \-     \-      \-       464 \-      \-
+40  2236c36 top 1GHz   ECO DRC   \-     \-     \-      \-       464 \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -158,7 +162,8 @@ ECO'd again from a clean checkout) and run 39 (release 1.6's remaining
 checks: the release runs of run 38's layouts, in rows "release" and "ECO
 rel", whose figures equal run 38's, the SRAM pin and read logic checks, the
 off-chain faults, the bad-input cases, the tail-drop count and CI in two
-lanes). An
+lanes) and run 40 (the tops' DRC alone, tried again on release 1.6's
+layouts). An
 ECO row gives the router's figures of the ECO stage on its own extraction,
 and the ECO's cell count. Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off

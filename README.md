@@ -30,7 +30,7 @@ the drop maps of both rails at both grades (`make ir-map`).
 
 Release 1.6 is commit 2236c36, and its figures come from run 38, a `make
 -k signoff SIGNOFF_FLAGS=--record` of both grades from a clean checkout
-(runs/38-block-repair.rst), and from run 39 on the same build. Later
+(runs/38-block-repair.rst), and from runs 39 and 40 on the same build. Later
 commits change no RTL, design constraint or layout script: they correct the
 interface's tail-drop count and the flat timing check's tight-clock case,
 run CI in two lanes and add records. Release 1.6 repairs the block and lays
@@ -289,7 +289,7 @@ release 1.6 above. A figure from an earlier run names it.
 | Static IR drop, slice share | 0.5% | 0.196% VDD, 0.184% VSS at 17.24 mW | 0.241% VDD, 0.225% VSS at 21.77 mW | run 38 |
 | Static IR drop, top share, fed at the bumps | 1.9% | 1.230% VDD, 1.131% VSS at the workload's 103.9 mW; worst bump cell B2_3 | 1.539% VDD, 1.412% VSS at 130.9 mW; worst bump cell B2_3 | run 38 |
 | Static IR drop, both levels, at 1.25 x peak power | 3% a rail | 1.78% VDD, 1.64% VSS | 2.23% VDD, 2.05% VSS | run 38 |
-| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30, 34, 38 and 39), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30, 34, 38 and 39 |
+| DRC | no class beyond a stock block's | slice clean in three draws; top M4.W.3 only (464, 610, 998 in three draws, 464 again in runs 23, 28, 30, 34, 38, 39 and 40), all on the SRAM pins inside the slices (tool fault) | slice clean; top the same 464 M4.W.3 on the SRAM pins (tool fault) | runs 19, 20, 23, 28, 30, 34, 38, 39 and 40 |
 | Clock trees | slice 180 ps, top 350 ps mean at SS, skew at most 25 ps | slice 167.4 ps and 12.8 ps, top 310.4 ps and 21.3 ps on release 1.4's layout; run 38's tops pass sign-off's clock checks | slice 164.4 ps and 13.9 ps, top 324.5 ps and 19.3 ps on release 1.4's layout | runs 34 and 38 |
 | Line and branch coverage | at least 90% | block 99.6% and 96.7%; slice 100% and 99.3% | the same | run 38 |
 | Mutants | 85% of all, 70% of control | block 27 of 30, 18 of 20; slice 27 of 30, 19 of 20 | the same | run 38 |
@@ -363,18 +363,17 @@ register, and CI runs in two lanes within its aim of 20 minutes (run 39).
 
 Open:
 
-- The top's DRC at both grades: sign-off draws an SRAM that has no layout
-  as its LEF pins only at the level that places it, so at the top the
-  slice's via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464
-  markers in runs 20, 23, 28, 30, 34, 37, 38 and 39 at 800 MHz and in runs
-  26, 28, 30, 34, 37, 38 and 39 at 1 GHz, 610 and 998 in the draws of run
-  19, and at the ECO'd tops of both grades in runs 36 to 39). This is a fault of the
-  sign-off command, listed in 'tool:' rows of signoff/pending, and the
+- The top's DRC at both grades: sign-off draws an SRAM that has no layout as
+  its LEF pins only at the level that places it, so at the top the slice's
+  via pads on the SRAMs' M4 supply pins stand alone (M4.W.3: 464 markers in
+  runs 20, 23, 28, 30, 34, 37, 38, 39 and 40 at 800 MHz and in runs 26, 28,
+  30, 34, 37, 38, 39 and 40 at 1 GHz, 610 and 998 in the draws of run 19,
+  and at the ECO'd tops of both grades in runs 36 to 40). This is a fault of
+  the sign-off command, listed in 'tool:' rows of signoff/pending, and the
   installed version gave the same markers when it was tried again in runs
-  30, 34, 37, 38 and 39.
-  The project's check `make drc-nested` stands in for it at both grades:
-  every marker lies on those pins, and the slice's own run, which draws
-  them, is clean.
+  30, 34, 37, 38, 39 and 40. The project's check `make drc-nested` stands in
+  for it at both grades: every marker lies on those pins, and the slice's
+  own run, which draws them, is clean.
 - Design review S12: a smallest rank above the boundary of a bucket that
   became the lowest with a front part in any order joins the bucket's tail,
   and reaches `deq` only once every entry ahead of it has been refilled,
