@@ -379,18 +379,18 @@ Tail drop
 
 A write to a bucket that holds 64 entries (counting writes still waiting in
 the spill buffer and refills read from it that have not yet been taken into
-the insert register) drops the entry being written, which is the arriving
-one or the spilled one. A bucket that holds 63 entries while a refill read
-from it sits in the insert register therefore takes one more write. The
-slice sends a drop notice (flow, length, handle and the clamp mark) to the
-top. The top's rewind lane then sets the flow's last tag to ``last - cost``,
-with the flow's current inverse weight, but never below V of the flow's
-current slice (the one in its flow word when the rewind reads it). With d as
-in section Finish tag, the last tag becomes ``last - cost`` if
-``cost <= d < 2^19``, and V otherwise. A packet marked clamped is not rewound, because its
-clamped tag added less than its cost. Every notice leaves on the block's
-``drop`` port after its rewind, one a cycle, in the order in which the
-rewind lane took them.
+the insert register) drops the entry being written, which is the arriving one
+or the spilled one. A bucket that holds 63 entries while a refill read from
+it sits in the insert register therefore takes one more write. The slice
+sends a drop notice (flow, length, handle and the clamp mark) to the top. The
+top's rewind lane then sets the flow's last tag to ``last - cost``, with the
+flow's current inverse weight, but never below V of the flow's current slice
+(the one in its flow word when the rewind reads it). With d as in section
+Finish tag, the last tag becomes ``last - cost`` if ``cost <= d < 2^19``, and
+V otherwise. A packet marked clamped is not rewound, because its clamped tag
+added less than its cost. Every notice leaves on the block's ``drop`` port
+after its rewind, one a cycle, in the order in which the rewind lane took
+them.
 
 Every accepted packet leaves exactly once, on a ``deq`` port or on the
 ``drop`` port.

@@ -461,13 +461,13 @@ placed slice and the synthesized top. The simulation steps and the layout
 steps share only the macro views, so `make ci` runs them as two lanes side
 by side, each step on its own so that one failure does not hide the rest,
 and prints both lanes' logs. CI's aim is 20 minutes. From a clean clone of
-commit 640cb75 with an empty HOME on 15 cores, all 11 steps passed in 12
-min 34 s (run 39), where the steps one after the other took 23 min 31 s at
-commit d509997. The scan
-capture check stays out of CI: it needs both routed netlists, and a run on
-the placed slice alone would need a bench with the slice's ports. The sign-off bench on release 1.5's patched RTL (`make
-bench-sram-bypass`, about three minutes on one thread) stays out of CI for
-the same reason; it runs inside the ECO'd levels' sign-off.
+commit 640cb75 with an empty HOME on 15 cores, all 11 steps passed in
+12 min 34 s (run 39), where the steps one after the other took 23 min 31 s
+at commit d509997. The scan capture check stays out of CI: it needs both
+routed netlists, and a run on the placed slice alone would need a bench
+with the slice's ports. The sign-off bench on release 1.5's patched RTL
+(`make bench-sram-bypass`, about three minutes on one thread) stays out of
+CI for the same reason; it runs inside the ECO'd levels' sign-off.
 
 | Command | What it does |
 |---|---|
