@@ -49,7 +49,7 @@ include flow/handoff.mk
 LAYOUT_RESULTS := place flow-checks $(FLOORPLAN_CHECK)
 endif
 
-.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case ci FORCE
+.PHONY: signoff signoff-slice signoff-top ir-cells macro-views all synth eq early flow-checks bench coverage mutants latency-check order-check review-check workload-offsets workload-run bench-seeds bench-seed-run workload-offsets-case forced-visit-case drop-turns-case ci FORCE
 
 all: synth $(LAYOUT_RESULTS) eq early
 
@@ -305,6 +305,26 @@ forced-visit-case:
 	done; \
 	if [ -n "$$unmet" ]; then echo "FORCED VISIT CASE FAIL:$$unmet"; exit 1; fi; \
 	echo "FORCED VISIT CASE PASS: a forced visit that takes a busy bank cycle, at once or after four, costs the rotating lanes transfers"
+
+# Round robin of the drop notices
+# The overload run on a copy of the RTL whose notice pointer moves only in
+# cycles without a notice load must fail on the order of the slices at the
+# drop port.
+DROP_CASE_OUT := $(CASES_OUT)/drop_pointer_held
+
+drop-turns-case:
+	rm -rf $(DROP_CASE_OUT)
+	mkdir -p $(DROP_CASE_OUT)/rtl/top
+	cp rtl/top/drop_merge.sv $(DROP_CASE_OUT)/rtl/top/
+	patch -s -p1 -d $(DROP_CASE_OUT) < $(CASES)/drop_pointer_held/pointer_held.patch
+	@if $(MAKE) --no-print-directory -s bench-seed-run BENCH_SEED_ARGS=+test=overload BENCH_SEED_LOG=$(DROP_CASE_OUT)/overload.log \
+	  BENCH_SOURCES="$(patsubst rtl/top/drop_merge.sv,$(DROP_CASE_OUT)/rtl/top/drop_merge.sv,$(TOP_RTL)) $(BENCH_FILES)" > /dev/null 2>&1; then \
+	  echo "DROP TURNS CASE FAIL: the overload run passed with the notice pointer held"; exit 1; \
+	elif grep -E -f $(CASES)/drop_pointer_held/expected.txt $(DROP_CASE_OUT)/overload.log; then \
+	  echo "DROP TURNS CASE PASS: a notice pointer held at each load breaks the round robin at the drop port"; \
+	else \
+	  echo "DROP TURNS CASE FAIL: the overload run failed without the line of expected.txt"; exit 1; \
+	fi
 
 # Testbench and mutants
 bench: $(MACRO_VIEWS)

@@ -533,6 +533,11 @@ Equal ranks                                  Leave in the order in which they re
 Refill and write on one SRAM                 The refill read wins. The write waits in the spill buffer, and
                                              a refill of a slot still in the buffer takes it from there.
 Bucket full                                  The entry being written is dropped and a notice sent.
+Drop notices of several slices               The rewind lane takes one waiting notice at a time, from the
+                                             slices in round-robin order that starts after the slice of
+                                             the notice it took last. While k slices keep notices waiting,
+                                             their notices take turns on the ``drop`` port, each slice
+                                             every k-th.
 Slice write during traffic                   Ports close until the lanes drain; see Registers.
 BIST against traffic                         While BIST runs, every ``enq`` port is closed, and every
                                              ``deq`` port and the drop port are idle. An entry offered on

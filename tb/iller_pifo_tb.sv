@@ -117,6 +117,8 @@ module iller_pifo_tb;
   int deq_log [4][$];
   longint deq_log_cycle [4][$];
   int drop_log [$];
+  bit drop_slices_logging = 0;
+  int drop_slice_log [$];
   int rank_log [int];
   int old_slice_followers [$];
   int bist_started [$];
@@ -177,6 +179,7 @@ module iller_pifo_tb;
   function automatic void sample_ports();
     bit [3:0] enq_fire;
     bit [3:0] deq_fire;
+    packet_record dropped;
     int slice_hits [4];
     int bank_hits [8];
     bit congested;
@@ -255,7 +258,9 @@ module iller_pifo_tb;
     if (drop_valid === 1'b1) begin
       if (tracing)
         $display("%0d drop handle %0d flow %0d", cycle, drop_handle, drop_flow);
-      void'(model.drop(int'(drop_flow), int'(drop_length), int'(drop_handle)));
+      dropped = model.drop(int'(drop_flow), int'(drop_length), int'(drop_handle));
+      if (drop_slices_logging && dropped != null)
+        drop_slice_log.push_back(dropped.slice);
       drop_transfers++;
       last_drop_cycle = cycle;
       if (logging)
@@ -1230,8 +1235,11 @@ module iller_pifo_tb;
     for (int s = 0; s < slices_dropping; s++)
       ready_mode[s] = READY_LOW;
     for (int t = 0; t < 700; t++) begin
-      if (t == 400)
+      if (t == 400) begin
         drops_before = drop_transfers;
+        drop_slice_log.delete();
+        drop_slices_logging = 1;
+      end
       for (int lane = 0; lane < 4; lane++) begin
         int slice;
         int flow;
@@ -1243,12 +1251,32 @@ module iller_pifo_tb;
       end
       wait_cycles(1);
     end
+    drop_slices_logging = 0;
     drops_window = drop_transfers - drops_before;
     $display("overload with %0d slices: %0d drops in 300 cycles", slices_dropping, drops_window);
     if (drops_window < 270)
       error($sformatf("overload with %0d slices dropped %0d entries in 300 cycles, expected one a cycle", slices_dropping, drops_window));
+    check_drop_turns(slices_dropping);
     drain(8000);
   endtask
+
+  // Every dropping slice has notices waiting, so they take the drop port in turn
+  function automatic void check_drop_turns(int slices_dropping);
+    int misses;
+    string order;
+    misses = 0;
+    order = "";
+    foreach (drop_slice_log[i]) begin
+      if (i < 24)
+        order = {order, $sformatf(" %0d", drop_slice_log[i])};
+      if (i > 0 && drop_slice_log[i] != (drop_slice_log[i - 1] + 1) % slices_dropping)
+        misses++;
+    end
+    $display("overload with %0d slices: drop port slices%s ...", slices_dropping, order);
+    if (misses > 0)
+      error($sformatf("overload with %0d slices: %0d of %0d notices on the drop port broke the round-robin order of the slices",
+                      slices_dropping, misses, drop_slice_log.size() - 1));
+  endfunction
 
   // Tail drop and rewind with V held still, then every rewound flow's next tag
   task automatic rewind_case();
