@@ -117,6 +117,7 @@ Run Commit  Level      Stage     WNS ps TNS ps Hold ps Overflow DRC Cells   Cell
 40  2236c36 top 1GHz   DRC       \-     \-     \-      \-       464 \-      \-
 40  2236c36 iller_pifo ECO DRC   \-     \-     \-      \-       464 \-      \-
 40  2236c36 top 1GHz   ECO DRC   \-     \-     \-      \-       464 \-      \-
+41  91c2297 both       bench     \-     \-     \-      \-       \-  \-      \-
 === ======= ========== ========= ====== ====== ======= ======== === ======= =============
 
 Records: run 01 (first synthesis and the window depth), run 02 (slice
@@ -163,7 +164,8 @@ checks: the release runs of run 38's layouts, in rows "release" and "ECO
 rel", whose figures equal run 38's, the SRAM pin and read logic checks, the
 off-chain faults, the bad-input cases, the tail-drop count and CI in two
 lanes) and run 40 (the tops' DRC alone, tried again on release 1.6's
-layouts). An
+layouts) and run 41 (the bench's check of the round robin of the drop
+notices). An
 ECO row gives the router's figures of the ECO stage on its own extraction,
 and the ECO's cell count. Levels named 1GHz are the 1 GHz
 grade's configurations, ``pifo_slice_1ghz`` and ``iller_pifo_1ghz``. The DRC column of a sign-off

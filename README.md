@@ -28,13 +28,15 @@ the drop maps of both rails at both grades (`make ir-map`).
 
 ## Release 1.6
 
-Release 1.6 is commit 2236c36, and its figures come from run 38, a `make
--k signoff SIGNOFF_FLAGS=--record` of both grades from a clean checkout
+Release 1.6 is commit 2236c36, and its figures come from run 38, a `make -k
+signoff SIGNOFF_FLAGS=--record` of both grades from a clean checkout
 (runs/38-block-repair.rst), and from runs 39 and 40 on the same build. Later
 commits change no RTL, design constraint or layout script: they correct the
 interface's tail-drop count and the flat timing check's tight-clock case,
-run CI in two lanes and add records. Release 1.6 repairs the block and lays
-out both levels of both grades once more:
+run CI in two lanes, state the order in which the drop notices of several
+slices are taken and check it in the bench (run 41), and add records.
+Release 1.6 repairs the block and lays out both levels of both grades once
+more:
 
 - The enqueue lanes take no request while a slice write waits for its
   answer, and slice writes are sent in the order of their transfers. A
@@ -322,7 +324,12 @@ settings, and the 800 MHz grade's footprint and pins. Design review S5 is
 fixed in the RTL with 42-bit tags and forced scrub visits (run 18), and the
 review of that fix found S14 to S17, which are fixed or stated. The top's
 hold and slew repair buffers were traced to their causes and cut from 6,737
-and 7,308 to 1,481 and 35 (run 17).
+and 7,308 to 1,481 and 35 (run 17). Since run 41 the overload run also
+requires the notices of the dropping slices to take turns on the drop port,
+the order that the interface now states. The check fails on a notice pointer
+held at each load (`make drop-turns-case`). It has run on the RTL in CI and
+in `make bench-seeds` at both periods, but not yet in a whole sign-off or on
+the netlists.
 
 The memory BIST run of the testbench (`test=mbist`) passes on the routed
 netlist of each level in the gate-level check of each level's sign-off (item
@@ -455,19 +462,22 @@ testbench and mutants, the workload run at all eight start offsets, takes
 the slice through synthesis and placement with the flow's checks and the
 floorplan and scan check, proves the placed slice and the synthesized top
 equal to the RTL, and runs the early sign-off of both levels. For the 1 GHz
-grade it runs the lock check of both configurations, the workload run at
-all eight offsets at 1.0 ns and the early sign-off of both levels, on the
-placed slice and the synthesized top. The simulation steps and the layout
-steps share only the macro views, so `make ci` runs them as two lanes side
-by side, each step on its own so that one failure does not hide the rest,
-and prints both lanes' logs. CI's aim is 20 minutes. From a clean clone of
-commit 640cb75 with an empty HOME on 15 cores, all 11 steps passed in
-12 min 34 s (run 39), where the steps one after the other took 23 min 31 s
-at commit d509997. The scan capture check stays out of CI: it needs both
-routed netlists, and a run on the placed slice alone would need a bench
-with the slice's ports. The sign-off bench on release 1.5's patched RTL
-(`make bench-sram-bypass`, about three minutes on one thread) stays out of
-CI for the same reason; it runs inside the ECO'd levels' sign-off.
+grade it runs the lock check of both configurations, the workload run at all
+eight offsets at 1.0 ns and the early sign-off of both levels, on the placed
+slice and the synthesized top. The simulation steps and the layout steps
+share only the macro views, so `make ci` runs them as two lanes side by
+side, each step on its own so that one failure does not hide the rest, and
+prints both lanes' logs. CI's aim is 20 minutes. From a clean clone of
+commit 640cb75 with an empty HOME on 15 cores, all 11 steps passed in 12 min
+34 s (run 39), where the steps one after the other took 23 min 31 s at
+commit d509997. From a clean clone of commit fcb94f5, on a machine with 2.0
+GHz cores, they passed in 20 min 55 s, over the aim, and at commit 7430ca3
+before it in 20 min 23 s (run 41). The scan capture check stays out of CI:
+it needs both routed netlists, and a run on the placed slice alone would
+need a bench with the slice's ports. The sign-off bench on release 1.5's
+patched RTL (`make bench-sram-bypass`, about three minutes on one thread)
+stays out of CI for the same reason; it runs inside the ECO'd levels'
+sign-off.
 
 | Command | What it does |
 |---|---|
@@ -478,6 +488,7 @@ CI for the same reason; it runs inside the ECO'd levels' sign-off.
 | `make workload-offsets` | the workload run with its start delayed by 0 to 7 cycles, at the grade's period (`WORKLOAD_PERIODS` for others) |
 | `make bench-seeds` | the workload at every start offset and the bench's other runs at eight more seeds, at 1.25 and 1.0 ns (`BENCH_SEEDS`, `BENCH_SEED_PERIODS`) |
 | `make workload-offsets-case`, `make forced-visit-case` | the workload run failing with the earlier bench's lanes, and with two faulty copies of the forced scrub visit |
+| `make drop-turns-case` | the overload run failing on a copy of the RTL whose drop notice pointer stays put at each load |
 | `make own-checks` | scan shift, scan capture, four-state reset, flat timing, cell targets and the bench on both netlists together |
 | `make scan-capture`, `make scan-capture-case` | random loads into all 22 chains, one capture with `test_mode` high and the unload compared with the RTL; the check failing on a tied clock gate, an inverted flop input and a false mask |
 | `make sram-read-logic` | the cells between the SRAMs' read data and the flops that capture it, and those that reach a BIST flop |
