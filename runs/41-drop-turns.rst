@@ -1,13 +1,15 @@
 Run 41: round robin of the drop notices
 =======================================
 
-A fault in ``drop_merge`` passed every test of CI at commit 7430ca3: the
+The bench of commit 7430ca3 did not catch a fault in ``drop_merge``: the
 notice pointer moving on only in cycles without a notice load, rather than
 in the cycles with one (``if (!(notice_load))`` for ``if (notice_load)``).
 The rewind lane then keeps taking notices from one slice while it has any,
 and another dropping slice waits. Each notice still leaves once and
 rewinds its flow, which is all that the bench checked, and the interface
-did not say in which order the notices of several slices are taken.
+did not say in which order the notices of several slices are taken. We
+ran that bench's overload run on the fault, which passed at both periods,
+and none of its other runs.
 
 We added the order to the interface's conflicts table (round robin over
 the slices, starting after the slice of the last notice taken, so that k
@@ -82,7 +84,8 @@ The layout lane set the time, as in run 39, and its early runs of the
 slice took 315 s and 345 s at the two grades. From a clean clone of commit
 7430ca3, the commit before the change, CI on the same machine passed 11 of
 11 steps in 20 min 23 s (bench 111 s, mutants 529 s), so the time over the
-aim comes from the machine and not from the new check.
+aim comes from the machine and not from the new check. At commit 8abc7ed,
+which adds this record, CI passed 11 of 11 steps in 20 min 13 s.
 
 Not run: ``make signoff`` and the bench on the netlists. The random_drops
 run has notices of several slices too, but it cannot tell from the ports
